@@ -1,0 +1,467 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and port behaviour
+.. ----------------------------------------------------------------------------
+
+======================================
+Shandong-PRACH interface specification
+======================================
+
+1 Ports of prach_top
+====================
+
+``prach_top`` receives delay profiles on four sample ports, sends reports on
+one AXI4-Stream port and is controlled over APB. Its ports are listed below.
+N is 0 to 3, and the ports of sample port N carry the prefix ``smpN_``.
+
+==================  ===  =====  ======  ==================================================================
+Port                Dir  Width  Clock   Meaning
+==================  ===  =====  ======  ==================================================================
+``clk``             in   1              Core clock, 1.0 GHz
+``rst_n``           in   1              Core reset, active low, asserted asynchronously
+``pclk``            in   1              APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``         in   1              APB reset, active low, asserted asynchronously
+``smpN_tdata``      in   64     clk     Sample beat (section 3.1)
+``smpN_tuser``      in   8      clk     {destination[1:0], repetition[1:0], antenna[3:0]}
+``smpN_tlast``      in   1      clk     Last beat of a profile
+``smpN_tvalid``     in   1      clk     Beat valid
+``smpN_tready``     out  1      clk     Beat accepted when high with ``smpN_tvalid``, from a flop
+``rpt_tdata``       out  64     clk     Report word (section 4)
+``rpt_tid``         out  2      clk     Partition that sent the word
+``rpt_tlast``       out  1      clk     High with a summary word
+``rpt_tvalid``      out  1      clk     Word valid, from a flop
+``rpt_tready``      in   1      clk     Word accepted when high with ``rpt_tvalid``
+``paddr``           in   12     pclk    Byte address
+``psel``            in   1      pclk    Select
+``penable``         in   1      pclk    Access phase
+``pwrite``          in   1      pclk    Write when high
+``pwdata``          in   32     pclk    Write data
+``prdata``          out  32     pclk    Read data
+``pready``          out  1      pclk    Transfer complete
+``pslverr``         out  1      pclk    Transfer failed, only while the core is in reset
+``irq``             out  1      pclk    Interrupt, active high, from a flop
+``scan_en``         in   1      both    Scan shift enable, 0 in functional mode
+``scan_in``         in   18     both    Chain inputs. [4p+c] is chain c of partition p, [16] the top ``clk`` chain, [17] the top ``pclk`` chain
+``scan_out``        out  18     both    Chain outputs, numbered as ``scan_in``
+==================  ===  =====  ======  ==================================================================
+
+2 Ports of prach_occ
+====================
+
+The ports of the partition are listed below. All outputs come from flops, and
+each input except ``clk``, ``rst_n`` and the scan ports is registered within two
+cells of its pin.
+
+=====================  ===  =====  ======  ====================================================================
+Port                   Dir  Width  Clock   Meaning
+=====================  ===  =====  ======  ====================================================================
+``clk``                in   1              Core clock
+``rst_n``              in   1      clk     Synchronous reset, active low, registered once inside
+``in_tdata``           in   64     clk     Sample beat (section 3.1)
+``in_tuser``           in   8      clk     As ``smpN_tuser``. Bits 7:6 are ignored
+``in_tlast``           in   1      clk     Last beat of a profile
+``in_tvalid``          in   1      clk     Beat valid
+``in_tready``          out  1      clk     High in the accumulate phase only
+``cfg_antennas``       in   4      clk     Antennas - 1
+``cfg_repetitions``    in   2      clk     Repetitions - 1
+``cfg_input_shift``    in   4      clk     Right shift of the bin power
+``cfg_window_shift``   in   4      clk     Right shift of window energies
+``cfg_noise_rank``     in   7      clk     Sorter entry taken as noise floor. Values from ``SORT_DEPTH`` up count as ``SORT_DEPTH`` - 1
+``cfg_arm``            in   1      clk     One-cycle strobe that starts an occasion
+``cfg_abort``          in   1      clk     One-cycle strobe that ends an occasion early
+``thr_req``            out  1      clk     Table read request
+``thr_addr``           out  6      clk     Signature number of the request
+``thr_ready``          in   1      clk     Request accepted when high with ``thr_req``
+``thr_rvalid``         in   1      clk     Response valid, one cycle for each accepted request
+``thr_rdata``          in   28     clk     Table entry, valid with ``thr_rvalid``
+``rpt_tdata``          out  44     clk     Report word (specification, section 2.9)
+``rpt_tlast``          out  1      clk     High with the summary word
+``rpt_tvalid``         out  1      clk     Word valid
+``rpt_tready``         in   1      clk     Word accepted when high with ``rpt_tvalid``
+``sts_busy``           out  1      clk     High from the cycle after an accepted arm until the summary word is accepted
+``sts_done``           out  1      clk     One-cycle pulse after the summary word is accepted
+``sts_error``          out  1      clk     One-cycle pulse for each beat with a framing error
+``scan_en``            in   1      clk     Scan shift enable, also the clock gates' test enable
+``scan_in``            in   4      clk     Chain inputs
+``scan_out``           out  4      clk     Chain outputs
+=====================  ===  =====  ======  ====================================================================
+
+The ``cfg_`` levels are sampled in the cycle in which ``cfg_arm`` is high and
+are ignored at other times.
+
+3 Sample stream
+===============
+
+3.1 Beat format
+---------------
+
+The sample ports follow AXI4-Stream. A beat is transferred at a rising ``clk``
+edge at which ``tvalid`` and ``tready`` are both high, and ``tready`` never
+depends on ``tvalid`` in the same cycle. A beat holds two bins of one profile in
+two's complement, laid out as follows.
+
+=======  ==================================================
+Bits     Content
+=======  ==================================================
+15:0     I of bin 2b
+31:16    Q of bin 2b
+47:32    I of bin 2b + 1
+63:48    Q of bin 2b + 1
+=======  ==================================================
+
+The tag in ``tuser`` identifies the profile and its destination, as follows.
+
+=======  ============================================================
+Bits     Field
+=======  ============================================================
+3:0      Antenna
+5:4      Repetition
+7:6      Destination partition, read only at the top
+=======  ============================================================
+
+3.2 Profiles and occasions
+--------------------------
+
+A profile is 512 beats in bin order, beat b carrying bins 2b and 2b + 1, with
+``tlast`` on beat 511. An occasion is P = A x R profiles, where A and R are the
+antennas and repetitions of the active configuration of the partition. Profiles
+arrive antenna first, so profile k carries the tag repetition k / A and antenna
+k mod A. Each occasion starts with repetition 0 and antenna 0, and one
+occasion arrives on one sample port.
+
+3.3 Framing and errors
+----------------------
+
+The partition and each sample port of the top apply the same framing rules.
+Beat b (0 to 511) counts the accepted beats of a profile, and profile k (0 to
+P - 1) counts the profiles of the occasion since the arm.
+
+* The beat with b = 0 starts profile k. Its tag is compared with the expected
+  tag of profile k. A mismatch is a tag error, and the profile is still taken
+  as profile k.
+* A profile ends at a beat with ``tlast`` or at its 512th beat, whichever comes
+  first.
+* ``tlast`` before the 512th beat is an early-tlast error. The remaining bins of
+  that profile are not added. In profile 0 they keep whatever the accumulator
+  held before, and the detections of the occasion are then not defined.
+* A 512th beat without ``tlast`` is a missing-tlast error. The following beats
+  that carry the ended profile's tag are then discarded, up to and including the
+  first of them with ``tlast``. Discarded beats are accepted but not counted. A
+  beat with another tag ends the discard and starts the next profile.
+* The occasion is complete at the end of profile P - 1. No discard follows the
+  last profile in the partition. The sample port of the top discards those
+  beats instead.
+
+Each beat at which one or more errors are found raises one ``sts_error``
+pulse, and each error sets its flag in the summary word. The top counts further
+errors of its own. Each error of the table below sets the framing bit of the
+partition in IRQ_STATUS and adds one to its count in COUNT_p.
+
+=====================  ==========  ===========================================================
+Error                  Found by    Event
+=====================  ==========  ===========================================================
+Tag mismatch           partition   A profile starts with a tag other than the expected one
+Early tlast            partition   ``tlast`` before the 512th beat
+Missing tlast          partition   512th beat without ``tlast``
+Stray profile          top         A profile starts on a port with no grant, with a tag other than repetition 0 and antenna 0. It is discarded
+Abort discard          top         A held partition is aborted, and its port discards to the end of the profile
+=====================  ==========  ===========================================================
+
+Error events of one partition that fall in the same cycle are each counted.
+The grant and discard rules of the top are given in the specification,
+section 3.1.
+
+4 Report stream
+===============
+
+The report stream follows AXI4-Stream and carries one word for each report.
+``rpt_tdata`` is laid out as follows.
+
+=======  ============================================================
+Bits     Content
+=======  ============================================================
+43:0     The partition's report word (specification, section 2.9)
+45:44    Partition number, equal to ``rpt_tid``
+63:46    0
+=======  ============================================================
+
+``rpt_tlast`` is high with each summary word, so each occasion of a partition is
+one packet of its ``rpt_tid``. Words of one partition keep their order, which
+is signature order with the summary word last. The order between words of
+different partitions is free, and their packets may interleave. A word stays on
+``rpt_tdata`` with ``rpt_tvalid`` high until it is accepted.
+
+The ``rpt_`` port of the partition follows the same rules for its 44-bit word.
+
+5 Table port of the partition
+=============================
+
+The partition reads the threshold and zone table through its ``thr_`` port.
+A request is accepted at a rising edge at which ``thr_req`` and ``thr_ready``
+are both high. ``thr_req`` and ``thr_addr`` stay unchanged until the request is
+accepted, also through an abort. Each accepted request gets exactly one
+response, a cycle with ``thr_rvalid`` high and the entry on ``thr_rdata``.
+Responses come in request order, at least one cycle after acceptance, with a
+latency that is not fixed. The partition keeps at most two requests in flight.
+Responses that arrive after an abort are dropped.
+
+6 APB and registers
+===================
+
+6.1 Transfers
+-------------
+
+The APB port follows the AMBA 3 protocol with ``pready`` and ``pslverr``. A
+transfer completes in an access-phase cycle with ``pready`` high. The number
+of wait states is not fixed, since each transfer crosses to ``clk`` and back.
+A write has taken effect in the core when ``pready`` rises, so a following
+read returns its result.
+
+``pslverr`` is raised only for a transfer whose access phase meets the core in
+reset (section 9). Such a transfer completes with at most one wait state, a
+read returns 0 and a write is dropped. A read of an unmapped address returns 0,
+a write to it or to a read-only register is ignored, and neither raises
+``pslverr``. ``paddr[1:0]`` is ignored.
+
+6.2 Register map
+----------------
+
+The registers are 32 bits wide at the byte addresses below. Bits that are not
+listed read 0, and p is the partition number (0 to 3).
+
+==============  ==============  ======  ================  ============================================
+Address         Name            Access  Reset             Fields
+==============  ==============  ======  ================  ============================================
+0x000           ID              RO      see fields        [31:16] 0x5052, [15:8] ``SORT_DEPTH``, [7:0] revision (0x0A for A, 0x0B for B)
+0x004           CONTROL         WO      0                 [3:0] arm partition p, [7:4] abort partition p. Write 1 to act, reads 0
+0x008           STATUS          RO      0                 [3:0] busy, [7:4] held by a sample port
+0x00C           IRQ_STATUS      RW1C    0                 [3:0] done, [7:4] framing error
+0x010           IRQ_ENABLE      RW      0                 [7:0] enable of the IRQ_STATUS bit in the same position
+0x020 + 16p     CFG_p           RW      0                 Configuration of the next occasion (section 6.3)
+0x024 + 16p     COUNT_p         RO      0                 [15:0] occasions completed, wrapping. [31:16] framing errors, saturating at 0xFFFF
+0x028 + 16p     LAST_p          RO      0                 [6:0] detections and [13:8] flags of the last summary word
+0x400 + 4s      TABLE[s]        RW      not reset         [27:0] table entry s (0 to 63)
+==============  ==============  ======  ================  ============================================
+
+With ``SORT_DEPTH`` = 64, ID reads 0x5052_400A in revision A. The layout of a
+table entry is given in the specification, section 2.6.
+
+6.3 Fields
+----------
+
+CFG_p holds the configuration that the next arm of partition p copies to its
+active configuration. Its fields are listed below.
+
+=======  ====================  ============================================
+Bits     Field                 Meaning
+=======  ====================  ============================================
+3:0      antennas              Antennas - 1 (1 to 16 antennas)
+5:4      repetitions           Repetitions - 1 (1 to 4 repetitions)
+11:8     input shift           Right shift of the bin power
+15:12    window shift          Right shift of window energies
+22:16    noise rank            Sorter entry taken as noise floor
+=======  ====================  ============================================
+
+The bits of STATUS, IRQ_STATUS and COUNT_p have the following meaning.
+
+====================  ========================================================================
+Field                 Meaning
+====================  ========================================================================
+busy                  The partition's ``sts_busy``, high from an accepted arm until its summary word enters the report merger
+held                  A sample port holds the partition's grant
+done                  Set when the partition's summary word enters the report merger. The word can still be on its way to ``rpt_tdata``
+framing error         Set by any error of the table in section 3.3
+occasions completed   Counts summary words that enter the merger, aborted occasions included
+====================  ========================================================================
+
+``irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
+both set. It is driven from a ``pclk`` flop and follows the registers a few
+``pclk`` cycles late, through a synchronizer.
+
+7 Arm, abort and configuration
+==============================
+
+After power-up software writes all 64 table entries, since the table is not
+reset. For each occasion it writes CFG_p and then arms the partition through
+CONTROL. An arm of an idle partition copies CFG_p to the active configuration
+and pulses ``cfg_arm``. The partition raises ``sts_busy`` and ``in_tready`` in
+the next cycle and accepts the beats of the occasion, with ``in_tready`` high
+in all cycles of the accumulate phase. It takes no beat after the occasion's
+last one. The partition can be armed again once its summary word has been
+accepted.
+
+The outcome of arm and abort in each state is listed below, for a write to
+CONTROL at the top or a strobe at the partition.
+
++------------------------------------+--------------------------------------------------------------------+
+| Request                            | Outcome                                                            |
++====================================+====================================================================+
+| Arm of an idle partition           | Taken as above                                                     |
++------------------------------------+--------------------------------------------------------------------+
+| Arm of a busy partition            | Ignored, without an error                                          |
++------------------------------------+--------------------------------------------------------------------+
+| Arm and abort of one partition     | The abort wins and the arm is ignored                              |
+| together                           |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| Abort of an idle partition         | Ignored                                                            |
++------------------------------------+--------------------------------------------------------------------+
+| Abort of a busy partition          | ``in_tready`` falls in the next cycle. No new table request is     |
+|                                    | made and no new detection word is queued. Words already queued     |
+|                                    | still leave, and responses in flight are dropped. Exactly one      |
+|                                    | summary word follows, with the aborted flag and any framing flags, |
+|                                    | and then the partition is idle.                                    |
++------------------------------------+--------------------------------------------------------------------+
+| Abort after the summary word has   | Ignored, and the occasion ends normally                            |
+| been queued                        |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+
+An arm that meets the last busy cycle of a partition is ignored, so software
+arms after it has seen the done bit or a clear busy bit. In an aborted
+occasion the summary word counts the detection words sent before it, and its
+noise floor is 0 if the abort came before the noise floor was computed. At the
+top an abort also releases the partition from its sample port, as given in the
+specification, section 3.1.
+
+8 Requests that meet on one resource
+====================================
+
+Where requests can meet on one resource, the outcome or the freedom of order is
+listed below.
+
++------------------------------------+--------------------------------------------------------------------+
+| Requests                           | Outcome                                                            |
++====================================+====================================================================+
+| Two or more ports start an         | The lowest port number is granted. The others wait with the beat   |
+| occasion for one partition in one  | held and stop accepting once their slices are full (two beats).    |
+| cycle                              |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| A port starts an occasion for a    | It waits until that occasion is complete and the partition is      |
+| partition that another port holds  | armed again. A lower port that waits for the same partition then   |
+|                                    | wins.                                                              |
++------------------------------------+--------------------------------------------------------------------+
+| APB and partitions on the table in | One access a cycle. APB goes first, then the partitions in round   |
+| one cycle                          | robin.                                                             |
++------------------------------------+--------------------------------------------------------------------+
+| APB write and a partition read of  | The write goes first and the read returns the new value.           |
+| one entry in one cycle             |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| TABLE write during an occasion     | Each read returns the entry as it stands in the cycle it is        |
+|                                    | served. Software that needs one table for all signatures writes    |
+|                                    | only while no partition detects.                                   |
++------------------------------------+--------------------------------------------------------------------+
+| CFG_p write during an occasion     | Used by the next arm only.                                         |
++------------------------------------+--------------------------------------------------------------------+
+| Four partitions on the report      | Round robin, one word at a time. Order within a partition is kept, |
+| merger                             | and order between partitions is free.                              |
++------------------------------------+--------------------------------------------------------------------+
+| Event and write-1-to-clear of one  | The bit stays set.                                                 |
+| IRQ_STATUS bit in one cycle        |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+| Several framing errors of one      | Each is counted.                                                   |
+| partition in one cycle             |                                                                    |
++------------------------------------+--------------------------------------------------------------------+
+
+9 Resets
+========
+
+9.1 When each domain is in reset
+--------------------------------
+
+The core (all ``clk`` registers) enters reset when ``rst_n`` falls, which
+clears the reset synchronizer at once. The control logic of the top resets from
+the second rising ``clk`` edge after the fall and the partitions from the
+third. After ``rst_n`` rises, the control logic of the top runs from the fourth
+or fifth ``clk`` edge, and the partitions one edge later. The ``pclk`` side
+sees the core in reset from the fall of ``rst_n`` until the second or third
+``pclk`` edge after its rise.
+
+The APB side enters reset when ``presetn`` falls and runs again from the third
+or fourth ``pclk`` edge after it rises. The bridge then serves any access phase
+(``psel`` and ``penable`` high), including one whose setup phase came during
+the reset.
+
+A partition on its own samples ``rst_n`` at each ``clk`` edge and registers it
+once. It is in reset from the edge after the first one that samples ``rst_n``
+low until the edge after the first one that samples it high.
+
+No port accepts a transfer while the logic behind it is in reset. The ports
+hold the values below during a reset.
+
++------------------------------------------+--------------------------------------------------------------+
+| Port                                     | In reset                                                     |
++==========================================+==============================================================+
+| ``smpN_tready``, ``in_tready``           | 0                                                            |
++------------------------------------------+--------------------------------------------------------------+
+| ``rpt_tvalid`` (top and partition)       | 0                                                            |
++------------------------------------------+--------------------------------------------------------------+
+| ``thr_req``, ``sts_busy``, ``sts_done``, | 0                                                            |
+| ``sts_error``                            |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| ``pready``, ``pslverr`` while the APB    | 0                                                            |
+| side is in reset                         |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| ``pready``, ``pslverr`` while the core   | 1 in the access phase, which ends the transfer with an error |
+| is in reset                              |                                                              |
++------------------------------------------+--------------------------------------------------------------+
+| ``irq``                                  | 0 while the APB side is in reset                             |
++------------------------------------------+--------------------------------------------------------------+
+
+A beat or word that was accepted before a reset took hold, in the first two
+cycles after ``rst_n`` falls, is lost with the rest of the core's state.
+
+9.2 One reset alone
+-------------------
+
+The effect of each reset alone is listed below.
+
++--------------------------------+------------------------------------+------------------------------------------+
+| State                          | ``rst_n`` alone                    | ``presetn`` alone                        |
++================================+====================================+==========================================+
+| Occasions in progress          | Lost, with no summary word         | Continue                                 |
++--------------------------------+------------------------------------+------------------------------------------+
+| Beats in slices, queued        | Lost                               | Kept                                     |
+| reports                        |                                    |                                          |
++--------------------------------+------------------------------------+------------------------------------------+
+| CFG_p, IRQ_ENABLE, IRQ_STATUS, | 0                                  | Kept                                     |
+| COUNT_p, LAST_p                |                                    |                                          |
++--------------------------------+------------------------------------+------------------------------------------+
+| Threshold table                | Kept, except an entry whose write  | Kept                                     |
+|                                | was in progress                    |                                          |
++--------------------------------+------------------------------------+------------------------------------------+
+| APB transfer in progress       | Ends with ``pslverr``, and a read  | Abandoned. The core finishes the access  |
+|                                | returns 0                          | and drops its result, so a write that    |
+|                                |                                    | reached the core takes effect.           |
++--------------------------------+------------------------------------+------------------------------------------+
+| ``irq``                        | Falls within a few ``pclk`` cycles | 0, then follows the registers again      |
++--------------------------------+------------------------------------+------------------------------------------+
+
+After ``presetn`` alone the bridge raises no new request until it sees the
+core's acknowledge low. A transfer offered in the first cycle after either
+reset ends is served normally.
+
+9.3 Minimum lengths
+-------------------
+
+Each reset must be held low for at least the lengths below. They cover the
+reset tree and flush the synchronizers that have no reset of their own, as
+derived in the specification, section 6.2.
+
++--------------------------+------------------------------------------------------------------------+
+| Reset                    | Minimum length                                                         |
++==========================+========================================================================+
+| ``rst_n``                | 4 ``pclk`` periods and 16 ``clk`` periods (20 ns at nominal clocks)    |
++--------------------------+------------------------------------------------------------------------+
+| ``presetn``              | 4 ``pclk`` periods                                                     |
++--------------------------+------------------------------------------------------------------------+
+| ``rst_n`` of a partition | 1 ``clk`` cycle, since the partition registers it once and every       |
+| on its own               | control register resets synchronously                                  |
++--------------------------+------------------------------------------------------------------------+
+
+10 Throughput
+=============
+
+With 64 profiles an occasion completes within 35,000 ``clk`` cycles, from its
+first accepted beat to its summary word on the report stream. This holds with
+all four partitions running at once, as long as each sample port offers a beat
+in each cycle and ``rpt_tready`` stays high. The partition alone meets the same
+bound from its first accepted beat to its summary word accepted on its
+``rpt_`` port.

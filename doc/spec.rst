@@ -1,0 +1,749 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Shandong-PRACH block specification
+.. ----------------------------------------------------------------------------
+
+============================
+Shandong-PRACH specification
+============================
+
+1 Overview
+==========
+
+Shandong-PRACH detects PRACH preambles for a macro-cell uplink. It takes
+long-preamble delay profiles from the FFT engine of the chip, already correlated
+with the root sequence, and adds their power non-coherently over up to 16
+antennas and 4 repetitions. Window energies are then compared against a
+threshold that scales with an order-statistic estimate of the noise floor. For
+each of 64 signatures the block reports whether a preamble is present, with its
+energy and timing advance.
+
+The block has two levels. The occasion partition ``prach_occ`` processes one
+PRACH occasion at a time and is placed four times, as ``u_occ0`` to ``u_occ3``
+from west to east. The top ``prach_top`` routes the four sample ports of the
+FFT engine to the partitions, merges their reports onto one AXI4-Stream port,
+and holds the threshold and zone table and the APB registers.
+
+Revision A supports the unrestricted and the type-A restricted preamble sets.
+Revision B adds the type-B set in the same outline and pins (section 10). The
+ports and registers are specified in the interface specification.
+
+The main figures are listed below. A figure marked as an estimate is replaced
+by the measured one when the implementation reaches it.
+
+=================================  ============================================================
+Figure                             Value
+=================================  ============================================================
+Core clock ``clk``                 1.0 GHz at SS, 0.63 V, 100 C
+APB clock ``pclk``                 200 MHz, asynchronous to ``clk``
+Scan shift                         100 MHz on both clocks
+Profile                            1,024 bins in 512 beats of two bins
+Profiles per occasion              1 to 64 (antennas x repetitions)
+Signatures                         64
+Occasion time                      at most 35,000 ``clk`` cycles, about 33,600 by the budget of section 4
+Sorter depth ``SORT_DEPTH``        64, even values from 32 to 96 allowed
+Macros                             27, of which 24 are in the partitions
+Cells                              about 25,000 per partition and 12,000 at the top, estimate
+Partition core                     about 60 um x 118 um, estimate
+Top outline                        about 310 um x 155 um, estimate
+SLVT share                         at most 35% of the cells at each level
+Static IR drop                     at most 3% per rail
+=================================  ============================================================
+
+2 Function of the partition
+===========================
+
+2.1 Phases
+----------
+
+A partition runs one occasion at a time through the phases below. An arm
+captures all ``cfg_`` fields, and the whole occasion runs with one
+configuration. The rules for arm, abort and framing at the partition ports
+are given in the interface specification, sections 3 and 7.
+
+==========  ======================================================================
+Phase       Work
+==========  ======================================================================
+IDLE        Waits for an arm.
+ACCUM       Adds the P profiles of the occasion into the accumulator, one beat a cycle.
+WINDOW      Reads the accumulator once in bin order, writes window energies and peaks, and inserts noise windows into the sorter.
+NOISE       Registers the noise floor after the last insertion has settled.
+DETECT      Tests the 64 signatures in order and queues a word for each detection.
+SUMMARY     Queues the summary word and waits until it has been accepted.
+==========  ======================================================================
+
+The number of profiles is P = A x R, with A = ``cfg_antennas`` + 1 antennas and
+R = ``cfg_repetitions`` + 1 repetitions. Profiles arrive antenna first, so
+profile k carries repetition k / A and antenna k mod A.
+
+2.2 Input stage
+---------------
+
+A beat carries two bins, and ``occ_input`` computes their power in two lanes of
+three pipeline stages. For a bin with signed 16-bit parts I and Q the power is
+I\ :sup:`2` + Q\ :sup:`2`, shifted right by ``cfg_input_shift`` and saturated
+to 24 bits (0xFFFFFF).
+
+2.3 Accumulator and bank mapping
+--------------------------------
+
+``occ_accum`` holds the 1,024 bins of 32 bits in four two-port 128x64 banks.
+Beat b of a profile goes to bank b[8:7] and row b[6:0] as the word
+{bin 2b+1, bin 2b}, with bin 2b in bits 31:0. The first profile of an occasion
+writes its power without adding. Each later profile reads the word, adds its
+two powers and writes the sums back, one word a cycle.
+
+The same word is read again only 512 beats later, far beyond the read-add-write
+pipeline of 4 to 6 cycles, which leaves no read-after-write hazard. Read and
+write data are registered beside the macro pins, which keeps the 64-bit read
+and write buses of all banks busy in each cycle. In the WINDOW phase the
+accumulator is read once in bin order, one word (two bins) a cycle.
+
+2.4 Window unit
+---------------
+
+``occ_window`` forms two sets of windows in one pass over the accumulator. In
+the formulas below S is the sum of a window's accumulated bins, and ``>>`` is a
+logical right shift.
+
+Signature window s (0 to 63) covers bins 16s to 16s + 15. Its energy and peak
+are written to the energy buffer and the peak buffer at address s:
+
+* energy(s) = min(S(s) >> ``cfg_window_shift``, 2\ :sup:`28` - 1).
+* The peak is the largest bin of the window, compared at the full 32 bits. A
+  tie goes to the lowest offset. The buffer stores {offset[3:0], value[23:0]}
+  with value = bin >> ceil(log2 P).
+
+The peak shift is 0 for P = 1, 1 for P = 2, 2 for P = 3 or 4, 3 for P = 5 to 8,
+and so on up to 6 for P = 33 to 64. Each bin is at most P x (2\ :sup:`24` - 1),
+so the scaled value always fits 24 bits, and peaks of different windows stay
+comparable within one occasion.
+
+Noise window j (0 to ``SORT_DEPTH`` - 1) covers W bins starting at bin jW, with
+W = 2 x floor(512 / ``SORT_DEPTH``). Bins from ``SORT_DEPTH`` x W upward are
+left out of the noise estimate. The energy of a noise window is normalized to
+16 bins and inserted into the sorter as the window completes:
+
+* N(j) = min((S(j) x M) >> (12 + ``cfg_window_shift``), 2\ :sup:`28` - 1)
+* M = round(16 x 4096 / W)
+
+The window width follows the sorter depth as shown below. At the planned depth
+of 64 the noise windows are the signature windows and N(j) equals energy(j).
+
+===============  ========  ===========  ======
+``SORT_DEPTH``   W (bins)  Bins used    M
+===============  ========  ===========  ======
+32               32        1,024        2,048
+48               20        960          3,277
+64               16        1,024        4,096
+80               12        960          5,461
+96               10        960          6,554
+===============  ========  ===========  ======
+
+2.5 Sorter
+----------
+
+``occ_sort`` keeps ``SORT_DEPTH`` entries of 28 bits in ascending order, entry 0
+being the smallest. All entries are all ones at the start of an occasion. It
+takes one insertion a cycle in two steps. The new value is first registered in
+one copy for each group of up to 8 entries. In the next cycle each entry
+compares new < entry (28-bit unsigned) and loads its lower neighbour, the new
+value, or its present value. Because the compare is strict, a value equal to an
+entry is placed after it. The broadcast and the compare-and-shift each have a
+full cycle, and there is no multicycle path.
+
+The noise floor is entry min(``cfg_noise_rank``, ``SORT_DEPTH`` - 1), registered
+after the last insertion has settled. Each group of 8 entries has a clock
+gate, enabled for an insertion or the clear at arm.
+
+2.6 Detector and window combining
+---------------------------------
+
+``occ_detect`` handles the signatures s = 0 to 63 in order. For each it reads
+table entry s through the table port, with at most 2 requests in flight. The
+table entry has the fields below.
+
+==========  =============  ===============================================================
+Bits        Field          Meaning
+==========  =============  ===============================================================
+27:26       reserved       Stored and read back, unused.
+25          enable         0 skips the signature, and no word is sent for it.
+24:20       mask           One bit for each window. Ignored in revision A.
+19:18       set type       Selects the windows, as listed below.
+17:12       d              Doppler offset in windows (0 to 63).
+11:0        scale          Threshold factor, unsigned with 8 fraction bits.
+==========  =============  ===============================================================
+
+The set type selects the windows that are combined. Codes that a revision does
+not use are treated as unrestricted.
+
+====  ===============  ===============  ==================================================
+Code  Revision A       Revision B       Windows in order
+====  ===============  ===============  ==================================================
+0     unrestricted     unrestricted     w0 = s
+1     type A           type A           w0, w1 = (s + d) mod 64, w2 = (s - d) mod 64
+2     unrestricted     type B           w0, w1, w2, w3 = (s + 2d) mod 64, w4 = (s - 2d) mod 64
+3     unrestricted     unrestricted     w0
+====  ===============  ===============  ==================================================
+
+A window index equal to one already taken earlier in the order is skipped, so
+no window is counted twice. Some cases are listed below.
+
+=====  ==========================  ==========================================
+d      Type A windows              Type B windows (revision B)
+=====  ==========================  ==========================================
+0      s                           s
+16     s, s + 16, s - 16           s, s + 16, s - 16, s + 32
+32     s, s + 32                   s, s + 32
+48     s, s + 48, s + 16           s, s + 48, s + 16, s + 32
+=====  ==========================  ==========================================
+
+The energy buffer and the peak buffer are read in parallel at the same address,
+one read for each taken window. A signature therefore takes 1 to 3 cycles in
+revision A and up to 5 in type B.
+
+2.7 Threshold test
+------------------
+
+The combined energy C is the sum of the taken windows' energies. A signature is
+detected when C x 256 > scale x noise floor, compared unsigned at full width.
+
+2.8 Peak choice and timing advance
+----------------------------------
+
+Among the taken windows the detector picks the one with the largest stored
+peak value. A tie goes to the window that comes first in the order w0, w1, w2,
+w3, w4. The timing advance is the stored offset of that window's peak. In
+revision A the window field of the detection word is always 0, even when the
+peak comes from a shifted window. In revision B it gives the index of the
+chosen window in that order (0 to 4).
+
+2.9 Report and summary words
+----------------------------
+
+``occ_report`` queues words in a 4-entry output buffer and the detector stalls
+while it is full. Words leave in signature order with the summary word last,
+and ``rpt_tlast`` is high with the summary word and no other. Both words are 44
+bits wide. The detection word is laid out as follows.
+
+=======  ================  ===========================================================
+Bits     Field             Meaning
+=======  ================  ===========================================================
+43:41    window            0 in revision A, index of the chosen window in revision B
+40:35    signature         s
+34:31    timing advance    Offset of the chosen peak in its window
+30:0     combined energy   C
+=======  ================  ===========================================================
+
+The summary word ends each occasion, aborted ones included. It is laid out as
+follows.
+
+=======  ================  ===========================================================
+Bits     Field             Meaning
+=======  ================  ===========================================================
+43:41    code              7 (3'b111), which no detection word uses
+40:34    detections        Number of detection words sent for the occasion
+33:28    flags             [0] aborted, [1] early tlast, [2] missing tlast, [3] tag mismatch, [5:4] 0
+27:0     noise floor       The registered noise floor, or 0 if an abort came before it was computed
+=======  ================  ===========================================================
+
+2.10 Widths
+-----------
+
+The widths along the datapath follow from the 16-bit input and from at most 64
+profiles, as derived below.
+
+=================================  =====  ==================================================
+Quantity                           Bits   Bound
+=================================  =====  ==================================================
+I\ :sup:`2` + Q\ :sup:`2`          32     2 x (-32768)\ :sup:`2` = 2\ :sup:`31`
+Bin power after shift              24     saturated to 2\ :sup:`24` - 1
+Accumulated bin                    32     64 x (2\ :sup:`24` - 1) < 2\ :sup:`30`, never overflows
+Signature window sum               36     16 words of 32 bits. The real bound is 16 x 2\ :sup:`30` = 2\ :sup:`34`
+Noise window sum                   35     W x 2\ :sup:`30` with W at most 32
+Noise product S x M                47     2\ :sup:`30` x W x M, and W x M is at most 65,552
+Window energy and noise floor      28     saturated to 2\ :sup:`28` - 1
+Stored peak value                  24     P x (2\ :sup:`24` - 1) >> ceil(log2 P) < 2\ :sup:`24`
+Combined energy C                  31     5 x (2\ :sup:`28` - 1) < 2\ :sup:`31`, and 3 windows < 2\ :sup:`30`
+C x 256                            39     C < 2\ :sup:`31`
+scale x noise floor                40     2\ :sup:`12` x 2\ :sup:`28`
+Detection count                    7      at most 64
+=================================  =====  ==================================================
+
+3 Function of the top
+=====================
+
+3.1 Crossbar
+------------
+
+``top_xbar`` connects the four sample ports to the four partitions. Each port
+has an input register slice of two beats with ``tready`` from a flop, a framer
+that applies the partition's framing rules, and a grant state. Each partition
+has a register slice at its input. A port forwards to at most one partition at
+a time, and a partition takes beats from at most one port. The destination of a
+beat is its ``tuser[7:6]``.
+
+What a port does with the beat at its head depends on its state, as listed
+below. A head beat starts a profile when the port's framer is at beat 0.
+
++--------------------------------+----------------------------------------------------------------+
+| Port state and head beat       | Action                                                         |
++================================+================================================================+
+| No grant, head beat starts a   | Waits, with the beat held in the slice, until the destination  |
+| profile with repetition 0 and  | is armed and not held. The port is then granted that           |
+| antenna 0                      | partition.                                                     |
++--------------------------------+----------------------------------------------------------------+
+| No grant, head beat starts a   | Discards the profile up to its end (tlast or its 512th beat).  |
+| profile with any other tag     | Discarded beats are accepted and not forwarded. One            |
+|                                | stray-profile error is counted for the destination.            |
++--------------------------------+----------------------------------------------------------------+
+| Granted                        | Forwards the beat to the held partition. The grant closes as   |
+|                                | the occasion's last beat is forwarded.                         |
++--------------------------------+----------------------------------------------------------------+
+| Discarding after an abort      | Discards beats up to and including the next beat that ends a   |
+|                                | profile, then has no grant.                                    |
++--------------------------------+----------------------------------------------------------------+
+
+A partition counts as armed from an arm that it takes until a port is granted
+it or it is aborted. Each arm therefore admits exactly one grant. When several
+ports want the same partition in one cycle, the lowest port number wins and the
+others keep waiting. A waiting head beat stops the whole port, because beats of
+one port leave in order.
+
+While a port holds a partition, its framer counts profile ends with P from the
+partition's active configuration. The grant closes with the occasion's last
+beat, and no beat of a following occasion can enter the slice of the partition.
+All beats of the occasion go to the held partition, whatever their destination
+field. The missing-tlast discard of the framing rules also runs in the framer
+of the port, with or without a grant, and the partition does not receive those
+beats.
+
+When software aborts a held partition, the input slice of the partition is
+emptied, the port discards its beats up to and including the next beat that
+ends a profile, one framing error is counted, and the port is released. The
+remaining profiles of the aborted occasion carry tags other than repetition 0
+and antenna 0. They are discarded as stray profiles and do not reach the
+partition when it is armed again.
+
+3.2 Report merger
+-----------------
+
+``top_rptmerge`` takes words from the four partitions in round robin, one word
+at a time, into a 64-entry FIFO of 46-bit words {partition[1:0], word[43:0]}.
+The FIFO is split into two single-port 32x46 banks holding the even and the odd
+entries. When a push and a pop need the same bank in one cycle, the push wins
+and the pop retries in the next cycle. A 2-entry prefetch behind the banks hides
+these retries from the output register, which drives the AXI4-Stream port.
+Words of one partition stay in order.
+
+3.3 Threshold and zone table
+----------------------------
+
+``top_thrtab`` holds the 64 table entries in one single-port 64x28 macro and
+makes one access a cycle. APB has priority, and the partitions share the
+remaining cycles in round robin through ``thr_ready``. Responses go out on one
+28-bit data bus shared by the partitions, with a separate ``thr_rvalid`` for
+each. An APB write and a partition read of the same entry in one cycle are
+ordered write first, so the read returns the new value. The table is not reset,
+and its contents are undefined after power-up.
+
+3.4 APB bridge
+--------------
+
+``top_apb`` is an APB slave on ``pclk``. It passes each transfer to the core by
+a four-phase request and acknowledge, with a 2-flop ``lib_sync`` synchronizer
+each way. Address, write data and direction are held stable while the request
+is high, and read data is held stable while the acknowledge is high. A third
+synchronizer carries a core-ready flag into ``pclk``. It is cleared
+asynchronously by ``rst_n``, and the bridge sees a core reset at once. A new
+request is raised only while the acknowledge is low.
+
+3.5 Registers
+-------------
+
+``top_regs`` holds the register file on ``clk``. Its groups are listed below,
+and the full map is in the interface specification, section 6.
+
+========================  ===============================================================
+Registers                 Purpose
+========================  ===============================================================
+ID                        Identity, ``SORT_DEPTH`` and revision
+CONTROL                   Arm and abort strobes for each partition
+STATUS                    Busy and held state of each partition
+IRQ_STATUS, IRQ_ENABLE    Done and framing-error events, and the ``irq`` enables
+CFG_p                     Shadow configuration of partition p, copied to its active configuration at arm
+COUNT_p, LAST_p           Occasion and framing-error counts, and the last summary of partition p
+TABLE[s]                  Access to the 64 threshold and zone table entries
+========================  ===============================================================
+
+3.6 Resets
+----------
+
+``top_reset`` holds the reset synchronizers of both clocks and the reset stage
+of the top. The tree and the minimum lengths are derived in section 6.2, and
+what each reset does at the ports is given in the interface specification,
+section 9.
+
+4 Throughput
+============
+
+An occasion must complete within 35,000 ``clk`` cycles, counted from its first
+accepted sample beat to its summary word on the report stream. The budget below
+assumes ``SORT_DEPTH`` = 64, 64 profiles at one beat a cycle, and all four
+partitions running in step, which is the worst case for the shared table.
+
+======================  =============  ====================================================================
+Phase                   Cycles         Derivation
+======================  =============  ====================================================================
+Accumulate              32,768         64 profiles x 512 beats at one beat a cycle
+Input pipeline          about 12       Crossbar slices, partition input register, input stage, read-add-write
+Window pass             about 520      512 accumulator reads at two bins a cycle, plus the window pipeline
+Noise floor             about 10       Last insertion settles, rank entry registered
+Detection               256            64 table reads for each of four partitions at one access a cycle
+Report tail             about 20       Output buffer, merger FIFO and output register
+Total                   about 33,600   About 1,400 cycles (4%) below 35,000
+======================  =============  ====================================================================
+
+A partition alone needs 192 cycles to detect a type-A set (3 buffer reads for
+each signature), and the shared table stretches that to 256. In revision B a
+type-B set needs 320 cycles (5 reads), which brings the total to about 33,650.
+The report stream carries one word a cycle. Four partitions produce at most 256
+detection words in the 256 detection cycles and four summary words, and the
+merger adds only the tail. APB takes a table cycle at most once in several
+``pclk`` periods and does not change the budget.
+
+5 Memories
+==========
+
+The block uses 27 macros from the kit, as listed below. Each sits behind a
+wrapper (``mem_tp128x64``, ``mem_sp64x28``, ``mem_sp32x46``) with the kit's pin
+names inside and the project's names outside. Read data is valid in the cycle
+after the read enable. The kit has no usable simulation model of these macros,
+so ``rtl/models`` holds one for each.
+
+===========================  ======================  =============  =========  ===  =====
+Use                          Macro                   Size (um)      Partition  Top  Total
+===========================  ======================  =============  =========  ===  =====
+Accumulator banks            fakeregfile_128x64      8.36 x 33.60   4               16
+Energy and peak buffers      fakeram7_64x28          14.63 x 6.00   2               8
+Report buffers               fakeram_32x46           6.08 x 11.20              2    2
+Threshold and zone table     fakeram7_64x28          14.63 x 6.00              1    1
+Total                                                               6          3    27
+===========================  ======================  =============  =========  ===  =====
+
+The macros cover 1,299 um\ :sup:`2` in each partition and 224 um\ :sup:`2` at
+the top. Their Liberty views are characterized only at a typical corner, so
+timing through them at SS and FF is an estimate (section 9).
+
+6 Clocks, resets and scan
+=========================
+
+6.1 Clocks
+----------
+
+The block has two clocks and two modes, as listed below. ``scan_en`` is 0 in
+``func`` and 1 in ``shift``. Setup uncertainty is 30 ps and hold uncertainty
+8 ps in both modes.
+
+=========  ==============  ==============  =============================================
+Clock      ``func``        ``shift``       Reaches
+=========  ==============  ==============  =============================================
+``clk``    1.000 ns        10.000 ns       Both levels, all logic but the bridge's APB half
+``pclk``   5.000 ns        10.000 ns       The APB half of the bridge and the ``irq`` flop
+=========  ==============  ==============  =============================================
+
+The clock tree of the top reaches the ``clk`` pin of each partition early by
+the insertion delay of the partition, taken from its timing model. Registers on
+both sides of the boundary are then clocked at about the same time. Macro clock
+pins are on the register tree.
+
+``clk`` and ``pclk`` are asynchronous. Each crossing goes through a
+``lib_sync`` synchronizer (request, acknowledge, core ready, interrupt) or is
+data qualified by one and held stable meanwhile (address, write data,
+direction, read data). The qualified paths are bounded with ``set_max_delay
+-ignore_clock_latency`` of one ``clk`` period (1.0 ns) and ``set_false_path
+-hold``. The bound is safe because the receiving side samples the data at least
+two of its clock cycles after the data became stable. There are no clock
+groups.
+
+6.2 Reset tree
+--------------
+
+``rst_n`` asserts asynchronously into a 2-flop ``lib_reset_sync`` on ``clk``.
+Its output passes one pipeline stage at the top (``top_rst_n``), which resets
+the top's control logic, and one more inside each partition. ``presetn``
+asserts asynchronously into a second 2-flop synchronizer, on ``pclk``, and
+resets only the APB half of the bridge. The core-ready flag in ``pclk`` is
+cleared asynchronously by ``rst_n`` itself. Datapath registers have no reset,
+and control registers reset synchronously. Only the reset synchronizers and the
+core-ready synchronizer use an asynchronous clear.
+
+After ``rst_n`` rises, the synchronizer releases on the second or third ``clk``
+edge and the stage of the top on the next. The control logic of the top then
+runs from the fourth or fifth edge and the partitions from one edge later. The
+core-ready flag rises on the second or third ``pclk`` edge. The bridge raises a
+request one ``pclk`` edge later at the earliest, and the request needs two
+``clk`` edges to reach the core. No request arrives before 2 ``pclk`` periods
+and one ``clk`` period have passed. The core is therefore out of reset before
+the first APB request reaches it whenever the ``pclk`` period is at least twice
+the ``clk`` period, as it is at the nominal clocks.
+
+A reset must last long enough to reach all control registers and to flush the
+synchronizers that have no reset of their own. The items that set the minimum
+lengths are listed below, with T\ :sub:`c` and T\ :sub:`p` the ``clk`` and
+``pclk`` periods.
+
+=============  ================================  ==========================================================================
+Reset          Time from assertion               Item
+=============  ================================  ==========================================================================
+``rst_n``      3 T\ :sub:`c`                     Reset reaches all control registers through the synchronizer and two stages
+``rst_n``      T\ :sub:`p` + 3 T\ :sub:`c`        Bridge drops its request, and the low request passes the ``clk`` synchronizer
+``rst_n``      2 T\ :sub:`c` + 3 T\ :sub:`p`      Acknowledge resets, and the low acknowledge passes the ``pclk`` synchronizer
+``presetn``    4 T\ :sub:`p`                     Bridge registers reset, ``pclk`` acknowledge and interrupt synchronizers flushed
+=============  ================================  ==========================================================================
+
+Each synchronizer is counted with one extra edge for metastability. The
+longest ``rst_n`` item is 2 T\ :sub:`c` + 3 T\ :sub:`p`. Requiring both
+4 T\ :sub:`p` and 16 T\ :sub:`c` covers it at any ratio of the clocks, because
+4 T\ :sub:`p` covers it when T\ :sub:`p` is at least 2 T\ :sub:`c`, and
+16 T\ :sub:`c` covers it otherwise. At the nominal clocks the binding bound is
+4 ``pclk`` periods (20 ns). The minimum lengths themselves are stated in the
+interface specification, section 9.3.
+
+6.3 Scan
+--------
+
+Scan is mux-D. After synthesis a script of the project swaps each plain flop for
+an ``SDFH`` scan flop and stitches the chains. The scan flop has only a ``QN``
+output, so each stage inverts along the chain, and a bit shifted through a
+chain of odd length leaves inverted. No scan flop has an asynchronous reset, so
+the reset synchronizers and the core-ready synchronizer stay out of the chains.
+
+The chains are listed below. No chain mixes clocks, and no chain ends on the
+first stage of a synchronizer.
+
+=======================  ============================  =================================
+Chains                   Contents                      Ports at the top
+=======================  ============================  =================================
+4 per partition          Flops of partition p          ``scan_in[4p+3:4p]``, ``scan_out[4p+3:4p]``
+1 top ``clk`` chain      Top flops on ``clk``          ``scan_in[16]``, ``scan_out[16]``
+1 top ``pclk`` chain     Top flops on ``pclk``         ``scan_in[17]``, ``scan_out[17]``
+=======================  ============================  =================================
+
+In the RTL, ``scan_out`` is tied low and ``scan_in`` is unread. The chains
+exist only in the netlist after the scan step.
+
+6.4 Clock gates
+---------------
+
+Clock gates are ``ICGx1`` cells behind ``lib_clock_gate``. Their test enable is
+``scan_en``, which opens all gates in ``shift``. The sorter has one gate for
+each group of 8 entries.
+
+7 Floorplan
+===========
+
+7.1 Partition outline
+---------------------
+
+Starting utilization is the standard-cell area, scan flops included, over the
+core area less the macro area. The core of the partition is sized for 50% in
+revision A, and the same outline then holds revision B at about 54%. The
+derivation is shown below.
+
+=============================================  ==================================
+Item                                           Value
+=============================================  ==================================
+Cells, revision A                              about 25,000, estimate
+Mean cell area with scan flops                 about 0.115 um\ :sup:`2`, estimate
+Standard-cell area, revision A                 about 2,875 um\ :sup:`2`
+Macro area (4 banks, 2 buffers)                1,299 um\ :sup:`2`
+Core less macros at 50%                        5,750 um\ :sup:`2`
+Core area                                      7,049 um\ :sup:`2`
+Core outline                                   about 60 um x 118 um (7,080 um\ :sup:`2`)
+Utilization, revision A                        49.7%
+Standard-cell area, revision B (2,000 more)    about 3,105 um\ :sup:`2`
+Utilization, revision B                        53.7%
+=============================================  ==================================
+
+The outline is fixed at RTL freeze from the first synthesis and then stays for
+both revisions.
+
+7.2 Partition placement
+-----------------------
+
+Data flows from south to north. The input stage and the accumulator fill the
+south part, and the window unit, sorter, detector and the two buffers fill the
+north part. The four banks stand in two columns of two, 67.2 um tall. The signal
+pins of a bank are on its west edge, and the west column is mirrored about the
+vertical axis and both columns face a central channel of about 20 um that holds
+the read-add-write logic. The pin sides are listed below.
+
+=====  ==========================================================================
+Side   Pins
+=====  ==========================================================================
+South  ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``, ``in_tready``, ``clk``, ``rst_n``
+North  ``rpt_``, ``thr_``, ``cfg_`` and ``sts_`` pins, ``scan_en``, ``scan_in``, ``scan_out``
+=====  ==========================================================================
+
+7.3 Top outline
+---------------
+
+The top is a rectangle of about 2:1 with the partitions in a row. From south to
+north it holds a strip for the crossbar and the sample-port registers, the
+partition row, and a strip for the report, table, configuration and status
+buses. A column at the east end holds the bridge, the registers, the table, the
+report merger with its two buffers and the report-stream registers. The sizes
+add up as follows.
+
+==============================  ====================================================
+Direction                       Sum
+==============================  ====================================================
+Width, about 310 um             4 partitions of 60 um, 3 channels of 10 um, east column of 30 um, 10 um at the west edge for scan and margin
+Height, about 155 um            South strip of 20 um, partitions of 118 um, north strip of 15 um, 2 um margin
+==============================  ====================================================
+
+The channels between partitions are 10 um, within the specification's limit of
+12 um, and hold only wires and buffers. A bus that crosses the north strip to a
+far partition gets a ``top_stage`` register where its wire would exceed about
+150 um. The pin sides of the top are listed below.
+
+=====  ==========================================================================
+Side   Pins
+=====  ==========================================================================
+South  ``smpN_`` under partition N, ``clk`` and ``rst_n`` at the centre
+East   ``rpt_`` in the north half, APB, ``irq``, ``pclk`` and ``presetn`` in the south half
+West   ``scan_en``, ``scan_in``, ``scan_out``
+=====  ==========================================================================
+
+7.4 Routing layers
+------------------
+
+The layers of each level are listed below. M7 runs vertically on a 64 nm
+pitch. The chip owns every third M7 track over the whole top outline for the
+equalizer buses that pass over the block, counted from the first track at the
+west edge. Those tracks are blocked for signals and straps of the top, which
+keeps two of each three M7 tracks for the top.
+
+=============  ========================  ==================================================
+Level          Signals                   Supply
+=============  ========================  ==================================================
+``prach_occ``  M1 to M6                  M1 rails, M5 and M6 straps, M6 straps as supply pins
+``prach_top``  M1 to M7, chip tracks     M1 rails, M5 and M6 straps, M7 straps on free tracks, M8 and M9
+               excluded
+=============  ========================  ==================================================
+
+8 Power and IR drop
+===================
+
+Each level has M1 rails and M5 and M6 straps that cross the macros and reach
+their M4 supply pins. The supply pins of a partition are its M6 straps. The top
+adds M7 straps on the tracks it keeps, then M8 and M9, and joins the M6 pins of
+each partition from M7. M8 and M9 carry only power.
+
+The power estimate is built from fixed macro powers and estimated logic power,
+as follows.
+
+===============================  ==========  ==================================================
+Item                             mW          Basis
+===============================  ==========  ==================================================
+Two-port bank                    4.0         each, 16 in the block
+Single-port macro                1.5         each, 11 in the block
+Partition macros                 19.0        4 banks and 2 buffers
+Partition logic and clock        about 10    estimate
+Top macros                       4.5         2 report buffers and the table
+Top logic and clock              about 5     estimate
+Block                            about 125   4 partitions and the top, about 2.6 W/mm\ :sup:`2` over the top outline
+===============================  ==========  ==================================================
+
+The static drop is limited to 3% per rail. The drops of the two levels add, so
+the limit is shared as listed below.
+
+===============  =======  ===========================================================
+Level            Share    Measured
+===============  =======  ===========================================================
+``prach_occ``    0.5%     From the M6 supply pins of the partition to each cell and macro
+``prach_top``    2.5%     From the bump pads to the partition pins and the cells of the top
+===============  =======  ===========================================================
+
+The chip feeds each rail from bump pads about 16 um square on a 50 um pitch,
+connected on M9, which gives about 18 pads for each rail over the top. The
+analysis models each pad as source points on the M9 straps under it. The top
+grid's drop is run with these macro powers before the outline is frozen.
+
+9 Timing budgets
+================
+
+The budgets at each boundary are listed below. The time left is the 1.0 ns
+period (5.0 ns for APB) less the budget and the 30 ps setup uncertainty.
+
+=================================  ==============  ===========  =====================================================
+Boundary                           Budget          Left inside  Reason
+=================================  ==============  ===========  =====================================================
+Partition inputs                   450 ps          520 ps       Every input is registered within two cells of its pin
+Partition outputs                  450 ps          520 ps       Every output comes from a flop
+Top sample ports, each way         400 ps          570 ps       Registered next to the pins
+Top report stream, each way        550 ps          420 ps       Leaves from flops next to the east pins
+APB, each way                      2.25 ns         2.72 ns      On ``pclk``, registered in the bridge
+=================================  ==============  ===========  =====================================================
+
+A partition needs only a few cells inside each boundary path, far less than
+the 520 ps that its budget leaves. The budget instead gives the top 450 ps for
+each crossing between a partition and a top register, which covers about
+150 um of buffered wire, the length at which ``top_stage`` registers are
+inserted. Flat timing across both levels checks that the two sides fit
+together.
+
+Each mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF (0.77 V,
+0 C) with minimum RC. On-chip variation is a 5% derate on cells and nets. Arcs
+of the macros, whose Liberty views are typical only, get a 10% derate, and
+figures that rest on them are estimates. The sorter is the critical unit and
+the accumulator's macro paths come second. SLVT cells are used only where
+timing repair needs them, within the specification's limit of 35% at each
+level.
+
+10 Revisions
+============
+
+Revision A is built now, with the parameter ``REVISION`` = 8'h0A in
+``prach_top``. Revision B is written as a patch in ``eco/`` that make applies
+to a copy of the frozen RTL. It is built and signed off as variant ``b`` of
+each level, with the same limits and a frozen table that keeps the outline, the
+pins and the partition placement. Revision B is about 2,000 cells more per
+partition and a few hundred more at the top (estimate), and uses no new pins.
+
+Revision A reserves the fields that revision B needs, as listed below.
+
+==============================  ===========================================================
+Reserved in revision A          Use in revision B
+==============================  ===========================================================
+Set type code 2                 Type B, adding windows (s + 2d) and (s - 2d)
+Table entry mask[24:20]         One bit for each of the five windows
+Detection word window[43:41]    Index of the window whose peak gives the timing advance
+ID register, bits 7:0           Reads 8'h0B
+==============================  ===========================================================
+
+11 Sizing
+=========
+
+``SORT_DEPTH`` moves the size most. Each entry holds a 28-bit register, a
+28-bit comparator and a 3-way select, about 120 cells (estimate), so a step of
+8 entries moves a partition by about 1,000 cells. The window width follows the
+depth as given in section 2.4. ``SORT_DEPTH`` is set at the first synthesis to
+the even value from 32 to 96 that comes nearest to 25,000 cells per partition.
+The top instantiates the partition without overriding it.
+
+The cell counts are listed below.
+
+==========================  ==========================  ======================================
+Level                       Estimate                    Measured
+==========================  ==========================  ======================================
+``SORT_DEPTH``              64                          to be set at the first synthesis
+``prach_occ``, revision A   about 25,000 cells          to be measured at the first synthesis
+``prach_top``, revision A   about 12,000 cells          to be measured at the first synthesis
+``prach_occ``, revision B   about 27,000 cells          to be measured with revision B
+==========================  ==========================  ======================================
+
+The specification's limits set the cell ceiling of each level at twice its
+estimate.
+The ceiling guards only against runaway growth, since synthesis settings alone
+can move the count by half.
