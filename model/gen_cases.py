@@ -1,0 +1,747 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  Case files for the partition testbench
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import prach_model as pm  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Bench controls (see tests/cases/README.rst)
+# ----------------------------------------------------------------------------
+MAGIC          = 0x5052414348
+FORMAT         = 1
+
+ABORT_NONE     = 0
+ABORT_ACCUM    = 1
+ABORT_WINDOW   = 2
+ABORT_DETECT   = 3
+ABORT_REQUEST  = 4
+ABORT_LATE     = 5
+
+RESET_NONE     = 0
+RESET_ACCUM    = 1
+RESET_WINDOW   = 2
+RESET_DETECT   = 3
+RESET_LATE     = 4
+
+RPT_READY      = 0
+RPT_RANDOM     = 1
+RPT_BURST      = 2
+
+IN_FULL        = 0
+IN_RANDOM      = 1
+IN_BURST       = 2
+
+THR_FIXED      = 0
+THR_RANDOM     = 1
+THR_SINGLE     = 2
+
+OPT_IDLE_ABORT = 1 << 0
+OPT_BUSY_ARM   = 1 << 1
+OPT_ARM_AT_END = 1 << 2
+OPT_FIGURE     = 1 << 3
+OPT_REUSE      = 1 << 4
+
+RESET_CYCLES   = 16
+
+
+# ----------------------------------------------------------------------------
+# Occasion description
+# ----------------------------------------------------------------------------
+class Occasion:
+    def __init__(self, note, cfg, seed, noise_shift, plants=(), table=None, segments=None,
+                 abort=(ABORT_NONE, 0), reset=(RESET_NONE, 0), rpt=RPT_READY, inflow=IN_FULL,
+                 thr=THR_RANDOM, options=0, gap=0):
+        self.note = note
+        self.cfg = dict(cfg)
+        self.seed = seed & pm.MASK32
+        self.noise_shift = noise_shift
+        self.plants = list(plants)
+        self.table = list(table) if table is not None else [0] * 64
+        antennas = self.cfg['antennas'] + 1
+        profiles = pm.profiles_of(self.cfg)
+        if segments is None:
+            segments = [normal_segment(k, antennas) for k in range(profiles)]
+        self.segments = segments
+        self.abort = abort
+        self.reset = reset
+        self.rpt = rpt
+        self.inflow = inflow
+        self.thr = thr
+        self.options = options
+        self.gap = gap
+        self.dest = seed & 3
+
+
+def make_cfg(antennas, repetitions, input_shift, window_shift, noise_rank):
+    return {'antennas': antennas - 1, 'repetitions': repetitions - 1, 'input_shift': input_shift,
+            'window_shift': window_shift, 'noise_rank': noise_rank}
+
+
+def normal_segment(k, antennas):
+    return (k, pm.profile_tag(k, antennas), 0, pm.BEATS, 1)
+
+
+def presented_beats(occ):
+    """Beats of the segments in order, as the bench presents them."""
+    plants = pm.plant_map(occ.plants)
+    beats = []
+    for k, tag, first, count, tlast in occ.segments:
+        tuser = (occ.dest << 6) | tag
+        for index in range(count):
+            b = first + index
+            beats.append((pm.beat_data(occ.seed, k, b, occ.noise_shift, plants), tuser,
+                          bool(tlast) and index == count - 1))
+    return beats
+
+
+def accepted_prefix(beats, cfg):
+    framer = pm.Framer(pm.profiles_of(cfg), cfg['antennas'] + 1)
+    for index, (_, tuser, tlast) in enumerate(beats):
+        if framer.accept(tuser & 0x3F, tlast).occasion_end:
+            return index + 1
+    raise ValueError('segments end before the occasion is complete')
+
+
+# ----------------------------------------------------------------------------
+# Building blocks
+# ----------------------------------------------------------------------------
+def bin_total(occ, n):
+    """Accumulated power of bin n over all profiles of an unframed occasion."""
+    plants = pm.plant_map(occ.plants)
+    total = 0
+    for k in range(pm.profiles_of(occ.cfg)):
+        i, q = pm.sample(occ.seed, k, n, occ.noise_shift, plants)
+        total += pm.bin_power(i, q, occ.cfg['input_shift'])
+    return total
+
+
+def reference(occ):
+    beats = presented_beats(occ)
+    count = accepted_prefix(beats, occ.cfg)
+    partition = pm.Partition()
+    partition.acc = [0] * pm.BINS
+    return partition.run(beats[:count], occ.cfg, occ.table)
+
+
+def random_table(rng, scale_of, enable_rate=0.85):
+    table = []
+    for s in range(64):
+        set_type = rng.choice([0, 1, 1, 1, 2, 3])
+        d = rng.choice([0, 1, 5, 10, 16, 21, 32, 48, 63, rng.randrange(64)])
+        table.append(pm.table_entry(enable=int(rng.random() < enable_rate), set_type=set_type, d=d,
+                                    scale=scale_of(s, set_type, d), mask=rng.randrange(32),
+                                    reserved=rng.randrange(4)))
+    return table
+
+
+def scale_for_margin(windows, margin):
+    return max(0, min(0xFFF, int(round(256 * windows * margin))))
+
+
+def windows_of(s, set_type, d):
+    entry = pm.table_entry(set_type=set_type, d=d)
+    return len(pm.signature_windows(s, entry))
+
+
+def margin_table(rng, margins, enable_rate=0.85):
+    return random_table(rng, lambda s, t, d: scale_for_margin(windows_of(s, t, d), rng.choice(margins)),
+                        enable_rate)
+
+
+def planted_windows(rng, windows, amplitudes):
+    plants = []
+    for w in windows:
+        offset = rng.randrange(16)
+        amplitude = rng.choice(amplitudes)
+        plants.append((16 * w + offset, amplitude, rng.randrange(-amplitude // 2, amplitude // 2 + 1)))
+        if rng.random() < 0.5:
+            other = (offset + rng.randrange(1, 16)) % 16
+            plants.append((16 * w + other, amplitude // 3, -amplitude // 4))
+    return plants
+
+
+def fit_scales(occ, rng, detect_rate=0.6):
+    """Put each enabled scale clearly above or below its own threshold ratio."""
+    result = reference(occ)
+    table = []
+    for s, entry in enumerate(occ.table):
+        fields = pm.decode_entry(entry)
+        taken = pm.signature_windows(s, entry)
+        combined = sum(result.energy[w] for w, _ in taken)
+        floor = max(result.noise_floor, 1)
+        ratio = combined * 256.0 / floor
+        if rng.random() < detect_rate:
+            scale = int(ratio * rng.uniform(0.5, 0.95))
+        else:
+            scale = int(ratio * rng.uniform(1.05, 1.6)) + 1
+        fields['scale'] = max(0, min(0xFFF, scale))
+        table.append(pm.table_entry(**fields))
+    occ.table = table
+
+
+def detection_count(occ):
+    return len(reference(occ).detections)
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def run_workload():
+    rng = random.Random(101)
+    occasions = []
+
+    cfg = make_cfg(16, 4, 3, 2, 32)
+    windows = [2, 9, 15, 22, 23, 30, 37, 41, 46, 50, 57, 62]
+    plants = planted_windows(rng, windows, [1500, 2500, 4000, 6000, 8000])
+    table = random_table(rng, lambda s, t, d: 0)
+    doppler = {5: 10, 20: 16, 40: 32, 53: 48, 60: 0, 27: 1, 33: 63}
+    for s, d in doppler.items():
+        table[s] = pm.table_entry(set_type=pm.SET_TYPE_A, d=d, mask=rng.randrange(32))
+    occ = Occasion('A=16 R=4 at full rate, Doppler groups and type A entries', cfg, 0x1234ABCD, 6,
+                   plants, table, rpt=RPT_READY, inflow=IN_FULL, thr=THR_FIXED, options=OPT_FIGURE)
+    fit_scales(occ, rng, 0.55)
+    occasions.append(occ)
+
+    cfg = make_cfg(1, 1, 2, 1, 17)
+    plants = planted_windows(rng, [3, 44], [3000, 9000])
+    occ = Occasion('A=1 R=1 after the full occasion', cfg, 0x0BADF00D, 4, plants,
+                   margin_table(rng, [0.5, 0.9, 1.2, 2.0]), rpt=RPT_RANDOM, thr=THR_RANDOM)
+    fit_scales(occ, rng)
+    occasions.append(occ)
+    return 'A=16 R=4 occasion at full rate; prints the occasion_cycles figure', occasions
+
+
+def tie_plant(occ, base_bin, other_window, relation):
+    """Plant in other_window whose stored peak relates to base_bin's as asked.
+
+    Both bins carry a saturated I, so their power differs only through Q, which
+    gives steps fine enough to place the totals exactly.  relation 'tie': raw
+    total larger, stored (scaled) peak equal.  relation 'above': stored peak
+    exactly one larger.
+    """
+    shift = pm.peak_shift(pm.profiles_of(occ.cfg))
+    for base_aq in range(0, 40):
+        occ.plants.append((base_bin, 40000, base_aq))
+        raw_base = bin_total(occ, base_bin)
+        for aq in range(0, 101):
+            for sign in (1, -1):
+                for offset in range(16):
+                    n = 16 * other_window + offset
+                    occ.plants.append((n, 40000, sign * aq))
+                    raw_other = bin_total(occ, n)
+                    if relation == 'tie' and raw_other > raw_base and raw_other >> shift == raw_base >> shift:
+                        return offset
+                    if relation == 'above' and raw_other >> shift == (raw_base >> shift) + 1:
+                        return offset
+                    occ.plants.pop()
+        occ.plants.pop()
+    raise ValueError('no plant found for %s' % relation)
+
+
+def detected(occ):
+    result = reference(occ)
+    return {pm.decode_word(w)['signature']: pm.decode_word(w) for w in result.detections}
+
+
+def run_doppler():
+    rng = random.Random(202)
+    occasions = []
+
+    # C1: signature 5, d = 10, preamble peak in window 15 at offset 9, window 5 noise
+    cfg = make_cfg(2, 1, 1, 0, 40)
+    plants = [(15 * 16 + 9, 5000, -2000), (15 * 16 + 3, 1500, 800)]
+    plants += [(36 * 16 + 4, 3000, 1000), (4 * 16 + 11, 4200, -600)]
+    plants += [(8 * 16 + 7, 4500, 0), (40 * 16 + 2, 1200, 300)]
+    plants += [(61 * 16 + 14, 3500, 3500), (29 * 16 + 0, 2600, -2600)]
+    plants += [(12 * 16 + 5, 3300, 0), (11 * 16 + 5, 1000, 0), (13 * 16 + 6, 1000, 0)]
+    plants += [(50 * 16 + 1, 2800, 900)]
+    table = [pm.table_entry(enable=0, scale=0xFFF) for _ in range(64)]
+    table[5] = pm.table_entry(set_type=pm.SET_TYPE_A, d=10)
+    table[20] = pm.table_entry(set_type=pm.SET_TYPE_A, d=16)
+    table[40] = pm.table_entry(set_type=pm.SET_TYPE_A, d=32)
+    table[8] = pm.table_entry(set_type=pm.SET_TYPE_A, d=32)
+    table[45] = pm.table_entry(set_type=pm.SET_TYPE_A, d=48)
+    table[12] = pm.table_entry(set_type=pm.SET_TYPE_A, d=0)
+    table[13] = pm.table_entry(set_type=pm.SET_TYPE_A, d=1)
+    table[11] = pm.table_entry(set_type=pm.SET_TYPE_A, d=63)
+    table[50] = pm.table_entry(set_type=0, d=16, mask=31)
+    table[29] = pm.table_entry(set_type=2, d=32, mask=5)
+    table[61] = pm.table_entry(set_type=3, d=48, mask=17)
+    table[0] = pm.table_entry(set_type=pm.SET_TYPE_A, d=32, reserved=3)
+    occ = Occasion('C1 and d = 0, 1, 16, 32, 48, 63; set codes 0, 2, 3 unrestricted', cfg, 0x5EED0001, 4,
+                   plants, table, rpt=RPT_RANDOM, thr=THR_RANDOM)
+    for s in (5, 20, 40, 8, 45, 12, 13, 11, 50, 29, 61, 0):
+        fields = pm.decode_entry(occ.table[s])
+        fields['scale'] = 0
+        occ.table[s] = pm.table_entry(**fields)
+    result = reference(occ)
+    assert result.peak_offset[5] != 9 and result.peak_value[15] > result.peak_value[5]
+    floor = result.noise_floor
+    for s in range(64):
+        fields = pm.decode_entry(occ.table[s])
+        if not fields['enable']:
+            continue
+        combined = sum(result.energy[w] for w, _ in pm.signature_windows(s, occ.table[s]))
+        fields['scale'] = min(0xFFF, combined * 256 // floor - 1)
+        occ.table[s] = pm.table_entry(**fields)
+    fields = pm.decode_entry(occ.table[40])
+    e40, e8 = result.energy[40], result.energy[8]
+    fields['scale'] = (e40 + e8) * 256 // floor + 1
+    assert (e40 + 2 * e8) * 256 > fields['scale'] * floor
+    occ.table[40] = pm.table_entry(**fields)
+    words = detected(occ)
+    assert words[5]['timing_advance'] == 9
+    assert 40 not in words and 8 in words
+    occasions.append(occ)
+
+    # peak ties: equal raw totals, equal scaled peaks, scaled peak one larger
+    cfg = make_cfg(1, 2, 7, 0, 20)
+    occ = Occasion('peak ties between combined windows, A=1 R=2', cfg, 0x5EED0002, 8, [], None,
+                   rpt=RPT_BURST, thr=THR_RANDOM)
+    occ.plants += [(10 * 16 + 4, 40000, 40000), (15 * 16 + 7, 40000, 40000)]
+    occ.plants += [(55 * 16 + 8, 5000, 0), (57 * 16 + 3, 40000, 40000), (53 * 16 + 12, 40000, 40000)]
+    tie_plant(occ, 24 * 16 + 6, 27, 'tie')
+    above = tie_plant(occ, 45 * 16 + 2, 41, 'above')
+    occ.table = margin_table(rng, [0.5, 0.8, 1.3])
+    occ.table[10] = pm.table_entry(set_type=pm.SET_TYPE_A, d=5, scale=0)
+    occ.table[24] = pm.table_entry(set_type=pm.SET_TYPE_A, d=3, scale=0)
+    occ.table[45] = pm.table_entry(set_type=pm.SET_TYPE_A, d=4, scale=0)
+    occ.table[55] = pm.table_entry(set_type=pm.SET_TYPE_A, d=2, scale=0)
+    words = detected(occ)
+    assert words[10]['timing_advance'] == 4 and words[24]['timing_advance'] == 6
+    assert words[45]['timing_advance'] == above and words[55]['timing_advance'] == 3
+    occasions.append(occ)
+
+    cfg = make_cfg(2, 1, 2, 0, 33)
+    plants = planted_windows(rng, [1, 7, 17, 33, 49, 58], [2000, 3000, 5000])
+    occ = Occasion('random type A table, A=2 R=1', cfg, 0x5EED0003, 7, plants,
+                   margin_table(rng, [0.5, 1.0]), rpt=RPT_READY, thr=THR_SINGLE)
+    fit_scales(occ, rng)
+    occasions.append(occ)
+    return 'combined windows for Doppler offsets and the peak choice', occasions
+
+
+def run_saturate():
+    rng = random.Random(303)
+    occasions = []
+
+    cfg = make_cfg(2, 1, 0, 0, 31)
+    table = [pm.table_entry(enable=0) for _ in range(64)]
+    limits = [(pm.SET_TYPE_A, 16, 0x2FF), (pm.SET_TYPE_A, 16, 0x300), (0, 0, 0xFF), (0, 0, 0x100),
+              (pm.SET_TYPE_A, 32, 0x1FF), (pm.SET_TYPE_A, 32, 0x200), (pm.SET_TYPE_A, 0, 0xFF),
+              (pm.SET_TYPE_A, 0, 0x100), (3, 32, 0xFF), (2, 16, 0x100), (pm.SET_TYPE_A, 48, 0x2FF),
+              (pm.SET_TYPE_A, 48, 0x300)]
+    for s in range(64):
+        set_type, d, scale = limits[s % len(limits)]
+        table[s] = pm.table_entry(set_type=set_type, d=d, scale=scale, mask=rng.randrange(32))
+    occ = Occasion('full-scale input, all energies and the floor saturated', cfg, 0x5A7A0001, 0, [], table,
+                   rpt=RPT_RANDOM, thr=THR_RANDOM)
+    result = reference(occ)
+    assert all(e == pm.ENERGY_MAX for e in result.energy) and result.noise_floor == pm.ENERGY_MAX
+    assert [pm.decode_word(w)['signature'] for w in result.detections] == list(range(0, 64, 2))
+    occasions.append(occ)
+
+    # C3: accumulated peaks above 24 bits, scaled by ceil(log2 P) = 2 for P = 3
+    cfg = make_cfg(3, 1, 6, 1, 10)
+    occ = Occasion('peak scaling for P = 3, peaks above 2^24', cfg, 0x5A7A0002, 8, [], None,
+                   rpt=RPT_BURST, thr=THR_RANDOM)
+    occ.plants = [(10 * 16 + 3, 25300, 0), (15 * 16 + 12, 26930, 0), (20 * 16 + 9, 14600, 0)]
+    occ.plants += [(16 * w + j, 32767, 32767) for w in (60, 61) for j in range(16)]
+    tie_plant(occ, 30 * 16 + 6, 37, 'tie')
+    above = tie_plant(occ, 50 * 16 + 0, 46, 'above')
+    occ.table = margin_table(rng, [0.6, 1.1])
+    occ.table[10] = pm.table_entry(set_type=pm.SET_TYPE_A, d=5, scale=0)
+    occ.table[20] = pm.table_entry(set_type=pm.SET_TYPE_A, d=40, scale=0)
+    occ.table[30] = pm.table_entry(set_type=pm.SET_TYPE_A, d=7, scale=0)
+    occ.table[50] = pm.table_entry(set_type=pm.SET_TYPE_A, d=4, scale=0)
+    occ.table[61] = pm.table_entry(set_type=pm.SET_TYPE_A, d=1, scale=0)
+    raw10, raw15 = bin_total(occ, 10 * 16 + 3), bin_total(occ, 15 * 16 + 12)
+    assert pm.POWER_MAX < raw10 < raw15 and raw10 & pm.POWER_MAX > raw15 & pm.POWER_MAX
+    result = reference(occ)
+    assert result.energy[60] == pm.ENERGY_MAX and result.energy[61] == pm.ENERGY_MAX
+    words = detected(occ)
+    assert words[10]['timing_advance'] == 12 and words[20]['timing_advance'] == 0
+    assert words[30]['timing_advance'] == 6 and words[50]['timing_advance'] == above
+    assert words[61]['timing_advance'] == 0
+    occasions.append(occ)
+
+    cfg = make_cfg(5, 1, 1, 3, 50)
+    plants = planted_windows(rng, [0, 13, 26, 39, 52, 63], [20000, 32767])
+    occ = Occasion('P = 5, peak shift 3, strong plants', cfg, 0x5A7A0003, 2, plants,
+                   margin_table(rng, [0.5, 1.0]), rpt=RPT_READY, thr=THR_FIXED)
+    fit_scales(occ, rng)
+    occasions.append(occ)
+    # peak shifts 4 and 5: a raw tie broken by scaling and a scaled peak one larger
+    for antennas, repetitions, seed in ((9, 1, 0x5A7A0004), (9, 2, 0x5A7A0005)):
+        cfg = make_cfg(antennas, repetitions, 6, 4, 40)
+        occ = Occasion('peak scaling for P = %d' % (antennas * repetitions), cfg, seed, 8, [], None,
+                       rpt=RPT_RANDOM, thr=THR_RANDOM)
+        tie_plant(occ, 7 * 16 + 5, 19, 'tie')
+        above = tie_plant(occ, 33 * 16 + 14, 21, 'above')
+        occ.table = margin_table(rng, [0.6, 1.1])
+        occ.table[7] = pm.table_entry(set_type=pm.SET_TYPE_A, d=12, scale=0)
+        occ.table[33] = pm.table_entry(set_type=pm.SET_TYPE_A, d=52, scale=0)
+        words = detected(occ)
+        assert words[7]['timing_advance'] == 5 and words[33]['timing_advance'] == above
+        occasions.append(occ)
+
+    return 'saturated energies and peak scaling', occasions
+
+
+def run_framing():
+    rng = random.Random(404)
+    occasions = []
+    cfg2 = make_cfg(2, 1, 1, 1, 30)
+    cfg1 = make_cfg(1, 2, 4, 1, 30)
+    plants = planted_windows(rng, [6, 19, 34, 47, 55], [2500, 4000, 6000])
+
+    def occasion(note, cfg, seed, segments=None):
+        occ = Occasion(note, cfg, seed, 6, plants, margin_table(rng, [0.6, 1.0, 1.3]), segments,
+                       rpt=RPT_RANDOM, inflow=IN_RANDOM, thr=THR_RANDOM)
+        fit_scales(occ, rng)
+        return occ
+
+    tag = pm.profile_tag
+    occasions.append(occasion('baseline, A=2', cfg2, 0xF0000001))
+    occasions.append(occasion('early tlast in profile 1 at beat 300', cfg2, 0xF0000002,
+                              [(0, tag(0, 2), 0, 512, 1), (1, tag(1, 2), 0, 301, 1)]))
+    occasions.append(occasion('baseline after an early tlast', cfg2, 0xF0000003))
+    occasions.append(occasion('C5: tlast on beat 513 of profile 0, two extra beats discarded', cfg2, 0xF0000004,
+                              [(0, tag(0, 2), 0, 514, 1), (1, tag(1, 2), 0, 512, 1)]))
+    occasions.append(occasion('missing tlast in profile 0, discard ends at the next tag', cfg2, 0xF0000005,
+                              [(0, tag(0, 2), 0, 515, 0), (1, tag(1, 2), 0, 512, 1)]))
+    occasions.append(occasion('tag mismatch in profile 1, accumulated as profile 1', cfg2, 0xF0000006,
+                              [(0, tag(0, 2), 0, 512, 1), (1, 0x23, 0, 512, 1)]))
+    occasions.append(occasion('A=1 R=2: tag mismatch in profile 0, missing tlast in the last profile',
+                              cfg1, 0xF0000007, [(0, 0x11, 0, 512, 1), (1, tag(1, 1), 0, 512, 0)]))
+    occasions.append(occasion('early tlast at beat 200 of profile 0 keeps stale bins', cfg1, 0xF0000008,
+                              [(0, tag(0, 1), 0, 201, 1), (1, tag(1, 1), 0, 512, 1)]))
+    occasions.append(occasion('tlast on beat 0 of profile 1', cfg1, 0xF0000009,
+                              [(0, tag(0, 1), 0, 512, 1), (1, tag(1, 1), 0, 1, 1)]))
+    occasions.append(occasion('baseline after the framing errors', cfg2, 0xF000000A))
+
+    # profiles of a few beats rewrite the same rows within the accumulator's pipeline
+    cfg8 = make_cfg(8, 1, 1, 1, 30)
+    lengths = [512, 1, 1, 2, 3, 1, 4, 512]
+    occ = occasion('profiles of 1 to 4 beats back to back, A=8', cfg8, 0xF000000B,
+                   [(k, tag(k, 8), 0, n, 1) for k, n in enumerate(lengths)])
+    occ.inflow = IN_FULL
+    occasions.append(occ)
+    cfg4 = make_cfg(2, 2, 1, 1, 30)
+    lengths = [512, 2, 1, 512]
+    occasions.append(occasion('short profiles with random gaps, A=2 R=2', cfg4, 0xF000000C,
+                              [(k, tag(k, 2), 0, n, 1) for k, n in enumerate(lengths)]))
+    return 'framing errors, each confined to its own occasion', occasions
+
+
+def run_abort():
+    rng = random.Random(505)
+    occasions = []
+    cfg = make_cfg(2, 1, 1, 1, 25)
+    plants = planted_windows(rng, [3, 12, 21, 30, 39, 48, 57], [3000, 5000])
+
+    def occasion(note, seed, segments=None, **controls):
+        occ = Occasion(note, cfg, seed, 6, plants, margin_table(rng, [0.6, 1.0]), segments, **controls)
+        fit_scales(occ, rng, 0.8)
+        return occ
+
+    tag = pm.profile_tag
+    occasions.append(occasion('abort in accumulate at profile 1 beat 188, tag mismatch before it', 0xAB000001,
+                              [(0, 0x05, 0, 512, 1), (1, tag(1, 2), 0, 512, 1)],
+                              abort=(ABORT_ACCUM, 700), options=OPT_IDLE_ABORT, gap=12,
+                              rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('complete occasion after an abort', 0xAB000002, rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('abort in the window pass', 0xAB000003, abort=(ABORT_WINDOW, 60),
+                              rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('C6: abort in detection after 2 words, early tlast before it', 0xAB000004,
+                              [(0, tag(0, 2), 0, 512, 1), (1, tag(1, 2), 0, 400, 1)],
+                              abort=(ABORT_DETECT, 2), rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('abort in the cycle after the arm', 0xAB000005, abort=(ABORT_ACCUM, 0),
+                              thr=THR_RANDOM))
+    occasions.append(occasion('abort in detection after 7 words, table at full speed', 0xAB000006,
+                              abort=(ABORT_DETECT, 7), rpt=RPT_READY, thr=THR_SINGLE))
+    occasions.append(occasion('complete occasion, arm strobes while busy and at the end', 0xAB000007,
+                              options=OPT_IDLE_ABORT | OPT_BUSY_ARM | OPT_ARM_AT_END, gap=5,
+                              rpt=RPT_BURST, thr=THR_RANDOM))
+    occasions.append(occasion('abort while table request 10 is accepted', 0xAB000008,
+                              abort=(ABORT_REQUEST, 9), rpt=RPT_READY, thr=THR_SINGLE))
+    occasions.append(occasion('abort while table request 1 is accepted', 0xAB000009,
+                              abort=(ABORT_REQUEST, 0), rpt=RPT_RANDOM, thr=THR_FIXED))
+
+    # aborts in the last cycles before detection, timed from the previous occasion
+    cfg1 = make_cfg(1, 1, 1, 1, 25)
+    for late in range(1, 9):
+        occ = Occasion('abort %d cycles before the first table request' % late, cfg1, 0xAB000100 + late, 6,
+                       plants, margin_table(rng, [0.6, 1.0]), abort=(ABORT_LATE, late), thr=THR_RANDOM)
+        fit_scales(occ, rng, 0.8)
+        occasions.append(occ)
+    occ = Occasion('complete occasion after the late aborts', cfg1, 0xAB000200, 6, plants,
+                   margin_table(rng, [0.6, 1.0]), rpt=RPT_RANDOM, thr=THR_RANDOM)
+    fit_scales(occ, rng, 0.8)
+    occasions.append(occ)
+    for occ in occasions:
+        if occ.abort[0] in (ABORT_DETECT, ABORT_REQUEST):
+            assert detection_count(occ) > occ.abort[1] + 6
+    return 'abort in every phase and the occasions after it', occasions
+
+
+def run_stalls():
+    rng = random.Random(606)
+    occasions = []
+    cfg = make_cfg(2, 2, 2, 2, 45)
+    plants = planted_windows(rng, [2, 11, 25, 38, 44, 59], [2500, 4500, 7000])
+    for index, (rpt, inflow) in enumerate([(RPT_BURST, IN_RANDOM), (RPT_RANDOM, IN_BURST),
+                                           (RPT_BURST, IN_BURST)]):
+        occ = Occasion('random stalls %d' % index, cfg, 0x57A10000 + index, 5, plants,
+                       margin_table(rng, [0.5, 0.9, 1.4]), rpt=rpt, inflow=inflow, thr=THR_RANDOM,
+                       options=OPT_BUSY_ARM)
+        fit_scales(occ, rng, 0.9)
+        occasions.append(occ)
+    return 'random back-pressure on every interface', occasions
+
+
+def run_reset():
+    rng = random.Random(707)
+    occasions = []
+    plants = planted_windows(rng, [4, 18, 27, 36, 52], [3000, 5000])
+
+    def occasion(note, cfg, seed, **controls):
+        occ = Occasion(note, cfg, seed, 5, plants, margin_table(rng, [0.6, 1.0]), **controls)
+        fit_scales(occ, rng, 0.8)
+        return occ
+
+    cfg2 = make_cfg(2, 1, 2, 1, 12)
+    cfg1 = make_cfg(1, 1, 1, 0, 54)
+    occasions.append(occasion('reset in accumulate after 600 beats', cfg2, 0x2E5E0001,
+                              reset=(RESET_ACCUM, 600), inflow=IN_RANDOM))
+    occasions.append(occasion('arm and first beat in the first cycle out of reset', cfg1, 0x2E5E0002,
+                              rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('reset in detection after 3 words', cfg2, 0x2E5E0003,
+                              reset=(RESET_DETECT, 3), rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('complete occasion after a reset in detection', cfg1, 0x2E5E0004,
+                              thr=THR_RANDOM))
+    occasions.append(occasion('reset in the window pass', cfg2, 0x2E5E0005, reset=(RESET_WINDOW, 100)))
+    occasions.append(occasion('complete occasion after a reset in the window pass', cfg2, 0x2E5E0006,
+                              rpt=RPT_BURST, thr=THR_RANDOM))
+    # resets in the last cycles before detection, each followed by a complete occasion
+    for late in range(1, 17):
+        occasions.append(Occasion('reset %d cycles before the first table request' % late, cfg1, 0x2E5E0100 + late,
+                                  5, plants, occasions[-1].table, [(0, 0, 0, 1, 1)], reset=(RESET_LATE, late),
+                                  thr=THR_RANDOM))
+        occasions.append(occasion('complete occasion after a late reset', cfg1, 0x2E5E0200 + late,
+                                  rpt=RPT_RANDOM, thr=THR_RANDOM))
+    for occ in occasions:
+        if occ.reset[0] == RESET_DETECT:
+            assert detection_count(occ) > occ.reset[1] + 6
+    return 'reset at its minimum length in the middle of traffic', occasions
+
+
+def run_small():
+    rng = random.Random(808)
+    occasions = []
+    plants = planted_windows(rng, [0, 9, 31, 32, 63], [4000, 8000])
+
+    def occasion(note, cfg, seed, margins=(0.6, 1.0, 1.4), rate=0.7, **controls):
+        table = [pm.table_entry(enable=int(rng.random() < 0.85), set_type=rng.choice([0, 2, 3]),
+                                d=rng.randrange(64), mask=rng.randrange(32), reserved=rng.randrange(4))
+                 for _ in range(64)]
+        occ = Occasion(note, cfg, seed, 4, plants, table, **controls)
+        fit_scales(occ, rng, rate)
+        return occ
+
+    occasions.append(occasion('rank 0', make_cfg(1, 1, 0, 0, 0), 0x50000001, thr=THR_RANDOM))
+    occasions.append(occasion('rank 63', make_cfg(1, 1, 0, 1, 63), 0x50000002, thr=THR_SINGLE))
+    occasions.append(occasion('rank 100 taken as 63', make_cfg(1, 1, 3, 0, 100), 0x50000003, thr=THR_RANDOM,
+                              rpt=RPT_RANDOM))
+    occasions.append(occasion('rank 127, arm strobe when the summary leaves', make_cfg(1, 1, 1, 2, 127),
+                              0x50000004, options=OPT_ARM_AT_END, rpt=RPT_RANDOM))
+    occasions.append(occasion('rank 64 taken as 63', make_cfg(1, 1, 2, 2, 64), 0x50000005))
+
+    occ = Occasion('input and window shift 15, zero floor', make_cfg(1, 1, 15, 15, 7), 0x50000006, 4,
+                   [(5 * 16 + 1, 32767, 32767), (40 * 16 + 8, 32767, -32768)] +
+                   [(16 * 50 + j, 32767, 32767) for j in range(16)],
+                   [pm.table_entry(scale=rng.choice([0, 1, 0xFFF]), set_type=rng.choice([0, 2, 3]), d=rng.randrange(64))
+                    for _ in range(64)], thr=THR_RANDOM)
+    result = reference(occ)
+    assert result.noise_floor == 0
+    assert [pm.decode_word(w)['signature'] for w in result.detections] == [5, 40, 50]
+    occasions.append(occ)
+
+    occ = Occasion('every signature detected', make_cfg(1, 1, 4, 0, 5), 0x50000007, 3, plants,
+                   [pm.table_entry(set_type=0, scale=0, d=rng.randrange(64)) for _ in range(64)],
+                   rpt=RPT_BURST, thr=THR_RANDOM)
+    assert detection_count(occ) == 64
+    occasions.append(occ)
+
+    occ = Occasion('every signature disabled', make_cfg(1, 1, 4, 0, 5), 0x50000008, 3, plants,
+                   [pm.table_entry(enable=0, set_type=1, d=3, scale=0) for _ in range(64)], thr=THR_RANDOM)
+    occasions.append(occ)
+    occasions.append(occasion('rank 63 with the table at full speed', make_cfg(1, 1, 0, 0, 63), 0x50000009,
+                              thr=THR_FIXED, rpt=RPT_READY))
+
+    # window energies in a chosen order, about 20,000 apart, so the floor shows every sorter entry
+    shuffled = list(range(64))
+    rng.shuffle(shuffled)
+    for index, (name, order) in enumerate([('rising', list(range(64))), ('shuffled', shuffled)]):
+        seed = 0x50000100 + index
+        plants = [(16 * w + rng.randrange(16), 1024 + 8 * position, 0) for position, w in enumerate(order)]
+        occ = Occasion('sorter, %s energies, rank 0' % name, make_cfg(1, 1, 0, 0, 0), seed, 15, plants,
+                       margin_table(rng, [0.6, 1.0]), thr=THR_SINGLE)
+        fit_scales(occ, rng)
+        result = reference(occ)
+        assert sorted(result.noise) == [result.noise[w] for w in order]
+        occasions.append(occ)
+        table = occ.table
+
+        # thresholds that the floor crosses at ranks 4, 12, ..., 60
+        table = [pm.table_entry(enable=0, scale=rng.randrange(4096)) for _ in range(64)]
+        for crossing in range(4, 64, 8):
+            s = rng.randrange(64)
+            set_type = rng.choice([0, 1])
+            entry = pm.table_entry(set_type=set_type, d=rng.randrange(1, 64))
+            combined = sum(result.energy[w] for w, _ in pm.signature_windows(s, entry))
+            floor = result.noise[order[crossing]]
+            table[s] = pm.table_entry(set_type=set_type, d=pm.decode_entry(entry)['d'],
+                                      scale=min(0xFFF, combined * 256 // floor))
+
+        # a profile of one beat keeps every other bin, so each rank is read from the same energies
+        for rank in range(1, 64):
+            occasions.append(Occasion('sorter, %s energies, rank %d' % (name, rank), make_cfg(1, 1, 0, 0, rank),
+                                      seed, 15, plants, table, [(0, 0, 0, 1, 1)],
+                                      rpt=RPT_RANDOM if rank % 3 == 0 else RPT_READY, thr=THR_SINGLE))
+    occasions.append(occasion('sorter, falling energies, rank 14', make_cfg(1, 1, 0, 0, 14), 0x50000200))
+    return 'A=1 R=1 occasions back to back, noise rank extremes', occasions
+
+
+RUNS = {
+    'workload': run_workload,
+    'doppler': run_doppler,
+    'saturate': run_saturate,
+    'framing': run_framing,
+    'abort': run_abort,
+    'stalls': run_stalls,
+    'reset': run_reset,
+    'small': run_small,
+}
+
+
+# ----------------------------------------------------------------------------
+# Expected results and file writer
+# ----------------------------------------------------------------------------
+def evaluate(partition, occ):
+    """Accepted beat count, expected words and framing events of one occasion."""
+    beats = presented_beats(occ)
+    count = accepted_prefix(beats, occ.cfg)
+    beats = beats[:count]
+    mode, param = occ.abort
+    reset_mode, reset_param = occ.reset
+
+    if reset_mode in (RESET_ACCUM, RESET_WINDOW, RESET_LATE):
+        partition.reset()
+        return count, [], 0
+    if reset_mode == RESET_DETECT:
+        result = partition.run(beats, occ.cfg, occ.table)
+        partition.reset()
+        return count, result.detections, 0
+
+    if mode == ABORT_ACCUM:
+        result = partition.run(beats, occ.cfg, occ.table, ('accum', param))
+    elif mode == ABORT_WINDOW:
+        result = partition.run(beats, occ.cfg, occ.table, ('window',))
+    elif mode in (ABORT_DETECT, ABORT_REQUEST, ABORT_LATE):
+        result = partition.run(beats, occ.cfg, occ.table)
+        words = result.detections + [pm.summary_word(len(result.detections), result.flags | pm.FLAG_ABORTED,
+                                                     result.noise_floor)]
+        return count, words, result.error_events
+    else:
+        result = partition.run(beats, occ.cfg, occ.table)
+    return count, result.words, result.error_events
+
+
+def render(name, description, occasions):
+    partition = pm.Partition()
+    previous = None
+    lines = ['// occ_%s.hex  generated by model/gen_cases.py, do not edit' % name,
+             '// %s' % description,
+             '%016x // magic' % MAGIC,
+             '%016x // format' % FORMAT,
+             '%016x // occasions' % len(occasions)]
+    for index, occ in enumerate(occasions):
+        count, words, events = evaluate(partition, occ)
+        reuse = previous is not None and occ.table == previous.table and occ.plants == previous.plants
+        previous = occ
+        options = occ.options | (OPT_REUSE if reuse else 0)
+        lines.append('// occasion %d: %s' % (index, occ.note))
+        header = [
+            (pm.cfg_register(occ.cfg), 'cfg'),
+            (occ.seed, 'seed'),
+            (occ.noise_shift, 'noise shift'),
+            (len(occ.plants), 'plants'),
+            (len(occ.segments), 'segments'),
+            (count, 'accepted beats'),
+            (len(words), 'expected words'),
+            (events, 'framing error events'),
+            (occ.abort[0], 'abort mode'),
+            (occ.abort[1], 'abort parameter'),
+            (occ.reset[0], 'reset mode'),
+            (occ.reset[1], 'reset parameter'),
+            (occ.rpt, 'report ready mode'),
+            (occ.inflow, 'input valid mode'),
+            (occ.thr, 'table mode'),
+            (options, 'options'),
+            (occ.gap, 'idle cycles before the arm'),
+            (occ.dest, 'destination'),
+        ]
+        for value, label in header:
+            lines.append('%016x // %s' % (value, label) if index == 0 else '%016x' % value)
+        if not reuse:
+            lines.append('// table')
+            lines += ['%016x' % entry for entry in occ.table]
+            lines.append('// plants')
+            for n, ai, aq in occ.plants:
+                lines.append('%016x' % (((n & 0xFFFF) << 48) | ((ai & 0xFFFFFF) << 24) | (aq & 0xFFFFFF)))
+        lines.append('// segments')
+        for k, tag, first, length, tlast in occ.segments:
+            lines.append('%016x' % (((tlast & 1) << 56) | ((length & 0xFFFF) << 40) | ((first & 0xFFFF) << 24)
+                                    | ((tag & 0x3F) << 8) | (k & 0xFF)))
+        lines.append('// expected words')
+        lines += ['%016x' % word for word in words]
+    return '\n'.join(lines) + '\n'
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the case files of the partition testbench.')
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument('--out', default=os.path.join(root, 'tests', 'cases'), help='output directory')
+    parser.add_argument('--check', action='store_true', help='compare with the files instead of writing them')
+    parser.add_argument('runs', nargs='*', default=sorted(RUNS), help='runs to write (default all)')
+    args = parser.parse_args()
+
+    stale = []
+    for name in args.runs:
+        description, occasions = RUNS[name]()
+        text = render(name, description, occasions)
+        path = os.path.join(args.out, 'occ_%s.hex' % name)
+        if args.check:
+            with open(path) as handle:
+                if handle.read() != text:
+                    stale.append(path)
+            continue
+        with open(path, 'w') as handle:
+            handle.write(text)
+        print('wrote %s (%d occasions)' % (path, len(occasions)))
+    if stale:
+        print('out of date: %s' % ' '.join(stale))
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
