@@ -1,0 +1,116 @@
+// ----------------------------------------------------------------------------
+// occ_report.sv  Report word buffer and summary word
+// ----------------------------------------------------------------------------
+module occ_report (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        word_valid,
+  input  logic [43:0] word_data,
+  input  logic        summary_request,
+  input  logic [5:0]  summary_flags,
+  input  logic [27:0] summary_floor,
+  output logic        summary_at_port,
+  output logic        word_sent,
+  output logic        summary_sent,
+  output logic [43:0] rpt_tdata,
+  output logic        rpt_tlast,
+  output logic        rpt_tvalid,
+  input  logic        rpt_tready
+);
+
+  // --------------------------------------------------------------------------
+  // Push side
+  // --------------------------------------------------------------------------
+  logic [6:0]       detections;
+  logic             summary_queued;
+  logic [1:0]       queue_count;
+  logic [2:0][44:0] queue_data;
+  logic             summary_push;
+  logic             push;
+  logic [44:0]      push_data;
+  logic             full;
+
+  // The output register and three queue entries hold four words.
+  assign full         = rpt_tvalid && (queue_count == 2'd3);
+  assign summary_push = summary_request && !summary_queued && !word_valid && !full;
+  assign push         = word_valid || summary_push;
+  assign push_data    = word_valid ? {1'b0, word_data}
+                                   : {1'b1, 3'b111, detections, summary_flags, summary_floor};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      detections     <= '0;
+      summary_queued <= 1'b0;
+    end else begin
+      detections     <= detections + {6'd0, word_valid};
+      summary_queued <= summary_queued || summary_push;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next state for both outcomes at the port
+  // --------------------------------------------------------------------------
+  // rpt_tready only selects between the two precomputed outcomes, which keeps
+  // its path to every register at two cells.
+  logic             load;
+  logic             valid_if_load;
+  logic [44:0]      output_if_load;
+  logic [2:0][44:0] queue_if_load;
+  logic [1:0]       count_if_load;
+  logic [2:0][44:0] queue_if_hold;
+  logic [1:0]       count_if_hold;
+
+  assign load = !rpt_tvalid || rpt_tready;
+
+  // Output register takes the queue head, or the new word when the queue is empty
+  assign valid_if_load  = (queue_count != 2'd0) || push;
+  assign output_if_load = (queue_count != 2'd0) ? queue_data[0] : push_data;
+  assign count_if_load  = (queue_count != 2'd0) ? queue_count - 2'd1 + {1'b0, push} : 2'd0;
+  assign count_if_hold  = queue_count + {1'b0, push};
+
+  // The queue moves down on a load, and a new word goes behind the last entry
+  for (genvar entry = 0; entry < 3; entry++) begin : g_entry
+    if (entry < 2) begin : g_shift
+      assign queue_if_load[entry] = (push && (queue_count == 2'(entry + 1))) ? push_data : queue_data[entry+1];
+    end else begin : g_top
+      assign queue_if_load[entry] = (push && (queue_count == 2'(entry + 1))) ? push_data : queue_data[entry];
+    end
+    assign queue_if_hold[entry] = (push && (queue_count == 2'(entry))) ? push_data : queue_data[entry];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpt_tvalid  <= 1'b0;
+      rpt_tlast   <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      rpt_tvalid  <= load ? valid_if_load : 1'b1;
+      rpt_tlast   <= load ? output_if_load[44] : rpt_tlast;
+      queue_count <= load ? count_if_load : count_if_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      rpt_tdata <= output_if_load[43:0];
+    end
+    queue_data <= load ? queue_if_load : queue_if_hold;
+  end
+
+  // --------------------------------------------------------------------------
+  // Accepted words
+  // --------------------------------------------------------------------------
+  assign summary_at_port = rpt_tvalid && rpt_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_sent    <= 1'b0;
+      summary_sent <= 1'b0;
+    end else begin
+      word_sent    <= rpt_tvalid && !rpt_tlast && rpt_tready;
+      summary_sent <= rpt_tvalid && rpt_tlast && rpt_tready;
+    end
+  end
+
+endmodule
