@@ -1,0 +1,48 @@
+// ----------------------------------------------------------------------------
+// top_reset.sv  Reset synchronizers and core reset stage
+// ----------------------------------------------------------------------------
+module top_reset (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic pclk,
+  input  logic presetn,
+
+  output logic top_rst_n,
+  output logic apb_rst_n,
+  output logic core_ready
+);
+
+  logic core_sync_n;
+
+  // --------------------------------------------------------------------------
+  // Core clock
+  // --------------------------------------------------------------------------
+  lib_reset_sync u_core_sync (
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .sync_rst_n (core_sync_n)
+  );
+
+  always_ff @(posedge clk) begin
+    top_rst_n <= core_sync_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // APB clock
+  // --------------------------------------------------------------------------
+  lib_reset_sync u_apb_sync (
+    .clk        (pclk),
+    .arst_n     (presetn),
+    .sync_rst_n (apb_rst_n)
+  );
+
+  // The core reset seen from pclk. It falls with rst_n and rises two pclk
+  // cycles after it. A request raised by then waits on the core side until
+  // the core leaves reset, so the bridge needs no state from clk here.
+  lib_reset_sync u_ready_sync (
+    .clk        (pclk),
+    .arst_n     (rst_n),
+    .sync_rst_n (core_ready)
+  );
+
+endmodule
