@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# prach_occ.toml  Sign-off configuration of the occasion partition
+# ----------------------------------------------------------------------------
+include = "signoff/prach_occ.limits.toml"
+name    = "prach_occ-$variant"
+design  = "designs/prach_occ.json"
+
+[vars]
+variant = "a"
+
+[files]
+synth = "build/prach_occ/$variant/1_synth.v"
+odb   = "build/prach_occ/$variant/6_final.odb"
+gds   = "build/prach_occ/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/prach_occ_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/prach_occ_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
