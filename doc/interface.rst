@@ -44,6 +44,8 @@ Port                Dir  Width  Clock   Meaning
 ``scan_out``        out  18     both    Chain outputs, numbered as ``scan_in``
 ==================  ===  =====  ======  ==================================================================
 
+The ``pclk`` period must be at least twice the ``clk`` period.
+
 2 Ports of prach_occ
 ====================
 
@@ -55,12 +57,12 @@ cells of its pin.
 Port                   Dir  Width  Clock   Meaning
 =====================  ===  =====  ======  ====================================================================
 ``clk``                in   1              Core clock
-``rst_n``              in   1      clk     Synchronous reset, active low, registered once inside
+``rst_n``              in   1      clk     Synchronous reset, active low, registered once inside (section 9.1)
 ``in_tdata``           in   64     clk     Sample beat (section 3.1)
 ``in_tuser``           in   8      clk     As ``smpN_tuser``. Bits 7:6 are ignored
 ``in_tlast``           in   1      clk     Last beat of a profile
 ``in_tvalid``          in   1      clk     Beat valid
-``in_tready``          out  1      clk     High in the accumulate phase only
+``in_tready``          out  1      clk     High in the accumulate phase (section 7)
 ``cfg_antennas``       in   4      clk     Antennas - 1
 ``cfg_repetitions``    in   2      clk     Repetitions - 1
 ``cfg_input_shift``    in   4      clk     Right shift of the bin power
@@ -77,9 +79,9 @@ Port                   Dir  Width  Clock   Meaning
 ``rpt_tlast``          out  1      clk     High with the summary word
 ``rpt_tvalid``         out  1      clk     Word valid
 ``rpt_tready``         in   1      clk     Word accepted when high with ``rpt_tvalid``
-``sts_busy``           out  1      clk     High from the cycle after an accepted arm until the summary word is accepted
-``sts_done``           out  1      clk     One-cycle pulse after the summary word is accepted
-``sts_error``          out  1      clk     One-cycle pulse for each beat with a framing error
+``sts_busy``           out  1      clk     High from the cycle after an accepted arm through the cycle in which the summary word is accepted
+``sts_done``           out  1      clk     One-cycle pulse in the cycle after the summary word is accepted
+``sts_error``          out  1      clk     One-cycle pulse for each framing error (section 3.3)
 ``scan_en``            in   1      clk     Scan shift enable, also the clock gates' test enable
 ``scan_in``            in   4      clk     Chain inputs
 ``scan_out``           out  4      clk     Chain outputs
@@ -147,14 +149,15 @@ P - 1) counts the profiles of the occasion since the arm.
   that carry the ended profile's tag are then discarded, up to and including the
   first of them with ``tlast``. Discarded beats are accepted but not counted. A
   beat with another tag ends the discard and starts the next profile.
-* The occasion is complete at the end of profile P - 1. No discard follows the
-  last profile in the partition. The sample port of the top discards those
-  beats instead.
+* The occasion is complete at the end of profile P - 1. The partition applies
+  no discard after it. The sample port of the top drops that tail instead.
 
-Each beat at which one or more errors are found raises one ``sts_error``
-pulse, and each error sets its flag in the summary word. The top counts further
-errors of its own. Each error of the table below sets the framing bit of the
-partition in IRQ_STATUS and adds one to its count in COUNT_p.
+Each error sets its flag in the summary word and raises one ``sts_error``
+pulse, at the earliest two cycles after the beat that shows it. Two errors on
+one beat (a tag mismatch on a one-beat profile with ``tlast``) give pulses in
+consecutive cycles. The top counts further errors of its own. Each error of the
+table below sets the framing bit of the partition in IRQ_STATUS and adds one to
+its count in COUNT_p.
 
 =====================  ==========  ===========================================================
 Error                  Found by    Event
@@ -162,11 +165,10 @@ Error                  Found by    Event
 Tag mismatch           partition   A profile starts with a tag other than the expected one
 Early tlast            partition   ``tlast`` before the 512th beat
 Missing tlast          partition   512th beat without ``tlast``
-Stray profile          top         A profile starts on a port with no grant, with a tag other than repetition 0 and antenna 0. It is discarded
-Abort discard          top         A held partition is aborted, and its port discards to the end of the profile
+Stray profile          top         A profile starts on a port with no grant, with a tag other than repetition 0 and antenna 0. Counted at its first beat for the destination ``tuser[7:6]``
+Abort discard          top         A held partition is aborted, and its port discards to the end of the current or next profile
 =====================  ==========  ===========================================================
 
-Error events of one partition that fall in the same cycle are each counted.
 The grant and discard rules of the top are given in the specification,
 section 3.1.
 
@@ -198,11 +200,14 @@ The ``rpt_`` port of the partition follows the same rules for its 44-bit word.
 The partition reads the threshold and zone table through its ``thr_`` port.
 A request is accepted at a rising edge at which ``thr_req`` and ``thr_ready``
 are both high. ``thr_req`` and ``thr_addr`` stay unchanged until the request is
-accepted, also through an abort. Each accepted request gets exactly one
-response, a cycle with ``thr_rvalid`` high and the entry on ``thr_rdata``.
-Responses come in request order, at least one cycle after acceptance, with a
-latency that is not fixed. The partition keeps at most two requests in flight.
-Responses that arrive after an abort are dropped.
+accepted or an abort withdraws it, so ``thr_req`` can fall without
+``thr_ready``. Each accepted request gets exactly one response, a cycle with
+``thr_rvalid`` high and the entry on ``thr_rdata``. Responses come in request
+order, at least one cycle after acceptance, with a latency that is not fixed.
+The partition keeps at most two requests in flight. Responses that arrive
+after an abort are dropped, and the summary word of an aborted occasion waits
+until every response in flight has returned, so none reaches the next
+occasion.
 
 6 APB and registers
 ===================
@@ -211,16 +216,18 @@ Responses that arrive after an abort are dropped.
 -------------
 
 The APB port follows the AMBA 3 protocol with ``pready`` and ``pslverr``. A
-transfer completes in an access-phase cycle with ``pready`` high. The number
-of wait states is not fixed, since each transfer crosses to ``clk`` and back.
-A write has taken effect in the core when ``pready`` rises, so a following
-read returns its result.
+transfer completes in an access-phase cycle with ``pready`` high, and
+``pready`` stays high until a cycle with ``penable`` high has completed the
+transfer. Because each transfer crosses to ``clk`` and back, a register
+transfer takes 5 or 6 ``pclk`` cycles including the setup cycle and a table
+transfer 6, at the nominal clocks. A write has taken effect in the core when
+``pready`` rises, so a following read returns its result.
 
-``pslverr`` is raised only for a transfer whose access phase meets the core in
-reset (section 9). Such a transfer completes with at most one wait state, a
-read returns 0 and a write is dropped. A read of an unmapped address returns 0,
-a write to it or to a read-only register is ignored, and neither raises
-``pslverr``. ``paddr[1:0]`` is ignored.
+``pslverr`` is raised only for a transfer that finds the core in reset
+(section 9). Such a transfer completes with one wait state, and a read returns
+0. Its write takes effect only if it reached the core before the reset. A read of an unmapped address returns 0, a write to it
+or to a read-only register is ignored, and neither raises ``pslverr``.
+``paddr[1:0]`` is ignored, and ``pwdata[31:28]`` is not used.
 
 6.2 Register map
 ----------------
@@ -266,12 +273,17 @@ The bits of STATUS, IRQ_STATUS and COUNT_p have the following meaning.
 ====================  ========================================================================
 Field                 Meaning
 ====================  ========================================================================
-busy                  The partition's ``sts_busy``, high from an accepted arm until its summary word enters the report merger
+busy                  The partition's ``sts_busy``, or an arm that the partition does not yet show as busy
 held                  A sample port holds the partition's grant
-done                  Set when the partition's summary word enters the report merger. The word can still be on its way to ``rpt_tdata``
+done                  Set when the partition's summary word is written into the merger FIFO. The word can still be on its way to ``rpt_tdata``
 framing error         Set by any error of the table in section 3.3
-occasions completed   Counts summary words that enter the merger, aborted occasions included
+occasions completed   Counts summary words written into the merger FIFO, aborted occasions included
 ====================  ========================================================================
+
+LAST_p is updated as the summary word is written into the merger FIFO, in the
+same cycle as done and the occasion count. The framing-error count adds every
+``sts_error`` pulse of the partition, every stray profile and every abort of
+the held partition, each event of a cycle counted.
 
 ``irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
 both set. It is driven from a ``pclk`` flop and follows the registers a few
@@ -282,12 +294,13 @@ both set. It is driven from a ``pclk`` flop and follows the registers a few
 
 After power-up software writes all 64 table entries, since the table is not
 reset. For each occasion it writes CFG_p and then arms the partition through
-CONTROL. An arm of an idle partition copies CFG_p to the active configuration
-and pulses ``cfg_arm``. The partition raises ``sts_busy`` and ``in_tready`` in
-the next cycle and accepts the beats of the occasion, with ``in_tready`` high
-in all cycles of the accumulate phase. It takes no beat after the occasion's
-last one. The partition can be armed again once its summary word has been
-accepted.
+CONTROL. The top forwards an arm only while the partition's STATUS busy bit
+is 0. The arm then copies CFG_p to the active configuration and pulses
+``cfg_arm``. For a ``cfg_arm`` strobe in cycle a the partition raises
+``sts_busy`` and ``in_tready`` in cycle a + 1. ``in_tready`` stays high through the accumulate phase and may stay high
+for up to two cycles after the occasion's last beat has been accepted. A beat
+accepted after the last one is not counted. The partition can be armed again
+from the cycle after its summary word has been accepted.
 
 The outcome of arm and abort in each state is listed below, for a write to
 CONTROL at the top or a strobe at the partition.
@@ -297,29 +310,30 @@ CONTROL at the top or a strobe at the partition.
 +====================================+====================================================================+
 | Arm of an idle partition           | Taken as above                                                     |
 +------------------------------------+--------------------------------------------------------------------+
-| Arm of a busy partition            | Ignored, without an error                                          |
+| Arm of a busy partition            | Ignored, without an error. At the partition this includes the      |
+|                                    | cycle in which the summary word is accepted.                       |
 +------------------------------------+--------------------------------------------------------------------+
-| Arm and abort of one partition     | The abort wins and the arm is ignored                              |
-| together                           |                                                                    |
+| Arm and abort of one partition in  | The abort is forwarded and the arm is ignored                      |
+| one CONTROL write                  |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
-| Abort of an idle partition         | Ignored                                                            |
+| Abort of an idle partition         | Ignored at the partition. The top forwards every abort.            |
 +------------------------------------+--------------------------------------------------------------------+
-| Abort of a busy partition          | ``in_tready`` falls in the next cycle. No new table request is     |
-|                                    | made and no new detection word is queued. Words already queued     |
-|                                    | still leave, and responses in flight are dropped. Exactly one      |
-|                                    | summary word follows, with the aborted flag and any framing flags, |
-|                                    | and then the partition is idle.                                    |
+| Abort in cycle a, from the cycle   | ``in_tready`` is low from cycle a + 2 at the latest, and beats     |
+| after an accepted arm to the end   | accepted in cycle a or later are not counted. A table request not  |
+| of detection                       | yet accepted is withdrawn, and no new one is made. Words in the    |
+|                                    | output register by cycle a + 1 still leave, and later detection    |
+|                                    | words are dropped. Exactly one summary word follows, with the      |
+|                                    | aborted flag and any framing flags, once every table response in   |
+|                                    | flight has returned. The partition is then idle.                   |
 +------------------------------------+--------------------------------------------------------------------+
-| Abort after the summary word has   | Ignored, and the occasion ends normally                            |
-| been queued                        |                                                                    |
+| Abort while the summary word is    | Ignored, and the occasion ends normally                            |
+| being sent                         |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
 
-An arm that meets the last busy cycle of a partition is ignored, so software
-arms after it has seen the done bit or a clear busy bit. In an aborted
-occasion the summary word counts the detection words sent before it, and its
-noise floor is 0 if the abort came before the noise floor was computed. At the
-top an abort also releases the partition from its sample port, as given in the
-specification, section 3.1.
+Software arms a partition after it has seen the done bit or a clear busy bit.
+The accumulator contents after an abort are undefined, and profile 0 of the
+next occasion overwrites them. At the top an abort also releases the partition
+from its sample port, as given in the specification, section 3.1.
 
 8 Requests that meet on one resource
 ====================================
@@ -341,8 +355,9 @@ listed below.
 | APB and partitions on the table in | One access a cycle. APB goes first, then the partitions in round   |
 | one cycle                          | robin.                                                             |
 +------------------------------------+--------------------------------------------------------------------+
-| APB write and a partition read of  | The write goes first and the read returns the new value.           |
-| one entry in one cycle             |                                                                    |
+| APB write and a partition read of  | Ordered by the cycle in which each wins the table arbiter. A read  |
+| one entry                          | that wins earlier returns the old value. In one cycle the write    |
+|                                    | goes first and the read returns the new value.                     |
 +------------------------------------+--------------------------------------------------------------------+
 | TABLE write during an occasion     | Each read returns the entry as it stands in the cycle it is        |
 |                                    | served. Software that needs one table for all signatures writes    |
@@ -356,7 +371,7 @@ listed below.
 | Event and write-1-to-clear of one  | The bit stays set.                                                 |
 | IRQ_STATUS bit in one cycle        |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
-| Several framing errors of one      | Each is counted.                                                   |
+| Several framing errors of one      | Each is counted (section 6.3).                                     |
 | partition in one cycle             |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
 
@@ -379,9 +394,10 @@ or fourth ``pclk`` edge after it rises. The bridge then serves any access phase
 (``psel`` and ``penable`` high), including one whose setup phase came during
 the reset.
 
-A partition on its own samples ``rst_n`` at each ``clk`` edge and registers it
-once. It is in reset from the edge after the first one that samples ``rst_n``
-low until the edge after the first one that samples it high.
+A partition on its own registers ``rst_n`` once. It is in reset from the cycle
+after the one in which ``rst_n`` is first sampled low. Its outputs are 0 from
+the second cycle after ``rst_n`` falls through the first cycle after it
+rises.
 
 No port accepts a transfer while the logic behind it is in reset. The ports
 hold the values below during a reset.
@@ -399,8 +415,8 @@ hold the values below during a reset.
 | ``pready``, ``pslverr`` while the APB    | 0                                                            |
 | side is in reset                         |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
-| ``pready``, ``pslverr`` while the core   | 1 in the access phase, which ends the transfer with an error |
-| is in reset                              |                                                              |
+| ``pready``, ``pslverr`` while the core   | 1 after one wait state, which ends the transfer with an      |
+| is in reset                              | error                                                        |
 +------------------------------------------+--------------------------------------------------------------+
 | ``irq``                                  | 0 while the APB side is in reset                             |
 +------------------------------------------+--------------------------------------------------------------+
@@ -424,12 +440,12 @@ The effect of each reset alone is listed below.
 | CFG_p, IRQ_ENABLE, IRQ_STATUS, | 0                                  | Kept                                     |
 | COUNT_p, LAST_p                |                                    |                                          |
 +--------------------------------+------------------------------------+------------------------------------------+
-| Threshold table                | Kept, except an entry whose write  | Kept                                     |
-|                                | was in progress                    |                                          |
+| Threshold table                | Kept                               | Kept                                     |
 +--------------------------------+------------------------------------+------------------------------------------+
-| APB transfer in progress       | Ends with ``pslverr``, and a read  | Abandoned. The core finishes the access  |
-|                                | returns 0                          | and drops its result, so a write that    |
-|                                |                                    | reached the core takes effect.           |
+| APB transfer in progress       | Ends with ``pslverr``, and a read  | Abandoned. The core completes the access |
+|                                | returns 0. A table write that      | but does not acknowledge it, so a write  |
+|                                | reached the core before the reset  | that reached the core takes effect.      |
+|                                | has taken effect.                  |                                          |
 +--------------------------------+------------------------------------+------------------------------------------+
 | ``irq``                        | Falls within a few ``pclk`` cycles | 0, then follows the registers again      |
 +--------------------------------+------------------------------------+------------------------------------------+
@@ -464,4 +480,4 @@ first accepted beat to its summary word on the report stream. This holds with
 all four partitions running at once, as long as each sample port offers a beat
 in each cycle and ``rpt_tready`` stays high. The partition alone meets the same
 bound from its first accepted beat to its summary word accepted on its
-``rpt_`` port.
+``rpt_`` port. The measured figures are given in the specification, section 4.

@@ -39,7 +39,7 @@ Scan shift                         100 MHz on both clocks
 Profile                            1,024 bins in 512 beats of two bins
 Profiles per occasion              1 to 64 (antennas x repetitions)
 Signatures                         64
-Occasion time                      at most 35,000 ``clk`` cycles, about 33,600 by the budget of section 4
+Occasion time                      at most 35,000 ``clk`` cycles, measured figures in section 4
 Sorter depth ``SORT_DEPTH``        64, even values from 32 to 96 allowed
 Macros                             27, of which 24 are in the partitions
 Cells                              about 25,000 per partition and 12,000 at the top, estimate
@@ -65,9 +65,11 @@ Phase       Work
 ==========  ======================================================================
 IDLE        Waits for an arm.
 ACCUM       Adds the P profiles of the occasion into the accumulator, one beat a cycle.
+DRAIN       Lets the last beat leave the input stage and the read-add-write pipeline.
 WINDOW      Reads the accumulator once in bin order, writes window energies and peaks, and inserts noise windows into the sorter.
 NOISE       Registers the noise floor after the last insertion has settled.
 DETECT      Tests the 64 signatures in order and queues a word for each detection.
+ABORT       Entered on an abort in any phase from ACCUM to DETECT. Waits until every table response in flight has returned.
 SUMMARY     Queues the summary word and waits until it has been accepted.
 ==========  ======================================================================
 
@@ -92,9 +94,11 @@ Beat b of a profile goes to bank b[8:7] and row b[6:0] as the word
 writes its power without adding. Each later profile reads the word, adds its
 two powers and writes the sums back, one word a cycle.
 
-The same word is read again only 512 beats later, far beyond the read-add-write
-pipeline of 4 to 6 cycles, which leaves no read-after-write hazard. Read and
-write data are registered beside the macro pins, which keeps the 64-bit read
+A word is normally read again 512 beats later, far beyond the read-add-write
+pipeline of 4 to 6 cycles. After an early ``tlast`` a profile can be as short as
+one beat, so a row can return within 3 beats. Such a read takes the sum that is
+still in flight instead of the macro output, which keeps the result exact. Read
+and write data are registered beside the macro pins, which keeps the 64-bit read
 and write buses of all banks busy in each cycle. In the WINDOW phase the
 accumulator is read once in bin order, one word (two bins) a cycle.
 
@@ -115,8 +119,10 @@ are written to the energy buffer and the peak buffer at address s:
 
 The peak shift is 0 for P = 1, 1 for P = 2, 2 for P = 3 or 4, 3 for P = 5 to 8,
 and so on up to 6 for P = 33 to 64. Each bin is at most P x (2\ :sup:`24` - 1),
-so the scaled value always fits 24 bits, and peaks of different windows stay
-comparable within one occasion.
+so the scaled value fits 24 bits, and peaks of different windows stay
+comparable within one occasion. The buffer keeps the low 24 bits of the scaled
+value. Only stale bins left in profile 0 by an early ``tlast`` can exceed them,
+and that occasion carries the early-tlast flag.
 
 Noise window j (0 to ``SORT_DEPTH`` - 1) covers W bins starting at bin jW, with
 W = 2 x floor(512 / ``SORT_DEPTH``). Bins from ``SORT_DEPTH`` x W upward are
@@ -126,8 +132,9 @@ left out of the noise estimate. The energy of a noise window is normalized to
 * N(j) = min((S(j) x M) >> (12 + ``cfg_window_shift``), 2\ :sup:`28` - 1)
 * M = round(16 x 4096 / W)
 
-The window width follows the sorter depth as shown below. At the planned depth
-of 64 the noise windows are the signature windows and N(j) equals energy(j).
+The window width follows the sorter depth as shown below. For ``SORT_DEPTH``
+from 58 to 64 the width is 16 bins, and the sorter takes the signature window
+energy(j) directly. This equals N(j) with M = 4,096.
 
 ===============  ========  ===========  ======
 ``SORT_DEPTH``   W (bins)  Bins used    M
@@ -241,9 +248,9 @@ follows.
 Bits     Field             Meaning
 =======  ================  ===========================================================
 43:41    code              7 (3'b111), which no detection word uses
-40:34    detections        Number of detection words sent for the occasion
+40:34    detections        Number of detection words sent before the summary word
 33:28    flags             [0] aborted, [1] early tlast, [2] missing tlast, [3] tag mismatch, [5:4] 0
-27:0     noise floor       The registered noise floor, or 0 if an abort came before it was computed
+27:0     noise floor       The registered noise floor, or 0 if an abort came before the detection phase
 =======  ================  ===========================================================
 
 2.10 Widths
@@ -280,7 +287,9 @@ has an input register slice of two beats with ``tready`` from a flop, a framer
 that applies the partition's framing rules, and a grant state. Each partition
 has a register slice at its input. A port forwards to at most one partition at
 a time, and a partition takes beats from at most one port. The destination of a
-beat is its ``tuser[7:6]``.
+beat is its ``tuser[7:6]``. At one beat a cycle a beat reaches the partition's
+``in_`` pins 2 cycles after it is accepted at the sample port, and the first
+beat of an occasion 4 cycles after.
 
 What a port does with the beat at its head depends on its state, as listed
 below. A head beat starts a profile when the port's framer is at beat 0.
@@ -292,37 +301,51 @@ below. A head beat starts a profile when the port's framer is at beat 0.
 | profile with repetition 0 and  | is armed and not held. The port is then granted that           |
 | antenna 0                      | partition.                                                     |
 +--------------------------------+----------------------------------------------------------------+
-| No grant, head beat starts a   | Discards the profile up to its end (tlast or its 512th beat).  |
-| profile with any other tag     | Discarded beats are accepted and not forwarded. One            |
-|                                | stray-profile error is counted for the destination.            |
+| No grant, head beat starts a   | Frames a stray profile as an occasion with P = 1 and discards  |
+| profile with any other tag     | it to its end (``tlast`` or its 512th beat). Discarded beats   |
+|                                | are accepted and not forwarded. One stray-profile error is     |
+|                                | counted at its first beat, for the destination.                |
 +--------------------------------+----------------------------------------------------------------+
-| Granted                        | Forwards the beat to the held partition. The grant closes as   |
-|                                | the occasion's last beat is forwarded.                         |
+| No grant, head beat carries    | Drops the beat, with no error, up to and including one with    |
+| the tag of a profile that      | ``tlast``. A beat with another tag ends the drop and is taken  |
+| ended at its 512th beat        | as a new head beat.                                            |
+| without ``tlast``              |                                                                |
++--------------------------------+----------------------------------------------------------------+
+| Granted                        | Forwards every beat to the held partition, including beats     |
+|                                | that the framers discard after a missing ``tlast``. The grant  |
+|                                | closes as the occasion's last beat is forwarded.               |
 +--------------------------------+----------------------------------------------------------------+
 | Discarding after an abort      | Discards beats up to and including the next beat that ends a   |
-|                                | profile, then has no grant.                                    |
+|                                | profile as the port's framer frames it (``tlast`` or the 512th |
+|                                | beat), then has no grant. Between profiles this is the whole   |
+|                                | next profile.                                                  |
 +--------------------------------+----------------------------------------------------------------+
 
-A partition counts as armed from an arm that it takes until a port is granted
-it or it is aborted. Each arm therefore admits exactly one grant. When several
-ports want the same partition in one cycle, the lowest port number wins and the
-others keep waiting. A waiting head beat stops the whole port, because beats of
-one port leave in order.
+A partition is armed from an accepted arm until a port is granted it or it is
+aborted. It is held from the grant until the grant's last beat or an abort.
+Each arm therefore admits exactly one grant. When several ports want the same
+partition in one cycle, the lowest port number wins and the others keep
+waiting. A waiting head beat stops the whole port, because beats of one port
+leave in order.
 
 While a port holds a partition, its framer counts profile ends with P from the
 partition's active configuration. The grant closes with the occasion's last
-beat, and no beat of a following occasion can enter the slice of the partition.
-All beats of the occasion go to the held partition, whatever their destination
-field. The missing-tlast discard of the framing rules also runs in the framer
-of the port, with or without a grant, and the partition does not receive those
-beats.
+beat, and no beat of a following occasion can enter the slice of the
+partition. All beats of the occasion go to the held partition, whatever their
+destination field. The port forwards the discard tail after a missing
+``tlast`` inside the occasion, and the partition's own framer discards it, so
+both framers end the occasion on the same beat. The partition applies no
+discard after its last profile. There the port drops the tail itself, as
+listed above, and the same holds after a stray profile or an abort discard
+that ends at a 512th beat.
 
-When software aborts a held partition, the input slice of the partition is
-emptied, the port discards its beats up to and including the next beat that
-ends a profile, one framing error is counted, and the port is released. The
-remaining profiles of the aborted occasion carry tags other than repetition 0
-and antenna 0. They are discarded as stray profiles and do not reach the
-partition when it is armed again.
+Every abort empties the partition's input slice. When software aborts a held
+partition, its port also discards as listed above, one framing error is
+counted, and the port is released. An abort in the same cycle as the grant's
+last beat releases the port without a discard. The remaining profiles of an
+aborted occasion carry tags other than repetition 0 and antenna 0. They are
+discarded as stray profiles and do not reach the partition when it is armed
+again.
 
 3.2 Report merger
 -----------------
@@ -333,18 +356,27 @@ The FIFO is split into two single-port 32x46 banks holding the even and the odd
 entries. When a push and a pop need the same bank in one cycle, the push wins
 and the pop retries in the next cycle. A 2-entry prefetch behind the banks hides
 these retries from the output register, which drives the AXI4-Stream port.
-Words of one partition stay in order.
+Words of one partition stay in order. A word that enters an empty merger
+reaches ``rpt_tvalid`` about 5 cycles later.
+
+The top's ``rpt_tlast`` is derived from word code 7, and the partitions'
+``sts_done`` and ``rpt_tlast`` are not used. The done interrupt, the occasion
+count and LAST_p are all updated as a summary word is written into the FIFO.
 
 3.3 Threshold and zone table
 ----------------------------
 
 ``top_thrtab`` holds the 64 table entries in one single-port 64x28 macro and
 makes one access a cycle. APB has priority, and the partitions share the
-remaining cycles in round robin through ``thr_ready``. Responses go out on one
-28-bit data bus shared by the partitions, with a separate ``thr_rvalid`` for
-each. An APB write and a partition read of the same entry in one cycle are
-ordered write first, so the read returns the new value. The table is not reset,
-and its contents are undefined after power-up.
+remaining cycles in round robin. Accesses take effect in the order in which
+they win this arbiter, so a partition read that wins before an APB write to the
+same entry returns the old value. In one cycle the APB write goes first.
+Responses go out on one 28-bit data bus shared by the partitions, with a
+separate ``thr_rvalid`` for each. The latency from ``thr_req`` and ``thr_ready``
+high to ``thr_rvalid`` at the partition pins is 3 cycles for ``u_occ2`` and
+``u_occ3`` and 5 cycles for ``u_occ0`` and ``u_occ1``, whose buses pass
+``top_stage`` registers in the north strip. The table is not reset and keeps
+its contents through a reset. Its contents are undefined after power-up.
 
 3.4 APB bridge
 --------------
@@ -352,10 +384,16 @@ and its contents are undefined after power-up.
 ``top_apb`` is an APB slave on ``pclk``. It passes each transfer to the core by
 a four-phase request and acknowledge, with a 2-flop ``lib_sync`` synchronizer
 each way. Address, write data and direction are held stable while the request
-is high, and read data is held stable while the acknowledge is high. A third
-synchronizer carries a core-ready flag into ``pclk``. It is cleared
-asynchronously by ``rst_n``, and the bridge sees a core reset at once. A new
-request is raised only while the acknowledge is low.
+is high, and read data is held stable while the acknowledge is high. The bridge
+sees the core reset through a 2-flop reset synchronizer on ``pclk`` whose
+input is tied high and which ``rst_n`` clears asynchronously. The bridge
+therefore sees a core reset at once, and its end two or three ``pclk`` edges
+later.
+
+A transfer starts on ``psel`` in either phase, because its setup phase can fall
+in the cycles in which the APB reset synchronizer still holds the bridge. A new
+request is raised only while the acknowledge is low, because a ``presetn``
+alone can leave the core side in mid-handshake.
 
 3.5 Registers
 -------------
@@ -387,29 +425,41 @@ section 9.
 ============
 
 An occasion must complete within 35,000 ``clk`` cycles, counted from its first
-accepted sample beat to its summary word on the report stream. The budget below
-assumes ``SORT_DEPTH`` = 64, 64 profiles at one beat a cycle, and all four
-partitions running in step, which is the worst case for the shared table.
+accepted sample beat to its summary word on the report stream. The figures
+below hold for ``SORT_DEPTH`` = 64 and 64 profiles at one beat a cycle.
+
+The partition testbench's workload run measures 33,475 cycles for a partition
+alone, from the cycle of its first accepted beat to the cycle in which its
+summary word is accepted. The run keeps ``rpt_tready`` high and answers each
+table request 2 cycles after acceptance. The phases of that occasion take the
+cycles listed below.
 
 ======================  =============  ====================================================================
-Phase                   Cycles         Derivation
+Phase                   Cycles         Work
 ======================  =============  ====================================================================
 Accumulate              32,768         64 profiles x 512 beats at one beat a cycle
-Input pipeline          about 12       Crossbar slices, partition input register, input stage, read-add-write
-Window pass             about 520      512 accumulator reads at two bins a cycle, plus the window pipeline
-Noise floor             about 10       Last insertion settles, rank entry registered
-Detection               256            64 table reads for each of four partitions at one access a cycle
-Report tail             about 20       Output buffer, merger FIFO and output register
-Total                   about 33,600   About 1,400 cycles (4%) below 35,000
+Drain                   4              Partition input register, input stage and read-add-write
+Window pass             520            512 accumulator reads at two bins a cycle, plus the window pipeline
+Noise floor             2              Last insertion settles, rank entry registered
+Detection               180            64 signatures of the run's table, 1 to 3 buffer reads each
+Summary                 1              Summary word queued, accepted in the next cycle
+Total                   33,475         1,525 cycles (4.4%) below 35,000
 ======================  =============  ====================================================================
 
-A partition alone needs 192 cycles to detect a type-A set (3 buffer reads for
-each signature), and the shared table stretches that to 256. In revision B a
-type-B set needs 320 cycles (5 reads), which brings the total to about 33,650.
-The report stream carries one word a cycle. Four partitions produce at most 256
-detection words in the 256 detection cycles and four summary words, and the
-merger adds only the tail. APB takes a table cycle at most once in several
-``pclk`` periods and does not change the budget.
+The top testbench's workload run arms all four partitions together and drives
+every sample port at full rate with ``rpt_tready`` high. Its slowest partition
+takes 33,581 cycles from the first beat accepted at its sample port to its
+summary word accepted on the report stream, 1,419 cycles (4.1%) below
+35,000. The 106 cycles over the partition alone come from the crossbar and
+merger latencies of section 3 and from detection, where four partitions share
+one table access a cycle at the longer table latencies of the top.
+
+Detection needs at most 3 buffer reads for each signature in revision A
+(192 cycles) and 5 in revision B with a type-B set (320 cycles), so revision B
+also stays below the bound. The report stream carries one word a cycle,
+and four partitions produce at most 256 detection words and four summary words
+for each occasion. APB takes a table cycle at most once in several ``pclk``
+periods and does not change the figures.
 
 5 Memories
 ==========
@@ -457,13 +507,13 @@ both sides of the boundary are then clocked at about the same time. Macro clock
 pins are on the register tree.
 
 ``clk`` and ``pclk`` are asynchronous. Each crossing goes through a
-``lib_sync`` synchronizer (request, acknowledge, core ready, interrupt) or is
-data qualified by one and held stable meanwhile (address, write data,
-direction, read data). The qualified paths are bounded with ``set_max_delay
--ignore_clock_latency`` of one ``clk`` period (1.0 ns) and ``set_false_path
--hold``. The bound is safe because the receiving side samples the data at least
-two of its clock cycles after the data became stable. There are no clock
-groups.
+``lib_sync`` synchronizer (request, acknowledge, interrupt) or the core-ready
+reset synchronizer, or is data qualified by a ``lib_sync`` synchronizer and
+held stable meanwhile (address, write data, direction, read data). The
+qualified paths are bounded with ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period (1.0 ns) and ``set_false_path -hold``. The bound is safe because
+the receiving side samples the data at least two of its clock cycles after the
+data became stable. There are no clock groups.
 
 6.2 Reset tree
 --------------
@@ -472,10 +522,11 @@ groups.
 Its output passes one pipeline stage at the top (``top_rst_n``), which resets
 the top's control logic, and one more inside each partition. ``presetn``
 asserts asynchronously into a second 2-flop synchronizer, on ``pclk``, and
-resets only the APB half of the bridge. The core-ready flag in ``pclk`` is
-cleared asynchronously by ``rst_n`` itself. Datapath registers have no reset,
-and control registers reset synchronously. Only the reset synchronizers and the
-core-ready synchronizer use an asynchronous clear.
+resets only the APB half of the bridge. A third 2-flop synchronizer on
+``pclk``, with its input tied high, is cleared asynchronously by ``rst_n``
+itself and gives the bridge its core-ready flag. Datapath registers have no
+reset, and control registers reset synchronously. Only the three reset
+synchronizers use an asynchronous clear.
 
 After ``rst_n`` rises, the synchronizer releases on the second or third ``clk``
 edge and the stage of the top on the next. The control logic of the top then
@@ -483,9 +534,9 @@ runs from the fourth or fifth edge and the partitions from one edge later. The
 core-ready flag rises on the second or third ``pclk`` edge. The bridge raises a
 request one ``pclk`` edge later at the earliest, and the request needs two
 ``clk`` edges to reach the core. No request arrives before 2 ``pclk`` periods
-and one ``clk`` period have passed. The core is therefore out of reset before
-the first APB request reaches it whenever the ``pclk`` period is at least twice
-the ``clk`` period, as it is at the nominal clocks.
+and one ``clk`` period have passed, so at the nominal clocks the core already
+runs. A request that arrives while the core is still leaving reset waits on the
+core side until the core runs.
 
 A reset must last long enough to reach all control registers and to flush the
 synchronizers that have no reset of their own. The items that set the minimum
@@ -516,7 +567,7 @@ Scan is mux-D. After synthesis a script of the project swaps each plain flop for
 an ``SDFH`` scan flop and stitches the chains. The scan flop has only a ``QN``
 output, so each stage inverts along the chain, and a bit shifted through a
 chain of odd length leaves inverted. No scan flop has an asynchronous reset, so
-the reset synchronizers and the core-ready synchronizer stay out of the chains.
+the three reset synchronizers stay out of the chains.
 
 The chains are listed below. No chain mixes clocks, and no chain ends on the
 first stage of a synchronizer.
@@ -730,7 +781,9 @@ ID register, bits 7:0           Reads 8'h0B
 8 entries moves a partition by about 1,000 cells. The window width follows the
 depth as given in section 2.4. ``SORT_DEPTH`` is set at the first synthesis to
 the even value from 32 to 96 that comes nearest to 25,000 cells per partition.
-The top instantiates the partition without overriding it.
+The top instantiates the partition without overriding it and holds its own
+copy of ``SORT_DEPTH`` as a localparam for the ID register, which must be
+changed together with the partition's default.
 
 The cell counts are listed below.
 
