@@ -134,30 +134,32 @@ module top_regs #(
         default:         read_value = '0;
       endcase
     end
-    if (partition_space) begin
-      case (field)
-        FIELD_CFG: begin
-          read_value = {9'd0,
-                        cfg_noise_rank[7*partition +: 7],
-                        cfg_window_shift[4*partition +: 4],
-                        cfg_input_shift[4*partition +: 4],
-                        2'd0,
-                        cfg_repetitions[2*partition +: 2],
-                        cfg_antennas[4*partition +: 4]};
-        end
-        FIELD_COUNT: begin
-          read_value = {errors[16*partition +: 16], occasions[16*partition +: 16]};
-        end
-        FIELD_LAST: begin
-          read_value = {18'd0,
-                        last_flags[6*partition +: 6],
-                        1'b0,
-                        last_detections[7*partition +: 7]};
-        end
-        default: begin
-          read_value = '0;
-        end
-      endcase
+    for (int p = 0; p < 4; p++) begin
+      if (partition_space && (partition == 2'(p))) begin
+        case (field)
+          FIELD_CFG: begin
+            read_value = {9'd0,
+                          cfg_noise_rank[7*p +: 7],
+                          cfg_window_shift[4*p +: 4],
+                          cfg_input_shift[4*p +: 4],
+                          2'd0,
+                          cfg_repetitions[2*p +: 2],
+                          cfg_antennas[4*p +: 4]};
+          end
+          FIELD_COUNT: begin
+            read_value = {errors[16*p +: 16], occasions[16*p +: 16]};
+          end
+          FIELD_LAST: begin
+            read_value = {18'd0,
+                          last_flags[6*p +: 6],
+                          1'b0,
+                          last_detections[7*p +: 7]};
+          end
+          default: begin
+            read_value = '0;
+          end
+        endcase
+      end
     end
   end
 
@@ -171,12 +173,16 @@ module top_regs #(
       cfg_input_shift  <= '0;
       cfg_window_shift <= '0;
       cfg_noise_rank   <= '0;
-    end else if (write_strobe && partition_space && (field == FIELD_CFG)) begin
-      cfg_antennas[4*partition +: 4]     <= access_wdata[3:0];
-      cfg_repetitions[2*partition +: 2]  <= access_wdata[5:4];
-      cfg_input_shift[4*partition +: 4]  <= access_wdata[11:8];
-      cfg_window_shift[4*partition +: 4] <= access_wdata[15:12];
-      cfg_noise_rank[7*partition +: 7]   <= access_wdata[22:16];
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (write_strobe && partition_space && (field == FIELD_CFG) && (partition == 2'(p))) begin
+          cfg_antennas[4*p +: 4]     <= access_wdata[3:0];
+          cfg_repetitions[2*p +: 2]  <= access_wdata[5:4];
+          cfg_input_shift[4*p +: 4]  <= access_wdata[11:8];
+          cfg_window_shift[4*p +: 4] <= access_wdata[15:12];
+          cfg_noise_rank[7*p +: 7]   <= access_wdata[22:16];
+        end
+      end
     end
   end
 
