@@ -1,0 +1,295 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_top_cases.py  Case files of the top-level testbench
+# ----------------------------------------------------------------------------
+"""Writes tests/cases/top_<test>.hex for tb/top_tb.sv.
+
+Each file holds 64-bit words for $readmemh:
+
+    word 0          {16'h5052, 16'd1, 16'(tables), 16'(occasions)}
+    word 1+j        address of occasion record j
+    then            64 entries per table
+    record word 0   [31:0] CFG value, [33:32] partition, [35:34] table, [39:36] noise shift,
+                    [47:40] plants, [63:48] report words
+    record word 1   [31:0] seed, [35:32] framing fault, [41:36] profile, [51:42] beat or extra beats,
+                    [57:52] tag of a tag fault
+    then            plants {bin[41:32], aq[31:16], ai[15:0]}
+    then            the partition's expected report words, summary last
+
+Framing faults: 1 early tlast on the given beat, 2 no tlast on beat 511 and the given number of
+extra beats (tlast on the last of them), 3 the given tag instead of the expected one.
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import prach_model as model  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Formats
+# ----------------------------------------------------------------------------
+MAGIC        = 0x5052
+FORMAT       = 1
+FAULT_NONE   = 0
+FAULT_EARLY  = 1
+FAULT_MISS   = 2
+FAULT_TAG    = 3
+
+
+def config(antennas, repetitions, input_shift, window_shift, noise_rank):
+    return {'antennas': antennas - 1, 'repetitions': repetitions - 1, 'input_shift': input_shift,
+            'window_shift': window_shift, 'noise_rank': noise_rank}
+
+
+class Occasion:
+    def __init__(self, dest, cfg, seed, ns, plants, table=0, fault=(FAULT_NONE, 0, 0, 0)):
+        self.dest = dest
+        self.cfg = cfg
+        self.seed = seed & 0xFFFFFFFF
+        self.ns = ns
+        self.plants = plants
+        self.table = table
+        self.fault = fault
+        self.words = []
+
+    def port_beats(self):
+        """Every beat the sample port carries for this occasion, faults included."""
+        kind, fault_profile, value, tag = self.fault
+        antennas = self.cfg['antennas'] + 1
+        plants = model.plant_map(self.plants)
+        beats = []
+        for k in range(model.profiles_of(self.cfg)):
+            count = model.BEATS
+            last = model.BEATS - 1
+            tuser = (self.dest << 6) | model.profile_tag(k, antennas)
+            if k == fault_profile and kind == FAULT_EARLY:
+                count = value + 1
+                last = value
+            elif k == fault_profile and kind == FAULT_MISS:
+                count = model.BEATS + value
+                last = count - 1 if value else -1
+            elif k == fault_profile and kind == FAULT_TAG:
+                tuser = (self.dest << 6) | tag
+            for b in range(count):
+                beats.append((model.beat_data(self.seed, k, b, self.ns, plants), tuser, b == last))
+        return beats
+
+    def partition_beats(self):
+        """Beats forwarded to the partition: the port's framer drops the missing-tlast discards."""
+        framer = model.Framer(model.profiles_of(self.cfg), self.cfg['antennas'] + 1)
+        forwarded = []
+        for tdata, tuser, tlast in self.port_beats():
+            if framer.done and not framer.discarding:
+                break
+            if framer.accept(tuser & 0x3F, tlast).counted:
+                forwarded.append((tdata, tuser, tlast))
+        return forwarded
+
+    def solve(self, tables):
+        self.words = model.occasion(self.partition_beats(), self.cfg, tables[self.table])
+        return self
+
+    def record(self):
+        kind, fault_profile, value, tag = self.fault
+        head = (model.cfg_register(self.cfg) | (self.dest << 32) | (self.table << 34) | (self.ns << 36)
+                | (len(self.plants) << 40) | (len(self.words) << 48))
+        fault = self.seed | (kind << 32) | (fault_profile << 36) | (value << 42) | (tag << 52)
+        plants = [((n & 0x3FF) << 32) | ((aq & 0xFFFF) << 16) | (ai & 0xFFFF) for n, ai, aq in self.plants]
+        return [head, fault] + plants + list(self.words)
+
+
+# ----------------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------------
+def random_plants(rng, count, strong=30000):
+    bins = rng.sample(range(model.BINS), count)
+    plants = []
+    for n in sorted(bins):
+        ai = rng.choice([-1, 1]) * rng.randint(1500, strong)
+        aq = rng.choice([-1, 1]) * rng.randint(0, strong)
+        plants.append((n, ai, aq))
+    return plants
+
+
+def table_mixed(rng):
+    """Type A entries with Doppler offsets 0, 16, 32, 48 and others, a few unrestricted or disabled."""
+    offsets = [0, 16, 32, 48, 5, 10, 21, 63]
+    table = []
+    for s in range(model.SIGNATURES):
+        set_type = model.SET_TYPE_A
+        if s % 16 == 11:
+            set_type = model.SET_TYPE_B
+        elif s % 16 == 15:
+            set_type = 3
+        elif s % 16 == 3:
+            set_type = model.SET_UNRESTRICTED
+        scale = 0x600 if s % 16 == 7 else rng.randint(0x0A0, 0x0E0)
+        enable = 0 if s in (13, 44) else 1
+        table.append(model.table_entry(enable, set_type, offsets[s % 8], scale, mask=rng.randint(0, 31)))
+    return table
+
+
+def table_every(rng):
+    """Every signature enabled with scale 0, so every window with energy reports."""
+    offsets = [0, 16, 32, 48, 1, 7, 30, 62]
+    return [model.table_entry(1, model.SET_TYPE_A if s % 3 else model.SET_UNRESTRICTED, offsets[s % 8], 0)
+            for s in range(model.SIGNATURES)]
+
+
+def table_ignored_bits(table, rng):
+    """Same detections in revision A: only the mask and reserved bits differ."""
+    return [(entry & ~((3 << 26) | (31 << 20))) | (rng.randint(0, 3) << 26) | (rng.randint(0, 31) << 20)
+            for entry in table]
+
+
+def small(rng, dest, antennas=1, repetitions=1, table=0, fault=(FAULT_NONE, 0, 0, 0), rank=None):
+    cfg = config(antennas, repetitions, rng.randint(0, 2), rng.randint(1, 3),
+                 rng.randint(8, 56) if rank is None else rank)
+    return Occasion(dest, cfg, rng.getrandbits(32), 4, random_plants(rng, rng.randint(4, 12)), table, fault)
+
+
+# ----------------------------------------------------------------------------
+# Tests
+# ----------------------------------------------------------------------------
+def test_workload(rng):
+    tables = [table_mixed(rng)]
+    ranks = [12, 20, 28, 36]
+    occasions = [Occasion(p, config(16, 4, 6, 6, ranks[p]), rng.getrandbits(32), 3, random_plants(rng, 24))
+                 for p in range(4)]
+    return tables, occasions
+
+
+def test_contention(rng):
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, 2, antennas=2),
+                 small(rng, 2, rank=100),
+                 small(rng, 2, repetitions=2),
+                 small(rng, 0, rank=0),
+                 small(rng, 0, antennas=2)]
+    return tables, occasions
+
+
+def test_abort(rng):
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, (p + 1) % 4, antennas=2) for p in range(4)]
+    occasions += [small(rng, (p + 1) % 4, antennas=1 + p % 2) for p in range(4)]
+    occasions += [small(rng, 1, rank=8), small(rng, 1), small(rng, 3), small(rng, 0), small(rng, 2)]
+    return tables, occasions
+
+
+def test_framing(rng):
+    tables = [table_mixed(rng)]
+    faults = [
+        [(2, 1, (FAULT_EARLY, 1, 300, 0)), (2, 2, (FAULT_EARLY, 2, 0, 0)),
+         (1, 2, (FAULT_EARLY, 1, 510, 0)), (3, 1, (FAULT_EARLY, 1, 100, 0))],
+        [(2, 1, (FAULT_MISS, 0, 1, 0)), (2, 1, (FAULT_MISS, 1, 1, 0)),
+         (1, 1, (FAULT_MISS, 0, 3, 0)), (2, 2, (FAULT_MISS, 2, 1, 0))],
+        [(2, 1, (FAULT_TAG, 1, 0, 0x03)), (2, 1, (FAULT_MISS, 0, 0, 0)),
+         (2, 1, (FAULT_TAG, 1, 0, 0x00)), (2, 1, (FAULT_MISS, 1, 0, 0))],
+    ]
+    occasions = []
+    for row in faults:
+        occasions += [small(rng, 3 - p, antennas, repetitions, fault=fault)
+                      for p, (antennas, repetitions, fault) in enumerate(row)]
+        occasions += [small(rng, 3 - p, antennas=1 + p % 2) for p in range(4)]
+    return tables, occasions
+
+
+def test_fifo(rng):
+    tables = [table_every(rng)]
+    occasions = [small(rng, (p + r) % 4) for r in range(3) for p in range(4)]
+    return tables, occasions
+
+
+def test_regs(rng):
+    first = table_mixed(rng)
+    tables = [first, table_ignored_bits(first, rng)]
+    occasions = [small(rng, p) for p in range(4)]
+    occasions += [small(rng, p, antennas=2) for p in range(4)]
+    before = Occasion(1, config(2, 1, 2, 3, 10), rng.getrandbits(32), 4, random_plants(rng, 8))
+    after = Occasion(1, config(1, 2, 0, 1, 50), rng.getrandbits(32), 4, random_plants(rng, 8))
+    occasions += [before, after]
+    occasions += [small(rng, p) for p in range(4)]
+    return tables, occasions
+
+
+def test_reset_core(rng):
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, p, antennas=2) for p in range(4)]
+    occasions += [small(rng, p) for p in range(4)]
+    occasions += [small(rng, (p + 1) % 4) for p in range(4)]
+    return tables, occasions
+
+
+def test_reset_apb(rng):
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, p, antennas=2) for p in range(4)]
+    occasions += [small(rng, (p + 3) % 4) for p in range(4)]
+    return tables, occasions
+
+
+def test_reset_both(rng):
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, p, antennas=2) for p in range(4)]
+    occasions += [small(rng, p) for p in range(4)]
+    return tables, occasions
+
+
+TESTS = {
+    'workload':   (test_workload, 101),
+    'contention': (test_contention, 202),
+    'abort':      (test_abort, 303),
+    'framing':    (test_framing, 404),
+    'fifo':       (test_fifo, 505),
+    'regs':       (test_regs, 606),
+    'reset_core': (test_reset_core, 707),
+    'reset_apb':  (test_reset_apb, 808),
+    'reset_both': (test_reset_both, 909),
+}
+
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+def case_words(tables, occasions):
+    records = [occasion.record() for occasion in occasions]
+    address = 1 + len(occasions) + 64 * len(tables)
+    index = []
+    for record in records:
+        index.append(address)
+        address += len(record)
+    words = [(MAGIC << 48) | (FORMAT << 32) | (len(tables) << 16) | len(occasions)] + index
+    for table in tables:
+        words += table
+    for record in records:
+        words += record
+    return words
+
+
+def write_case(directory, name, tables, occasions):
+    for occasion in occasions:
+        occasion.solve(tables)
+    path = os.path.join(directory, 'top_%s.hex' % name)
+    with open(path, 'w') as out:
+        out.write('// generated by model/gen_top_cases.py\n')
+        for word in case_words(tables, occasions):
+            out.write('%016x\n' % word)
+    counts = ' '.join('%d' % (len(occasion.words) - 1) for occasion in occasions)
+    print('%-24s %3d occasions, detections %s' % (os.path.basename(path), len(occasions), counts))
+
+
+def main(argv):
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    directory = argv[1] if len(argv) > 1 else os.path.join(root, 'tests', 'cases')
+    names = argv[2:] or sorted(TESTS)
+    for name in names:
+        build, seed = TESTS[name]
+        tables, occasions = build(random.Random(seed))
+        write_case(directory, name, tables, occasions)
+
+
+if __name__ == '__main__':
+    main(sys.argv)
