@@ -25,6 +25,27 @@ name = "shift"
 sdc  = ["constraints/prach_occ_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Boundary budgets
+# ----------------------------------------------------------------------------
+# Every input is registered near its pin and every output leaves a flop, so
+# 450 ps each way of the 1,000 ps period is left to the top.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

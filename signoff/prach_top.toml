@@ -32,7 +32,7 @@ sdc  = ["constraints/prach_top_shift.sdc"]
 name = "prach_occ"
 lef  = "build/prach_occ/$variant/views/prach_occ.lef"
 gds  = "build/prach_occ/$variant/6_final.gds"
-lib  = { slow = "build/prach_occ/$variant/views/prach_occ_ss.lib", typical = "build/prach_occ/$variant/views/prach_occ_tt.lib", fast = "build/prach_occ/$variant/views/prach_occ_ff.lib" }
+lib  = { slow = "build/prach_occ/$variant/views/prach_occ_slow.lib", typical = "build/prach_occ/$variant/views/prach_occ_typical.lib", fast = "build/prach_occ/$variant/views/prach_occ_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"

@@ -1,0 +1,228 @@
+# ----------------------------------------------------------------------------
+# Makefile  Implementation flow of the detector levels
+# ----------------------------------------------------------------------------
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+LEVEL   ?= prach_occ
+VARIANT ?= a
+
+export TMPDIR ?= /tmp
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR             := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR             := $(PLATFORM_DIR)/lef
+
+export TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SET_RC_TCL   := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export SITE         := asap7sc7p5t
+
+# Library files of a corner (SS, TT, FF) for a list of threshold flavours.
+vt_tag   = $(patsubst %VT,%,$(1))
+std_libs = $(foreach vt,$(2),\
+             $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+             $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+seq_libs = $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+std_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+LEVEL_DIR := flow/$(LEVEL)
+include $(LEVEL_DIR)/config.mk
+
+export LEVEL LEVEL_DIR VARIANT DESIGN_TOP
+export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
+
+export BUILD_DIR := build/$(LEVEL)/$(VARIANT)
+B            := $(BUILD_DIR)
+$(shell mkdir -p $(B)/stamps $(B)/logs $(B)/reports $(B)/views)
+
+export THREADS      ?= 4
+export SC_LEFS      := $(call std_lefs,$(FLOW_VT))
+export MACRO_LEFS   := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
+export MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export LIBS_SS      := $(call std_libs,SS,$(FLOW_VT))
+export LIBS_TT      := $(call std_libs,TT,$(FLOW_VT))
+export LIBS_FF      := $(call std_libs,FF,$(FLOW_VT))
+export SYNTH_LIBS   := $(call std_libs,$(SYNTH_CORNER),$(SYNTH_VT))
+export SYNTH_SEQ_LIBS := $(call seq_libs,$(SYNTH_CORNER),$(firstword $(SYNTH_VT)))
+export SYNTH_LCU_MAP  := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+PRIMARY_TAG         := $(call vt_tag,$(firstword $(FLOW_VT)))
+export TAP_CELL     ?= TAPCELL_ASAP7_75t_$(PRIMARY_TAG)
+export SYNTH_TIEHI  ?= TIEHIx1_ASAP7_75t_$(PRIMARY_TAG) H
+export SYNTH_TIELO  ?= TIELOx1_ASAP7_75t_$(PRIMARY_TAG) L
+export SYNTH_BUFFER ?= BUFx2_ASAP7_75t_$(PRIMARY_TAG) A Y
+export SYNTH_DRIVER ?= BUFx2_ASAP7_75t_$(PRIMARY_TAG)
+
+export FLOW_SDC     := $(SDC_FUNC)
+export SDC_FUNC SDC_SHIFT
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+YOSYS    := yosys -c
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+LOG      := $(B)/logs
+
+# Runs a stage script into its log, $(call run,TOOL,SCRIPT,LOGNAME), and
+# shows the end of the log when the stage fails.
+run = mkdir -p $(LOG) && start=$$(date +%s) && \
+      { $(1) $(2) > $(LOG)/$(3).log 2>&1 || { tail -n 25 $(LOG)/$(3).log; false; }; } && \
+      echo "$(3): $$(( $$(date +%s) - start )) s" | tee -a $(LOG)/times.txt
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp holds the hash of a stage's input files and settings, and is
+# rewritten only when that hash changes, so a stage reruns on a change of
+# content and never on a date alone.
+define newline
+
+
+endef
+
+# $(call stamp,FILES,VARIABLES)
+define stamp
+	@mkdir -p $(@D)
+	$(file >$@.vars,$(foreach v,$(sort $(2)),$(v)=$($(v))$(newline)))
+	@sha256sum $(1) $@.vars > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+COMMON_VARS  := PLATFORM_DIR TECH_LEF SC_LEFS MACRO_LEFS MACRO_LIBS LIBS_SS FLOW_VT THREADS DESIGN_TOP
+BLOCK_FILES  := $(BLOCK_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_TT) $(BLOCK_LIBS_FF)
+COMMON_FILES := flow/scripts/load.tcl $(BLOCK_FILES)
+
+SYNTH_FILES     := flow/scripts/synth.tcl $(SYNTH_RTL)
+SCAN_FILES      := flow/scripts/scan.tcl $(B)/1_synth.v
+FLOORPLAN_FILES := flow/scripts/floorplan.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/pins.tcl $(B)/1_2_scan.odb
+PDN_FILES       := flow/scripts/pdn.tcl $(LEVEL_DIR)/pdn.tcl $(B)/2_1_floorplan.odb
+GPL_FILES       := flow/scripts/global_place.tcl flow/scripts/stitch.tcl $(SDC_FUNC) $(B)/2_2_pdn.odb
+PLACE_FILES     := flow/scripts/place.tcl flow/scripts/reports.tcl $(SDC_FUNC) $(B)/3_1_place_gp.odb
+CHECK_FILES     := flow/scripts/check.tcl $(SDC_FUNC)
+export VIEWS_SOURCE ?= 3_2_place_dp.odb
+VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE)
+
+stage_vars = $(COMMON_VARS) $(filter $(1)_%,$(.VARIABLES))
+
+$(B)/stamps/synth: FORCE
+	$(call stamp,$(SYNTH_FILES),$(call stage_vars,SYNTH) SYNTH_LIBS SYNTH_SEQ_LIBS)
+$(B)/stamps/scan: $(B)/1_synth.v FORCE
+	$(call stamp,$(SCAN_FILES) $(COMMON_FILES),$(call stage_vars,SCAN))
+$(B)/stamps/floorplan: $(B)/1_2_scan.odb FORCE
+	$(call stamp,$(FLOORPLAN_FILES) $(COMMON_FILES),$(call stage_vars,FLOORPLAN) TAP_CELL SYNTH_TIELO SYNTH_TIEHI)
+$(B)/stamps/pdn: $(B)/2_1_floorplan.odb FORCE
+	$(call stamp,$(PDN_FILES) $(COMMON_FILES),$(call stage_vars,PDN))
+$(B)/stamps/gpl: $(B)/2_2_pdn.odb FORCE
+	$(call stamp,$(GPL_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
+$(B)/stamps/place: $(B)/3_1_place_gp.odb FORCE
+	$(call stamp,$(PLACE_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) SCAN_ENABLE)
+$(B)/stamps/views-%: $(B)/$(VIEWS_SOURCE) FORCE
+	$(call stamp,$(VIEWS_FILES) $(COMMON_FILES),$(call stage_vars,VIEWS) LIBS_$(CORNER_$*))
+$(B)/stamps/check-%: $(B)/%.odb FORCE
+	$(call stamp,$(CHECK_FILES) $(COMMON_FILES) $(B)/$*.odb,$(call stage_vars,CHECK))
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(B)/1_synth.v: $(B)/stamps/synth
+	@$(call run,$(YOSYS),flow/scripts/synth.tcl,1_synth)
+
+$(B)/1_2_scan.odb: $(B)/stamps/scan
+	@$(call run,$(OPENROAD),flow/scripts/scan.tcl,1_2_scan)
+
+$(B)/2_1_floorplan.odb: $(B)/stamps/floorplan
+	@$(call run,$(OPENROAD),flow/scripts/floorplan.tcl,2_1_floorplan)
+
+$(B)/2_2_pdn.odb: $(B)/stamps/pdn
+	@$(call run,$(OPENROAD),flow/scripts/pdn.tcl,2_2_pdn)
+
+$(B)/3_1_place_gp.odb: $(B)/stamps/gpl
+	@$(call run,$(OPENROAD),flow/scripts/global_place.tcl,3_1_place_gp)
+
+$(B)/3_2_place_dp.odb: $(B)/stamps/place
+	@$(call run,$(OPENROAD),flow/scripts/place.tcl,3_2_place_dp)
+
+# A passed check leaves its report; a failed one leaves none and stops make.
+export CHECK_LEGAL ?= 0
+export CHECK_POWER ?= 1
+$(B)/reports/check_2_1_floorplan.txt: CHECK_POWER = 0
+$(B)/reports/check_3_2_place_dp.txt:  CHECK_LEGAL = 1
+$(B)/reports/check_%.txt: $(B)/stamps/check-%
+	@$(call run,CHECK_DB=$(B)/$*.odb $(OPENROAD),flow/scripts/check.tcl,check_$*)
+
+# Abstract and timing views, one corner a session; the slow session writes
+# the abstract too.
+CORNERS ?= slow fast typical
+CORNER_slow    := SS
+CORNER_fast    := FF
+CORNER_typical := TT
+$(B)/views/$(DESIGN_TOP)_%.lib: $(B)/stamps/views-%
+	@$(call run,VIEW_ROLE=$* VIEW_CORNER=$(CORNER_$*) $(OPENROAD),flow/scripts/views.tcl,views_$*)
+$(B)/views/$(DESIGN_TOP).lef: $(B)/views/$(DESIGN_TOP)_slow.lib
+
+# Another level runs in a make of its own, without this level's settings in
+# its environment, since those would win over its defaults.
+OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
+              $(MAKE) --no-print-directory
+
+# Views of hardened blocks come from their own level's flow.
+ifneq ($(BLOCKS),)
+.PHONY: blocks
+blocks:
+	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(VARIANT) &&) true
+$(BLOCK_FILES): blocks
+endif
+
+# Placement picture coloured by unit
+$(B)/reports/%.png: $(B)/%.odb
+	klayout -zz -r scripts/layout_image.py -rd boxes=$(B)/reports/$*.boxes.txt -rd out=$@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+.PHONY: synth scan floorplan pdn gpl place views check image check-floorplan ci clean-level
+synth:     $(B)/1_synth.v
+scan:      $(B)/1_2_scan.odb
+floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
+pdn:       $(B)/2_2_pdn.odb $(B)/reports/check_2_2_pdn.txt
+gpl:       $(B)/3_1_place_gp.odb $(B)/reports/check_3_1_place_gp.txt
+place:     $(B)/3_2_place_dp.odb $(B)/reports/check_3_2_place_dp.txt
+views:     $(foreach c,$(CORNERS),$(B)/views/$(DESIGN_TOP)_$(c).lib) $(B)/views/$(DESIGN_TOP).lef
+check:     $(B)/reports/check_3_2_place_dp.txt
+image:     $(B)/reports/3_2_place_dp.png
+
+# Floorplan and scan targets of the placed level
+check-floorplan: $(B)/3_1_place_gp.odb
+	@$(call run,CHECK_DB=$(B)/3_1_place_gp.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
+
+ci:
+	bash scripts/ci.sh
+
+clean-level:
+	rm -rf $(B)
+
+# Convenience targets per level, such as occ-gpl and top-place
+LEVEL_TARGETS := synth scan floorplan pdn gpl place views check image check-floorplan clean-level
+OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
+TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
+.PHONY: $(OCC_TARGETS) $(TOP_TARGETS)
+$(OCC_TARGETS): occ-%:
+	@$(OTHER_LEVEL) $* LEVEL=prach_occ
+$(TOP_TARGETS): top-%:
+	@$(OTHER_LEVEL) $* LEVEL=prach_top

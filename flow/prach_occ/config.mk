@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# config.mk  Occasion partition settings by flow stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The first synthesis gave 4,440 um2 of standard cells after the scan swap,
+# without the buffers of logic mapping. At 50% of the core less the 1,299 um2
+# of macros, the core is 10,180 um2. A width of half the height keeps the top
+# about 2:1 with four partitions in a row, 10 um channels, a 32 um east
+# column and its 20 um and 15 um strips.
+# The core is 1,320 sites of 0.054 um by 528 rows of 0.270 um. The margins put
+# the core origin at 0.864 um and 1.080 um, so that macro origins on a grid of
+# 0.432 um by 2.160 um sit on the site, row and M4 track grids.
+FLOORPLAN_CORE_WIDTH         = 71.280
+FLOORPLAN_CORE_HEIGHT        = 142.560
+FLOORPLAN_MARGIN_X           = 0.864
+FLOORPLAN_MARGIN_Y           = 1.080
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+DESIGN_TOP                   = prach_occ
+MACROS                       = fakeregfile_128x64 fakeram7_64x28
+FLOW_VT                      = LVT RVT SLVT
+SDC_FUNC                     = constraints/prach_occ_func.sdc
+SDC_SHIFT                    = constraints/prach_occ_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# SLVT is left to timing repair, so ABC maps to LVT and RVT only. The units
+# keep their hierarchy for the per-unit report, and shared blocks such as the
+# carry-save trees are flattened into them, so that constants propagate.
+SYNTH_RTL                   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/prach_occ.json"))["files"]))')
+SYNTH_SLANG_ARGS             =
+SYNTH_CORNER                 = SS
+SYNTH_VT                     = LVT RVT
+SYNTH_KEEP_MODULES           = occ_input* occ_accum* occ_window* occ_sort* occ_detect* occ_report* occ_ctrl*
+SYNTH_ARGS                   = -booth
+SYNTH_ABC_SCRIPT             = $(FLOW_HOME)/scripts/abc_speed.script
+SYNTH_ADDER_MAP              =
+SYNTH_CLOCK_PS               = 1000
+SYNTH_LOAD_FF                = 3.898
+SYNTH_DONT_USE               = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+SCAN_ENABLE                  = scan_en
+SCAN_IN                      = scan_in
+SCAN_OUT                     = scan_out
+SCAN_CHAINS                  = 4
+SCAN_EXCLUDE                 = DFFASRHQN*
+SCAN_SYNC_FIRST              =
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+FLOORPLAN_TAP_DISTANCE       = 25
+FLOORPLAN_ROW_HALO           = 1.08
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY                = 0.60
+PLACE_PADDING                = 1
+PLACE_DONT_USE               = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
+PLACE_REPAIR_TIMING          = 0
+PLACE_SETUP_MARGIN           = 0
+PLACE_REPAIR_SEQUENCE        = unbuffer,sizeup,swap,buffer,vt_swap
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+CHECK_MACRO_ORIENTATIONS     = R0 MY
+CHECK_FACING_MASTERS         = fakeregfile_128x64 fakeram7_64x28
+CHECK_UTILIZATION            = 50
+CHECK_UTILIZATION_TOLERANCE  = 2
+CHECK_TOP_LAYER              = M6
+CHECK_PIN_SIDES              = south:clk south:in_* north:rst_n north:cfg_* north:sts_* north:thr_* north:rpt_* north:scan_*

@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Outline, macros, pins, rows and taps
+# ----------------------------------------------------------------------------
+source flow/scripts/load.tcl
+
+load_stage 1_2_scan.odb
+
+# Buffers from logic mapping are removed, so that the utilization counts
+# logic and repair after placement buffers by distance.
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set margin_x $::env(FLOORPLAN_MARGIN_X)
+set margin_y $::env(FLOORPLAN_MARGIN_Y)
+set core_x1  [expr {$margin_x + $::env(FLOORPLAN_CORE_WIDTH)}]
+set core_y1  [expr {$margin_y + $::env(FLOORPLAN_CORE_HEIGHT)}]
+set die_x1   [expr {$core_x1 + $margin_x}]
+set die_y1   [expr {$core_y1 + $margin_y}]
+
+initialize_floorplan -site $::env(SITE) \
+    -die_area  [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $margin_x $margin_y $core_x1 $core_y1]
+source $::env(TRACKS_TCL)
+
+# One tie cell for each constant input, so that no tie net spans a unit
+foreach tie [list $::env(SYNTH_TIELO) $::env(SYNTH_TIEHI)] {
+    lassign $tie cell port
+    set lib [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1.0 $lib/$cell/$port
+}
+
+# ----------------------------------------------------------------------------
+# Macros, keep-outs and pins of the level
+# ----------------------------------------------------------------------------
+source $::env(LEVEL_DIR)/floorplan.tcl
+source $::env(LEVEL_DIR)/pins.tcl
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+# Rows within the halo of a macro are cut, so no cell sits against its pins.
+set halo $::env(FLOORPLAN_ROW_HALO)
+tapcell -distance $::env(FLOORPLAN_TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Starting utilization
+# ----------------------------------------------------------------------------
+# Standard cells, scan flops included and taps left out, over the core less
+# the macros.
+set block      [ord::get_db_block]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {$::env(FLOORPLAN_CORE_WIDTH) * $::env(FLOORPLAN_CORE_HEIGHT)}]
+set handle [open [report_file 2_1_floorplan.figures.txt] w]
+puts $handle [format "%-24s %.1f" cell_area_um2   $cell_area]
+puts $handle [format "%-24s %.1f" macro_area_um2  $macro_area]
+puts $handle [format "%-24s %.1f" core_area_um2   $core_area]
+puts $handle [format "%-24s %.1f" utilization_pct [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]
+close $handle
+
+write_stage 2_1_floorplan.odb

@@ -1,0 +1,27 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Implementation runs of the occasion partition
+.. ----------------------------------------------------------------------------
+
+Runs
+====
+
+Each run below decided something about the flow or the floorplan of
+``prach_occ`` (variant ``a``). Timing is at the slow corner (SS, 0.63 V,
+100 C) in functional mode, with placement parasitics, ideal clocks, 30 ps of
+setup uncertainty and 5% derates (10% on the macros, which have a typical
+view only). Hold is repaired only after the clock tree, and nothing has been
+routed yet. Area is the standard-cell area without taps.
+
+The table lists the figures of each run as it ended.
+
+==================== ==================== ======== ======== ========= ========= ========== ===========
+Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  DRC count  Area um2
+==================== ==================== ======== ======== ========= ========= ========== ===========
+001-outline          floorplan            n/a      n/a      not run   n/a       not routed 4,440
+002-scan-enable      detailed placement   +125.0   0        not run   0.10      not routed 4,538
+003-constant-nets    detailed placement   +108.0   0        not run   0.10      not routed 4,553
+004-placed-base      detailed placement   +118.9   0        not run   0.10      not routed 4,519
+==================== ==================== ======== ======== ========= ========= ========== ===========
+
+Overflow is the global placer's final density overflow. Its routing
+estimate found no overflowed tile in any run.

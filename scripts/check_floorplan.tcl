@@ -1,0 +1,232 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan and scan targets of a placed level
+# ----------------------------------------------------------------------------
+source flow/scripts/load.tcl
+
+read_libraries
+read_db $::env(CHECK_DB)
+
+set block    [ord::get_db_block]
+set tech     [[ord::get_db] getTech]
+set core     [$block getCoreArea]
+set die      [$block getDieArea]
+set failures 0
+
+proc fail {message} {
+    incr ::failures
+    puts "FLOORPLAN FAIL: $message"
+}
+
+proc pass {message} {
+    puts "FLOORPLAN: $message"
+}
+
+proc um {dbu} {
+    return [ord::dbu_to_microns $dbu]
+}
+
+# ----------------------------------------------------------------------------
+# Utilization at the floorplan
+# ----------------------------------------------------------------------------
+set figures [report_file 2_1_floorplan.figures.txt]
+if {![file exists $figures]} {
+    fail "no floorplan figures in $figures"
+} else {
+    set handle [open $figures]
+    set utilization [lindex [regexp -inline -line {^utilization_pct\s+(\S+)} [read $handle]] 1]
+    close $handle
+    set target $::env(CHECK_UTILIZATION)
+    if {$utilization eq "" || abs($utilization - $target) > $::env(CHECK_UTILIZATION_TOLERANCE)} {
+        fail "starting utilization $utilization%, target $target%"
+    } else {
+        pass "starting utilization $utilization% (target $target%)"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs: no row within the halo of a macro
+# ----------------------------------------------------------------------------
+set halo   [ord::microns_to_dbu $::env(FLOORPLAN_ROW_HALO)]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set crowded 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach inst $macros {
+        set keep [$inst getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo - 1 && [$keep xMin] - $halo + 1 < [$box xMax] &&
+            [$box yMin] < [$keep yMax] + $halo - 1 && [$keep yMin] - $halo + 1 < [$box yMax]} {
+            incr crowded
+            if {$crowded <= 10} { fail "row [$row getName] lies within the keep-out of [$inst getName]" }
+        }
+    }
+}
+if {!$crowded} { pass "no row within $::env(FLOORPLAN_ROW_HALO) um of [llength $macros] macros" }
+
+# ----------------------------------------------------------------------------
+# Macro orientation: pins toward the core's centre line
+# ----------------------------------------------------------------------------
+# The listed macros have all their pins on the west edge of the master, so a
+# macro west of the centre line is mirrored (MY) and one east of it is not.
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $::env(CHECK_FACING_MASTERS)} continue
+    set box [$inst getBBox]
+    set expected [expr {([$box xMin] + [$box xMax]) / 2 < $centre ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $expected} {
+        fail "macro [$inst getName] is [$inst getOrient], its pins face away from the centre"
+    }
+}
+pass "macro orientations checked"
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+proc side_of {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box yMin] == [$die yMin]} { return south }
+            if {[$box yMax] == [$die yMax]} { return north }
+            if {[$box xMin] == [$die xMin]} { return west }
+            if {[$box xMax] == [$die xMax]} { return east }
+        }
+    }
+    return none
+}
+
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set expected ""
+    foreach rule $::env(CHECK_PIN_SIDES) {
+        lassign [split $rule :] side pattern
+        if {[string match $pattern $name]} { set expected $side; break }
+    }
+    set actual [side_of $bterm]
+    if {$expected eq ""} {
+        fail "pin $name has no side in the plan"
+    } elseif {$actual ne $expected} {
+        fail "pin $name is on the $actual edge, planned $expected"
+    }
+}
+pass "pin sides of [llength [$block getBTerms]] ports checked"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set top_level [[$tech findLayer $::env(CHECK_TOP_LAYER)] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] > $top_level} {
+                fail "pin [$bterm getName] on [$layer getName], above $::env(CHECK_TOP_LAYER)"
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+                fail "supply wire of [$net getName] on [$layer getName], above $::env(CHECK_TOP_LAYER)"
+                break
+            }
+        }
+    }
+}
+pass "pins and grid at or below $::env(CHECK_TOP_LAYER)"
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is followed from its scan input through SI and QN, across
+# repair buffers, to its scan output. Every scan flop lies on one chain.
+proc next_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[next_loads [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc reaches_port {net port} {
+    if {[lsearch [$net getBTerms] $port] >= 0} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+set first  [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+set seen   {}
+set lengths {}
+for {set chain $first} {$chain < $first + $::env(SCAN_CHAINS)} {incr chain} {
+    set in_port  [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
+    set out_port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+        fail "chain $chain has no scan ports"
+        continue
+    }
+    set net    [$in_port getNet]
+    set length 0
+    set ended  0
+    while {1} {
+        set loads [lsearch -all -inline -index 0 [next_loads $net] flop]
+        if {[llength $loads] != 1} {
+            if {[reaches_port $net $out_port]} { set ended 1 }
+            if {!$ended || [llength $loads] > 1} { fail "chain $chain breaks after $length flops ([llength $loads] scan loads)" }
+            break
+        }
+        set flop [lindex $loads 0 1]
+        if {[dict exists $seen [$flop getName]]} { fail "flop [$flop getName] is on two chains"; break }
+        dict set seen [$flop getName] $chain
+        incr length
+        set net [[$flop findITerm QN] getNet]
+        if {[reaches_port $net $out_port] && [llength [lsearch -all -inline -index 0 [next_loads $net] flop]] == 0} {
+            set ended 1
+            break
+        }
+    }
+    if {$ended} { lappend lengths $length }
+    pass "chain $chain: $length flops"
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+        if {![dict exists $seen [$inst getName]]} { fail "scan flop [$inst getName] is on no chain" }
+    }
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 + $scan_flops / 100} {
+    fail "chain lengths $lengths are unbalanced"
+}
+pass "$scan_flops scan flops on [llength $lengths] chains"
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAILED: $failures problems"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  Checks run on every landing
+# ----------------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${CI_JOBS:-8}"
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# A step passes on exit status 0 and, for signoff, on a last line other than SIGNOFF FAIL or ERROR.
+step() {
+    local name="$1"
+    shift
+    local log="$out/$name.log"
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# ----------------------------------------------------------------------------
+# Model
+# ----------------------------------------------------------------------------
+step model python3 -m pytest -q tests
+
+# ----------------------------------------------------------------------------
+# Function: lock, design, bench and mutants at both levels
+# ----------------------------------------------------------------------------
+step occ_function signoff run signoff/prach_occ.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/occ_function"
+step top_function signoff run signoff/prach_top.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/top_function"
+
+# ----------------------------------------------------------------------------
+# Flow through global placement of the partition, and the top's synthesis
+# ----------------------------------------------------------------------------
+step occ_flow make occ-gpl
+step occ_floorplan_targets make check-floorplan LEVEL=prach_occ
+step top_synth make top-synth
+
+# ----------------------------------------------------------------------------
+# Constraints and taps before routing
+# ----------------------------------------------------------------------------
+step occ_early signoff run signoff/prach_occ.toml -j "$jobs" --early build/prach_occ/a/3_1_place_gp.odb --out "$out/occ_early"
+step top_early signoff run signoff/prach_top.toml -j "$jobs" --early build/prach_top/a/1_synth.v --out "$out/top_early"
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
