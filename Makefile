@@ -42,7 +42,7 @@ LEVEL_DIR := flow/$(LEVEL)
 include $(LEVEL_DIR)/config.mk
 
 export LEVEL LEVEL_DIR VARIANT DESIGN_TOP
-export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
+export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
 
 export BUILD_DIR := build/$(LEVEL)/$(VARIANT)
 B            := $(BUILD_DIR)
@@ -52,6 +52,8 @@ export THREADS      ?= 4
 export SC_LEFS      := $(call std_lefs,$(FLOW_VT))
 export MACRO_LEFS   := $(foreach m,$(MACROS),$(LEF_DIR)/$(m).lef)
 export MACRO_LIBS   := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export SC_GDS       := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+export LAYER_MAP    := $(PLATFORM_DIR)/KLayout/asap7.lyt
 export LIBS_SS      := $(call std_libs,SS,$(FLOW_VT))
 export LIBS_TT      := $(call std_libs,TT,$(FLOW_VT))
 export LIBS_FF      := $(call std_libs,FF,$(FLOW_VT))
@@ -74,6 +76,12 @@ export SDC_FUNC SDC_SHIFT
 # ----------------------------------------------------------------------------
 YOSYS    := yosys -c
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+KLAYOUT  := klayout -zz
+
+# The tree, routing and the final stage run on a fixed thread count, since
+# the detailed router's result depends on it.
+ROUTE_THREADS  ?= 6
+OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 LOG      := $(B)/logs
 
 # Runs a stage script into its log, $(call run,TOOL,SCRIPT,LOGNAME), and
@@ -112,8 +120,19 @@ PDN_FILES       := flow/scripts/pdn.tcl $(LEVEL_DIR)/pdn.tcl $(B)/2_1_floorplan.
 GPL_FILES       := flow/scripts/global_place.tcl flow/scripts/stitch.tcl $(SDC_FUNC) $(B)/2_2_pdn.odb
 PLACE_FILES     := flow/scripts/place.tcl flow/scripts/reports.tcl $(SDC_FUNC) $(B)/3_1_place_gp.odb
 CHECK_FILES     := flow/scripts/check.tcl $(SDC_FUNC)
-export VIEWS_SOURCE ?= 3_2_place_dp.odb
-VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE)
+CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/3_2_place_dp.odb
+GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
+DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
+FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
+GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def
+
+# Views come from the routed database with its extracted parasitics once it
+# exists, and from the placement before.
+ifndef VIEWS_SOURCE
+VIEWS_SOURCE    := $(if $(wildcard $(B)/6_final.odb),6_final.odb,3_2_place_dp.odb)
+endif
+export VIEWS_SOURCE
+VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE) $(if $(filter 6_final.odb,$(VIEWS_SOURCE)),$(B)/6_final.spef)
 
 stage_vars = $(COMMON_VARS) $(filter $(1)_%,$(.VARIABLES))
 
@@ -129,6 +148,16 @@ $(B)/stamps/gpl: $(B)/2_2_pdn.odb FORCE
 	$(call stamp,$(GPL_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
 $(B)/stamps/place: $(B)/3_1_place_gp.odb FORCE
 	$(call stamp,$(PLACE_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) SCAN_ENABLE)
+$(B)/stamps/cts: $(B)/3_2_place_dp.odb FORCE
+	$(call stamp,$(CTS_FILES) $(COMMON_FILES),$(call stage_vars,CTS) PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF ROUTE_THREADS)
+$(B)/stamps/grt: $(B)/4_1_cts.odb FORCE
+	$(call stamp,$(GRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE) CTS_CORNERS CTS_REPAIR_SEQUENCE PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF)
+$(B)/stamps/drt: $(B)/5_1_grt.odb FORCE
+	$(call stamp,$(DRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE))
+$(B)/stamps/finish: $(B)/5_2_route.odb FORCE
+	$(call stamp,$(FINISH_FILES) $(COMMON_FILES),$(call stage_vars,FINISH) SCAN_ENABLE LIBS_TT LIBS_FF ROUTE_THREADS)
+$(B)/stamps/gds: $(B)/6_final.def FORCE
+	$(call stamp,$(GDS_FILES) $(SC_GDS) $(LAYER_MAP),$(call stage_vars,FINISH) TECH_LEF SC_LEFS MACRO_LEFS)
 $(B)/stamps/views-%: $(B)/$(VIEWS_SOURCE) FORCE
 	$(call stamp,$(VIEWS_FILES) $(COMMON_FILES),$(call stage_vars,VIEWS) LIBS_$(CORNER_$*))
 $(B)/stamps/check-%: $(B)/%.odb FORCE
@@ -158,6 +187,24 @@ $(B)/3_1_place_gp.odb: $(B)/stamps/gpl
 $(B)/3_2_place_dp.odb: $(B)/stamps/place
 	@$(call run,$(OPENROAD),flow/scripts/place.tcl,3_2_place_dp)
 
+$(B)/4_1_cts.odb: $(B)/stamps/cts
+	@$(call run,$(OPENROAD_ROUTE),flow/scripts/cts.tcl,4_1_cts)
+
+$(B)/5_1_grt.odb: $(B)/stamps/grt
+	@$(call run,$(OPENROAD_ROUTE),flow/scripts/grt.tcl,5_1_grt)
+
+$(B)/5_2_route.odb: $(B)/stamps/drt
+	@$(call run,$(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
+
+# The final stage writes the database, the DEF, the netlist and the
+# parasitics in one session.
+$(B)/6_final.odb: $(B)/stamps/finish
+	@$(call run,$(OPENROAD_ROUTE),flow/scripts/finish.tcl,6_final)
+$(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef: $(B)/6_final.odb
+
+$(B)/6_final.gds: $(B)/stamps/gds
+	@$(call run,$(KLAYOUT),-r flow/scripts/gds.py -rd def=$(B)/6_final.def -rd out=$@,6_final_gds)
+
 # A passed check leaves its report; a failed one leaves none and stops make.
 export CHECK_LEGAL ?= 0
 export CHECK_POWER ?= 1
@@ -178,7 +225,7 @@ $(B)/views/$(DESIGN_TOP).lef: $(B)/views/$(DESIGN_TOP)_slow.lib
 
 # Another level runs in a make of its own, without this level's settings in
 # its environment, since those would win over its defaults.
-OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
+OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
               $(MAKE) --no-print-directory
 
 # Views of hardened blocks come from their own level's flow.
@@ -196,13 +243,18 @@ $(B)/reports/%.png: $(B)/%.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth scan floorplan pdn gpl place views check image check-floorplan ci clean-level
+.PHONY: synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
 pdn:       $(B)/2_2_pdn.odb $(B)/reports/check_2_2_pdn.txt
 gpl:       $(B)/3_1_place_gp.odb $(B)/reports/check_3_1_place_gp.txt
 place:     $(B)/3_2_place_dp.odb $(B)/reports/check_3_2_place_dp.txt
+cts:       $(B)/4_1_cts.odb
+grt:       $(B)/5_1_grt.odb
+route:     $(B)/5_2_route.odb
+final:     $(B)/6_final.odb
+gds:       $(B)/6_final.gds
 views:     $(foreach c,$(CORNERS),$(B)/views/$(DESIGN_TOP)_$(c).lib) $(B)/views/$(DESIGN_TOP).lef
 check:     $(B)/reports/check_3_2_place_dp.txt
 image:     $(B)/reports/3_2_place_dp.png
@@ -211,6 +263,23 @@ image:     $(B)/reports/3_2_place_dp.png
 check-floorplan: $(B)/3_1_place_gp.odb
 	@$(call run,CHECK_DB=$(B)/3_1_place_gp.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
 
+# The same check on a deliberately faulted copy must fail
+check-floorplan-fault: $(B)/3_1_place_gp.odb
+	@$(call run,FAULT_IN=$(B)/3_1_place_gp.odb FAULT_OUT=$(B)/fault.odb $(OPENROAD),tests/cases/floorplan_fault.tcl,floorplan_fault)
+	@if $(call run,CHECK_DB=$(B)/fault.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan_fault); then \
+	    echo "floorplan check passed a faulted database"; exit 1; \
+	fi
+	@grep "FLOORPLAN FAIL" $(LOG)/check_floorplan_fault.log
+	@echo "floorplan check failed on the faulted database, as it must"
+
+# The flow's stage check on faulted constraints must fail
+check-flow-fault: $(B)/3_1_place_gp.odb
+	@if $(call run,CHECK_DB=$(B)/3_1_place_gp.odb FLOW_SDC=tests/cases/sdc_fault.sdc $(OPENROAD),flow/scripts/check.tcl,check_flow_fault); then \
+	    echo "flow check passed faulted constraints"; exit 1; \
+	fi
+	@grep "CHECK FAIL" $(LOG)/check_flow_fault.log
+	@echo "flow check failed on the faulted constraints, as it must"
+
 ci:
 	bash scripts/ci.sh
 
@@ -218,7 +287,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place views check image check-floorplan clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

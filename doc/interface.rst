@@ -249,7 +249,7 @@ Address         Name            Access  Reset             Fields
 0x400 + 4s      TABLE[s]        RW      not reset         [27:0] table entry s (0 to 63)
 ==============  ==============  ======  ================  ============================================
 
-With ``SORT_DEPTH`` = 64, ID reads 0x5052_400A in revision A. The layout of a
+With ``SORT_DEPTH`` = 32, ID reads 0x5052_200A in revision A. The layout of a
 table entry is given in the specification, section 2.6.
 
 6.3 Fields

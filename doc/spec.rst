@@ -40,7 +40,7 @@ Profile                            1,024 bins in 512 beats of two bins
 Profiles per occasion              1 to 64 (antennas x repetitions)
 Signatures                         64
 Occasion time                      at most 35,000 ``clk`` cycles, measured figures in section 4
-Sorter depth ``SORT_DEPTH``        64, even values from 32 to 96 allowed
+Sorter depth ``SORT_DEPTH``        32, set at the first synthesis (even values from 32 to 96 allowed)
 Macros                             27, of which 24 are in the partitions
 Cells                              about 25,000 per partition and 12,000 at the top, estimate
 Partition core                     about 60 um x 118 um, estimate
@@ -426,10 +426,12 @@ section 9.
 
 An occasion must complete within 35,000 ``clk`` cycles, counted from its first
 accepted sample beat to its summary word on the report stream. The figures
-below hold for ``SORT_DEPTH`` = 64 and 64 profiles at one beat a cycle.
+below hold for 64 profiles at one beat a cycle.
 
-The partition testbench's workload run measures 33,475 cycles for a partition
-alone, from the cycle of its first accepted beat to the cycle in which its
+With ``SORT_DEPTH`` = 32 the partition testbench's workload run measures 33,477
+cycles for a partition alone. The phase split below was measured in the same
+run at ``SORT_DEPTH`` = 64, where it took 33,475 cycles. It counts from the
+cycle of the first accepted beat to the cycle in which its
 summary word is accepted. The run keeps ``rpt_tready`` high and answers each
 table request 2 cycles after acceptance. The phases of that occasion take the
 cycles listed below.
@@ -447,10 +449,10 @@ Total                   33,475         1,525 cycles (4.4%) below 35,000
 ======================  =============  ====================================================================
 
 The top testbench's workload run arms all four partitions together and drives
-every sample port at full rate with ``rpt_tready`` high. Its slowest partition
-takes 33,581 cycles from the first beat accepted at its sample port to its
-summary word accepted on the report stream, 1,419 cycles (4.1%) below
-35,000. The 106 cycles over the partition alone come from the crossbar and
+every sample port at full rate with ``rpt_tready`` high. With ``SORT_DEPTH`` =
+32 its slowest partition takes 33,582 cycles from the first beat accepted at its sample port to its
+summary word accepted on the report stream, 1,418 cycles (4.1%) below
+35,000. The 105 cycles over the partition alone come from the crossbar and
 merger latencies of section 3 and from detection, where four partitions share
 one table access a cycle at the longer table latencies of the top.
 
@@ -788,13 +790,37 @@ changed together with the partition's default.
 The cell counts are listed below.
 
 ==========================  ==========================  ======================================
-Level                       Estimate                    Measured
+Level                       Estimate                    Measured at the first synthesis
 ==========================  ==========================  ======================================
-``SORT_DEPTH``              64                          to be set at the first synthesis
-``prach_occ``, revision A   about 25,000 cells          to be measured at the first synthesis
-``prach_top``, revision A   about 12,000 cells          to be measured at the first synthesis
+``SORT_DEPTH``              64                          32
+``prach_occ``, revision A   about 25,000 cells          25,796 cells (34,799 at depth 64)
+``prach_top``, revision A   about 12,000 cells          16,331 cells, partitions excluded
 ``prach_occ``, revision B   about 27,000 cells          to be measured with revision B
 ==========================  ==========================  ======================================
+
+The partition's count at ``SORT_DEPTH`` 32 splits by unit as listed below.
+The counts are those of the hierarchical synthesis at SS, before the scan swap,
+and include the buffers of logic mapping.
+
+==========================  ==========  ==============
+Unit                        Cells       Area (um2)
+==========================  ==========  ==============
+``occ_input``               5,971       702
+``occ_accum``               2,017       1,410 (four banks included)
+``occ_window``              3,244       550
+``occ_sort``                9,485       1,140
+``occ_detect``              3,213       449
+``occ_report``              1,277       157
+``occ_ctrl``                582         77
+``prach_occ`` glue          7           1
+Total                       25,796      4,485 (six macros included)
+==========================  ==========  ==============
+
+At 32 the count is 796 cells above 25,000, and every larger depth lies
+further away (29,520 cells at 40, 31,820 at 48). The top's own logic is above
+its estimate because each sample port and each partition input has a
+two-entry register slice of 73 bits, and the far partitions' buses have
+register stages in the north strip.
 
 The specification's limits set the cell ceiling of each level at twice its
 estimate.

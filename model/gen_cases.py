@@ -197,7 +197,7 @@ def run_workload():
     rng = random.Random(101)
     occasions = []
 
-    cfg = make_cfg(16, 4, 3, 2, 32)
+    cfg = make_cfg(16, 4, 3, 2, 16)
     windows = [2, 9, 15, 22, 23, 30, 37, 41, 46, 50, 57, 62]
     plants = planted_windows(rng, windows, [1500, 2500, 4000, 6000, 8000])
     table = random_table(rng, lambda s, t, d: 0)
@@ -209,7 +209,7 @@ def run_workload():
     fit_scales(occ, rng, 0.55)
     occasions.append(occ)
 
-    cfg = make_cfg(1, 1, 2, 1, 17)
+    cfg = make_cfg(1, 1, 2, 1, 8)
     plants = planted_windows(rng, [3, 44], [3000, 9000])
     occ = Occasion('A=1 R=1 after the full occasion', cfg, 0x0BADF00D, 4, plants,
                    margin_table(rng, [0.5, 0.9, 1.2, 2.0]), rpt=RPT_RANDOM, thr=THR_RANDOM)
@@ -255,7 +255,7 @@ def run_doppler():
     occasions = []
 
     # C1: signature 5, d = 10, preamble peak in window 15 at offset 9, window 5 noise
-    cfg = make_cfg(2, 1, 1, 0, 40)
+    cfg = make_cfg(2, 1, 1, 0, 20)
     plants = [(15 * 16 + 9, 5000, -2000), (15 * 16 + 3, 1500, 800)]
     plants += [(36 * 16 + 4, 3000, 1000), (4 * 16 + 11, 4200, -600)]
     plants += [(8 * 16 + 7, 4500, 0), (40 * 16 + 2, 1200, 300)]
@@ -302,7 +302,7 @@ def run_doppler():
     occasions.append(occ)
 
     # peak ties: equal raw totals, equal scaled peaks, scaled peak one larger
-    cfg = make_cfg(1, 2, 7, 0, 20)
+    cfg = make_cfg(1, 2, 7, 0, 10)
     occ = Occasion('peak ties between combined windows, A=1 R=2', cfg, 0x5EED0002, 8, [], None,
                    rpt=RPT_BURST, thr=THR_RANDOM)
     occ.plants += [(10 * 16 + 4, 40000, 40000), (15 * 16 + 7, 40000, 40000)]
@@ -319,7 +319,7 @@ def run_doppler():
     assert words[45]['timing_advance'] == above and words[55]['timing_advance'] == 3
     occasions.append(occ)
 
-    cfg = make_cfg(2, 1, 2, 0, 33)
+    cfg = make_cfg(2, 1, 2, 0, 16)
     plants = planted_windows(rng, [1, 7, 17, 33, 49, 58], [2000, 3000, 5000])
     occ = Occasion('random type A table, A=2 R=1', cfg, 0x5EED0003, 7, plants,
                    margin_table(rng, [0.5, 1.0]), rpt=RPT_READY, thr=THR_SINGLE)
@@ -332,7 +332,7 @@ def run_saturate():
     rng = random.Random(303)
     occasions = []
 
-    cfg = make_cfg(2, 1, 0, 0, 31)
+    cfg = make_cfg(2, 1, 0, 0, 15)
     table = [pm.table_entry(enable=0) for _ in range(64)]
     limits = [(pm.SET_TYPE_A, 16, 0x2FF), (pm.SET_TYPE_A, 16, 0x300), (0, 0, 0xFF), (0, 0, 0x100),
               (pm.SET_TYPE_A, 32, 0x1FF), (pm.SET_TYPE_A, 32, 0x200), (pm.SET_TYPE_A, 0, 0xFF),
@@ -349,7 +349,7 @@ def run_saturate():
     occasions.append(occ)
 
     # C3: accumulated peaks above 24 bits, scaled by ceil(log2 P) = 2 for P = 3
-    cfg = make_cfg(3, 1, 6, 1, 10)
+    cfg = make_cfg(3, 1, 6, 1, 5)
     occ = Occasion('peak scaling for P = 3, peaks above 2^24', cfg, 0x5A7A0002, 8, [], None,
                    rpt=RPT_BURST, thr=THR_RANDOM)
     occ.plants = [(10 * 16 + 3, 25300, 0), (15 * 16 + 12, 26930, 0), (20 * 16 + 9, 14600, 0)]
@@ -372,7 +372,7 @@ def run_saturate():
     assert words[61]['timing_advance'] == 0
     occasions.append(occ)
 
-    cfg = make_cfg(5, 1, 1, 3, 50)
+    cfg = make_cfg(5, 1, 1, 3, 25)
     plants = planted_windows(rng, [0, 13, 26, 39, 52, 63], [20000, 32767])
     occ = Occasion('P = 5, peak shift 3, strong plants', cfg, 0x5A7A0003, 2, plants,
                    margin_table(rng, [0.5, 1.0]), rpt=RPT_READY, thr=THR_FIXED)
@@ -380,7 +380,7 @@ def run_saturate():
     occasions.append(occ)
     # peak shifts 4 and 5: a raw tie broken by scaling and a scaled peak one larger
     for antennas, repetitions, seed in ((9, 1, 0x5A7A0004), (9, 2, 0x5A7A0005)):
-        cfg = make_cfg(antennas, repetitions, 6, 4, 40)
+        cfg = make_cfg(antennas, repetitions, 6, 4, 20)
         occ = Occasion('peak scaling for P = %d' % (antennas * repetitions), cfg, seed, 8, [], None,
                        rpt=RPT_RANDOM, thr=THR_RANDOM)
         tie_plant(occ, 7 * 16 + 5, 19, 'tie')
@@ -398,8 +398,8 @@ def run_saturate():
 def run_framing():
     rng = random.Random(404)
     occasions = []
-    cfg2 = make_cfg(2, 1, 1, 1, 30)
-    cfg1 = make_cfg(1, 2, 4, 1, 30)
+    cfg2 = make_cfg(2, 1, 1, 1, 15)
+    cfg1 = make_cfg(1, 2, 4, 1, 15)
     plants = planted_windows(rng, [6, 19, 34, 47, 55], [2500, 4000, 6000])
 
     def occasion(note, cfg, seed, segments=None):
@@ -428,13 +428,13 @@ def run_framing():
     occasions.append(occasion('baseline after the framing errors', cfg2, 0xF000000A))
 
     # profiles of a few beats rewrite the same rows within the accumulator's pipeline
-    cfg8 = make_cfg(8, 1, 1, 1, 30)
+    cfg8 = make_cfg(8, 1, 1, 1, 15)
     lengths = [512, 1, 1, 2, 3, 1, 4, 512]
     occ = occasion('profiles of 1 to 4 beats back to back, A=8', cfg8, 0xF000000B,
                    [(k, tag(k, 8), 0, n, 1) for k, n in enumerate(lengths)])
     occ.inflow = IN_FULL
     occasions.append(occ)
-    cfg4 = make_cfg(2, 2, 1, 1, 30)
+    cfg4 = make_cfg(2, 2, 1, 1, 15)
     lengths = [512, 2, 1, 512]
     occasions.append(occasion('short profiles with random gaps, A=2 R=2', cfg4, 0xF000000C,
                               [(k, tag(k, 2), 0, n, 1) for k, n in enumerate(lengths)]))
@@ -444,7 +444,7 @@ def run_framing():
 def run_abort():
     rng = random.Random(505)
     occasions = []
-    cfg = make_cfg(2, 1, 1, 1, 25)
+    cfg = make_cfg(2, 1, 1, 1, 12)
     plants = planted_windows(rng, [3, 12, 21, 30, 39, 48, 57], [3000, 5000])
 
     def occasion(note, seed, segments=None, **controls):
@@ -476,7 +476,7 @@ def run_abort():
                               abort=(ABORT_REQUEST, 0), rpt=RPT_RANDOM, thr=THR_FIXED))
 
     # aborts in the last cycles before detection, timed from the previous occasion
-    cfg1 = make_cfg(1, 1, 1, 1, 25)
+    cfg1 = make_cfg(1, 1, 1, 1, 12)
     for late in range(1, 9):
         occ = Occasion('abort %d cycles before the first table request' % late, cfg1, 0xAB000100 + late, 6,
                        plants, margin_table(rng, [0.6, 1.0]), abort=(ABORT_LATE, late), thr=THR_RANDOM)
@@ -495,7 +495,7 @@ def run_abort():
 def run_stalls():
     rng = random.Random(606)
     occasions = []
-    cfg = make_cfg(2, 2, 2, 2, 45)
+    cfg = make_cfg(2, 2, 2, 2, 22)
     plants = planted_windows(rng, [2, 11, 25, 38, 44, 59], [2500, 4500, 7000])
     for index, (rpt, inflow) in enumerate([(RPT_BURST, IN_RANDOM), (RPT_RANDOM, IN_BURST),
                                            (RPT_BURST, IN_BURST)]):
@@ -517,8 +517,8 @@ def run_reset():
         fit_scales(occ, rng, 0.8)
         return occ
 
-    cfg2 = make_cfg(2, 1, 2, 1, 12)
-    cfg1 = make_cfg(1, 1, 1, 0, 54)
+    cfg2 = make_cfg(2, 1, 2, 1, 6)
+    cfg1 = make_cfg(1, 1, 1, 0, 27)
     occasions.append(occasion('reset in accumulate after 600 beats', cfg2, 0x2E5E0001,
                               reset=(RESET_ACCUM, 600), inflow=IN_RANDOM))
     occasions.append(occasion('arm and first beat in the first cycle out of reset', cfg1, 0x2E5E0002,
@@ -557,12 +557,12 @@ def run_small():
         return occ
 
     occasions.append(occasion('rank 0', make_cfg(1, 1, 0, 0, 0), 0x50000001, thr=THR_RANDOM))
-    occasions.append(occasion('rank 63', make_cfg(1, 1, 0, 1, 63), 0x50000002, thr=THR_SINGLE))
-    occasions.append(occasion('rank 100 taken as 63', make_cfg(1, 1, 3, 0, 100), 0x50000003, thr=THR_RANDOM,
+    occasions.append(occasion('rank 31', make_cfg(1, 1, 0, 1, 31), 0x50000002, thr=THR_SINGLE))
+    occasions.append(occasion('rank 100 taken as 31', make_cfg(1, 1, 3, 0, 100), 0x50000003, thr=THR_RANDOM,
                               rpt=RPT_RANDOM))
     occasions.append(occasion('rank 127, arm strobe when the summary leaves', make_cfg(1, 1, 1, 2, 127),
                               0x50000004, options=OPT_ARM_AT_END, rpt=RPT_RANDOM))
-    occasions.append(occasion('rank 64 taken as 63', make_cfg(1, 1, 2, 2, 64), 0x50000005))
+    occasions.append(occasion('rank 32 taken as 31', make_cfg(1, 1, 2, 2, 32), 0x50000005))
 
     occ = Occasion('input and window shift 15, zero floor', make_cfg(1, 1, 15, 15, 7), 0x50000006, 4,
                    [(5 * 16 + 1, 32767, 32767), (40 * 16 + 8, 32767, -32768)] +
@@ -583,40 +583,84 @@ def run_small():
     occ = Occasion('every signature disabled', make_cfg(1, 1, 4, 0, 5), 0x50000008, 3, plants,
                    [pm.table_entry(enable=0, set_type=1, d=3, scale=0) for _ in range(64)], thr=THR_RANDOM)
     occasions.append(occ)
-    occasions.append(occasion('rank 63 with the table at full speed', make_cfg(1, 1, 0, 0, 63), 0x50000009,
+    occasions.append(occasion('rank 31 with the table at full speed', make_cfg(1, 1, 0, 0, 31), 0x50000009,
                               thr=THR_FIXED, rpt=RPT_READY))
+    occasions.append(occasion('rank 64 taken as 31', make_cfg(1, 1, 1, 1, 64), 0x5000000A, rpt=RPT_RANDOM))
 
-    # window energies in a chosen order, about 20,000 apart, so the floor shows every sorter entry
-    shuffled = list(range(64))
+    # noise windows in a chosen order, about 16,000 apart, so the floor shows every sorter entry
+    depth = pm.SORT_DEPTH
+    width = pm.noise_window_bins(depth)
+    shuffled = list(range(depth))
     rng.shuffle(shuffled)
-    for index, (name, order) in enumerate([('rising', list(range(64))), ('shuffled', shuffled)]):
+    orders = [('rising', list(range(depth))), ('falling', list(range(depth - 1, -1, -1))), ('shuffled', shuffled)]
+    for index, (name, order) in enumerate(orders):
         seed = 0x50000100 + index
-        plants = [(16 * w + rng.randrange(16), 1024 + 8 * position, 0) for position, w in enumerate(order)]
-        occ = Occasion('sorter, %s energies, rank 0' % name, make_cfg(1, 1, 0, 0, 0), seed, 15, plants,
+        sweep_plants = [(width * j + rng.randrange(width), 1024 + 16 * position, 0) for position, j in enumerate(order)]
+        occ = Occasion('sorter, %s energies, rank 0' % name, make_cfg(1, 1, 0, 0, 0), seed, 15, sweep_plants,
                        margin_table(rng, [0.6, 1.0]), thr=THR_SINGLE)
         fit_scales(occ, rng)
         result = reference(occ)
-        assert sorted(result.noise) == [result.noise[w] for w in order]
+        assert sorted(result.noise) == [result.noise[j] for j in order]
+        assert len(set(result.noise)) == depth
+        assert {n // 16 % 2 for n, _, _ in sweep_plants} == {0, 1}
         occasions.append(occ)
-        table = occ.table
 
-        # thresholds that the floor crosses at ranks 4, 12, ..., 60
+        # thresholds that the floor crosses at ranks 2, 6, ..., 30, on windows that hold a plant
+        crossings = list(range(2, depth, 4))
         table = [pm.table_entry(enable=0, scale=rng.randrange(4096)) for _ in range(64)]
-        for crossing in range(4, 64, 8):
-            s = rng.randrange(64)
+        signatures = rng.sample(sorted({n // 16 for n, _, _ in sweep_plants}), len(crossings))
+        for crossing, s in zip(crossings, signatures):
             set_type = rng.choice([0, 1])
             entry = pm.table_entry(set_type=set_type, d=rng.randrange(1, 64))
             combined = sum(result.energy[w] for w, _ in pm.signature_windows(s, entry))
             floor = result.noise[order[crossing]]
             table[s] = pm.table_entry(set_type=set_type, d=pm.decode_entry(entry)['d'],
                                       scale=min(0xFFF, combined * 256 // floor))
+        for crossing, s in zip(crossings, signatures):
+            below = pm.detect(result.energy, result.peak_offset, result.peak_value, result.noise[order[crossing]],
+                              table)
+            above = pm.detect(result.energy, result.peak_offset, result.peak_value,
+                              result.noise[order[crossing + 1]], table)
+            assert s in [pm.decode_word(w)['signature'] for w in below]
+            assert s not in [pm.decode_word(w)['signature'] for w in above]
 
         # a profile of one beat keeps every other bin, so each rank is read from the same energies
-        for rank in range(1, 64):
+        for rank in range(1, depth):
             occasions.append(Occasion('sorter, %s energies, rank %d' % (name, rank), make_cfg(1, 1, 0, 0, rank),
-                                      seed, 15, plants, table, [(0, 0, 0, 1, 1)],
+                                      seed, 15, sweep_plants, table, [(0, 0, 0, 1, 1)],
                                       rpt=RPT_RANDOM if rank % 3 == 0 else RPT_READY, thr=THR_SINGLE))
-    occasions.append(occasion('sorter, falling energies, rank 14', make_cfg(1, 1, 0, 0, 14), 0x50000200))
+
+    # sorter cleared at arm, whatever the last occasion left in it
+    # Noise window 7 has its energy in bins 254 and 255 alone, because the noise
+    # pipeline still holds the sum of that pair when the next arm clears the
+    # sorter. The one-beat occasion after it reads rank 31 at a window shift 2
+    # lower, so each of its energies lies above every entry left behind.
+    for position in range(depth - 1):
+        order = [j for j in range(depth) if j != 7]
+        rng.shuffle(order)
+        order.insert(position, 7)
+        clear_plants = []
+        for rank, j in enumerate(order):
+            n = 254 + rng.randrange(2) if j == 7 else width * j + rng.randrange(width)
+            clear_plants.append((n, 1024 + 16 * rank, 0))
+        seed = 0x50000300 + position
+        full = Occasion('sorter clear, noise window 7 at rank %d' % position,
+                        make_cfg(1, 1, 2, 2, rng.randrange(depth)), seed, 15, clear_plants,
+                        margin_table(rng, [0.6, 1.0]), rpt=RPT_RANDOM if position % 2 else RPT_READY,
+                        thr=THR_SINGLE)
+        fit_scales(full, rng)
+        result = reference(full)
+        assert result.noise[7] == sorted(result.noise)[position]
+        assert len(set(result.noise)) == depth
+        high = reference(Occasion('', make_cfg(1, 1, 2, 0, 0), seed, 15, clear_plants))
+        assert min(high.noise) > max(result.noise)
+        occasions.append(full)
+        occasions.append(Occasion('sorter clear, rank 31 after rank %d' % position,
+                                  make_cfg(1, 1, 2, 0, 31 + 32 * (position % 4)), seed, 15, clear_plants,
+                                  full.table, [(0, 0, 0, 1, 1)], thr=THR_SINGLE))
+
+    occasions.append(occasion('complete occasion after the sweeps, rank 14', make_cfg(1, 1, 0, 0, 14),
+                              0x50000200))
     return 'A=1 R=1 occasions back to back, noise rank extremes', occasions
 
 

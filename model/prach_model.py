@@ -12,7 +12,7 @@ SIGNATURES        = 64
 SIGNATURE_BINS    = 16
 POWER_MAX         = 0xFFFFFF
 ENERGY_MAX        = 0xFFFFFFF
-SORT_DEPTH        = 64
+SORT_DEPTH        = 32
 
 CODE_SUMMARY      = 7
 FLAG_ABORTED      = 1 << 0

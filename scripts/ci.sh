@@ -36,16 +36,18 @@ step() {
 step model python3 -m pytest -q tests
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench and mutants at both levels
+# Function: lock, design, bench, coverage and mutants at both levels
 # ----------------------------------------------------------------------------
-step occ_function signoff run signoff/prach_occ.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/occ_function"
-step top_function signoff run signoff/prach_top.toml -j "$jobs" --only lock,design,bench,mutants --out "$out/top_function"
+step occ_function signoff run signoff/prach_occ.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_function"
+step top_function signoff run signoff/prach_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
 
 # ----------------------------------------------------------------------------
 # Flow through global placement of the partition, and the top's synthesis
 # ----------------------------------------------------------------------------
 step occ_flow make occ-gpl
-step occ_floorplan_targets make check-floorplan LEVEL=prach_occ
+step occ_floorplan_targets make occ-check-floorplan
+step occ_floorplan_fault make occ-check-floorplan-fault
+step occ_flow_fault make occ-check-flow-fault
 step top_synth make top-synth
 
 # ----------------------------------------------------------------------------

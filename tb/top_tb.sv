@@ -11,7 +11,7 @@ module top_tb;
   localparam int          CASE_WORDS    = 16384;
   localparam int          MAX_OCCASIONS = 64;
   localparam int          GATE_LIMIT    = 2;
-  localparam logic [31:0] ID_VALUE      = 32'h5052_400A;
+  localparam logic [31:0] ID_VALUE      = 32'h5052_200A;
   localparam logic [31:0] CFG_MASK      = 32'h007F_FF3F;
   localparam logic [31:0] TABLE_MASK    = 32'h0FFF_FFFF;
 
@@ -28,6 +28,7 @@ module top_tb;
   localparam int FAULT_EARLY = 1;
   localparam int FAULT_MISS  = 2;
   localparam int FAULT_TAG   = 3;
+  localparam int FAULT_SPLIT = 4;
 
   localparam int RPT_ALWAYS    = 0;
   localparam int RPT_HOLD      = 1;
@@ -355,7 +356,7 @@ module top_tb;
     if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_EARLY) begin
       return occ_fault_value(occ) + 1;
     end
-    if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_MISS) begin
+    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_MISS || occ_fault(occ) == FAULT_SPLIT)) begin
       return 512 + occ_fault_value(occ);
     end
     return 512;
@@ -368,8 +369,16 @@ module top_tb;
     return {2'(k / occ_antennas(occ)), 4'(k % occ_antennas(occ))};
   endfunction
 
+  // A split profile changes its tag after beat 0, and its extra beats take the tag of beat 0 again.
+  function automatic logic [5:0] beat_tag(input int occ, input int k, input int b);
+    if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_SPLIT && b > 0 && b < 512) begin
+      return occ_fault_tag(occ);
+    end
+    return profile_tag(occ, k);
+  endfunction
+
   function automatic bit profile_last(input int occ, input int k, input int b);
-    if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_MISS) begin
+    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_MISS || occ_fault(occ) == FAULT_SPLIT)) begin
       return occ_fault_value(occ) != 0 && b == 511 + occ_fault_value(occ);
     end
     return b == profile_length(occ, k) - 1;
@@ -439,7 +448,7 @@ module top_tb;
         end else begin
           smp_tvalid[p] = 1'b1;
           smp_tdata[p]  = {port_bin(p, occ, k, 2 * b + 1), port_bin(p, occ, k, 2 * b)};
-          smp_tuser[p]  = {2'(occ_dest(occ)), profile_tag(occ, k)};
+          smp_tuser[p]  = {2'(occ_dest(occ)), beat_tag(occ, k, b)};
           smp_tlast[p]  = profile_last(occ, k, b);
           shown         = 1'b1;
         end
@@ -994,7 +1003,6 @@ module top_tb;
   // workload: four partitions in lockstep at full rate
   // --------------------------------------------------------------------------
   task automatic test_workload();
-    logic [31:0] data;
     real         worst;
     int          cycles;
     load_table(0);
@@ -1013,10 +1021,12 @@ module top_tb;
     reg_check(addr_cfg(2), occ_cfg(2), "CFG_2 during the occasion");
     for (int p = 0; p < 4; p++) begin
       wait_sent(p);
-      if (port_waits[p] > 100) begin
+      if (port_waits[p] > 16) begin
         fail($sformatf("port %0d waited %0d cycles during its occasion at full rate", p, port_waits[p]));
       end
     end
+    $display("note: ports waited %0d, %0d, %0d, %0d cycles after their first beat", port_waits[0], port_waits[1],
+             port_waits[2], port_waits[3]);
 
     wait_quiet();
     worst = 0.0;
@@ -1119,7 +1129,6 @@ module top_tb;
   endtask
 
   task automatic test_abort();
-    logic [31:0] data;
     load_table(0);
     rpt_mode    = RPT_RANDOM;
     rpt_percent = 80;
@@ -1200,7 +1209,7 @@ module top_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // framing: early tlast, missing tlast, tag mismatch on every port
+  // framing: early tlast, missing tlast, tag mismatch, tag change on every port
   // --------------------------------------------------------------------------
   task automatic follow_up(input int p, input int round);
     int bad;
@@ -1220,9 +1229,9 @@ module top_tb;
     load_table(0);
     rpt_mode    = RPT_RANDOM;
     rpt_percent = 70;
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < case_occasions / 8; round++) begin
       for (int p = 0; p < 4; p++) begin
-        port_gap[p] = (round == 1) ? 0 : 5 * p;
+        port_gap[p] = (round % 2 == 1) ? 0 : 5 * p;
         configure(8 * round + p);
         expect_occasion(3 - p, 8 * round + p);
       end
@@ -1300,7 +1309,6 @@ module top_tb;
   endtask
 
   task automatic test_regs();
-    logic [31:0] data;
     logic [31:0] cfg_values   [4];
     logic [31:0] table_values [64];
     logic [11:0] unmapped     [22];

@@ -94,6 +94,22 @@ def test_noise_window_normalization():
     assert len(noise) == 96 and noise[0] == (10 * 1000 * 6554) >> 12 == 16000
 
 
+def test_noise_windows_span_two_signature_windows():
+    assert pm.SORT_DEPTH == 32
+    acc = flat_acc(0)
+    acc[2 * 16 + 15] = 301
+    acc[3 * 16 + 0] = 400
+    acc[31 * 16] = 7
+    acc[992:] = [16 * 0xFFFFFF] * 32
+    energy, _, _, noise = pm.window_pass(acc, 16, 0)
+    assert len(noise) == 32
+    assert (energy[2], energy[3], noise[1]) == (301, 400, 350)
+    assert noise[15] == 3 and noise[0] == 0
+    assert noise[31] == pm.ENERGY_MAX and noise[30] == 0
+    _, _, _, noise = pm.window_pass(acc, 16, 1)
+    assert noise[1] == 175 and noise[15] == 1
+
+
 # ----------------------------------------------------------------------------
 # Sorter
 # ----------------------------------------------------------------------------
@@ -102,10 +118,24 @@ def test_sorter_order_and_rank():
     for value in (7, 3, 7, 1, 9):
         pm.sort_insert(entries, value)
     assert entries == [1, 3, 7, 7]
-    noise = list(range(64, 0, -1))
+    noise = list(range(32, 0, -1))
     assert pm.noise_floor(noise, 0) == 1
-    assert pm.noise_floor(noise, 63) == 64
-    assert pm.noise_floor(noise, 127) == 64
+    assert pm.noise_floor(noise, 17) == 18
+    assert pm.noise_floor(noise, 31) == 32
+    assert pm.noise_floor(noise, 32) == 32
+    assert pm.noise_floor(noise, 127) == 32
+    assert pm.noise_floor(list(range(64, 0, -1)), 63, sort_depth=64) == 64
+
+
+def test_sorter_keeps_the_smallest_entries():
+    entries = [pm.ENERGY_MAX] * 32
+    for value in range(100, 0, -3):
+        pm.sort_insert(entries, value)
+    assert entries == sorted(range(100, 0, -3))[:32]
+    entries = [pm.ENERGY_MAX] * 32
+    for value in [5] * 40:
+        pm.sort_insert(entries, value)
+    assert entries == [5] * 32
 
 
 # ----------------------------------------------------------------------------
@@ -153,8 +183,9 @@ def test_timing_advance_from_largest_peak_c1():
     energy, offset, value, noise = pm.window_pass(acc, 2, 0)
     table = [pm.table_entry(enable=0)] * 64
     table[5] = pm.table_entry(set_type=pm.SET_TYPE_A, d=10, scale=0x300)
-    floor = pm.noise_floor(noise, 32)
+    floor = pm.noise_floor(noise, 16)
     assert floor == 16000
+    assert pm.noise_floor(noise, 31) == (31 * 1000 + 900000) >> 1
     combined = 3 * 16000 + 2000 + 899000 + 1000
     assert pm.detect(energy, offset, value, floor, table) == [pm.detection_word(0, 5, 9, combined)]
 
@@ -224,7 +255,7 @@ def test_occasion_early_tlast_keeps_stale_bins():
     words = pm.occasion(beats, cfg, table, acc=stale)
     assert words[0] == pm.detection_word(0, 0, 1, 8 * 4 + 8 * 9)
     assert words[1] == pm.detection_word(0, 1, 1, 2 * 4 + 2 * 9 + 12 * 7)
-    assert words[2] == pm.summary_word(2, pm.FLAG_EARLY_TLAST, 8 * 4 + 8 * 9)
+    assert words[2] == pm.summary_word(2, pm.FLAG_EARLY_TLAST, (10 * 4 + 10 * 9 + 12 * 7) >> 1)
     with pytest.raises(ValueError):
         pm.occasion(beats, cfg, table)
 
@@ -244,8 +275,9 @@ def test_abort_summaries():
 # ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
-def test_case_files_match_the_model():
+@pytest.mark.parametrize('generator', ['gen_cases.py', 'gen_top_cases.py'])
+def test_case_files_match_the_model(generator):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    result = subprocess.run([sys.executable, os.path.join(root, 'model', 'gen_cases.py'), '--check'],
+    result = subprocess.run([sys.executable, os.path.join(root, 'model', generator), '--check'],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr

@@ -5,16 +5,16 @@
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The first synthesis gave 4,440 um2 of standard cells after the scan swap,
-# without the buffers of logic mapping. At 50% of the core less the 1,299 um2
-# of macros, the core is 10,180 um2. A width of half the height keeps the top
-# about 2:1 with four partitions in a row, 10 um channels, a 32 um east
-# column and its 20 um and 15 um strips.
-# The core is 1,320 sites of 0.054 um by 528 rows of 0.270 um. The margins put
-# the core origin at 0.864 um and 1.080 um, so that macro origins on a grid of
-# 0.432 um by 2.160 um sit on the site, row and M4 track grids.
-FLOORPLAN_CORE_WIDTH         = 71.280
-FLOORPLAN_CORE_HEIGHT        = 142.560
+# The first synthesis at SORT_DEPTH 32 gave 3,310 um2 of standard cells after
+# the scan swap, without the buffers of logic mapping. At 50% of the core less
+# the 1,299 um2 of macros, the core is 7,920 um2. A width of half the height
+# keeps the top about 2:1 with four partitions in a row, 10 um channels, a
+# 32 um east column and its 20 um and 15 um strips.
+# The core is 1,168 sites of 0.054 um by 464 rows of 0.270 um (50.1%). The
+# margins put the core origin at 0.864 um and 1.080 um, so that macro origins
+# on a grid of 0.432 um by 2.160 um sit on the site, row and M4 track grids.
+FLOORPLAN_CORE_WIDTH         = 63.072
+FLOORPLAN_CORE_HEIGHT        = 125.280
 FLOORPLAN_MARGIN_X           = 0.864
 FLOORPLAN_MARGIN_Y           = 1.080
 
@@ -70,6 +70,23 @@ PLACE_DONT_USE               = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
 PLACE_REPAIR_TIMING          = 0
 PLACE_SETUP_MARGIN           = 0
 PLACE_REPAIR_SEQUENCE        = unbuffer,sizeup,swap,buffer,vt_swap
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Repair sees the slow and the fast corner at once. Clock wires are timed
+# on M5 (load.tcl), so that the tree is sized for its real layer.
+CTS_CORNERS                  = slow fast
+CTS_ROOT_BUFFER              = BUFx12_ASAP7_75t_L
+CTS_BUFFERS                  = BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE             =
+CTS_CLUSTER_DIAMETER         =
+CTS_MACRO_BUFFER             = BUFx12_ASAP7_75t_L
+CTS_MACRO_ADVANCE            = 50
+CTS_MACRO_WINDOW             = 15
+CTS_SETUP_MARGIN             = 20
+CTS_HOLD_MARGIN              = 10
+CTS_REPAIR_SEQUENCE          = unbuffer,sizeup,swap,buffer,vt_swap
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -34,4 +34,4 @@ set north [concat [ports rst_n] [ports cfg_*] [ports sts_*] [ports thr_*] [ports
 set_io_pin_constraint -region top:* -pin_names $north
 set_io_pin_constraint -group -order -pin_names $north
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 8 -min_distance_in_tracks
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

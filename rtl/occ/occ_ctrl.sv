@@ -2,7 +2,7 @@
 // occ_ctrl.sv  Occasion sequence, framing and configuration
 // ----------------------------------------------------------------------------
 module occ_ctrl #(
-  parameter int SORT_DEPTH = 64,
+  parameter int SORT_DEPTH = 32,
   parameter int RANK_BITS  = $clog2(SORT_DEPTH)
 ) (
   input  logic                 clk,

@@ -2,7 +2,7 @@
 // occ_sort.sv  Insertion sorter for the noise floor
 // ----------------------------------------------------------------------------
 module occ_sort #(
-  parameter int SORT_DEPTH = 64,
+  parameter int SORT_DEPTH = 32,
   parameter int RANK_BITS  = $clog2(SORT_DEPTH)
 ) (
   input  logic                 clk,

@@ -2,7 +2,7 @@
 // occ_window.sv  Window energies, peaks and noise windows
 // ----------------------------------------------------------------------------
 module occ_window #(
-  parameter int SORT_DEPTH = 64
+  parameter int SORT_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

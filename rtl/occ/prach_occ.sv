@@ -2,7 +2,7 @@
 // prach_occ.sv  PRACH occasion partition
 // ----------------------------------------------------------------------------
 module prach_occ #(
-  parameter int SORT_DEPTH = 64
+  parameter int SORT_DEPTH = 32
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -57,7 +57,7 @@ module prach_top (
 
   // The partitions are placed without a parameter override, so this must
   // equal the SORT_DEPTH default of prach_occ.
-  localparam int SORT_DEPTH = 64;
+  localparam int SORT_DEPTH = 32;
 
   logic         top_rst_n;
   logic         apb_rst_n;
