@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# config.mk  Detector top settings by flow stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+DESIGN_TOP = prach_top
+MACROS     = fakeram7_64x28 fakeram_32x46
+FLOW_VT    = LVT RVT SLVT
+SDC_FUNC   = constraints/prach_top_func.sdc
+SDC_SHIFT  = constraints/prach_top_shift.sdc
+
+# The partitions are hardened blocks, read as the abstract and the timing
+# views of each corner that the partition's own flow writes.
+BLOCKS        = prach_occ
+BLOCK_VIEWS   = build/prach_occ/$(VARIANT)/views
+BLOCK_LEFS    = $(BLOCK_VIEWS)/prach_occ.lef
+BLOCK_LIBS_SS = $(BLOCK_VIEWS)/prach_occ_slow.lib
+BLOCK_LIBS_TT = $(BLOCK_VIEWS)/prach_occ_typical.lib
+BLOCK_LIBS_FF = $(BLOCK_VIEWS)/prach_occ_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# prach_occ comes from the Liberty view of its abstract, read as a black
+# box, so the files that only the partition uses are left out.
+SYNTH_ALL_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/prach_top.json"))["files"]))')
+SYNTH_BLOCK_RTL    := $(filter-out rtl/occ/occ_frame.sv,$(filter rtl/occ/%,$(SYNTH_ALL_RTL))) rtl/lib/mem_tp128x64.sv
+SYNTH_RTL          ?= $(filter-out $(SYNTH_BLOCK_RTL),$(SYNTH_ALL_RTL))
+SYNTH_SLANG_ARGS   =
+SYNTH_CORNER       = SS
+SYNTH_VT           = LVT RVT
+SYNTH_KEEP_MODULES = top_xbar top_rptmerge top_thrtab top_apb top_regs top_link top_reset
+SYNTH_ARGS         =
+SYNTH_ABC_SCRIPT   = $(FLOW_HOME)/scripts/abc_speed.script
+SYNTH_ADDER_MAP    =
+SYNTH_CLOCK_PS     = 1000
+SYNTH_LOAD_FF      = 3.898
+SYNTH_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL*
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The partitions' chains use scan_in and scan_out 0 to 15. The top's own
+# flops form chain 16 on clk and chain 17 on pclk, so no chain mixes clocks.
+SCAN_ENABLE      = scan_en
+SCAN_IN          = scan_in
+SCAN_OUT         = scan_out
+SCAN_CHAINS      = 2
+SCAN_FIRST_CHAIN = 16
+SCAN_CLOCKS      = clk pclk
+SCAN_EXCLUDE     = DFFASRHQN*
+SCAN_SYNC_FIRST  = *_sync*meta*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The partition row sets the outline. From west to east it holds a margin,
+# the four partitions with plain channels, and the east column; from south
+# to north the crossbar strip, the row and the bus strip. Lengths in um.
+FLOORPLAN_WEST_MARGIN = 5.0
+FLOORPLAN_CHANNEL     = 10.0
+FLOORPLAN_EAST_COLUMN = 32.0
+FLOORPLAN_SOUTH_STRIP = 20.0
+FLOORPLAN_NORTH_STRIP = 15.0
+FLOORPLAN_MARGIN_X    = 0.864
+FLOORPLAN_MARGIN_Y    = 1.080
+
+# Core size from the partition's abstract. Partition origins lie on the
+# 0.432 um by 2.160 um grid of sites, rows and M4 tracks, and the core is a
+# whole number of sites and rows.
+FLOORPLAN_BLOCK_SIZE  = $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(BLOCK_LEFS) 2>/dev/null)
+FLOORPLAN_CORE_WIDTH  = $(shell awk -v w=$(word 1,$(FLOORPLAN_BLOCK_SIZE)) 'BEGIN { \
+    x0 = 0.432 * int(($(FLOORPLAN_MARGIN_X) + $(FLOORPLAN_WEST_MARGIN)) / 0.432 + 0.5); \
+    pitch = 0.432 * int((w + $(FLOORPLAN_CHANNEL)) / 0.432 + 0.5); \
+    width = x0 + 3 * pitch + w + $(FLOORPLAN_EAST_COLUMN) - $(FLOORPLAN_MARGIN_X); \
+    printf "%.3f", 0.054 * int(width / 0.054 + 0.999) }')
+FLOORPLAN_CORE_HEIGHT = $(shell awk -v h=$(word 2,$(FLOORPLAN_BLOCK_SIZE)) 'BEGIN { \
+    y0 = 2.16 * int(($(FLOORPLAN_MARGIN_Y) + $(FLOORPLAN_SOUTH_STRIP)) / 2.16 + 0.5); \
+    height = y0 + h + $(FLOORPLAN_NORTH_STRIP) - $(FLOORPLAN_MARGIN_Y); \
+    printf "%.3f", 0.27 * int(height / 0.27 + 0.999) }')
+
+FLOORPLAN_TAP_DISTANCE = 25
+FLOORPLAN_ROW_HALO     = 1.08
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# One VDD and VSS pair of M7 straps in every tenth group of three M7 tracks.
+PDN_M7_GROUPS = 10
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+PLACE_DENSITY  = 0.50
+PLACE_PADDING  = 1
+PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
+PLACE_REPAIR_TIMING   = 1
+PLACE_SETUP_MARGIN    = 50
+PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,vt_swap
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The outline follows the partition row and the strips, not the logic area,
+# so the starting utilization is low. The figure guards the strips and the
+# column against an unplanned change.
+CHECK_MACRO_ORIENTATIONS    = R0
+CHECK_FACING_MASTERS        = fakeram7_64x28 fakeram_32x46
+CHECK_UTILIZATION           = 10
+CHECK_UTILIZATION_TOLERANCE = 2
+CHECK_TOP_LAYER             = M9
+CHECK_PIN_SIDES             = south:smp* south:clk south:rst_n east:rpt_* east:p* east:irq west:scan_*
