@@ -136,8 +136,8 @@ VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE) $(if 
 
 stage_vars = $(COMMON_VARS) $(filter $(1)_%,$(.VARIABLES))
 
-$(B)/stamps/synth: FORCE
-	$(call stamp,$(SYNTH_FILES),$(call stage_vars,SYNTH) SYNTH_LIBS SYNTH_SEQ_LIBS)
+$(B)/stamps/synth: $(BLOCK_FILES) FORCE
+	$(call stamp,$(SYNTH_FILES) $(BLOCK_LIBS_SS),$(call stage_vars,SYNTH) SYNTH_LIBS SYNTH_SEQ_LIBS)
 $(B)/stamps/scan: $(B)/1_synth.v FORCE
 	$(call stamp,$(SCAN_FILES) $(COMMON_FILES),$(call stage_vars,SCAN))
 $(B)/stamps/floorplan: $(B)/1_2_scan.odb FORCE
@@ -203,7 +203,7 @@ $(B)/6_final.odb: $(B)/stamps/finish
 $(B)/6_final.def $(B)/6_final.v $(B)/6_final.spef: $(B)/6_final.odb
 
 $(B)/6_final.gds: $(B)/stamps/gds
-	@$(call run,$(KLAYOUT),-r flow/scripts/gds.py -rd def=$(B)/6_final.def -rd out=$@,6_final_gds)
+	@$(call run,$(KLAYOUT),-r flow/scripts/gds.py -rd in_def=$(B)/6_final.def -rd out_gds=$@,6_final_gds)
 
 # A passed check leaves its report; a failed one leaves none and stops make.
 export CHECK_LEGAL ?= 0

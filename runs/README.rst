@@ -21,7 +21,13 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 002-scan-enable      detailed placement   +125.0   0        not run   0.10      not routed 4,538
 003-constant-nets    detailed placement   +108.0   0        not run   0.10      not routed 4,553
 004-placed-base      detailed placement   +118.9   0        not run   0.10      not routed 4,519
+005-sort-depth-32    detailed placement   +135.6   0        not run   0.10      not routed 3,407
+101-top-outline      floorplan            n/a      n/a      not run   n/a       not routed 2,187
+102-top-grid         power grid           n/a      n/a      not run   n/a       not routed 2,187
+103-top-placed       detailed placement   +88.0    0        not run   0.10      not routed 2,321
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
-estimate found no overflowed tile in any run.
+estimate found no overflowed tile in any run. Runs 101 to 103 are of the
+top, ``prach_top``. For the top the global router was run as well, and at
+the end of run 103 it left no overflowed tile.

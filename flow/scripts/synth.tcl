@@ -25,7 +25,8 @@ proc liberty_args {files} {
 # ----------------------------------------------------------------------------
 # Standard cells and macros as black boxes, so that the wrappers' cell and
 # macro instances resolve to their Liberty views.
-foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
+set block_libs [expr {[info exists ::env(BLOCK_LIBS_SS)] ? $::env(BLOCK_LIBS_SS) : ""}]
+foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS) $block_libs] {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
