@@ -182,6 +182,7 @@ proc reaches_port {net port} {
 set first  [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
 set seen   {}
 set lengths {}
+set chain_lengths {}
 for {set chain $first} {$chain < $first + $::env(SCAN_CHAINS)} {incr chain} {
     set in_port  [$block findBTerm "$::env(SCAN_IN)\[$chain\]"]
     set out_port [$block findBTerm "$::env(SCAN_OUT)\[$chain\]"]
@@ -209,7 +210,10 @@ for {set chain $first} {$chain < $first + $::env(SCAN_CHAINS)} {incr chain} {
             break
         }
     }
-    if {$ended} { lappend lengths $length }
+    if {$ended} {
+        lappend lengths $length
+        dict set chain_lengths $chain $length
+    }
     pass "chain $chain: $length flops"
 }
 
@@ -220,8 +224,18 @@ foreach inst [$block getInsts] {
         if {![dict exists $seen [$inst getName]]} { fail "scan flop [$inst getName] is on no chain" }
     }
 }
-if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1 + $scan_flops / 100} {
-    fail "chain lengths $lengths are unbalanced"
+# Chains are balanced among those of one clock; the chains divide among the
+# scan clocks in order.
+set clocks [expr {[info exists ::env(SCAN_CLOCKS)] && $::env(SCAN_CLOCKS) ne "" ? [llength $::env(SCAN_CLOCKS)] : 1}]
+set per_clock [expr {max(1, $::env(SCAN_CHAINS) / $clocks)}]
+set groups {}
+dict for {chain length} $chain_lengths {
+    dict lappend groups [expr {($chain - $first) / $per_clock}] $length
+}
+dict for {group group_lengths} $groups {
+    if {[tcl::mathfunc::max {*}$group_lengths] - [tcl::mathfunc::min {*}$group_lengths] > 1 + $scan_flops / 100} {
+        fail "chain lengths $group_lengths of one clock are unbalanced"
+    }
 }
 pass "$scan_flops scan flops on [llength $lengths] chains"
 

@@ -33,9 +33,32 @@ foreach line [split $sdc_log \n] {
 }
 set_parasitics
 
+# Scan data endpoints fed only through the functional mode's false paths from
+# the scan ports are listed as unconstrained; shift mode times them.
+set scan_endpoints [expr {[info exists ::env(CHECK_SCAN_ENDPOINTS)] ? $::env(CHECK_SCAN_ENDPOINTS) : ""}]
 tee -variable setup_log -quiet {check_setup -verbose}
+set heading ""
 foreach line [split [string trim $setup_log] \n] {
-    if {$line ne ""} { fail "check_setup: $line" }
+    if {[string trim $line] eq ""} continue
+    if {![string match " *" $line]} {
+        set heading [string trim $line]
+        continue
+    }
+    set item [string trim $line]
+    set excepted 0
+    if {[string match "*unconstrained endpoint*" $heading]} {
+        foreach pattern $scan_endpoints {
+            if {[string match $pattern $item]} { set excepted 1 }
+        }
+    }
+    if {$excepted} {
+        note "check_setup, scan endpoint excepted in this mode: $item"
+    } else {
+        fail "check_setup: $heading $item"
+    }
+}
+if {$heading ne "" && [regexp -line {^\S} $setup_log] && ![regexp -line {^\s+\S} $setup_log]} {
+    fail "check_setup: $heading"
 }
 note "constraints read and checked: $::env(FLOW_SDC)"
 

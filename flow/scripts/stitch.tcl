@@ -49,7 +49,7 @@ if {$clocks eq ""} {
     foreach clock $clocks {
         set flops {}
         foreach cell [all_registers -clock $clock -edge_triggered] {
-            set inst [$block findInst [get_full_name $cell]]
+            set inst [sta::sta_to_db_inst $cell]
             if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops [flop_entry $inst] }
         }
         lappend groups [list [expr {$chains / [llength $clocks]}] $flops]
