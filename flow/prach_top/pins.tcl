@@ -2,7 +2,6 @@
 # pins.tcl  Top pins by interface and edge
 # ----------------------------------------------------------------------------
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
 
 proc microns {dbu} { return [ord::dbu_to_microns $dbu] }
