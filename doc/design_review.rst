@@ -52,8 +52,8 @@ recording its result.
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R6      | With macro area counted, the outline starts  | medium   | Utilization is the standard-cell area    | flow run of prach_occ,         |
 |         | at 49.4% and revision B reaches only 52.1%   |          | over the core less the macros. The       | revisions A and B              |
-|         | instead of 54%.                              |          | partition core is about 60 um x 118 um   | (utilization)                  |
-|         |                                              |          | and the top about 310 um x 155 um.       |                                |
+|         | instead of 54%.                              |          | partition core is 63.1 um x 125.3 um     | (utilization)                  |
+|         |                                              |          | and the top 327.9 um x 165.2 um.         |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R7      | Type A with d = 32 adds window s + 32 twice, | medium   | A window index that repeats one already  | occ_tb +test=doppler           |
 |         | so a strong preamble in window 37 is also    |          | taken is combined once.                  |                                |

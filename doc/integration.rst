@@ -10,8 +10,8 @@ Shandong-PRACH chip integration notes
 ===========
 
 ``prach_top`` is handed over as one hard block that contains the four
-``prach_occ`` partitions. Its outline is about 310 um x 155 um (estimate),
-fixed at RTL freeze, and both revisions use that outline and the same pins.
+``prach_occ`` partitions. Its die is 327.94 um x 165.24 um in the present floorplan,
+to be fixed at RTL freeze, and both revisions use that outline and the same pins.
 The chip places the block with its south edge toward the FFT engine and its
 east edge toward the L1 controller, as the pin sides assume. Floorplan, ports
 and registers are given in the specification and the interface specification.
@@ -19,8 +19,10 @@ and registers are given in the specification and the interface specification.
 2 Hand-off views
 ================
 
-``make handoff`` builds all views of both revisions from a clean checkout.
-The views of each level land in ``build/LEVEL/VARIANT/views/``, where LEVEL is
+The views below are the hand-off set. In the present flow ``make views``
+writes the LEF and the Liberty of each corner and ``make gds`` the GDS of a
+level; the target that gathers the whole set of both revisions is not written
+yet. The views of each level land in ``build/LEVEL/VARIANT/views/``, where LEVEL is
 ``prach_top`` or ``prach_occ`` and VARIANT is ``a`` or ``b``. They are listed
 below. The partition's views are included, because flat timing across the
 hierarchy needs them.

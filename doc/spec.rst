@@ -43,8 +43,8 @@ Occasion time                      at most 35,000 ``clk`` cycles, measured figur
 Sorter depth ``SORT_DEPTH``        32, set at the first synthesis (even values from 32 to 96 allowed)
 Macros                             27, of which 24 are in the partitions
 Cells                              about 25,000 per partition and 12,000 at the top, estimate
-Partition core                     about 60 um x 118 um, estimate
-Top outline                        about 310 um x 155 um, estimate
+Partition core                     63.072 um x 125.280 um
+Top outline                        327.94 um x 165.24 um (die)
 SLVT share                         at most 35% of the cells at each level
 Static IR drop                     at most 3% per rail
 =================================  ============================================================
@@ -603,20 +603,25 @@ core area less the macro area. The core of the partition is sized for 50% in
 revision A, and the same outline then holds revision B at about 54%. The
 derivation is shown below.
 
-=============================================  ==================================
+=============================================  ==================================================
 Item                                           Value
-=============================================  ==================================
-Cells, revision A                              about 25,000, estimate
-Mean cell area with scan flops                 about 0.115 um\ :sup:`2`, estimate
-Standard-cell area, revision A                 about 2,875 um\ :sup:`2`
+=============================================  ==================================================
+Cells, revision A                              25,796 at ``SORT_DEPTH`` 32, first synthesis
+Standard-cell area after the scan swap         3,310 um\ :sup:`2`
 Macro area (4 banks, 2 buffers)                1,299 um\ :sup:`2`
-Core less macros at 50%                        5,750 um\ :sup:`2`
-Core area                                      7,049 um\ :sup:`2`
-Core outline                                   about 60 um x 118 um (7,080 um\ :sup:`2`)
-Utilization, revision A                        49.7%
-Standard-cell area, revision B (2,000 more)    about 3,105 um\ :sup:`2`
-Utilization, revision B                        53.7%
-=============================================  ==================================
+Core less macros at 50%                        6,620 um\ :sup:`2`
+Core area                                      7,919 um\ :sup:`2`
+Core outline                                   63.072 um x 125.280 um (7,902 um\ :sup:`2`)
+Die outline                                    64.800 um x 127.440 um
+Utilization, revision A                        50.1%
+Standard-cell area, revision B (2,000 more)    about 3,560 um\ :sup:`2`, estimate
+Utilization, revision B                        about 54%, estimate
+=============================================  ==================================================
+
+The core is a whole number of sites (0.054 um) and rows (0.270 um), and its
+origin lies 0.864 um and 1.080 um inside the die, so that macro origins on a
+0.432 um by 2.160 um grid sit on the site, row and M4 track grids. A width of
+half the height keeps the top near 2:1.
 
 The outline is fixed at RTL freeze from the first synthesis and then stays for
 both revisions.
@@ -634,8 +639,8 @@ the read-add-write logic. The pin sides are listed below.
 =====  ==========================================================================
 Side   Pins
 =====  ==========================================================================
-South  ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``, ``in_tready``, ``clk``, ``rst_n``
-North  ``rpt_``, ``thr_``, ``cfg_`` and ``sts_`` pins, ``scan_en``, ``scan_in``, ``scan_out``
+South  ``in_tdata``, ``in_tuser``, ``in_tlast``, ``in_tvalid``, ``in_tready``, ``clk``
+North  ``rpt_``, ``thr_``, ``cfg_`` and ``sts_`` pins, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ==========================================================================
 
 7.3 Top outline
@@ -651,11 +656,11 @@ add up as follows.
 ==============================  ====================================================
 Direction                       Sum
 ==============================  ====================================================
-Width, about 310 um             4 partitions of 60 um, 3 channels of 10 um, east column of 30 um, 10 um at the west edge for scan and margin
-Height, about 155 um            South strip of 20 um, partitions of 118 um, north strip of 15 um, 2 um margin
+Width, 327.94 um (die)          West margin of 5 um, 4 partitions of 64.80 um at a pitch of 74.736 um, east column of 32 um, core margins
+Height, 165.24 um (die)         South strip of 20.52 um, partitions of 127.44 um, north strip of 15.12 um, core margins
 ==============================  ====================================================
 
-The channels between partitions are 10 um, within the specification's limit of
+The channels between partitions are 9.936 um, within the specification's limit of
 12 um, and hold only wires and buffers. A bus that crosses the north strip to a
 far partition gets a ``top_stage`` register where its wire would exceed about
 150 um. The pin sides of the top are listed below.

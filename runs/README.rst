@@ -25,9 +25,10 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 101-top-outline      floorplan            n/a      n/a      not run   n/a       not routed 2,187
 102-top-grid         power grid           n/a      n/a      not run   n/a       not routed 2,187
 103-top-placed       detailed placement   +88.0    0        not run   0.10      not routed 2,321
+104-top-routed-views detailed placement   +75.8    0        not run   0.10      not routed 2,319
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
-estimate found no overflowed tile in any run. Runs 101 to 103 are of the
+estimate found no overflowed tile in any run. Runs 101 to 104 are of the
 top, ``prach_top``. For the top the global router was run as well, and at
 the end of run 103 it left no overflowed tile.
