@@ -34,7 +34,7 @@ Figures from placement use placement parasitics and ideal clocks.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, partition | WNS >= 0 at sign-off | +135.6 ps placed | run 005, commit e4f8e4d |
-| Same, top (partitions as their timing views) | WNS >= 0 at sign-off | +75.8 ps placed | run 104, commit of this README |
+| Same, top (partitions as their timing views) | WNS >= 0 at sign-off | +75.8 ps placed | run 104, commit 8107744 |
 | Hold, both modes and corners | >= 0 | not judged yet | - |
 | Occasion throughput, partition alone | <= 35,000 cycles | 33,477 | `occ_tb +test=workload`, signoff bench, e4f8e4d |
 | Occasion throughput, four partitions at full rate | <= 35,000 cycles | 33,582 | `top_tb +test=workload`, signoff bench, e4f8e4d |
