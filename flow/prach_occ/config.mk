@@ -77,16 +77,45 @@ PLACE_REPAIR_SEQUENCE        = unbuffer,sizeup,swap,buffer,vt_swap
 # Repair sees the slow and the fast corner at once. Clock wires are timed
 # on M5 (load.tcl), so that the tree is sized for its real layer.
 CTS_CORNERS                  = slow fast
+CTS_SCAN_OUT_GATE            = AND2x2_ASAP7_75t_R
+CTS_PORT_BUFFER              = BUFx2_ASAP7_75t_R
 CTS_ROOT_BUFFER              = BUFx12_ASAP7_75t_L
 CTS_BUFFERS                  = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE             =
 CTS_CLUSTER_DIAMETER         =
 CTS_MACRO_BUFFER             = BUFx12_ASAP7_75t_L
-CTS_MACRO_ADVANCE            = 50
+CTS_MACRO_ADVANCE            = 100
 CTS_MACRO_WINDOW             = 15
 CTS_SETUP_MARGIN             = 20
 CTS_HOLD_MARGIN              = 10
+CTS_HOLD_CELLS               =
 CTS_REPAIR_SEQUENCE          = unbuffer,sizeup,swap,buffer,vt_swap
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals route on M2 to M6 and reach M1 only at pins; M7 and above belong
+# to the top.
+ROUTE_SIGNAL_LAYERS          = M2-M6
+ROUTE_CLOCK_LAYERS           = M4-M6
+ROUTE_ADJUSTMENTS            = M2-M6 0.25
+ROUTE_SLEW_MARGIN            = 15
+ROUTE_CAP_MARGIN             = 10
+ROUTE_SETUP_MARGIN           = 10
+ROUTE_HOLD_MARGIN            = 10
+ROUTE_ANTENNA_ITERATIONS     = 5
+ROUTE_DRT_ITERATIONS         = 64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# Plain fill only, since decap cells added after routing can break spacing
+# to the wires above them. Each threshold flavour has its own implant and
+# needs fill of its own.
+FINISH_CORNERS               = slow typical fast
+FINISH_FILL_CELLS            = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+FINISH_GDS_ALLOW_EMPTY       = fakeram.* fakeregfile.*
+FINISH_CUT_OHMS              = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2
 
 # ----------------------------------------------------------------------------
 # Checks

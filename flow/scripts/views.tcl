@@ -12,6 +12,14 @@ file mkdir $views
 
 load_stage $::env(VIEWS_SOURCE) $::env(VIEW_CORNER)
 
+# A routed source has its extracted parasitics beside it, and a clock tree
+set spef $::env(BUILD_DIR)/[file rootname $::env(VIEWS_SOURCE)].spef
+set routed [file exists $spef]
+if {$routed} {
+    set ::clock_tree_built 1
+    read_spef $spef
+}
+
 # The model is written without port drivers, since write_timing_model counts
 # the clock port's driver into every arc. Derates and uncertainty are left to
 # the level that reads the model, and the scan enable is free, so that the
@@ -22,7 +30,11 @@ read_flow_constraints
 unset_timing_derate
 set_clock_uncertainty 0 [all_clocks]
 
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${top}_$role -cell_name $top $views/${top}_$role.lib

@@ -22,9 +22,11 @@ column.
 
 Revision A is at the trial-netlist stage. Both levels' RTL is complete at
 full size, both testbenches pass, and both levels are placed with positive
-slack at the slow corner. The partition has been taken through clock tree
-and routing once, and nothing is signed off: the whole `signoff run` has not
-been made at either level, and revision B is not started.
+slack at the slow corner. The partition has been routed, and a sign-off run
+of its timing, layout and deck checks passes everything but static IR drop
+and one DRC rule (run 007). Nothing is signed off: the whole `signoff run`
+has not been made at either level, the top has no clock tree yet, and
+revision B is not started.
 
 ## Targets and results
 
@@ -35,7 +37,8 @@ Figures from placement use placement parasitics and ideal clocks.
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, partition | WNS >= 0 at sign-off | +135.6 ps placed | run 005, commit e4f8e4d |
 | Same, top (partitions as their timing views) | WNS >= 0 at sign-off | +75.8 ps placed | run 104, commit 8107744 |
-| Hold, both modes and corners | >= 0 | not judged yet | - |
+| Partition routed, setup and hold, func and shift at SS, TT, FF, extracted | >= 0 | setup +42.8 ps, hold +7.2 ps | run 007, signoff `--only timing,layout,decks` |
+| Hold at the top | >= 0 | not judged yet (no clock tree) | - |
 | Occasion throughput, partition alone | <= 35,000 cycles | 33,477 | `occ_tb +test=workload`, signoff bench, e4f8e4d |
 | Occasion throughput, four partitions at full rate | <= 35,000 cycles | 33,582 | `top_tb +test=workload`, signoff bench, e4f8e4d |
 | SLVT share of cells | <= 35% each level | 0% (occ), 0% (top) | runs 005, 104 |
@@ -45,10 +48,12 @@ Figures from placement use placement parasitics and ideal clocks.
 | Plain channels between partitions | <= 12 um | 9.94 um | run 101 |
 | Top aspect | about 2:1 | 327.9 x 165.2 um (1.98:1) | run 101 |
 | Static IR drop, top share | <= 2.5% | 1.76% (estimate, own script, not signoff's) | run 102 |
-| Static IR drop, partition share | <= 0.5% | not run | - |
+| Static IR drop, partition share | <= 0.5% | 1.04% VDD, 0.83% VSS (miss, in `signoff/pending`) | run 007, signoff ir |
+| Partition DRC (flow's KLayout deck) | no class beyond a stock block's | 60 markers of M4.S.2 (miss, in `signoff/pending`) | run 007, signoff drc |
+| Partition routing rules, LVS | clean | 0 violations, LVS pass | run 007 |
 | Line and branch coverage | >= 90% each | occ 100% / 99.5%, top 98.2% / 96.2% | signoff coverage, e4f8e4d |
 | Mutants caught, all / control | >= 85% / 70% | occ 29/30, 19/20; top 29/30, 20/20 | signoff mutants, e4f8e4d |
-| DRC, LVS, antenna, routing, power, equivalence, gate simulation | clean | not run at sign-off | - |
+| Top routing, DRC, LVS; equivalence, structure, crossings, gate simulation at both levels | clean | not run | - |
 
 ## Building and testing
 
@@ -96,9 +101,10 @@ stage and a stage redone when the content of its inputs changes:
 
 ## Open items
 
-- The whole `signoff run` has not been made at either level; the partition
-  routing stages are new and their results are recorded in `runs/` only as
-  far as they went.
+- The whole `signoff run` has not been made at either level. The
+  partition's IR drop and M4 spacing misses stand in `signoff/pending`; the
+  partition was routed again after run 007 with a changed macro clock
+  advance, and that database has not been judged yet.
 - The top has no clock tree yet, so the partitions' insertion delay is not
   balanced and hold is not judged at either level.
 - Bump-pad source points for the sign-off IR check are not yet in
