@@ -5,7 +5,7 @@
 006 Macro clocks and hold after the tree
 ========================================
 
-The tree is built from the placed base of run 004 with BUFx12 (LVT)
+The tree is built from the placement of run 005 with BUFx12 (LVT)
 buffers and clock wires timed on M5. The six macros have their clock pins
 taken off the net before the tree is built, so that the tree builder does
 not give them a tree of their own, and each is hung on the register tree
@@ -40,7 +40,7 @@ before and after the hold repair of the tree stage.
 ===================================== ============= =============
 Figure                                Before        After
 ===================================== ============= =============
-Macro clock arrival, ps               318 to 324    181 to 211
+Macro clock arrival, ps               about 320     181 to 211
 Hold WNS before repair, slow/fast, ps -61.4 / -50.5 -73.0 / -47.9
 Macro pins short of hold (fast)       257           0
 Hold endpoints repaired               1,202         863
@@ -53,7 +53,7 @@ The hold endpoints left are the input ports, whose budget counts from the
 mean arrival with the 5% derates on both clock paths, and the scan paths
 between flops on different leaves. Two trials were not kept. Freeing the
 HB delay cells for hold repair took about 1,100 cells in place of 1,486
-buffers (+1.8%), but the platform bars those small cells for pin access. A
+buffers (+1.8%), but the platform bars those small cells to ease congestion. A
 sink cluster of at most 20 flops within 20 um raised the register skew from
 47 to 67 ps at the slow corner, so the tree builder's own clustering stays.
 

@@ -23,7 +23,7 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 004-placed-base      detailed placement   +118.9   0        not run   0.10      not routed 4,519
 005-sort-depth-32    detailed placement   +135.6   0        not run   0.10      not routed 3,407
 006-clock-tree       clock tree           +37.9    0        repaired  n/a       not routed n/a
-007-routed-partition detailed route, GDS  +42.8    0        +7.2      0         60 (deck)  n/a
+007-routed-partition detailed route, GDS  +42.8    0        +7.2      0         0 (deck)   n/a
 101-top-outline      floorplan            n/a      n/a      not run   n/a       not routed 2,187
 102-top-grid         power grid           n/a      n/a      not run   n/a       not routed 2,187
 103-top-placed       detailed placement   +88.0    0        not run   0.10      not routed 2,321

@@ -49,7 +49,7 @@ Figures from placement use placement parasitics and ideal clocks.
 | Top aspect | about 2:1 | 327.9 x 165.2 um (1.98:1) | run 101 |
 | Static IR drop, top share | <= 2.5% | 1.76% (estimate, own script, not signoff's) | run 102 |
 | Static IR drop, partition share | <= 0.5% | 1.04% VDD, 0.83% VSS (miss, in `signoff/pending`) | run 007, signoff ir |
-| Partition DRC (flow's KLayout deck) | no class beyond a stock block's | 60 markers of M4.S.2 (miss, in `signoff/pending`) | run 007, signoff drc |
+| Partition DRC (flow's KLayout deck) | no class beyond a stock block's | 60 markers of M4.S.2 in the first routed run, 0 after the macros were streamed as outlines | run 007, signoff drc |
 | Partition routing rules, LVS | clean | 0 violations, LVS pass | run 007 |
 | Line and branch coverage | >= 90% each | occ 100% / 99.5%, top 98.2% / 96.2% | signoff coverage, e4f8e4d |
 | Mutants caught, all / control | >= 85% / 70% | occ 29/30, 19/20; top 29/30, 20/20 | signoff mutants, e4f8e4d |
@@ -102,9 +102,9 @@ stage and a stage redone when the content of its inputs changes:
 ## Open items
 
 - The whole `signoff run` has not been made at either level. The
-  partition's IR drop and M4 spacing misses stand in `signoff/pending`; the
-  partition was routed again after run 007 with a changed macro clock
-  advance, and that database has not been judged yet.
+  partition's IR drop miss stands in `signoff/pending`; the partition was
+  routed again with the fixes of run 007, and that database has been judged
+  only in part (DRC).
 - The top has no clock tree yet, so the partitions' insertion delay is not
   balanced and hold is not judged at either level.
 - Bump-pad source points for the sign-off IR check are not yet in
