@@ -85,46 +85,31 @@ belong to the power grid and are open.
 Results
 -------
 
-The figures of the first routed run and of the run with the fixes are
-listed below (functional mode, extracted parasitics).
+The figures of the first routed run and of the final run, with all fixes
+above, are listed below (functional mode, extracted parasitics, as the
+sign-off command measured them).
 
 =================================== =============== ===============
-Figure                              First run       With fixes
+Figure                              First run       Final run
 =================================== =============== ===============
-Setup WNS slow / typical / fast, ps +36.7 / +174.9  +56.8 / +180.3
-                                    / +240.1        / +245.3
-Hold WNS slow / typical / fast, ps  +21.3 / +13.8   +15.5 / +12.3
-                                    / +7.0          / +6.0
-Register skew slow / fast, ps       63.5 / 42.6     56.8 / 37.0
-Mean insertion slow / fast, ps      274.5 / 156.3   272.3 / 155.5
-Worst clock-pin slew, ps            50.9            54.0
+Setup WNS slow, ps                  +37.2           +51.7
+Setup WNS typical / fast, ps        +175.3 / +240.5 +172.6 / +236.0
+Hold WNS slow / typical / fast, ps  +21.3 / +13.8   +15.4 / +12.0
+                                    / +7.0          / +7.0
+Shift mode setup / hold, ns         +6.49 / +0.007  +6.50 / +0.007
+Register skew, ps                   63.5            56.7
+Port register skew, ps              25.6            25.3
+Mean insertion slow, ps             274.5           271.8
+Clock-pin slew at typical, ps       37.9            31.0
 Router violations, antennas         0, 0            0, 0
-Sign-off DRC markers judged         not run         0
-Port buffers, slew, drop            fail            drop open
+DRC markers judged (36 windows)     not run         0
+Port buffers, slew                  fail            pass
+Drop VDD / VSS, %                   1.04 / 0.83     1.04 / 0.78
+Power at TT, mW                     52.9            52.9
+Cells, cell area um2                27,190, 3,617   27,197, 3,618
 =================================== =============== ===============
 
-The run with the fixes predates the slew margin, whose result is in the
-run table. Not checked here are power-up behaviour, the decks on the
-windows that the DRC sample left out, and the top's timing with these views.
-
-First routed run by check group
--------------------------------
-
-The first routed database (20:29) was judged with ``--only timing,layout,decks``.
-The results by group are listed below.
-
-============================== ========================================
-Check                          Result
-============================== ========================================
-slack, both modes, SS TT FF    pass (setup +42.8 ps, hold +7.2 ps worst)
-clocks, electrical, sdc        pass
-constrained, exceptions        pass
-placement, macros, grid        pass
-routing                        pass, 0 violations
-parasitics, corners, power     pass, 52.9 mW at TT
-antenna                        not applicable, the kit has no rules
-lvs                            pass
-drc                            fail, rule M4.S.2 (60 markers)
-ir                             fail, 1.04% VDD and 0.83% VSS of 0.5%
-============================== ========================================
-
+In the final run every group of ``--only timing,layout,decks`` passed but
+the drop, which stays open at the two window buffers. Not checked here are
+power-up behaviour, the DRC windows that the sample left out, and the top's
+timing with these views.

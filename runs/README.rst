@@ -23,7 +23,7 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 004-placed-base      detailed placement   +118.9   0        not run   0.10      not routed 4,519
 005-sort-depth-32    detailed placement   +135.6   0        not run   0.10      not routed 3,407
 006-clock-tree       clock tree           +37.9    0        repaired  n/a       not routed n/a
-007-routed-partition detailed route, GDS  +42.8    0        +7.2      0         0 (deck)   n/a
+007-routed-partition detailed route, GDS  +51.7    0        +7.0      0         0 (deck)   3,618
 101-top-outline      floorplan            n/a      n/a      not run   n/a       not routed 2,187
 102-top-grid         power grid           n/a      n/a      not run   n/a       not routed 2,187
 103-top-placed       detailed placement   +88.0    0        not run   0.10      not routed 2,321
@@ -34,3 +34,7 @@ Overflow is the global placer's final density overflow. Its routing
 estimate found no overflowed tile in any run. Runs 101 to 104 are of the
 top, ``prach_top``. For the top the global router was run as well, and at
 the end of run 103 it left no overflowed tile.
+
+From run 006 on, clocks are propagated through the built tree and the Hold
+column gives the fast corner. Run 007 is timed on extracted parasitics, its
+Overflow is the global router's, and its DRC count is the sign-off deck's.
