@@ -37,7 +37,7 @@ Figures from placement use placement parasitics and ideal clocks.
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, partition | WNS >= 0 at sign-off | +135.6 ps placed | run 005, commit e4f8e4d |
 | Same, top (partitions as their timing views) | WNS >= 0 at sign-off | +75.8 ps placed | run 104, commit 8107744 |
-| Partition routed, setup and hold, func and shift at SS, TT, FF, extracted | >= 0 | setup +42.8 ps, hold +7.2 ps | run 007, signoff `--only timing,layout,decks` |
+| Partition routed, setup and hold, func and shift at SS, TT, FF, extracted | >= 0 | setup +51.7 ps, hold +7.0 ps | run 007, signoff `--only timing,layout,decks` |
 | Hold at the top | >= 0 | not judged yet (no clock tree) | - |
 | Occasion throughput, partition alone | <= 35,000 cycles | 33,477 | `occ_tb +test=workload`, signoff bench, e4f8e4d |
 | Occasion throughput, four partitions at full rate | <= 35,000 cycles | 33,582 | `top_tb +test=workload`, signoff bench, e4f8e4d |
@@ -48,7 +48,7 @@ Figures from placement use placement parasitics and ideal clocks.
 | Plain channels between partitions | <= 12 um | 9.94 um | run 101 |
 | Top aspect | about 2:1 | 327.9 x 165.2 um (1.98:1) | run 101 |
 | Static IR drop, top share | <= 2.5% | 1.76% (estimate, own script, not signoff's) | run 102 |
-| Static IR drop, partition share | <= 0.5% | 1.04% VDD, 0.83% VSS (miss, in `signoff/pending`) | run 007, signoff ir |
+| Static IR drop, partition share | <= 0.5% | 1.04% VDD, 0.78% VSS (miss, in `signoff/pending`) | run 007, signoff ir |
 | Partition DRC (flow's KLayout deck) | no class beyond a stock block's | 60 markers of M4.S.2 in the first routed run, 0 after the macros were streamed as outlines | run 007, signoff drc |
 | Partition routing rules, LVS | clean | 0 violations, LVS pass | run 007 |
 | Line and branch coverage | >= 90% each | occ 100% / 99.5%, top 98.2% / 96.2% | signoff coverage, e4f8e4d |
@@ -102,9 +102,9 @@ stage and a stage redone when the content of its inputs changes:
 ## Open items
 
 - The whole `signoff run` has not been made at either level. The
-  partition's IR drop miss stands in `signoff/pending`; the partition was
-  routed again with the fixes of run 007, and that database has been judged
-  only in part (DRC).
+  partition's IR drop miss stands in `signoff/pending`; its function and
+  logic groups (gate simulation, equivalence, structure, crossings) have not
+  been run on the final netlist.
 - The top has no clock tree yet, so the partitions' insertion delay is not
   balanced and hold is not judged at either level.
 - Bump-pad source points for the sign-off IR check are not yet in
