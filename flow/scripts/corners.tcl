@@ -56,6 +56,14 @@ proc report_corners {stage roles} {
     close $handle
 }
 
+# Mean register clock arrival inside a hardened block, from its views
+proc block_latency {master role} {
+    set handle [open $::env(BLOCK_VIEWS)/${master}_$role.latency]
+    set value [string trim [read $handle]]
+    close $handle
+    return $value
+}
+
 # Register clock arrivals by corner, as the port budgets measure them, and
 # the worst clock-pin slew of any loaded corner
 proc report_clock_tree {stage} {
@@ -80,6 +88,23 @@ proc report_clock_tree {stage} {
         if {$value > $slew} { set slew $value; set worst [get_full_name $pin] }
     }
     puts $handle [format "worst clock-pin slew %.1f ps at %s" $slew $worst]
+
+    # Partition clock pins against the registers' mean, which should lie
+    # one partition insertion delay later
+    foreach inst [get_cells -quiet -hierarchical *] {
+        set master [get_property $inst ref_name]
+        if {$master ni [env_list BLOCK_MASTERS]} continue
+        foreach {role side} {slow max fast min} {
+            if {![dict exists $per_corner $role]} continue
+            set pin   [get_pins [get_full_name $inst]/clk]
+            set times [dict get $per_corner $role]
+            set mean  [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set arrival [get_property $pin arrival_${side}_rise]
+            set latency [block_latency $master $role]
+            puts $handle [format "%-8s %-10s pin %7.1f ps, insertion %7.1f ps, registers %7.1f ps, error %+6.1f ps" \
+                $role [get_full_name $inst] $arrival $latency $mean [expr {$arrival + $latency - $mean}]]
+        }
+    }
     close $handle
     tee -file [report_file $stage.clock.txt] -append -quiet {report_clock_skew -digits 1}
 }

@@ -57,15 +57,24 @@ foreach clock [all_clocks] {
     }
 }
 set macro_clocks {}
+set macro_sources {}
+set block_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    set partition [expr {[[$inst getMaster] getName] in [env_list BLOCK_MASTERS]}]
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ni $clock_nets} continue
-        dict lappend macro_clocks $inst $iterm
+        set net [$iterm getNet]
+        if {$net ni $clock_nets} continue
+        if {$partition} {
+            dict lappend block_clocks $inst [list $iterm $net]
+        } else {
+            dict lappend macro_clocks $inst $iterm
+            dict set macro_sources $inst [$net getName]
+        }
         $iterm disconnect
     }
 }
-utl::info FLW 401 "[dict size $macro_clocks] macros taken off the clock net"
+utl::info FLW 401 "[dict size $macro_clocks] macros and [dict size $block_clocks] partitions taken off the clock net"
 
 # ----------------------------------------------------------------------------
 # Tree
@@ -86,6 +95,147 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Partition clocks
+# ----------------------------------------------------------------------------
+# A partition's clk pin must arrive early by the partition's own insertion
+# delay, which its views state. The pins hang on a trunk of repeaters of
+# their own, which runs from the clock port along the strip below the
+# partitions. A chain of delay buffers at the port then holds the register
+# tree back until the latest partition is early enough, and a partition
+# that is then too early gets delay buffers ahead of its pin buffer.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_near {inst x y} {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {master name input x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set net  [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    place_near $inst [expr {$x - [$master getWidth] / 2}] $y
+    return $net
+}
+
+proc move_loads {loads net} {
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+if {[dict size $block_clocks]} {
+    set trunk_master [[ord::get_db] findMaster $::env(CTS_BLOCK_BUFFER)]
+    set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+    set gap    [ord::microns_to_dbu 3.0]
+    set step   [ord::microns_to_dbu $::env(CTS_TRUNK_STEP)]
+    set window $::env(CTS_BLOCK_WINDOW)
+
+    set sources {}
+    set latency_slow {}
+    set latency_fast {}
+    dict for {inst entries} $block_clocks {
+        set master [[$inst getMaster] getName]
+        lappend latency_slow [block_latency $master slow]
+        lappend latency_fast [block_latency $master fast]
+        foreach entry $entries { lappend sources [[lindex $entry 1] getName] }
+    }
+    if {[llength [lsort -unique $sources]] != 1} {
+        utl::error FLW 407 "partitions hang on more than one clock net: [lsort -unique $sources]"
+    }
+    set latency [expr {[tcl::mathop::+ {*}$latency_slow] / [llength $latency_slow]}]
+    set source  [$block findNet [lindex $sources 0]]
+    set key     [$source getName]
+    set tree_loads [$source getITerms]
+    set port_box [[lindex [$source getBTerms] 0] getBBox]
+    set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+    # Trunk below the lowest partition pin
+    set leaves {}
+    set trunk_y 1e12
+    set west 1e12
+    set east -1e12
+    dict for {inst entries} $block_clocks {
+        set iterm [lindex $entries 0 0]
+        lassign [pin_center $iterm] x y
+        set trunk_y [expr {min($trunk_y, $y - $gap)}]
+        set west [expr {min($west, $x)}]
+        set east [expr {max($east, $x)}]
+        lappend leaves [list $inst $iterm $x $y]
+    }
+    set root_net [clock_buffer $trunk_master block_clkroot_$key $source $port_x [expr {[$port_box yMax] + $gap}]]
+    set nodes [list [list $port_x $root_net]]
+    foreach {direction far} [list -1 $west 1 $east] {
+        set x   $port_x
+        set net $root_net
+        set count 0
+        while {$direction * ($far - $x) > $step / 2} {
+            set x   [expr {$x + $direction * $step}]
+            set net [clock_buffer $trunk_master block_clktrunk_${key}_[expr {$direction < 0 ? "west" : "east"}]_$count \
+                $net $x $trunk_y]
+            lappend nodes [list $x $net]
+            incr count
+        }
+    }
+
+    # Pin buffers on the nearest trunk node
+    set pins {}
+    set leaf_buffers {}
+    foreach leaf $leaves {
+        lassign $leaf inst iterm x y
+        set best [lindex [lsort -real -index 0 [lmap node $nodes { list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1] }]] 0 1]
+        set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+        $iterm connect [clock_buffer $trunk_master block_clkbuf_$name $best $x [expr {$y - $gap}]]
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        lappend leaf_buffers [$block findInst block_clkbuf_$name]
+    }
+
+    # Register tree behind a delay chain at the port
+    set tail $source
+    for {set count 0} {$count <= $::env(CTS_DELAY_LIMIT)} {incr count} {
+        estimate_parasitics -placement
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        set mean   [mean_clock_arrival $key slow]
+        utl::info FLW 404 [format "%s: %d delay buffers, latest partition pin %.1f ps, registers %.1f ps, target %.1f ps" \
+            $key $count $latest $mean [expr {$latest + $latency}]]
+        if {$mean >= $latest + $latency - $window} break
+        set tail [clock_buffer $delay_master block_clkdelay_${key}_$count $tail \
+            [expr {$port_x + ($count + 1) * [$delay_master getWidth]}] [expr {[$port_box yMax] + 2 * $gap}]]
+        move_loads $tree_loads $tail
+    }
+
+    # Partitions that are now too early
+    foreach pin $pins buffer $leaf_buffers {
+        set location [$buffer getLocation]
+        for {set count 0} {$count <= $::env(CTS_DELAY_LIMIT)} {incr count} {
+            estimate_parasitics -placement
+            set error [expr {[get_property $pin arrival_max_rise] + $latency - [mean_clock_arrival $key slow]}]
+            if {$error >= -$window} break
+            set input [[$buffer findITerm A] getNet]
+            set net [clock_buffer $delay_master [$buffer getName]_delay_$count $input \
+                [expr {[lindex $location 0] - ($count + 1) * [$delay_master getWidth]}] [expr {[lindex $location 1] - $gap}]]
+            move_loads [list [$buffer findITerm A]] $net
+        }
+    }
+
+    estimate_parasitics -placement
+    foreach pin $pins {
+        utl::info FLW 405 [format "%s at %.1f ps slow, %.1f ps fast" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    utl::info FLW 406 [format "partition insertion %.1f ps slow, %.1f ps fast; registers at %.1f ps slow, %.1f ps fast" \
+        $latency [expr {[tcl::mathop::+ {*}$latency_fast] / [llength $latency_fast]}] \
+        [mean_clock_arrival $key slow] [mean_clock_arrival $key fast]]
+}
+
+# ----------------------------------------------------------------------------
 # Macro clocks on the register tree
 # ----------------------------------------------------------------------------
 # Each macro gets a buffer of its own at its clock pins, fed from a net of
@@ -95,10 +245,10 @@ estimate_parasitics -placement
 # spare. The buffer delay depends on the wire to the chosen net, so the
 # choice is corrected from the timed arrival a few times.
 proc clock_source {pin} {
-    # The clock port or the gate that a tree pin hangs from
+    # The clock port's net or the gate that a tree pin hangs from
     for {set step 0} {$step < 40} {incr step} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$driver eq ""} { return port }
+        if {$driver eq ""} { return [list port [get_full_name [get_nets -of_objects $pin]]] }
         set cell [get_cells -of_objects $driver]
         if {![string match BUF* [get_property $cell ref_name]]} { return [get_full_name $cell] }
         set pin [get_pins -of_objects $cell -filter "direction == input"]
@@ -106,18 +256,14 @@ proc clock_source {pin} {
     return unknown
 }
 
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # The nearest tap that arrives within the window of a time, else the one
 # that arrives closest to it
-proc nearest_tap {taps time x y} {
+proc nearest_tap {taps source time x y} {
     set best ""
     set best_cost 1e30
     foreach tap $taps {
-        lassign $tap net arrival location
+        lassign $tap net arrival location tap_source
+        if {$tap_source ne $source} continue
         set off [expr {abs($arrival - $time)}]
         set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
         set cost [expr {$off <= $::env(CTS_MACRO_WINDOW) ? $distance : 1e12 + $off}]
@@ -126,27 +272,35 @@ proc nearest_tap {taps time x y} {
     return $best
 }
 
-set macro_names {}
-foreach inst [dict keys $macro_clocks] { lappend macro_names [string map {\\ ""} [$inst getName]] }
-set earliest 1e30
-foreach pin [all_registers -clock_pins -edge_triggered] {
-    set cell [get_cells -of_objects $pin]
-    if {[get_full_name $cell] in $macro_names || [string match ICG* [get_property $cell ref_name]]} continue
-    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+# Each macro is aimed at the earliest register of its own clock
+set targets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set key [[[$block findBTerm [get_full_name $source]] getNet] getName]
+        set earliest 1e30
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            set cell [get_cells -of_objects $pin]
+            if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || [string match ICG* [get_property $cell ref_name]]} continue
+            set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+        }
+        dict set targets $key [expr {$earliest - $::env(CTS_MACRO_ADVANCE)}]
+        utl::info FLW 402 [format "%s: earliest register clock %.1f ps, macro clocks aimed at %.1f ps" \
+            $key $earliest [dict get $targets $key]]
+    }
 }
-set target [expr {$earliest - $::env(CTS_MACRO_ADVANCE)}]
-utl::info FLW 402 [format "earliest register clock %.1f ps, macro clocks aimed at %.1f ps" $earliest $target]
 
 # Buffers of the ungated tree and the arrival at their outputs
 set taps {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $::env(CTS_BUFFERS) && $master ne $::env(CTS_ROOT_BUFFER)} continue
+    if {[string match block_clk* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL"} continue
     set output [get_pins [$inst getName]/Y]
-    if {[clock_source $output] ne "port"} continue
-    lappend taps [list $net [get_property $output arrival_max_rise] [$inst getLocation]]
+    lassign [clock_source $output] kind source
+    if {$kind ne "port"} continue
+    lappend taps [list $net [get_property $output arrival_max_rise] [$inst getLocation] $source]
 }
 
 # A macro buffer drives the macro's clock pins, the largest clock load, and
@@ -185,9 +339,10 @@ dict for {inst iterms} $macro_clocks {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     # A first guess of 40 ps for the buffer and its wires
-    set tap [nearest_tap $taps [expr {$target - 40.0}] $x $y]
+    set source [dict get $macro_sources $inst]
+    set tap [nearest_tap $taps $source [expr {[dict get $targets $source] - 40.0}] $x $y]
     [$buffer findITerm A] connect [lindex $tap 0]
-    lappend hung [list $inst $buffer $tap $x $y]
+    lappend hung [list $inst $buffer $tap $x $y $source]
 }
 
 for {set round 0} {$round < 4} {incr round} {
@@ -195,11 +350,11 @@ for {set round 0} {$round < 4} {incr round} {
     set moved 0
     set next {}
     foreach entry $hung {
-        lassign $entry inst buffer tap x y
+        lassign $entry inst buffer tap x y source
         set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-        set error [expr {$arrival - $target}]
+        set error [expr {$arrival - [dict get $targets $source]}]
         if {abs($error) > $::env(CTS_MACRO_WINDOW)} {
-            set better [nearest_tap $taps [expr {[lindex $tap 1] - $error}] $x $y]
+            set better [nearest_tap $taps $source [expr {[lindex $tap 1] - $error}] $x $y]
             if {[lindex $better 0] ne [lindex $tap 0]} {
                 [$buffer findITerm A] disconnect
                 [$buffer findITerm A] connect [lindex $better 0]
@@ -207,7 +362,7 @@ for {set round 0} {$round < 4} {incr round} {
                 incr moved
             }
         }
-        lappend next [list $inst $buffer $tap $x $y]
+        lappend next [list $inst $buffer $tap $x $y $source]
     }
     set hung $next
     if {!$moved} break

@@ -37,6 +37,11 @@ if {$routed} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Mean clock arrival at the registers, which the top's tree allows for
+set handle [open $views/${top}_$role.latency w]
+puts $handle [format "%.1f" [mean_clock_arrival clk]]
+close $handle
+
 write_timing_model -library_name ${top}_$role -cell_name $top $views/${top}_$role.lib
 if {$role eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$top.lef
