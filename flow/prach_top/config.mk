@@ -19,6 +19,8 @@ BLOCK_LEFS    = $(BLOCK_VIEWS)/prach_occ.lef
 BLOCK_LIBS_SS = $(BLOCK_VIEWS)/prach_occ_slow.lib
 BLOCK_LIBS_TT = $(BLOCK_VIEWS)/prach_occ_typical.lib
 BLOCK_LIBS_FF = $(BLOCK_VIEWS)/prach_occ_fast.lib
+BLOCK_MASTERS = prach_occ
+BLOCK_LATENCIES = $(BLOCK_VIEWS)/prach_occ_slow.latency $(BLOCK_VIEWS)/prach_occ_fast.latency
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -99,6 +101,57 @@ PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
 PLACE_REPAIR_TIMING   = 1
 PLACE_SETUP_MARGIN    = 50
 PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,vt_swap
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Each partition's clk pin hangs on a trunk of its own from the port, and a
+# chain of delay buffers holds the register tree back by the partition's
+# insertion delay (cts.tcl).
+CTS_CORNERS          = slow fast
+CTS_SCAN_OUT_GATE    = AND2x2_ASAP7_75t_R
+CTS_PORT_BUFFER      = BUFx2_ASAP7_75t_R
+CTS_ROOT_BUFFER      = BUFx12_ASAP7_75t_L
+CTS_BUFFERS          = BUFx12_ASAP7_75t_L
+CTS_CLUSTER_SIZE     =
+CTS_CLUSTER_DIAMETER =
+CTS_MACRO_BUFFER     = BUFx12_ASAP7_75t_L
+CTS_MACRO_ADVANCE    = 100
+CTS_MACRO_WINDOW     = 15
+CTS_BLOCK_BUFFER     = BUFx12_ASAP7_75t_L
+CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_R
+CTS_DELAY_LIMIT      = 24
+CTS_TRUNK_STEP       = 40
+CTS_BLOCK_WINDOW     = 10
+CTS_SETUP_MARGIN     = 20
+CTS_HOLD_MARGIN      = 10
+CTS_HOLD_CELLS       =
+CTS_REPAIR_SEQUENCE  = unbuffer,sizeup,swap,buffer,vt_swap
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals route on M2 to M7. The chip's M7 tracks are obstructions from the
+# power grid stage on, and M8 and M9 carry only power.
+ROUTE_SIGNAL_LAYERS      = M2-M7
+ROUTE_CLOCK_LAYERS       = M4-M6
+ROUTE_ADJUSTMENTS        = M2-M7 0.25
+ROUTE_SLEW_MARGIN        = 15
+ROUTE_CAP_MARGIN         = 10
+ROUTE_SETUP_MARGIN       = 10
+ROUTE_HOLD_MARGIN        = 10
+ROUTE_ANTENNA_ITERATIONS = 5
+ROUTE_DRT_ITERATIONS     = 64
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+# The partitions' own streams replace their abstracts in the GDS.
+FINISH_CORNERS         = slow typical fast
+FINISH_FILL_CELLS      = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
+FINISH_GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+FINISH_BLOCK_GDS       = build/prach_occ/$(VARIANT)/6_final.gds
+FINISH_CUT_OHMS        = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 
 # ----------------------------------------------------------------------------
 # Checks

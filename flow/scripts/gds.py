@@ -21,7 +21,7 @@ macro_pattern = re.compile("|".join(f"(?:{p})" for p in env["FINISH_GDS_ALLOW_EM
 technology = pya.Technology()
 technology.load(env["LAYER_MAP"])
 options = technology.load_layout_options
-lefs = [env["TECH_LEF"]] + env["SC_LEFS"].split() + env.get("MACRO_LEFS", "").split()
+lefs = [env["TECH_LEF"]] + env["SC_LEFS"].split() + env.get("MACRO_LEFS", "").split() + env.get("BLOCK_LEFS", "").split()
 options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
 # Cells are drawn from their LEF, not left as references to a foreign layout
 options.lefdef_config.macro_resolution_mode = 1
@@ -52,6 +52,13 @@ for cell in layout.each_cell():
 
 for gds in env["SC_GDS"].split():
     layout.read(gds)
+
+# A hardened partition's own stream replaces its abstract. Its standard
+# cells are the kit's, so the copies that it brings overwrite equal cells.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for gds in env.get("FINISH_BLOCK_GDS", "").split():
+    layout.read(gds, merge)
 
 # ----------------------------------------------------------------------------
 # Top cell and its tree only
