@@ -54,5 +54,8 @@ foreach net {VDD VSS} {
             }
         }
     }
-    puts "sources.$net = \[[join $points {, }]\]"
+    # One point a line, since openroad breaks very long lines of output
+    puts "sources.$net = \["
+    foreach point $points { puts "    $point," }
+    puts "\]"
 }

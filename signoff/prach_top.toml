@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # prach_top.toml  Sign-off configuration of the detector top
 # ----------------------------------------------------------------------------
-include  = "signoff/prach_top.limits.toml"
+include  = ["signoff/prach_top.limits.toml", "signoff/prach_top_bumps.toml"]
 name     = "prach_top-$variant"
 design   = "designs/prach_top.json"
 patience = 4
