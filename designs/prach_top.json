@@ -2,6 +2,7 @@
   "top": "prach_top",
   "files": [
     "rtl/lib/lib_sync.sv",
+    "rtl/lib/lib_sync_clear.sv",
     "rtl/lib/lib_reset_sync.sv",
     "rtl/lib/mem_sp32x46.sv",
     "rtl/lib/lib_clock_gate.sv",

@@ -158,10 +158,13 @@ module top_apb (
     .q   (ack_sync)
   );
 
-  lib_sync u_irq_sync (
-    .clk (pclk),
-    .d   (irq_level),
-    .q   (irq)
+  // Cleared by the APB reset, since irq must be low while that side is in
+  // reset, whatever the core's registers hold.
+  lib_sync_clear u_irq_sync (
+    .clk     (pclk),
+    .clear_n (apb_rst_n),
+    .d       (irq_level),
+    .q       (irq)
   );
 
   // --------------------------------------------------------------------------
