@@ -768,6 +768,39 @@ module top_tb;
   end
 
   // --------------------------------------------------------------------------
+  // APB reset window
+  // --------------------------------------------------------------------------
+  int apb_low_edges   = 0;
+  int apb_high_edges  = 0;
+  int irq_reset_looks = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_low_edges++;
+      apb_high_edges = 0;
+    end else if (apb_low_edges > 0) begin
+      apb_high_edges++;
+      if (apb_high_edges >= 3) begin
+        apb_low_edges = 0;
+      end
+    end
+  end
+
+  // irq comes from a pclk flop, so it may keep its value up to the first pclk
+  // edge after presetn falls. From then on it must be 0 until the third edge
+  // after presetn rises, the earliest edge at which the APB side runs again.
+  // Sampling at the falling edge sees every value that irq can take.
+  always @(negedge pclk) begin
+    if (checks_on && apb_low_edges > 0 && (!presetn || apb_high_edges < 3)) begin
+      irq_reset_looks++;
+      if (irq !== 1'b0) begin
+        fail($sformatf("irq %0b while the APB side is in reset (%0d pclk edges with presetn low, %0d since it rose)",
+                       irq, apb_low_edges, apb_high_edges));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Core reset window
   // --------------------------------------------------------------------------
   int core_low_edges  = 0;
@@ -1581,6 +1614,36 @@ module top_tb;
     reg_check(ADDR_IRQ_ENABLE, {24'd0, expected_irq_enable}, "IRQ_ENABLE after the first write");
   endtask
 
+  // The APB side runs again from the third or fourth pclk edge after presetn
+  // rises, and irq follows the registers through a two-flop synchronizer, so
+  // a pending interrupt must show again by the sixth edge.
+  task automatic pulse_apb_with_irq(input real length);
+    int looks;
+    int edges;
+    if (irq !== 1'b1 || (expected_irq_status & expected_irq_enable) == 8'd0) begin
+      fail($sformatf("bench: no interrupt pending before presetn (irq %0b, status %02h enable %02h)", irq,
+                     expected_irq_status, expected_irq_enable));
+    end
+    looks = irq_reset_looks;
+    pulse_resets(1'b0, 1'b1, length);
+    if (irq_reset_looks - looks < 3) begin
+      fail($sformatf("bench: irq looked at only %0d times during presetn", irq_reset_looks - looks));
+    end
+    edges = 0;
+    while (irq !== 1'b1 && edges < 6) begin
+      @(posedge pclk);
+      #(pclk_drive);
+      edges++;
+    end
+    if (irq !== 1'b1) begin
+      fail($sformatf("irq %0b %0d pclk edges after presetn rose, with status %02h enable %02h", irq, edges,
+                     expected_irq_status, expected_irq_enable));
+    end else begin
+      $display("note: irq back %0d pclk edges after presetn rose", edges);
+    end
+    check_irq();
+  endtask
+
   task automatic check_reset_values();
     reg_check(ADDR_ID, ID_VALUE, "ID after reset");
     reg_check(ADDR_STATUS, 32'd0, "STATUS after reset");
@@ -1749,9 +1812,9 @@ module top_tb;
     check_registers();
 
     // core state and interrupt survive presetn
+    step_name = "presetn with an interrupt pending";
     #(0.61);
-    pulse_resets(1'b0, 1'b1, 20.0);
-    check_irq();
+    pulse_apb_with_irq(20.0);
     for (int p = 0; p < 4; p++) begin
       reg_check(addr_cfg(p), occ_cfg(p), $sformatf("CFG_%0d after presetn", p));
     end
@@ -1827,6 +1890,14 @@ module top_tb;
 
     load_table(0);
     run_round(4, 0);
+    check_registers();
+
+    // minimum-length presetn with every interrupt enabled
+    step_name = "minimum-length presetn with an interrupt pending";
+    reg_write(ADDR_IRQ_ENABLE, 32'h0000_00FF);
+    check_irq();
+    #(1.83);
+    pulse_apb_with_irq(4.0 * pclk_period);
     check_registers();
   endtask
 
