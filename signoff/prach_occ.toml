@@ -64,3 +64,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["in_tuser[6]", "in_tuser[7]", "thr_rdata[20]", "thr_rdata[21]", "thr_rdata[22]", "thr_rdata[23]", "thr_rdata[24]", "thr_rdata[26]", "thr_rdata[27]"]
+reason = "the destination field of tuser is decoded by the top's crossbar, and the table entry's mask and reserved bits are read only in revision B"
