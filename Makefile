@@ -312,4 +312,4 @@ $(TOP_TARGETS): top-%:
 # ----------------------------------------------------------------------------
 # The project's own checks
 # ----------------------------------------------------------------------------
-include flow/checks/scan_flush.mk flow/checks/xcheck.mk
+include flow/checks/scan_flush.mk flow/checks/xcheck.mk flow/checks/timing.mk
