@@ -245,7 +245,7 @@ $(B)/reports/%.png: $(B)/%.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault bumps ci clean-level
+.PHONY: signoff synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
@@ -282,6 +282,18 @@ check-flow-fault: $(B)/3_1_place_gp.odb
 	@grep "CHECK FAIL" $(LOG)/check_flow_fault.log
 	@echo "flow check failed on the faulted constraints, as it must"
 
+# No top wire, via, strap or pin on the chip's M7 tracks
+check-chip-tracks: $(B)/6_final.odb
+	@$(call run,ODB=$(B)/6_final.odb $(OPENROAD),scripts/check_top_m7_tracks.tcl,check_chip_tracks)
+
+check-chip-tracks-fault: $(B)/6_final.odb
+	@$(call run,FAULT_IN=$(B)/6_final.odb FAULT_OUT=$(B)/chip_track_fault.odb $(OPENROAD),tests/cases/chip_track_fault.tcl,chip_track_fault)
+	@if $(call run,ODB=$(B)/chip_track_fault.odb $(OPENROAD),scripts/check_top_m7_tracks.tcl,check_chip_tracks_fault); then \
+	    echo "chip-track check passed a faulted database"; exit 1; \
+	fi
+	@grep "check_top_m7_tracks: FAIL" $(LOG)/check_chip_tracks_fault.log
+	@echo "chip-track check failed on the faulted database, as it must"
+
 # Bump pads of the top as sign-off supply sources, from its power grid
 bumps: $(B)/2_2_pdn.odb
 	@$(call run,ODB=$(B)/2_2_pdn.odb $(OPENROAD),scripts/top_bump_sources.tcl,bumps)
@@ -296,11 +308,15 @@ bumps: $(B)/2_2_pdn.odb
 ci:
 	bash scripts/ci.sh
 
+# Both levels rebuilt to GDS, signed off, and the project's own checks
+signoff:
+	bash scripts/signoff.sh
+
 clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

@@ -12,18 +12,6 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set core_xc [expr {($core_x0 + $core_x1) / 2.0}]
 
-proc on_grid {value step} {
-    return [expr {round($value / $step) * $step}]
-}
-
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
-    }
-    return [lsort -dictionary $found]
-}
-
 proc place {name x y orientation} {
     place_macro -macro_name $name -location [list [on_grid $x 0.432] [on_grid $y 2.16]] \
         -orientation $orientation -exact
@@ -35,7 +23,7 @@ proc place {name x y orientation} {
 # Two columns of two banks in the south half. Every bank pin is on the
 # macro's west edge, so the west column is mirrored and both columns face
 # the accumulator channel between them.
-set banks [macros_of fakeregfile_128x64]
+set banks [instances_of fakeregfile_128x64]
 if {[llength $banks] != 4} { utl::error FLW 201 "expected 4 accumulator banks, found [llength $banks]" }
 
 set bank_width  8.36
@@ -56,7 +44,7 @@ place [lindex $banks 3] $east_x $bank_y1 R0
 # ----------------------------------------------------------------------------
 # Energy and peak buffers are stacked against the east edge of the north
 # half, pins facing west toward the sorter and the detector.
-set buffers [macros_of fakeram7_64x28]
+set buffers [instances_of fakeram7_64x28]
 if {[llength $buffers] != 2} { utl::error FLW 202 "expected 2 window buffers, found [llength $buffers]" }
 
 set buffer_width 14.63

@@ -97,6 +97,8 @@ PDN_M7_GROUPS = 10
 # ----------------------------------------------------------------------------
 PLACE_DENSITY  = 0.50
 PLACE_PADDING  = 1
+# A repair buffer over a partition may lie 64 um from the nearest row
+PLACE_MAX_DISPLACEMENT = 1000 300
 PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFF* DHL* DLL*
 PLACE_REPAIR_TIMING   = 1
 PLACE_SETUP_MARGIN    = 50
@@ -132,9 +134,12 @@ CTS_REPAIR_SEQUENCE  = unbuffer,sizeup,swap,buffer,vt_swap
 # Routing
 # ----------------------------------------------------------------------------
 # Signals route on M2 to M7. The chip's M7 tracks are obstructions from the
-# power grid stage on, and M8 and M9 carry only power.
+# power grid stage on, and M8 and M9 carry only power. The partitions block
+# M1 to M6, so a clock branch from one strip to the other crosses them on M7;
+# confined to M4 to M6, the register tree went round the partitions and its
+# insertion grew from 455 ps to over 1 ns at global route.
 ROUTE_SIGNAL_LAYERS      = M2-M7
-ROUTE_CLOCK_LAYERS       = M4-M6
+ROUTE_CLOCK_LAYERS       = M4-M7
 ROUTE_ADJUSTMENTS        = M2-M7 0.25
 ROUTE_SLEW_MARGIN        = 15
 ROUTE_CAP_MARGIN         = 10

@@ -12,18 +12,6 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 
-proc on_grid {value step} {
-    return [expr {round($value / $step) * $step}]
-}
-
-proc instances_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
-    }
-    return [lsort -dictionary $found]
-}
-
 proc place {name x y} {
     place_macro -macro_name $name -location [list [on_grid $x 0.432] [on_grid $y 2.16]] \
         -orientation R0 -exact
@@ -96,12 +84,12 @@ place [lindex $tables 0] $table_x $table_y
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
-# Soft blockages keep logic out of the channels and the west margin, so that
-# they carry only wires and the buffers that repair adds.
+# Hard blockages keep every cell out of the channels and the west margin,
+# so that they carry only wires. A clock or repair buffer placed there would
+# need a horizontal wire across a partition, where M2 to M6 are blocked.
 set west [$core xMin]
 foreach name [instances_of prach_occ] {
     set box [[$block findInst $name] getBBox]
-    set blockage [odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]]
-    $blockage setSoft
+    odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]
     set west [$box xMax]
 }

@@ -25,7 +25,12 @@ set gate_master   [[ord::get_db] findMaster $::env(CTS_SCAN_OUT_GATE)]
 set buffer_master [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)]
 foreach bterm [$block getBTerms] {
     if {![regexp "^$::env(SCAN_OUT)\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} continue
+    # A chain's net that carries the port's name is renamed, or the netlist
+    # would alias it with the port again.
     set tail [$bterm getNet]
+    if {[$tail getName] eq [$bterm getName]} {
+        $tail rename scan_out_chain_$index
+    }
     set gate   [odb::dbInst_create $block $gate_master scan_out_gate_$index]
     set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
     set gated  [odb::dbNet_create $block scan_out_gated_$index]
@@ -377,10 +382,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Legal placement of the tree
 # ----------------------------------------------------------------------------
-set padding $::env(PLACE_PADDING)
-set_placement_padding -global -left $padding -right $padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -398,9 +400,7 @@ if {$::env(CTS_HOLD_CELLS) ne ""} {
 }
 repair_timing -hold -verbose -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 
-set_placement_padding -global -left $padding -right $padding
-detailed_placement
-set_placement_padding -global -left 0 -right 0
+legalize
 check_placement -verbose
 global_connect
 write_stage 4_1_cts.odb

@@ -9,14 +9,6 @@ load_corners 4_1_cts.odb $corners
 read_tree_constraints
 set_dont_use $::env(PLACE_DONT_USE)
 
-set padding $::env(PLACE_PADDING)
-
-proc legalize {} {
-    set_placement_padding -global -left $::padding -right $::padding
-    detailed_placement
-    set_placement_padding -global -left 0 -right 0
-}
-
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -57,6 +57,33 @@ proc hold_scan_enable {} {
     }
 }
 
+# Legal placement with the level's padding. A buffer that repair put over a
+# partition can lie far from any row, so a level may widen the search
+# (PLACE_MAX_DISPLACEMENT, in sites and rows).
+proc legalize {} {
+    set padding $::env(PLACE_PADDING)
+    set options {}
+    if {[env_list PLACE_MAX_DISPLACEMENT] ne ""} {
+        lappend options -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+    }
+    set_placement_padding -global -left $padding -right $padding
+    detailed_placement {*}$options
+    set_placement_padding -global -left 0 -right 0
+}
+
+# Value rounded to a grid, and the instances of a master by name
+proc on_grid {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+proc instances_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [$inst getName] }
+    }
+    return [lsort -dictionary $found]
+}
+
 proc write_stage {odb} {
     write_db $::env(BUILD_DIR)/$odb
 }

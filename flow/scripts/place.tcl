@@ -20,11 +20,8 @@ if {$::env(PLACE_REPAIR_TIMING)} {
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
-set padding $::env(PLACE_PADDING)
-set_placement_padding -global -left $padding -right $padding
-detailed_placement
+legalize
 optimize_mirroring
-set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 global_connect
 write_stage 3_2_place_dp.odb
