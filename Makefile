@@ -120,7 +120,7 @@ PDN_FILES       := flow/scripts/pdn.tcl $(LEVEL_DIR)/pdn.tcl $(B)/2_1_floorplan.
 GPL_FILES       := flow/scripts/global_place.tcl flow/scripts/stitch.tcl $(SDC_FUNC) $(B)/2_2_pdn.odb
 PLACE_FILES     := flow/scripts/place.tcl flow/scripts/reports.tcl $(SDC_FUNC) $(B)/3_1_place_gp.odb
 CHECK_FILES     := flow/scripts/check.tcl $(SDC_FUNC)
-CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/3_2_place_dp.odb
+CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LEVEL_DIR)/clock.tcl) $(SDC_FUNC) $(B)/3_2_place_dp.odb
 GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
@@ -245,7 +245,7 @@ $(B)/reports/%.png: $(B)/%.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: signoff synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
+.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
@@ -307,6 +307,22 @@ bumps: $(B)/2_2_pdn.odb
 
 ci:
 	bash scripts/ci.sh
+
+# Hand-off set of one revision: GDS, abstracts, timing models, netlists,
+# parasitics and constraints of both levels
+HANDOFF := build/handoff/$(VARIANT)
+handoff:
+	@$(OTHER_LEVEL) gds views LEVEL=prach_occ VARIANT=$(VARIANT)
+	@$(OTHER_LEVEL) gds views LEVEL=prach_top VARIANT=$(VARIANT)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	@for level in prach_top prach_occ; do \
+	    cp build/$$level/$(VARIANT)/6_final.gds $(HANDOFF)/$$level.gds && \
+	    cp build/$$level/$(VARIANT)/6_final.v $(HANDOFF)/$$level.v && \
+	    cp build/$$level/$(VARIANT)/6_final.spef $(HANDOFF)/$$level.spef && \
+	    cp build/$$level/$(VARIANT)/views/$$level.lef build/$$level/$(VARIANT)/views/$$level\_*.lib $(HANDOFF)/ && \
+	    cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc $(HANDOFF)/ || exit 1; \
+	done
+	@ls $(HANDOFF)
 
 # Both levels rebuilt to GDS, signed off, and the project's own checks
 signoff:

@@ -94,20 +94,7 @@ if {$::env(CTS_CLUSTER_SIZE) ne ""} {
 if {$::env(CTS_CLUSTER_DIAMETER) ne ""} {
     lappend cts_args -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
-clock_tree_synthesis {*}$cts_args
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Partition clocks
-# ----------------------------------------------------------------------------
-# A partition's clk pin must arrive early by the partition's own insertion
-# delay, which its views state. The pins hang on a trunk of repeaters of
-# their own, which runs from the clock port along the strip below the
-# partitions. A chain of delay buffers at the port then holds the register
-# tree back until the latest partition is early enough, and a partition
-# that is then too early gets delay buffers ahead of its pin buffer.
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -136,108 +123,22 @@ proc move_loads {loads net} {
     }
 }
 
-if {[dict size $block_clocks]} {
-    set trunk_master [[ord::get_db] findMaster $::env(CTS_BLOCK_BUFFER)]
-    set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-    set gap    [ord::microns_to_dbu 3.0]
-    set step   [ord::microns_to_dbu $::env(CTS_TRUNK_STEP)]
-    set window $::env(CTS_BLOCK_WINDOW)
+# A level's own clock structure, if it has one, adds to the tree here and
+# after it (flow/LEVEL/clock.tcl).
+set level_clock $::env(LEVEL_DIR)/clock.tcl
+if {[file exists $level_clock]} {
+    source $level_clock
+}
+if {[info procs before_tree] ne ""} {
+    before_tree
+}
+clock_tree_synthesis {*}$cts_args
 
-    set sources {}
-    set latency_slow {}
-    set latency_fast {}
-    dict for {inst entries} $block_clocks {
-        set master [[$inst getMaster] getName]
-        lappend latency_slow [block_latency $master slow]
-        lappend latency_fast [block_latency $master fast]
-        foreach entry $entries { lappend sources [[lindex $entry 1] getName] }
-    }
-    if {[llength [lsort -unique $sources]] != 1} {
-        utl::error FLW 407 "partitions hang on more than one clock net: [lsort -unique $sources]"
-    }
-    set latency [expr {[tcl::mathop::+ {*}$latency_slow] / [llength $latency_slow]}]
-    set source  [$block findNet [lindex $sources 0]]
-    set key     [$source getName]
-    set tree_loads [$source getITerms]
-    set port_box [[lindex [$source getBTerms] 0] getBBox]
-    set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-    # Trunk below the lowest partition pin
-    set leaves {}
-    set trunk_y 1e12
-    set west 1e12
-    set east -1e12
-    dict for {inst entries} $block_clocks {
-        set iterm [lindex $entries 0 0]
-        lassign [pin_center $iterm] x y
-        set trunk_y [expr {min($trunk_y, $y - $gap)}]
-        set west [expr {min($west, $x)}]
-        set east [expr {max($east, $x)}]
-        lappend leaves [list $inst $iterm $x $y]
-    }
-    set root_net [clock_buffer $trunk_master block_clkroot_$key $source $port_x [expr {[$port_box yMax] + $gap}]]
-    set nodes [list [list $port_x $root_net]]
-    foreach {direction far} [list -1 $west 1 $east] {
-        set x   $port_x
-        set net $root_net
-        set count 0
-        while {$direction * ($far - $x) > $step / 2} {
-            set x   [expr {$x + $direction * $step}]
-            set net [clock_buffer $trunk_master block_clktrunk_${key}_[expr {$direction < 0 ? "west" : "east"}]_$count \
-                $net $x $trunk_y]
-            lappend nodes [list $x $net]
-            incr count
-        }
-    }
-
-    # Pin buffers on the nearest trunk node
-    set pins {}
-    set leaf_buffers {}
-    foreach leaf $leaves {
-        lassign $leaf inst iterm x y
-        set best [lindex [lsort -real -index 0 [lmap node $nodes { list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1] }]] 0 1]
-        set name [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
-        $iterm connect [clock_buffer $trunk_master block_clkbuf_$name $best $x [expr {$y - $gap}]]
-        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        lappend leaf_buffers [$block findInst block_clkbuf_$name]
-    }
-
-    # Register tree behind a delay chain at the port
-    set tail $source
-    for {set count 0} {$count <= $::env(CTS_DELAY_LIMIT)} {incr count} {
-        estimate_parasitics -placement
-        set latest [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-        set mean   [mean_clock_arrival $key slow]
-        utl::info FLW 404 [format "%s: %d delay buffers, latest partition pin %.1f ps, registers %.1f ps, target %.1f ps" \
-            $key $count $latest $mean [expr {$latest + $latency}]]
-        if {$mean >= $latest + $latency - $window} break
-        set tail [clock_buffer $delay_master block_clkdelay_${key}_$count $tail \
-            [expr {$port_x + ($count + 1) * [$delay_master getWidth]}] [expr {[$port_box yMax] + 2 * $gap}]]
-        move_loads $tree_loads $tail
-    }
-
-    # Partitions that are now too early
-    foreach pin $pins buffer $leaf_buffers {
-        set location [$buffer getLocation]
-        for {set count 0} {$count <= $::env(CTS_DELAY_LIMIT)} {incr count} {
-            estimate_parasitics -placement
-            set error [expr {[get_property $pin arrival_max_rise] + $latency - [mean_clock_arrival $key slow]}]
-            if {$error >= -$window} break
-            set input [[$buffer findITerm A] getNet]
-            set net [clock_buffer $delay_master [$buffer getName]_delay_$count $input \
-                [expr {[lindex $location 0] - ($count + 1) * [$delay_master getWidth]}] [expr {[lindex $location 1] - $gap}]]
-            move_loads [list [$buffer findITerm A]] $net
-        }
-    }
-
-    estimate_parasitics -placement
-    foreach pin $pins {
-        utl::info FLW 405 [format "%s at %.1f ps slow, %.1f ps fast" [get_full_name $pin] \
-            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    }
-    utl::info FLW 406 [format "partition insertion %.1f ps slow, %.1f ps fast; registers at %.1f ps slow, %.1f ps fast" \
-        $latency [expr {[tcl::mathop::+ {*}$latency_fast] / [llength $latency_fast]}] \
-        [mean_clock_arrival $key slow] [mean_clock_arrival $key fast]]
+if {[info procs after_tree] ne ""} {
+    after_tree
 }
 
 # ----------------------------------------------------------------------------
