@@ -230,12 +230,18 @@ $(B)/views/$(DESIGN_TOP)_%.latency: $(B)/views/$(DESIGN_TOP)_%.lib
 OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
               $(MAKE) --no-print-directory
 
-# Views of hardened blocks come from their own level's flow.
+# Views and streams of hardened blocks come from their own level's flow.
+# Synthesis needs only the views, and the views of a block that is not
+# routed yet come from its placement.
 ifneq ($(BLOCKS),)
-.PHONY: blocks
-blocks:
-	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) views gds LEVEL=$(block) VARIANT=$(VARIANT) &&) true
-$(BLOCK_FILES) $(FINISH_BLOCK_GDS): blocks
+.PHONY: block-views block-gds
+block-views:
+	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(VARIANT) &&) true
+block-gds:
+	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) gds LEVEL=$(block) VARIANT=$(VARIANT) && \
+	    $(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(VARIANT) &&) true
+$(BLOCK_FILES): block-views
+$(FINISH_BLOCK_GDS): block-gds
 endif
 
 # Placement picture coloured by unit
@@ -312,8 +318,10 @@ ci:
 # parasitics and constraints of both levels
 HANDOFF := build/handoff/$(VARIANT)
 handoff:
-	@$(OTHER_LEVEL) gds views LEVEL=prach_occ VARIANT=$(VARIANT)
-	@$(OTHER_LEVEL) gds views LEVEL=prach_top VARIANT=$(VARIANT)
+	@$(OTHER_LEVEL) gds LEVEL=prach_occ VARIANT=$(VARIANT)
+	@$(OTHER_LEVEL) views LEVEL=prach_occ VARIANT=$(VARIANT)
+	@$(OTHER_LEVEL) gds LEVEL=prach_top VARIANT=$(VARIANT)
+	@$(OTHER_LEVEL) views LEVEL=prach_top VARIANT=$(VARIANT)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	@for level in prach_top prach_occ; do \
 	    cp build/$$level/$(VARIANT)/6_final.gds $(HANDOFF)/$$level.gds && \

@@ -44,7 +44,7 @@ Sorter depth ``SORT_DEPTH``        32, set at the first synthesis (even values f
 Macros                             27, of which 24 are in the partitions
 Cells                              about 25,000 per partition and 12,000 at the top, estimate
 Partition core                     63.072 um x 125.280 um
-Top outline                        327.94 um x 165.24 um (die)
+Top outline                        327.94 um x 173.88 um (die)
 SLVT share                         at most 35% of the cells at each level
 Static IR drop                     at most 3% per rail
 =================================  ============================================================
@@ -508,6 +508,25 @@ the insertion delay of the partition, taken from its timing model. Registers on
 both sides of the boundary are then clocked at about the same time. Macro clock
 pins are on the register tree.
 
+The structure of the top's ``clk`` tree follows the floorplan, as listed
+below. The registers of the top lie only in the south strip, the north strip
+and the east column, which a partition's height keeps apart, so each region
+has a tree of its own.
+
+=================================  ==========================================================================
+Branch                             Structure
+=================================  ==========================================================================
+Regional trees                     One tree each for the south strip, the north strip and the east column, from a root at the region's centre, fed from the port by a driver buffer
+Region balance                     Delay buffers in front of the faster regions' drivers, until the regions' mean arrivals lie within 10 ps at SS
+Partition trunk                    Repeaters every 40 um along the south strip from the port, one buffer beside each partition's ``clk`` pin
+Insertion balance                  Delay buffers between the port and the region drivers, until the registers' mean arrival lies one partition insertion delay after the latest partition pin, and delay buffers ahead of a partition's pin buffer where it is then early by more than 10 ps
+Macros                             A buffer beside each macro, hung on the tree net of its own clock that arrives nearest 40 ps ahead of the earliest register
+=================================  ==========================================================================
+
+The insertion delay of a partition is the mean arrival at its registers that
+each session of the partition's views writes beside its Liberty model (232 ps
+at SS and 141 ps at FF in the present partition).
+
 ``clk`` and ``pclk`` are asynchronous. Each crossing goes through a
 ``lib_sync`` synchronizer (request, acknowledge, interrupt) or the core-ready
 reset synchronizer, or is data qualified by a ``lib_sync`` synchronizer and
@@ -657,11 +676,13 @@ add up as follows.
 Direction                       Sum
 ==============================  ====================================================
 Width, 327.94 um (die)          West margin of 5 um, 4 partitions of 64.80 um at a pitch of 74.736 um, east column of 32 um, core margins
-Height, 165.24 um (die)         South strip of 20.52 um, partitions of 127.44 um, north strip of 15.12 um, core margins
+Height, 173.88 um (die)         South strip of 29.16 um, partitions of 127.44 um, north strip of 15.12 um, core margins
 ==============================  ====================================================
 
 The channels between partitions are 9.936 um, within the specification's limit of
-12 um, and hold only wires and buffers. A bus that crosses the north strip to a
+12 um, and hold only wires and buffers. The global router takes the partitions
+as blocked on M7 as well, so every net between the two strips runs through a
+channel or the east column, and the buffers on such nets stand in the channels. A bus that crosses the north strip to a
 far partition gets a ``top_stage`` register where its wire would exceed about
 150 um. The pin sides of the top are listed below.
 
@@ -696,7 +717,19 @@ Level          Signals                   Supply
 Each level has M1 rails and M5 and M6 straps that cross the macros and reach
 their M4 supply pins. The supply pins of a partition are its M6 straps. The top
 adds M7 straps on the tracks it keeps, then M8 and M9, and joins the M6 pins of
-each partition from M7. M8 and M9 carry only power.
+each partition from M7. M8 and M9 carry only power. The straps of each level are
+listed below.
+
+=============  ========================================================================================
+Level          Straps
+=============  ========================================================================================
+``prach_occ``  M5 (0.120 um) and M6 (0.288 um) pairs every 2.7 um; over the macros M5 pairs of 0.216 um every 0.864 um
+``prach_top``  M5 and M6 pairs every 5.4 um; over the memories M5 every 0.864 um and M6 every 1.728 um; M7 at minimum width on the kept tracks every 1.92 um; M8 of 0.48 um every 1.28 um; M9 of 3.0 um every 8 um
+=============  ========================================================================================
+
+The partition's straps were first placed every 5.4 um, which left the window
+buffers and the rows beside the accumulator banks fed from one strap each, at
+1.04% of drop against the partition's 0.5% share.
 
 The power estimate is built from fixed macro powers and estimated logic power,
 as follows.

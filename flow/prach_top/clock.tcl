@@ -83,7 +83,8 @@ proc region_mean {iterms} {
 # Region balance
 # ----------------------------------------------------------------------------
 # Regions delayed to the slowest one, a buffer at a time in front of their
-# drivers, at the slow corner
+# drivers, at the slow corner. The window must exceed half a delay buffer's
+# delay, or a region overshoots the slowest one and the regions leapfrog.
 proc balance_regions {} {
     global block regions
     if {[dict size $regions]} {
@@ -96,7 +97,7 @@ proc balance_regions {} {
             utl::info FLW 409 "region means: [dict map {region mean} $means { format %.1f $mean }]"
             set added 0
             dict for {region entry} $regions {
-                if {[dict get $means $region] >= $slowest - $::env(CTS_BLOCK_WINDOW)} continue
+                if {[dict get $means $region] >= $slowest - $::env(CTS_REGION_WINDOW)} continue
                 set driver [$block findInst [lindex $entry 0]_driver]
                 set input  [[$driver findITerm A] getNet]
                 set location [$driver getLocation]

@@ -61,10 +61,12 @@ SCAN_SYNC_FIRST  = *_sync*meta*
 # The partition row sets the outline. From west to east it holds a margin,
 # the four partitions with plain channels, and the east column; from south
 # to north the crossbar strip, the row and the bus strip. Lengths in um.
+# A 20 um crossbar strip detoured the clock trunk and the crossbar's nets
+# at global route (a 118 fF trunk net, 1 ns on one data net), so it is 30 um.
 FLOORPLAN_WEST_MARGIN = 5.0
 FLOORPLAN_CHANNEL     = 10.0
 FLOORPLAN_EAST_COLUMN = 32.0
-FLOORPLAN_SOUTH_STRIP = 20.0
+FLOORPLAN_SOUTH_STRIP = 30.0
 FLOORPLAN_NORTH_STRIP = 15.0
 FLOORPLAN_MARGIN_X    = 0.864
 FLOORPLAN_MARGIN_Y    = 1.080
@@ -126,6 +128,7 @@ CTS_DELAY_LIMIT      = 24
 CTS_TRUNK_STEP       = 40
 CTS_REGION_CLOCK     = clk
 CTS_BLOCK_WINDOW     = 10
+CTS_REGION_WINDOW    = 20
 CTS_SETUP_MARGIN     = 20
 CTS_HOLD_MARGIN      = 10
 CTS_HOLD_CELLS       =

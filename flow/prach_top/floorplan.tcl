@@ -84,24 +84,14 @@ place [lindex $tables 0] $table_x $table_y
 # ----------------------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------------------
-# The channels and the west margin get no rows, so that they carry only
-# wires. A clock or repair buffer placed there would need a horizontal wire
-# across a partition, where M2 to M6 are blocked. Rows beside the partitions
-# keep only their part in the east column.
-set band_y0 [ord::microns_to_dbu [expr {$occ_y0 - $::env(FLOORPLAN_ROW_HALO)}]]
-set band_y1 [ord::microns_to_dbu [expr {$row_y1 + $::env(FLOORPLAN_ROW_HALO)}]]
-set east_x0 [[[$block findInst u_occ3] getBBox] xMax]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} continue
-    set site    [$row getSite]
-    set width   [$site getWidth]
-    set first   [expr {int(ceil(double($east_x0 - [$box xMin]) / $width))}]
-    set sites   [expr {[$row getSiteCount] - $first}]
-    set name    [$row getName]
-    set orient  [$row getOrient]
-    set origin  [expr {[$box xMin] + $first * $width}]
-    set y       [$box yMin]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site $origin $y $orient HORIZONTAL $sites $width
+# Soft blockages keep logic out of the channels and the west margin, so that
+# they carry only wires and the buffers that repair adds. The global router
+# takes the partitions as blocked on M7 too, so every net between the strips
+# runs through a channel, and its buffers stand there.
+set west [$core xMin]
+foreach name [instances_of prach_occ] {
+    set box [[$block findInst $name] getBBox]
+    set blockage [odb::dbBlockage_create $block $west [$box yMin] [$box xMin] [$box yMax]]
+    $blockage setSoft
+    set west [$box xMax]
 }
