@@ -10,8 +10,8 @@ Shandong-PRACH chip integration notes
 ===========
 
 ``prach_top`` is handed over as one hard block that contains the four
-``prach_occ`` partitions. Its die is 327.94 um x 165.24 um in the present floorplan,
-to be fixed at RTL freeze, and both revisions use that outline and the same pins.
+``prach_occ`` partitions. Its die is 327.942 um x 173.880 um, fixed at RTL freeze
+for both revisions, which use that outline and the same pins.
 The chip places the block with its south edge toward the FFT engine and its
 east edge toward the L1 controller, as the pin sides assume. Floorplan, ports
 and registers are given in the specification and the interface specification.
@@ -19,13 +19,12 @@ and registers are given in the specification and the interface specification.
 2 Hand-off views
 ================
 
-The views below are the hand-off set. In the present flow ``make views``
-writes the LEF and the Liberty of each corner and ``make gds`` the GDS of a
-level; the target that gathers the whole set of both revisions is not written
-yet. The views of each level land in ``build/LEVEL/VARIANT/views/``, where LEVEL is
-``prach_top`` or ``prach_occ`` and VARIANT is ``a`` or ``b``. They are listed
-below. The partition's views are included, because flat timing across the
-hierarchy needs them.
+The views below are the hand-off set. ``make handoff VARIANT=a`` builds both
+levels to GDS, writes the LEF and a Liberty model of each corner, each
+corner in a session of its own, and gathers the set in
+``build/handoff/VARIANT/``. Revision B (VARIANT ``b``) is not built yet. The
+partition's views are included, because flat timing across the hierarchy
+needs them.
 
 ==============  ===========================================  =============================================
 View            Files                                        Content
@@ -35,7 +34,7 @@ LEF             ``prach_top.lef``, ``prach_occ.lef``         Abstract with pins,
 Liberty         ``prach_top_slow.lib``, ``_typical``,        Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, also for ``prach_occ``
                 ``_fast``
 Netlist         ``prach_top.v``, ``prach_occ.v``             Final netlist with scan chains, hierarchical at the partitions
-SPEF            ``prach_top_max.spef``, ``_min``             Parasitics at maximum and minimum RC, also for ``prach_occ``
+SPEF            ``prach_top.spef``, ``prach_occ.spef``       Extracted parasitics; the kit has one set of rules for every corner
 SDC             ``prach_top_func.sdc``, ``_shift``           Constraints of each mode, also for ``prach_occ``
 ==============  ===========================================  =============================================
 
@@ -78,8 +77,9 @@ M9 straps under it. A sparser feed or a feed at the block edge only does not
 meet the specification's limit of 3% per rail, shared as 0.5% in each partition
 and 2.5% at the top.
 
-The block draws about 125 mW at 1.0 GHz (estimate), of which 80.5 mW is the
-assumed power of the 27 macros.
+Each partition draws 52.9 mW at 1.0 GHz on the sustained workload at TT,
+46.7 mW of it in its macros (sign-off's power check, run 008, with the
+specification's macro powers, an estimate).
 
 6 Clocks and resets
 ===================

@@ -864,3 +864,23 @@ The specification's limits set the cell ceiling of each level at twice its
 estimate.
 The ceiling guards only against runaway growth, since synthesis settings alone
 can move the count by half.
+
+12 RTL freeze
+=============
+
+The RTL of revision A is frozen at commit 3d46862, the last change under
+``rtl/``. The outlines below are fixed with it for both revisions. The
+partition's core is sized for 50% starting utilization in revision A
+(50.1% measured), and the top's outline follows from the partition row, the
+channels, the strips and the east column of section 7.3.
+
+=============  ==============================  ==============================  ==================
+Level          Die                             Core                            Die area
+=============  ==============================  ==============================  ==================
+``prach_occ``  64.800 um x 127.440 um          63.072 um x 125.280 um          8,258.1 um\ :sup:`2`
+``prach_top``  327.942 um x 173.880 um         326.214 um x 171.720 um         57,022.5 um\ :sup:`2`
+=============  ==============================  ==============================  ==================
+
+After the freeze the RTL changes only for a reason that a report, a review or
+a failing test gives, and revision B is applied as the patch in ``eco/`` to a
+copy of the frozen RTL.
