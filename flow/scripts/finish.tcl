@@ -18,6 +18,18 @@ global_connect
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
+# Verilog allows no net and instance of one name, which the clock stage's
+# buffers and their output nets share, so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+utl::info FLW 701 "$renamed nets renamed apart from instances"
+
 # These are written ahead of extraction, which drops the router's patches.
 write_stage 6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
