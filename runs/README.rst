@@ -1,16 +1,16 @@
 .. ----------------------------------------------------------------------------
-.. README.rst  Implementation runs of the occasion partition
+.. README.rst  Implementation runs of both levels
 .. ----------------------------------------------------------------------------
 
 Runs
 ====
 
 Each run below decided something about the flow or the floorplan of
-``prach_occ`` (variant ``a``). Timing is at the slow corner (SS, 0.63 V,
-100 C) in functional mode, with placement parasitics, ideal clocks, 30 ps of
-setup uncertainty and 5% derates (10% on the macros, which have a typical
-view only). Hold is repaired only after the clock tree, and nothing has been
-routed yet. Area is the standard-cell area without taps.
+``prach_occ`` or ``prach_top`` (variant ``a``). Timing is at the slow corner
+(SS, 0.63 V, 100 C) in functional mode, with 30 ps of setup uncertainty and
+5% derates (10% on the macros, which have a typical view only). Up to run
+005 and in runs 101 to 104 it rests on placement parasitics and ideal
+clocks. Area is the standard-cell area without taps.
 
 The table lists the figures of each run as it ended.
 
@@ -28,6 +28,9 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 102-top-grid         power grid           n/a      n/a      not run   n/a       not routed 2,187
 103-top-placed       detailed placement   +88.0    0        not run   0.10      not routed 2,321
 104-top-routed-views detailed placement   +75.8    0        not run   0.10      not routed 2,319
+008-partition-signed detailed route, GDS  +19.2    0        +6.1      0         0 (deck)   3,620
+105-top-clock-route  global route         +14.1    0        +10.0     0         not routed n/a
+106-top-routed       detailed route, GDS  -21.5    -43.0    -9.3      0         632 (deck) 2,496
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -36,5 +39,8 @@ top, ``prach_top``. For the top the global router was run as well, and at
 the end of run 103 it left no overflowed tile.
 
 From run 006 on, clocks are propagated through the built tree and the Hold
-column gives the fast corner. Run 007 is timed on extracted parasitics, its
-Overflow is the global router's, and its DRC count is the sign-off deck's.
+column gives the fast corner. Runs 007, 008 and 106 are timed by
+sign-off on extracted parasitics, their Overflow is the global router's,
+and their DRC count is the sign-off deck's. Run 105 gives the flow's own
+figures after repair at global route. The Hold column of run 106 is its
+worst corner (SS); it is +0.7 ps at FF.

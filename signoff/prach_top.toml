@@ -54,3 +54,54 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["rpt_tdata[46]", "rpt_tdata[47]", "rpt_tdata[48]", "rpt_tdata[49]", "rpt_tdata[50]", "rpt_tdata[51]", "rpt_tdata[52]", "rpt_tdata[53]", "rpt_tdata[54]", "rpt_tdata[55]", "rpt_tdata[56]", "rpt_tdata[57]", "rpt_tdata[58]", "rpt_tdata[59]", "rpt_tdata[60]", "rpt_tdata[61]", "rpt_tdata[62]", "rpt_tdata[63]"]
+reason = "bits 63:46 of a report word are zero by the report stream's format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and pclk, and asynchronous inputs
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.ack", "u_apb.request", "u_regs.irq_level"]
+reason = "four-phase request and acknowledge of the APB bridge, and the interrupt level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.meta", "u_reset.u_core_sync.sync_rst_n", "u_reset.u_ready_sync.meta", "u_reset.u_ready_sync.sync_rst_n"]
+reason = "the core reset asserts asynchronously into its synchronizer on clk and into the core-ready synchronizer on pclk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_reset.u_apb_sync.meta", "u_reset.u_apb_sync.sync_rst_n"]
+reason = "the APB reset asserts asynchronously into its synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.hold_write", "u_apb.hold_wdata", "u_apb.hold_address"]
+reason = "the bridge holds direction, write data and address stable while the request is high, and the core takes them after u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.rdata_hold"]
+reason = "the core holds the read data stable while the acknowledge is high, and the bridge takes it after u_ack_sync"
+
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["scan_in"]
+reason = "the scan inputs feed the partitions' chains, which carry data only while scan_en is high, and are held in functional mode"

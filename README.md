@@ -13,47 +13,57 @@ and the APB registers. The specification is in `doc/` (start at
 
 ![prach_top placed, four partitions in a row](runs/prach_top_placed.png)
 
-The picture shows run 104: the top placed around the four routed partitions
-(dark), with the crossbar in the south strip, the bus stages and report
-merger in the north strip, and the bridge, registers and table in the east
-column.
+The picture shows the top of run 106 at placement: the four routed
+partitions (dark) in a row, the crossbar in the 30 um south strip, the bus
+stages and report merger in the north strip, and the bridge, registers,
+table and report buffers in the east column.
 
 ## Status
 
-Revision A is at the trial-netlist stage. Both levels' RTL is complete at
-full size, both testbenches pass, and both levels are placed with positive
-slack at the slow corner. The partition has been routed, and a sign-off run
-of its timing, layout and deck checks passes everything but static IR drop
-and one DRC rule (run 007). Nothing is signed off: the whole `signoff run`
-has not been made at either level, the top has no clock tree yet, and
-revision B is not started.
+Revision A's RTL is frozen at commit 3d46862, with the outlines of both
+levels (partition die 64.800 x 127.440 um, top die 327.942 x 173.880 um).
+The partition `prach_occ` passes the whole sign-off run (`SIGNOFF PASS`,
+run 008). The top `prach_top` is routed and streamed, and its whole
+sign-off run fails on small timing misses, clock-buffer slew, one DRC rule,
+one exception and its crossings list, each in `signoff/pending` (run 106).
+The design is therefore not signed off. Revision B is not started.
 
 ## Targets and results
 
-Each figure names the run or check that gave it and the commit it ran on.
-Figures from placement use placement parasitics and ideal clocks.
+Each figure names the run or check that gave it. Run 008 is of commit
+9693275 in a clean clone, run 106 of commit b829087 in the working tree,
+where the partition's views were identical to the clean clone's. Figures of
+paths and power that touch the SRAMs rest on typical-only macro views and
+are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, partition | WNS >= 0 at sign-off | +135.6 ps placed | run 005, commit e4f8e4d |
-| Same, top (partitions as their timing views) | WNS >= 0 at sign-off | +75.8 ps placed | run 104, commit 8107744 |
-| Partition routed, setup and hold, func and shift at SS, TT, FF, extracted | >= 0 | setup +51.7 ps, hold +7.0 ps | run 007, signoff `--only timing,layout,decks` |
-| Hold at the top | >= 0 | not judged yet (no clock tree) | - |
-| Occasion throughput, partition alone | <= 35,000 cycles | 33,477 | `occ_tb +test=workload`, signoff bench, e4f8e4d |
-| Occasion throughput, four partitions at full rate | <= 35,000 cycles | 33,582 | `top_tb +test=workload`, signoff bench, e4f8e4d |
-| SLVT share of cells | <= 35% each level | 0% (occ), 0% (top) | runs 005, 104 |
-| Partition starting utilization, revision A | 50% | 50.1% | run 005 |
+| Core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, partition | setup >= 0 | +19.2 ps | run 008, signoff slack |
+| Same, top (partitions as their timing views) | setup >= 0 | -21.5 ps, 2 endpoints (miss) | run 106, signoff slack |
+| Hold, partition / top, all corners and modes | >= 0 | +6.1 ps / -9.3 ps at SS, 14 endpoints (miss) | runs 008, 106 |
+| Flat timing across both levels, setup / hold | >= 0 | -21.5 / -9.3 ps at SS, +205.4 / +0.7 ps at FF, +142.3 / -3.4 ps at TT | `make check-flat-timing`, run 106 |
+| Partition boundary budget, flat | inputs within 450 ps | latest input 521.5 ps after the partition's mean clock (miss, see open items) | `make check-flat-timing`, run 106 |
+| Occasion throughput, partition alone | <= 35,000 cycles | 33,477 | signoff bench, run 008 |
+| Occasion throughput, four partitions at full rate | <= 35,000 cycles | 33,582 | signoff bench, run 106 |
+| SLVT share of cells | <= 35% each level | 0.5% (occ), 0.5% (top) | `make check-slvt`, runs 008, 106 |
+| Partition starting utilization, revision A | 50% | 50.1% | run 005, `make occ-check-floorplan` |
 | Partition cells, first synthesis | nearest 25,000 by `SORT_DEPTH` | 25,796 at `SORT_DEPTH` 32 | run 005 |
-| Top cells, own logic | estimate 12,000, ceiling 24,000 | 16,331 | synthesis, commit 92fc957 |
+| Top cells, own logic | estimate 12,000, ceiling 24,000 | 16,110 synthesized, 17,674 placed | run 106 |
 | Plain channels between partitions | <= 12 um | 9.94 um | run 101 |
-| Top aspect | about 2:1 | 327.9 x 165.2 um (1.98:1) | run 101 |
-| Static IR drop, top share | <= 2.5% | 1.76% (estimate, own script, not signoff's) | run 102 |
-| Static IR drop, partition share | <= 0.5% | 1.04% VDD, 0.78% VSS (miss, in `signoff/pending`) | run 007, signoff ir |
-| Partition DRC (flow's KLayout deck) | no class beyond a stock block's | 60 markers of M4.S.2 in the first routed run, 0 after the macros were streamed as outlines | run 007, signoff drc |
-| Partition routing rules, LVS | clean | 0 violations, LVS pass | run 007 |
-| Line and branch coverage | >= 90% each | occ 100% / 99.5%, top 98.2% / 96.2% | signoff coverage, e4f8e4d |
-| Mutants caught, all / control | >= 85% / 70% | occ 29/30, 19/20; top 29/30, 20/20 | signoff mutants, e4f8e4d |
-| Top routing, DRC, LVS; equivalence, structure, crossings, gate simulation at both levels | clean | not run | - |
+| Top aspect | about 2:1 | 327.9 x 173.9 um (1.89:1) | run 105 |
+| Static IR drop, partition share | <= 0.5% | 0.29% VDD, 0.33% VSS | run 008, signoff ir |
+| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.82% | run 106, signoff ir |
+| Static IR drop, both levels | <= 3% per rail | 2.15% | `make check-ir-split`, run 106 |
+| Power at TT on the sustained workload | - | 52.9 mW a partition, 234.6 mW the top with its partitions | runs 008, 106, signoff power |
+| Slew, capacitance, fanout | within limits | partition pass; top 41 pins over slew at SS (miss) | runs 008, 106 |
+| Routing rules, LVS | clean | 0 router violations and LVS pass at both levels | runs 008, 106 |
+| DRC (flow's KLayout deck, sampled windows) | no class beyond a stock block's | partition 0; top 632 markers of M4.W.3 (miss) | runs 008, 106 |
+| Chip M7 tracks free of top wires and straps | none | none on 1,708 reserved tracks | `make top-check-chip-tracks`, run 106 |
+| Scan chains flush | every chain | 4 partition chains, 18 top chains (15,516 flops) pass | `make check-scan-flush`, run 106 |
+| Control outputs known after reset (four-state) | all | pass at both levels | `make check-xstate` |
+| Equivalence, RTL match, gate simulation | pass | pass at both levels | runs 008, 106 |
+| Line and branch coverage | >= 90% each | occ 100% / 99.5%, top 98.2% / 96.2% | signoff coverage, runs 008, 106 |
+| Mutants caught, all / control | >= 85% / 70% | occ 29/30, 19/20; top 29/30, 20/20 | signoff mutants, runs 008, 106 |
 
 ## Building and testing
 
@@ -80,7 +90,30 @@ stage and a stage redone when the content of its inputs changes:
     make occ-place            # prach_occ to detailed placement
     make top-place            # prach_top, building the partition's views first
     make occ-gds              # prach_occ clock tree, routing, final database and GDS
+    make top-gds              # prach_top to GDS, with the partition's stream merged
     make occ-check-floorplan  # floorplan and scan targets of the placed partition
+    make handoff              # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+    make signoff              # both levels from a clean checkout to GDS, both sign-off runs, own checks
+
+`make signoff` (scripts/signoff.sh) runs the layouts, `signoff run` on the
+partition and then on the top, and the project's own checks for what the
+command does not measure:
+
+| Target | Check |
+|---|---|
+| `check-scan-flush` | traces every scan chain in the final netlist of each level and shifts a pseudo-random pattern through it in Verilator |
+| `check-xstate` | four-state Icarus simulation of each level's RTL from an all-X start; every control output known after the minimum reset |
+| `check-flat-timing` | both levels' netlists and SPEF in one OpenSTA session a corner; block slack and each boundary's use of its budget |
+| `check-slvt` | SLVT share of cells at each level against 35% |
+| `check-ir-split` | the two levels' sign-off drops per rail against 0.5%, 2.5% and 3%, and the bump model of the top's sources |
+| `occ-check-floorplan`, `top-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
+| `top-check-chip-tracks` | no top wire, via, strap or pin on the chip's M7 tracks |
+
+Each has a `-fault` twin (for example `make check-slvt-fault`) that runs it
+on a deliberately faulted input in `tests/cases/`, where it must fail; each
+was seen to fail there. The whole `make signoff` has not yet been run from a
+clean checkout: the partition was rebuilt in a clean clone (run 008) and the
+top in the working tree (run 106).
 
 `build/` is a working folder and is never committed.
 
@@ -101,24 +134,25 @@ stage and a stage redone when the content of its inputs changes:
 
 ## Open items
 
-- The whole `signoff run` has not been made at either level. The
-  partition's IR drop miss stands in `signoff/pending`; its function and
-  logic groups (gate simulation, equivalence, structure, crossings) have not
-  been run on the final netlist.
-- The top has no clock tree yet, so the partitions' insertion delay is not
-  balanced and hold is not judged at either level.
-- Bump-pad source points for the sign-off IR check are not yet in
-  `signoff/prach_top.toml`; the top's drop figure is an estimate from the
-  project's own script with assumed partition power.
-- Several partition inputs (`thr_ready`, `rpt_tready`, `in_tvalid`,
-  `cfg_arm`, `cfg_abort`) pass through 3 to 7 cells before their first
-  register, against the specification's two-cell rule for boundary inputs;
-  the 450 ps budget closes at placement, but flat timing across the levels
-  has not been run.
-- Three mutants of the current draw survive, within the bars. In
-  `occ_window` the window clock gate's enable stuck at 1 only keeps the
-  clock running, since every register behind the gate is qualified by valid
-  bits; in `occ_detect` an inverted `current_minus` is read only when it
-  holds the right value again; at the top an inverted clock-gate test enable
-  shows only in scan. No bench check can see these, so none was added.
+- The top is not signed off. Its misses stand in `signoff/pending`: setup
+  -21.5 ps at 2 endpoints and hold -9.3 ps at 14, clock slew of up to 449 ps
+  at the report buffers' macro clock buffers, 632 DRC markers of M4.W.3
+  at the east edge of `u_occ3`, and a false path to `scan_out` that matches
+  paths only before the clock tree stage. The flow has no ECO stage on the
+  routed database yet, which is the next work.
+- Flat timing shows the partitions' latest input arriving 521.5 ps after
+  their mean clock, against the 450 ps that the partition's budget gives
+  the top. Several partition inputs (`thr_ready`, `rpt_tready`,
+  `in_tvalid`, `cfg_arm`, `cfg_abort`) also pass through 3 to 7 cells
+  before their first register, against the specification's two-cell rule.
+- The global router takes the partitions as blocked on M7, so every net
+  between the top's strips runs through a channel or the east column
+  (run 105). The chip's M7 tracks are reserved as planned, but the top
+  makes almost no use of its own M7 tracks.
+- Three mutants survive, within the bars. In `occ_window` the window clock
+  gate's enable stuck at 1 only keeps the clock running, since every
+  register behind the gate is qualified by valid bits; in `occ_detect` an
+  inverted `current_minus` is read only when it holds the right value
+  again; an inverted clock-gate test enable shows only in scan. No bench
+  check can see these, so none was added.
 - Revision B (type-B set) is not started.
