@@ -66,7 +66,7 @@ Register skew, ps                   65.0
 Port register skew, ps              31.8
 Mean insertion slow, ps             417.2
 Clock-pin slew at typical, ps       47.9
-Drop (16 um bumps on 50 um), %      1.82
+Drop VDD / VSS (16 um bumps), %     1.82 / 1.13
 Power at TT, mW                     234.6 (224.7 in macros and partitions)
 Router violations, DRC (deck)       0, 632 of M4.W.3
 Cells placed, synthesized           17,674, 16,110
@@ -77,6 +77,12 @@ Flat timing setup / hold slow, ps   -21.5 / -9.3
 Flat, latest partition input        521.5 ps after its mean clock (budget 450)
 Flat, latest partition output       198.4 ps after its mean clock (share 520)
 =================================== ==========================
+
+A second whole run with these entries and the partition's passing report
+ended ``SIGNOFF OPEN`` (25 passed; open: drc, slack, electrical,
+exceptions) and wrote the top's figures to ``runs/signoff.csv``. The drop
+split check adds 0.29% and 1.82% on VDD (2.11%) and 0.33% and 1.13% on VSS
+(1.46%) against 3%.
 
 Not run: an ECO on the routed database, which the flow does not have yet;
 the DRC windows that the sample left out.

@@ -24,9 +24,10 @@ Revision A's RTL is frozen at commit 3d46862, with the outlines of both
 levels (partition die 64.800 x 127.440 um, top die 327.942 x 173.880 um).
 The partition `prach_occ` passes the whole sign-off run (`SIGNOFF PASS`,
 run 008). The top `prach_top` is routed and streamed, and its whole
-sign-off run fails on small timing misses, clock-buffer slew, one DRC rule,
-one exception and its crossings list, each in `signoff/pending` (run 106).
-The design is therefore not signed off. Revision B is not started.
+sign-off run ends `SIGNOFF OPEN`: everything passes but small setup and
+hold misses, clock-buffer slew, one DRC rule and one stale exception, each
+in `signoff/pending` with its figure (run 106). The design is therefore not
+signed off. Revision B is not started.
 
 ## Targets and results
 
@@ -52,11 +53,12 @@ are estimates.
 | Plain channels between partitions | <= 12 um | 9.94 um | run 101 |
 | Top aspect | about 2:1 | 327.9 x 173.9 um (1.89:1) | run 105 |
 | Static IR drop, partition share | <= 0.5% | 0.29% VDD, 0.33% VSS | run 008, signoff ir |
-| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.82% | run 106, signoff ir |
-| Static IR drop, both levels | <= 3% per rail | 2.15% | `make check-ir-split`, run 106 |
+| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.82% VDD, 1.13% VSS | run 106, signoff ir |
+| Static IR drop, both levels | <= 3% per rail | 2.11% VDD, 1.46% VSS | `make check-ir-split`, runs 008 and 106 |
 | Power at TT on the sustained workload | - | 52.9 mW a partition, 234.6 mW the top with its partitions | runs 008, 106, signoff power |
 | Slew, capacitance, fanout | within limits | partition pass; top 41 pins over slew at SS (miss) | runs 008, 106 |
 | Routing rules, LVS | clean | 0 router violations and LVS pass at both levels | runs 008, 106 |
+| Crossings, structure | every crossing listed and of its scheme | pass at both levels | runs 008, 106 |
 | DRC (flow's KLayout deck, sampled windows) | no class beyond a stock block's | partition 0; top 632 markers of M4.W.3 (miss) | runs 008, 106 |
 | Chip M7 tracks free of top wires and straps | none | none on 1,708 reserved tracks | `make top-check-chip-tracks`, run 106 |
 | Scan chains flush | every chain | 4 partition chains, 18 top chains (15,516 flops) pass | `make check-scan-flush`, run 106 |
