@@ -44,16 +44,16 @@ recording its result.
 |         | than the 44-bit word, and the merger has no  |          | window, and window code 7 marks the      |                                |
 |         | way to find the summary word.                |          | summary word.                            |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R5      | The IR-drop split disagreed with the limits, | high     | 0.5% in a partition and 2.5% at the top. | flow run of prach_top (ir),    |
-|         | and at the planned power density the top's   |          | Each 16 um pad is modelled as source     | flow run of prach_occ (ir)     |
-|         | drop exceeded its share with single feed     |          | points on the M9 straps under it, and    |                                |
+| R5      | The IR-drop split disagreed with the limits, | high     | 0.5% in a partition and 2.5% at the top. | sign-off ir, runs 008 (0.33%)  |
+|         | and at the planned power density the top's   |          | Each 16 um pad is modelled as source     | and 106 (1.82%); make          |
+|         | drop exceeded its share with single feed     |          | points on the M9 straps under it, and    | check-ir-split (2.11%)         |
 |         | points and with pad-sized feeds.             |          | the top grid's drop is run before the    |                                |
 |         |                                              |          | outline is frozen.                       |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R6      | With macro area counted, the outline starts  | medium   | Utilization is the standard-cell area    | flow run of prach_occ,         |
 |         | at 49.4% and revision B reaches only 52.1%   |          | over the core less the macros. The       | revisions A and B              |
 |         | instead of 54%.                              |          | partition core is 63.1 um x 125.3 um     | (utilization)                  |
-|         |                                              |          | and the top 327.9 um x 165.2 um.         |                                |
+|         |                                              |          | and the top 327.9 um x 173.9 um.         |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R7      | Type A with d = 32 adds window s + 32 twice, | medium   | A window index that repeats one already  | occ_tb +test=doppler           |
 |         | so a strong preamble in window 37 is also    |          | taken is combined once.                  |                                |

@@ -782,7 +782,11 @@ the 520 ps that its budget leaves. The budget instead gives the top 450 ps for
 each crossing between a partition and a top register, which covers about
 150 um of buffered wire, the length at which ``top_stage`` registers are
 inserted. Flat timing across both levels checks that the two sides fit
-together.
+together. Five control inputs (``thr_ready``, ``rpt_tready``, ``in_tvalid``,
+``cfg_arm`` and ``cfg_abort``) pass through 3 to 7 cells before their first
+register, so the two-cell rule is not met for them, and in the routed block
+the latest partition input arrives 521.5 ps after the partition's mean clock
+(flat timing, run 106).
 
 Each mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF (0.77 V,
 0 C) with minimum RC. On-chip variation is a 5% derate on cells and nets. Arcs
