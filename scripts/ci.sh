@@ -9,26 +9,9 @@ jobs="${CI_JOBS:-8}"
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
-
-# A step passes on exit status 0 and, for signoff, on a last line other than SIGNOFF FAIL or ERROR.
-step() {
-    local name="$1"
-    shift
-    local log="$out/$name.log"
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: PASS $name ($((SECONDS - start)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-        tail -n 15 "$log" | sed 's/^/    /'
-    fi
-}
+step_label=ci
+step_out="$out"
+source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
 # Model
@@ -56,9 +39,4 @@ step top_synth make top-synth
 step occ_early signoff run signoff/prach_occ.toml -j "$jobs" --early build/prach_occ/a/3_1_place_gp.odb --out "$out/occ_early"
 step top_early signoff run signoff/prach_top.toml -j "$jobs" --early build/prach_top/a/1_synth.v --out "$out/top_early"
 
-echo
-if [ "$failed" -ne 0 ]; then
-    echo "ci: failed steps: ${failures[*]}"
-fi
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+step_tally

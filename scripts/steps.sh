@@ -1,0 +1,37 @@
+# ----------------------------------------------------------------------------
+# steps.sh  Named steps with a log each and a closing tally
+# ----------------------------------------------------------------------------
+# Sourced by ci.sh and signoff.sh, which set step_label and step_out first.
+# A step passes on exit status 0 and, where step_verdict is set, a signoff
+# command's step also needs a last line that step_verdict matches.
+passed=0
+failed=0
+failures=()
+step_verdict="${step_verdict:-}"
+
+step() {
+    local name="$1"
+    shift
+    local log="$step_out/$name.log"
+    local start=$SECONDS
+    "$@" >"$log" 2>&1
+    local status=$?
+    if [ "$status" -eq 0 ] && { [ -z "$step_verdict" ] || [ "$1" != signoff ] || tail -n 1 "$log" | grep -Eq "$step_verdict"; }; then
+        passed=$((passed + 1))
+        echo "$step_label: PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "$step_label: FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 15 "$log" | sed 's/^/    /'
+    fi
+}
+
+step_tally() {
+    echo
+    if [ "$failed" -ne 0 ]; then
+        echo "$step_label: failed steps: ${failures[*]}"
+    fi
+    echo "$step_label: $passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+}
