@@ -59,7 +59,7 @@ proc hold_scan_enable {} {
 
 # Legal placement with the level's padding. A buffer that repair put over a
 # partition can lie far from any row, so a level may widen the search
-# (PLACE_MAX_DISPLACEMENT, in sites and rows).
+# (PLACE_MAX_DISPLACEMENT, in um across and along the rows).
 proc legalize {} {
     set padding $::env(PLACE_PADDING)
     set options {}
