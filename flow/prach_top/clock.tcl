@@ -19,13 +19,11 @@ proc before_tree {} {
     if {[env_list CTS_REGION_CLOCK] ne ""} {
         set region_clock [$block findNet $::env(CTS_REGION_CLOCK)]
         set band_y0 1e12
-        set band_y1 -1e12
         set east_x0 -1e12
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ni [env_list BLOCK_MASTERS]} continue
             set box [$inst getBBox]
             set band_y0 [expr {min($band_y0, [$box yMin])}]
-            set band_y1 [expr {max($band_y1, [$box yMax])}]
             set east_x0 [expr {max($east_x0, [$box xMax])}]
         }
         set sinks {}
@@ -225,7 +223,6 @@ proc hang_partitions {} {
             $latency [expr {[tcl::mathop::+ {*}$latency_fast] / [llength $latency_fast]}] \
             [mean_clock_arrival $key slow] [mean_clock_arrival $key fast]]
     }
-
 }
 
 proc after_tree {} {
