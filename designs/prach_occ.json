@@ -5,6 +5,7 @@
     "rtl/lib/mem_tp128x64.sv",
     "rtl/lib/mem_sp64x28.sv",
     "rtl/occ/occ_frame.sv",
+    "rtl/occ/occ_select.sv",
     "rtl/occ/occ_input.sv",
     "rtl/occ/occ_accum.sv",
     "rtl/occ/occ_carry_save.sv",

@@ -9,6 +9,7 @@
     "rtl/lib/mem_tp128x64.sv",
     "rtl/lib/mem_sp64x28.sv",
     "rtl/occ/occ_frame.sv",
+    "rtl/occ/occ_select.sv",
     "rtl/occ/occ_input.sv",
     "rtl/occ/occ_accum.sv",
     "rtl/occ/occ_carry_save.sv",
@@ -23,6 +24,7 @@
     "rtl/top/top_link.sv",
     "rtl/top/top_arbiter.sv",
     "rtl/top/top_port.sv",
+    "rtl/top/top_reset_stage.sv",
     "rtl/top/top_reset.sv",
     "rtl/top/top_xbar.sv",
     "rtl/top/top_rptmerge.sv",

@@ -11,7 +11,6 @@ module occ_ctrl #(
   input  logic [5:0]           in_tag,
   input  logic                 in_tlast,
   output logic                 in_tready,
-  output logic                 capture,
   input  logic [3:0]           cfg_antennas,
   input  logic [1:0]           cfg_repetitions,
   input  logic [3:0]           cfg_input_shift,
@@ -77,12 +76,15 @@ module occ_ctrl #(
   logic [3:0] window_shift_held;
   logic [6:0] noise_rank_held;
   logic       occasion_end;
+  logic       capture;
 
   assign arm_now = cfg_arm && !sts_busy;
   assign capture = in_tvalid && in_tready;
 
   // The last beat is framed a cycle after it is accepted, so in_tready falls
-  // one cycle late and a beat accepted in that cycle is dropped.
+  // one cycle late and a beat accepted in that cycle is dropped. An abort
+  // reaches in_tready through its port register, so a beat accepted in the
+  // cycle after cfg_abort is dropped the same way.
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,7 +95,7 @@ module occ_ctrl #(
       beat_held  <= 1'b0;
     end else begin
       sts_busy   <= sts_busy ? !(rpt_tready && summary_at_port) : cfg_arm;
-      in_tready  <= arm_now || (in_tready && !cfg_abort && !occasion_end);
+      in_tready  <= arm_now || (in_tready && !stop && !occasion_end);
       armed      <= arm_now;
       abort_seen <= cfg_abort;
       beat_held  <= capture;

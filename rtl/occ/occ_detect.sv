@@ -37,22 +37,25 @@ module occ_detect (
   // --------------------------------------------------------------------------
   // Table requests
   // --------------------------------------------------------------------------
-  // thr_ready only steers the last multiplexer in front of each register it
-  // reaches, so the port keeps its two-cell input path.
-  logic       running;
-  logic [6:0] requested;
-  logic [1:0] outstanding;
-  logic [1:0] in_flight;
-  logic       accept;
-  logic       consume;
-  logic       response_valid;
-  logic [6:0] requested_base;
-  logic [1:0] outstanding_base;
-  logic [1:0] in_flight_base;
-  logic       request_if_accept;
-  logic       request_if_wait;
+  // thr_ready drives only the select of u_accept, and reset is folded into
+  // both outcomes, so the port reaches these registers through one select.
+  logic        running;
+  logic [6:0]  requested;
+  logic [1:0]  outstanding;
+  logic [1:0]  in_flight;
+  logic        consume;
+  logic        response_valid;
+  logic [6:0]  requested_base;
+  logic [1:0]  outstanding_base;
+  logic [1:0]  in_flight_base;
+  logic        request_if_accept;
+  logic        request_if_wait;
+  logic [11:0] table_if_wait;
+  logic [11:0] table_if_accept;
+  logic [11:0] table_if_ready;
+  logic [11:0] table_if_idle;
+  logic [11:0] table_next;
 
-  assign accept            = thr_req && thr_ready;
   assign requested_base    = start ? 7'd0 : requested;
   assign outstanding_base  = start ? 2'd0 : outstanding - {1'b0, consume};
   assign in_flight_base    = in_flight - {1'b0, response_valid};
@@ -60,18 +63,23 @@ module occ_detect (
   assign request_if_wait   = running && !stop && (requested < 7'd64) && (outstanding_base < 2'd2);
   assign thr_addr          = requested[5:0];
 
+  // Request, count, outstanding and in-flight fields, without and with an accept
+  assign table_if_wait   = {request_if_wait, requested_base, outstanding_base, in_flight_base};
+  assign table_if_accept = {request_if_accept, requested_base + 7'd1, outstanding_base + 2'd1, in_flight_base + 2'd1};
+  assign table_if_ready  = !rst_n ? '0 : thr_req ? table_if_accept : table_if_wait;
+  assign table_if_idle   = !rst_n ? '0 : table_if_wait;
+
+  occ_select #(
+    .WIDTH (12)
+  ) u_accept (
+    .select    (thr_ready),
+    .when_high (table_if_ready),
+    .when_low  (table_if_idle),
+    .result    (table_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      thr_req     <= 1'b0;
-      requested   <= '0;
-      outstanding <= '0;
-      in_flight   <= '0;
-    end else begin
-      thr_req     <= accept ? request_if_accept : request_if_wait;
-      requested   <= accept ? requested_base + 7'd1 : requested_base;
-      outstanding <= accept ? outstanding_base + 2'd1 : outstanding_base;
-      in_flight   <= accept ? in_flight_base + 2'd1 : in_flight_base;
-    end
+    {thr_req, requested, outstanding, in_flight} <= table_next;
   end
 
   // --------------------------------------------------------------------------

@@ -5,7 +5,8 @@ module occ_input (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
-  input  logic        capture,
+  input  logic        in_tvalid,
+  input  logic        in_tready,
   input  logic [63:0] in_tdata,
   input  logic [3:0]  input_shift,
   output logic [47:0] power
@@ -42,20 +43,29 @@ module occ_input (
   // --------------------------------------------------------------------------
   // Pipeline clock
   // --------------------------------------------------------------------------
+  // stage_busy is high while a beat is in the sample, partial or magnitude
+  // register. It is registered so that in_tvalid reaches the gate enable
+  // through one gate.
   logic       input_clk;
-  logic [3:1] stage_valid;
+  logic       capture;
+  logic [2:1] stage_valid;
+  logic       stage_busy;
+
+  assign capture = in_tvalid && in_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
+      stage_busy  <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[2:1], capture};
+      stage_valid <= {stage_valid[1], capture};
+      stage_busy  <= capture || (|stage_valid);
     end
   end
 
   lib_clock_gate u_gate (
     .clk         (clk),
-    .enable      (capture || (|stage_valid)),
+    .enable      (capture || stage_busy),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );

@@ -51,17 +51,15 @@ module occ_report (
   // --------------------------------------------------------------------------
   // Next state for both outcomes at the port
   // --------------------------------------------------------------------------
-  // rpt_tready only selects between the two precomputed outcomes, which keeps
-  // its path to every register at two cells.
-  logic             load;
+  // rpt_tready drives only the selects of u_control and u_data, with reset
+  // folded into the outcomes, so the port reaches every register through one
+  // select.
   logic             valid_if_load;
   logic [44:0]      output_if_load;
   logic [2:0][44:0] queue_if_load;
   logic [1:0]       count_if_load;
   logic [2:0][44:0] queue_if_hold;
   logic [1:0]       count_if_hold;
-
-  assign load = !rpt_tvalid || rpt_tready;
 
   // Output register takes the queue head, or the new word when the queue is empty
   assign valid_if_load  = (queue_count != 2'd0) || push;
@@ -79,38 +77,57 @@ module occ_report (
     assign queue_if_hold[entry] = (push && (queue_count == 2'(entry))) ? push_data : queue_data[entry];
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rpt_tvalid  <= 1'b0;
-      rpt_tlast   <= 1'b0;
-      queue_count <= '0;
-    end else begin
-      rpt_tvalid  <= load ? valid_if_load : 1'b1;
-      rpt_tlast   <= load ? output_if_load[44] : rpt_tlast;
-      queue_count <= load ? count_if_load : count_if_hold;
-    end
-  end
+  // Valid, last, queue count and the two accepted-word flags
+  logic [5:0] control_if_load;
+  logic [5:0] control_if_ready;
+  logic [5:0] control_if_stall;
+  logic [5:0] control_next;
+
+  assign control_if_load  = {valid_if_load, output_if_load[44], count_if_load, 2'b00};
+  assign control_if_ready = !rst_n ? '0
+                          : {valid_if_load, output_if_load[44], count_if_load,
+                             rpt_tvalid && !rpt_tlast, rpt_tvalid && rpt_tlast};
+  assign control_if_stall = !rst_n     ? '0
+                          : rpt_tvalid ? {1'b1, rpt_tlast, count_if_hold, 2'b00}
+                          : control_if_load;
+
+  occ_select #(
+    .WIDTH (6)
+  ) u_control (
+    .select    (rpt_tready),
+    .when_high (control_if_ready),
+    .when_low  (control_if_stall),
+    .result    (control_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      rpt_tdata <= output_if_load[43:0];
-    end
-    queue_data <= load ? queue_if_load : queue_if_hold;
+    {rpt_tvalid, rpt_tlast, queue_count, word_sent, summary_sent} <= control_next;
+  end
+
+  // Output word and queue entries
+  logic [178:0] data_if_ready;
+  logic [178:0] data_if_stall;
+  logic [178:0] data_next;
+
+  assign data_if_ready = {output_if_load[43:0], queue_if_load};
+  assign data_if_stall = rpt_tvalid ? {rpt_tdata, queue_if_hold} : data_if_ready;
+
+  occ_select #(
+    .WIDTH (179)
+  ) u_data (
+    .select    (rpt_tready),
+    .when_high (data_if_ready),
+    .when_low  (data_if_stall),
+    .result    (data_next)
+  );
+
+  always_ff @(posedge clk) begin
+    {rpt_tdata, queue_data} <= data_next;
   end
 
   // --------------------------------------------------------------------------
   // Accepted words
   // --------------------------------------------------------------------------
   assign summary_at_port = rpt_tvalid && rpt_tlast;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_sent    <= 1'b0;
-      summary_sent <= 1'b0;
-    end else begin
-      word_sent    <= rpt_tvalid && !rpt_tlast && rpt_tready;
-      summary_sent <= rpt_tvalid && rpt_tlast && rpt_tready;
-    end
-  end
 
 endmodule

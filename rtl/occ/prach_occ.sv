@@ -61,7 +61,6 @@ module prach_occ #(
   // --------------------------------------------------------------------------
   // Interconnect
   // --------------------------------------------------------------------------
-  logic                 capture;
   logic [3:0]           input_shift;
   logic [3:0]           window_shift;
   logic [2:0]           peak_shift;
@@ -110,7 +109,6 @@ module prach_occ #(
     .in_tag           (in_tuser[5:0]),
     .in_tlast         (in_tlast),
     .in_tready        (in_tready),
-    .capture          (capture),
     .cfg_antennas     (cfg_antennas),
     .cfg_repetitions  (cfg_repetitions),
     .cfg_input_shift  (cfg_input_shift),
@@ -154,7 +152,8 @@ module prach_occ #(
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .capture     (capture),
+    .in_tvalid   (in_tvalid),
+    .in_tready   (in_tready),
     .in_tdata    (in_tdata),
     .input_shift (input_shift),
     .power       (power)

@@ -60,6 +60,7 @@ module prach_top (
   localparam int SORT_DEPTH = 32;
 
   logic         top_rst_n;
+  logic [3:0]   occ_rst_n;
   logic         apb_rst_n;
   logic         core_ready;
 
@@ -139,6 +140,7 @@ module prach_top (
     .pclk       (pclk),
     .presetn    (presetn),
     .top_rst_n  (top_rst_n),
+    .occ_rst_n  (occ_rst_n),
     .apb_rst_n  (apb_rst_n),
     .core_ready (core_ready)
   );
@@ -378,7 +380,7 @@ module prach_top (
   // --------------------------------------------------------------------------
   prach_occ u_occ0 (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (occ_rst_n[0]),
     .in_tdata         (occ_in_tdata[63:0]),
     .in_tuser         (occ_in_tuser[7:0]),
     .in_tlast         (occ_in_tlast[0]),
@@ -409,7 +411,7 @@ module prach_top (
   );
   prach_occ u_occ1 (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (occ_rst_n[1]),
     .in_tdata         (occ_in_tdata[127:64]),
     .in_tuser         (occ_in_tuser[15:8]),
     .in_tlast         (occ_in_tlast[1]),
@@ -440,7 +442,7 @@ module prach_top (
   );
   prach_occ u_occ2 (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (occ_rst_n[2]),
     .in_tdata         (occ_in_tdata[191:128]),
     .in_tuser         (occ_in_tuser[23:16]),
     .in_tlast         (occ_in_tlast[2]),
@@ -471,7 +473,7 @@ module prach_top (
   );
   prach_occ u_occ3 (
     .clk              (clk),
-    .rst_n            (top_rst_n),
+    .rst_n            (occ_rst_n[3]),
     .in_tdata         (occ_in_tdata[255:192]),
     .in_tuser         (occ_in_tuser[31:24]),
     .in_tlast         (occ_in_tlast[3]),

@@ -1,15 +1,16 @@
 // ----------------------------------------------------------------------------
-// top_reset.sv  Reset synchronizers and core reset stage
+// top_reset.sv  Reset synchronizers and core reset stages
 // ----------------------------------------------------------------------------
 module top_reset (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic pclk,
-  input  logic presetn,
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       pclk,
+  input  logic       presetn,
 
-  output logic top_rst_n,
-  output logic apb_rst_n,
-  output logic core_ready
+  output logic       top_rst_n,
+  output logic [3:0] occ_rst_n,
+  output logic       apb_rst_n,
+  output logic       core_ready
 );
 
   logic core_sync_n;
@@ -25,6 +26,17 @@ module top_reset (
 
   always_ff @(posedge clk) begin
     top_rst_n <= core_sync_n;
+  end
+
+  // Each partition has a stage of its own, so that no one register drives
+  // the four rst_n pins across the top. The stages are separate modules
+  // because synthesis merges equal registers.
+  for (genvar partition = 0; partition < 4; partition++) begin : g_occ
+    top_reset_stage u_stage (
+      .clk (clk),
+      .d   (core_sync_n),
+      .q   (occ_rst_n[partition])
+    );
   end
 
   // --------------------------------------------------------------------------
