@@ -194,6 +194,9 @@ different partitions is free, and their packets may interleave. A word stays on
 
 The ``rpt_`` port of the partition follows the same rules for its 44-bit word.
 
+Bits 43:41 of a word hold its window code, and code 7 marks the summary word.
+The codes are given in the specification, section 10.4.
+
 5 Table port of the partition
 =============================
 
@@ -204,7 +207,9 @@ accepted or an abort withdraws it, so ``thr_req`` can fall without
 ``thr_ready``. Each accepted request gets exactly one response, a cycle with
 ``thr_rvalid`` high and the entry on ``thr_rdata``. Responses come in request
 order, at least one cycle after acceptance, with a latency that is not fixed.
-The partition keeps at most two requests in flight. Responses that arrive
+The latency paces detection (specification, section 2.6), and section 10
+gives the latency under which an occasion meets its bound. The partition
+keeps at most two requests in flight. Responses that arrive
 after an abort are dropped, and the summary word of an aborted occasion waits
 until every response in flight has returned, so none reaches the next
 occasion.
@@ -249,8 +254,9 @@ Address         Name            Access  Reset             Fields
 0x400 + 4s      TABLE[s]        RW      not reset         [27:0] table entry s (0 to 63)
 ==============  ==============  ======  ================  ============================================
 
-With ``SORT_DEPTH`` = 32, ID reads 0x5052_200A in revision A. The layout of a
-table entry is given in the specification, section 2.6.
+With ``SORT_DEPTH`` = 32, ID reads 0x5052_200A in revision A and 0x5052_200B in
+revision B. The layout of a table entry is given in the specification, section
+2.6, and revision B uses no other address.
 
 6.3 Fields
 ----------
@@ -267,6 +273,26 @@ Bits     Field                 Meaning
 15:12    window shift          Right shift of window energies
 22:16    noise rank            Sorter entry taken as noise floor
 =======  ====================  ============================================
+
+TABLE[s] holds entry s of the threshold and zone table. Its fields are listed
+below. None of them is reset, both resets keep them, and they are undefined
+after power-up. Revision B gives a use to the mask and to set type 2, which
+revision A stores but ignores. Software writes set type 0 for an unrestricted
+entry, so that a table behaves alike in both revisions (specification,
+section 10.5).
+
+=======  ==========  ==========  ==================================  ===============================================
+Bits     Field       Reset       Revision A                          Revision B
+=======  ==========  ==========  ==================================  ===============================================
+31:28    none        0           Read 0, write ignored               Read 0, write ignored
+27:26    reserved    not reset   Stored and read back, unused        Stored and read back, unused
+25       enable      not reset   0 skips the signature               0 skips the signature
+24:20    mask        not reset   Stored and read back, ignored       Bit k set leaves window wk out, set type 2 only
+19:18    set type    not reset   0, 3 unrestricted, 1 type A, 2      0, 3 unrestricted, 1 type A, 2 type B
+                                 reserved, treated as unrestricted
+17:12    d           not reset   Doppler offset of type A            Doppler offset of types A and B
+11:0     scale       not reset   Threshold factor, 8 fraction bits   Threshold factor, 8 fraction bits
+=======  ==========  ==========  ==================================  ===============================================
 
 The bits of STATUS, IRQ_STATUS and COUNT_p have the following meaning.
 
@@ -360,8 +386,9 @@ listed below.
 |                                    | goes first and the read returns the new value.                     |
 +------------------------------------+--------------------------------------------------------------------+
 | TABLE write during an occasion     | Each read returns the entry as it stands in the cycle it is        |
-|                                    | served. Software that needs one table for all signatures writes    |
-|                                    | only while no partition detects.                                   |
+|                                    | served. A signature takes all its fields from one read of its      |
+|                                    | entry, so it never mixes two writes. The rules for software and    |
+|                                    | for a verifier follow the table.                                   |
 +------------------------------------+--------------------------------------------------------------------+
 | CFG_p write during an occasion     | Used by the next arm only.                                         |
 +------------------------------------+--------------------------------------------------------------------+
@@ -374,6 +401,32 @@ listed below.
 | Several framing errors of one      | Each is counted (section 6.3).                                     |
 | partition in one cycle             |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
+
+A partition reads each table entry once for an occasion, in its detection
+phase, which begins well after the occasion's last beat has reached the
+partition (specification, section 2.6). STATUS does not show that phase, so a
+TABLE write during an occasion can reach some of its signatures and miss
+others. Software that needs one table for a whole occasion follows
+one of the two rules below.
+
+* It writes the table while every partition reads busy = 0 in STATUS, and arms
+  no partition until the writes have completed.
+* It reads STATUS and writes only if every partition reads busy = 0 or
+  held = 1. The last TABLE write must complete (``pready`` high) within 500
+  ``clk`` cycles of the setup cycle of that STATUS read, which is 100 ``pclk``
+  cycles at the nominal clocks, and no arm may be written in between. The
+  held bit falls as the occasion's last beat leaves the sample port, so a
+  partition that was held at the read makes no table request within that
+  time.
+
+A verifier at the top ports takes a TABLE write as overlapping an occasion
+when the write completes after the occasion's last beat is accepted at its
+sample port and starts (``psel`` high) before the occasion's summary word is
+accepted on the report stream. For a signature whose entry has an overlapping
+write, it accepts the outcome that any value of the entry during that time
+gives, a detection word or none, and it finds the peak's bin with the d of
+that same value. Every other signature must report exactly as its entry
+gives, and the summary word must count the detection words sent.
 
 9 Resets
 ========
@@ -480,4 +533,8 @@ first accepted beat to its summary word on the report stream. This holds with
 all four partitions running at once, as long as each sample port offers a beat
 in each cycle and ``rpt_tready`` stays high. The partition alone meets the same
 bound from its first accepted beat to its summary word accepted on its
-``rpt_`` port. The measured figures are given in the specification, section 4.
+``rpt_`` port, as long as ``rpt_tready`` stays high and every table response
+arrives at most 8 cycles after its request was accepted. The top's table
+meets that latency except when APB accesses add to the wait, which is rare
+(specification, section 3.3). The measured figures are given in the
+specification, section 4, and the bound for a full table in section 10.7.

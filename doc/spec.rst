@@ -167,46 +167,66 @@ gate, enabled for an insertion or the clear at arm.
 
 ``occ_detect`` handles the signatures s = 0 to 63 in order. For each it reads
 table entry s through the table port, with at most 2 requests in flight. The
-table entry has the fields below.
+first request is made two cycles after the DETECT phase begins and none is
+made before. The window pass lies between, so the first request comes more
+than 512 cycles after the occasion's last beat reaches the partition (about
+530 at ``SORT_DEPTH`` = 32). The table entry has the fields below.
 
 ==========  =============  ===============================================================
 Bits        Field          Meaning
 ==========  =============  ===============================================================
 27:26       reserved       Stored and read back, unused.
 25          enable         0 skips the signature, and no word is sent for it.
-24:20       mask           One bit for each window. Ignored in revision A.
+24:20       mask           Bit k set leaves out window wk. Used only by type B (section 10.3).
 19:18       set type       Selects the windows, as listed below.
 17:12       d              Doppler offset in windows (0 to 63).
 11:0        scale          Threshold factor, unsigned with 8 fraction bits.
 ==========  =============  ===============================================================
 
-The set type selects the windows that are combined. Codes that a revision does
-not use are treated as unrestricted.
+The set type selects the windows that are combined, as listed below. Window
+numbers are taken modulo 64, and the position k of window wk in the
+order is its window code. Code 2 is reserved in revision A and treated there
+as unrestricted.
 
-====  ===============  ===============  ==================================================
-Code  Revision A       Revision B       Windows in order
-====  ===============  ===============  ==================================================
-0     unrestricted     unrestricted     w0 = s
-1     type A           type A           w0, w1 = (s + d) mod 64, w2 = (s - d) mod 64
-2     unrestricted     type B           w0, w1, w2, w3 = (s + 2d) mod 64, w4 = (s - 2d) mod 64
-3     unrestricted     unrestricted     w0
-====  ===============  ===============  ==================================================
+====  =================================  ===============  ==================================================
+Code  Revision A                         Revision B       Windows in order
+====  =================================  ===============  ==================================================
+0     unrestricted                       unrestricted     w0 = s
+1     type A                             type A           w0, w1 = s + d, w2 = s - d
+2     reserved, treated as unrestricted  type B           w0, w1, w2, w3 = s + 2d, w4 = s - 2d
+3     unrestricted                       unrestricted     w0
+====  =================================  ===============  ==================================================
 
-A window index equal to one already taken earlier in the order is skipped, so
-no window is counted twice. Some cases are listed below.
+A window whose number equals that of an earlier window in the order is
+skipped, so no window is counted twice. Skipping depends on d alone. Type A
+skips a window only at d = 0 and 32, and type B only at d = 0, 16, 32 and 48,
+as listed below. Every other d gives three distinct windows for type A and
+five for type B.
 
-=====  ==========================  ==========================================
-d      Type A windows              Type B windows (revision B)
-=====  ==========================  ==========================================
-0      s                           s
-16     s, s + 16, s - 16           s, s + 16, s - 16, s + 32
-32     s, s + 32                   s, s + 32
-48     s, s + 48, s + 16           s, s + 48, s + 16, s + 32
-=====  ==========================  ==========================================
+=====  ===========================  =====================================  ===============
+d      Type A, after skipping       Type B, after skipping                 Type B, skipped
+=====  ===========================  =====================================  ===============
+0      s                            s                                      w1 to w4
+16     s, s + 16, s - 16            s, s + 16, s - 16, s + 32              w4
+32     s, s + 32                    s, s + 32                              w2, w3, w4
+48     s, s + 48, s + 16            s, s + 48, s + 16, s + 32              w4
+=====  ===========================  =====================================  ===============
 
-The energy buffer and the peak buffer are read in parallel at the same address,
-one read for each taken window. A signature therefore takes 1 to 3 cycles in
-revision A and up to 5 in type B.
+The taken windows of a signature are the windows left after skipping and,
+for a type-B entry, after the mask (section 10.3). Only taken windows are
+read, combined and compared, so a skipped or masked window is never read. The
+energy buffer and the peak buffer are read in parallel at the same address,
+one taken window a cycle. A disabled entry, and one with no taken window, takes
+one cycle without a read. Revision A makes 1 to 3 reads for a signature and
+type B up to 5.
+
+The table port also sets a pace. Entry k + 2 can be used at the earliest
+L + 3 cycles after entry k, L being the cycles from a request's acceptance to
+its response at the partition pins. The 3 cycles are the one that raises the
+next request and the two registers that take the response into the detector's
+queue. A signature therefore takes on average the larger of its read count (at
+least 1) and (L + 3) / 2 cycles. Section 3.3 gives L at the top, and section
+10.7 the detection times that follow.
 
 2.7 Threshold test
 ------------------
@@ -218,11 +238,10 @@ detected when C x 256 > scale x noise floor, compared unsigned at full width.
 ----------------------------------
 
 Among the taken windows the detector picks the one with the largest stored
-peak value. A tie goes to the window that comes first in the order w0, w1, w2,
-w3, w4. The timing advance is the stored offset of that window's peak. In
-revision A the window field of the detection word is always 0, even when the
-peak comes from a shifted window. In revision B it gives the index of the
-chosen window in that order (0 to 4).
+peak value. A tie goes to the taken window that comes first in the order w0,
+w1, w2, w3, w4. The timing advance is the stored offset of that window's peak,
+for a shifted window as well. The window code that the detection word reports
+in each revision is given in section 10.4.
 
 2.9 Report and summary words
 ----------------------------
@@ -235,7 +254,7 @@ bits wide. The detection word is laid out as follows.
 =======  ================  ===========================================================
 Bits     Field             Meaning
 =======  ================  ===========================================================
-43:41    window            0 in revision A, index of the chosen window in revision B
+43:41    window code       Code of the chosen window (section 10.4)
 40:35    signature         s
 34:31    timing advance    Offset of the chosen peak in its window
 30:0     combined energy   C
@@ -247,7 +266,7 @@ follows.
 =======  ================  ===========================================================
 Bits     Field             Meaning
 =======  ================  ===========================================================
-43:41    code              7 (3'b111), which no detection word uses
+43:41    window code       7, the summary code of section 10.4
 40:34    detections        Number of detection words sent before the summary word
 33:28    flags             [0] aborted, [1] early tlast, [2] missing tlast, [3] tag mismatch, [5:4] 0
 27:0     noise floor       The registered noise floor, or 0 if an abort came before the detection phase
@@ -357,7 +376,9 @@ entries. When a push and a pop need the same bank in one cycle, the push wins
 and the pop retries in the next cycle. A 2-entry prefetch behind the banks hides
 these retries from the output register, which drives the AXI4-Stream port.
 Words of one partition stay in order. A word that enters an empty merger
-reaches ``rpt_tvalid`` about 5 cycles later.
+reaches ``rpt_tvalid`` about 5 cycles later. The report buses of ``u_occ0``
+and ``u_occ1`` pass one register slice in the north strip, so their words
+reach the merger one cycle later than those of ``u_occ2`` and ``u_occ3``.
 
 The top's ``rpt_tlast`` is derived from word code 7, and the partitions'
 ``sts_done`` and ``rpt_tlast`` are not used. The done interrupt, the occasion
@@ -372,11 +393,21 @@ remaining cycles in round robin. Accesses take effect in the order in which
 they win this arbiter, so a partition read that wins before an APB write to the
 same entry returns the old value. In one cycle the APB write goes first.
 Responses go out on one 28-bit data bus shared by the partitions, with a
-separate ``thr_rvalid`` for each. The latency from ``thr_req`` and ``thr_ready``
-high to ``thr_rvalid`` at the partition pins is 3 cycles for ``u_occ2`` and
-``u_occ3`` and 5 cycles for ``u_occ0`` and ``u_occ1``, whose buses pass
-``top_stage`` registers in the north strip. The table is not reset and keeps
-its contents through a reset. Its contents are undefined after power-up.
+separate ``thr_rvalid`` for each.
+
+The latency L from ``thr_req`` and ``thr_ready`` high to ``thr_rvalid`` at the
+partition pins is 3 + w cycles for ``u_occ2`` and ``u_occ3`` and 5 + w cycles
+for ``u_occ0`` and ``u_occ1``. For the two west partitions the request passes a
+register slice and the response a ``top_stage`` register in the north strip.
+w is the wait of the request in the table arbiter, 0 to 3 cycles in round robin
+and one more for each APB access that meets it. A partition's request first
+enters a register slice whose flop drives ``thr_ready``. It falls only while
+the slice holds both of the partition's requests, when the partition has no
+further request to make, so a wait shows in the latency and not at
+``thr_ready``.
+
+The table is not reset and keeps its contents through a reset. Its contents
+are undefined after power-up.
 
 3.4 APB bridge
 --------------
@@ -417,7 +448,7 @@ TABLE[s]                  Access to the 64 threshold and zone table entries
 ----------
 
 ``top_reset`` holds the reset synchronizers of both clocks and the reset stage
-of the top. The tree and the minimum lengths are derived in section 6.2, and
+of the top, with a register of its own for each partition. The tree and the minimum lengths are derived in section 6.2, and
 what each reset does at the ports is given in the interface specification,
 section 9.
 
@@ -448,6 +479,10 @@ Summary                 1              Summary word queued, accepted in the next
 Total                   33,475         1,525 cycles (4.4%) below 35,000
 ======================  =============  ====================================================================
 
+At ``SORT_DEPTH`` = 32 the noise windows are scaled, which adds two pipeline
+cycles to the window pass (522 cycles) and accounts for the two cycles between
+the runs.
+
 The top testbench's workload run arms all four partitions together and drives
 every sample port at full rate with ``rpt_tready`` high. With ``SORT_DEPTH`` =
 32 its slowest partition takes 33,582 cycles from the first beat accepted at its sample port to its
@@ -456,9 +491,9 @@ summary word accepted on the report stream, 1,418 cycles (4.1%) below
 merger latencies of section 3 and from detection, where four partitions share
 one table access a cycle at the longer table latencies of the top.
 
-Detection needs at most 3 buffer reads for each signature in revision A
-(192 cycles) and 5 in revision B with a type-B set (320 cycles), so revision B
-also stays below the bound. The report stream carries one word a cycle,
+Section 10.7 bounds the detection time of a full table at the top's table
+latencies for both revisions, and the occasion stays below 35,000 cycles with
+that bound. The report stream carries one word a cycle,
 and four partitions produce at most 256 detection words and four summary words
 for each occasion. APB takes a table cycle at most once in several ``pclk``
 periods and does not change the figures.
@@ -540,8 +575,10 @@ data became stable. There are no clock groups.
 --------------
 
 ``rst_n`` asserts asynchronously into a 2-flop ``lib_reset_sync`` on ``clk``.
-Its output passes one pipeline stage at the top (``top_rst_n``), which resets
-the top's control logic, and one more inside each partition. ``presetn``
+Its output passes one pipeline stage at the top and one more inside each
+partition. The stage at the top is five registers on the same input:
+``top_rst_n`` for the top's control logic, and one for the ``rst_n`` pin of
+each partition, placed near that pin. ``presetn``
 asserts asynchronously into a second 2-flop synchronizer, on ``pclk``, and
 resets only the APB half of the bridge. A third 2-flop synchronizer on
 ``pclk``, with its input tied high, is cleared asynchronously by ``rst_n``
@@ -782,11 +819,10 @@ the 520 ps that its budget leaves. The budget instead gives the top 450 ps for
 each crossing between a partition and a top register, which covers about
 150 um of buffered wire, the length at which ``top_stage`` registers are
 inserted. Flat timing across both levels checks that the two sides fit
-together. Five control inputs (``thr_ready``, ``rpt_tready``, ``in_tvalid``,
-``cfg_arm`` and ``cfg_abort``) pass through 3 to 7 cells before their first
-register, so the two-cell rule is not met for them, and in the routed block
-the latest partition input arrives 521.5 ps after the partition's mean clock
-(flat timing, run 106).
+together, and that every partition input reaches its first register through
+at most two logic cells, buffers not counted. ``thr_ready`` and ``rpt_tready``
+drive only the select of an ``occ_select`` instance, which synthesis keeps
+whole, and ``cfg_abort`` is registered at the pin.
 
 Each mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF (0.77 V,
 0 C) with minimum RC. On-chip variation is a 5% derate on cells and nets. Arcs
@@ -799,23 +835,195 @@ level.
 10 Revisions
 ============
 
-Revision A is built now, with the parameter ``REVISION`` = 8'h0A in
-``prach_top``. Revision B is written as a patch in ``eco/`` that make applies
-to a copy of the frozen RTL. It is built and signed off as variant ``b`` of
-each level, with the same limits and a frozen table that keeps the outline, the
-pins and the partition placement. Revision B is about 2,000 cells more per
-partition and a few hundred more at the top (estimate), and uses no new pins.
+Revision A is built now. The parameter ``REVISION`` of ``prach_top`` sets the
+revision field of the ID register (interface specification, section 6.2).
+Revision B is written as a patch in ``eco/`` that make applies to a copy of
+the frozen RTL. It is built and signed off as variant ``b`` of each level, with
+the same limits and a frozen table that keeps the outline, the pins and the
+partition placement. Revision B is about 2,000 cells more per partition and a
+few hundred more at the top (estimate), and uses no new pins.
 
-Revision A reserves the fields that revision B needs, as listed below.
+10.1 Reserved fields
+--------------------
+
+Revision A reserves the fields that revision B needs, as listed below. Revision
+B adds no register, no address and no pin, and the layout of the table entry
+and of both report words is the same in both revisions.
 
 ==============================  ===========================================================
 Reserved in revision A          Use in revision B
 ==============================  ===========================================================
-Set type code 2                 Type B, adding windows (s + 2d) and (s - 2d)
-Table entry mask[24:20]         One bit for each of the five windows
-Detection word window[43:41]    Index of the window whose peak gives the timing advance
-ID register, bits 7:0           Reads 8'h0B
+Set type code 2                 Type-B set (section 10.2)
+Table entry mask[24:20]         Window mask of type B (section 10.3)
+Window codes 1 to 4             Code of the chosen window when it is not w0 (section 10.4)
 ==============================  ===========================================================
+
+10.2 Type-B windows
+-------------------
+
+An entry with set type 2 selects the type-B set in revision B. It takes the
+three windows of type A and adds w3 = (s + 2d) mod 64 and w4 = (s - 2d) mod 64
+(section 2.6). Because 2d is also taken modulo 64, d and d + 32 give the same
+w3 and w4. Window numbers wrap past 63 to 0 and below 0 to 63, while the bins
+of a window never wrap, so window 0 always covers bins 0 to 15. Some wrapped
+sets are listed below.
+
+====  ====  ====  ====  ====  ====  ====
+s     d     w0    w1    w2    w3    w4
+====  ====  ====  ====  ====  ====  ====
+60    3     60    63    57    2     54
+2     3     2     5     63    8     60
+63    1     63    0     62    1     61
+1     40    1     41    25    17    49
+====  ====  ====  ====  ====  ====  ====
+
+Repeated windows are skipped as listed in section 2.6.
+
+10.3 Window mask
+----------------
+
+The mask of a type-B entry leaves windows out of the combination. Mask bit k,
+at bit 20 + k of the entry, belongs to window wk, and a set bit leaves that
+window out, as listed below. The main window can be masked like the others, and
+mask 0 combines every window of the set.
+
+=========  ========  ===================
+Entry bit  Mask bit  Window left out
+=========  ========  ===================
+20         0         w0 = s
+21         1         w1 = (s + d) mod 64
+22         2         w2 = (s - d) mod 64
+23         3         w3 = (s + 2d) mod 64
+24         4         w4 = (s - 2d) mod 64
+=========  ========  ===================
+
+The mask acts on the windows left after skipping. A masked window therefore
+also removes any later window with the same number, and the mask bit of a
+skipped window has no effect. At d = 16, for example, mask bit 3 removes window
+s + 32 and mask bit 4 changes nothing, and at d = 0 mask bit 0 leaves no
+window. A masked window is not read, so an entry with two windows masked makes
+three reads at most.
+
+An enabled type-B entry whose mask leaves no window is handled like a disabled
+entry and sends no word, whatever its scale and the noise floor. An entry that
+leaves one window combines that window alone. C is then its energy, and the
+timing advance and window code are those of that window, so mask 5'b01111
+gives code 4 on every detection where d is not 0, 16, 32 or 48.
+
+The mask is used only with set type 2 in revision B, and is ignored for every
+other set type and in revision A.
+
+10.4 Peak choice and window code
+--------------------------------
+
+Of the taken windows, the one with the largest stored peak value gives both the
+timing advance and the window code in bits 43:41 of the detection word. Equal
+peaks go to the taken window that comes first in the order w0 to w4. A masked
+window takes no part in the choice, so with w0 masked a tie between w1 and w3
+goes to w1. The codes are listed below.
+
+====  ================  =====================  ====================================
+Code  Window            Revision A             Revision B
+====  ================  =====================  ====================================
+0     w0 = s            Every detection word   w0 chosen, any set type
+1     w1 = s + d        Not used               w1 chosen, type A or type B
+2     w2 = s - d        Not used               w2 chosen, type A or type B
+3     w3 = s + 2d       Not used               w3 chosen, type B
+4     w4 = s - 2d       Not used               w4 chosen, type B
+5, 6  none              Not used               Not used
+7     none              Summary word           Summary word
+====  ================  =====================  ====================================
+
+The timing advance is the stored offset (0 to 15) of the peak in the chosen
+window, also when w3 or w4 wins. It is not corrected for the window's distance
+from s. The peak lies in bin 16w + offset, w being the number of the window
+that the code names. For example, signature 10 with d = 5 whose largest peak
+lies at offset 11 of window 20 reports code 3 and timing advance 11, which is
+bin 331.
+
+The word does not carry d, so the bin needs the d of the entry that the
+partition read for the signature. If that entry is written while the partition
+is in detection, the word may come from the old or the new entry, and its bin
+is then not defined. Software avoids this by the rule of the interface
+specification, section 8.
+
+10.5 Tables across revisions
+----------------------------
+
+A table that uses only set types 0, 1 and 3 gives the same taken windows, the
+same combined energies, detections and timing advances in both revisions,
+whatever its masks. Only the window code of type-A detections differs, since
+revision B reports 1 or 2 where the peak comes from w1 or w2.
+
+Revision A accepts every entry that revision B does. Its handling of the
+type-B fields is listed below.
+
+=============================  =================================================================
+Item                           Revision A
+=============================  =================================================================
+TABLE[s] write                 All 28 bits are stored, mask and reserved bits included
+TABLE[s] read                  Returns the 28 stored bits as written, and 0 in bits 31:28
+Mask                           Ignored for every set type
+Set type 2                     Unrestricted. w0 alone with one buffer read, and d is ignored
+Window code                    0 in every detection word
+=============================  =================================================================
+
+A table written for revision B therefore runs in revision A without an error,
+and each type-B entry is tested on w0 alone against its own scale, whatever its
+mask and d. While the mask keeps w0, revision B adds windows to the same
+energy, so it detects the signature whenever revision A does. With w0 masked
+no such order holds. Revision A can then detect on w0 where revision B does
+not, and an entry whose mask leaves no window can detect only in revision A.
+
+10.6 Table writes during an occasion
+------------------------------------
+
+The mask is part of the 28-bit entry, so it is written with the other fields
+and cannot be written alone. The rules for a TABLE write that meets an occasion,
+for software and for a verifier at the top ports, are the same in both
+revisions and are given in the interface specification, section 8.
+
+10.7 Detection budget
+---------------------
+
+The detection time follows from the pace of section 2.6, the larger of a
+signature's read count and (L + 3) / 2 cycles, with the latency L of section
+3.3. The time of a table of 64 enabled entries is listed below from the
+shortest wait (w = 0) to the longest in round robin (w = 3), without the
+cycles of the first entry and the pipeline.
+
+=================================  =======  =======================  =======================
+Table                              Reads    ``u_occ2``, ``u_occ3``   ``u_occ0``, ``u_occ1``
+=================================  =======  =======================  =======================
+Revision A, any set types          1 to 3   192 to 288 cycles        256 to 352 cycles
+Revision B, type B, five windows   5        320 cycles               320 to 352 cycles
+=================================  =======  =======================  =======================
+
+At the longest wait the table sets the pace of ``u_occ0`` and ``u_occ1`` in
+both revisions, at 5.5 cycles a signature, so the worst case is 352 cycles in
+both. Four partitions with type-B tables at 5 cycles a
+signature use 256 of the table's 320 cycles (80%), and APB, which goes first,
+takes a cycle only rarely.
+
+The occasion with this worst case and four partitions at full rate is
+estimated below for ``SORT_DEPTH`` = 32. It is the same in both revisions.
+
+======================  =============  ===============================================================
+Phase                   Cycles         Basis
+======================  =============  ===============================================================
+Accumulate              32,768         64 profiles x 512 beats, as in section 4
+Drain                   4              As in section 4
+Window pass             522            Section 4, with the scaled noise windows of ``SORT_DEPTH`` = 32
+Noise floor             2              As in section 4
+Detection               about 368      352 as above, and about 16 for the first entry and the pipeline
+Summary                 1              As in section 4
+Crossbar and merger     about 10       Latencies of sections 3.1 and 3.2
+Total                   about 33,675   1,325 cycles (3.8%) below 35,000
+======================  =============  ===============================================================
+
+The bound therefore holds in both revisions, with the same throughput rules as
+in the interface specification, section 10. These figures are estimates, and
+the measured figures of revision A, with the workload tables, are in section 4.
 
 11 Sizing
 =========
@@ -887,4 +1095,13 @@ Level          Die                             Core                            D
 
 After the freeze the RTL changes only for a reason that a report, a review or
 a failing test gives, and revision B is applied as the patch in ``eco/`` to a
-copy of the frozen RTL.
+copy of the frozen RTL. The changes after the freeze are listed below.
+
+==========  ======================================================================  ==========================================
+Commit      Change                                                                  Reason
+==========  ======================================================================  ==========================================
+84f0b4b     ``thr_ready``, ``rpt_tready`` and ``in_tvalid`` drive only the last     Flat timing of run 106: these inputs and
+            select in front of their registers (``occ_select``), ``cfg_abort`` is   ``cfg_abort`` passed 3 to 7 logic cells
+            registered at the pin, and each partition's ``rst_n`` has a top         before a register, and ``rst_n`` reached
+            reset register of its own                                               the far partition 702 ps after its clock
+==========  ======================================================================  ==========================================

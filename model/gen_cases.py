@@ -16,6 +16,7 @@ import prach_model as pm  # noqa: E402
 # ----------------------------------------------------------------------------
 MAGIC          = 0x5052414348
 FORMAT         = 1
+FORMAT_TIMING  = 2
 
 ABORT_NONE     = 0
 ABORT_ACCUM    = 1
@@ -41,6 +42,7 @@ IN_BURST       = 2
 THR_FIXED      = 0
 THR_RANDOM     = 1
 THR_SINGLE     = 2
+THR_LATENCY    = 3
 
 OPT_IDLE_ABORT = 1 << 0
 OPT_BUSY_ARM   = 1 << 1
@@ -57,7 +59,7 @@ RESET_CYCLES   = 16
 class Occasion:
     def __init__(self, note, cfg, seed, noise_shift, plants=(), table=None, segments=None,
                  abort=(ABORT_NONE, 0), reset=(RESET_NONE, 0), rpt=RPT_READY, inflow=IN_FULL,
-                 thr=THR_RANDOM, options=0, gap=0):
+                 thr=THR_RANDOM, options=0, gap=0, latency=0, paced=False, late_table=None, swap_after=0):
         self.note = note
         self.cfg = dict(cfg)
         self.seed = seed & pm.MASK32
@@ -77,6 +79,14 @@ class Occasion:
         self.options = options
         self.gap = gap
         self.dest = seed & 3
+        self.latency = latency
+        self.paced = paced
+        self.late_table = list(late_table) if late_table is not None else None
+        self.swap_after = swap_after
+
+    def read_table(self):
+        """The table the partition reads: the late one when the bench swaps it in."""
+        return self.late_table if self.late_table is not None else self.table
 
 
 def make_cfg(antennas, repetitions, input_shift, window_shift, noise_rank):
@@ -122,10 +132,10 @@ def bin_total(occ, n):
     return total
 
 
-def reference(occ):
+def reference(occ, revision='A'):
     beats = presented_beats(occ)
     count = accepted_prefix(beats, occ.cfg)
-    partition = pm.Partition()
+    partition = pm.Partition(revision=revision)
     partition.acc = [0] * pm.BINS
     return partition.run(beats[:count], occ.cfg, occ.table)
 
@@ -167,13 +177,13 @@ def planted_windows(rng, windows, amplitudes):
     return plants
 
 
-def fit_scales(occ, rng, detect_rate=0.6):
+def fit_scales(occ, rng, detect_rate=0.6, revision='A'):
     """Put each enabled scale clearly above or below its own threshold ratio."""
-    result = reference(occ)
+    result = reference(occ, revision)
     table = []
     for s, entry in enumerate(occ.table):
         fields = pm.decode_entry(entry)
-        taken = pm.signature_windows(s, entry)
+        taken = pm.signature_windows(s, entry, revision)
         combined = sum(result.energy[w] for w, _ in taken)
         floor = max(result.noise_floor, 1)
         ratio = combined * 256.0 / floor
@@ -245,8 +255,8 @@ def tie_plant(occ, base_bin, other_window, relation):
     raise ValueError('no plant found for %s' % relation)
 
 
-def detected(occ):
-    result = reference(occ)
+def detected(occ, revision='A'):
+    result = reference(occ, revision)
     return {pm.decode_word(w)['signature']: pm.decode_word(w) for w in result.detections}
 
 
@@ -664,6 +674,303 @@ def run_small():
     return 'A=1 R=1 occasions back to back, noise rank extremes', occasions
 
 
+# ----------------------------------------------------------------------------
+# Revision B runs
+# ----------------------------------------------------------------------------
+FIVE_WINDOW_OFFSETS = [d for d in range(1, 64) if d % 16]
+
+
+def typeb_entry(d, mask=0, scale=0, enable=1, reserved=0):
+    return pm.table_entry(enable=enable, set_type=pm.SET_TYPE_B, d=d, scale=scale, mask=mask, reserved=reserved)
+
+
+def five_window_table(rng):
+    return [typeb_entry(rng.choice(FIVE_WINDOW_OFFSETS), reserved=rng.randrange(4)) for _ in range(64)]
+
+
+def mixed_table(rng, enable_rate=0.9):
+    """Every set type, with masks, offsets near 0, 16 and 32 and wrapping windows."""
+    table = []
+    for _ in range(64):
+        d = rng.choice([0, 1, 15, 16, 17, 31, 32, 33, 47, 48, 49, 63, rng.randrange(64)])
+        table.append(pm.table_entry(enable=int(rng.random() < enable_rate), set_type=rng.choice([0, 1, 2, 2, 2, 3]),
+                                    d=d, mask=rng.choice([0, 0, rng.randrange(32)]), reserved=rng.randrange(4)))
+    return table
+
+
+def silent(table):
+    """Every scale at its top, so that noise alone makes no detection and no word joins the timing."""
+    return [entry | 0xFFF for entry in table]
+
+
+def sustained_typeb(rng, note, seed, **controls):
+    """A=16 R=4 at full rate with five windows read for every signature."""
+    cfg = make_cfg(16, 4, 3, 2, 16)
+    plants = planted_windows(rng, [2, 9, 15, 22, 23, 30, 37, 41, 46, 50, 57, 62], [1500, 2500, 4000, 6000, 8000])
+    occ = Occasion(note, cfg, seed, 6, plants, five_window_table(rng), inflow=IN_FULL, options=OPT_FIGURE,
+                   **controls)
+    fit_scales(occ, rng, 0.55, 'B')
+    assert all(pm.signature_reads(s, entry, 'B') == 5 for s, entry in enumerate(occ.table))
+    return occ
+
+
+def probe_occasion(note, seed, probes, others, rng, cfg=None, noise_shift=6):
+    """Signatures whose largest peak is planted in a chosen window.
+
+    probes: (s, entry, window, offset, amplitude).  The other signatures get
+    entries from others(rng) with scales fitted on either side of their ratio.
+    """
+    cfg = cfg or make_cfg(2, 1, 1, 0, 20)
+    plants = [(16 * window + offset, amplitude, amplitude // 3) for _, _, window, offset, amplitude in probes]
+    occ = Occasion(note, cfg, seed, noise_shift, plants, others(rng), rpt=RPT_RANDOM, thr=THR_RANDOM)
+    fit_scales(occ, rng, 0.6, 'B')
+    for s, entry, _, _, _ in probes:
+        occ.table[s] = entry
+    return occ
+
+
+def expect_codes(occ, wanted):
+    """wanted: {s: (code, timing advance)} or {s: None} for no word."""
+    words = detected(occ, 'B')
+    for s, outcome in wanted.items():
+        if outcome is None:
+            assert s not in words, (occ.note, s, words.get(s))
+            continue
+        assert s in words, (occ.note, s)
+        assert (words[s]['code'], words[s]['timing_advance']) == outcome, (occ.note, s, words[s])
+
+
+def run_typeb_window_codes():
+    rng = random.Random(1101)
+    occasions = []
+
+    def entry(d, mask=0):
+        return typeb_entry(d, mask)
+
+    # every code, the 2d example of signature 10 (window 20, offset 11, bin 331)
+    probes = [(10, entry(5), 20, 11, 9000), (26, entry(7), 12, 5, 9000), (45, entry(9), 54, 2, 9000),
+              (50, entry(6), 44, 14, 9000), (23, entry(1), 23, 7, 9000)]
+    occ = probe_occasion('codes 0 to 4, signature 10 peak in window 20 at offset 11', 0x7B000001, probes,
+                         mixed_table, rng)
+    expect_codes(occ, {10: (3, 11), 26: (4, 5), 45: (1, 2), 50: (2, 14), 23: (0, 7)})
+    assert pm.peak_bin(pm.detection_word(3, 10, 11, 0), occ.table[10]) == 331
+    occasions.append(occ)
+
+    # windows that wrap past 63 and below 0
+    probes = [(60, entry(3), 2, 9, 9000), (1, entry(40), 49, 4, 9000), (30, entry(21), 8, 12, 9000)]
+    occ = probe_occasion('wrapping windows, s = 60 d = 3, s = 1 d = 40, s = 30 d = 21', 0x7B000002, probes,
+                         mixed_table, rng)
+    expect_codes(occ, {60: (3, 9), 1: (4, 4), 30: (3, 12)})
+    occasions.append(occ)
+    probes = [(2, entry(3), 63, 0, 9000), (40, entry(30), 44, 6, 9000), (22, entry(27), 59, 13, 9000)]
+    occ = probe_occasion('wrapping windows, s = 2 d = 3, s = 40 d = 30, s = 22 d = 27', 0x7B000003, probes,
+                         mixed_table, rng)
+    expect_codes(occ, {2: (2, 0), 40: (4, 6), 22: (2, 13)})
+    occasions.append(occ)
+    probes = [(63, entry(1), 0, 15, 9000), (33, entry(13), 7, 3, 9000)]
+    occ = probe_occasion('wrapping windows, s = 63 d = 1, s = 33 d = 13', 0x7B000004, probes, mixed_table, rng)
+    expect_codes(occ, {63: (1, 15), 33: (4, 3)})
+    occasions.append(occ)
+
+    # d at and next to 0, 16, 32 and 48, where windows repeat
+    probes = [(5, entry(16), 37, 1, 9000),             # w4 repeats w3, so s + 32 is code 3
+              (12, entry(16, 0b10000), 44, 2, 9000),   # mask bit of the skipped w4 has no effect
+              (40, entry(16, 0b01000), 8, 3, 9000),    # masked w3 also removes the repeat, peak ignored
+              (20, entry(32), 52, 4, 9000),            # w2, w3, w4 repeat w1 and w0
+              (35, entry(0), 35, 5, 9000),             # w0 alone
+              (57, entry(48), 25, 6, 9000)]            # s + 96 = s + 32 is w3
+    occ = probe_occasion('d = 0, 16, 32 and 48 with repeated windows', 0x7B000005, probes, mixed_table, rng)
+    expect_codes(occ, {5: (3, 1), 12: (3, 2), 20: (1, 4), 35: (0, 5), 57: (3, 6)})
+    words = detected(occ, 'B')
+    assert 40 not in words or words[40]['code'] != 3
+    occasions.append(occ)
+    near = [(8, 15, 1), (22, 17, 2), (29, 31, 3), (32, 33, 4), (58, 47, 3), (36, 49, 4), (48, 63, 2)]
+    probes = [(s, entry(d), pm.code_window(s, d, code), 8 + index, 9000) for index, (s, d, code) in enumerate(near)]
+    occ = probe_occasion('d = 15, 17, 31, 33, 47, 49 and 63', 0x7B000006, probes, mixed_table, rng)
+    expect_codes(occ, {s: (code, 8 + index) for index, (s, _, code) in enumerate(near)})
+    occasions.append(occ)
+
+    # masks: every single window, none left, the winner masked
+    probes = [(4, entry(5, 0b01111), 58, 1, 9000), (14, entry(5, 0b10111), 24, 2, 9000),
+              (24, entry(5, 0b11011), 19, 3, 2000), (34, entry(5, 0b11101), 39, 4, 2000),
+              (44, entry(5, 0b11110), 44, 5, 2000), (54, entry(5, 0b11111), 54, 6, 9000),
+              (61, entry(0, 0b00001), 61, 7, 9000)]
+    occ = probe_occasion('single windows left by the mask, and none', 0x7B000007, probes, mixed_table, rng)
+    expect_codes(occ, {4: (4, 1), 14: (3, 2), 24: (2, 3), 34: (1, 4), 44: (0, 5), 54: None, 61: None})
+    occasions.append(occ)
+
+    # ties: w0 masked, equal stored peaks in w1 and w3 go to w1
+    cfg = make_cfg(1, 2, 7, 0, 10)
+    occ = Occasion('equal peaks in w1 and w3 with w0 masked, w3 masked with the peak', cfg, 0x7B000008, 8, [],
+                   mixed_table(rng), rpt=RPT_BURST, thr=THR_RANDOM)
+    tie_plant(occ, 16 * 15 + 4, 20, 'tie')
+    occ.plants += [(16 * 40 + 9, 40000, 40000), (16 * 36 + 2, 20000, 0)]
+    fit_scales(occ, rng, 0.6, 'B')
+    occ.table[10] = typeb_entry(5, 0b00001)
+    occ.table[38] = typeb_entry(2, 0b01000)
+    occ.table[12] = typeb_entry(14, 0b00000)
+    words = detected(occ, 'B')
+    assert words[10]['code'] == 1 and words[10]['timing_advance'] == 4
+    assert words[38]['code'] != 3 and words[12]['code'] == 3
+    occasions.append(occ)
+
+    # thresholds on the sum of five windows, one step either side
+    cfg = make_cfg(2, 2, 2, 1, 12)
+    plants = planted_windows(rng, [3, 17, 29, 44, 58], [2500, 5000])
+    occ = Occasion('scales one step either side of five combined windows', cfg, 0x7B000009, 5, plants,
+                   five_window_table(rng), rpt=RPT_READY, thr=THR_FIXED)
+    result = reference(occ, 'B')
+    for s in range(64):
+        fields = pm.decode_entry(occ.table[s])
+        combined = sum(result.energy[w] for w, _ in pm.signature_windows(s, occ.table[s], 'B'))
+        lowest_miss = -(-combined * 256 // result.noise_floor)
+        assert 0 < lowest_miss <= 0xFFF
+        fields['scale'] = lowest_miss - s % 2
+        occ.table[s] = pm.table_entry(**fields)
+    assert [pm.decode_word(w)['signature'] for w in reference(occ, 'B').detections] == list(range(1, 64, 2))
+    occasions.append(occ)
+    return 'window codes 0 to 4, wrapping windows, repeats, masks and ties of type B', occasions
+
+
+def run_typeb_rev_a_table():
+    rng = random.Random(1102)
+    occasions = []
+    codes = set()
+    for index, (cfg, windows) in enumerate([(make_cfg(2, 1, 1, 0, 14), [4, 14, 24, 37, 50]),
+                                            (make_cfg(4, 2, 2, 1, 20), [0, 9, 31, 32, 63]),
+                                            (make_cfg(1, 1, 0, 0, 8), [7, 23, 39, 55])]):
+        plants = planted_windows(rng, windows, [3000, 6000, 9000])
+        table = [pm.table_entry(enable=int(rng.random() < 0.9), set_type=rng.choice([0, 1, 1, 3]),
+                                d=rng.choice([0, 1, 10, 16, 32, 48, 63, rng.randrange(64)]), mask=rng.randrange(32),
+                                reserved=rng.randrange(4)) for _ in range(64)]
+        occ = Occasion('revision A table of set codes 0, 1 and 3, masks and reserved bits set, %d' % index, cfg,
+                       0x7A000001 + index, 5, plants, table, rpt=RPT_RANDOM, thr=THR_RANDOM)
+        fit_scales(occ, rng, 0.7)
+        words_a = reference(occ, 'A').detections
+        words_b = reference(occ, 'B').detections
+        assert [word & ~(7 << 41) for word in words_b] == words_a
+        codes |= {pm.decode_word(word)['code'] for word in words_b}
+        occasions.append(occ)
+    assert codes == {0, 1, 2}
+    return 'a revision A table gives the same detections, with window codes 1 and 2 for type A', occasions
+
+
+def run_typeb_mask_reads():
+    rng = random.Random(1103)
+    occasions = []
+    cfg = make_cfg(1, 1, 2, 1, 12)
+    short = [typeb_entry(5, 0b11111), typeb_entry(7, 0b01111), typeb_entry(32), typeb_entry(16),
+             typeb_entry(16, 0b10000), typeb_entry(16, 0b01000), typeb_entry(0),
+             pm.table_entry(enable=0, set_type=pm.SET_TYPE_B, d=5), typeb_entry(32, 0b00001),
+             typeb_entry(9, 0b10110)]
+
+    def two_masked():
+        return typeb_entry(rng.choice(FIVE_WINDOW_OFFSETS), rng.choice([0b00011, 0b00110, 0b01100, 0b11000, 0b10001]))
+
+    tables = [('five windows each', five_window_table(rng)),
+              ('two windows masked each', [two_masked() for _ in range(64)]),
+              ('five windows beside entries of 0 to 4 reads',
+               [typeb_entry(rng.choice(FIVE_WINDOW_OFFSETS)) if s % 2 == 0 else rng.choice(short) for s in range(64)]),
+              ('one window left beside five', [typeb_entry(rng.choice(FIVE_WINDOW_OFFSETS),
+                                                           0 if s % 2 == 0 else 31 ^ (1 << rng.randrange(5)))
+                                               for s in range(64)])]
+    for index, (note, table) in enumerate(tables):
+        # the last entry reads five windows in every table, so the end of detection is timed alike
+        table[63] = table[0]
+        occ = Occasion('reads of masked entries: %s' % note, cfg, 0x7C000001 + index, 5, [], silent(table),
+                       rpt=RPT_READY, thr=THR_SINGLE, paced=True)
+        assert reference(occ, 'B').detections == []
+        occasions.append(occ)
+    reads = [sum(max(1, pm.signature_reads(s, e, 'B')) for s, e in enumerate(occ.table)) for occ in occasions]
+    assert reads[0] == 320 and all(total < 320 for total in reads[1:])
+    for occ in occasions:
+        cycles = [max(1, pm.signature_reads(s, e, 'B')) for s, e in enumerate(occ.table)]
+        assert all(a + b >= 6 for a, b in zip(cycles, cycles[1:]))
+        assert pm.detection_cycles(occ.table, 'B', 1) == sum(cycles)
+    return 'detection time of partly masked type-B entries, one cycle a taken window', occasions
+
+
+def run_typeb_table_latency():
+    rng = random.Random(1104)
+    occasions = []
+    cfg = make_cfg(1, 1, 2, 1, 12)
+    table = silent(five_window_table(rng))
+    for latency in range(1, 9):
+        occ = Occasion('five windows at table latency %d' % latency, cfg, 0x7D000001 + latency, 5, [], table,
+                       rpt=RPT_READY, thr=THR_LATENCY, latency=latency, paced=True)
+        assert reference(occ, 'B').detections == []
+        occasions.append(occ)
+    occ = sustained_typeb(rng, 'A=16 R=4 at full rate, five windows a signature at table latency 8', 0x7D000100,
+                          rpt=RPT_READY, thr=THR_LATENCY, latency=8)
+    occasions.append(occ)
+    assert pm.detection_cycles(occ.table, 'B', 8) > pm.detection_cycles(occ.table, 'B', 2)
+    return 'detection paced by the table at latencies 1 to 8; prints the occasion_cycles figure', occasions
+
+
+def run_typeb_first_request():
+    rng = random.Random(1105)
+    occasions = []
+    tag = pm.profile_tag
+    plants = planted_windows(rng, [1, 12, 27, 40, 54, 63], [3000, 6000])
+
+    def occasion(note, cfg, seed, segments=None, **controls):
+        occ = Occasion(note, cfg, seed, 5, plants, mixed_table(rng), segments, swap_after=512, **controls)
+        fit_scales(occ, rng, 0.6, 'B')
+        late = []
+        for s, entry in enumerate(occ.table):
+            fields = pm.decode_entry(entry)
+            if s % 3 == 0:
+                fields['mask'] ^= 1 << rng.randrange(5)
+            elif s % 3 == 1:
+                fields['d'] = (fields['d'] + rng.randrange(1, 64)) % 64
+                fields['set_type'] = pm.SET_TYPE_B
+            else:
+                fields['enable'] ^= 1
+            late.append(pm.table_entry(**fields))
+        occ.late_table = late
+        before = pm.detect(*reference_buffers(occ), occ.table, 'B')
+        after = pm.detect(*reference_buffers(occ), late, 'B')
+        assert before != after
+        return occ
+
+    occasions.append(occasion('P = 1, table rewritten 512 cycles after the last beat', make_cfg(1, 1, 1, 1, 10),
+                              0x7E000001))
+    occasions.append(occasion('P = 2, short last profile', make_cfg(2, 1, 1, 1, 10), 0x7E000002,
+                              [(0, tag(0, 2), 0, 512, 1), (1, tag(1, 2), 0, 40, 1)], thr=THR_SINGLE))
+    occasions.append(occasion('P = 4 with gaps in the input', make_cfg(2, 2, 2, 1, 10), 0x7E000003,
+                              inflow=IN_RANDOM, rpt=RPT_RANDOM, thr=THR_RANDOM))
+    occasions.append(occasion('P = 1 right after the last, table at full speed', make_cfg(1, 1, 1, 0, 10),
+                              0x7E000004, thr=THR_FIXED))
+    return 'no table request within 512 cycles of the last beat, shown by a table swapped at 512', occasions
+
+
+def reference_buffers(occ):
+    result = reference(occ, 'B')
+    return result.energy, result.peak_offset, result.peak_value, result.noise_floor
+
+
+def revision_b_workload(description, occasions):
+    """Revision B's workload: the type-B sustained occasion prints the figure."""
+    rng = random.Random(1100)
+    sustained = sustained_typeb(rng, 'A=16 R=4 at full rate, five windows a signature', 0x7B7B0001,
+                                rpt=RPT_READY, thr=THR_FIXED)
+    for occ in occasions:
+        occ.options &= ~OPT_FIGURE
+    return ('type-B A=16 R=4 occasion at full rate, then the revision A workload; prints the occasion_cycles figure',
+            [sustained] + occasions)
+
+
+REVISION_B_CHANGES = {'workload': revision_b_workload}
+
+TYPEB_RUNS = {
+    'typeb_window_codes': run_typeb_window_codes,
+    'typeb_rev_a_table': run_typeb_rev_a_table,
+    'typeb_mask_reads': run_typeb_mask_reads,
+    'typeb_table_latency': run_typeb_table_latency,
+    'typeb_first_request': run_typeb_first_request,
+}
+
+
 RUNS = {
     'workload': run_workload,
     'doppler': run_doppler,
@@ -681,6 +988,7 @@ RUNS = {
 # ----------------------------------------------------------------------------
 def evaluate(partition, occ):
     """Accepted beat count, expected words and framing events of one occasion."""
+    table = occ.read_table()
     beats = presented_beats(occ)
     count = accepted_prefix(beats, occ.cfg)
     beats = beats[:count]
@@ -691,35 +999,41 @@ def evaluate(partition, occ):
         partition.reset()
         return count, [], 0
     if reset_mode == RESET_DETECT:
-        result = partition.run(beats, occ.cfg, occ.table)
+        result = partition.run(beats, occ.cfg, table)
         partition.reset()
         return count, result.detections, 0
 
     if mode == ABORT_ACCUM:
-        result = partition.run(beats, occ.cfg, occ.table, ('accum', param))
+        result = partition.run(beats, occ.cfg, table, ('accum', param))
     elif mode == ABORT_WINDOW:
-        result = partition.run(beats, occ.cfg, occ.table, ('window',))
+        result = partition.run(beats, occ.cfg, table, ('window',))
     elif mode in (ABORT_DETECT, ABORT_REQUEST, ABORT_LATE):
-        result = partition.run(beats, occ.cfg, occ.table)
+        result = partition.run(beats, occ.cfg, table)
         words = result.detections + [pm.summary_word(len(result.detections), result.flags | pm.FLAG_ABORTED,
                                                      result.noise_floor)]
         return count, words, result.error_events
     else:
-        result = partition.run(beats, occ.cfg, occ.table)
+        result = partition.run(beats, occ.cfg, table)
     return count, result.words, result.error_events
 
 
-def render(name, description, occasions):
-    partition = pm.Partition()
+def case_name(name, revision):
+    return 'occ_%s%s.hex' % (name, '_b' if revision == 'B' and not name.startswith('typeb_') else '')
+
+
+def render(name, description, occasions, revision='A'):
+    partition = pm.Partition(revision=revision)
+    timing = any(occ.latency or occ.paced or occ.late_table is not None for occ in occasions)
     previous = None
-    lines = ['// occ_%s.hex  generated by model/gen_cases.py, do not edit' % name,
+    lines = ['// %s  generated by model/gen_cases.py, do not edit' % case_name(name, revision),
              '// %s' % description,
              '%016x // magic' % MAGIC,
-             '%016x // format' % FORMAT,
+             '%016x // format' % (FORMAT_TIMING if timing else FORMAT),
              '%016x // occasions' % len(occasions)]
     for index, occ in enumerate(occasions):
         count, words, events = evaluate(partition, occ)
-        reuse = previous is not None and occ.table == previous.table and occ.plants == previous.plants
+        reuse = (previous is not None and occ.table == previous.table and occ.plants == previous.plants
+                 and occ.late_table == previous.late_table)
         previous = occ
         options = occ.options | (OPT_REUSE if reuse else 0)
         lines.append('// occasion %d: %s' % (index, occ.note))
@@ -743,11 +1057,24 @@ def render(name, description, occasions):
             (occ.gap, 'idle cycles before the arm'),
             (occ.dest, 'destination'),
         ]
+        if timing:
+            reference = 0
+            if occ.paced:
+                latency = occ.latency or {THR_FIXED: 2, THR_SINGLE: 1}[occ.thr]
+                reference = pm.detection_cycles(occ.read_table(), revision, latency) + latency
+            header += [
+                (occ.latency, 'table latency'),
+                (reference, 'detection cycles of the model, with the first latency'),
+                (occ.swap_after if occ.late_table is not None else 0, 'cycles after the last beat of the table swap'),
+            ]
         for value, label in header:
             lines.append('%016x // %s' % (value, label) if index == 0 else '%016x' % value)
         if not reuse:
             lines.append('// table')
             lines += ['%016x' % entry for entry in occ.table]
+            if timing and occ.late_table is not None:
+                lines.append('// table after the swap')
+                lines += ['%016x' % entry for entry in occ.late_table]
             lines.append('// plants')
             for n, ai, aq in occ.plants:
                 lines.append('%016x' % (((n & 0xFFFF) << 48) | ((ai & 0xFFFFFF) << 24) | (aq & 0xFFFFFF)))
@@ -760,20 +1087,44 @@ def render(name, description, occasions):
     return '\n'.join(lines) + '\n'
 
 
+def case_texts(revision, names):
+    """(file name, text, occasions) of each run; revision B leaves out runs whose words equal A's."""
+    for name in names:
+        if name in TYPEB_RUNS:
+            if revision == 'B':
+                description, occasions = TYPEB_RUNS[name]()
+                yield case_name(name, 'B'), render(name, description, occasions, 'B'), occasions
+            continue
+        description, occasions = RUNS[name]()
+        text = render(name, description, occasions)
+        if revision == 'A':
+            yield case_name(name, 'A'), text, occasions
+            continue
+        if name in REVISION_B_CHANGES:
+            description, occasions = REVISION_B_CHANGES[name](description, occasions)
+        text_b = render(name, description, occasions, 'B')
+        if text_b.split('\n', 1)[1] != text.split('\n', 1)[1]:
+            yield case_name(name, 'B'), text_b, occasions
+
+
 def main():
     parser = argparse.ArgumentParser(description='Write the case files of the partition testbench.')
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument('--out', default=os.path.join(root, 'tests', 'cases'), help='output directory')
     parser.add_argument('--check', action='store_true', help='compare with the files instead of writing them')
-    parser.add_argument('runs', nargs='*', default=sorted(RUNS), help='runs to write (default all)')
+    parser.add_argument('--revision', choices=('A', 'B'), default='A',
+                        help='revision whose results the files hold; B writes occ_*_b.hex and occ_typeb_*.hex')
+    parser.add_argument('runs', nargs='*', help='runs to write (default all)')
     args = parser.parse_args()
+    names = args.runs or sorted(RUNS) + (sorted(TYPEB_RUNS) if args.revision == 'B' else [])
 
     stale = []
-    for name in args.runs:
-        description, occasions = RUNS[name]()
-        text = render(name, description, occasions)
-        path = os.path.join(args.out, 'occ_%s.hex' % name)
+    for file_name, text, occasions in case_texts(args.revision, names):
+        path = os.path.join(args.out, file_name)
         if args.check:
+            if not os.path.exists(path):
+                stale.append(path)
+                continue
             with open(path) as handle:
                 if handle.read() != text:
                     stale.append(path)

@@ -94,8 +94,8 @@ class Occasion:
                 forwarded.append((tdata, tuser, tlast))
         return forwarded
 
-    def solve(self, tables):
-        self.words = model.occasion(self.partition_beats(), self.cfg, tables[self.table])
+    def solve(self, tables, revision='A'):
+        self.words = model.occasion(self.partition_beats(), self.cfg, tables[self.table], revision=revision)
         return self
 
     def record(self):
@@ -246,6 +246,109 @@ def test_reset_both(rng):
     return tables, occasions
 
 
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+FIVE_WINDOW_OFFSETS = [d for d in range(1, 64) if d % 16]
+
+
+def table_five_windows(rng):
+    """Type B with five distinct windows for every signature, the detection time's worst case."""
+    return [model.table_entry(1, model.SET_TYPE_B, rng.choice(FIVE_WINDOW_OFFSETS), rng.randint(0x200, 0x380),
+                              reserved=rng.randint(0, 3))
+            for _ in range(model.SIGNATURES)]
+
+
+def full_rate_typeb(rng, table=0):
+    ranks = [6, 10, 14, 18]
+    return [Occasion(p, config(16, 4, 6, 6, ranks[p]), rng.getrandbits(32), 3, random_plants(rng, 24), table)
+            for p in range(4)]
+
+
+def workload_b(rng, tables, occasions):
+    """Revision A's workload round, then four partitions on type-B tables of five windows."""
+    tables = tables + [table_five_windows(rng)]
+    return tables, occasions + full_rate_typeb(rng, len(tables) - 1)
+
+
+def test_typeb_full_rate(rng):
+    tables = [table_five_windows(rng)]
+    return tables, full_rate_typeb(rng)
+
+
+def table_write_plants(rng, signatures, offsets):
+    """A strong preamble in w3 of each rewritten entry's old d and in w4 of its new d."""
+    plants = random_plants(rng, 6, 3000)
+    for s in signatures:
+        for code, d in zip((3, 4), offsets[s]):
+            n = 16 * model.code_window(s, d, code) + rng.randrange(16)
+            plants.append((n, rng.choice([-1, 1]) * rng.randint(20000, 30000), rng.randint(-3000, 3000)))
+    return plants
+
+
+def rewrite_offsets(rng, signatures):
+    """Old and new d of each rewritten entry, with the planted windows apart from every rewritten signature."""
+    used = set(signatures)
+    offsets = {}
+    for s in signatures:
+        while True:
+            pair = (rng.choice(FIVE_WINDOW_OFFSETS), rng.choice(FIVE_WINDOW_OFFSETS))
+            windows = {model.code_window(s, pair[0], 3), model.code_window(s, pair[1], 4)}
+            if len(windows) == 2 and not windows & used:
+                break
+        used |= windows
+        offsets[s] = pair
+    return offsets
+
+
+def test_typeb_table_write(rng):
+    """Tables 0 and 1 for a write before detection, tables 2 and 3 for writes during it.
+
+    Table 1 is table 0 with entries 0 to 11 rewritten, and table 3 is table 2
+    with entries 40 to 47 rewritten to another d and mask.  Occasions 0 to 3
+    expect table 1, 4 to 7 table 2 and 8 to 11 the same beats with table 3.
+    """
+    first = table_five_windows(rng)
+    second = list(first)
+    for s in range(12):
+        second[s] = model.table_entry(1, model.SET_TYPE_B, rng.choice(FIVE_WINDOW_OFFSETS), rng.randint(0x100, 0x300),
+                                      mask=rng.randint(0, 31))
+    rewritten = list(range(40, 48))
+    offsets = rewrite_offsets(rng, rewritten)
+    third = table_five_windows(rng)
+    fourth = list(third)
+    for s in rewritten:
+        third[s] = model.table_entry(1, model.SET_TYPE_B, offsets[s][0], 0x180)
+        fourth[s] = model.table_entry(1, model.SET_TYPE_B, offsets[s][1], 0x180, mask=1 << rng.randint(0, 2))
+    tables = [first, second, third, fourth]
+
+    before = [Occasion(p, config(2, 1, 1, 2, 12), rng.getrandbits(32), 4, random_plants(rng, 12), 1)
+              for p in range(4)]
+    during = []
+    for p in range(4):
+        plants = table_write_plants(rng, rewritten, offsets)
+        during.append(Occasion(p, config(1, 2, 1, 2, 12), rng.getrandbits(32), 4, plants, 2))
+    again = [Occasion(o.dest, o.cfg, o.seed, o.ns, o.plants, 3) for o in during]
+    codes = set()
+    for occasion in during + again:
+        occasion.solve(tables, 'B')
+        planted = {n for n, _, _ in occasion.plants}
+        sent = {model.decode_word(word)['signature']: word for word in occasion.words[:-1]}
+        for s in rewritten:
+            assert s in sent and model.peak_bin(sent[s], tables[occasion.table][s]) in planted
+            codes.add(model.decode_word(sent[s])['code'])
+    assert 0 not in codes and {3, 4} <= codes
+    return tables, before + during + again
+
+
+REVISION_B_CHANGES = {'workload': workload_b}
+
+TYPEB_TESTS = {
+    'typeb_full_rate':  (test_typeb_full_rate, 1201),
+    'typeb_table_write': (test_typeb_table_write, 1202),
+}
+
+
 TESTS = {
     'workload':   (test_workload, 101),
     'contention': (test_contention, 202),
@@ -277,12 +380,39 @@ def case_words(tables, occasions):
     return words
 
 
-def case_text(tables, occasions):
+def case_text(tables, occasions, revision='A'):
     for occasion in occasions:
-        occasion.solve(tables)
+        occasion.solve(tables, revision)
     lines = ['// generated by model/gen_top_cases.py']
     lines += ['%016x' % word for word in case_words(tables, occasions)]
     return '\n'.join(lines) + '\n'
+
+
+def case_files(revision, names):
+    """(file name, text, occasions) of each test; revision B leaves out tests whose words equal A's."""
+    for name in names:
+        if name in TYPEB_TESTS:
+            if revision == 'B':
+                build, seed = TYPEB_TESTS[name]
+                tables, occasions = build(random.Random(seed))
+                yield 'top_%s.hex' % name, case_text(tables, occasions, 'B'), occasions
+            continue
+        build, seed = TESTS[name]
+        tables, occasions = build(random.Random(seed))
+        text = case_text(tables, occasions)
+        if revision == 'A':
+            yield 'top_%s.hex' % name, text, occasions
+            continue
+        if name in REVISION_B_CHANGES:
+            tables, occasions = REVISION_B_CHANGES[name](random.Random(seed + 1000), tables, occasions)
+        if name == 'regs':
+            # a type-B entry's mask counts in revision B, so the rewrite keeps it
+            tables[1] = [(entry & ~(31 << 20)) | (tables[0][s] & (31 << 20))
+                         if model.decode_entry(entry)['set_type'] == model.SET_TYPE_B else entry
+                         for s, entry in enumerate(tables[1])]
+        text_b = case_text(tables, occasions, 'B')
+        if text_b != text:
+            yield 'top_%s_b.hex' % name, text_b, occasions
 
 
 def main():
@@ -290,16 +420,19 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument('--out', default=os.path.join(root, 'tests', 'cases'), help='output directory')
     parser.add_argument('--check', action='store_true', help='compare with the files instead of writing them')
-    parser.add_argument('tests', nargs='*', default=sorted(TESTS), help='tests to write (default all)')
+    parser.add_argument('--revision', choices=('A', 'B'), default='A',
+                        help='revision whose results the files hold; B writes top_*_b.hex and top_typeb_*.hex')
+    parser.add_argument('tests', nargs='*', help='tests to write (default all)')
     args = parser.parse_args()
+    names = args.tests or sorted(TESTS) + (sorted(TYPEB_TESTS) if args.revision == 'B' else [])
 
     stale = []
-    for name in args.tests:
-        build, seed = TESTS[name]
-        tables, occasions = build(random.Random(seed))
-        text = case_text(tables, occasions)
-        path = os.path.join(args.out, 'top_%s.hex' % name)
+    for file_name, text, occasions in case_files(args.revision, names):
+        path = os.path.join(args.out, file_name)
         if args.check:
+            if not os.path.exists(path):
+                stale.append(path)
+                continue
             with open(path) as handle:
                 if handle.read() != text:
                     stale.append(path)

@@ -24,6 +24,8 @@ SET_UNRESTRICTED  = 0
 SET_TYPE_A        = 1
 SET_TYPE_B        = 2
 
+WINDOW_STEPS      = (0, 1, -1, 2, -2)
+
 REVISION_CODE     = {'A': 0x0A, 'B': 0x0B}
 
 
@@ -266,23 +268,68 @@ def decode_entry(entry):
             'set_type': (entry >> 18) & 3, 'd': (entry >> 12) & 63, 'scale': entry & 0xFFF}
 
 
+def check_revision(revision):
+    if revision not in REVISION_CODE:
+        raise ValueError('revision must be A or B, not %r' % (revision,))
+
+
+def id_register(revision='A', sort_depth=SORT_DEPTH):
+    check_revision(revision)
+    return (0x5052 << 16) | ((sort_depth & 0xFF) << 8) | REVISION_CODE[revision]
+
+
+def code_window(s, d, code):
+    """Window number that window code 0 to 4 names for signature s."""
+    return (s + WINDOW_STEPS[code] * d) % SIGNATURES
+
+
 def signature_windows(s, entry, revision='A'):
-    """Windows combined for signature s, in order, each with its window code."""
+    """Taken windows of signature s, in order, each with its window code."""
+    check_revision(revision)
     fields = decode_entry(entry)
-    d = fields['d']
     set_type = fields['set_type']
-    candidates = [(s, 0)]
-    if set_type == SET_TYPE_A or (revision == 'B' and set_type == SET_TYPE_B):
-        candidates += [((s + d) % SIGNATURES, 1), ((s - d) % SIGNATURES, 2)]
-    if revision == 'B' and set_type == SET_TYPE_B:
-        if fields['mask']:
-            raise NotImplementedError('the zone mask of revision B is not modelled')
-        candidates += [((s + 2 * d) % SIGNATURES, 3), ((s - 2 * d) % SIGNATURES, 4)]
+    type_b = revision == 'B' and set_type == SET_TYPE_B
+    codes = [0]
+    if set_type == SET_TYPE_A or type_b:
+        codes += [1, 2]
+    if type_b:
+        codes += [3, 4]
+
+    # Repeats are dropped before the mask, so a masked window also removes
+    # a later window with the same number.
+    seen = set()
     taken = []
-    for window, code in candidates:
-        if window not in [w for w, _ in taken]:
-            taken.append((window, code))
+    for code in codes:
+        window = code_window(s, fields['d'], code)
+        if window in seen:
+            continue
+        seen.add(window)
+        if type_b and (fields['mask'] >> code) & 1:
+            continue
+        taken.append((window, code))
     return taken
+
+
+def signature_reads(s, entry, revision='A'):
+    """Buffer reads of signature s, 0 for a disabled entry or one with no window left."""
+    if not decode_entry(entry)['enable']:
+        return 0
+    return len(signature_windows(s, entry, revision))
+
+
+def detection_cycles(table, revision='A', latency=2):
+    """Detector cycles from the use of entry 0 to the last buffer read.
+
+    Each signature takes one cycle a read and at least one.  latency counts
+    from a request's acceptance to its response at the partition pins, and
+    with two requests in flight entry k + 2 is ready latency + 3 cycles after
+    entry k is taken.
+    """
+    cycles = [max(1, signature_reads(s, table[s], revision)) for s in range(SIGNATURES)]
+    start = [0, cycles[0]]
+    for k in range(2, SIGNATURES):
+        start.append(max(start[k - 1] + cycles[k - 1], start[k - 2] + latency + 3))
+    return start[-1] + cycles[-1]
 
 
 def detection_word(window_code, signature, timing_advance, combined):
@@ -303,23 +350,59 @@ def decode_word(word):
             'combined': word & 0x7FFFFFFF}
 
 
+def signature_word(s, entry, energy, peak_offset, peak_value, floor, revision='A'):
+    """Detection word of signature s, or None if it sends none."""
+    fields = decode_entry(entry)
+    if not fields['enable']:
+        return None
+    taken = signature_windows(s, entry, revision)
+    if not taken:
+        return None
+    combined = sum(energy[w] for w, _ in taken)
+    if combined * 256 <= fields['scale'] * floor:
+        return None
+    best_window, best_code = taken[0]
+    for window, code in taken[1:]:
+        if peak_value[window] > peak_value[best_window]:
+            best_window, best_code = window, code
+    window_code = best_code if revision == 'B' else 0
+    return detection_word(window_code, s, peak_offset[best_window], combined)
+
+
 def detect(energy, peak_offset, peak_value, floor, table, revision='A'):
     words = []
     for s in range(SIGNATURES):
-        entry = table[s]
-        if not decode_entry(entry)['enable']:
-            continue
-        taken = signature_windows(s, entry, revision)
-        combined = sum(energy[w] for w, _ in taken)
-        if combined * 256 <= decode_entry(entry)['scale'] * floor:
-            continue
-        best_window, best_code = taken[0]
-        for window, code in taken[1:]:
-            if peak_value[window] > peak_value[best_window]:
-                best_window, best_code = window, code
-        window_code = best_code if revision == 'B' else 0
-        words.append(detection_word(window_code, s, peak_offset[best_window], combined))
+        word = signature_word(s, table[s], energy, peak_offset, peak_value, floor, revision)
+        if word is not None:
+            words.append(word)
     return words
+
+
+def peak_bin(word, entry):
+    """Bin of the peak behind a revision B detection word, from the d of the entry read."""
+    fields = decode_word(word)
+    if fields['code'] > 4:
+        raise ValueError('window code %d names no window' % fields['code'])
+    window = code_window(fields['signature'], decode_entry(entry)['d'], fields['code'])
+    return SIGNATURE_BINS * window + fields['timing_advance']
+
+
+def detections_allowed(words, energy, peak_offset, peak_value, floor, entries, revision='A'):
+    """Check detection words when entries[s] lists every value entry s held while it could be read.
+
+    A signature whose entry was written in that time may report what any of
+    its values gives, a word or none.
+    """
+    signatures = [decode_word(word)['signature'] for word in words]
+    if signatures != sorted(set(signatures)):
+        return False
+    sent = dict(zip(signatures, words))
+    for s in range(SIGNATURES):
+        allowed = {signature_word(s, entry, energy, peak_offset, peak_value, floor, revision)
+                   for entry in entries[s]}
+        if sent.get(s) not in allowed:
+            return False
+    return True
 
 
 # ----------------------------------------------------------------------------
@@ -361,6 +444,7 @@ class Partition:
     def __init__(self, sort_depth=SORT_DEPTH, revision='A'):
         if sort_depth % 2 or not 32 <= sort_depth <= 96:
             raise ValueError('SORT_DEPTH must be even and within 32..96')
+        check_revision(revision)
         self.sort_depth = sort_depth
         self.revision = revision
         self.acc = [None] * BINS

@@ -2,6 +2,7 @@
 # test_model.py  Unit tests of the reference model
 # ----------------------------------------------------------------------------
 import os
+import random
 import subprocess
 import sys
 
@@ -215,6 +216,348 @@ def test_word_layouts():
     assert pm.summary_word(3, 0b1001, 0x1234567) == 0xE0C91234567
     assert pm.detection_word(0, 63, 15, 0x7FFFFFFF) == 0x1FFFFFFFFFF
     assert pm.decode_word(0xE0C91234567) == {'code': 7, 'detections': 3, 'flags': 9, 'noise_floor': 0x1234567}
+
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+def windows_b(s, **fields):
+    return pm.signature_windows(s, pm.table_entry(set_type=pm.SET_TYPE_B, **fields), 'B')
+
+
+def single_detection(table, energy, offsets, values, floor=1, revision='B'):
+    words = pm.detect(energy, offsets, values, floor, table, revision)
+    assert len(words) == 1
+    return pm.decode_word(words[0])
+
+
+def one_entry_table(s, entry):
+    table = [pm.table_entry(enable=0)] * 64
+    table[s] = entry
+    return table
+
+
+@pytest.mark.parametrize('d, expected', [
+    (0, [(5, 0)]),
+    (1, [(5, 0), (6, 1), (4, 2), (7, 3), (3, 4)]),
+    (63, [(5, 0), (4, 1), (6, 2), (3, 3), (7, 4)]),
+    (15, [(5, 0), (20, 1), (54, 2), (35, 3), (39, 4)]),
+    (16, [(5, 0), (21, 1), (53, 2), (37, 3)]),
+    (17, [(5, 0), (22, 1), (52, 2), (39, 3), (35, 4)]),
+    (31, [(5, 0), (36, 1), (38, 2), (3, 3), (7, 4)]),
+    (32, [(5, 0), (37, 1)]),
+    (33, [(5, 0), (38, 1), (36, 2), (7, 3), (3, 4)]),
+    (48, [(5, 0), (53, 1), (21, 2), (37, 3)]),
+])
+def test_type_b_windows_by_offset(d, expected):
+    assert windows_b(5, d=d) == expected
+
+
+@pytest.mark.parametrize('s, d, expected', [
+    (60, 3, [60, 63, 57, 2, 54]),
+    (2, 3, [2, 5, 63, 8, 60]),
+    (63, 1, [63, 0, 62, 1, 61]),
+    (1, 40, [1, 41, 25, 17, 49]),
+    (0, 31, [0, 31, 33, 62, 2]),
+])
+def test_type_b_windows_wrap(s, d, expected):
+    assert [w for w, _ in windows_b(s, d=d)] == expected
+
+
+def test_type_b_five_distinct_windows_unless_d_divides_by_16():
+    for s in range(64):
+        for d in range(64):
+            taken = windows_b(s, d=d)
+            indices = [w for w, _ in taken]
+            assert len(set(indices)) == len(indices)
+            assert [code for _, code in taken] == sorted(code for _, code in taken)
+            assert len(taken) == {0: 1, 16: 4, 32: 2, 48: 4}.get(d, 5)
+
+
+def test_type_b_repeats_taken_before_the_mask():
+    # d = 16: w4 = s - 32 repeats w3 = s + 32
+    assert windows_b(5, d=16, mask=0b10000) == [(5, 0), (21, 1), (53, 2), (37, 3)]
+    assert windows_b(5, d=16, mask=0b01000) == [(5, 0), (21, 1), (53, 2)]
+    # d = 32: w2 repeats w1, and w3, w4 repeat w0
+    assert windows_b(5, d=32, mask=0b11100) == [(5, 0), (37, 1)]
+    assert windows_b(5, d=32, mask=0b00001) == [(37, 1)]
+    assert windows_b(5, d=32, mask=0b00010) == [(5, 0)]
+    # d = 0: every window is s
+    assert windows_b(5, d=0, mask=0b11110) == [(5, 0)]
+    assert windows_b(5, d=0, mask=0b00001) == []
+
+
+def test_type_b_all_masked_sends_nothing():
+    energy = [pm.ENERGY_MAX] * 64
+    values = [100] * 64
+    for d, mask in ((7, 31), (0, 1), (32, 3), (16, 0b01111)):
+        entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, mask=mask, scale=0)
+        assert pm.signature_windows(9, entry, 'B') == []
+        assert pm.signature_reads(9, entry, 'B') == 0
+        assert pm.detect(energy, [0] * 64, values, 0, one_entry_table(9, entry), 'B') == []
+
+
+@pytest.mark.parametrize('code', range(5))
+def test_type_b_single_window_left(code):
+    s, d = 10, 5
+    window = [10, 15, 5, 20, 0][code]
+    energy = [1000 + w for w in range(64)]
+    offsets = [w % 16 for w in range(64)]
+    values = [100] * 64
+    entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, mask=31 ^ (1 << code), scale=0)
+    assert pm.signature_windows(s, entry, 'B') == [(window, code)]
+    assert pm.signature_reads(s, entry, 'B') == 1
+    word = single_detection(one_entry_table(s, entry), energy, offsets, values)
+    assert word == {'code': code, 'signature': s, 'timing_advance': window % 16, 'combined': energy[window]}
+
+
+def test_type_b_mask_removes_one_window():
+    s, d = 10, 5
+    energy = [1 << w % 20 for w in range(64)]
+    offsets = [0] * 64
+    values = [0] * 64
+    for code, window in enumerate([10, 15, 5, 20, 0]):
+        entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, mask=1 << code, scale=0)
+        combined = sum(energy[w] for w in (10, 15, 5, 20, 0)) - energy[window]
+        word = single_detection(one_entry_table(s, entry), energy, offsets, values)
+        assert word['combined'] == combined
+        assert word['code'] == (1 if code == 0 else 0)
+
+
+def test_type_b_timing_advance_from_2d_window():
+    # signature 10, d = 5: w3 = 20 and w4 = 0
+    acc = flat_acc(1000)
+    acc[10 * 16 + 3] = 5000
+    acc[20 * 16 + 11] = 700000
+    acc[0 * 16 + 6] = 600000
+    energy, offset, value, noise = pm.window_pass(acc, 2, 0)
+    floor = pm.noise_floor(noise, 16)
+    assert floor == 16000
+    table = one_entry_table(10, pm.table_entry(set_type=pm.SET_TYPE_B, d=5, scale=0x500))
+    combined = 5 * 16000 + 4000 + 699000 + 599000
+    assert pm.detect(energy, offset, value, floor, table, 'B') == [pm.detection_word(3, 10, 11, combined)]
+    assert pm.detect(energy, offset, value, floor, table, 'A') == []
+
+    table[10] = pm.table_entry(set_type=pm.SET_TYPE_B, d=5, scale=0x500, mask=0b01000)
+    assert pm.detect(energy, offset, value, floor, table, 'B') == [
+        pm.detection_word(4, 10, 6, combined - 16000 - 699000)]
+
+
+def test_type_b_peak_ties_go_to_the_earlier_window():
+    s, d = 10, 5
+    energy = [100] * 64
+    offsets = [w % 16 for w in range(64)]
+    values = [10] * 64
+    values[20], values[0] = 50, 50
+    entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, scale=0)
+    assert single_detection(one_entry_table(s, entry), energy, offsets, values)['code'] == 3
+    values[15] = 50
+    assert single_detection(one_entry_table(s, entry), energy, offsets, values)['code'] == 1
+    values[10] = 50
+    assert single_detection(one_entry_table(s, entry), energy, offsets, values)['code'] == 0
+    entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, scale=0, mask=0b00011)
+    word = single_detection(one_entry_table(s, entry), energy, offsets, values)
+    assert (word['code'], word['timing_advance']) == (3, 4)
+
+
+def test_type_a_reports_its_window_in_revision_b():
+    energy = [100] * 64
+    offsets = [w % 16 for w in range(64)]
+    values = [10] * 64
+    values[53] = 60
+    table = one_entry_table(5, pm.table_entry(set_type=pm.SET_TYPE_A, d=16, scale=0, mask=31))
+    assert pm.detect(energy, offsets, values, 1, table, 'B') == [pm.detection_word(2, 5, 5, 300)]
+    assert pm.detect(energy, offsets, values, 1, table, 'A') == [pm.detection_word(0, 5, 5, 300)]
+
+
+def test_mask_ignored_outside_type_b():
+    for revision in ('A', 'B'):
+        for code in (0, 1, 3):
+            entry = pm.table_entry(set_type=code, d=16, mask=31)
+            plain = pm.table_entry(set_type=code, d=16)
+            assert pm.signature_windows(5, entry, revision) == pm.signature_windows(5, plain, revision)
+            assert pm.signature_windows(5, entry, revision) != []
+
+
+def test_set_type_b_in_revision_a():
+    energy = [100 + w for w in range(64)]
+    offsets = [w % 16 for w in range(64)]
+    values = [10] * 64
+    values[25] = 90
+    for mask in (0, 1, 31):
+        entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=7, mask=mask, scale=0, reserved=2)
+        assert pm.signature_windows(11, entry) == [(11, 0)]
+        assert pm.signature_reads(11, entry) == 1
+        table = one_entry_table(11, entry)
+        assert pm.detect(energy, offsets, values, 1, table) == [pm.detection_word(0, 11, 11, 111)]
+    assert pm.id_register('A') == 0x5052200A
+    assert pm.id_register('B') == 0x5052200B
+
+
+def test_detection_reads_of_a_full_type_b_table():
+    type_b = [pm.table_entry(set_type=pm.SET_TYPE_B, d=1)] * 64
+    type_a = [pm.table_entry(set_type=pm.SET_TYPE_A, d=1)] * 64
+    assert sum(pm.signature_reads(s, type_b[s], 'B') for s in range(64)) == 320
+    assert sum(pm.signature_reads(s, type_b[s], 'A') for s in range(64)) == 64
+    assert sum(pm.signature_reads(s, type_a[s], 'B') for s in range(64)) == 192
+
+
+def test_revision_b_occasion():
+    cfg = {'antennas': 0, 'repetitions': 0, 'input_shift': 0, 'window_shift': 0, 'noise_rank': 16}
+    plants = [(20 * 16 + 11, 2000, 0), (10 * 16 + 3, 300, 0)]
+    beats = pm.profile_beats(0x5EED, 0, 8, plants, cfg, 0)
+    table = one_entry_table(10, pm.table_entry(set_type=pm.SET_TYPE_B, d=5, scale=0x300))
+    words = pm.occasion(beats, cfg, table, revision='B')
+    assert len(words) == 2
+    assert pm.decode_word(words[0])['code'] == 3 and pm.decode_word(words[0])['timing_advance'] == 11
+    assert pm.decode_word(words[1]) == {'code': 7, 'detections': 1, 'flags': 0,
+                                        'noise_floor': pm.decode_word(words[1])['noise_floor']}
+    assert pm.occasion(beats, cfg, table) == [pm.summary_word(0, 0, pm.decode_word(words[1])['noise_floor'])]
+    with pytest.raises(ValueError):
+        pm.occasion(beats, cfg, table, revision='C')
+
+
+def random_buffers(rng):
+    energy = [rng.randrange(1 << 20) for _ in range(64)]
+    offsets = [rng.randrange(16) for _ in range(64)]
+    values = [rng.randrange(32) for _ in range(64)]
+    return energy, offsets, values
+
+
+def test_revision_a_table_in_revision_b():
+    rng = random.Random(11)
+    codes = set()
+    for _ in range(40):
+        energy, offsets, values = random_buffers(rng)
+        table = [pm.table_entry(enable=rng.random() < 0.9, set_type=rng.choice((0, 1, 3)), d=rng.randrange(64),
+                                scale=rng.randrange(0x1000), mask=rng.randrange(32), reserved=rng.randrange(4))
+                 for _ in range(64)]
+        floor = rng.randrange(1 << 18)
+        words_a = pm.detect(energy, offsets, values, floor, table, 'A')
+        words_b = pm.detect(energy, offsets, values, floor, table, 'B')
+        assert [word & ~(7 << 41) for word in words_b] == words_a
+        for word in words_b:
+            fields = pm.decode_word(word)
+            set_type = pm.decode_entry(table[fields['signature']])['set_type']
+            assert fields['code'] in ((0, 1, 2) if set_type == pm.SET_TYPE_A else (0,))
+            codes.add(fields['code'])
+    assert codes == {0, 1, 2}
+    entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=5)
+    assert pm.signature_windows(10, entry, 'A') != pm.signature_windows(10, entry, 'B')
+
+
+@pytest.mark.parametrize('d, mask, reads', [(5, 0, 5), (5, 0b00110, 3), (5, 0b11110, 1), (16, 0b10000, 4),
+                                            (16, 0b01000, 3), (32, 0b11100, 2), (32, 0b00001, 1), (0, 0b00001, 0)])
+def test_type_b_masked_windows_not_read(d, mask, reads):
+    entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, mask=mask)
+    assert pm.signature_reads(9, entry, 'B') == len(pm.signature_windows(9, entry, 'B')) == reads
+    if reads >= 2:
+        assert pm.detection_cycles([entry] * 64, 'B', latency=1) == 64 * reads
+
+
+def test_type_b_entry_in_revision_a():
+    # signature 10, d = 5: windows 10, 15, 5, 20, 0
+    offsets = [w % 16 for w in range(64)]
+    values = [10] * 64
+    main_only = [0] * 64
+    main_only[10] = 1000
+    shifted_only = [0] * 64
+    shifted_only[20] = 1000
+    for mask, energy, in_a, in_b in ((0, shifted_only, False, True), (0b00001, main_only, True, False),
+                                     (31, main_only, True, False)):
+        table = one_entry_table(10, pm.table_entry(set_type=pm.SET_TYPE_B, d=5, mask=mask, scale=0x100))
+        assert bool(pm.detect(energy, offsets, values, 1, table, 'A')) == in_a
+        assert bool(pm.detect(energy, offsets, values, 1, table, 'B')) == in_b
+
+    # With w0 kept, revision B detects every signature that revision A detects
+    rng = random.Random(5)
+    for _ in range(100):
+        energy, offsets, values = random_buffers(rng)
+        mask = rng.randrange(0, 32, 2)
+        table = [pm.table_entry(set_type=pm.SET_TYPE_B, d=rng.randrange(64), mask=mask, scale=rng.randrange(0x1000))
+                 for _ in range(64)]
+        floor = rng.randrange(1 << 18)
+        sent = [{pm.decode_word(word)['signature'] for word in pm.detect(energy, offsets, values, floor, table, rev)}
+                for rev in ('A', 'B')]
+        assert sent[0] <= sent[1]
+
+
+def test_detection_time_table_limit():
+    type_a = [pm.table_entry(set_type=pm.SET_TYPE_A, d=1)] * 64
+    type_b = [pm.table_entry(set_type=pm.SET_TYPE_B, d=1)] * 64
+    disabled = [pm.table_entry(enable=0)] * 64
+
+    # Reads set the pace while the table keeps up
+    assert pm.detection_cycles(type_a, 'B', latency=3) == 192
+    assert pm.detection_cycles(type_b, 'B', latency=2) == 320
+    assert pm.detection_cycles(type_b, 'B', latency=7) == 320
+
+    # A type-B table in revision A makes one read a signature, so the table paces it
+    assert pm.detection_cycles(type_b, 'A', latency=2) == 157
+
+    # From latency 8 the table sets the pace, (latency + 3) / 2 cycles a signature
+    for latency in (8, 20, 45):
+        pace = 64 * (latency + 3) / 2
+        for table, revision in ((type_a, 'A'), (type_b, 'B'), (disabled, 'A')):
+            assert pace - (latency + 3) <= pm.detection_cycles(table, revision, latency) <= pace
+    assert abs(pm.detection_cycles(type_a, 'A', 8) - pm.detection_cycles(type_b, 'B', 8)) <= 4
+
+
+def test_peak_bin_from_window_code():
+    # signature 10, d = 5, largest peak at offset 11 of window 20
+    entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=5, scale=0)
+    word = pm.detection_word(3, 10, 11, 0)
+    assert pm.peak_bin(word, entry) == 20 * 16 + 11
+    assert pm.peak_bin(word, pm.table_entry(set_type=pm.SET_TYPE_B, d=6)) == 22 * 16 + 11
+    with pytest.raises(ValueError):
+        pm.peak_bin(pm.summary_word(0, 0, 0), entry)
+
+    rng = random.Random(3)
+    for _ in range(200):
+        acc = rng.sample(range(1 << 20), pm.BINS)
+        energy, offset, value, _ = pm.window_pass(acc, 1, 0)
+        s, d = rng.randrange(64), rng.randrange(64)
+        entry = pm.table_entry(set_type=pm.SET_TYPE_B, d=d, mask=rng.randrange(32), scale=0)
+        word = pm.signature_word(s, entry, energy, offset, value, 0, 'B')
+        taken = pm.signature_windows(s, entry, 'B')
+        if not taken:
+            assert word is None
+            continue
+        largest = max((16 * w + j for w, _ in taken for j in range(16)), key=lambda n: acc[n])
+        assert pm.peak_bin(word, entry) == largest
+
+
+def test_table_write_during_detection():
+    energy = [100] * 64
+    offsets = [w % 16 for w in range(64)]
+    values = [10] * 64
+    values[21], values[19] = 50, 50
+    old = [pm.table_entry(set_type=pm.SET_TYPE_B, d=5, scale=0)] * 64
+    new = list(old)
+    new[10] = pm.table_entry(enable=0)
+    new[11] = pm.table_entry(set_type=pm.SET_TYPE_B, d=4, scale=0)
+    entries = [sorted({old[s], new[s]}) for s in range(64)]
+
+    def allowed(words):
+        return pm.detections_allowed(words, energy, offsets, values, 1, entries, 'B')
+
+    def words_of(table):
+        return pm.detect(energy, offsets, values, 1, table, 'B')
+
+    mixed = list(old)
+    mixed[11] = new[11]
+    assert allowed(words_of(old)) and allowed(words_of(new)) and allowed(words_of(mixed))
+
+    # Signature 11 reports code 3 either way, at bin 21 x 16 + 5 or 19 x 16 + 3
+    word_old, word_new = words_of(old)[11], words_of(new)[10]
+    assert pm.decode_word(word_old)['code'] == pm.decode_word(word_new)['code'] == 3
+    assert (pm.peak_bin(word_old, old[11]), pm.peak_bin(word_new, new[11])) == (341, 307)
+
+    # Signatures whose entry was not written must match exactly
+    words = words_of(old)
+    assert not allowed(words[:30] + [words[30] + 1] + words[31:])
+    assert not allowed(words[:12] + words[13:])
+    assert not allowed([words[1], words[0]] + words[2:])
 
 
 # ----------------------------------------------------------------------------
