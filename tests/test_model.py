@@ -618,9 +618,11 @@ def test_abort_summaries():
 # ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
+@pytest.mark.parametrize('revision', ['A', 'B'])
 @pytest.mark.parametrize('generator', ['gen_cases.py', 'gen_top_cases.py'])
-def test_case_files_match_the_model(generator):
+def test_case_files_match_the_model(generator, revision):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    result = subprocess.run([sys.executable, os.path.join(root, 'model', generator), '--check'],
+    result = subprocess.run([sys.executable, os.path.join(root, 'model', generator), '--check',
+                             '--revision', revision],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
