@@ -38,11 +38,19 @@ std_lefs = $(foreach vt,$(1),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_2
 # ----------------------------------------------------------------------------
 # Level settings
 # ----------------------------------------------------------------------------
+# Variant b builds revision B from its patched copy, made before the level's
+# settings read the copy's design files.
+DESIGN_ROOT :=
+ifeq ($(VARIANT),b)
+DESIGN_ROOT := build/revision_b/
+$(info $(shell bash scripts/revision_b.sh))
+endif
+
 LEVEL_DIR := flow/$(LEVEL)
 include $(LEVEL_DIR)/config.mk
 
 export LEVEL LEVEL_DIR VARIANT DESIGN_TOP
-export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
+export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% ECO_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
 
 export BUILD_DIR := build/$(LEVEL)/$(VARIANT)
 B            := $(BUILD_DIR)
@@ -123,7 +131,8 @@ CHECK_FILES     := flow/scripts/check.tcl $(SDC_FUNC)
 CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LEVEL_DIR)/clock.tcl) $(SDC_FUNC) $(B)/3_2_place_dp.odb
 GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
-FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
+ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
+FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
 # Views come from the routed database with its extracted parasitics once it
@@ -154,7 +163,9 @@ $(B)/stamps/grt: $(B)/4_1_cts.odb FORCE
 	$(call stamp,$(GRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE) CTS_CORNERS CTS_REPAIR_SEQUENCE PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF)
 $(B)/stamps/drt: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE))
-$(B)/stamps/finish: $(B)/5_2_route.odb FORCE
+$(B)/stamps/eco: $(B)/5_2_route.odb FORCE
+	$(call stamp,$(ECO_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) FINISH_CORNERS FINISH_CUT_OHMS CTS_REPAIR_SEQUENCE PLACE_DONT_USE PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE SCAN_IN SCAN_OUT LIBS_TT LIBS_FF ROUTE_THREADS)
+$(B)/stamps/finish: $(B)/5_3_eco.odb FORCE
 	$(call stamp,$(FINISH_FILES) $(COMMON_FILES),$(call stage_vars,FINISH) SCAN_ENABLE LIBS_TT LIBS_FF ROUTE_THREADS)
 $(B)/stamps/gds: $(B)/6_final.def FORCE
 	$(call stamp,$(GDS_FILES) $(SC_GDS) $(LAYER_MAP),$(call stage_vars,FINISH) TECH_LEF SC_LEFS MACRO_LEFS)
@@ -196,6 +207,11 @@ $(B)/5_1_grt.odb: $(B)/stamps/grt
 $(B)/5_2_route.odb: $(B)/stamps/drt
 	@$(call run,$(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
 
+# Repair on the routed database's extracted parasitics, then incremental
+# routing of the nets that it changed
+$(B)/5_3_eco.odb: $(B)/stamps/eco
+	@$(call run,$(OPENROAD_ROUTE),flow/scripts/eco.tcl,5_3_eco)
+
 # The final stage writes the database, the DEF, the netlist and the
 # parasitics in one session.
 $(B)/6_final.odb: $(B)/stamps/finish
@@ -227,7 +243,7 @@ $(B)/views/$(DESIGN_TOP)_%.latency: $(B)/views/$(DESIGN_TOP)_%.lib
 
 # Another level runs in a make of its own, without this level's settings in
 # its environment, since those would win over its defaults.
-OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
+OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% ECO_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
               $(MAKE) --no-print-directory
 
 # Views and streams of hardened blocks come from their own level's flow.
@@ -251,7 +267,7 @@ $(B)/reports/%.png: $(B)/%.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
+.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
@@ -261,6 +277,7 @@ place:     $(B)/3_2_place_dp.odb $(B)/reports/check_3_2_place_dp.txt
 cts:       $(B)/4_1_cts.odb
 grt:       $(B)/5_1_grt.odb
 route:     $(B)/5_2_route.odb
+eco:       $(B)/5_3_eco.odb
 final:     $(B)/6_final.odb
 gds:       $(B)/6_final.gds
 views:     $(foreach c,$(CORNERS),$(B)/views/$(DESIGN_TOP)_$(c).lib $(B)/views/$(DESIGN_TOP)_$(c).latency) $(B)/views/$(DESIGN_TOP).lef
@@ -274,10 +291,11 @@ check-floorplan: $(B)/3_1_place_gp.odb
 # The same check on a deliberately faulted copy must fail
 check-floorplan-fault: $(B)/3_1_place_gp.odb
 	@$(call run,FAULT_IN=$(B)/3_1_place_gp.odb FAULT_OUT=$(B)/fault.odb $(OPENROAD),tests/cases/floorplan_fault.tcl,floorplan_fault)
-	@if $(call run,CHECK_DB=$(B)/fault.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan_fault); then \
+	@if $(call run,CHECK_DB=$(B)/fault.odb CHECK_PLACES_REFERENCE=$(B)/reports/2_1_floorplan.places.txt $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan_fault); then \
 	    echo "floorplan check passed a faulted database"; exit 1; \
 	fi
 	@grep "FLOORPLAN FAIL" $(LOG)/check_floorplan_fault.log
+	@grep -q "FLOORPLAN FAIL: places" $(LOG)/check_floorplan_fault.log
 	@echo "floorplan check failed on the faulted database, as it must"
 
 # The flow's stage check on faulted constraints must fail
@@ -288,17 +306,19 @@ check-flow-fault: $(B)/3_1_place_gp.odb
 	@grep "CHECK FAIL" $(LOG)/check_flow_fault.log
 	@echo "flow check failed on the faulted constraints, as it must"
 
-# No top wire, via, strap or pin on the chip's M7 tracks
-check-chip-tracks: $(B)/6_final.odb
-	@$(call run,ODB=$(B)/6_final.odb $(OPENROAD),scripts/check_top_m7_tracks.tcl,check_chip_tracks)
+# No top wire, via, strap, pin or abstract obstruction on the chip's M7 tracks
+check-chip-tracks: $(B)/6_final.odb $(B)/views/$(DESIGN_TOP).lef
+	@$(call run,ODB=$(B)/6_final.odb LEF=$(B)/views/$(DESIGN_TOP).lef $(OPENROAD),scripts/check_top_m7_tracks.tcl,check_chip_tracks)
 
-check-chip-tracks-fault: $(B)/6_final.odb
+check-chip-tracks-fault: $(B)/6_final.odb $(B)/views/$(DESIGN_TOP).lef
 	@$(call run,FAULT_IN=$(B)/6_final.odb FAULT_OUT=$(B)/chip_track_fault.odb $(OPENROAD),tests/cases/chip_track_fault.tcl,chip_track_fault)
-	@if $(call run,ODB=$(B)/chip_track_fault.odb $(OPENROAD),scripts/check_top_m7_tracks.tcl,check_chip_tracks_fault); then \
+	@python3 tests/cases/chip_track_fault_lef.py $(B)/views/$(DESIGN_TOP).lef $(B)/chip_track_fault.lef
+	@if $(call run,ODB=$(B)/chip_track_fault.odb LEF=$(B)/chip_track_fault.lef $(OPENROAD),scripts/check_top_m7_tracks.tcl,check_chip_tracks_fault); then \
 	    echo "chip-track check passed a faulted database"; exit 1; \
 	fi
 	@grep "check_top_m7_tracks: FAIL" $(LOG)/check_chip_tracks_fault.log
-	@echo "chip-track check failed on the faulted database, as it must"
+	@grep -q "abstract M7 obstruction" $(LOG)/check_chip_tracks_fault.log
+	@echo "chip-track check failed on the faulted database and abstract, as it must"
 
 # Bump pads of the top as sign-off supply sources, from its power grid
 bumps: $(B)/2_2_pdn.odb
@@ -315,7 +335,9 @@ ci:
 	bash scripts/ci.sh
 
 # Hand-off set of one revision: GDS, abstracts, timing models, netlists,
-# parasitics and constraints of both levels
+# parasitics, pins and constraints of both levels. The pins and the resolved
+# constraints are written in a make of each level, which has that level's
+# libraries and settings. The README step fails on any missing file.
 HANDOFF := build/handoff/$(VARIANT)
 handoff:
 	@$(OTHER_LEVEL) gds LEVEL=prach_occ VARIANT=$(VARIANT)
@@ -323,14 +345,35 @@ handoff:
 	@$(OTHER_LEVEL) gds LEVEL=prach_top VARIANT=$(VARIANT)
 	@$(OTHER_LEVEL) views LEVEL=prach_top VARIANT=$(VARIANT)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	@for level in prach_top prach_occ; do \
-	    cp build/$$level/$(VARIANT)/6_final.gds $(HANDOFF)/$$level.gds && \
-	    cp build/$$level/$(VARIANT)/6_final.v $(HANDOFF)/$$level.v && \
-	    cp build/$$level/$(VARIANT)/6_final.spef $(HANDOFF)/$$level.spef && \
-	    cp build/$$level/$(VARIANT)/views/$$level.lef build/$$level/$(VARIANT)/views/$$level\_*.lib $(HANDOFF)/ && \
-	    cp constraints/$$level\_func.sdc constraints/$$level\_shift.sdc $(HANDOFF)/ || exit 1; \
+	@for level in prach_occ prach_top; do \
+	    from=build/$$level/$(VARIANT); \
+	    cp $$from/6_final.gds $(HANDOFF)/$$level.gds && \
+	    cp $$from/6_final.v $(HANDOFF)/$$level.v && \
+	    cp $$from/views/$$level.lef $(HANDOFF)/ || exit 1; \
+	    for corner in slow typical fast; do \
+	        cp $$from/views/$${level}_$$corner.lib $$from/views/$${level}_$$corner.latency $(HANDOFF)/ && \
+	        cp $$from/6_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
+	    done; \
+	    HANDOFF_DIR=$(HANDOFF) $(OTHER_LEVEL) handoff-level LEVEL=$$level VARIANT=$(VARIANT) || exit 1; \
 	done
+	@python3 scripts/handoff_readme.py $(HANDOFF) $(VARIANT)
 	@ls $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+# Revision B is the frozen RTL and benches with the patches of eco/revision_b
+# applied, in a copy under build/ (scripts/revision_b.sh).
+.PHONY: revision-b
+revision-b:
+	@bash scripts/revision_b.sh
+
+# Pins and resolved constraints of one level, with its libraries
+.PHONY: handoff-level
+handoff-level:
+	@$(call run,$(OPENROAD),scripts/handoff_pins.tcl,handoff_pins)
+	@$(call run,HANDOFF_MODE=func $(OPENROAD),scripts/handoff_sdc.tcl,handoff_sdc_func)
+	@$(call run,HANDOFF_MODE=shift $(OPENROAD),scripts/handoff_sdc.tcl,handoff_sdc_shift)
 
 # Both levels rebuilt to GDS, signed off, and the project's own checks
 signoff:
@@ -340,7 +383,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

@@ -91,10 +91,10 @@ set_output_delay {*}$apb_outside  -max 1500 [get_ports {scan_out[17]}]
 set_output_delay {*}$apb_outside  -min 0    [get_ports {scan_out[17]}]
 
 # The chains carry data only while scan_en is high, which this mode holds
-# low, so the scan ports start and end no functional path. Shift mode times
-# them against its own budgets.
+# low, so the scan inputs start no functional path. Shift mode times them
+# against its own budgets. The scan outputs need no exception, since the
+# clock tree stage gates each of them with scan_en, which holds them at 0.
 set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -717,11 +717,11 @@ Height, 173.88 um (die)         South strip of 29.16 um, partitions of 127.44 um
 ==============================  ====================================================
 
 The channels between partitions are 9.936 um, within the specification's limit of
-12 um, and hold only wires and buffers. The global router takes the partitions
-as blocked on M7 as well, so every net between the two strips runs through a
-channel or the east column, and the buffers on such nets stand in the channels. A bus that crosses the north strip to a
-far partition gets a ``top_stage`` register where its wire would exceed about
-150 um. The pin sides of the top are listed below.
+12 um, and hold only wires and buffers. Nets between the two strips cross
+the partitions on the top's M7 tracks or run through a channel, and the
+buffers on such nets stand in the channels. A bus that crosses the north
+strip to a far partition gets a ``top_stage`` register where its wire would
+exceed about 150 um. The pin sides of the top are listed below.
 
 =====  ==========================================================================
 Side   Pins
@@ -738,7 +738,8 @@ The layers of each level are listed below. M7 runs vertically on a 64 nm
 pitch. The chip owns every third M7 track over the whole top outline for the
 equalizer buses that pass over the block, counted from the first track at the
 west edge. Those tracks are blocked for signals and straps of the top, which
-keeps two of each three M7 tracks for the top.
+keeps two of each three M7 tracks for the top, over the partitions too. The
+top's abstract obstructs M7 only in stripes between the chip's tracks.
 
 =============  ========================  ==================================================
 Level          Signals                   Supply

@@ -44,6 +44,46 @@ if {![file exists $figures]} {
 }
 
 # ----------------------------------------------------------------------------
+# Places of macros and partitions against a reference
+# ----------------------------------------------------------------------------
+# A later revision keeps every macro and partition where the first one has
+# it (CHECK_PLACES_REFERENCE, the places file of that revision's floorplan).
+if {[env_list CHECK_PLACES_REFERENCE] ne ""} {
+    set reference $::env(CHECK_PLACES_REFERENCE)
+    if {![file exists $reference]} {
+        fail "no reference places in $reference"
+    } else {
+        set handle [open $reference]
+        set expected {}
+        foreach line [split [string trim [read $handle]] \n] {
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> name master x y orient]} {
+                fail "places: unreadable line '$line' in $reference"
+                continue
+            }
+            dict set expected $name [list $master $x $y $orient]
+        }
+        close $handle
+        set moved {}
+        set seen 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            incr seen
+            lassign [$inst getLocation] x y
+            set place [list [[$inst getMaster] getName] [format %.3f [um $x]] [format %.3f [um $y]] [$inst getOrient]]
+            if {![dict exists $expected [$inst getName]] || [dict get $expected [$inst getName]] ne $place} {
+                lappend moved [$inst getName]
+            }
+        }
+        if {[llength $moved] || $seen != [dict size $expected]} {
+            fail "places: [llength $moved] of $seen macros and partitions differ from $reference\
+                ([dict size $expected] listed there): [join [lrange $moved 0 3] {, }]"
+        } else {
+            pass "places: all $seen macros and partitions as in $reference"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Keep-outs: no row within the halo of a macro
 # ----------------------------------------------------------------------------
 set halo   [ord::microns_to_dbu $::env(FLOORPLAN_ROW_HALO)]

@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # check_top_m7_tracks.tcl  Chip M7 tracks stay free at the top
 # ----------------------------------------------------------------------------
-# Usage: ODB=build/prach_top/a/3_place.odb openroad -no_init -exit scripts/check_top_m7_tracks.tcl
+# Usage: ODB=build/prach_top/a/6_final.odb LEF=build/prach_top/a/views/prach_top.lef openroad -no_init -exit scripts/check_top_m7_tracks.tcl
 # Passes when every third M7 track carries its obstruction over the whole
-# outline and no wire, via, strap or pin of the top lies on one of them.
+# outline, no wire, via, strap or pin of the top lies on one of them, and
+# the abstract (LEF) leaves them free.
 
 if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
     puts "check_top_m7_tracks: FAIL, no readable database in ODB"
@@ -141,9 +142,43 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# With LEF set, the M7 obstructions of the level's abstract must leave the
+# reserved tracks free, so that the chip's router can use them.
+set obstructions 0
+if {[info exists ::env(LEF)] && $::env(LEF) ne ""} {
+    if {![file readable $::env(LEF)]} {
+        report "abstract $::env(LEF) is not readable"
+    } else {
+        set handle [open $::env(LEF)]
+        set text [read $handle]
+        close $handle
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        set in_obs 0
+        set on_m7 0
+        foreach line [split $text \n] {
+            set line [string trim $line]
+            if {$line eq "OBS"} { set in_obs 1; continue }
+            if {!$in_obs} continue
+            if {[regexp {^LAYER (\S+) ;$} $line -> name]} { set on_m7 [expr {$name eq "M7"}]; continue }
+            if {[string match END* $line]} { set in_obs 0; continue }
+            if {$on_m7 && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> x0 y0 x1 y1]} {
+                incr obstructions
+                set x_low  [expr {round($x0 * $dbu) + [$die xMin]}]
+                set x_high [expr {round($x1 * $dbu) + [$die xMin]}]
+                set index [reserved_track $x_low $x_high]
+                if {$index >= 0} { report "abstract M7 obstruction from x $x0 to $x1 on track $index" }
+            }
+        }
+        if {!$obstructions} { report "abstract $::env(LEF) has no M7 obstruction" }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
-puts "check_top_m7_tracks: $reserved reserved tracks, $shapes top shapes on M7, $failures faults"
+puts "check_top_m7_tracks: $reserved reserved tracks, $shapes top shapes and $obstructions abstract obstructions on M7, $failures faults"
 if {$failures} {
     puts "check_top_m7_tracks: FAIL"
     exit 1

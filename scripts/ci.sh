@@ -39,4 +39,15 @@ step top_synth make top-synth
 step occ_early signoff run signoff/prach_occ.toml -j "$jobs" --early build/prach_occ/a/3_1_place_gp.odb --out "$out/occ_early"
 step top_early signoff run signoff/prach_top.toml -j "$jobs" --early build/prach_top/a/1_synth.v --out "$out/top_early"
 
+# ----------------------------------------------------------------------------
+# Revision B: its patched copy, function, and constraints before routing
+# ----------------------------------------------------------------------------
+step revision_b make revision-b
+step occ_b_function signoff run signoff/prach_occ_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_b_function"
+step top_b_function signoff run signoff/prach_top_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_b_function"
+step occ_b_flow make occ-gpl VARIANT=b
+step top_b_synth make top-synth VARIANT=b
+step occ_b_early signoff run signoff/prach_occ_b.toml -j "$jobs" --early build/prach_occ/b/3_1_place_gp.odb --out "$out/occ_b_early"
+step top_b_early signoff run signoff/prach_top_b.toml -j "$jobs" --early build/prach_top/b/1_synth.v --out "$out/top_b_early"
+
 step_tally

@@ -315,12 +315,72 @@ foreach direction {in out} {
         if {$time > $worst} { set worst $time; set where [get_full_name $leaf] }
     }
     if {$direction eq "in"} {
-        note "latest input reaches [format %.1f $worst] ps after the partition's mean clock arrival\
-            (top's budget 450 ps), at $where"
+        set item budget/in/$corner
+        set limit 450.0
+        set text "latest input reaches [format %.1f $worst] ps after the partition's mean clock arrival\
+            (top's budget [format %.0f $limit] ps), at $where"
     } else {
-        note "latest output leaves [format %.1f $worst] ps after the partition's mean clock arrival\
-            (partition's share [format %.0f [expr {$period - 450 - 30}]] ps), at $where"
+        set item budget/out/$corner
+        set limit [expr {$period - 450.0 - 30.0}]
+        set text "latest output leaves [format %.1f $worst] ps after the partition's mean clock arrival\
+            (partition's share [format %.0f $limit] ps), at $where"
     }
+    if {$where eq ""} {
+        fail $item "no boundary pin found with an arrival"
+    } elseif {$worst > $limit} {
+        fail $item $text
+    } else {
+        pass $item $text
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Cells between a partition input and its first register
+# ----------------------------------------------------------------------------
+# Buffers keep the logic as it is and are not counted. Every partition is
+# the same netlist, so the first one serves for all.
+proc register_cell {cell} {
+    return [regexp {^(DFF|SDF|ASYNC|ICG|DHL|DLL|fake)} [get_property $cell ref_name]]
+}
+
+proc logic_depth {net seen} {
+    upvar $seen visited
+    set deepest 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[register_cell $cell] || [info exists visited($name)]} continue
+        set visited($name) 1
+        set own [expr {[string match BUF* [get_property $cell ref_name]] ? 0 : 1}]
+        set below 0
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne ""} { set below [expr {max($below, [logic_depth $next visited])}] }
+        }
+        set deepest [expr {max($deepest, $own + $below)}]
+    }
+    return $deepest
+}
+
+set cell_limit 2
+set over {}
+set checked 0
+set partition [lindex $partitions 0]
+foreach pin [dict get $boundary in] {
+    if {![string match $partition/* [get_full_name $pin]]} continue
+    set inside [get_nets -quiet $partition/[get_property $pin name]]
+    if {$inside eq ""} continue
+    array unset visited
+    set depth [logic_depth $inside visited]
+    incr checked
+    if {$depth > $cell_limit} { lappend over "[get_property $pin name] $depth" }
+}
+if {!$checked} {
+    fail cells/in "no partition input found"
+} elseif {[llength $over]} {
+    fail cells/in "[llength $over] of $checked partition inputs pass more than $cell_limit cells before a register: [join $over {, }]"
+} else {
+    pass cells/in "every one of $checked partition inputs reaches a register within $cell_limit cells"
 }
 
 finish

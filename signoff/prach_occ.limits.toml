@@ -33,3 +33,10 @@ fakeram7_64x28 = 1.5              # single-port window buffer
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 35000
+
+# Outline fixed at RTL freeze for both revisions: die 64.800 x 127.440 um (core 63.072 x 125.280 um),
+# sized for 50% starting utilization in revision A.
+[[goal]]
+figure = "die_area_um2"
+min = 8258.0
+max = 8258.3

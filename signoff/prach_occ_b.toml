@@ -14,6 +14,16 @@ odb   = "build/prach_occ/$variant/6_final.odb"
 gds   = "build/prach_occ/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Revision A's layout
+# ----------------------------------------------------------------------------
+# Revision B keeps revision A's outline, pins and pin order. The places of the
+# macros are held by the floorplan check against revision A's
+# floorplan.
+[frozen]
+start = "build/prach_occ/a/6_final.odb"
+keep  = ["outline", "pins", "pin_order"]
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

@@ -82,3 +82,9 @@ fakeram7_64x28 = 1.5              # threshold and zone table
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 35000
+
+# Outline fixed at RTL freeze for both revisions: die 327.942 x 173.880 um, partition row in the same places.
+[[goal]]
+figure = "die_area_um2"
+min = 57022.4
+max = 57022.7

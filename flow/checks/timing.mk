@@ -17,7 +17,7 @@ std_libs = $(foreach vt,$(2),\
 endif
 
 LEVELS_VARIANT := $(or $(VARIANT),a)
-LEVELS_OUT     := build/checks_sta
+LEVELS_OUT     := build/checks_sta/$(LEVELS_VARIANT)
 LEVELS_TIMEOUT ?= 1200
 LEVELS_STA     := sta -no_init -no_splash -exit
 
@@ -37,13 +37,14 @@ FLAT_OCC_SPEF          ?= build/prach_occ/$(LEVELS_VARIANT)/6_final.spef
 FLAT_SDC               ?= constraints/prach_top_func.sdc
 FLAT_FAULT_SDC         := tests/cases/flat_timing_fault.sdc
 
-# One sta session, $(call flat_run,CORNER,SDC,NAME), with its verdict lines
-# shown and the end of the log when it stopped without one.
+# One sta session, $(call flat_run,CORNER,SDC,NAME[,PARTITION_NETLIST]),
+# with its verdict lines shown and the end of the log when it stopped
+# without one.
 flat_run = mkdir -p $(LEVELS_OUT) && start=$$(date +%s) && \
     FLAT_CORNER=$(1) FLAT_SDC=$(2) FLAT_REPORT=$(LEVELS_OUT)/$(3).report.txt \
     FLAT_LIBS="$(call std_libs,$(FLAT_LIBCORNER_$(1)),$(FLAT_VT))" FLAT_MACRO_LIBS="$(FLAT_MACRO_LIBS)" \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-    FLAT_OCC_NETLIST=$(FLAT_OCC_NETLIST) FLAT_OCC_SPEF=$(FLAT_OCC_SPEF) \
+    FLAT_OCC_NETLIST=$(or $(4),$(FLAT_OCC_NETLIST)) FLAT_OCC_SPEF=$(FLAT_OCC_SPEF) \
     timeout $(LEVELS_TIMEOUT) $(LEVELS_STA) scripts/flat_timing.tcl > $(LEVELS_OUT)/$(3).log 2>&1; \
     status=$$?; \
     grep '^FLAT ' $(LEVELS_OUT)/$(3).log || tail -n 15 $(LEVELS_OUT)/$(3).log; \
@@ -58,15 +59,20 @@ $(FLAT_TARGETS): check-flat-timing-%:
 	@$(call flat_run,$*,$(FLAT_SDC),flat_timing_$*)
 
 # The faulted constraints leave 100 ps of each core cycle, so both
-# directions across the boundary must fail.
-FLAT_FAULT_CORNER ?= slow
+# directions across the boundary must fail, and the faulted partition
+# netlist puts three inverters behind one input.
+FLAT_FAULT_CORNER  ?= slow
+FLAT_FAULT_NETLIST := $(LEVELS_OUT)/boundary_cells_fault.v
 check-flat-timing-fault:
-	@if $(call flat_run,$(FLAT_FAULT_CORNER),$(FLAT_FAULT_SDC),flat_timing_fault); then \
-	    echo "flat timing passed the faulted constraints"; exit 1; \
+	@mkdir -p $(LEVELS_OUT)
+	@python3 tests/cases/boundary_cells_fault.py $(FLAT_OCC_NETLIST) $(FLAT_FAULT_NETLIST)
+	@if $(call flat_run,$(FLAT_FAULT_CORNER),$(FLAT_FAULT_SDC),flat_timing_fault,$(FLAT_FAULT_NETLIST)); then \
+	    echo "flat timing passed the faulted constraints and netlist"; exit 1; \
 	fi
 	@grep -q '^FLAT FAIL setup/in/$(FLAT_FAULT_CORNER)' $(LEVELS_OUT)/flat_timing_fault.log
 	@grep -q '^FLAT FAIL setup/out/$(FLAT_FAULT_CORNER)' $(LEVELS_OUT)/flat_timing_fault.log
-	@echo "flat timing failed on the faulted constraints, as it must"
+	@grep -q '^FLAT FAIL cells/in: .*cfg_arm [3-9]' $(LEVELS_OUT)/flat_timing_fault.log
+	@echo "flat timing failed on the faulted constraints and netlist, as it must"
 
 # ----------------------------------------------------------------------------
 # SLVT share

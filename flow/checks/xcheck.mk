@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------------
 # xcheck.mk  Four-state reset simulation of both levels' RTL
 # ----------------------------------------------------------------------------
-XCHECK_DIR    := build/checks_sim/xcheck
-XCHECK_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x28.sv rtl/models/fakeram_32x46.sv tb/asap7_icg.sv
+XCHECK_DIR    := build/checks_sim/xcheck$(if $(DESIGN_ROOT),_$(VARIANT))
+XCHECK_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x28.sv rtl/models/fakeram_32x46.sv $(DESIGN_ROOT)tb/asap7_icg.sv
 XCHECK_RUN    := python3 scripts/xcheck.py $(addprefix --model ,$(XCHECK_MODELS))
-XCHECK_OCC    := --design designs/prach_occ.json --testbench tb/xcheck_occ_tb.sv --top xcheck_occ_tb
-XCHECK_TOP    := --design designs/prach_top.json --testbench tb/xcheck_top_tb.sv --top xcheck_top_tb
+XCHECK_OCC    := --design $(DESIGN_ROOT)designs/prach_occ.json --testbench $(DESIGN_ROOT)tb/xcheck_occ_tb.sv --top xcheck_occ_tb
+XCHECK_TOP    := --design $(DESIGN_ROOT)designs/prach_top.json --testbench $(DESIGN_ROOT)tb/xcheck_top_tb.sv --top xcheck_top_tb
 
 # A faulted copy of the RTL must fail with its FAIL line,
 # $(call xcheck_must_fail,ARGUMENTS,LOG)
@@ -26,13 +26,13 @@ occ-check-xstate:
 
 occ-check-xstate-fault:
 	$(call xcheck_must_fail,$(XCHECK_OCC) --out $(XCHECK_DIR)/occ_fault \
-	    --fault tests/cases/xcheck_fault_occ.sed --fault-file rtl/occ/occ_ctrl.sv,$(XCHECK_DIR)/occ_fault/check.log)
+	    --fault tests/cases/xcheck_fault_occ.sed --fault-file $(DESIGN_ROOT)rtl/occ/occ_ctrl.sv,$(XCHECK_DIR)/occ_fault/check.log)
 
 top-check-xstate:
 	@$(XCHECK_RUN) $(XCHECK_TOP) --out $(XCHECK_DIR)/top
 
 top-check-xstate-fault:
 	$(call xcheck_must_fail,$(XCHECK_TOP) --out $(XCHECK_DIR)/top_fault \
-	    --fault tests/cases/xcheck_fault_top.sed --fault-file rtl/top/top_apb.sv,$(XCHECK_DIR)/top_fault/check.log)
+	    --fault tests/cases/xcheck_fault_top.sed --fault-file $(DESIGN_ROOT)rtl/top/top_apb.sv,$(XCHECK_DIR)/top_fault/check.log)
 
 check-xstate: occ-check-xstate top-check-xstate

@@ -33,7 +33,7 @@ SDC_SHIFT                    = constraints/prach_occ_shift.sdc
 # SLVT is left to timing repair, so ABC maps to LVT and RVT only. The units
 # keep their hierarchy for the per-unit report, and shared blocks such as the
 # carry-save trees are flattened into them, so that constants propagate.
-SYNTH_RTL                   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/prach_occ.json"))["files"]))')
+SYNTH_RTL                   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_ROOT)designs/prach_occ.json"))["files"]))')
 SYNTH_SLANG_ARGS             =
 SYNTH_CORNER                 = SS
 SYNTH_VT                     = LVT RVT
@@ -86,6 +86,7 @@ CTS_CLUSTER_DIAMETER         =
 CTS_MACRO_BUFFER             = BUFx12_ASAP7_75t_L
 CTS_MACRO_ADVANCE            = 100
 CTS_MACRO_WINDOW             = 15
+CTS_MACRO_REACH              =
 CTS_SETUP_MARGIN             = 20
 CTS_HOLD_MARGIN              = 10
 CTS_HOLD_CELLS               =
@@ -107,6 +108,15 @@ ROUTE_ANTENNA_ITERATIONS     = 5
 ROUTE_DRT_ITERATIONS         = 64
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Repair on the extracted parasitics at every finish corner. The margins
+# cover the step from the estimates of the nets that repair changes to their
+# extraction after routing.
+ECO_SETUP_MARGIN             = 10
+ECO_HOLD_MARGIN              = 10
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # Plain fill only, since decap cells added after routing can break spacing
@@ -122,7 +132,11 @@ FINISH_CUT_OHMS              = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2
 # ----------------------------------------------------------------------------
 CHECK_MACRO_ORIENTATIONS     = R0 MY
 CHECK_FACING_MASTERS         = fakeregfile_128x64 fakeram7_64x28
-CHECK_UTILIZATION            = 50
+# Starting utilization is the specification's 50% in revision A and about
+# 54% in revision B, in the same core.
+CHECK_UTILIZATION            = $(if $(filter b,$(VARIANT)),54,50)
 CHECK_UTILIZATION_TOLERANCE  = 2
+# Revision B keeps revision A's macro and partition places.
+CHECK_PLACES_REFERENCE       = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER              = M6
 CHECK_PIN_SIDES              = south:clk south:in_* north:rst_n north:cfg_* north:sts_* north:thr_* north:rpt_* north:scan_*

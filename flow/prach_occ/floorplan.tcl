@@ -1,21 +1,8 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl  Macro placement of the occasion partition
 # ----------------------------------------------------------------------------
-# Positions are on the die's coordinates in um. Macro origins are rounded to
-# a grid of 0.432 um by 2.160 um, which is common to sites, rows and the M4
-# tracks that the macro pins sit on.
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set core_x0 [ord::dbu_to_microns [$core xMin]]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
-set core_x1 [ord::dbu_to_microns [$core xMax]]
-set core_y1 [ord::dbu_to_microns [$core yMax]]
+# Positions are on the die's coordinates in um.
 set core_xc [expr {($core_x0 + $core_x1) / 2.0}]
-
-proc place {name x y orientation} {
-    place_macro -macro_name $name -location [list [on_grid $x 0.432] [on_grid $y 2.16]] \
-        -orientation $orientation -exact
-}
 
 # ----------------------------------------------------------------------------
 # Accumulator banks
@@ -34,10 +21,10 @@ set bank_y1     [expr {[on_grid $bank_y0 2.16] + $bank_height + 0.96}]
 set west_x      [expr {$core_xc - $channel / 2.0 - $bank_width}]
 set east_x      [expr {$core_xc + $channel / 2.0}]
 
-place [lindex $banks 0] $west_x $bank_y0 MY
-place [lindex $banks 1] $west_x $bank_y1 MY
-place [lindex $banks 2] $east_x $bank_y0 R0
-place [lindex $banks 3] $east_x $bank_y1 R0
+place_on_grid [lindex $banks 0] $west_x $bank_y0 MY
+place_on_grid [lindex $banks 1] $west_x $bank_y1 MY
+place_on_grid [lindex $banks 2] $east_x $bank_y0 R0
+place_on_grid [lindex $banks 3] $east_x $bank_y1 R0
 
 # ----------------------------------------------------------------------------
 # Window buffers
@@ -52,12 +39,8 @@ set buffer_x     [expr {$core_x1 - $buffer_width - 0.2}]
 set buffer_y0    [expr {($bank_y1 + $bank_height + $core_y1) / 2.0 - 7.0}]
 set buffer_y1    [expr {$buffer_y0 + 8.64}]
 
-place [lindex $buffers 0] $buffer_x $buffer_y0 R0
-place [lindex $buffers 1] $buffer_x $buffer_y1 R0
-
-foreach name [concat $banks $buffers] {
-    [$block findInst $name] setPlacementStatus FIRM
-}
+place_on_grid [lindex $buffers 0] $buffer_x $buffer_y0 R0
+place_on_grid [lindex $buffers 1] $buffer_x $buffer_y1 R0
 
 # ----------------------------------------------------------------------------
 # Keep-outs

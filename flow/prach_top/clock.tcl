@@ -52,7 +52,7 @@ proc before_tree {} {
                 [expr {$port_x + $offset}] [expr {[$port_box yMax] + $gap}]]
             set root  [clock_buffer $root_master $name $trunk [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
             move_loads $iterms $root
-            lappend clk_nets $name
+            lappend clk_nets [$root getName]
             dict set regions $region [list $name $iterms]
             incr offset [expr {2 * [$root_master getWidth]}]
             utl::info FLW 408 [format "%s: %d sinks" $name $count]

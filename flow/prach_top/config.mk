@@ -27,8 +27,8 @@ BLOCK_LATENCIES = $(BLOCK_VIEWS)/prach_occ_slow.latency $(BLOCK_VIEWS)/prach_occ
 # ----------------------------------------------------------------------------
 # prach_occ comes from the Liberty view of its abstract, read as a black
 # box, so the files that only the partition uses are left out.
-SYNTH_ALL_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/prach_top.json"))["files"]))')
-SYNTH_BLOCK_RTL    := $(filter-out rtl/occ/occ_frame.sv,$(filter rtl/occ/%,$(SYNTH_ALL_RTL))) rtl/lib/mem_tp128x64.sv
+SYNTH_ALL_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_ROOT)designs/prach_top.json"))["files"]))')
+SYNTH_BLOCK_RTL    := $(filter-out $(DESIGN_ROOT)rtl/occ/occ_frame.sv,$(filter $(DESIGN_ROOT)rtl/occ/%,$(SYNTH_ALL_RTL))) $(DESIGN_ROOT)rtl/lib/mem_tp128x64.sv
 SYNTH_RTL          ?= $(filter-out $(SYNTH_BLOCK_RTL),$(SYNTH_ALL_RTL))
 SYNTH_SLANG_ARGS   =
 SYNTH_CORNER       = SS
@@ -111,7 +111,10 @@ PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,vt_swap
 # ----------------------------------------------------------------------------
 # Each partition's clk pin hangs on a trunk of its own from the port, and a
 # chain of delay buffers holds the register tree back by the partition's
-# insertion delay (cts.tcl).
+# insertion delay (cts.tcl). The report buffers' write data come through
+# the merger's select logic, while their read data have over 500 ps to
+# spare, so the top's macros are clocked 80 ps after the earliest register
+# (a negative advance), from a tap within 25 um.
 CTS_CORNERS          = slow fast
 CTS_SCAN_OUT_GATE    = AND2x2_ASAP7_75t_R
 CTS_PORT_BUFFER      = BUFx2_ASAP7_75t_R
@@ -120,8 +123,9 @@ CTS_BUFFERS          = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     =
 CTS_CLUSTER_DIAMETER =
 CTS_MACRO_BUFFER     = BUFx12_ASAP7_75t_L
-CTS_MACRO_ADVANCE    = 40
+CTS_MACRO_ADVANCE    = -80
 CTS_MACRO_WINDOW     = 15
+CTS_MACRO_REACH      = 25
 CTS_BLOCK_BUFFER     = BUFx12_ASAP7_75t_L
 CTS_DELAY_BUFFER     = BUFx4_ASAP7_75t_R
 CTS_DELAY_LIMIT      = 24
@@ -141,16 +145,27 @@ CTS_REPAIR_SEQUENCE  = unbuffer,sizeup,swap,buffer,vt_swap
 # power grid stage on, and M8 and M9 carry only power. The partitions block
 # M1 to M6, so a clock branch from one strip to the other crosses them on M7;
 # confined to M4 to M6, the register tree went round the partitions and its
-# insertion grew from 455 ps to over 1 ns at global route.
+# insertion grew from 455 ps to over 1 ns at global route. Hold is repaired
+# with 20 ps to spare, since the sample-port slices lost up to 19 ps of hold
+# from the global route to extraction in run 106.
 ROUTE_SIGNAL_LAYERS      = M2-M7
 ROUTE_CLOCK_LAYERS       = M4-M7
 ROUTE_ADJUSTMENTS        = M2-M7 0.25
 ROUTE_SLEW_MARGIN        = 15
 ROUTE_CAP_MARGIN         = 10
 ROUTE_SETUP_MARGIN       = 10
-ROUTE_HOLD_MARGIN        = 10
+ROUTE_HOLD_MARGIN        = 20
 ROUTE_ANTENNA_ITERATIONS = 5
 ROUTE_DRT_ITERATIONS     = 64
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+# Repair on the extracted parasitics at every finish corner. The margins
+# cover the step from the estimates of the nets that repair changes to their
+# extraction after routing.
+ECO_SETUP_MARGIN     = 10
+ECO_HOLD_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -172,6 +187,8 @@ CHECK_MACRO_ORIENTATIONS    = R0
 CHECK_FACING_MASTERS        = fakeram7_64x28 fakeram_32x46
 CHECK_UTILIZATION           = 10
 CHECK_UTILIZATION_TOLERANCE = 2
+# Revision B keeps revision A's macro and partition places.
+CHECK_PLACES_REFERENCE      = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER             = M9
 CHECK_PIN_SIDES             = south:smp* south:clk south:rst_n east:rpt_* east:p* east:irq west:scan_*
 CHECK_SCAN_ENDPOINTS        = */SI u_occ*/scan_in*

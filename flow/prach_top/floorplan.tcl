@@ -1,22 +1,10 @@
 # ----------------------------------------------------------------------------
 # floorplan.tcl  Partition row, east column macros and channels
 # ----------------------------------------------------------------------------
-# Positions are on the die's coordinates in um. Macro origins are rounded to
-# the 0.432 um by 2.160 um grid, which is common to sites, rows and the M4
-# tracks. The outline comes from config.mk, derived from the partition size.
+# Positions are on the die's coordinates in um. The outline comes from
+# config.mk, derived from the partition size.
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set core_x0 [ord::dbu_to_microns [$core xMin]]
-set core_y0 [ord::dbu_to_microns [$core yMin]]
-set core_x1 [ord::dbu_to_microns [$core xMax]]
-set core_y1 [ord::dbu_to_microns [$core yMax]]
-
-proc place {name x y} {
-    place_macro -macro_name $name -location [list [on_grid $x 0.432] [on_grid $y 2.16]] \
-        -orientation R0 -exact
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
-}
 
 # ----------------------------------------------------------------------------
 # Partition row
@@ -39,7 +27,7 @@ if {[instances_of prach_occ] ne {u_occ0 u_occ1 u_occ2 u_occ3}} {
     utl::error FLW 402 "expected partitions u_occ0 to u_occ3, found [instances_of prach_occ]"
 }
 for {set index 0} {$index < 4} {incr index} {
-    place u_occ$index [expr {$occ_x0 + $index * $occ_pitch}] $occ_y0
+    place_on_grid u_occ$index [expr {$occ_x0 + $index * $occ_pitch}] $occ_y0 R0
 }
 
 # The outline must leave the planned column and strips around the row.
@@ -71,15 +59,15 @@ set buffer_height [ord::dbu_to_microns [$buffer_master getHeight]]
 set buffer_x      [expr {floor(($core_x1 - $buffer_width) / 0.432) * 0.432}]
 set buffer_y1     [expr {floor(($core_y1 - $buffer_height) / 2.16) * 2.16}]
 set buffer_y0     [expr {$buffer_y1 - [on_grid [expr {$buffer_height + 2.0}] 2.16]}]
-place [lindex $buffers 0] $buffer_x $buffer_y1
-place [lindex $buffers 1] $buffer_x $buffer_y0
+place_on_grid [lindex $buffers 0] $buffer_x $buffer_y1 R0
+place_on_grid [lindex $buffers 1] $buffer_x $buffer_y0 R0
 
 set table_master [$db findMaster fakeram7_64x28]
 set table_width  [ord::dbu_to_microns [$table_master getWidth]]
 set table_height [ord::dbu_to_microns [$table_master getHeight]]
 set table_x      [expr {floor(($core_x1 - $table_width) / 0.432) * 0.432}]
 set table_y      [expr {($core_y0 + $core_y1 - $table_height) / 2.0}]
-place [lindex $tables 0] $table_x $table_y
+place_on_grid [lindex $tables 0] $table_x $table_y R0
 
 # ----------------------------------------------------------------------------
 # Channels

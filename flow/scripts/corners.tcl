@@ -34,6 +34,26 @@ proc read_tree_constraints {} {
     }
 }
 
+# Extraction of the routed database into a SPEF that every loaded corner
+# reads. The extraction rules hold no via resistance, so the cuts get the
+# platform's values first. The kit has one set of rules, which serves every
+# corner.
+proc extract_routed_parasitics {spef roles} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::env(FINISH_CUT_OHMS) {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::process_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::process_corner_defined 1
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    foreach role $roles {
+        read_spef -corner $role $spef
+    }
+}
+
 proc corner_slack {role side} {
     return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $role] $side]]
 }

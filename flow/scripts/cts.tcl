@@ -105,10 +105,12 @@ proc place_near {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# A buffer and its output net are named apart, since Verilog allows no net
+# and instance of one name.
 proc clock_buffer {master name input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set net  [odb::dbNet_create $block $name]
+    set net  [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $net
@@ -163,8 +165,11 @@ proc clock_source {pin} {
 }
 
 # The nearest tap that arrives within the window of a time, else the one
-# that arrives closest to it
+# that arrives closest to it. A level can keep the choice to taps within
+# CTS_MACRO_REACH um, since a tap across the die gives the macro buffer a
+# long input wire and a slow edge.
 proc nearest_tap {taps source time x y} {
+    set reach [expr {[env_list CTS_MACRO_REACH] eq "" ? 1e30 : [ord::microns_to_dbu $::env(CTS_MACRO_REACH)]}]
     set best ""
     set best_cost 1e30
     foreach tap $taps {
@@ -173,6 +178,7 @@ proc nearest_tap {taps source time x y} {
         set off [expr {abs($arrival - $time)}]
         set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
         set cost [expr {$off <= $::env(CTS_MACRO_WINDOW) ? $distance : 1e12 + $off}]
+        if {$distance > $reach} { set cost [expr {$cost + 1e15}] }
         if {$cost < $best_cost} { set best_cost $cost; set best $tap }
     }
     return $best

@@ -5,7 +5,7 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 
 set corners $::env(FINISH_CORNERS)
-load_corners 5_2_route.odb $corners
+load_corners 5_3_eco.odb $corners
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
@@ -18,18 +18,6 @@ global_connect
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
 # ----------------------------------------------------------------------------
-# Verilog allows no net and instance of one name, which the clock stage's
-# buffers and their output nets share, so such nets are renamed.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        incr renamed
-    }
-}
-utl::info FLW 701 "$renamed nets renamed apart from instances"
-
 # These are written ahead of extraction, which drops the router's patches.
 write_stage 6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
@@ -45,20 +33,7 @@ write_verilog -remove_cells $physical $::env(BUILD_DIR)/6_final.v
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
-# The extraction rules hold no via resistance, so the cuts get the
-# platform's values first. The kit has one set of rules, which serves
-# every corner.
-set tech [ord::get_db_tech]
-foreach {layer ohms} $::env(FINISH_CUT_OHMS) {
-    [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/6_final.spef
-
-foreach role $corners {
-    read_spef -corner $role $::env(BUILD_DIR)/6_final.spef
-}
+extract_routed_parasitics $::env(BUILD_DIR)/6_final.spef $corners
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -34,8 +34,34 @@ foreach tie [list $::env(SYNTH_TIELO) $::env(SYNTH_TIEHI)] {
 # ----------------------------------------------------------------------------
 # Macros, keep-outs and pins of the level
 # ----------------------------------------------------------------------------
+# Macro origins are rounded to a grid of 0.432 um by 2.160 um, which is
+# common to sites, rows and the M4 tracks that the macro pins sit on.
+proc place_on_grid {name x y orientation} {
+    place_macro -macro_name $name -location [list [on_grid $x 0.432] [on_grid $y 2.16]] \
+        -orientation $orientation -exact
+    [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+set core    [[ord::get_db_block] getCoreArea]
+set core_x0 [ord::dbu_to_microns [$core xMin]]
+set core_y0 [ord::dbu_to_microns [$core yMin]]
+set core_x1 [ord::dbu_to_microns [$core xMax]]
+set core_y1 [ord::dbu_to_microns [$core yMax]]
+
 source $::env(LEVEL_DIR)/floorplan.tcl
 source $::env(LEVEL_DIR)/pins.tcl
+
+# Places of the macros and partitions, which a later revision must keep
+set places {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    lappend places [format "%-48s %-20s %10.3f %10.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient]]
+}
+set handle [open [report_file 2_1_floorplan.places.txt] w]
+puts $handle [join [lsort $places] \n]
+close $handle
 
 # ----------------------------------------------------------------------------
 # Rows and taps

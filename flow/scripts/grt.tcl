@@ -18,7 +18,7 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 pin_access
-global_route -congestion_report_file [report_file 5_1_grt.congestion.rpt] -verbose
+global_route_over_blocks -congestion_report_file [report_file 5_1_grt.congestion.rpt] -verbose
 
 estimate_parasitics -global_routing
 report_corners 5_1_grt.routed $corners
@@ -30,14 +30,14 @@ report_corners 5_1_grt.routed $corners
 repair_design -verbose -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_design.rpt]
+global_route_over_blocks -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_design.rpt]
 
 estimate_parasitics -global_routing
 repair_timing -setup -verbose -setup_margin $::env(ROUTE_SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 repair_timing -hold -verbose -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_timing.rpt]
+global_route_over_blocks -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_timing.rpt]
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -84,6 +84,52 @@ proc instances_of {master} {
     return [lsort -dictionary $found]
 }
 
+# The global router reads M7 as blocked over the whole of a block whose
+# abstract obstructs M6, though the partitions leave M7 to the top. Each
+# global route therefore sees the partitions as plain cells, whose M1 to M6
+# obstructions still hold, and they are blocks again for placement, repair
+# and the database.
+proc global_route_over_blocks {args} {
+    set masters {}
+    foreach name [env_list BLOCK_MASTERS] {
+        set master [[ord::get_db] findMaster $name]
+        $master setType CORE
+        lappend masters $master
+    }
+    try {
+        global_route {*}$args
+    } finally {
+        foreach master $masters { $master setType BLOCK }
+    }
+}
+
+# Router markers, antenna violations and unrouted nets of a routed stage,
+# into the log and its figures file
+proc route_figures {stage} {
+    set antennas [check_antennas -report_file [report_file $stage.antenna.txt]]
+
+    set markers 0
+    set handle [open [report_file $stage.drc.rpt]]
+    foreach line [split [read $handle] \n] {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $handle
+
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr unrouted }
+    }
+
+    set handle [open [report_file $stage.figures.txt] w]
+    puts $handle [format "%-24s %d" drc_markers $markers]
+    puts $handle [format "%-24s %d" antenna_violations $antennas]
+    puts $handle [format "%-24s %d" unrouted_nets $unrouted]
+    close $handle
+    utl::info FLW 602 "$markers DRC markers, $antennas antenna violations, $unrouted unrouted nets"
+}
+
 proc write_stage {odb} {
     write_db $::env(BUILD_DIR)/$odb
 }
