@@ -33,8 +33,12 @@ module top_rptmerge (
 
   logic [5:0]   write_pointer;
   logic [5:0]   read_pointer;
-  logic [6:0]   count;
+  logic [6:0]   filled;
+  logic [6:0]   stored;
   logic         push;
+  logic         write_valid;
+  logic [5:0]   write_slot;
+  logic [45:0]  write_word;
   logic         read;
   logic [1:0]   bank_enable;
   logic [1:0]   bank_write;
@@ -94,28 +98,50 @@ module top_rptmerge (
     end
   end
 
-  // count never exceeds 64, so bit 6 alone marks a full FIFO
-  assign push      = (word_valid != 4'd0) && !count[6];
+  // filled never exceeds 64, so bit 6 alone marks a full FIFO
+  assign push      = (word_valid != 4'd0) && !filled[6];
   assign word_take = push ? pick : 4'd0;
+
+  // --------------------------------------------------------------------------
+  // Write stage
+  // --------------------------------------------------------------------------
+  // A pushed word is registered beside the banks and written in the next
+  // cycle. The round robin's select then ends at this register, and the
+  // macro inputs, which need hold buffers, come straight from flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      write_slot <= write_pointer;
+      write_word <= {pick_partition, pick_word};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // FIFO in two banks, even and odd entries
   // --------------------------------------------------------------------------
-  // A push takes its bank and a read of the same bank waits a cycle. After
-  // one such wait the two pointers lie in opposite banks.
-  assign read = (count != 7'd0) && prefetch_room && !(push && (write_pointer[0] == read_pointer[0]));
+  // A write takes its bank and a read of the same bank waits a cycle. After
+  // one such wait the two pointers lie in opposite banks. filled counts the
+  // words pushed and not read, stored those already in the banks.
+  assign read = (stored != 7'd0) && prefetch_room && !(write_valid && (write_slot[0] == read_pointer[0]));
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    assign bank_write[b]   = push && (write_pointer[0] == 1'(b));
+    assign bank_write[b]   = write_valid && (write_slot[0] == 1'(b));
     assign bank_enable[b]  = bank_write[b] || (read && (read_pointer[0] == 1'(b)));
-    assign bank_address[b] = bank_write[b] ? write_pointer[5:1] : read_pointer[5:1];
+    assign bank_address[b] = bank_write[b] ? write_slot[5:1] : read_pointer[5:1];
 
     mem_sp32x46 u_bank (
       .clk        (clk),
       .enable     (bank_enable[b]),
       .write      (bank_write[b]),
       .address    (bank_address[b]),
-      .write_data ({pick_partition, pick_word}),
+      .write_data (write_word),
       .read_data  (bank_rdata[b])
     );
   end
@@ -124,7 +150,8 @@ module top_rptmerge (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      filled        <= '0;
+      stored        <= '0;
       read_pending  <= 1'b0;
     end else begin
       if (push) begin
@@ -133,7 +160,8 @@ module top_rptmerge (
       if (read) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      count        <= count + 7'(push) - 7'(read);
+      filled       <= filled + 7'(push) - 7'(read);
+      stored       <= stored + 7'(write_valid) - 7'(read);
       read_pending <= read;
     end
   end
