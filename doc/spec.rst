@@ -372,11 +372,13 @@ again.
 ``top_rptmerge`` takes words from the four partitions in round robin, one word
 at a time, into a 64-entry FIFO of 46-bit words {partition[1:0], word[43:0]}.
 The FIFO is split into two single-port 32x46 banks holding the even and the odd
-entries. When a push and a pop need the same bank in one cycle, the push wins
-and the pop retries in the next cycle. A 2-entry prefetch behind the banks hides
-these retries from the output register, which drives the AXI4-Stream port.
-Words of one partition stay in order. A word that enters an empty merger
-reaches ``rpt_tvalid`` about 5 cycles later. The report buses of ``u_occ0``
+entries. A pushed word is registered beside the banks and written in the next
+cycle, and only written words can be read. When a write and a read need the
+same bank in one cycle, the write wins and the read retries in the next cycle.
+A 2-entry prefetch behind the banks hides these retries from the output
+register, which drives the AXI4-Stream port. Words of one partition stay in
+order. A word that enters an empty merger reaches ``rpt_tvalid`` about 6
+cycles later. The report buses of ``u_occ0``
 and ``u_occ1`` pass one register slice in the north strip, so their words
 reach the merger one cycle later than those of ``u_occ2`` and ``u_occ3``.
 
@@ -485,9 +487,9 @@ the runs.
 
 The top testbench's workload run arms all four partitions together and drives
 every sample port at full rate with ``rpt_tready`` high. With ``SORT_DEPTH`` =
-32 its slowest partition takes 33,582 cycles from the first beat accepted at its sample port to its
-summary word accepted on the report stream, 1,418 cycles (4.1%) below
-35,000. The 105 cycles over the partition alone come from the crossbar and
+32 its slowest partition takes 33,583 cycles from the first beat accepted at
+its sample port to its summary word accepted on the report stream, 1,417
+cycles (4.0%) below 35,000. The 106 cycles over the partition alone come from the crossbar and
 merger latencies of section 3 and from detection, where four partitions share
 one table access a cycle at the longer table latencies of the top.
 
@@ -1105,4 +1107,7 @@ Commit      Change                                                              
             select in front of their registers (``occ_select``), ``cfg_abort`` is   ``cfg_abort`` passed 3 to 7 logic cells
             registered at the pin, and each partition's ``rst_n`` has a top         before a register, and ``rst_n`` reached
             reset register of its own                                               the far partition 702 ps after its clock
+cdb0688     The report merger registers each pushed word beside its banks and       Run 111, first route: setup -36 ps at the
+            writes it in the next cycle                                             report buffers' write data, through the
+                                                                                    macros' hold buffers
 ==========  ======================================================================  ==========================================
