@@ -260,14 +260,16 @@ $(BLOCK_FILES): block-views
 $(FINISH_BLOCK_GDS): block-gds
 endif
 
-# Placement picture coloured by unit
+# Placement picture coloured by unit, and the routed level's picture
+$(B)/reports/6_final.png: $(B)/6_final.gds
+	klayout -zz -r scripts/routed_image.py -rd gds=$< -rd out=$@ -rd width=900
 $(B)/reports/%.png: $(B)/%.odb
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(B)/reports/$*.boxes.txt -rd out=$@
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
+.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
@@ -283,6 +285,7 @@ gds:       $(B)/6_final.gds
 views:     $(foreach c,$(CORNERS),$(B)/views/$(DESIGN_TOP)_$(c).lib $(B)/views/$(DESIGN_TOP)_$(c).latency) $(B)/views/$(DESIGN_TOP).lef
 check:     $(B)/reports/check_3_2_place_dp.txt
 image:     $(B)/reports/3_2_place_dp.png
+image-routed: $(B)/reports/6_final.png
 
 # Floorplan and scan targets of the placed level
 check-floorplan: $(B)/3_1_place_gp.odb
@@ -383,7 +386,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco final gds views check image check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

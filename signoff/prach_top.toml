@@ -26,6 +26,26 @@ name = "shift"
 sdc  = ["constraints/prach_top_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Scan outputs in functional mode
+# ----------------------------------------------------------------------------
+# The functional SDC keeps the shift budgets on the scan outputs: 30% of the
+# period outside, 0.3 ns on clk and 1.5 ns on pclk. Once the clock tree stage
+# gates them with scan_en they are constant in this mode.
+[[timing.port]]
+name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]", "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]", "scan_out[16]"]
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["scan_out[17]"]
+modes     = ["func"]
+output_ns = [0.0, 1.5]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ----------------------------------------------------------------------------
 # Hardened partition and macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -1,0 +1,33 @@
+# ----------------------------------------------------------------------------
+# routed_image.py  Picture of a routed level from its GDS
+# ----------------------------------------------------------------------------
+# klayout -zz -r scripts/routed_image.py -rd gds=6_final.gds -rd out=6_final.png [-rd width=1000]
+import klayout.db as db
+import klayout.lay as lay
+
+# ASAP7 stream layers shown, bottom up, with their colours. The supply
+# straps of M5, M6, M8 and M9 would hide the signal routing, so they are
+# left out.
+layers = [("M2", 20, 0xc6dbef), ("M3", 30, 0x9ecae1), ("M4", 40, 0x6baed6), ("M7", 70, 0xd62728)]
+size = int(globals().get("width", "1000"))
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+index = view.load_layout(gds, False)
+view.max_hier()
+view.clear_layers()
+for name, number, colour in layers:
+    node = lay.LayerPropertiesNode()
+    node.source = f"{number}/0@{index + 1}"
+    node.name = name
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+
+view.zoom_fit()
+box = view.box()
+height = int(size * box.height() / box.width())
+view.save_image(out, size, height)
