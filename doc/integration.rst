@@ -10,131 +10,292 @@ Shandong-PRACH chip integration notes
 ===========
 
 ``prach_top`` is handed over as one hard block that contains the four
-``prach_occ`` partitions. Its die is 327.942 um x 173.880 um, fixed at RTL freeze
-for both revisions, which use that outline and the same pins.
-The chip places the block with its south edge toward the FFT engine and its
-east edge toward the L1 controller, as the pin sides assume. Floorplan, ports
-and registers are given in the specification and the interface specification.
+``prach_occ`` partitions, placed as ``u_occ0`` to ``u_occ3`` from west to
+east. The chip places the block with its south edge toward the FFT engine and
+its east edge toward the L1 controller, as the pin sides assume. The outlines
+below were fixed at RTL freeze and hold for both revisions.
+
+=============  ==========================  ==========================  ====================================
+Level          Die                         Core                        Origin of the core inside the die
+=============  ==========================  ==========================  ====================================
+``prach_top``  327.942 um x 173.880 um     326.214 um x 171.720 um     0.864 um, 1.080 um
+``prach_occ``  64.800 um x 127.440 um      63.072 um x 125.280 um      0.864 um, 1.080 um
+=============  ==========================  ==========================  ====================================
+
+Revisions A and B share the outline, the pins and the placement of the
+partitions, so the chip can take either set of views without a change to its
+floorplan. Both revisions are routed at both levels (runs 009, 111, 201 and
+202). Neither is signed off yet: revision A's top misses setup by 28 ps at
+``rpt_tready``, and revision B's partition misses its drop share (the open
+items are listed in the repository's README). Ports and registers are given in the interface specification, and
+the floorplan in the specification, section 7.
 
 2 Hand-off views
 ================
 
-The views below are the hand-off set. ``make handoff VARIANT=a`` builds both
-levels to GDS, writes the LEF and a Liberty model of each corner, each
-corner in a session of its own, and gathers the set in
-``build/handoff/VARIANT/``. Revision B (VARIANT ``b``) is not built yet. The
-partition's views are included, because flat timing across the hierarchy
-needs them.
+``make handoff VARIANT=a`` gathers the hand-off set of revision A in
+``build/handoff/a/``, and ``VARIANT=b`` that of revision B in
+``build/handoff/b/``. The target first brings both levels to GDS and writes
+their views, one corner a session, and it fails if any file of the set is
+missing. The set holds the files below for each level, where LEVEL is
+``prach_top`` or ``prach_occ``. The partition's views are included because
+flat timing across the hierarchy needs them.
 
-==============  ===========================================  =============================================
-View            Files                                        Content
-==============  ===========================================  =============================================
-GDS             ``prach_top.gds``                            Layout with the partitions merged in
-LEF             ``prach_top.lef``, ``prach_occ.lef``         Abstract with pins, obstructions and supply straps
-Liberty         ``prach_top_slow.lib``, ``_typical``,        Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, also for ``prach_occ``
+==============  ==========================================  ==============================================================
+View            Files                                       Content
+==============  ==========================================  ==============================================================
+GDS             ``LEVEL.gds``                               Layout. The top's stream has the partitions merged in
+LEF             ``LEVEL.lef``                               Abstract with pins, obstructions and supply pins
+Liberty         ``LEVEL_slow.lib``, ``_typical``,           Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
                 ``_fast``
-Netlist         ``prach_top.v``, ``prach_occ.v``             Final netlist with scan chains, hierarchical at the partitions
-SPEF            ``prach_top.spef``, ``prach_occ.spef``       Extracted parasitics; the kit has one set of rules for every corner
-SDC             ``prach_top_func.sdc``, ``_shift``           Constraints of each mode, also for ``prach_occ``
-==============  ===========================================  =============================================
+Clock arrival   ``LEVEL_slow.latency``, ``_typical``,       Mean clock arrival at the level's registers in each corner (ps)
+                ``_fast``
+Netlist         ``LEVEL.v``                                 Final netlist with scan chains, hierarchical at the partitions
+SPEF            ``LEVEL_slow.spef``, ``_typical``,          Extracted parasitics, one file for each corner
+                ``_fast``
+Pins            ``LEVEL_pins.txt``, ``LEVEL_pins.def``      Pin table (side, layer, centre, width and height in um) and the PINS section of the final DEF
+SDC             ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     Resolved constraints of each mode
+README          ``README.rst``                              File list, source commit and the estimates below
+==============  ==========================================  ==============================================================
 
-Timing figures near the macros rest on typical-only macro views with a 10%
-derate and are estimates.
+The kit has one set of extraction rules, which serves every corner, so the
+three SPEF files of a level hold the same extraction. The hand-off step
+checks that they are the same file.
+
+The project's SDC files compute the port budgets from the layout with a
+helper of the build machine. The hand-off SDC is therefore written from the
+final database, with the libraries and parasitics loaded and the project SDC
+read, and holds only resolved constraints. It sources no file and names no
+path of the build machine, which the hand-off step checks. Times are in ps
+and capacitances in fF, as its ``set_units`` line states.
+
+The SRAM macros (``fakeram7_64x28``, ``fakeram_32x46`` and
+``fakeregfile_128x64``) have a Liberty view at the typical corner only,
+which serves all three corners. Every figure of timing or power that
+involves them is an estimate. In the set that is any arc of a Liberty model
+whose path passes through a macro or ends at one, and the power figures of
+section 7 are estimates for the same reason. The SDC derates the macros'
+arcs by 10% instead of 5% to cover them.
 
 3 Pins
 ======
 
-The pin sides are given in the specification, section 7.3. The rules below
-hold for both revisions.
+The pins of each level, with the side, the layer, the centre and the size of
+each shape, are listed in ``LEVEL_pins.txt`` of the hand-off set, and the
+same shapes are in DEF form in ``LEVEL_pins.def``. The chip takes the place
+of every pin from these files. The top's pins of run 106, which runs 111 and 202 keep, are summarized
+below.
 
-* Sample port N sits on the south edge under partition N, and ``clk`` and
-  ``rst_n`` sit at the centre of the south edge.
-* The report stream takes the north half of the east edge, and APB, ``irq``,
-  ``pclk`` and ``presetn`` the south half.
-* The scan ports sit on the west edge.
-* Signal pins are on M4 on the east and west edges and on M5 on the south
-  edge, on the routing grid. No pin is on M7 or above.
-* A bus keeps its bits in order along the edge.
+==================================================  =====  =====  =====  =============  ==============================================
+Pins                                                Side   Count  Layer  Shape (um)     Place
+==================================================  =====  =====  =====  =============  ==============================================
+``smpN_``                                           South  300    M5     0.024 x 0.084  75 pins under partition N
+``clk``, ``rst_n``                                  South  2      M5     0.024 x 0.240  Under the channel of ``u_occ1`` and ``u_occ2``
+``rpt_``                                            East   69     M4     0.084 x 0.024  North half, y = 91.260 um to 97.788 um
+APB, ``irq``, ``pclk``, ``presetn``                 East   84     M4     0.084 x 0.024  South half, y = 2.172 um to 83.196 um
+``scan_en``, ``scan_in[17:0]``, ``scan_out[17:0]``  West   37     M4     0.084 x 0.024  Along the whole edge
+==================================================  =====  =====  =====  =============  ==============================================
 
-4 Routing over the block
+The north edge has no pin. Signal pins lie on the routing grid, and no
+signal pin is on M7 or above. The bits of a bus are not in index order along
+an edge (the pin placer orders them), so a bus cannot be assumed to run from
+bit 0. The supply pins are given in section 7.
+
+The partition's pins are listed in ``prach_occ_pins.txt`` in the same way.
+Its signal pins lie on the south edge (``in_`` and ``clk``) and on the north
+edge (``rpt_``, ``thr_``, ``cfg_``, ``sts_``, ``rst_n`` and the scan pins),
+and its supply pins are its M6 straps.
+
+4 Clocks
+========
+
+The chip provides the clocks below.
+
+=========  ==============  ==============  ===========================================================
+Clock      ``func``        ``shift``       Requirement
+=========  ==============  ==============  ===========================================================
+``clk``    1.000 ns        10.000 ns       Core clock of both levels
+``pclk``   5.000 ns        10.000 ns       Asynchronous to ``clk``, with a period of at least two ``clk`` periods
+=========  ==============  ==============  ===========================================================
+
+``scan_en`` is 0 in ``func`` and 1 in ``shift``. Setup uncertainty is
+30 ps and hold uncertainty 8 ps in both modes. The crossings between the
+two clocks are synchronized inside the block and bounded by
+``set_max_delay -ignore_clock_latency`` of 1.0 ns, so the chip needs no
+relation between them.
+
+The insertion delay of ``clk`` inside the block, from the port to the
+registers, is listed below. The figures are those of the final stage's
+clock report of run 111, with propagated clocks on the extracted
+parasitics. The partition's insertion delay, from its own ``clk`` pin, is
+the figure that the top's tree allowed for. The hand-off set gives the mean
+arrivals of its own build in ``LEVEL_CORNER.latency``.
+
+========  ======================================  =========  ======================================  =====================
+Corner    Top registers, min / mean / max (ps)    Skew (ps)  Partition ``clk`` pins, u_occ0 to 3     Partition insertion
+========  ======================================  =========  ======================================  =====================
+SS        412.2 / 444.5 / 472.3                   60.1       229.5, 233.8, 230.9, 228.1 ps           233.9 ps
+TT        299.7 / 324.9 / 342.4                   42.7       not reported                            174.7 ps
+FF        236.1 / 256.7 / 270.4                   34.4       119.2, 112.4, 111.8, 118.4 ps           141.0 ps
+========  ======================================  =========  ======================================  =====================
+
+The insertion delay of ``pclk`` is not reported by the final stage, which
+reports the ``clk`` tree only.
+
+5 Port budgets
+==============
+
+The budgets below are what the block assumes of the chip, and the chip's
+paths to and from each port must fit within them. Each applies as the
+maximum input or output delay, with a minimum of 0.
+
+=======================================  ========  ================  ================
+Ports                                    Clock     ``func``          ``shift``
+=======================================  ========  ================  ================
+``smpN_``                                ``clk``   400 ps            3,000 ps
+``rpt_``                                 ``clk``   550 ps            3,000 ps
+APB and ``irq``                          ``pclk``  2,250 ps          3,000 ps
+``scan_in[16:0]``, ``scan_out[16:0]``    ``clk``   300 ps            3,000 ps
+``scan_in[17]``, ``scan_out[17]``        ``pclk``  1,500 ps          3,000 ps
+=======================================  ========  ================  ================
+
+In the hand-off SDC each budget is set against the clock arrival at one
+register of the block, named by ``-reference_pin``. The flow picks the
+register nearest the mean arrival of its clock at every corner, so a budget
+counts from the block's internal clock and not from the clock port. In
+``func`` the scan inputs start no path (``set_false_path -from scan_in``),
+since the chains carry data only while ``scan_en`` is high.
+
+``rst_n`` and ``presetn`` have a zero input delay on their own clock and a
+maximum delay of 1.0 ns that ignores clock latency, with no hold check. The
+Liberty model carries the port timing of the block against ``clk`` and
+``pclk``.
+
+The partition's ports have a budget of 450 ps each way in ``func`` and
+3,000 ps in ``shift``. These concern only flat timing across both levels,
+which runs with the netlists and SPEF of the set at each corner.
+
+6 Routing over the block
 ========================
 
-The chip owns every third M7 track over the whole outline, counted from the
-first M7 track at the west edge, for the equalizer buses that pass over the
-block. M7 runs vertically on a 64 nm pitch, so a chip track comes every
-192 nm. The block has no wire, strap or pin on those tracks, and the LEF
-abstract leaves them free. The other M7 tracks and all of M1 to M6 belong to
-the block. M8 and M9 carry only the power straps of the block.
+The chip owns every third M7 track over the whole outline, for the equalizer
+buses that pass over the block. M7 runs vertically on a 64 nm pitch from its
+first track at x = 0.016 um, so the chip's tracks lie at x = 0.016 um +
+k x 0.192 um, 1,708 tracks in all. The layers over the block are shared as
+listed below.
 
-5 Power
+=====  ===================================================  ===================================================
+Layer  Used by the block                                    Left to the chip
+=====  ===================================================  ===================================================
+M1-M6  Cells, signals, straps and the partitions            None
+M7     Two tracks in three, for signals and minimum-width   Every third track over the whole outline
+       straps every 1.92 um
+M8     VDD and VSS straps of 0.48 um every 1.28 um          None
+M9     VDD and VSS straps of 3.0 um, the supply pins        None
+=====  ===================================================  ===================================================
+
+The top's database has no wire, via, strap or pin on the chip's tracks, and
+the top's abstract obstructs M7 only in stripes between them, a spacing
+clear of each (``make top-check-chip-tracks``, runs 111 and 202). M8 and M9
+are obstructed over the whole outline but for the supply pins.
+
+7 Power
 =======
 
-The supplies of the block are ``VDD`` and ``VSS``. Their straps run on M8 and M9
-over the whole outline. The chip feeds each rail from bump pads of about 16 um
-square on a 50 um pitch, connected to the M9 straps. The static IR-drop result
-of the block assumes this feed, with each pad modelled as source points on the
-M9 straps under it. A sparser feed or a feed at the block edge only does not
-meet the specification's limit of 3% per rail, shared as 0.5% in each partition
-and 2.5% at the top.
+The supplies of the block are ``VDD`` and ``VSS``. Their pins are the M9
+straps of the top, 3.0 um wide and 171.738 um long, 41 of each rail,
+alternating every 4 um from the first ``VSS`` strap centred at x = 1.864 um.
+The chip feeds each rail from bump pads of about 16 um square on a 50 um
+pitch, connected to the M9 straps, which gives about 18 pads to each rail over
+the block. The static IR-drop result assumes this feed, with each pad
+modelled as source points on the M9 straps under it. A sparser feed, or a
+feed at the block edge only, does not meet the specification's limit.
+
+The limit of 3% per rail is split between the levels as listed below, with
+the measured drops.
+
+===============  =======  ====================  ==========================================
+Level            Share    VDD / VSS             Source
+===============  =======  ====================  ==========================================
+``prach_occ``    0.5%     0.25% worst rail      Sign-off IR check, run 009 (revision B: 0.83% VSS, run 201)
+``prach_top``    2.5%     1.84% / 1.15%         Sign-off IR check, run 111, 16 um bumps at 50 um
+Both levels      3%       within 3%             ``make check-ir-split``, runs 009 and 111
+===============  =======  ====================  ==========================================
 
 Each partition draws 52.9 mW at 1.0 GHz on the sustained workload at TT,
-46.7 mW of it in its macros (sign-off's power check, run 008, with the
-specification's macro powers, an estimate).
+46.7 mW of it in its macros (run 009), and the block with its partitions
+235.1 mW (run 111). Both are
+sign-off's power check with the specification's macro powers, and are
+estimates.
 
-6 Clocks and resets
-===================
+8 Resets
+========
 
-The chip provides the clocks and resets below.
+Both resets are active low and synchronized inside the block. The chip must
+follow the rules below.
 
 =============  ===================================================================================
-Signal         Requirement
+Reset          Rule
 =============  ===================================================================================
-``clk``        1.0 GHz in functional mode, 100 MHz in scan shift
-``pclk``       200 MHz in functional mode, asynchronous to ``clk``, with a period of at least two ``clk`` periods. 100 MHz in scan shift
-``rst_n``      Active low, may assert and release asynchronously, held low at least 4 ``pclk`` and 16 ``clk`` periods
-``presetn``    Active low, may assert and release asynchronously, held low at least 4 ``pclk`` periods
-``scan_en``    0 in functional mode, 1 in scan shift
+``rst_n``      May assert and release asynchronously. Held low for at least 4 ``pclk`` and 16 ``clk`` periods (20 ns at the nominal clocks)
+``presetn``    May assert and release asynchronously. Held low for at least 4 ``pclk`` periods
+Both           Held high during scan shift
 =============  ===================================================================================
 
-Both resets are synchronized inside the block. ``rst_n`` and ``presetn`` are
-held high during scan shift. What each reset does at the ports is given in the
-interface specification, section 9.
+The threshold table is not reset and keeps its contents through both
+resets, so software writes all 64 entries after power-up. What each reset
+does at the ports is given in the interface specification, section 9.
 
-7 Timing models
-===============
-
-The Liberty model of the block carries its port timing against ``clk`` and
-``pclk``. The budgets below are what the block assumes of the chip, and the
-paths of the chip to and from each port must fit within them.
-
-=========================  =======================  ======================================
-Ports                      Budget of the chip       Clock
-=========================  =======================  ======================================
-``smpN_``                  400 ps each way          ``clk``
-``rpt_``                   550 ps each way          ``clk``
-APB and ``irq``            2.25 ns each way         ``pclk``
-=========================  =======================  ======================================
-
-Inside the block, the top is timed with the Liberty model and LEF of the
-partition. Its clock tree reaches the ``clk`` pin of each partition early by
-the insertion delay of the partition, taken from that model. Flat timing with
-the netlists and SPEF of both levels in one timing run checks the partition
-boundary budgets at each corner.
-
-8 Scan
+9 Scan
 ======
 
-The block has 18 mux-D scan chains on ``scan_in[17:0]`` and ``scan_out[17:0]``,
-shifted with ``scan_en`` high at 100 MHz. Chains 0 to 15 are the partitions'
-(chain c of partition p on index 4p + c), chain 16 holds the ``clk`` flops of
-the top and chain 17 its ``pclk`` flops. Each stage of a chain inverts, so a
-bit shifted through a chain of odd length leaves inverted. The chain lengths
-follow from the final netlist. Clock gates are open during shift, and the reset
-synchronizers are not on any chain.
+The block has 18 mux-D scan chains on ``scan_in[17:0]`` and
+``scan_out[17:0]``, shifted with ``scan_en`` high at 100 MHz. Chains 0 to 15
+are the partitions' (chain c of partition p on index 4p + c), chain 16 holds
+the ``clk`` flops of the top and chain 17 its ``pclk`` flops. Each stage of a
+chain inverts, so a bit shifted through a chain of odd length leaves
+inverted. The chain lengths follow from the final netlist. Clock gates are
+open during shift, and the reset synchronizers are not on any chain.
 
-9 Revisions
-===========
+10 Revisions
+============
 
-Revisions A and B share the outline, the pins and the placement of the
-partitions, so the chip can take either set of views without a change to its
-floorplan. The ID register reads the revision in bits 7:0 (0x0A or 0x0B).
+Revision B adds the type-B preamble set without a new register, address or
+pin. The differences that software and the chip's tests see are listed
+below, for ``SORT_DEPTH`` = 32.
+
+=========================================  ===================================  ==========================================
+Item                                       Revision A                           Revision B
+=========================================  ===================================  ==========================================
+ID register (0x000)                        0x5052_200A                          0x5052_200B
+TABLE[s] mask, bits 24:20                  Stored and read back, ignored        Bit k leaves window wk out, set type 2 only
+TABLE[s] set type 2, bits 19:18            Reserved, treated as unrestricted    Type B
+TABLE[s] d, bits 17:12                     Doppler offset of type A             Doppler offset of types A and B
+Window code of a detection word, 43:41     0 in every detection word            0 to 4, the window that gave the peak
+Summary word code                          7                                    7
+=========================================  ===================================  ==========================================
+
+A table that uses only set types 0, 1 and 3 gives the same detections in
+both revisions, and only the window code of type-A detections differs. The
+fields and codes are given in the interface specification, section 6.3, and
+in the specification, section 10.
+
+11 Rebuilding the views
+=======================
+
+Each view is rebuilt by the targets below. The flow reruns a stage only when
+the content of its inputs has changed.
+
+========================================  ==========================================================================
+Command                                   Result
+========================================  ==========================================================================
+``make handoff VARIANT=a``                Revision A's set in ``build/handoff/a/``
+``make handoff VARIANT=b``                Revision B's set in ``build/handoff/b/``, after a full layout of both levels
+``make revision-b``                       Revision B's RTL and benches only, patched in ``build/revision_b/``
+``make occ-gds``, ``make top-gds``        The GDS of one level (add ``VARIANT=b`` for revision B)
+``make occ-views``, ``make top-views``    The LEF, Liberty and clock arrival of one level
+========================================  ==========================================================================
+
+Every make of variant ``b`` first applies the patches of ``eco/revision_b``
+to a fresh copy of the frozen RTL, as ``make revision-b`` does. The layout
+of revision B has not been run, so its figures are still to be measured.

@@ -31,6 +31,15 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 008-partition-signed detailed route, GDS  +19.2    0        +6.1      0         0 (deck)   3,620
 105-top-clock-route  global route         +14.1    0        +10.0     0         not routed n/a
 106-top-routed       detailed route, GDS  -21.5    -43.0    -9.3      0         632 (deck) 2,496
+107-macro-vias       GDS, deck rule       n/a      n/a      n/a       n/a       0 M4.W.3   n/a
+108-m7-partitions    global route         +14.4    0        n/a       0         not routed n/a
+109-mutants          function             n/a      n/a      n/a       n/a       n/a        n/a
+110-eco-stage        ECO on run 106       -19.0    -51.8    -5.4      0         0 (router) n/a
+009-partition-closed ECO, GDS             +49.1    0        +7.9      0         0 (deck)   3,685
+111-top-closure      ECO, GDS             -28.0    -424.4   +7.5      0         0 (deck)   n/a
+112-boundary         flat timing          n/a      n/a      n/a       n/a       n/a        n/a
+201-revision-b occ   ECO, GDS             +21.0    0        +8.5      0         0 (deck)   n/a
+202-revision-b top   ECO, GDS             +32.4    0        +4.3      0         0 (deck)   n/a
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -44,3 +53,8 @@ sign-off on extracted parasitics, their Overflow is the global router's,
 and their DRC count is the sign-off deck's. Run 105 gives the flow's own
 figures after repair at global route. The Hold column of run 106 is its
 worst corner (SS); it is +0.7 ps at FF.
+
+Runs 009, 111, 201 and 202 are timed by sign-off on extracted parasitics;
+their Hold column is the worst corner, and run 111's TNS is the flat timing
+check's at SS. Run 110's figures are the flow's after its ECO on run 106's
+database. Records 201 and 202 share one file, ``201-revision-b.rst``.

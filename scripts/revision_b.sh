@@ -4,16 +4,19 @@
 # ----------------------------------------------------------------------------
 set -euo pipefail
 
+# The copy is made beside the last one and only changed files replace it,
+# so that a run reading the last copy sees no file vanish.
 copy=build/revision_b
-rm -rf "$copy"
-mkdir -p "$copy"
-cp -r rtl tb designs "$copy"/
+work=build/revision_b.new
+rm -rf "$work"
+mkdir -p "$work" "$copy"
+cp -r rtl tb designs "$work"/
 
 # Patches apply in name order from the copy's root
 count=0
 for patch in eco/revision_b/*.patch; do
     [ -e "$patch" ] || continue
-    patch -s -d "$copy" -p1 --no-backup-if-mismatch -r - < "$patch"
+    patch -s -d "$work" -p1 --no-backup-if-mismatch -r - < "$patch"
     count=$((count + 1))
 done
 if [ "$count" -eq 0 ]; then
@@ -22,5 +25,7 @@ if [ "$count" -eq 0 ]; then
 fi
 
 # The copy's design files name the copy's sources
-sed -i "s#\"\\(rtl\\|tb\\)/#\"$copy/\\1/#" "$copy"/designs/*.json
+sed -i "s#\"\\(rtl\\|tb\\)/#\"$copy/\\1/#" "$work"/designs/*.json
+rsync -a --checksum --delete "$work"/ "$copy"/
+rm -rf "$work"
 echo "revision B in $copy: $count patches applied"

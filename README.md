@@ -11,61 +11,65 @@ partition `prach_occ`, hardened once and placed four times, and the top
 and the APB registers. The specification is in `doc/` (start at
 `doc/index.rst`).
 
-![prach_top placed, four partitions in a row](runs/prach_top_placed.png)
+![prach_top routed, four partitions in a row](runs/prach_top_routed.png)
 
-The picture shows the top of run 106 at placement: the four routed
-partitions (dark) in a row, the crossbar in the 30 um south strip, the bus
-stages and report merger in the north strip, and the bridge, registers,
-table and report buffers in the east column.
+The picture shows the routed top of revision A (run 111), signal layers
+M2 to M4 in blue and M7 in red: the four partitions in a row, the 30 um
+south strip, the north strip and the east column. M7 crosses the partitions
+on the top's two of every three tracks.
 
 ## Status
 
-Revision A's RTL is frozen at commit 3d46862, with the outlines of both
-levels (partition die 64.800 x 127.440 um, top die 327.942 x 173.880 um).
-The partition `prach_occ` passes the whole sign-off run (`SIGNOFF PASS`,
-run 008). The top `prach_top` is routed and streamed, and its whole
-sign-off run ends `SIGNOFF OPEN`: everything passes but small setup and
-hold misses, clock-buffer slew, one DRC rule and one stale exception, each
-in `signoff/pending` with its figure (run 106). The design is therefore not
-signed off. Revision B is not started.
+Revision A's RTL was frozen at commit 3d46862 and has changed twice since,
+each for a report (specification, section 12): the partition inputs reach a
+register within two cells (84f0b4b), and the report merger writes its banks
+from a register stage (cdb0688). Revision B is the patch set in
+`eco/revision_b`, applied by `make revision-b` to a copy; it keeps the
+outline, pins and macro and partition places (frozen tables and the
+floorplan check pass).
+
+| Level | Verdict | Run |
+|---|---|---|
+| `prach_occ` revision A | `SIGNOFF PASS` | 009 |
+| `prach_top` revision A | `SIGNOFF FAIL`: setup -28.0 ps at 22 endpoints from `rpt_tready`, in `signoff/pending` | 111 |
+| `prach_occ` revision B | `SIGNOFF FAIL`: VSS drop 0.83% against 0.5%, in `signoff/pending` | 201 |
+| `prach_top` revision B | `SIGNOFF FAIL` only on its partition's verdict (levels); every other check passes | 202 |
+
+The design is therefore not signed off. The runs were made in the working
+tree on the scripts of commits 5b1280b to 03b1531; `make signoff` has not
+been run end to end from a clean checkout.
 
 ## Targets and results
 
-Each figure names the run or check that gave it. Run 008 is of commit
-9693275 in a clean clone, run 106 of commit b829087 in the working tree,
-where the partition's views were identical to the clean clone's. Figures of
-paths and power that touch the SRAMs rest on typical-only macro views and
-are estimates.
+Each figure names the run or check that gave it. Figures of paths and power
+that touch the SRAMs rest on typical-only macro views and are estimates.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty, partition | setup >= 0 | +19.2 ps | run 008, signoff slack |
-| Same, top (partitions as their timing views) | setup >= 0 | -21.5 ps, 2 endpoints (miss) | run 106, signoff slack |
-| Hold, partition / top, all corners and modes | >= 0 | +6.1 ps / -9.3 ps at SS, 14 endpoints (miss) | runs 008, 106 |
-| Flat timing across both levels, setup / hold | >= 0 | -21.5 / -9.3 ps at SS, +205.4 / +0.7 ps at FF, +142.3 / -3.4 ps at TT | `make check-flat-timing`, run 106 |
-| Partition boundary budget, flat | inputs within 450 ps | latest input 521.5 ps after the partition's mean clock (miss, see open items) | `make check-flat-timing`, run 106 |
-| Occasion throughput, partition alone | <= 35,000 cycles | 33,477 | signoff bench, run 008 |
-| Occasion throughput, four partitions at full rate | <= 35,000 cycles | 33,582 | signoff bench, run 106 |
-| SLVT share of cells | <= 35% each level | 0.5% (occ), 0.5% (top) | `make check-slvt`, runs 008, 106 |
-| Partition starting utilization, revision A | 50% | 50.1% | run 005, `make occ-check-floorplan` |
-| Partition cells, first synthesis | nearest 25,000 by `SORT_DEPTH` | 25,796 at `SORT_DEPTH` 32 | run 005 |
-| Top cells, own logic | estimate 12,000, ceiling 24,000 | 16,110 synthesized, 17,674 placed | run 106 |
-| Plain channels between partitions | <= 12 um | 9.94 um | run 101 |
-| Top aspect | about 2:1 | 327.9 x 173.9 um (1.89:1) | run 105 |
-| Static IR drop, partition share | <= 0.5% | 0.29% VDD, 0.33% VSS | run 008, signoff ir |
-| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.82% VDD, 1.13% VSS | run 106, signoff ir |
-| Static IR drop, both levels | <= 3% per rail | 2.11% VDD, 1.46% VSS | `make check-ir-split`, runs 008 and 106 |
-| Power at TT on the sustained workload | - | 52.9 mW a partition, 234.6 mW the top with its partitions | runs 008, 106, signoff power |
-| Slew, capacitance, fanout | within limits | partition pass; top 41 pins over slew at SS (miss) | runs 008, 106 |
-| Routing rules, LVS | clean | 0 router violations and LVS pass at both levels | runs 008, 106 |
-| Crossings, structure | every crossing listed and of its scheme | pass at both levels | runs 008, 106 |
-| DRC (flow's KLayout deck, sampled windows) | no class beyond a stock block's | partition 0; top 632 markers of M4.W.3 (miss) | runs 008, 106 |
-| Chip M7 tracks free of top wires and straps | none | none on 1,708 reserved tracks | `make top-check-chip-tracks`, run 106 |
-| Scan chains flush | every chain | 4 partition chains, 18 top chains (15,516 flops) pass | `make check-scan-flush`, run 106 |
-| Control outputs known after reset (four-state) | all | pass at both levels | `make check-xstate` |
-| Equivalence, RTL match, gate simulation | pass | pass at both levels | runs 008, 106 |
-| Line and branch coverage | >= 90% each | occ 100% / 99.5%, top 98.2% / 96.2% | signoff coverage, runs 008, 106 |
-| Mutants caught, all / control | >= 85% / 70% | occ 29/30, 19/20; top 29/30, 20/20 | signoff mutants, runs 008, 106 |
+| Core clock 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty, partition | setup >= 0 | +49.1 ps (009) | +21.0 ps (201) |
+| Same, top with partition views | setup >= 0 | -28.0 ps, 22 endpoints (miss, 111) | +32.4 ps (202) |
+| Hold, all corners and modes, partition / top | >= 0 | +7.9 / +7.5 ps (009, 111) | +8.5 / +4.3 ps (201, 202) |
+| Flat timing across both levels, setup at SS | >= 0 | -28.0 ps (miss, same paths) | pass at all corners |
+| Boundary budgets, flat, every corner | inputs <= 450 ps, outputs <= 520 ps | 369.9 / 372.1 ps at SS | 390.7 / 409.0 ps at SS |
+| Partition inputs within two cells of a register | all | 129 of 129 | 129 of 129 |
+| Occasion, partition alone / four partitions | <= 35,000 cycles | 33,477 / 33,583 | 33,629 / 33,648 |
+| SLVT share, each level | <= 35% | 0.4% / 0.4% | 0.4% / 0.4% |
+| Partition starting utilization | 50% (A), about 54% (B) | 51.0% | 51.2% (miss) |
+| Cells, partition / top own logic (synthesis) | about 25,000 / 12,000 (A), +2,000 / a few hundred (B) | 26,391 / 16,488 | 26,434 / 16,458 |
+| Static IR drop, partition share | <= 0.5% | 0.25% (009) | 0.83% VSS (miss, 201) |
+| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.84% / 1.15% (111) | 1.84% / 1.15% (202) |
+| Static IR drop, both levels (`check-ir-split`) | <= 3% per rail | pass | sum pass, partition share fails |
+| Power at TT, workload, partition / top | - | 52.9 / 235.1 mW | 53.0 / 234.9 mW |
+| Slew, capacitance, fanout | within limits | pass at both levels | pass at both levels |
+| DRC (deck, sampled windows), router, LVS | clean | 0 at both levels | 0 at both levels |
+| M4.W.3 on the whole partition GDS (deck's rule alone) | 0 | 0 (009; 7,776 in run 008) | not run |
+| Chip M7 tracks free, database and abstract | all 1,708 | pass (111) | pass (202) |
+| Top M7 wire length | - | 1,724 um (384 in run 106) | 1,532 um |
+| Scan chains flush | every chain | 4 + 18 chains pass | 4 + 18 chains pass |
+| Control outputs known after reset (four-state) | all | pass | pass |
+| Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.2% |
+| Mutants, all / control, partition / top | >= 85% / 70% | 100 / 95%, 100 / 100% | 100 / 100%, 100 / 100% |
+| Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
 ## Building and testing
 
@@ -84,7 +88,8 @@ flow's checks (an unconstrained endpoint, a constraint that matches nothing,
 an illegal macro or an unconnected supply fails it); the floorplan and scan
 target check on the placed partition; both checks again on deliberately
 faulted inputs, where they must fail; the top's synthesis; and
-`signoff run --early` on the placed partition and on the top's netlist.
+`signoff run --early` on the placed partition and on the top's netlist;
+and the same function, flow and early steps on revision B.
 
 The flow is driven by make, one stage script each, with a database saved per
 stage and a stage redone when the content of its inputs changes:
@@ -94,7 +99,7 @@ stage and a stage redone when the content of its inputs changes:
     make occ-gds              # prach_occ clock tree, routing, final database and GDS
     make top-gds              # prach_top to GDS, with the partition's stream merged
     make occ-check-floorplan  # floorplan and scan targets of the placed partition
-    make handoff              # GDS, LEF, Liberty, netlists, SPEF and SDC of both levels
+    make handoff              # GDS, LEF, Liberty, netlists, SPEF, pins and SDC of both levels
     make signoff              # both levels from a clean checkout to GDS, both sign-off runs, own checks
 
 `make signoff` (scripts/signoff.sh) runs the layouts, `signoff run` on the
@@ -105,17 +110,18 @@ command does not measure:
 |---|---|
 | `check-scan-flush` | traces every scan chain in the final netlist of each level and shifts a pseudo-random pattern through it in Verilator |
 | `check-xstate` | four-state Icarus simulation of each level's RTL from an all-X start; every control output known after the minimum reset |
-| `check-flat-timing` | both levels' netlists and SPEF in one OpenSTA session a corner; block slack and each boundary's use of its budget |
+| `check-flat-timing` | both levels' netlists and SPEF in one OpenSTA session a corner; block slack, each boundary against its budget, and every partition input within two cells of a register |
 | `check-slvt` | SLVT share of cells at each level against 35% |
 | `check-ir-split` | the two levels' sign-off drops per rail against 0.5%, 2.5% and 3%, and the bump model of the top's sources |
-| `occ-check-floorplan`, `top-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers |
-| `top-check-chip-tracks` | no top wire, via, strap or pin on the chip's M7 tracks |
+| `occ-check-floorplan`, `top-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, and for revision B the macro and partition places of revision A |
+| `top-check-chip-tracks` | no top wire, via, strap or pin on the chip's M7 tracks, and the abstract's M7 obstructions leave them free |
 
 Each has a `-fault` twin (for example `make check-slvt-fault`) that runs it
 on a deliberately faulted input in `tests/cases/`, where it must fail; each
-was seen to fail there. The whole `make signoff` has not yet been run from a
-clean checkout: the partition was rebuilt in a clean clone (run 008) and the
-top in the working tree (run 106).
+was seen to fail there. `make signoff` runs both revisions (VARIANT a
+and b) to GDS, the ECO stage included, with both sign-off runs and the
+checks above for each; it has not yet been run from a clean checkout.
+Revision B's sources are made by `make revision-b` in `build/revision_b`.
 
 `build/` is a working folder and is never committed.
 
@@ -136,25 +142,25 @@ top in the working tree (run 106).
 
 ## Open items
 
-- The top is not signed off. Its misses stand in `signoff/pending`: setup
-  -21.5 ps at 2 endpoints and hold -9.3 ps at 14, clock slew of up to 449 ps
-  at the report buffers' macro clock buffers, 632 DRC markers of M4.W.3
-  at the east edge of `u_occ3`, and a false path to `scan_out` that matches
-  paths only before the clock tree stage. The flow has no ECO stage on the
-  routed database yet, which is the next work.
-- Flat timing shows the partitions' latest input arriving 521.5 ps after
-  their mean clock, against the 450 ps that the partition's budget gives
-  the top. Several partition inputs (`thr_ready`, `rpt_tready`,
-  `in_tvalid`, `cfg_arm`, `cfg_abort`) also pass through 3 to 7 cells
-  before their first register, against the specification's two-cell rule.
-- The global router takes the partitions as blocked on M7, so every net
-  between the top's strips runs through a channel or the east column
-  (run 105). The chip's M7 tracks are reserved as planned, but the top
-  makes almost no use of its own M7 tracks.
-- Three mutants survive, within the bars. In `occ_window` the window clock
-  gate's enable stuck at 1 only keeps the clock running, since every
-  register behind the gate is qualified by valid bits; in `occ_detect` an
-  inverted `current_minus` is read only when it holds the right value
-  again; an inverted clock-gate test enable shows only in scan. No bench
-  check can see these, so none was added.
-- Revision B (type-B set) is not started.
+- `prach_top` revision A misses setup by 28.0 ps at the report stream's
+  input `rpt_tready`: the port keeps 550 ps of the cycle and the output
+  register's clock arrives 70 ps before the top's mean. The ECO stage's one
+  round could not close it (run 111).
+- `prach_occ` revision B drops 0.83% on VSS at a hold buffer on the one row
+  between the stacked window buffers, which the grid feeds from its west end
+  only; the rows between stacked macros are to be cut for both revisions.
+  Its top fails only on that verdict.
+- Revision B's partition starts at 51.2% utilization, not about 54%, since
+  revision B adds 43 cells, not about 2,000 (run 201); no logic is added to
+  reach a size.
+- The ECO stage routes the whole level again once it changes a cell, since
+  the detailed router did not keep untouched nets' wires (run 110); the new
+  route moves slack by up to about 25 ps.
+- `make signoff` from a clean checkout, which rebuilds both revisions, has
+  not been run; the figures above come from working-tree runs.
+- One mutant, the inverted `current_minus` in `occ_detect`, survives; it
+  cannot be seen at the ports (the proof is in run 109). The clock-gate
+  checks live in extra benches, which sign-off counts for coverage and
+  mutants but not at a release.
+- Bus bits are not in index order along the top's edges (the pin placer
+  orders them); the hand-off pin table gives every pin.
