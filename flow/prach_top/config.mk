@@ -111,10 +111,10 @@ PLACE_REPAIR_SEQUENCE = unbuffer,sizeup,swap,buffer,vt_swap
 # ----------------------------------------------------------------------------
 # Each partition's clk pin hangs on a trunk of its own from the port, and a
 # chain of delay buffers holds the register tree back by the partition's
-# insertion delay (cts.tcl). The report buffers' write data come through
-# the merger's select logic, while their read data have over 500 ps to
-# spare, so the top's macros are clocked 80 ps after the earliest register
-# (a negative advance), from a tap within 25 um.
+# insertion delay (cts.tcl). The macros' inputs come from flops and need
+# 50 ps of hold, while their read data have over 500 ps to spare, so the
+# macros are clocked 40 ps ahead of the earliest register, from a tap within
+# 25 um (a tap across the east column gave their buffers a 449 ps edge).
 CTS_CORNERS          = slow fast
 CTS_SCAN_OUT_GATE    = AND2x2_ASAP7_75t_R
 CTS_PORT_BUFFER      = BUFx2_ASAP7_75t_R
@@ -123,7 +123,7 @@ CTS_BUFFERS          = BUFx12_ASAP7_75t_L
 CTS_CLUSTER_SIZE     =
 CTS_CLUSTER_DIAMETER =
 CTS_MACRO_BUFFER     = BUFx12_ASAP7_75t_L
-CTS_MACRO_ADVANCE    = -80
+CTS_MACRO_ADVANCE    = 40
 CTS_MACRO_WINDOW     = 15
 CTS_MACRO_REACH      = 25
 CTS_BLOCK_BUFFER     = BUFx12_ASAP7_75t_L

@@ -73,9 +73,7 @@ place_on_grid [lindex $tables 0] $table_x $table_y R0
 # Channels
 # ----------------------------------------------------------------------------
 # Soft blockages keep logic out of the channels and the west margin, so that
-# they carry only wires and the buffers that repair adds. The global router
-# takes the partitions as blocked on M7 too, so every net between the strips
-# runs through a channel, and its buffers stand there.
+# they carry only wires and the buffers that repair adds.
 set west [$core xMin]
 foreach name [instances_of prach_occ] {
     set box [[$block findInst $name] getBBox]
