@@ -27,7 +27,8 @@ for name, number, colour in layers:
     node.dither_pattern = 0
     view.insert_layer(view.end_layers(), node)
 
-view.zoom_fit()
-box = view.box()
+# The picture takes the layout's own aspect ratio
+box = view.cellview(index).cell.dbbox()
+view.zoom_box(box)
 height = int(size * box.height() / box.width())
 view.save_image(out, size, height)
