@@ -36,8 +36,9 @@ floorplan check pass).
 | `prach_top` revision B | `SIGNOFF FAIL` only on its partition's verdict (levels); every other check passes | 202 |
 
 The design is therefore not signed off. The runs were made in the working
-tree on the scripts of commits 5b1280b to 03b1531; `make signoff` has not
-been run end to end from a clean checkout.
+tree on the scripts of commits 5b1280b to 03b1531, with the top's clock tree
+settings that commit 9d2497c records; `make signoff` has not been run end to
+end from a clean checkout, and `make handoff` has not been run.
 
 ## Targets and results
 
