@@ -15,16 +15,43 @@ step_verdict='^SIGNOFF PASS'
 source scripts/steps.sh
 
 # ----------------------------------------------------------------------------
-# Each revision: layouts, sign-off and the project's own checks
+# Layouts of both revisions, side by side
 # ----------------------------------------------------------------------------
-# Revision B starts from revision A's closed layout, which its frozen tables
-# and floorplan check compare against.
+# Each revision builds in folders of its own and reads nothing of the other
+# while it builds, so the two run at once: two levels of four to six
+# threads each. A background chain keeps its own tally, added in below.
+layout() {
+    local variant="$1"
+    step ${variant}_occ_layout make occ-gds occ-views VARIANT=$variant
+    step ${variant}_top_layout make top-gds VARIANT=$variant
+    echo "$passed $failed ${failures[*]}" > "$out/${variant}_layout.tally"
+}
+for variant in a b; do
+    layout $variant &
+done
+wait
+for variant in a b; do
+    tally="$out/${variant}_layout.tally"
+    if [ ! -s "$tally" ]; then
+        failed=$((failed + 1))
+        failures+=("${variant}_layout")
+        echo "$step_label: FAIL ${variant}_layout (no tally)"
+        continue
+    fi
+    read -r chain_passed chain_failed chain_failures < "$tally"
+    passed=$((passed + chain_passed))
+    failed=$((failed + chain_failed))
+    failures+=($chain_failures)
+done
+
+# ----------------------------------------------------------------------------
+# Each revision: sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+# Revision B keeps revision A's outline, pins and places, which its frozen
+# tables and floorplan check compare against revision A's layout.
 for variant in a b; do
     config=""
     [ "$variant" = b ] && config=_b
-
-    step ${variant}_occ_layout make occ-gds occ-views VARIANT=$variant
-    step ${variant}_top_layout make top-gds VARIANT=$variant
 
     # The partition first, since the top's run reads its verdict
     step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs"

@@ -87,6 +87,7 @@ FLOORPLAN_CORE_HEIGHT = $(shell awk -v h=$(word 2,$(FLOORPLAN_BLOCK_SIZE)) 'BEGI
 
 FLOORPLAN_TAP_DISTANCE = 25
 FLOORPLAN_ROW_HALO     = 1.08
+FLOORPLAN_STACK_GAP    = 6.0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -133,7 +134,8 @@ CTS_TRUNK_STEP       = 40
 CTS_REGION_CLOCK     = clk
 CTS_BLOCK_WINDOW     = 10
 CTS_REGION_WINDOW    = 20
-CTS_SETUP_MARGIN     = 20
+# Repair after the tree keeps 40 ps of setup (below, at global route too)
+CTS_SETUP_MARGIN     = 40
 CTS_HOLD_MARGIN      = 10
 CTS_HOLD_CELLS       =
 CTS_REPAIR_SEQUENCE  = unbuffer,sizeup,swap,buffer,vt_swap
@@ -147,13 +149,18 @@ CTS_REPAIR_SEQUENCE  = unbuffer,sizeup,swap,buffer,vt_swap
 # confined to M4 to M6, the register tree went round the partitions and its
 # insertion grew from 455 ps to over 1 ns at global route. Hold is repaired
 # with 20 ps to spare, since the sample-port slices lost up to 19 ps of hold
-# from the global route to extraction in run 106.
+# from the global route to extraction in run 106. Setup keeps 40 ps: in run
+# 111 the paths from rpt_tready to the report stream's output register read
+# +17.8 ps at global route and -28.0 ps at sign-off, and hold repair, held
+# only to 10 ps of setup, had put three buffers on their common stem (107 ps
+# at the slow corner) while those registers kept 50 ps of hold at the fast
+# corner.
 ROUTE_SIGNAL_LAYERS      = M2-M7
 ROUTE_CLOCK_LAYERS       = M4-M7
 ROUTE_ADJUSTMENTS        = M2-M7 0.25
 ROUTE_SLEW_MARGIN        = 15
 ROUTE_CAP_MARGIN         = 10
-ROUTE_SETUP_MARGIN       = 10
+ROUTE_SETUP_MARGIN       = 40
 ROUTE_HOLD_MARGIN        = 20
 ROUTE_ANTENNA_ITERATIONS = 5
 ROUTE_DRT_ITERATIONS     = 64
@@ -163,8 +170,9 @@ ROUTE_DRT_ITERATIONS     = 64
 # ----------------------------------------------------------------------------
 # Repair on the extracted parasitics at every finish corner. The margins
 # cover the step from the estimates of the nets that repair changes to their
-# extraction after routing.
-ECO_SETUP_MARGIN     = 10
+# extraction after routing, and the new route of every net: in run 111 the
+# ECO's repair left +12.2 ps and its new route read -21.0 ps.
+ECO_SETUP_MARGIN     = 30
 ECO_HOLD_MARGIN      = 10
 
 # ----------------------------------------------------------------------------

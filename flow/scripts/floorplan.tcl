@@ -66,8 +66,61 @@ close $handle
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
+# Rows in the gap between two stacked macros are cut over the macros' width
+# first, where the gap is at most FLOORPLAN_STACK_GAP: the grid's straps
+# stop at the macros, so such a row's rails are fed only from its ends. A
+# hold buffer on the one row between the stacked window buffers dropped
+# 0.83% on VSS against the partition's 0.5% (run 201).
+proc cut_stacked_rows {limit halo} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+    }
+    set limit [ord::microns_to_dbu $limit]
+    set halo  [ord::microns_to_dbu $halo]
+    set cuts {}
+    foreach low $boxes {
+        foreach high $boxes {
+            set gap [expr {[$high yMin] - [$low yMax]}]
+            if {$gap <= 0 || $gap > $limit} continue
+            if {min([$low xMax], [$high xMax]) <= max([$low xMin], [$high xMin])} continue
+            lappend cuts [list [expr {min([$low xMin], [$high xMin]) - $halo}] [$low yMax] \
+                [expr {max([$low xMax], [$high xMax]) + $halo}] [$high yMin]]
+        }
+    }
+    set count 0
+    foreach cut $cuts {
+        lassign $cut cx0 cy0 cx1 cy1
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] < $cy0 || [$box yMax] > $cy1} continue
+            if {[$box xMax] <= $cx0 || [$box xMin] >= $cx1} continue
+            set site   [$row getSite]
+            set width  [$site getWidth]
+            lassign [$row getOrigin] x0 y0
+            set sites  [$row getSiteCount]
+            set name   [$row getName]
+            set orient [$row getOrient]
+            set west   [expr {max(0, ($cx0 - $x0) / $width)}]
+            set east   [expr {min($sites, ($cx1 - $x0 + $width - 1) / $width)}]
+            odb::dbRow_destroy $row
+            if {$west > 0} {
+                odb::dbRow_create $block ${name}_west $site $x0 $y0 $orient HORIZONTAL $west $width
+            }
+            if {$east < $sites} {
+                odb::dbRow_create $block ${name}_east $site [expr {$x0 + $east * $width}] $y0 $orient \
+                    HORIZONTAL [expr {$sites - $east}] $width
+            }
+            incr count
+        }
+    }
+    utl::info FLW 110 "$count rows cut between stacked macros"
+}
+
 # Rows within the halo of a macro are cut, so no cell sits against its pins.
 set halo $::env(FLOORPLAN_ROW_HALO)
+cut_stacked_rows $::env(FLOORPLAN_STACK_GAP) $halo
 tapcell -distance $::env(FLOORPLAN_TAP_DISTANCE) \
     -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo
