@@ -128,7 +128,9 @@ module top_rptmerge (
   // --------------------------------------------------------------------------
   // A write takes its bank and a read of the same bank waits a cycle. After
   // one such wait the two pointers lie in opposite banks. filled counts the
-  // words pushed and not read, stored those already in the banks.
+  // words pushed and not read, stored those already in the banks. filled
+  // always equals stored plus write_valid; it is kept as a register of its
+  // own so that the push above reads bit 6 alone, without an adder.
   assign read = (stored != 7'd0) && prefetch_room && !(write_valid && (write_slot[0] == read_pointer[0]));
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
