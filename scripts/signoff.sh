@@ -6,6 +6,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs="${SIGNOFF_JOBS:-8}"
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for the
+# run that the README's table is taken from.
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 out=build/signoff_make
 rm -rf "$out"
 mkdir -p "$out"
@@ -54,8 +58,8 @@ for variant in a b; do
     [ "$variant" = b ] && config=_b
 
     # The partition first, since the top's run reads its verdict
-    step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs"
-    step ${variant}_top_signoff signoff run signoff/prach_top$config.toml -j "$jobs"
+    step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
+    step ${variant}_top_signoff signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
 
     step ${variant}_occ_floorplan make occ-check-floorplan VARIANT=$variant
     step ${variant}_top_floorplan make top-check-floorplan VARIANT=$variant

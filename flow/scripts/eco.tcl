@@ -101,7 +101,16 @@ if {$changed} {
 }
 route_figures 5_3_eco
 global_connect
-write_stage 5_3_eco.odb
+
+# Extraction drops the router's patches from the wires in memory, so a
+# database that repair left alone is the routed one, copied as it is. Written
+# from memory, the partitions of the first clean build lost every patch and
+# failed sign-off's routing check at 7,135 minimum-area markers on M2.
+if {$changed} {
+    write_stage 5_3_eco.odb
+} else {
+    file copy -force $::env(BUILD_DIR)/5_2_route.odb $::env(BUILD_DIR)/5_3_eco.odb
+}
 
 # ----------------------------------------------------------------------------
 # Reports
