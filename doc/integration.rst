@@ -24,10 +24,9 @@ Level          Die                         Core                        Origin of
 
 Revisions A and B share the outline, the pins and the placement of the
 partitions, so the chip can take either set of views without a change to its
-floorplan. Both revisions are routed at both levels (runs 009, 111, 201 and
-202). Neither is signed off yet: revision A's top misses setup by 28 ps at
-``rpt_tready``, and revision B's partition misses its drop share (the open
-items are listed in the repository's README). Ports and registers are given in the interface specification, and
+floorplan. Both revisions are routed at both levels by ``make signoff``
+(run 113). Revision A is signed off at both levels; revision B's verdicts
+are in the repository's README, with the open items. Ports and registers are given in the interface specification, and
 the floorplan in the specification, section 7.
 
 2 Hand-off views
@@ -83,7 +82,7 @@ arcs by 10% instead of 5% to cover them.
 The pins of each level, with the side, the layer, the centre and the size of
 each shape, are listed in ``LEVEL_pins.txt`` of the hand-off set, and the
 same shapes are in DEF form in ``LEVEL_pins.def``. The chip takes the place
-of every pin from these files. The top's pins of run 106, which runs 111 and 202 keep, are summarized
+of every pin from these files. The top's pins of run 106, which runs 111, 113 and 202 keep, are summarized
 below.
 
 ==================================================  =====  =====  =====  =============  ==============================================
@@ -126,7 +125,7 @@ relation between them.
 
 The insertion delay of ``clk`` inside the block, from the port to the
 registers, is listed below. The figures are those of the final stage's
-clock report of run 111, with propagated clocks on the extracted
+clock report of run 113 (revision A), with propagated clocks on the extracted
 parasitics. The partition's insertion delay, from its own ``clk`` pin, is
 the figure that the top's tree allowed for. The hand-off set gives the mean
 arrivals of its own build in ``LEVEL_CORNER.latency``.
@@ -134,9 +133,9 @@ arrivals of its own build in ``LEVEL_CORNER.latency``.
 ========  ======================================  =========  ======================================  =====================
 Corner    Top registers, min / mean / max (ps)    Skew (ps)  Partition ``clk`` pins, u_occ0 to 3     Partition insertion
 ========  ======================================  =========  ======================================  =====================
-SS        412.2 / 444.5 / 472.3                   60.1       229.5, 233.8, 230.9, 228.1 ps           233.9 ps
-TT        299.7 / 324.9 / 342.4                   42.7       not reported                            174.7 ps
-FF        236.1 / 256.7 / 270.4                   34.4       119.2, 112.4, 111.8, 118.4 ps           141.0 ps
+SS        418.4 / 443.5 / 465.7                   47.3       227.9, 233.6, 228.4, 227.5 ps           233.8 ps
+TT        305.1 / 324.5 / 337.4                   32.3       not reported                            174.8 ps
+FF        237.9 / 256.5 / 275.1                   37.2       119.4, 113.6, 110.2, 118.1 ps           141.2 ps
 ========  ======================================  =========  ======================================  =====================
 
 The insertion delay of ``pclk`` is not reported by the final stage, which
@@ -217,14 +216,14 @@ the measured drops.
 ===============  =======  ====================  ==========================================
 Level            Share    VDD / VSS             Source
 ===============  =======  ====================  ==========================================
-``prach_occ``    0.5%     0.25% worst rail      Sign-off IR check, run 009 (revision B: 0.83% VSS, run 201)
-``prach_top``    2.5%     1.84% / 1.15%         Sign-off IR check, run 111, 16 um bumps at 50 um
-Both levels      3%       within 3%             ``make check-ir-split``, runs 009 and 111
+``prach_occ``    0.5%     0.23% / 0.22%         Sign-off IR check, run 113 (revision B: 0.23% / 0.22%)
+``prach_top``    2.5%     1.84% / 1.15%         Sign-off IR check, run 113, 16 um bumps at 50 um
+Both levels      3%       2.07% / 1.37%         ``make check-ir-split``, run 113
 ===============  =======  ====================  ==========================================
 
-Each partition draws 52.9 mW at 1.0 GHz on the sustained workload at TT,
-46.7 mW of it in its macros (run 009), and the block with its partitions
-235.1 mW (run 111). Both are
+Each partition draws 53.0 mW at 1.0 GHz on the sustained workload at TT,
+46.7 mW of it in its macros, and the block with its partitions 235.0 mW
+(run 113, revision A). Both are
 sign-off's power check with the specification's macro powers, and are
 estimates.
 

@@ -40,6 +40,10 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 112-boundary         flat timing          n/a      n/a      n/a       n/a       n/a        n/a
 201-revision-b occ   ECO, GDS             +21.0    0        +8.5      0         0 (deck)   n/a
 202-revision-b top   ECO, GDS             +32.4    0        +4.3      0         0 (deck)   n/a
+113 occ, rev. A      make signoff         +23.3    0        +6.7      0         0 (deck)   3,677
+113 top, rev. A      make signoff         +20.8    0        +5.0      0         0 (deck)   2,645
+113 occ, rev. B      make signoff         +45.9    0        +7.0      0         0 (deck)   3,684
+113 top, rev. B      make signoff         +17.8    0        +7.7      0         0 (deck)   2,657
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -58,3 +62,5 @@ Runs 009, 111, 201 and 202 are timed by sign-off on extracted parasitics;
 their Hold column is the worst corner, and run 111's TNS is the flat timing
 check's at SS. Run 110's figures are the flow's after its ECO on run 106's
 database. Records 201 and 202 share one file, ``201-revision-b.rst``.
+Run 113 is ``make signoff`` in a clean clone, at both levels of both
+revisions, timed by sign-off (``113-clean-signoff.rst``).

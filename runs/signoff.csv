@@ -1,55 +1,55 @@
 name,figure,value
 prach_occ-a,bench_occasion_cycles,33477
-prach_occ-a,cell_area_um2,3685.39
+prach_occ-a,cell_area_um2,3677.29
 prach_occ-a,core_area_um2,7901.66
 prach_occ-a,die_area_um2,8258.11
 prach_occ-a,excepted_endpoints,0
 prach_occ-a,exceptions,2
-prach_occ-a,hold_slack_ns,0.007927
+prach_occ-a,hold_slack_ns,0.006664
 prach_occ-a,period_ns,1
-prach_occ-a,power_mw,52.9451
-prach_occ-a,setup_slack_ns,0.049057
+prach_occ-a,power_mw,52.9685
+prach_occ-a,setup_slack_ns,0.023327
 prach_occ-a,synth_cells,26391
 prach_occ-a,timed_endpoints,13382
-prach_occ-a,wire_length_um,142600
+prach_occ-a,wire_length_um,141051
 prach_occ-b,bench_occasion_cycles,33629
-prach_occ-b,cell_area_um2,3692.66
+prach_occ-b,cell_area_um2,3684.42
 prach_occ-b,core_area_um2,7901.66
 prach_occ-b,die_area_um2,8258.11
 prach_occ-b,excepted_endpoints,0
 prach_occ-b,exceptions,2
-prach_occ-b,hold_slack_ns,0.008501
+prach_occ-b,hold_slack_ns,0.006978
 prach_occ-b,period_ns,1
-prach_occ-b,power_mw,52.9601
-prach_occ-b,setup_slack_ns,0.021026
+prach_occ-b,power_mw,52.961
+prach_occ-b,setup_slack_ns,0.045859
 prach_occ-b,synth_cells,26434
 prach_occ-b,timed_endpoints,13522
-prach_occ-b,wire_length_um,141177
+prach_occ-b,wire_length_um,140172
 prach_top-a,bench_occasion_cycles,33583
-prach_top-a,cell_area_um2,2671.13
+prach_top-a,cell_area_um2,2645.35
 prach_top-a,core_area_um2,56017.5
 prach_top-a,die_area_um2,57022.6
 prach_top-a,excepted_endpoints,362
 prach_top-a,exceptions,15
-prach_top-a,hold_slack_ns,0.00752
+prach_top-a,hold_slack_ns,0.005009
 prach_top-a,max_delays_ns,1
 prach_top-a,period_ns,1
-prach_top-a,power_mw,235.06
-prach_top-a,setup_slack_ns,-0.028025
+prach_top-a,power_mw,235
+prach_top-a,setup_slack_ns,0.02084
 prach_top-a,synth_cells,16488
 prach_top-a,timed_endpoints,13968
-prach_top-a,wire_length_um,271836
+prach_top-a,wire_length_um,269694
 prach_top-b,bench_occasion_cycles,33648
-prach_top-b,cell_area_um2,2640.61
+prach_top-b,cell_area_um2,2657.48
 prach_top-b,core_area_um2,56017.5
 prach_top-b,die_area_um2,57022.6
 prach_top-b,excepted_endpoints,362
 prach_top-b,exceptions,15
-prach_top-b,hold_slack_ns,0.004269
+prach_top-b,hold_slack_ns,0.007656
 prach_top-b,max_delays_ns,1
 prach_top-b,period_ns,1
-prach_top-b,power_mw,234.899
-prach_top-b,setup_slack_ns,0.032416
+prach_top-b,power_mw,234.914
+prach_top-b,setup_slack_ns,0.017762
 prach_top-b,synth_cells,16458
 prach_top-b,timed_endpoints,14008
-prach_top-b,wire_length_um,269257
+prach_top-b,wire_length_um,269464

@@ -109,7 +109,10 @@ global_connect
 if {$changed} {
     write_stage 5_3_eco.odb
 } else {
+    # The copy keeps the routed file's date, older than the stage's stamp,
+    # which had make redo the stage on every run: date it now.
     file copy -force $::env(BUILD_DIR)/5_2_route.odb $::env(BUILD_DIR)/5_3_eco.odb
+    file mtime $::env(BUILD_DIR)/5_3_eco.odb [clock seconds]
 }
 
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ and the APB registers. The specification is in `doc/` (start at
 
 ![prach_top routed, four partitions in a row](runs/prach_top_routed.png)
 
-The picture shows the routed top of revision A (run 111), signal layers
+The picture shows the routed top of revision A (run 113), signal layers
 M2 to M4 in blue and M7 in red: the four partitions in a row, the 30 um
 south strip, the north strip and the east column. M7 crosses the partitions
 on the top's two of every three tracks.
@@ -28,48 +28,64 @@ from a register stage (cdb0688). Revision B is the patch set in
 outline, pins and macro and partition places (frozen tables and the
 floorplan check pass).
 
-| Level | Verdict | Run |
-|---|---|---|
-| `prach_occ` revision A | `SIGNOFF PASS` | 009 |
-| `prach_top` revision A | `SIGNOFF FAIL`: setup -28.0 ps at 22 endpoints from `rpt_tready`, in `signoff/pending` | 111 |
-| `prach_occ` revision B | `SIGNOFF FAIL`: VSS drop 0.83% against 0.5%, in `signoff/pending` | 201 |
-| `prach_top` revision B | `SIGNOFF FAIL` only on its partition's verdict (levels); every other check passes | 202 |
+| Level | Verdict, run 113 |
+|---|---|
+| `prach_occ` revision A | `SIGNOFF PASS` |
+| `prach_top` revision A | `SIGNOFF PASS` |
+| `prach_occ` revision B | `SIGNOFF PASS` |
+| `prach_top` revision B | `SIGNOFF PASS` |
 
-The design is therefore not signed off. The runs were made in the working
-tree on the scripts of commits 5b1280b to 03b1531, with the top's clock tree
-settings that commit 9d2497c records; `make signoff` has not been run end to
-end from a clean checkout, and `make handoff` has not been run.
+Run 113 is `make signoff` in a clean clone (empty `build/`, no build link),
+in two parts in the same clone (runs/113-clean-signoff.rst):
+
+- Part 1, commit 759dc8e: built both revisions of both levels from
+  synthesis, in 2 h 29 min.
+- Part 2, commit 11f6ba3: the clone pulled one fix of the ECO stage, which
+  had written its database without the router's patches. `make signoff`
+  then redid the ECO stage and what follows it, at both levels, and every
+  sign-off run and check, in 1 h 46 min (6,351 s).
+
+No stage before the ECO changed between the two commits. A single build
+of one commit from an empty folder has not been run since 11f6ba3. The
+commit after the run changes documents and records, and one line of the
+ECO stage that sets the date of its copy of the routed database; that
+line was not run (runs/113-clean-signoff.rst). `make handoff VARIANT=a`
+ran in the same clone after the sign-off runs and wrote the full set.
+`make handoff VARIANT=b` was stopped once and had not finished at this
+landing, so revision B's hand-off set is not written yet. A release
+(`signoff run --release`) has not been run.
 
 ## Targets and results
 
-Each figure names the run or check that gave it. Figures of paths and power
-that touch the SRAMs rest on typical-only macro views and are estimates.
+Each figure is from run 113's sign-off runs and checks unless another run
+is named. Figures of paths and power that touch the SRAMs rest on
+typical-only macro views and are estimates.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty, partition | setup >= 0 | +49.1 ps (009) | +21.0 ps (201) |
-| Same, top with partition views | setup >= 0 | -28.0 ps, 22 endpoints (miss, 111) | +32.4 ps (202) |
-| Hold, all corners and modes, partition / top | >= 0 | +7.9 / +7.5 ps (009, 111) | +8.5 / +4.3 ps (201, 202) |
-| Flat timing across both levels, setup at SS | >= 0 | -28.0 ps (miss, same paths) | pass at all corners |
-| Boundary budgets, flat, every corner | inputs <= 450 ps, outputs <= 520 ps | 369.9 / 372.1 ps at SS | 390.7 / 409.0 ps at SS |
+| Core clock 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty, partition | setup >= 0 | +23.3 ps | +45.9 ps |
+| Same, top with partition views | setup >= 0 | +20.8 ps (run 111: -28.0 ps) | +17.8 ps |
+| Hold, all corners and modes, partition / top | >= 0 | +6.7 / +5.0 ps | +7.0 / +7.7 ps |
+| Flat timing across both levels, setup / hold | >= 0 | +20.8 ps (SS) / +5.0 ps (FF) | +17.8 ps (SS) / +7.7 ps (FF) |
+| Boundary budgets, flat, every corner | inputs <= 450 ps, outputs <= 520 ps | 375.0 / 322.1 ps at SS | 390.8 / 444.6 ps at SS |
 | Partition inputs within two cells of a register | all | 129 of 129 | 129 of 129 |
 | Occasion, partition alone / four partitions | <= 35,000 cycles | 33,477 / 33,583 | 33,629 / 33,648 |
-| SLVT share, each level | <= 35% | 0.4% / 0.4% | 0.4% / 0.4% |
-| Partition starting utilization | 50% (A), about 54% (B) | 51.0% | 51.2% (miss) |
+| SLVT share, each level | <= 35% | 0.5% / 0.5% | 0.5% / 0.5% |
+| Partition starting utilization | 50% (A), about 54% (B) | 51.0% | 51.2% (miss, in `signoff/pending`) |
 | Cells, partition / top own logic (synthesis) | about 25,000 / 12,000 (A), +2,000 / a few hundred (B) | 26,391 / 16,488 | 26,434 / 16,458 |
-| Static IR drop, partition share | <= 0.5% | 0.25% (009) | 0.83% VSS (miss, 201) |
-| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.84% / 1.15% (111) | 1.84% / 1.15% (202) |
-| Static IR drop, both levels (`check-ir-split`) | <= 3% per rail | pass | sum pass, partition share fails |
-| Power at TT, workload, partition / top | - | 52.9 / 235.1 mW | 53.0 / 234.9 mW |
+| Static IR drop, partition share | <= 0.5% | 0.23% / 0.22% | 0.23% / 0.22% (run 201: 0.83% VSS) |
+| Static IR drop, top share, 16 um bumps at 50 um | <= 2.5% | 1.84% / 1.15% | 1.84% / 1.15% |
+| Static IR drop, both levels (`check-ir-split`) | <= 3% per rail | 2.07% / 1.37% | 2.07% / 1.37% |
+| Power at TT, workload, partition / top | - | 53.0 / 235.0 mW | 53.0 / 234.9 mW |
 | Slew, capacitance, fanout | within limits | pass at both levels | pass at both levels |
-| DRC (deck, sampled windows), router, LVS | clean | 0 at both levels | 0 at both levels |
-| M4.W.3 on the whole partition GDS (deck's rule alone) | 0 | 0 (009; 7,776 in run 008) | not run |
-| Chip M7 tracks free, database and abstract | all 1,708 | pass (111) | pass (202) |
-| Top M7 wire length | - | 1,724 um (384 in run 106) | 1,532 um |
+| DRC (deck, sampled windows), router, LVS | clean | pass at both levels | pass at both levels |
+| Register skew, insertion at SS, top | - | 47 ps, 444 ps | 59 ps, 416 ps |
+| Chip M7 tracks free, database and abstract | all 1,708 | pass | pass |
+| Top M7 wire length | - | 1,622 um (384 in run 106) | 1,462 um |
 | Scan chains flush | every chain | 4 + 18 chains pass | 4 + 18 chains pass |
 | Control outputs known after reset (four-state) | all | pass | pass |
 | Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.2% |
-| Mutants, all / control, partition / top | >= 85% / 70% | 100 / 95%, 100 / 100% | 100 / 100%, 100 / 100% |
+| Mutants, all / control, partition / top (own bench alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
 ## Building and testing
@@ -119,9 +135,12 @@ command does not measure:
 
 Each has a `-fault` twin (for example `make check-slvt-fault`) that runs it
 on a deliberately faulted input in `tests/cases/`, where it must fail; each
-was seen to fail there. `make signoff` runs both revisions (VARIANT a
-and b) to GDS, the ECO stage included, with both sign-off runs and the
-checks above for each; it has not yet been run from a clean checkout.
+was seen to fail there. `make signoff` builds both revisions (VARIANT a
+and b) to GDS, the ECO stage included, the two revisions' layouts side by
+side; it then runs both sign-off runs and the checks above for each
+revision. With `SIGNOFF_RECORD=1` the sign-off runs write their figures
+to `runs/signoff.csv`, which the `record` check of later runs compares
+against. A build takes about 2.5 hours on 15 cores (run 113).
 Revision B's sources are made by `make revision-b` in `build/revision_b`.
 
 `build/` is a working folder and is never committed.
@@ -143,25 +162,22 @@ Revision B's sources are made by `make revision-b` in `build/revision_b`.
 
 ## Open items
 
-- `prach_top` revision A misses setup by 28.0 ps at the report stream's
-  input `rpt_tready`: the port keeps 550 ps of the cycle and the output
-  register's clock arrives 70 ps before the top's mean. The ECO stage's one
-  round could not close it (run 111).
-- `prach_occ` revision B drops 0.83% on VSS at a hold buffer on the one row
-  between the stacked window buffers, which the grid feeds from its west end
-  only; the rows between stacked macros are to be cut for both revisions.
-  Its top fails only on that verdict.
 - Revision B's partition starts at 51.2% utilization, not about 54%, since
   revision B adds 43 cells, not about 2,000 (run 201); no logic is added to
-  reach a size.
+  reach a size (`signoff/pending`).
+- Run 113 is not one build of one commit from an empty folder: its second
+  part reused the first part's stages up to routing (see Status).
 - The ECO stage routes the whole level again once it changes a cell, since
-  the detailed router did not keep untouched nets' wires (run 110); the new
-  route moves slack by up to about 25 ps.
-- `make signoff` from a clean checkout, which rebuilds both revisions, has
-  not been run; the figures above come from working-tree runs.
+  the detailed router did not keep untouched nets' wires (run 110). In run
+  111 the new route moved slack by up to 33 ps, so the top's repair now
+  keeps 40 ps of setup before routing and 30 ps in the ECO (run 113).
+- The partition's setup slack is +23.3 ps in run 113, against +49.1 ps in
+  run 009, from the same scripts except the floorplan's row cut; the cause
+  was not traced.
 - One mutant, the inverted `current_minus` in `occ_detect`, survives; it
   cannot be seen at the ports (the proof is in run 109). The clock-gate
   checks live in extra benches, which sign-off counts for coverage and
   mutants but not at a release.
 - Bus bits are not in index order along the top's edges (the pin placer
   orders them); the hand-off pin table gives every pin.
+- No release run (`signoff run --release`) has been made.
