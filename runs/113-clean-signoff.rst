@@ -162,4 +162,5 @@ Two faults in make's handling of the ECO stage were found after part 2:
 - **make handoff for revision B was stopped** while the sign-off run
   still read the same build folder: it had started redoing the
   partition's ECO stage for the reason above. It was started again once
-  the run had ended, and had not finished at this landing.
+  the run had ended, and wrote its 33 files (exit 0), as
+  ``make handoff VARIANT=a`` had.

@@ -50,9 +50,9 @@ of one commit from an empty folder has not been run since 11f6ba3. The
 commit after the run changes documents and records, and one line of the
 ECO stage that sets the date of its copy of the routed database; that
 line was not run (runs/113-clean-signoff.rst). `make handoff VARIANT=a`
-ran in the same clone after the sign-off runs and wrote the full set.
-`make handoff VARIANT=b` was stopped once and had not finished at this
-landing, so revision B's hand-off set is not written yet. A release
+and `VARIANT=b` ran in the same clone after the sign-off runs. Each wrote
+the full set of 33 files: GDS, LEF, Liberty and SPEF per corner, netlists,
+pin tables and DEF pins, SDC per mode, and a README. A release
 (`signoff run --release`) has not been run.
 
 ## Targets and results
