@@ -25,8 +25,12 @@ Level          Die                         Core                        Origin of
 Revisions A and B share the outline, the pins and the placement of the
 partitions, so the chip can take either set of views without a change to its
 floorplan. Both revisions are routed at both levels by ``make signoff``
-(run 113). Revision A is signed off at both levels; revision B's verdicts
-are in the repository's README, with the open items. Ports and registers are given in the interface specification, and
+(runs 113 and 114, whose figures are equal; run 114 is one build of
+commit e3c1a97 from an empty folder). ``signoff run --release`` passed on
+all four configurations of run 114's build (release 1.0). Revision B's
+partition misses one of the project's own targets, its starting
+utilization; the repository's README gives the verdicts and the open
+items. Ports and registers are given in the interface specification, and
 the floorplan in the specification, section 7.
 
 2 Hand-off views

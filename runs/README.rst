@@ -44,6 +44,10 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 113 top, rev. A      make signoff         +20.8    0        +5.0      0         0 (deck)   2,645
 113 occ, rev. B      make signoff         +45.9    0        +7.0      0         0 (deck)   3,684
 113 top, rev. B      make signoff         +17.8    0        +7.7      0         0 (deck)   2,657
+114 occ, rev. A      release              +23.3    0        +6.7      0         0 (deck)   3,677
+114 top, rev. A      release              +20.8    0        +5.0      0         0 (deck)   2,645
+114 occ, rev. B      release              +45.9    0        +7.0      0         0 (deck)   3,684
+114 top, rev. B      release              +17.8    0        +7.7      0         0 (deck)   2,657
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -64,3 +68,6 @@ check's at SS. Run 110's figures are the flow's after its ECO on run 106's
 database. Records 201 and 202 share one file, ``201-revision-b.rst``.
 Run 113 is ``make signoff`` in a clean clone, at both levels of both
 revisions, timed by sign-off (``113-clean-signoff.rst``).
+Run 114 is ``make signoff`` of one commit (e3c1a97) from an empty folder,
+followed by ``signoff run --release`` on the four configurations
+(``114-release.rst``); its sign-off figures equal run 113's.

@@ -13,12 +13,42 @@ and the APB registers. The specification is in `doc/` (start at
 
 ![prach_top routed, four partitions in a row](runs/prach_top_routed.png)
 
-The picture shows the routed top of revision A (run 113), signal layers
+The picture shows the routed top of revision A (run 113, whose layout
+run 114 repeated exactly), signal layers
 M2 to M4 in blue and M7 in red: the four partitions in a row, the 30 um
 south strip, the north strip and the east column. M7 crosses the partitions
 on the top's two of every three tracks.
 
 ## Status
+
+**Release 1.0.** `signoff run --release` gives `SIGNOFF PASS` on all four
+configurations, both levels of both revisions (run 114). The release rests
+on run 114: `make signoff` in a fresh clone of commit e3c1a97, with an
+empty `build/` and no build link, which built both revisions of both
+levels from synthesis to GDS, the ECO stage included, in 2 h 40 min
+(9,593 s), and passed 23 of its 24 steps (runs/114-release.rst). The
+release runs read that build. The release commit, tagged `v1.0`, differs
+from e3c1a97 only in documents and records (README, `doc/integration.rst`,
+`runs/`); no source, script, constraint or configuration changed.
+
+| Level | `make signoff`, run 114 | `--release`, run 114 |
+|---|---|---|
+| `prach_occ` revision A | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| `prach_top` revision A | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| `prach_occ` revision B | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| `prach_top` revision B | `SIGNOFF PASS` | `SIGNOFF PASS` |
+
+Closed: revision A against every target. Open: revision B's partition
+starts at 51.2% utilization against the specification's about 54%, the
+one failed step of run 114 and the one row in `signoff/pending`; revision
+B adds 43 cells to the partition, not the estimated 2,000, and no logic
+is added to reach a size. Revision B therefore passes the sign-off
+command at both levels but is not closed against every one of its
+targets. The other open items are listed at the end.
+
+`make handoff VARIANT=a` and `VARIANT=b` ran on run 114's build and each
+wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
+netlists, pin tables and DEF pins, SDC per mode, and a README.
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since,
 each for a report (specification, section 12): the partition inputs reach a
@@ -28,37 +58,10 @@ from a register stage (cdb0688). Revision B is the patch set in
 outline, pins and macro and partition places (frozen tables and the
 floorplan check pass).
 
-| Level | Verdict, run 113 |
-|---|---|
-| `prach_occ` revision A | `SIGNOFF PASS` |
-| `prach_top` revision A | `SIGNOFF PASS` |
-| `prach_occ` revision B | `SIGNOFF PASS` |
-| `prach_top` revision B | `SIGNOFF PASS` |
-
-Run 113 is `make signoff` in a clean clone (empty `build/`, no build link),
-in two parts in the same clone (runs/113-clean-signoff.rst):
-
-- Part 1, commit 759dc8e: built both revisions of both levels from
-  synthesis, in 2 h 29 min.
-- Part 2, commit 11f6ba3: the clone pulled one fix of the ECO stage, which
-  had written its database without the router's patches. `make signoff`
-  then redid the ECO stage and what follows it, at both levels, and every
-  sign-off run and check, in 1 h 46 min (6,351 s).
-
-No stage before the ECO changed between the two commits. A single build
-of one commit from an empty folder has not been run since 11f6ba3. The
-commit after the run changes documents and records, and one line of the
-ECO stage that sets the date of its copy of the routed database; that
-line was not run (runs/113-clean-signoff.rst). `make handoff VARIANT=a`
-and `VARIANT=b` ran in the same clone after the sign-off runs. Each wrote
-the full set of 33 files: GDS, LEF, Liberty and SPEF per corner, netlists,
-pin tables and DEF pins, SDC per mode, and a README. A release
-(`signoff run --release`) has not been run.
-
 ## Targets and results
 
-Each figure is from run 113's sign-off runs and checks unless another run
-is named. Figures of paths and power that touch the SRAMs rest on
+Each figure is from run 114's release runs and `make signoff` checks
+unless another run is named; run 113 gave the same figures. Figures of paths and power that touch the SRAMs rest on
 typical-only macro views and are estimates.
 
 | Target | Limit | Revision A | Revision B |
@@ -85,7 +88,7 @@ typical-only macro views and are estimates.
 | Scan chains flush | every chain | 4 + 18 chains pass | 4 + 18 chains pass |
 | Control outputs known after reset (four-state) | all | pass | pass |
 | Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.2% |
-| Mutants, all / control, partition / top (own bench alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
+| Mutants, all / control, partition / top (at release: own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
 ## Building and testing
@@ -140,7 +143,7 @@ and b) to GDS, the ECO stage included, the two revisions' layouts side by
 side; it then runs both sign-off runs and the checks above for each
 revision. With `SIGNOFF_RECORD=1` the sign-off runs write their figures
 to `runs/signoff.csv`, which the `record` check of later runs compares
-against. A build takes about 2.5 hours on 15 cores (run 113).
+against. A build takes about 2 h 40 min on 15 cores (run 114).
 Revision B's sources are made by `make revision-b` in `build/revision_b`.
 
 `build/` is a working folder and is never committed.
@@ -165,19 +168,33 @@ Revision B's sources are made by `make revision-b` in `build/revision_b`.
 - Revision B's partition starts at 51.2% utilization, not about 54%, since
   revision B adds 43 cells, not about 2,000 (run 201); no logic is added to
   reach a size (`signoff/pending`).
-- Run 113 is not one build of one commit from an empty folder: its second
-  part reused the first part's stages up to routing (see Status).
 - The ECO stage routes the whole level again once it changes a cell, since
   the detailed router did not keep untouched nets' wires (run 110). In run
   111 the new route moved slack by up to 33 ps, so the top's repair now
   keeps 40 ps of setup before routing and 30 ps in the ECO (run 113).
-- The partition's setup slack is +23.3 ps in run 113, against +49.1 ps in
-  run 009, from the same scripts except the floorplan's row cut; the cause
-  was not traced.
+- The ECO stage, where nothing misses, still extracts, routes globally
+  and legalizes before it copies the routed database unchanged: 112 s of
+  the partition's build in run 114. Its output is right; the stage could
+  skip to the copy, and does not yet.
+- The partition's setup slack is +23.3 ps in run 113, against +49.1 ps
+  before the floorplan's row cut. The worst path is now the input
+  `rpt_tready` through its load-enable tree, about 145 loads, to the report queue's
+  data registers (`u_report/queue_data`). After the row cut, placement
+  buffered it as BUFx5 (35 loads), BUFx3 (50) and BUFx5 (62), 60 ps
+  slower than the former BUFx5, BUFx16f (45) and BUFx5 (71), on which the
+  same path had +79.1 ps. The flow's repair at global route ended at
+  +1.8 ps on its own estimates, short of its 10 ps margin, so it left the
+  tree as it was. This was read from the two sign-off reports; no fix was
+  tried, since the path passes.
 - One mutant, the inverted `current_minus` in `occ_detect`, survives; it
   cannot be seen at the ports (the proof is in run 109). The clock-gate
   checks live in extra benches, which sign-off counts for coverage and
-  mutants but not at a release.
+  mutants but not at a release. The release runs (run 114) therefore
+  list two more survivors (besides `current_minus` in revision A's
+  partition), clock-gate mutants that only the extra benches
+  catch: the window unit's gate enable stuck at 1 (partition, both
+  revisions) and an accumulator bank gate's test enable inverted (top,
+  both revisions). The mutant bars pass with them (96.7% of all mutants
+  at each level).
 - Bus bits are not in index order along the top's edges (the pin placer
   orders them); the hand-off pin table gives every pin.
-- No release run (`signoff run --release`) has been made.
