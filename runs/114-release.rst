@@ -111,3 +111,9 @@ build after the release runs of that revision had ended or, for revision
 A, beside revision B's. Each wrote 33 files to ``build/handoff/VARIANT``
 and exited 0. They built the top's fast and typical timing views, which
 ``make signoff`` does not need, and redid no layout stage.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of the release commit 841a2a6, with an empty
+``HOME``: 17 of 17 steps passed in 1,177 s.

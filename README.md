@@ -27,9 +27,10 @@ on run 114: `make signoff` in a fresh clone of commit e3c1a97, with an
 empty `build/` and no build link, which built both revisions of both
 levels from synthesis to GDS, the ECO stage included, in 2 h 40 min
 (9,593 s), and passed 23 of its 24 steps (runs/114-release.rst). The
-release runs read that build. The release commit, tagged `v1.0`, differs
-from e3c1a97 only in documents and records (README, `doc/integration.rst`,
-`runs/`); no source, script, constraint or configuration changed.
+release runs read that build. The release commit is 841a2a6 (tag `v1.0`).
+It and the commits after it differ from e3c1a97 only in documents and
+records (README, `doc/integration.rst`, `runs/`); no source, script,
+constraint or configuration changed.
 
 | Level | `make signoff`, run 114 | `--release`, run 114 |
 |---|---|---|
@@ -42,9 +43,10 @@ Closed: revision A against every target. Open: revision B's partition
 starts at 51.2% utilization against the specification's about 54%, the
 one failed step of run 114 and the one row in `signoff/pending`; revision
 B adds 43 cells to the partition, not the estimated 2,000, and no logic
-is added to reach a size. Revision B therefore passes the sign-off
-command at both levels but is not closed against every one of its
-targets. The other open items are listed at the end.
+is added to reach a size. Revision B is therefore not signed off as a
+whole: the sign-off command passes at both levels, at the release too,
+and this one target of its own stays open, with its figure and cause in
+`signoff/pending`. The other open items are listed at the end.
 
 `make handoff VARIANT=a` and `VARIANT=b` ran on run 114's build and each
 wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
