@@ -63,8 +63,9 @@ floorplan check pass).
 ## Targets and results
 
 Each figure is from run 114's release runs and `make signoff` checks
-unless another run is named; run 113 gave the same figures. Figures of paths and power that touch the SRAMs rest on
-typical-only macro views and are estimates.
+unless another run is named; run 113 gave the same figures. Figures of
+paths and power that touch the SRAMs rest on typical-only macro views
+and are estimates.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -90,7 +91,7 @@ typical-only macro views and are estimates.
 | Scan chains flush | every chain | 4 + 18 chains pass | 4 + 18 chains pass |
 | Control outputs known after reset (four-state) | all | pass | pass |
 | Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.2% |
-| Mutants, all / control, partition / top (at release: own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
+| Mutants, all / control, partition / top (in brackets: release runs, own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
 ## Building and testing
@@ -180,8 +181,8 @@ Revision B's sources are made by `make revision-b` in `build/revision_b`.
   skip to the copy, and does not yet.
 - The partition's setup slack is +23.3 ps in run 113, against +49.1 ps
   before the floorplan's row cut. The worst path is now the input
-  `rpt_tready` through its load-enable tree, about 145 loads, to the report queue's
-  data registers (`u_report/queue_data`). After the row cut, placement
+  `rpt_tready` through its load-enable tree, about 145 loads, to the
+  report queue's data registers (`u_report/queue_data`). After the row cut, placement
   buffered it as BUFx5 (35 loads), BUFx3 (50) and BUFx5 (62), 60 ps
   slower than the former BUFx5, BUFx16f (45) and BUFx5 (71), on which the
   same path had +79.1 ps. The flow's repair at global route ended at
