@@ -106,10 +106,10 @@ probe. The release runs above ran each partition before its top.
 Hand-off
 --------
 
-``make handoff VARIANT=a`` (311 s) and ``VARIANT=b`` (341 s) ran on this
-build after the release runs of that revision had ended or, for revision
-A, beside revision B's. Each wrote 33 files to ``build/handoff/VARIANT``
-and exited 0. They built the top's fast and typical timing views, which
+``make handoff VARIANT=a`` (311 s) ran on this build after revision A's
+release runs had ended, beside revision B's; ``VARIANT=b`` (341 s) ran
+next, beside revision B's top release run, which passed. Each wrote 33
+files to ``build/handoff/VARIANT`` and exited 0. They built the top's fast and typical timing views, which
 ``make signoff`` does not need, and redid no layout stage.
 
 CI
