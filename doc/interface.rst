@@ -243,11 +243,11 @@ listed read 0, and p is the partition number (0 to 3).
 ==============  ==============  ======  ================  ============================================
 Address         Name            Access  Reset             Fields
 ==============  ==============  ======  ================  ============================================
-0x000           ID              RO      see fields        [31:16] 0x5052, [15:8] ``SORT_DEPTH``, [7:0] revision (0x0A for A, 0x0B for B)
+0x000           ID              RO      see fields        [31:16] 0x5052, [15:8] ``SORT_DEPTH``, [7:0] revision (0x0A for A, 0x0B for B; 0x1A and 0x1B in release 1.1)
 0x004           CONTROL         WO      0                 [3:0] arm partition p, [7:4] abort partition p. Write 1 to act, reads 0
 0x008           STATUS          RO      0                 [3:0] busy, [7:4] held by a sample port
-0x00C           IRQ_STATUS      RW1C    0                 [3:0] done, [7:4] framing error
-0x010           IRQ_ENABLE      RW      0                 [7:0] enable of the IRQ_STATUS bit in the same position
+0x00C           IRQ_STATUS      RW1C    0                 [3:0] done, [7:4] framing error, [11:8] overload (release 1.1)
+0x010           IRQ_ENABLE      RW      0                 [7:0] enable of the IRQ_STATUS bit in the same position, [11:8] in release 1.1
 0x020 + 16p     CFG_p           RW      0                 Configuration of the next occasion (section 6.3)
 0x024 + 16p     COUNT_p         RO      0                 [15:0] occasions completed, wrapping. [31:16] framing errors, saturating at 0xFFFF
 0x028 + 16p     LAST_p          RO      0                 [6:0] detections and [13:8] flags of the last summary word
@@ -255,7 +255,9 @@ Address         Name            Access  Reset             Fields
 ==============  ==============  ======  ================  ============================================
 
 With ``SORT_DEPTH`` = 32, ID reads 0x5052_200A in revision A and 0x5052_200B in
-revision B. The layout of a table entry is given in the specification, section
+revision B, and 0x5052_201A and 0x5052_201B in release 1.1 (specification,
+section 13.3). In release 1.0, bits 11:8 of IRQ_STATUS and IRQ_ENABLE read 0
+and writes to them are ignored. The layout of a table entry is given in the specification, section
 2.6, and revision B uses no other address.
 
 6.3 Fields
@@ -303,6 +305,7 @@ busy                  The partition's ``sts_busy``, or an arm that the partition
 held                  A sample port holds the partition's grant
 done                  Set when the partition's summary word is written into the merger FIFO. The word can still be on its way to ``rpt_tdata``
 framing error         Set by any error of the table in section 3.3
+overload              Release 1.1: set with done when the summary word has flag 4 (power saturated) or 5 (energy saturated) set (specification, section 13)
 occasions completed   Counts summary words written into the merger FIFO, aborted occasions included
 ====================  ========================================================================
 
@@ -312,7 +315,7 @@ same cycle as done and the occasion count. The framing-error count adds every
 the held partition, each event of a cycle counted.
 
 ``irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
-both set. It is driven from a ``pclk`` flop and follows the registers a few
+both set, bits 11:8 included in release 1.1. It is driven from a ``pclk`` flop and follows the registers a few
 ``pclk`` cycles late, through a synchronizer.
 
 7 Arm, abort and configuration

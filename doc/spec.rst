@@ -25,7 +25,9 @@ and holds the threshold and zone table and the APB registers.
 
 Revision A supports the unrestricted and the type-A restricted preamble sets.
 Revision B adds the type-B set in the same outline and pins (section 10). The
-ports and registers are specified in the interface specification.
+ports and registers are specified in the interface specification. Release 1.1
+adds saturation flags and an overload interrupt to both revisions as a
+functional ECO on the routed databases of release 1.0 (section 13).
 
 The main figures are listed below. A figure marked as an estimate is replaced
 by the measured one when the implementation reaches it.
@@ -268,7 +270,8 @@ Bits     Field             Meaning
 =======  ================  ===========================================================
 43:41    window code       7, the summary code of section 10.4
 40:34    detections        Number of detection words sent before the summary word
-33:28    flags             [0] aborted, [1] early tlast, [2] missing tlast, [3] tag mismatch, [5:4] 0
+33:28    flags             [0] aborted, [1] early tlast, [2] missing tlast, [3] tag mismatch, [4] power saturated and
+                           [5] energy saturated (release 1.1, section 13; 0 in release 1.0)
 27:0     noise floor       The registered noise floor, or 0 if an abort came before the detection phase
 =======  ================  ===========================================================
 
@@ -440,7 +443,7 @@ Registers                 Purpose
 ID                        Identity, ``SORT_DEPTH`` and revision
 CONTROL                   Arm and abort strobes for each partition
 STATUS                    Busy and held state of each partition
-IRQ_STATUS, IRQ_ENABLE    Done and framing-error events, and the ``irq`` enables
+IRQ_STATUS, IRQ_ENABLE    Done, framing-error and (release 1.1) overload events, and the ``irq`` enables
 CFG_p                     Shadow configuration of partition p, copied to its active configuration at arm
 COUNT_p, LAST_p           Occasion and framing-error counts, and the last summary of partition p
 TABLE[s]                  Access to the 64 threshold and zone table entries
@@ -1111,3 +1114,111 @@ cdb0688     The report merger registers each pushed word beside its banks and   
             writes it in the next cycle                                             report buffers' write data, through the
                                                                                     macros' hold buffers
 ==========  ======================================================================  ==========================================
+
+13 Release 1.1: saturation flags and overload interrupt
+========================================================
+
+Release 1.0 saturates a bin power, a window energy and a noise value without
+a trace, so a clipped occasion gives a wrong noise floor and wrong detections
+that software cannot tell from good ones. Release 1.1 makes saturation
+visible, in both revisions, with no change of port, pin, outline or table
+field. It is made as a functional ECO on the routed databases of release 1.0
+(section 13.4). The ID register tells the releases apart (interface
+specification, section 6.2).
+
+13.1 Flags of the summary word
+------------------------------
+
+Flags [5:4] of the summary word (section 2.9), 0 in release 1.0, become:
+
+* [4] power saturated: a counted beat of the occasion gave a bin power that
+  the input stage clipped, in either of its two bins.
+* [5] energy saturated: the window pass clipped a signature-window energy or
+  a noise-window value, the noise floor included.
+
+A value is clipped when it exceeds the saturation value, not when it reaches
+it. A bin power is clipped when (I\ :sup:`2` + Q\ :sup:`2`) >>
+``cfg_input_shift`` is 2\ :sup:`24` or more, a signature-window energy when
+S(s) >> ``cfg_window_shift`` is 2\ :sup:`28` or more, and a noise value when
+(S(j) x M) >> (12 + ``cfg_window_shift``) is 2\ :sup:`28` or more. A result of
+exactly 2\ :sup:`24` - 1 or 2\ :sup:`28` - 1 sets nothing. The noise floor is
+a sorter entry, and every entry that the floor can take holds a noise value of
+the occasion, since every noise window is inserted, so a clipped floor always
+comes from a clipped noise value. For ``SORT_DEPTH`` from 58 to 64 the noise
+windows are the signature windows (section 2.4), and each clip counts once.
+
+Both flags are cleared by an arm that the partition takes (the cycle after
+``cfg_arm``, as the aborted flag), are kept through the occasion, and are
+reported in its summary word. An arm that the partition ignores (interface
+specification, section 7), such as one in the cycle in which the summary word
+is accepted, clears nothing: the flags stay until the next arm that is taken.
+Between occasions nothing sets them.
+
+Counted beats are the beats that the accumulator adds (section 2.3 and the
+interface specification, section 3.3). A beat accepted after the occasion's
+last beat, a beat that framing discards and a beat accepted in the cycle of
+an abort strobe or later are not counted and set nothing. A counted beat
+accepted in cycle c sets the flag from cycle c + 5, as its power meets the
+accumulator's adder. The summary word is queued only after the accumulator's
+pipeline has drained, so a clip on the last counted beat, or on a beat
+counted just before an abort, is always in the summary word.
+
+The window pass sets flag [5] as a window's energy is written to the energy
+buffer or a noise value is inserted into the sorter. After an abort strobe in
+cycle a, the window pass writes and inserts nothing after cycle a + 2, and
+the summary word is queued from cycle a + 3 at the earliest, so it reports
+every write and insertion that was made. Windows that were not written, at or
+after the abort, are not judged. An abort before the window phase leaves
+flag [5] at 0.
+
+An aborted occasion's summary word carries both flags as seen up to the
+abort under these rules, with the aborted flag.
+
+13.2 Overload interrupt
+-----------------------
+
+IRQ_STATUS bit 8 + p, overload p, is set in the cycle in which a summary word
+of partition p with flag [4] or [5] set is written into the merger FIFO, the
+cycle in which done p is set (section 3.2). It is cleared by writing 1 to it.
+As for every IRQ_STATUS bit, an event wins over a clear in the same cycle.
+IRQ_ENABLE bits 11:8 enable the four overload bits, and ``irq`` is high while
+any of the twelve IRQ_STATUS bits is set together with its enable. LAST_p
+bits 13:8 show the summary word's flags, bits 12 and 13 being the two new
+ones.
+
+The merger writes one word a cycle, so summary words of two partitions that
+overload in the same cycle are written in two cycles, in the merger's round
+robin, and each sets its own overload bit and done bit in its own cycle.
+
+13.3 Identification
+-------------------
+
+The revision field of the ID register reads 0x1A for revision A and 0x1B for
+revision B in release 1.1, against 0x0A and 0x0B in release 1.0. With
+``SORT_DEPTH`` = 32, ID reads 0x5052_201A and 0x5052_201B.
+
+13.4 Implementation as an ECO
+-----------------------------
+
+Release 1.0 stays buildable as it is: ``rtl/``, ``eco/revision_b`` and the
+flow build its databases. Release 1.1 is the patch set in ``eco/release_1_1``
+(RTL, benches and model cases), which make applies to a copy of each
+revision's sources, and a scripted ECO stage per level on each revision's
+routed database of release 1.0:
+
+* the changed RTL is synthesized with the flow's synthesis script;
+* the registers whose next-state function changed, the new registers and the
+  changed outputs are found by comparing the new netlist with release 1.0's,
+  cone by cone, and their changed logic is copied into the routed database,
+  where registers keep their names while gate and net names do not match;
+* gates that no longer drive anything are removed;
+* the new cells are placed with every existing cell locked, and only the nets
+  that the change touched are routed, every other net keeping its wires;
+* fill, the final database and the GDS are made as in release 1.0.
+
+The new registers are scan flops and join the nearest scan chain by a local
+re-stitch. The top takes the partition's release 1.1 views and GDS, with its
+own change. At ``SORT_DEPTH`` = 32 the partition adds five registers (the
+clip register of the input stage, one each for the energy write and the noise
+value of the window unit, and the two flags) and the top eight (four overload
+bits and four enables).
