@@ -46,6 +46,17 @@ DESIGN_ROOT := build/revision_b/
 $(info $(shell bash scripts/revision_b.sh))
 endif
 
+# Release 1.1 of a revision (variants a11 and b11) is its copy with the
+# patches of eco/release_1_1, built as an ECO on that revision's routed
+# release 1.0 database.
+RELEASE_ECO := $(filter a11 b11,$(VARIANT))
+ifneq ($(RELEASE_ECO),)
+RELEASE_REVISION := $(patsubst %11,%,$(VARIANT))
+DESIGN_ROOT      := build/release_1_1/$(RELEASE_REVISION)/
+export RELEASE_BASE_DIR = build/$(LEVEL)/$(RELEASE_REVISION)
+$(info $(shell bash scripts/release_1_1.sh $(RELEASE_REVISION)))
+endif
+
 LEVEL_DIR := flow/$(LEVEL)
 include $(LEVEL_DIR)/config.mk
 
@@ -132,6 +143,8 @@ CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LE
 GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
+RELEASE_PATCH_FILES := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
+RELEASE_ROUTE_FILES := flow/scripts/eco_route.tcl $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -207,10 +220,30 @@ $(B)/5_1_grt.odb: $(B)/stamps/grt
 $(B)/5_2_route.odb: $(B)/stamps/drt
 	@$(call run,$(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
 
+ifeq ($(RELEASE_ECO),)
 # Repair on the routed database's extracted parasitics, then incremental
 # routing of the nets that it changed
 $(B)/5_3_eco.odb: $(B)/stamps/eco
 	@$(call run,$(OPENROAD_ROUTE),flow/scripts/eco.tcl,5_3_eco)
+else
+# A release ECO copies the changed logic into the routed release 1.0
+# database of its revision, places the new cells with every other cell
+# locked and routes only the nets that it touched.
+.PHONY: eco-base
+eco-base:
+	@$(OTHER_LEVEL) final LEVEL=$(LEVEL) VARIANT=$(RELEASE_REVISION)
+$(RELEASE_BASE_DIR)/6_final.odb $(RELEASE_BASE_DIR)/1_synth.v: eco-base
+
+$(B)/stamps/eco-patch: $(B)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb FORCE
+	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE)
+$(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
+	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS)
+
+$(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
+	@$(call run,$(OPENROAD),flow/scripts/eco_patch.tcl,7_1_eco_patch)
+$(B)/5_3_eco.odb: $(B)/stamps/eco-route
+	@$(call run,ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb ECO_ROUTE_TOUCHED=$(B)/eco/touched.txt ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(B)/eco/route $(OPENROAD_ROUTE),flow/scripts/eco_route.tcl,7_2_eco_route)
+endif
 
 # The final stage writes the database, the DEF, the netlist and the
 # parasitics in one session.
@@ -269,7 +302,7 @@ $(B)/reports/%.png: $(B)/%.odb
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
+.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
@@ -280,6 +313,7 @@ cts:       $(B)/4_1_cts.odb
 grt:       $(B)/5_1_grt.odb
 route:     $(B)/5_2_route.odb
 eco:       $(B)/5_3_eco.odb
+eco-patch: $(B)/7_1_eco_patch.odb
 final:     $(B)/6_final.odb
 gds:       $(B)/6_final.gds
 views:     $(foreach c,$(CORNERS),$(B)/views/$(DESIGN_TOP)_$(c).lib $(B)/views/$(DESIGN_TOP)_$(c).latency) $(B)/views/$(DESIGN_TOP).lef
@@ -386,7 +420,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

@@ -16,3 +16,14 @@ tb      = "tb"
 what   = "unread_input"
 names  = ["in_tuser[6]", "in_tuser[7]", "thr_rdata[20]", "thr_rdata[21]", "thr_rdata[22]", "thr_rdata[23]", "thr_rdata[24]", "thr_rdata[26]", "thr_rdata[27]"]
 reason = "the destination field of tuser is decoded by the top's crossbar, and the table entry's mask and reserved bits are read only in revision B"
+
+# ----------------------------------------------------------------------------
+# Clock gate bench
+# ----------------------------------------------------------------------------
+# Probes are bound to the ICG cells, which the design's own bench may not
+# reach, so this bench counts for coverage and mutants but not at a release.
+# Release 1.1 runs these checks in the design's own bench instead.
+[[extra_bench]]
+top      = "occ_gate_tb"
+files    = ["$tb/gate_probe.sv", "$tb/occ_gate_tb.sv"]
+plusargs = ["+test=gates"]

@@ -26,3 +26,14 @@ keep  = ["outline", "pins", "pin_order"]
 what   = "unread_input"
 names  = ["in_tuser[6]", "in_tuser[7]", "thr_rdata[26]", "thr_rdata[27]"]
 reason = "the destination field of tuser is decoded by the top's crossbar, and the table entry's reserved bits are not used"
+
+# ----------------------------------------------------------------------------
+# Clock gate bench
+# ----------------------------------------------------------------------------
+# Probes are bound to the ICG cells, which the design's own bench may not
+# reach, so this bench counts for coverage and mutants but not at a release.
+# Release 1.1 runs these checks in the design's own bench instead.
+[[extra_bench]]
+top      = "occ_gate_tb"
+files    = ["$tb/gate_probe.sv", "$tb/occ_gate_tb.sv"]
+plusargs = ["+test=gates"]

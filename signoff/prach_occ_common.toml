@@ -53,16 +53,6 @@ name  = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
 # ----------------------------------------------------------------------------
-# Clock gate bench
-# ----------------------------------------------------------------------------
-# Probes are bound to the ICG cells, which the design's own bench may not
-# reach, so this bench counts for coverage and mutants but not at a release.
-[[extra_bench]]
-top      = "occ_gate_tb"
-files    = ["$tb/gate_probe.sv", "$tb/occ_gate_tb.sv"]
-plusargs = ["+test=gates"]
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

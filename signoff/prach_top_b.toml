@@ -20,3 +20,13 @@ tb      = "build/revision_b/tb"
 start = "build/prach_top/a/6_final.odb"
 keep  = ["outline", "pins", "pin_order"]
 
+# ----------------------------------------------------------------------------
+# Clock gate bench
+# ----------------------------------------------------------------------------
+# Probes are bound to the ICG cells, which the design's own bench may not
+# reach, so this bench counts for coverage and mutants but not at a release.
+# Release 1.1 runs these checks in the design's own bench instead.
+[[extra_bench]]
+top      = "top_gate_tb"
+files    = ["$tb/gate_probe.sv", "$tb/top_gate_tb.sv"]
+plusargs = ["+test=gates"]

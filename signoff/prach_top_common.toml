@@ -62,16 +62,6 @@ name  = "fakeram_32x46"
 model = ["rtl/models/fakeram_32x46.sv"]
 
 # ----------------------------------------------------------------------------
-# Clock gate bench
-# ----------------------------------------------------------------------------
-# Probes are bound to the ICG cells, which the design's own bench may not
-# reach, so this bench counts for coverage and mutants but not at a release.
-[[extra_bench]]
-top      = "top_gate_tb"
-files    = ["$tb/gate_probe.sv", "$tb/top_gate_tb.sv"]
-plusargs = ["+test=gates"]
-
-# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

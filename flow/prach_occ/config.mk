@@ -135,7 +135,7 @@ CHECK_MACRO_ORIENTATIONS     = R0 MY
 CHECK_FACING_MASTERS         = fakeregfile_128x64 fakeram7_64x28
 # Starting utilization is the specification's 50% in revision A and about
 # 54% in revision B, in the same core.
-CHECK_UTILIZATION            = $(if $(filter b,$(VARIANT)),54,50)
+CHECK_UTILIZATION            = $(if $(filter b b11,$(VARIANT)),54,50)
 CHECK_UTILIZATION_TOLERANCE  = 2
 # Revision B keeps revision A's macro and partition places.
 CHECK_PLACES_REFERENCE       = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)

@@ -1,0 +1,230 @@
+# ----------------------------------------------------------------------------
+# eco_patch.tcl  Functional change copied into the routed database
+# ----------------------------------------------------------------------------
+source flow/scripts/load.tcl
+
+read_db $::env(RELEASE_BASE_DIR)/6_final.odb
+set block [ord::get_db_block]
+set work  $::env(BUILD_DIR)/eco
+file mkdir $work
+
+# ----------------------------------------------------------------------------
+# Released database before the change
+# ----------------------------------------------------------------------------
+remove_fillers
+
+set places [dict create]
+set masters_of [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+    dict set masters_of [$inst getName] [[$inst getMaster] getName]
+}
+
+set handle [open $work/masters.txt w]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        puts $handle "master [$master getName] [$master getType]"
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            puts $handle "pin [$master getName] [$mterm getName] [$mterm getIoType]"
+        }
+    }
+}
+close $handle
+
+set handle [open $work/routed.txt w]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    puts $handle "inst [$inst getName] [[$inst getMaster] getName] $x $y"
+}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts $handle "iterm [$inst getName] [[$iterm getMTerm] getName] [$net getName]"
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    puts $handle "bterm [$bterm getName] [$net getName]"
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Plan from the two synthesized netlists
+# ----------------------------------------------------------------------------
+exec python3 scripts/eco_netlist.py --top $::env(DESIGN_TOP) \
+    --old $::env(RELEASE_BASE_DIR)/1_synth.v --new $::env(BUILD_DIR)/1_synth.v \
+    --routed $work/routed.txt --masters $work/masters.txt --scan-enable $::env(SCAN_ENABLE) \
+    --liberty {*}$::env(LIBS_SS) \
+    --plan $work/plan.tcl --report [report_file 7_1_eco_patch.plan.txt] >@ stdout 2>@ stderr
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+set touched [dict create]
+
+proc eco_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_inst {name master x y} {
+    set found [[ord::get_db] findMaster $master]
+    if {$found eq "NULL"} { utl::error FLW 901 "no master $master" }
+    set inst [odb::dbInst_create [ord::get_db_block] $found $name]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc eco_connect {inst_name pin net_name} {
+    global touched
+    set block [ord::get_db_block]
+    set inst [$block findInst $inst_name]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} { utl::error FLW 902 "eco_connect $inst_name $pin $net_name: not found" }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        dict set touched [$old getName] 1
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched $net_name 1
+}
+
+source $work/plan.tcl
+
+# Gates that drive nothing any more, from the drivers of the nets that lost
+# a pin, repeated until none is left
+set removed {}
+set protected_types {BLOCK CORE_WELLTAP ENDCAP}
+set candidates {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { lappend candidates [$iterm getInst] }
+    }
+}
+while {[llength $candidates]} {
+    set following {}
+    foreach inst [lsort -unique $candidates] {
+        if {[[$inst getMaster] getType] in $protected_types} continue
+        set drives 0
+        set outputs 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            incr drives [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+        }
+        if {!$outputs || $drives} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] 1
+            if {[$iterm getIoType] eq "OUTPUT"} continue
+            foreach other [$net getITerms] {
+                if {[$other getIoType] eq "OUTPUT"} { lappend following [$other getInst] }
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    set candidates {}
+    foreach inst $following {
+        if {[lsearch -exact $removed [$inst getName]] < 0} { lappend candidates $inst }
+    }
+}
+foreach net [$block getNets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && ![$net isSpecial]} {
+        dict unset touched [$net getName]
+        odb::dbNet_destroy $net
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Placement with every existing cell locked
+# ----------------------------------------------------------------------------
+# A new cell starts at the centre of the existing cells on its nets, leaving
+# out nets of more than 30 pins.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} { lappend added $inst }
+}
+foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 30} continue
+        foreach other [$net getITerms] {
+            set name [[$other getInst] getName]
+            if {![dict exists $places $name]} continue
+            lassign [dict get $places $name] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs]} {
+        $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                          [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+legalize
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Nets to route again
+# ----------------------------------------------------------------------------
+# Every net on a new cell, and every net that lost or gained a pin, loses its
+# wires; every other net keeps its own.
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+}
+set handle [open $work/touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts $handle $name
+}
+close $handle
+
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_of $name] && [dict get $masters_of $name] ne [[$inst getMaster] getName]} { incr resized }
+}
+set handle [open [report_file 7_1_eco_patch.figures.txt] w]
+puts $handle [format "%-24s %d" cells_added [llength $added]]
+puts $handle [format "%-24s %d" cells_removed [llength $removed]]
+puts $handle [format "%-24s %d" cells_resized $resized]
+puts $handle [format "%-24s %d" nets_touched [dict size $touched]]
+close $handle
+set handle [open [report_file 7_1_eco_patch.cells.txt] w]
+foreach inst $added { puts $handle "added   [$inst getName] [[$inst getMaster] getName]" }
+foreach name $removed { puts $handle "removed $name" }
+close $handle
+utl::info FLW 903 "[llength $added] cells added, [llength $removed] removed, $resized resized, [dict size $touched] nets to route"
+
+write_stage 7_1_eco_patch.odb

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# prach_occ_a11.toml  Sign-off configuration of the occasion partition, revision A, release 1.1
+# ----------------------------------------------------------------------------
+# Release 1.1 is an ECO on release 1.0's routed partition of revision A
+# (specification, section 13). Its design and benches are the copy that
+# scripts/release_1_1.sh makes with the patches of eco/release_1_1.
+include = ["signoff/prach_occ.limits.toml", "signoff/prach_occ_common.toml"]
+name    = "prach_occ-$variant"
+design  = "build/release_1_1/a/designs/prach_occ.json"
+
+[vars]
+variant = "a11"
+tb      = "build/release_1_1/a/tb"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["in_tuser[6]", "in_tuser[7]", "thr_rdata[20]", "thr_rdata[21]", "thr_rdata[22]", "thr_rdata[23]", "thr_rdata[24]", "thr_rdata[26]", "thr_rdata[27]"]
+reason = "the destination field of tuser is decoded by the top's crossbar, and the table entry's mask and reserved bits are read only in revision B"
