@@ -230,3 +230,172 @@ The open questions are answered in the documents as listed below.
 |          | TABLE write overlaps detection?                | port and starts before its summary word on the report    |                            |
 |          |                                                | stream. Every other signature must match exactly.        |                            |
 +----------+------------------------------------------------+----------------------------------------------------------+----------------------------+
+
+3 Release 1.1 review
+====================
+
+An independent review of release 1.1 worked the new rules of the
+specification, section 13, and of the interface specification, sections 6.2
+and 6.3, through concrete cases cycle by cycle. It reported faults E1 to
+E10, each with its failing case, before the RTL of release 1.1 was written.
+The fixes below were applied to the specification, the interface
+specification and the integration notes, with the departures listed after
+the table.
+
+The findings are listed below, in the form of the tables above. Each covering
+test is a case of the overload run of the partition bench or the top bench.
+
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| Finding | Failing case                                 | Severity | Fix                                          | Covering test or run                         |
++=========+==============================================+==========+==============================================+==============================================+
+| E1      | P = 1 (cfg_antennas and cfg_repetitions 0),  | medium   | Counted beats are defined as the beats that  | occ_tb +test=overload, case profile0: P = 1  |
+|         | cfg_input_shift 0 and one beat with I = 0,   |          | framing counts (interface specification,     | and P = 4 with one clipped bin in profile 0  |
+|         | Q = 8192, a bin power of 2^26 that is        |          | 3.3), which the accumulator writes in        | only, flag [4] = 1 in both.                  |
+|         | clipped. Section 13.1 counts the beats that  |          | profile 0 and adds in later profiles         |                                              |
+|         | the accumulator adds, and section 2.3 writes |          | (specification, 13.1).                       |                                              |
+|         | profile 0 without adding, so by the text     |          |                                              |                                              |
+|         | flag [4] stays 0. Every clip in profile 0 of |          |                                              |                                              |
+|         | a longer occasion is lost the same way.      |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E2      | Abort strobe in cycle a of ACCUM, and the    | medium   | The ABORT phase also waits until the input   | occ_tb +test=overload, case abort_accum: a   |
+|         | last counted beat, accepted in cycle a - 1,  |          | stage and the read-add-write pipeline have   | clipped beat in cycle a - 2, a - 1, a or     |
+|         | clipped. Its flag rises in cycle a + 4. The  |          | drained, and after an abort in ACCUM or      | a + 1, one occasion each, flag [4] = 1, 1,   |
+|         | ABORT phase waits only for table responses,  |          | DRAIN the summary word is queued from        | 0, 0. Case abort_drain: abort one and two    |
+|         | none is in flight, and the summary word may  |          | cycle a + 4 at the earliest. The word        | cycles after a clipped last beat,            |
+|         | be queued from cycle a + 3. Section 13.1     |          | carries flag [4] for every counted beat and  | flag [4] = 1.                                |
+|         | says both that such a clip is always in the  |          | flag [5] for every write and insertion made  |                                              |
+|         | word and that the word carries the flags as  |          | (specification, 2.1 and 13.1, interface      |                                              |
+|         | seen up to the abort. An abort in the first  |          | specification, section 7).                   |                                              |
+|         | cycles of DRAIN meets the same gap.          |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E3      | Abort strobe in cycle a of WINDOW, and the   | medium   | Every write and insertion up to cycle a is   | occ_tb +test=overload, case abort_window:    |
+|         | only clipping window is due to be written in |          | made, since cfg_abort is registered at the   | one clipping signature window written in     |
+|         | cycle a + 1. The pass may write in cycles a  |          | pin, those due in cycles a + 1 and a + 2 may | cycle w, abort swept from w - 4 to w + 4,    |
+|         | to a + 2 but need not, the word reports      |          | be made, and none later, so flag [5] is free | flag [5] = 1 for a >= w, free for a = w - 1  |
+|         | every write made, and windows at or after    |          | only for a clip due in those two cycles. The | and w - 2, 0 for a <= w - 3. Case            |
+|         | the abort are not judged, so flag [5] is 0   |          | write cycle of signature window s and the    | abort_noise: the same for a noise value.     |
+|         | by one sentence and 1 by another. The        |          | insertion cycle of noise value j are given   |                                              |
+|         | cycle in which a window is written is not    |          | from the cycle of the last counted beat      |                                              |
+|         | given, so a bench cannot place an abort      |          | (specification, 13.1 and section 4).         |                                              |
+|         | against a window at all.                     |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E4      | Top bench: CONTROL aborts partition 0 while  | medium   | A verifier rule in the interface             | top_tb +test=overload, case abort: abort     |
+|         | port 0 sends clipped beats. The abort        |          | specification, section 8. Beats accepted at  | writes at random offsets against clipped     |
+|         | reaches the partition in a clk cycle that no |          | the sample port before the write's psel      | beats and around the window pass, each       |
+|         | port shows, between psel and pready of the   |          | rises count, beats accepted after pready     | summary word checked against the rule.       |
+|         | write, and the text gives no rule for which  |          | rises do not, and flag [4] is free when only |                                              |
+|         | beats count. In release 1.0 this showed in   |          | beats in between clip. Flag [5] is 0 when    |                                              |
+|         | no report, but flag [4] now shows it, and    |          | the write completes before the occasion's    |                                              |
+|         | flag [5] depends in the same way on where    |          | last profile ends at its sample port,        |                                              |
+|         | the abort falls in the window pass.          |          | complete when it starts 600 or more clk      |                                              |
+|         |                                              |          | cycles after the last beat is accepted       |                                              |
+|         |                                              |          | there, and free in between if a window       |                                              |
+|         |                                              |          | clips.                                       |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E5      | Top bench: software writes 0x100 to          | low      | Done and overload are set in the cycle in    | top_tb +test=overload, case clear_race:      |
+|         | IRQ_STATUS while the summary word of         |          | which the summary word is written into its   | writes of 0x100 swept from before the last   |
+|         | partition 0 with flag [4] is written into    |          | bank. The interface specification, section   | beat to after the summary word reaches       |
+|         | the merger FIFO. The event wins in one       |          | 8, gives the span in which a write of 1      | rpt_tdata, checked against the rule.         |
+|         | cycle, but neither that cycle nor the one in |          | meets the event, and only there are both     |                                              |
+|         | which the clear lands shows at a port, and   |          | values accepted.                             |                                              |
+|         | written into the FIFO can mean the push or   |          |                                              |                                              |
+|         | the bank write one cycle later               |          |                                              |                                              |
+|         | (specification, 3.2). A bench cannot judge a |          |                                              |                                              |
+|         | later read of 0 or 1.                        |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E6      | presetn is held low while IRQ_STATUS bit 8   | low      | Section 13.2 refers to the interface         | top_tb +test=overload, case irq: an overload |
+|         | and IRQ_ENABLE bit 8 are set, and presetn    |          | specification instead of restating the irq   | event with its enable set, then cleared,     |
+|         | keeps both. Section 13.2 says irq is high    |          | rule, and the interface specification,       | then presetn alone with the bit set, irq     |
+|         | while a bit and its enable are set, and the  |          | section 6.3, bounds the delay in pclk edges  | checked against the bound.                   |
+|         | interface specification says irq is 0 while  |          | and names the APB reset.                     |                                              |
+|         | the APB side is in reset (9.1). It also says |          |                                              |                                              |
+|         | irq follows a few pclk cycles late (6.3),    |          |                                              |                                              |
+|         | with no bound that a bench can check.        |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E7      | An occasion is aborted, which leaves the     | low      | The interface specification, section 3.3,    | occ_tb +test=overload, case stale: after an  |
+|         | accumulator undefined. The next has P = 1    |          | names the noise floor and flag [5] with the  | early tlast in profile 0 the bench takes     |
+|         | and tlast on beat 10, so bins 22 to 1,023    |          | detections as not defined after an early     | flag [5] and the noise floor as free and     |
+|         | keep the undefined contents. Their window    |          | tlast in profile 0.                          | still checks flag [4].                       |
+|         | energies may clip, and flag [5] cannot be    |          |                                              |                                              |
+|         | predicted, while the interface               |          |                                              |                                              |
+|         | specification, section 3.3, leaves only the  |          |                                              |                                              |
+|         | detections undefined.                        |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E8      | SORT_DEPTH = 32.                             | low      | Section 13.1 states this and names a depth   | occ_tb +test=overload, case noise_only at    |
+|         | N(j) = S(j) >> (1 + cfg_window_shift), and   |          | at which the noise check acts alone, so that | SORT_DEPTH = 48: both shifts 0, P = 1, bins  |
+|         | S(j) is the sum of signature windows 2j and  |          | the mutant is either killed there or         | 80 to 99 at I = 2860, Q = 2932 (16,776,224), |
+|         | 2j + 1, so N(j) of 2^28 or more needs one of |          | recorded as equivalent at 32.                | N(4) = 268,435,967 clips and                 |
+|         | them at 2^28 or more. Every noise clip comes |          |                                              | energy(5) = 268,419,584 does not,            |
+|         | with a signature clip written no later, so a |          |                                              | flag [5] = 1 and flag [4] = 0.               |
+|         | mutant that ties the noise check to 0        |          |                                              |                                              |
+|         | changes no output, and section 13.1 names a  |          |                                              |                                              |
+|         | check that no test of the built depth can    |          |                                              |                                              |
+|         | see.                                         |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E9      | SORT_DEPTH = 32, rank 31, 31 noise values    | low      | Section 13.1 says that the floor equals the  | occ_tb +test=overload, case exact: the       |
+|         | below 2^28 - 1 and one of exactly 2^28 - 1.  |          | occasion's noise value of its rank and can   | case at the left, floor 0xFFFFFFF and        |
+|         | The strict compare drops that insertion, and |          | read 2^28 - 1 with flag [5] at 0.            | flag [5] = 0.                                |
+|         | entry 31 keeps its initial all ones. The     |          |                                              |                                              |
+|         | floor then holds no noise value of the       |          |                                              |                                              |
+|         | occasion, against section 13.1, although it  |          |                                              |                                              |
+|         | reads the same 2^28 - 1 with flag [5] at 0.  |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| E10     | A chip test reads ID of a release 1.1 part   | low      | The integration notes list the release 1.1   | top_tb +test=overload, case id: ID read in   |
+|         | as 0x5052_201A, while the integration notes, |          | values beside those of release 1.0.          | each revision.                               |
+|         | section 10, give 0x5052_200A for revision A  |          |                                              |                                              |
+|         | and no other value.                          |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+
+Three fixes were applied differently from the proposal, as listed below.
+
+=======  ========================================================================================
+Finding  Applied fix
+=======  ========================================================================================
+E3       No cycle table of the window pass was added. The specification states that the writes
+         and insertions due up to cycle a + 2 are made and none later, and gives the verifier's
+         rule for an occasion aborted in the window phase: either value of flag [5] where a
+         window clips, 0 where none clips.
+E6       No cycle bound for ``irq`` was added. The overload bits reach ``irq`` as the other bits
+         do, by the interface specification, section 6.3.
+E8       The design follows the finding. Where a noise window is two whole signature windows
+         (``SORT_DEPTH`` = 32) the partition judges the signature windows alone and has no
+         noise-clip register, so case abort_noise applies only at other depths.
+=======  ========================================================================================
+
+The cases that the text already answers are listed below, with the answer
+that a verifier takes from it.
+
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Question | Case                                     | Answer                                                     | Section                    |
++==========+==========================================+============================================================+============================+
+| Q6       | What does an overload bit read after its | Set. An event wins over a clear in the same cycle, as for  | Specification, 13.2.       |
+|          | event and a write of 1 to it meet in one | every IRQ_STATUS bit. E5 gives the span in which a bench   | Interface, section 8       |
+|          | cycle?                                   | at the ports accepts either value.                         |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Q7       | Is a clip on the last counted beat of a  | Yes. The flag rises five cycles after the beat and the     | Specification, 13.1        |
+|          | complete occasion in its summary word?   | word follows the window pass. A beat after the last beat,  |                            |
+|          |                                          | a discarded beat and a beat from the abort cycle on set    |                            |
+|          |                                          | nothing.                                                   |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Q8       | Does a result of exactly 2^24 - 1 or     | No, only 2^24 or 2^28 and above. No bin power equals       | Specification, 13.1        |
+|          | 2^28 - 1 set a flag?                     | 2^24 - 1 at input shift 0, 1 or 7, so a bench uses shift 2 |                            |
+|          |                                          | with I = 181, Q = 8190 against I = 0, Q = 8192. No bin     |                            |
+|          |                                          | clips at shift 8 or more. Exactly 2^28 - 1 needs P of 2 or |                            |
+|          |                                          | more.                                                      |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Q9       | What happens when two partitions         | The merger writes their summary words in two cycles in     | Specification, 13.2        |
+|          | overload in one cycle?                   | round robin. Each sets its own overload and done bit and   |                            |
+|          |                                          | LAST_p in its own cycle, and the order is free.            |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Q10      | Does an arm in the cycle in which the    | No, it is ignored. The next arm that is taken clears them, | Specification, 13.1.       |
+|          | summary word is accepted clear the       | so every summary word carries only its own occasion's      | Interface, section 7       |
+|          | flags?                                   | clips.                                                     |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Q11      | Which reset clears the new bits?         | rst_n clears IRQ_STATUS, IRQ_ENABLE and LAST_p and presetn | Interface, sections 6.2    |
+|          |                                          | keeps them. The partition's flags are cleared by the arm,  | and 9.2                    |
+|          |                                          | which precedes every summary word.                         |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+| Q12      | Can type-B combining set flag [5]?       | No. C has 31 bits and never clips, and flag [5] covers     | Specification, 2.10, 13.1  |
+|          |                                          | only the window pass. The flags are the same in both       | and 13.3                   |
+|          |                                          | revisions, and ID tells them apart (0x1A, 0x1B).           |                            |
++----------+------------------------------------------+------------------------------------------------------------+----------------------------+

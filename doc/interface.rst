@@ -144,7 +144,8 @@ P - 1) counts the profiles of the occasion since the arm.
   first.
 * ``tlast`` before the 512th beat is an early-tlast error. The remaining bins of
   that profile are not added. In profile 0 they keep whatever the accumulator
-  held before, and the detections of the occasion are then not defined.
+  held before, and the detections, the noise floor and (release 1.1) the
+  energy-saturated flag of the occasion are then not defined.
 * A 512th beat without ``tlast`` is a missing-tlast error. The following beats
   that carry the ended profile's tag are then discarded, up to and including the
   first of them with ``tlast``. Discarded beats are accepted but not counted. A
@@ -352,8 +353,9 @@ CONTROL at the top or a strobe at the partition.
 | of detection                       | yet accepted is withdrawn, and no new one is made. Words in the    |
 |                                    | output register by cycle a + 1 still leave, and later detection    |
 |                                    | words are dropped. Exactly one summary word follows, with the      |
-|                                    | aborted flag and any framing flags, once every table response in   |
-|                                    | flight has returned. The partition is then idle.                   |
+|                                    | aborted flag and any framing and saturation flags, once the        |
+|                                    | accumulator has drained and every table response in flight         |
+|                                    | has returned. The partition is then idle.                          |
 +------------------------------------+--------------------------------------------------------------------+
 | Abort while the summary word is    | Ignored, and the occasion ends normally                            |
 | being sent                         |                                                                    |
@@ -430,6 +432,22 @@ write, it accepts the outcome that any value of the entry during that time
 gives, a detection word or none, and it finds the peak's bin with the d of
 that same value. Every other signature must report exactly as its entry
 gives, and the summary word must count the detection words sent.
+
+A verifier at the top ports does not see the cycle in which an abort written
+to CONTROL reaches its partition. In release 1.1 it takes a beat accepted at
+the sample port before ``psel`` of that write rises as counted and a beat
+accepted after ``pready`` rises as not counted, and accepts either value of
+the power-saturated flag when only beats accepted in between were clipped.
+For the energy-saturated flag of an aborted occasion it follows the
+specification, section 13.1.
+
+It likewise takes a write of 1 to the done or overload bit of partition p as
+meeting the bit's event when the write completes after the occasion's last
+beat was accepted at its sample port (after the start of the aborting write,
+for an aborted occasion) and starts before the summary word appears with
+``rpt_tvalid`` high. Either value of the bit is then accepted afterwards. A
+write that completes earlier leaves the bit set by the event, and one that
+starts after the word has appeared clears it.
 
 9 Resets
 ========

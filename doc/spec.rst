@@ -71,7 +71,7 @@ DRAIN       Lets the last beat leave the input stage and the read-add-write pipe
 WINDOW      Reads the accumulator once in bin order, writes window energies and peaks, and inserts noise windows into the sorter.
 NOISE       Registers the noise floor after the last insertion has settled.
 DETECT      Tests the 64 signatures in order and queues a word for each detection.
-ABORT       Entered on an abort in any phase from ACCUM to DETECT. Waits until every table response in flight has returned.
+ABORT       Entered on an abort in any phase from ACCUM to DETECT. Waits until the accumulator's pipeline has drained and every table response in flight has returned.
 SUMMARY     Queues the summary word and waits until it has been accepted.
 ==========  ======================================================================
 
@@ -387,7 +387,8 @@ reach the merger one cycle later than those of ``u_occ2`` and ``u_occ3``.
 
 The top's ``rpt_tlast`` is derived from word code 7, and the partitions'
 ``sts_done`` and ``rpt_tlast`` are not used. The done interrupt, the occasion
-count and LAST_p are all updated as a summary word is written into the FIFO.
+count and LAST_p are all updated in the cycle in which a summary word is
+written into its bank, the cycle after the merger takes it.
 
 3.3 Threshold and zone table
 ----------------------------
@@ -1141,48 +1142,63 @@ it. A bin power is clipped when (I\ :sup:`2` + Q\ :sup:`2`) >>
 ``cfg_input_shift`` is 2\ :sup:`24` or more, a signature-window energy when
 S(s) >> ``cfg_window_shift`` is 2\ :sup:`28` or more, and a noise value when
 (S(j) x M) >> (12 + ``cfg_window_shift``) is 2\ :sup:`28` or more. A result of
-exactly 2\ :sup:`24` - 1 or 2\ :sup:`28` - 1 sets nothing. The noise floor is
-a sorter entry, and every entry that the floor can take holds a noise value of
-the occasion, since every noise window is inserted, so a clipped floor always
-comes from a clipped noise value. For ``SORT_DEPTH`` from 58 to 64 the noise
-windows are the signature windows (section 2.4), and each clip counts once.
+exactly 2\ :sup:`24` - 1 or 2\ :sup:`28` - 1 sets nothing. Every noise window
+is inserted, so the noise floor is the noise value of rank
+min(``cfg_noise_rank``, ``SORT_DEPTH`` - 1) in ascending order, and a clipped
+floor always comes from a clipped noise value. Because the sorter's compare is
+strict (section 2.5), a noise value of exactly 2\ :sup:`28` - 1 leaves an entry
+at its initial all ones, so the floor can read 2\ :sup:`28` - 1 with flag [5]
+at 0.
 
-Both flags are cleared by an arm that the partition takes (the cycle after
-``cfg_arm``, as the aborted flag), are kept through the occasion, and are
-reported in its summary word. An arm that the partition ignores (interface
+For ``SORT_DEPTH`` from 58 to 64 the noise windows are the signature windows
+(section 2.4). At ``SORT_DEPTH`` = 32 a noise window is two whole signature
+windows and N(j) = (S(2j) + S(2j + 1)) >> (1 + ``cfg_window_shift``), so a
+clipped noise value always comes with a clipped signature-window energy that
+is written no later. At these depths the partition therefore judges the
+signature windows alone, and the noise values are judged only at the depths
+whose noise windows are not whole signature windows.
+
+Both flags are cleared by an arm that the partition takes, in the cycle after
+``cfg_arm``, are kept through the occasion, and are reported in its summary
+word. An arm that the partition ignores (interface
 specification, section 7), such as one in the cycle in which the summary word
 is accepted, clears nothing: the flags stay until the next arm that is taken.
 Between occasions nothing sets them.
 
-Counted beats are the beats that the accumulator adds (section 2.3 and the
-interface specification, section 3.3). A beat accepted after the occasion's
+Counted beats are the beats that framing counts (interface specification,
+section 3.3). The accumulator writes them in profile 0 and adds them in later
+profiles (section 2.3). A beat accepted after the occasion's
 last beat, a beat that framing discards and a beat accepted in the cycle of
 an abort strobe or later are not counted and set nothing. A counted beat
 accepted in cycle c sets the flag from cycle c + 5, as its power meets the
 accumulator's adder. The summary word is queued only after the accumulator's
-pipeline has drained, so a clip on the last counted beat, or on a beat
-counted just before an abort, is always in the summary word.
+pipeline has drained, also after an abort (section 2.1), so a clip on the
+last counted beat, or on any beat counted before an abort, is always in the
+summary word.
 
 The window pass sets flag [5] as a window's energy is written to the energy
 buffer or a noise value is inserted into the sorter. After an abort strobe in
-cycle a, the window pass writes and inserts nothing after cycle a + 2, and
-the summary word is queued from cycle a + 3 at the earliest, so it reports
-every write and insertion that was made. Windows that were not written, at or
-after the abort, are not judged. An abort before the window phase leaves
-flag [5] at 0.
+cycle a, the writes and insertions due up to cycle a + 2 are made and none
+later. The summary word is queued from cycle a + 3 at the earliest, so it
+reports every write and insertion that was made, and a window that was not
+written sets nothing. An abort before the window phase leaves flag [5] at 0.
+A verifier that does not follow the window pass cycle by cycle accepts either
+value of flag [5] for an occasion aborted in the window phase that has a
+clipping window, and expects 0 where none clips.
 
-An aborted occasion's summary word carries both flags as seen up to the
-abort under these rules, with the aborted flag.
+An aborted occasion's summary word carries the aborted flag, flag [4] for
+every counted beat that was clipped and flag [5] for every write and
+insertion that was made and clipped.
 
 13.2 Overload interrupt
 -----------------------
 
-IRQ_STATUS bit 8 + p, overload p, is set in the cycle in which a summary word
-of partition p with flag [4] or [5] set is written into the merger FIFO, the
-cycle in which done p is set (section 3.2). It is cleared by writing 1 to it.
-As for every IRQ_STATUS bit, an event wins over a clear in the same cycle.
-IRQ_ENABLE bits 11:8 enable the four overload bits, and ``irq`` is high while
-any of the twelve IRQ_STATUS bits is set together with its enable. LAST_p
+IRQ_STATUS bit 8 + p, overload p, is set together with done p when a summary
+word of partition p with flag [4] or [5] set is written into its bank, the
+cycle after the merger takes it (section 3.2). It is cleared by writing 1 to
+it. As for every IRQ_STATUS bit, an event wins over a clear in the same cycle.
+IRQ_ENABLE bits 11:8 enable the four overload bits onto ``irq`` as for the
+other bits (interface specification, section 6.3). LAST_p
 bits 13:8 show the summary word's flags, bits 12 and 13 being the two new
 ones.
 
@@ -1218,7 +1234,6 @@ routed database of release 1.0:
 
 The new registers are scan flops and join the nearest scan chain by a local
 re-stitch. The top takes the partition's release 1.1 views and GDS, with its
-own change. At ``SORT_DEPTH`` = 32 the partition adds five registers (the
-clip register of the input stage, one each for the energy write and the noise
-value of the window unit, and the two flags) and the top eight (four overload
-bits and four enables).
+own change. At ``SORT_DEPTH`` = 32 the partition adds four registers (the
+clip registers of the input stage and of the energy write, and the two flags)
+and the top eight (four overload bits and four enables).
