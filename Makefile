@@ -285,10 +285,10 @@ OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% 
 ifneq ($(BLOCKS),)
 .PHONY: block-views block-gds
 block-views:
-	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(VARIANT) &&) true
+	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(BLOCK_VARIANT) &&) true
 block-gds:
-	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) gds LEVEL=$(block) VARIANT=$(VARIANT) && \
-	    $(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(VARIANT) &&) true
+	$(foreach block,$(BLOCKS),$(OTHER_LEVEL) gds LEVEL=$(block) VARIANT=$(BLOCK_VARIANT) && \
+	    $(OTHER_LEVEL) views LEVEL=$(block) VARIANT=$(BLOCK_VARIANT) &&) true
 $(BLOCK_FILES): block-views
 $(FINISH_BLOCK_GDS): block-gds
 endif
@@ -321,9 +321,16 @@ check:     $(B)/reports/check_3_2_place_dp.txt
 image:     $(B)/reports/3_2_place_dp.png
 image-routed: $(B)/reports/6_final.png
 
-# Floorplan and scan targets of the placed level
+# Floorplan and scan targets of the placed level. A release ECO keeps its
+# revision's floorplan and starting utilization, and its places, pins, layers
+# and chains are read from the changed database.
+ifeq ($(RELEASE_ECO),)
 check-floorplan: $(B)/3_1_place_gp.odb
 	@$(call run,CHECK_DB=$(B)/3_1_place_gp.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
+else
+check-floorplan: $(B)/6_final.odb
+	@$(call run,CHECK_DB=$(B)/6_final.odb CHECK_FIGURES=$(RELEASE_BASE_DIR)/reports/2_1_floorplan.figures.txt $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
+endif
 
 # The same check on a deliberately faulted copy must fail
 check-floorplan-fault: $(B)/3_1_place_gp.odb

@@ -28,7 +28,7 @@ proc um {dbu} {
 # ----------------------------------------------------------------------------
 # Utilization at the floorplan
 # ----------------------------------------------------------------------------
-set figures [report_file 2_1_floorplan.figures.txt]
+set figures [expr {[env_list CHECK_FIGURES] ne "" ? $::env(CHECK_FIGURES) : [report_file 2_1_floorplan.figures.txt]}]
 if {![file exists $figures]} {
     fail "no floorplan figures in $figures"
 } else {

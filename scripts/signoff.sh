@@ -23,11 +23,15 @@ source scripts/steps.sh
 # ----------------------------------------------------------------------------
 # Each revision builds in folders of its own and reads nothing of the other
 # while it builds, so the two run at once: two levels of four to six
-# threads each. A background chain keeps its own tally, added in below.
+# threads each. Release 1.1 of a revision is an ECO on that revision's routed
+# databases and follows them. A background chain keeps its own tally, added
+# in below.
 layout() {
     local variant="$1"
     step ${variant}_occ_layout make occ-gds occ-views VARIANT=$variant
     step ${variant}_top_layout make top-gds VARIANT=$variant
+    step ${variant}11_occ_eco make occ-gds occ-views VARIANT=${variant}11
+    step ${variant}11_top_eco make top-gds VARIANT=${variant}11
     echo "$passed $failed ${failures[*]}" > "$out/${variant}_layout.tally"
 }
 for variant in a b; do
@@ -52,10 +56,11 @@ done
 # Each revision: sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 # Revision B keeps revision A's outline, pins and places, which its frozen
-# tables and floorplan check compare against revision A's layout.
-for variant in a b; do
+# tables and floorplan check compare against revision A's layout. Release 1.1
+# (a11, b11) is compared with its revision's release 1.0 layout.
+for variant in a b a11 b11; do
     config=""
-    [ "$variant" = b ] && config=_b
+    [ "$variant" = a ] || config=_$variant
 
     # The partition first, since the top's run reads its verdict
     step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
@@ -69,6 +74,10 @@ for variant in a b; do
     step ${variant}_flat_timing make -j 3 check-flat-timing VARIANT=$variant
     step ${variant}_slvt make check-slvt VARIANT=$variant
     step ${variant}_ir_split make check-ir-split VARIANT=$variant
+    if [ "$variant" != a ] && [ "$variant" != b ]; then
+        step ${variant}_occ_eco_wires make occ-check-eco-wires VARIANT=$variant
+        step ${variant}_top_eco_wires make top-check-eco-wires VARIANT=$variant
+    fi
 done
 
 step_tally

@@ -138,6 +138,6 @@ CHECK_FACING_MASTERS         = fakeregfile_128x64 fakeram7_64x28
 CHECK_UTILIZATION            = $(if $(filter b b11,$(VARIANT)),54,50)
 CHECK_UTILIZATION_TOLERANCE  = 2
 # Revision B keeps revision A's macro and partition places.
-CHECK_PLACES_REFERENCE       = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
+CHECK_PLACES_REFERENCE       = $(if $(filter b a11 b11,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER              = M6
 CHECK_PIN_SIDES              = south:clk south:in_* north:rst_n north:cfg_* north:sts_* north:thr_* north:rpt_* north:scan_*

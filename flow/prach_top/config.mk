@@ -12,9 +12,11 @@ SDC_FUNC   = constraints/prach_top_func.sdc
 SDC_SHIFT  = constraints/prach_top_shift.sdc
 
 # The partitions are hardened blocks, read as the abstract and the timing
-# views of each corner that the partition's own flow writes.
+# views of each corner that the partition's own flow writes. BLOCK_VARIANT
+# lets a synthesis alone read another variant's views of the same ports.
 BLOCKS        = prach_occ
-BLOCK_VIEWS   = build/prach_occ/$(VARIANT)/views
+BLOCK_VARIANT ?= $(VARIANT)
+BLOCK_VIEWS   = build/prach_occ/$(BLOCK_VARIANT)/views
 BLOCK_LEFS    = $(BLOCK_VIEWS)/prach_occ.lef
 BLOCK_LIBS_SS = $(BLOCK_VIEWS)/prach_occ_slow.lib
 BLOCK_LIBS_TT = $(BLOCK_VIEWS)/prach_occ_typical.lib
@@ -182,7 +184,7 @@ ECO_HOLD_MARGIN      = 10
 FINISH_CORNERS         = slow typical fast
 FINISH_FILL_CELLS      = $(foreach tag,L R SL,FILLERxp5_ASAP7_75t_$(tag) FILLER_ASAP7_75t_$(tag))
 FINISH_GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
-FINISH_BLOCK_GDS       = build/prach_occ/$(VARIANT)/6_final.gds
+FINISH_BLOCK_GDS       = build/prach_occ/$(BLOCK_VARIANT)/6_final.gds
 FINISH_CUT_OHMS        = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 
 # ----------------------------------------------------------------------------
@@ -196,7 +198,7 @@ CHECK_FACING_MASTERS        = fakeram7_64x28 fakeram_32x46
 CHECK_UTILIZATION           = 10
 CHECK_UTILIZATION_TOLERANCE = 2
 # Revision B keeps revision A's macro and partition places.
-CHECK_PLACES_REFERENCE      = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
+CHECK_PLACES_REFERENCE      = $(if $(filter b a11 b11,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER             = M9
 CHECK_PIN_SIDES             = south:smp* south:clk south:rst_n east:rpt_* east:p* east:irq west:scan_*
 CHECK_SCAN_ENDPOINTS        = */SI u_occ*/scan_in*
