@@ -321,6 +321,14 @@ check:     $(B)/reports/check_3_2_place_dp.txt
 image:     $(B)/reports/3_2_place_dp.png
 image-routed: $(B)/reports/6_final.png
 
+# Wires of the nets that a release ECO did not touch, against its revision's
+# routed database
+ifneq ($(RELEASE_ECO),)
+.PHONY: check-eco-wires
+check-eco-wires: $(B)/6_final.odb
+	@$(call run,ECO_WIRES_BEFORE=$(RELEASE_BASE_DIR)/6_final.odb ECO_WIRES_AFTER=$(B)/6_final.odb ECO_WIRES_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),scripts/eco_wires.tcl,check_eco_wires)
+endif
+
 # Floorplan and scan targets of the placed level. A release ECO keeps its
 # revision's floorplan and starting utilization, and its places, pins, layers
 # and chains are read from the changed database.
@@ -427,7 +435,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-eco-wires check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

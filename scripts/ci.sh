@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${CI_JOBS:-8}"
+jobs="${CI_JOBS:-4}"
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
@@ -13,41 +13,84 @@ step_label=ci
 step_out="$out"
 source scripts/steps.sh
 
-# ----------------------------------------------------------------------------
-# Model
-# ----------------------------------------------------------------------------
-step model python3 -m pytest -q tests
+# Each chain below builds in folders of its own, so the three run at once.
+# A background chain keeps its own tally, added in after the join.
+chain_tally() {
+    echo "$passed $failed ${failures[*]}" > "$out/$1.tally"
+}
 
 # ----------------------------------------------------------------------------
-# Function: lock, design, bench, coverage and mutants at both levels
+# Revision A: function, flow through global placement, top synthesis
 # ----------------------------------------------------------------------------
-step occ_function signoff run signoff/prach_occ.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_function"
-step top_function signoff run signoff/prach_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
-
-# ----------------------------------------------------------------------------
-# Flow through global placement of the partition, and the top's synthesis
-# ----------------------------------------------------------------------------
-step occ_flow make occ-gpl
-step occ_floorplan_targets make occ-check-floorplan
-step occ_floorplan_fault make occ-check-floorplan-fault
-step occ_flow_fault make occ-check-flow-fault
-step top_synth make top-synth
-
-# ----------------------------------------------------------------------------
-# Constraints and taps before routing
-# ----------------------------------------------------------------------------
-step occ_early signoff run signoff/prach_occ.toml -j "$jobs" --early build/prach_occ/a/3_1_place_gp.odb --out "$out/occ_early"
-step top_early signoff run signoff/prach_top.toml -j "$jobs" --early build/prach_top/a/1_synth.v --out "$out/top_early"
+revision_a() {
+    step model python3 -m pytest -q tests
+    step occ_function signoff run signoff/prach_occ.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_function"
+    step top_function signoff run signoff/prach_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
+    step occ_flow make occ-gpl
+    step occ_floorplan_targets make occ-check-floorplan
+    step occ_floorplan_fault make occ-check-floorplan-fault
+    step occ_flow_fault make occ-check-flow-fault
+    step top_synth make top-synth
+    step occ_early signoff run signoff/prach_occ.toml -j "$jobs" --early build/prach_occ/a/3_1_place_gp.odb --out "$out/occ_early"
+    step top_early signoff run signoff/prach_top.toml -j "$jobs" --early build/prach_top/a/1_synth.v --out "$out/top_early"
+    chain_tally revision_a
+}
 
 # ----------------------------------------------------------------------------
 # Revision B: its patched copy, function, and constraints before routing
 # ----------------------------------------------------------------------------
-step revision_b make revision-b
-step occ_b_function signoff run signoff/prach_occ_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_b_function"
-step top_b_function signoff run signoff/prach_top_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_b_function"
-step occ_b_flow make occ-gpl VARIANT=b
-step top_b_synth make top-synth VARIANT=b
-step occ_b_early signoff run signoff/prach_occ_b.toml -j "$jobs" --early build/prach_occ/b/3_1_place_gp.odb --out "$out/occ_b_early"
-step top_b_early signoff run signoff/prach_top_b.toml -j "$jobs" --early build/prach_top/b/1_synth.v --out "$out/top_b_early"
+revision_b() {
+    step occ_b_function signoff run signoff/prach_occ_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_b_function"
+    step top_b_function signoff run signoff/prach_top_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_b_function"
+    step occ_b_flow make occ-gpl VARIANT=b
+    step top_b_synth make top-synth VARIANT=b
+    step occ_b_early signoff run signoff/prach_occ_b.toml -j "$jobs" --early build/prach_occ/b/3_1_place_gp.odb --out "$out/occ_b_early"
+    step top_b_early signoff run signoff/prach_top_b.toml -j "$jobs" --early build/prach_top/b/1_synth.v --out "$out/top_b_early"
+    chain_tally revision_b
+}
+
+# ----------------------------------------------------------------------------
+# Release 1.1 of both revisions: function and the partition's synthesis
+# ----------------------------------------------------------------------------
+release_1_1() {
+    for variant in a11 b11; do
+        step occ_${variant}_function signoff run signoff/prach_occ_$variant.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_${variant}_function"
+        step top_${variant}_function signoff run signoff/prach_top_$variant.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_${variant}_function"
+        step occ_${variant}_synth make occ-synth VARIANT=$variant
+        step occ_${variant}_early signoff run signoff/prach_occ_$variant.toml -j "$jobs" --early build/prach_occ/$variant/1_synth.v --out "$out/occ_${variant}_early"
+    done
+    chain_tally release_1_1
+}
+
+step copies bash -c "bash scripts/revision_b.sh && bash scripts/release_1_1.sh a && bash scripts/release_1_1.sh b"
+revision_a > "$out/revision_a.log" 2>&1 &
+revision_b > "$out/revision_b.log" 2>&1 &
+release_1_1 > "$out/release_1_1.log" 2>&1 &
+wait
+for chain in revision_a revision_b release_1_1; do
+    cat "$out/$chain.log"
+    tally="$out/$chain.tally"
+    if [ ! -s "$tally" ]; then
+        failed=$((failed + 1))
+        failures+=("$chain")
+        echo "$step_label: FAIL $chain (no tally)"
+        continue
+    fi
+    read -r chain_passed chain_failed chain_failures < "$tally"
+    passed=$((passed + chain_passed))
+    failed=$((failed + chain_failed))
+    failures+=($chain_failures)
+done
+
+# ----------------------------------------------------------------------------
+# Release 1.1 tops, on the partition views that the revisions' chains built
+# ----------------------------------------------------------------------------
+# The top's synthesis and early checks read only the partition's ports and
+# boundary timing from its views, and release 1.1 keeps its ports, so they
+# take the release 1.0 views of the revision, which need no routed database.
+for variant in a11 b11; do
+    step top_${variant}_synth make top-synth VARIANT=$variant BLOCK_VARIANT=${variant%11}
+    step top_${variant}_early signoff run signoff/prach_top_$variant.toml -j "$jobs" --early build/prach_top/$variant/1_synth.v -D block=${variant%11} --out "$out/top_${variant}_early"
+done
 
 step_tally

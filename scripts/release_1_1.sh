@@ -16,11 +16,11 @@ case "$revision" in
 esac
 
 # The copy is made beside the last one and only changed files replace it,
-# so that a run reading the last copy sees no file vanish.
+# so that a run reading the last copy sees no file vanish, and two runs at
+# once each work in a folder of their own.
 copy=build/release_1_1/$revision
-work=$copy.new
-rm -rf "$work"
-mkdir -p "$work" "$copy"
+mkdir -p "$copy"
+work=$(mktemp -d "$copy".XXXXXX)
 cp -r "$base"/rtl "$base"/tb "$base"/designs "$work"/
 
 count=0

@@ -5,11 +5,11 @@
 set -euo pipefail
 
 # The copy is made beside the last one and only changed files replace it,
-# so that a run reading the last copy sees no file vanish.
+# so that a run reading the last copy sees no file vanish, and two runs at
+# once each work in a folder of their own.
 copy=build/revision_b
-work=build/revision_b.new
-rm -rf "$work"
-mkdir -p "$work" "$copy"
+mkdir -p "$copy"
+work=$(mktemp -d build/revision_b.XXXXXX)
 cp -r rtl tb designs "$work"/
 
 # Patches apply in name order from the copy's root

@@ -8,6 +8,7 @@ patience = 4
 
 [vars]
 variant = "a"
+block   = "a"
 tb      = "tb"
 
 # ----------------------------------------------------------------------------

@@ -10,4 +10,5 @@ patience = 4
 
 [vars]
 variant = "a11"
+block   = "a11"
 tb      = "build/release_1_1/a/tb"

@@ -8,6 +8,7 @@ patience = 4
 
 [vars]
 variant = "b"
+block   = "b"
 tb      = "build/revision_b/tb"
 
 # ----------------------------------------------------------------------------

@@ -10,4 +10,5 @@ patience = 4
 
 [vars]
 variant = "b11"
+block   = "b11"
 tb      = "build/release_1_1/b/tb"

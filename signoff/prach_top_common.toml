@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------------
 # prach_top_common.toml  Sign-off configuration that both revisions of the top share
 # ----------------------------------------------------------------------------
-# Included by prach_top.toml (revision A) and prach_top_b.toml (revision B),
-# whose [vars] give the revision (variant) and its bench folder (tb).
+# Included by prach_top.toml (revision A), prach_top_b.toml (revision B) and
+# their release 1.1 files, whose [vars] give the variant, the partition's
+# variant (block) and the bench folder (tb).
 
 [files]
 synth = "build/prach_top/$variant/1_synth.v"
@@ -45,9 +46,9 @@ load_ff   = 10
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "prach_occ"
-lef  = "build/prach_occ/$variant/views/prach_occ.lef"
-gds  = "build/prach_occ/$variant/6_final.gds"
-lib  = { slow = "build/prach_occ/$variant/views/prach_occ_slow.lib", typical = "build/prach_occ/$variant/views/prach_occ_typical.lib", fast = "build/prach_occ/$variant/views/prach_occ_fast.lib" }
+lef  = "build/prach_occ/$block/views/prach_occ.lef"
+gds  = "build/prach_occ/$block/6_final.gds"
+lib  = { slow = "build/prach_occ/$block/views/prach_occ_slow.lib", typical = "build/prach_occ/$block/views/prach_occ_typical.lib", fast = "build/prach_occ/$block/views/prach_occ_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
