@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -49,8 +50,14 @@ OPT_BUSY_ARM   = 1 << 1
 OPT_ARM_AT_END = 1 << 2
 OPT_FIGURE     = 1 << 3
 OPT_REUSE      = 1 << 4
+OPT_TRAIL      = 1 << 5
 
 RESET_CYCLES   = 16
+
+# Window pass bounds used to judge an abort in it.  Reads take two bins a
+# cycle after the last beat, and a window is written well within WINDOW_LAG
+# cycles of its last read.
+WINDOW_LAG     = 40
 
 
 # ----------------------------------------------------------------------------
@@ -132,12 +139,12 @@ def bin_total(occ, n):
     return total
 
 
-def reference(occ, revision='A'):
+def reference(occ, revision='A', release='1.0', abort_after=None):
     beats = presented_beats(occ)
     count = accepted_prefix(beats, occ.cfg)
-    partition = pm.Partition(revision=revision)
+    partition = pm.Partition(revision=revision, release=release)
     partition.acc = [0] * pm.BINS
-    return partition.run(beats[:count], occ.cfg, occ.table)
+    return partition.run(beats[:count], occ.cfg, occ.table, abort_after)
 
 
 def random_table(rng, scale_of, enable_rate=0.85):
@@ -675,6 +682,235 @@ def run_small():
 
 
 # ----------------------------------------------------------------------------
+# Release 1.1 runs
+# ----------------------------------------------------------------------------
+def plain_table(rng, enable_rate=0.85):
+    """Unrestricted entries only, so that both revisions give the same words."""
+    return [pm.table_entry(enable=int(rng.random() < enable_rate), set_type=rng.choice([0, 3]), d=rng.randrange(64),
+                           mask=rng.randrange(32), reserved=rng.randrange(4)) for _ in range(64)]
+
+
+def profile_samples(occ, n, profiles):
+    plants = pm.plant_map(occ.plants)
+    return [pm.sample(occ.seed, k, n, occ.noise_shift, plants) for k in profiles]
+
+
+def clip_plant(occ, n, clipped, clean):
+    """Plant on bin n whose power clips in the profiles clipped and in none of clean.
+
+    The profiles differ only in their noise, so the plant is searched along a
+    few directions for an amplitude that puts the clipped profiles' samples
+    past the saturation value and leaves the others below it.
+    """
+    shift = occ.cfg['input_shift']
+    for di, dq in ((1, 1), (1, -1), (-1, 1), (-1, -1), (1, 0), (-1, 0), (0, 1), (0, -1)):
+        for amplitude in range(0, 40000, 17):
+            occ.plants.append((n, di * amplitude, dq * amplitude))
+            if (all(pm.power_clipped(i, q, shift) for i, q in profile_samples(occ, n, clipped))
+                    and not any(pm.power_clipped(i, q, shift) for i, q in profile_samples(occ, n, clean))):
+                return
+            occ.plants.pop()
+    raise ValueError('no plant clips bin %d in profiles %s alone' % (n, clipped))
+
+
+def exact_plant(occ, n, target, profiles, required=True):
+    """Plant on bin n whose powers over the profiles add up to target, none of them clipped."""
+    shift = occ.cfg['input_shift']
+    noise = [pm.noise_bin(occ.seed, k, n, occ.noise_shift) for k in profiles]
+    for ai in range(0, 8192):
+        for aq in range(ai, 8192):
+            total = 0
+            for ni, nq in noise:
+                i, q = pm.sat16(ni + ai), pm.sat16(nq + aq)
+                if pm.power_clipped(i, q, shift):
+                    total = None
+                    break
+                total += pm.bin_power(i, q, shift)
+            if total is None or total > target:
+                break
+            if total == target:
+                occ.plants.append((n, ai, aq))
+                return True
+    if required:
+        raise ValueError('no plant gives %d on bin %d' % (target, n))
+    return False
+
+
+def window_total(occ, window, target):
+    """Plants in signature window window whose accumulated bins add up to target exactly.
+
+    Each bin takes the largest plant (181, Q) that leaves some of the total,
+    with Q at most 8190, since (181, 8190) at input shift 2 gives exactly
+    2^24 - 1 and the noise of 0 or -1 can only lower it.  The last bin makes
+    up a remainder below 40,000 exactly, and where it cannot, the bin before
+    it steps down.
+    """
+    assert occ.cfg['input_shift'] == 2 and occ.noise_shift == 15
+    profiles = range(pm.profiles_of(occ.cfg))
+
+    def bin_sum(n, q):
+        occ.plants.append((n, 181, q))
+        total = sum(pm.bin_power(i, qq, 2) for i, qq in profile_samples(occ, n, profiles))
+        occ.plants.pop()
+        return total
+
+    n = 16 * window
+    remaining = target
+    chosen = []
+    while remaining >= 40000:
+        q = min(8190, math.isqrt(4 * remaining // len(profiles)) + 2)
+        while bin_sum(n, q) >= remaining:
+            q -= 1
+        chosen.append((n, q))
+        remaining -= bin_sum(n, q)
+        n += 1
+    last, q = chosen[-1]
+    for _ in range(64):
+        if exact_plant(occ, n, remaining, profiles, False):
+            break
+        remaining += bin_sum(last, q)
+        q -= 1
+        remaining -= bin_sum(last, q)
+        chosen[-1] = (last, q)
+    else:
+        raise ValueError('no plants give %d in window %d' % (target, window))
+    occ.plants += [(m, 181, qq) for m, qq in chosen]
+    assert n < 16 * window + 16
+    assert sum(bin_total(occ, m) for m in range(16 * window, 16 * window + 16)) == target
+
+
+def fill_window(occ, window):
+    """Every bin of signature window window at or just below 2^24 - 1 in every profile."""
+    assert occ.cfg['input_shift'] == 2 and occ.noise_shift == 15
+    occ.plants += [(16 * window + j, 181, 8190) for j in range(16)]
+
+
+def expect_flags(occ, flags, revision='A'):
+    abort_after = None
+    if occ.abort[0] == ABORT_ACCUM:
+        abort_after = ('accum', occ.abort[1])
+    elif occ.abort[0] == ABORT_WINDOW:
+        abort_after = ('window',) + window_abort_bins(occ.abort[1])
+    result = reference(occ, revision, '1.1', abort_after)
+    assert result.flags_allowed == {flags}, (occ.note, result.flags_allowed, flags)
+
+
+def run_overload():
+    rng = random.Random(1201)
+    occasions = []
+    tag = pm.profile_tag
+    power, energy, aborted = pm.FLAG_POWER_SATURATED, pm.FLAG_ENERGY_SATURATED, pm.FLAG_ABORTED
+
+    def occasion(note, cfg, seed, noise_shift, segments=None, **controls):
+        return Occasion(note, cfg, seed, noise_shift, [], plain_table(rng), segments, **controls)
+
+    def finish(occ, flags):
+        fit_scales(occ, rng, 0.6)
+        expect_flags(occ, flags)
+        occasions.append(occ)
+
+    # counted beats: the last one, in either lane, and the exact saturation value
+    occ = occasion('power clipped on the last counted beat, upper bin, profile 1 of 2', make_cfg(2, 1, 6, 2, 12),
+                   0x0F100001, 1, rpt=RPT_RANDOM, thr=THR_RANDOM)
+    clip_plant(occ, 1023, [1], [0])
+    finish(occ, power)
+    occ = occasion('power clipped on the last counted beat, lower bin', make_cfg(1, 1, 6, 2, 12), 0x0F100002, 1,
+                   thr=THR_FIXED)
+    clip_plant(occ, 1022, [0], [])
+    finish(occ, power)
+    occ = occasion('bin powers of exactly 2^24 - 1 in both lanes', make_cfg(1, 1, 2, 0, 20), 0x0F100003, 15,
+                   thr=THR_RANDOM)
+    exact_plant(occ, 700, pm.POWER_MAX, [0])
+    exact_plant(occ, 701, pm.POWER_MAX, [0])
+    finish(occ, 0)
+    occ = occasion('bin power of 2^24, one above the saturation value', make_cfg(1, 1, 2, 0, 20), 0x0F100004, 15,
+                   thr=THR_RANDOM)
+    i, q = pm.noise_bin(occ.seed, 0, 700, 15)
+    occ.plants.append((700, 8192 - i, -q))
+    assert pm.sample(occ.seed, 0, 700, 15, occ.plants) == (8192, 0)
+    finish(occ, power)
+
+    # beats that are not counted
+    occ = occasion('clipped beats offered after the last beat', make_cfg(1, 1, 6, 2, 12), 0x0F100005, 1,
+                   [(0, 0, 0, 512, 1), (5, 0, 100, 2, 1)], options=OPT_TRAIL, thr=THR_FIXED)
+    clip_plant(occ, 200, [5], [0])
+    clip_plant(occ, 203, [5], [0])
+    finish(occ, 0)
+    occ = occasion('clipped beat discarded after a missing tlast', make_cfg(2, 1, 6, 2, 12), 0x0F100006, 1,
+                   [(0, tag(0, 2), 0, 512, 0), (9, tag(0, 2), 150, 2, 1), (1, tag(1, 2), 0, 512, 1)],
+                   thr=THR_RANDOM)
+    clip_plant(occ, 300, [9], [0, 1])
+    clip_plant(occ, 303, [9], [0, 1])
+    finish(occ, pm.FLAG_MISSING_TLAST)
+
+    # window energies and noise values at and above 2^28 - 1
+    occ = occasion('signature window energy of exactly 2^28 - 1', make_cfg(2, 1, 2, 0, 31), 0x0F100007, 15,
+                   thr=THR_RANDOM)
+    window_total(occ, 20, pm.ENERGY_MAX)
+    finish(occ, 0)
+    occ = occasion('signature window energy of 2^28, one above the saturation value', make_cfg(2, 1, 2, 0, 31),
+                   0x0F100008, 15, thr=THR_RANDOM)
+    window_total(occ, 20, pm.ENERGY_MAX + 1)
+    finish(occ, energy)
+    # With W = 32 a noise value is half the sum of two signature windows, so
+    # it clips only beside a clipped signature window.
+    occ = occasion('noise value 2^28 + 1 and the floor clipped, rank 31', make_cfg(2, 1, 2, 0, 31), 0x0F100009, 15,
+                   thr=THR_RANDOM)
+    window_total(occ, 14, pm.ENERGY_MAX + 2)
+    window_total(occ, 15, pm.ENERGY_MAX + 2)
+    result = reference(occ, release='1.1')
+    assert result.noise[7] == pm.ENERGY_MAX and result.noise_floor == pm.ENERGY_MAX
+    assert result.clips == [16 * 14 + 15, 255, 255]
+    finish(occ, energy)
+    occ = occasion('energy clipped with a window shift of 3, P = 64', make_cfg(16, 4, 0, 3, 16), 0x0F10000A, 3,
+                   thr=THR_FIXED)
+    occ.plants += [(16 * 33 + j, 32767, 32767) for j in range(16)]
+    finish(occ, power | energy)
+
+    # aborts in the accumulate phase around a clipped beat
+    for note, clipped_bin, param, flags in (('abort the cycle after the clipped beat', 598, 300, power),
+                                            ('abort 4 cycles after the clipped beat', 593, 300, power),
+                                            ('abort in the cycle of the clipped beat', 601, 300, 0)):
+        occ = occasion(note, make_cfg(2, 1, 0, 2, 12), 0x0F100010 + clipped_bin, 6, abort=(ABORT_ACCUM, param),
+                       thr=THR_RANDOM)
+        occ.plants.append((clipped_bin, -40000, -40000))
+        finish(occ, aborted | flags)
+
+    # aborts in the window pass, before and after the clipped window is written
+    for note, window, param, flags in (('abort 200 cycles into the window pass, window 1 clipped', 1, 200, energy),
+                                       ('abort 100 cycles into the window pass, window 60 clipped', 60, 100, 0)):
+        occ = occasion(note, make_cfg(2, 1, 2, 0, 12), 0x0F100020 + window, 15, abort=(ABORT_WINDOW, param),
+                       rpt=RPT_RANDOM, thr=THR_RANDOM)
+        fill_window(occ, window)
+        finish(occ, aborted | flags)
+
+    # arms that are ignored keep the flags, the next taken arm clears them
+    occ = occasion('arm strobes while busy and as the summary leaves, power clipped', make_cfg(2, 1, 0, 2, 12),
+                   0x0F100030, 6, options=OPT_BUSY_ARM | OPT_ARM_AT_END, rpt=RPT_BURST, thr=THR_RANDOM)
+    occ.plants.append((10, -40000, -40000))
+    finish(occ, power)
+    occ = occasion('no clip, right after the arm that clears the flags', make_cfg(2, 1, 0, 2, 12), 0x0F100031, 6,
+                   thr=THR_RANDOM)
+    finish(occ, 0)
+    occ = occasion('both flags, abort strobes while idle before it', make_cfg(2, 1, 0, 0, 12), 0x0F100032, 0,
+                   options=OPT_IDLE_ABORT, gap=20, thr=THR_RANDOM)
+    finish(occ, power | energy)
+    occ = occasion('no clip, after idle cycles with abort strobes', make_cfg(2, 1, 0, 2, 12), 0x0F100033, 6,
+                   options=OPT_IDLE_ABORT, gap=30, thr=THR_RANDOM)
+    finish(occ, 0)
+    occ = occasion('reset in accumulate after a clipped beat', make_cfg(2, 1, 0, 2, 12), 0x0F100034, 6,
+                   reset=(RESET_ACCUM, 700))
+    occ.plants.append((20, -40000, -40000))
+    occasions.append(occ)
+    occ = occasion('no clip, after the reset', make_cfg(2, 1, 0, 2, 12), 0x0F100035, 6, thr=THR_RANDOM)
+    finish(occ, 0)
+    return 'saturation flags of the summary word: clip limits, uncounted beats, aborts and arms', occasions
+
+
+RELEASE_RUNS = {'overload': run_overload}
+
+
+# ----------------------------------------------------------------------------
 # Revision B runs
 # ----------------------------------------------------------------------------
 FIVE_WINDOW_OFFSETS = [d for d in range(1, 64) if d % 16]
@@ -986,6 +1222,11 @@ RUNS = {
 # ----------------------------------------------------------------------------
 # Expected results and file writer
 # ----------------------------------------------------------------------------
+def window_abort_bins(cycles):
+    """Bins below which every window is judged, and below which any can be, for an abort cycles after the last beat."""
+    return max(0, 2 * (cycles - WINDOW_LAG)), min(pm.BINS, 2 * (cycles + 2))
+
+
 def evaluate(partition, occ):
     """Accepted beat count, expected words and framing events of one occasion."""
     table = occ.read_table()
@@ -1006,9 +1247,13 @@ def evaluate(partition, occ):
     if mode == ABORT_ACCUM:
         result = partition.run(beats, occ.cfg, table, ('accum', param))
     elif mode == ABORT_WINDOW:
-        result = partition.run(beats, occ.cfg, table, ('window',))
+        result = partition.run(beats, occ.cfg, table, ('window',) + window_abort_bins(param))
+        assert len(result.flags_allowed) == 1, (occ.note, result.flags_allowed)
     elif mode in (ABORT_DETECT, ABORT_REQUEST, ABORT_LATE):
         result = partition.run(beats, occ.cfg, table)
+        if mode == ABORT_LATE:
+            # the last windows are written within a few cycles of the first request
+            assert all(last < pm.BINS - 2 * (param + WINDOW_LAG) for last in result.clips), occ.note
         words = result.detections + [pm.summary_word(len(result.detections), result.flags | pm.FLAG_ABORTED,
                                                      result.noise_floor)]
         return count, words, result.error_events
@@ -1017,15 +1262,16 @@ def evaluate(partition, occ):
     return count, result.words, result.error_events
 
 
-def case_name(name, revision):
-    return 'occ_%s%s.hex' % (name, '_b' if revision == 'B' and not name.startswith('typeb_') else '')
+def case_name(name, revision, release='1.0'):
+    return 'occ_%s%s%s.hex' % (name, '_b' if revision == 'B' and not name.startswith('typeb_') else '',
+                               '_r11' if release == '1.1' else '')
 
 
-def render(name, description, occasions, revision='A'):
-    partition = pm.Partition(revision=revision)
+def render(name, description, occasions, revision='A', release='1.0'):
+    partition = pm.Partition(revision=revision, release=release)
     timing = any(occ.latency or occ.paced or occ.late_table is not None for occ in occasions)
     previous = None
-    lines = ['// %s  generated by model/gen_cases.py, do not edit' % case_name(name, revision),
+    lines = ['// %s  generated by model/gen_cases.py, do not edit' % case_name(name, revision, release),
              '// %s' % description,
              '%016x // magic' % MAGIC,
              '%016x // format' % (FORMAT_TIMING if timing else FORMAT),
@@ -1087,24 +1333,30 @@ def render(name, description, occasions, revision='A'):
     return '\n'.join(lines) + '\n'
 
 
-def case_texts(revision, names):
+def case_texts(revision, names, release='1.0'):
     """(file name, text, occasions) of each run; revision B leaves out runs whose words equal A's."""
     for name in names:
         if name in TYPEB_RUNS:
             if revision == 'B':
                 description, occasions = TYPEB_RUNS[name]()
-                yield case_name(name, 'B'), render(name, description, occasions, 'B'), occasions
+                yield (case_name(name, 'B', release), render(name, description, occasions, 'B', release),
+                       occasions)
             continue
-        description, occasions = RUNS[name]()
-        text = render(name, description, occasions)
+        description, occasions = (RELEASE_RUNS if name in RELEASE_RUNS else RUNS)[name]()
+        text = render(name, description, occasions, 'A', release)
         if revision == 'A':
-            yield case_name(name, 'A'), text, occasions
+            yield case_name(name, 'A', release), text, occasions
             continue
         if name in REVISION_B_CHANGES:
             description, occasions = REVISION_B_CHANGES[name](description, occasions)
-        text_b = render(name, description, occasions, 'B')
+        text_b = render(name, description, occasions, 'B', release)
         if text_b.split('\n', 1)[1] != text.split('\n', 1)[1]:
-            yield case_name(name, 'B'), text_b, occasions
+            yield case_name(name, 'B', release), text_b, occasions
+
+
+def release_names(revision, release):
+    names = sorted(RUNS) + (sorted(TYPEB_RUNS) if revision == 'B' else [])
+    return names + (sorted(RELEASE_RUNS) if release == '1.1' else [])
 
 
 def main():
@@ -1114,12 +1366,19 @@ def main():
     parser.add_argument('--check', action='store_true', help='compare with the files instead of writing them')
     parser.add_argument('--revision', choices=('A', 'B'), default='A',
                         help='revision whose results the files hold; B writes occ_*_b.hex and occ_typeb_*.hex')
+    parser.add_argument('--release', choices=('1.0', '1.1'), default='1.0',
+                        help='release whose results the files hold; 1.1 writes occ_*_r11.hex')
     parser.add_argument('runs', nargs='*', help='runs to write (default all)')
     args = parser.parse_args()
-    names = args.runs or sorted(RUNS) + (sorted(TYPEB_RUNS) if args.revision == 'B' else [])
+    # a check without --release covers both releases
+    releases = ['1.0', '1.1'] if args.check and not args.runs and args.release == '1.0' else [args.release]
 
     stale = []
-    for file_name, text, occasions in case_texts(args.revision, names):
+    files = []
+    for release in releases:
+        names = args.runs or release_names(args.revision, release)
+        files += case_texts(args.revision, names, release)
+    for file_name, text, occasions in files:
         path = os.path.join(args.out, file_name)
         if args.check:
             if not os.path.exists(path):

@@ -19,6 +19,8 @@ FLAG_ABORTED      = 1 << 0
 FLAG_EARLY_TLAST  = 1 << 1
 FLAG_MISSING_TLAST = 1 << 2
 FLAG_TAG_MISMATCH = 1 << 3
+FLAG_POWER_SATURATED  = 0x10
+FLAG_ENERGY_SATURATED = 0x20
 
 SET_UNRESTRICTED  = 0
 SET_TYPE_A        = 1
@@ -27,6 +29,8 @@ SET_TYPE_B        = 2
 WINDOW_STEPS      = (0, 1, -1, 2, -2)
 
 REVISION_CODE     = {'A': 0x0A, 'B': 0x0B}
+RELEASES          = ('1.0', '1.1')
+RELEASE_CODE      = {'1.0': 0x00, '1.1': 0x10}
 
 
 # ----------------------------------------------------------------------------
@@ -192,6 +196,10 @@ def bin_power(i, q, input_shift):
     return min((i * i + q * q) >> input_shift, POWER_MAX)
 
 
+def power_clipped(i, q, input_shift):
+    return (i * i + q * q) >> input_shift > POWER_MAX
+
+
 def peak_shift(profiles):
     """ceil(log2(P))"""
     return (profiles - 1).bit_length()
@@ -235,6 +243,20 @@ def window_pass(acc, profiles, window_shift, sort_depth=SORT_DEPTH):
     return energy, peak_offset, peak_value, noise
 
 
+def window_clips(acc, window_shift, sort_depth=SORT_DEPTH):
+    """Last bin of every window whose energy or noise value the window pass clips, in pass order."""
+    clips = []
+    for s in range(SIGNATURES):
+        if sum(acc[SIGNATURE_BINS * s:SIGNATURE_BINS * (s + 1)]) >> window_shift > ENERGY_MAX:
+            clips.append(SIGNATURE_BINS * s + SIGNATURE_BINS - 1)
+    width = noise_window_bins(sort_depth)
+    scale = noise_scale(sort_depth)
+    for j in range(sort_depth):
+        if (sum(acc[j * width:(j + 1) * width]) * scale) >> (12 + window_shift) > ENERGY_MAX:
+            clips.append(j * width + width - 1)
+    return sorted(clips)
+
+
 def sort_insert(entries, value):
     """One sorter insertion; an equal value goes after the entries it equals."""
     position = len(entries)
@@ -273,9 +295,15 @@ def check_revision(revision):
         raise ValueError('revision must be A or B, not %r' % (revision,))
 
 
-def id_register(revision='A', sort_depth=SORT_DEPTH):
+def check_release(release):
+    if release not in RELEASES:
+        raise ValueError('release must be 1.0 or 1.1, not %r' % (release,))
+
+
+def id_register(revision='A', sort_depth=SORT_DEPTH, release='1.0'):
     check_revision(revision)
-    return (0x5052 << 16) | ((sort_depth & 0xFF) << 8) | REVISION_CODE[revision]
+    check_release(release)
+    return (0x5052 << 16) | ((sort_depth & 0xFF) << 8) | REVISION_CODE[revision] | RELEASE_CODE[release]
 
 
 def code_window(s, d, code):
@@ -413,25 +441,52 @@ class OccasionResult:
         self.words = []
         self.detections = []
         self.flags = 0
+        self.flags_allowed = set()
         self.error_events = 0
         self.noise_floor = None
         self.energy = None
         self.peak_offset = None
         self.peak_value = None
         self.noise = None
+        self.clips = []
         self.accepted = 0
         self.profiles = 0
 
+    def summary_allowed(self, word):
+        """True if a summary word differs from the expected one at most in flags that timing leaves open."""
+        expected = self.words[-1]
+        flags_field = 0x3F << 28
+        return ((word & ~flags_field) == (expected & ~flags_field)
+                and decode_word(word)['flags'] in self.flags_allowed)
+
 
 def parse_abort(abort_after):
+    """(phase, count, high) of an abort.
+
+    For the window phase count and high bound the bin below which windows
+    have been judged, so ('window', n) is exact and ('window', low, high)
+    leaves any bound from low to high open.  ('window',) leaves it open over
+    the whole pass.
+    """
     if abort_after is None:
-        return None, None
+        return None, None, None
     if isinstance(abort_after, int):
-        return 'accum', abort_after
+        return 'accum', abort_after, None
     phase = abort_after[0]
     if phase not in ('accum', 'window', 'detect'):
         raise ValueError('unknown abort phase %r' % (phase,))
-    return phase, (abort_after[1] if len(abort_after) > 1 else None)
+    if phase != 'window':
+        return phase, (abort_after[1] if len(abort_after) > 1 else None), None
+    low = abort_after[1] if len(abort_after) > 1 else 0
+    high = abort_after[2] if len(abort_after) > 2 else (low if len(abort_after) > 1 else BINS)
+    if not 0 <= low <= high:
+        raise ValueError('window abort bounds %r' % (abort_after,))
+    return phase, low, high
+
+
+def energy_flag(clips, judged):
+    """Flag [5] when the windows whose last bin lies below judged have been written."""
+    return FLAG_ENERGY_SATURATED if any(last < judged for last in clips) else 0
 
 
 class Partition:
@@ -441,12 +496,14 @@ class Partition:
     phase) are None.  They matter only when profile 0 ends with an early tlast.
     """
 
-    def __init__(self, sort_depth=SORT_DEPTH, revision='A'):
+    def __init__(self, sort_depth=SORT_DEPTH, revision='A', release='1.0'):
         if sort_depth % 2 or not 32 <= sort_depth <= 96:
             raise ValueError('SORT_DEPTH must be even and within 32..96')
         check_revision(revision)
+        check_release(release)
         self.sort_depth = sort_depth
         self.revision = revision
+        self.release = release
         self.acc = [None] * BINS
         self.framer = Framer()
 
@@ -457,10 +514,12 @@ class Partition:
         """beats: every beat the partition accepts, (tdata, tuser, tlast).
 
         abort_after: None, ('accum', n) (abort after n accepted beats, or just n),
-        ('window',) (abort before the noise floor is known) or ('detect', m)
-        (abort after m detection words have been offered).
+        ('window',), ('window', n) or ('window', low, high) (abort in the window
+        pass, see parse_abort) or ('detect', m) (abort after m detection words
+        have been offered).
         """
-        phase, count = parse_abort(abort_after)
+        phase, count, high = parse_abort(abort_after)
+        saturation = self.release != '1.0'
         antennas = cfg['antennas'] + 1
         profiles = antennas * (cfg['repetitions'] + 1)
         result = OccasionResult()
@@ -469,6 +528,7 @@ class Partition:
         framer.start(profiles, antennas)
         acc = list(self.acc)
 
+        power_flag = 0
         for index, (tdata, tuser, tlast) in enumerate(beats):
             if phase == 'accum' and index == count:
                 break
@@ -480,15 +540,18 @@ class Partition:
                 n = 2 * frame.beat + lane
                 i, q = unpack_bin(tdata >> (32 * lane))
                 power = bin_power(i, q, cfg['input_shift'])
+                if saturation and power_clipped(i, q, cfg['input_shift']):
+                    power_flag = FLAG_POWER_SATURATED
                 if frame.profile == 0:
                     acc[n] = power
                 elif acc[n] is not None:
                     acc[n] += power
-        result.flags = framer.flags
+        result.flags = framer.flags | power_flag
         result.error_events = framer.events
 
         if phase == 'accum':
             self.acc = [None] * BINS
+            result.flags_allowed = {result.flags | FLAG_ABORTED}
             result.words = [summary_word(0, result.flags | FLAG_ABORTED, 0)]
             return result
         if not framer.done:
@@ -499,25 +562,35 @@ class Partition:
 
         energy, peak_offset, peak_value, noise = window_pass(acc, profiles, cfg['window_shift'], self.sort_depth)
         result.energy, result.peak_offset, result.peak_value, result.noise = energy, peak_offset, peak_value, noise
+        if saturation:
+            result.clips = window_clips(acc, cfg['window_shift'], self.sort_depth)
         if phase == 'window':
-            result.words = [summary_word(0, result.flags | FLAG_ABORTED, 0)]
+            aborted = result.flags | FLAG_ABORTED
+            result.flags_allowed = {aborted | energy_flag(result.clips, count),
+                                    aborted | energy_flag(result.clips, high)}
+            result.flags = aborted | energy_flag(result.clips, count)
+            result.words = [summary_word(0, result.flags, 0)]
+            result.flags &= ~FLAG_ABORTED
             return result
 
+        result.flags |= energy_flag(result.clips, BINS)
         floor = noise_floor(noise, cfg['noise_rank'], self.sort_depth)
         result.noise_floor = floor
         detections = detect(energy, peak_offset, peak_value, floor, table, self.revision)
         result.detections = detections
         if phase == 'detect':
             sent = detections[:count]
+            result.flags_allowed = {result.flags | FLAG_ABORTED}
             result.words = sent + [summary_word(len(sent), result.flags | FLAG_ABORTED, floor)]
             return result
+        result.flags_allowed = {result.flags}
         result.words = detections + [summary_word(len(detections), result.flags, floor)]
         return result
 
 
-def occasion(beats, cfg, table, sort_depth=SORT_DEPTH, revision='A', abort_after=None, acc=None):
+def occasion(beats, cfg, table, sort_depth=SORT_DEPTH, revision='A', abort_after=None, acc=None, release='1.0'):
     """Report words (detections, then the summary) of one occasion."""
-    partition = Partition(sort_depth, revision)
+    partition = Partition(sort_depth, revision, release)
     if acc is not None:
         partition.acc = list(acc)
     return partition.run(beats, cfg, table, abort_after).words

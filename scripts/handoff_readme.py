@@ -11,7 +11,7 @@ import sys
 LEVELS = ("prach_occ", "prach_top")
 CORNERS = (("slow", "SS, 0.63 V, 100 C"), ("typical", "TT, 0.70 V, 25 C"), ("fast", "FF, 0.77 V, 0 C"))
 MODES = ("func", "shift")
-REVISIONS = {"a": "A", "b": "B"}
+REVISIONS = {"a": "A", "b": "B", "a11": "A, release 1.1", "b11": "B, release 1.1"}
 
 # Content of each file, and whether it rests on the macros' typical-only views
 KINDS = (

@@ -616,6 +616,195 @@ def test_abort_summaries():
 
 
 # ----------------------------------------------------------------------------
+# Release 1.1 saturation flags
+# ----------------------------------------------------------------------------
+SATURATED = pm.FLAG_POWER_SATURATED | pm.FLAG_ENERGY_SATURATED
+
+
+def one_profile_cfg(input_shift=2, window_shift=0, antennas=1):
+    return {'antennas': antennas - 1, 'repetitions': 0, 'input_shift': input_shift, 'window_shift': window_shift,
+            'noise_rank': 0}
+
+
+def quiet_beats(bins=None, tag=0, count=pm.BEATS):
+    """Beats of one profile, every bin (1, 0) except those given as {bin: (i, q)}."""
+    bins = bins or {}
+    beats = []
+    for b in range(count):
+        lower = pm.pack_bin(*bins.get(2 * b, (1, 0)))
+        upper = pm.pack_bin(*bins.get(2 * b + 1, (1, 0)))
+        beats.append(((upper << 32) | lower, tag, b == count - 1))
+    return beats
+
+
+def flags_of(beats, cfg, release='1.1', **options):
+    table = [pm.table_entry(enable=0)] * 64
+    partition = pm.Partition(release=release)
+    partition.acc = flat_acc(0)
+    return pm.decode_word(partition.run(beats, cfg, table, **options).words[-1])['flags']
+
+
+def test_release_codes():
+    assert (pm.FLAG_POWER_SATURATED, pm.FLAG_ENERGY_SATURATED) == (0x10, 0x20)
+    assert pm.id_register('A') == 0x5052200A and pm.id_register('B') == 0x5052200B
+    assert pm.id_register('A', release='1.1') == 0x5052201A
+    assert pm.id_register('B', 32, '1.1') == 0x5052201B
+    with pytest.raises(ValueError):
+        pm.Partition(release='1.2')
+
+
+def test_power_clip_above_the_saturation_value_only():
+    # 181^2 + 8190^2 = 67,108,861, shifted by 2 gives exactly 2^24 - 1
+    assert (181 * 181 + 8190 * 8190) >> 2 == pm.POWER_MAX
+    assert not pm.power_clipped(181, 8190, 2)
+    assert pm.power_clipped(8192, 0, 2) and pm.bin_power(8192, 0, 2) == pm.POWER_MAX
+    cfg = one_profile_cfg()
+    assert flags_of(quiet_beats({300: (181, 8190)}), cfg) == 0
+    assert flags_of(quiet_beats({301: (8192, 0)}), cfg) == pm.FLAG_POWER_SATURATED
+
+
+def test_power_clip_on_the_last_counted_beat():
+    cfg = one_profile_cfg()
+    assert flags_of(quiet_beats({1023: (-32768, -32768)}), cfg) == pm.FLAG_POWER_SATURATED
+    assert flags_of(quiet_beats({1022: (8192, 0)}), cfg) == pm.FLAG_POWER_SATURATED
+
+
+def test_release_1_0_sets_no_saturation_flag():
+    cfg = one_profile_cfg(input_shift=0)
+    beats = quiet_beats({n: (-32768, -32768) for n in range(pm.BINS)})
+    assert flags_of(beats, cfg, release='1.0') == 0
+    assert flags_of(beats, cfg) == pm.FLAG_POWER_SATURATED
+
+
+def test_uncounted_beats_set_nothing():
+    # a missing tlast, then beats of the ended profile's tag, discarded up to the tlast
+    cfg = dict(one_profile_cfg(), antennas=1)
+    profile0 = quiet_beats()
+    profile0[-1] = (profile0[-1][0], 0x00, False)
+    discarded = quiet_beats({0: (8192, 0), 1: (-32768, -32768)}, tag=0x00, count=2)
+    profile1 = quiet_beats(tag=0x01)
+    beats = profile0 + discarded + profile1
+    assert flags_of(beats, cfg) == pm.FLAG_MISSING_TLAST
+    assert flags_of(profile0[:511] + [(profile0[511][0], 0x00, True)] + profile1, cfg) == 0
+
+
+def test_abort_in_accumulation_counts_beats_before_the_strobe():
+    cfg = one_profile_cfg()
+    beats = quiet_beats({2 * 299: (8192, 0)})
+    # the clipped beat is the 300th, so an abort after 300 beats keeps it and one after 299 does not
+    assert flags_of(beats, cfg, abort_after=('accum', 300)) == pm.FLAG_ABORTED | pm.FLAG_POWER_SATURATED
+    assert flags_of(beats, cfg, abort_after=('accum', 303)) == pm.FLAG_ABORTED | pm.FLAG_POWER_SATURATED
+    assert flags_of(beats, cfg, abort_after=299) == pm.FLAG_ABORTED
+
+
+def energy_beats(total, window, profiles=2):
+    """Profiles whose bins sum to total in signature window window and hold nothing elsewhere."""
+    bins = {}
+    full = pm.POWER_MAX * profiles
+    for offset in range(pm.SIGNATURE_BINS):
+        share = min(total, full)
+        bins[16 * window + offset] = share
+        total -= share
+    assert total == 0
+    return bins
+
+
+def test_energy_clip_above_the_saturation_value_only():
+    acc = flat_acc(0)
+    acc[16 * 5:16 * 6] = [pm.ENERGY_MAX // 16] * 15 + [pm.ENERGY_MAX - 15 * (pm.ENERGY_MAX // 16)]
+    assert sum(acc) == pm.ENERGY_MAX
+    assert pm.window_clips(acc, 0) == []
+    acc[16 * 5] += 1
+    assert pm.window_clips(acc, 0) == [16 * 5 + 15]
+    assert pm.window_clips(acc, 1) == []
+
+    # signature window 5 and noise window 2 both end at bin 95; the noise value is half the sum
+    acc[16 * 5:16 * 6] = [pm.POWER_MAX * 64] * 16
+    assert pm.window_clips(acc, 4) == [95, 95]
+    assert pm.window_clips(acc, 5) == [95]
+    assert pm.window_clips(acc, 6) == []
+
+
+def test_noise_value_clip():
+    # W = 32: signature windows 14 and 15 at 2^28 - 1 give a noise value of exactly 2^28 - 1
+    acc = flat_acc(0)
+    acc[16 * 14:16 * 16] = [pm.ENERGY_MAX // 16] * 15 + [pm.ENERGY_MAX - 15 * (pm.ENERGY_MAX // 16)] * 1 \
+        + [pm.ENERGY_MAX // 16] * 15 + [pm.ENERGY_MAX - 15 * (pm.ENERGY_MAX // 16)]
+    assert pm.window_pass(acc, 64, 0)[3][7] == pm.ENERGY_MAX
+    assert pm.window_clips(acc, 0) == []
+
+    # at this depth a clipped noise value always comes with a clipped signature window
+    acc[16 * 14] += 1
+    assert pm.window_clips(acc, 0) == [16 * 14 + 15]
+    acc[16 * 14] += 1
+    assert pm.window_clips(acc, 0) == [16 * 14 + 15, 16 * 16 - 1]
+
+    # with W = 16 the noise windows are the signature windows, and each clip is one window
+    acc = flat_acc(0)
+    acc[16 * 9] = 1 << 28
+    assert pm.window_clips(acc, 0, 64) == [16 * 9 + 15, 16 * 9 + 15]
+
+
+def accumulated_occasion(acc_bins, window_shift=0):
+    """An occasion of one profile whose accumulator ends as acc_bins, by powers of (i, 0) beats."""
+    cfg = one_profile_cfg(input_shift=0, window_shift=window_shift)
+    bins = {}
+    for n, value in acc_bins.items():
+        i = int(value ** 0.5)
+        assert i * i == value
+        bins[n] = (i, 0)
+    return quiet_beats(bins), cfg
+
+
+def test_energy_flag_through_an_occasion():
+    # 16 bins of 4095^2 sum to 268,304,400, below 2^28 - 1; two profiles of them clip
+    beats, cfg = accumulated_occasion({16 * 3 + j: 4095 * 4095 for j in range(16)})
+    assert flags_of(beats, cfg) == 0
+    cfg['antennas'] = 1
+    cfg['repetitions'] = 0
+    two = dict(cfg, antennas=1)
+    profile1 = [(tdata, 0x01, tlast) for tdata, _, tlast in beats]
+    assert flags_of(beats + profile1, two) == pm.FLAG_ENERGY_SATURATED
+
+
+def test_abort_in_the_window_pass():
+    beats, cfg = accumulated_occasion({16 * 3 + j: 4095 * 4095 for j in range(16)})
+    cfg = dict(cfg, antennas=1)
+    beats = beats + [(tdata, 0x01, tlast) for tdata, _, tlast in beats]
+    table = [pm.table_entry(enable=0)] * 64
+
+    def result(abort):
+        partition = pm.Partition(release='1.1')
+        partition.acc = flat_acc(0)
+        return partition.run(beats, cfg, table, abort)
+
+    # window 3 ends at bin 63: judged once the pass has written bins 0 to 63
+    assert result(('window', 64)).flags_allowed == {pm.FLAG_ABORTED | pm.FLAG_ENERGY_SATURATED}
+    assert result(('window', 63)).flags_allowed == {pm.FLAG_ABORTED}
+    early = result(('window', 40, 100))
+    assert early.flags_allowed == {pm.FLAG_ABORTED, pm.FLAG_ABORTED | pm.FLAG_ENERGY_SATURATED}
+    assert early.words == [pm.summary_word(0, pm.FLAG_ABORTED, 0)]
+    assert early.summary_allowed(pm.summary_word(0, pm.FLAG_ABORTED | pm.FLAG_ENERGY_SATURATED, 0))
+    assert not early.summary_allowed(pm.summary_word(0, pm.FLAG_ENERGY_SATURATED, 0))
+    assert len(result(('window',)).flags_allowed) == 2
+    assert result(('accum', 600)).flags_allowed == {pm.FLAG_ABORTED}
+    detect = result(('detect', 0))
+    assert detect.words[-1] == pm.summary_word(0, pm.FLAG_ABORTED | pm.FLAG_ENERGY_SATURATED, detect.noise_floor)
+
+
+def test_flags_cleared_between_occasions():
+    cfg = one_profile_cfg()
+    table = [pm.table_entry(enable=0)] * 64
+    partition = pm.Partition(release='1.1')
+    partition.acc = flat_acc(0)
+    first = partition.run(quiet_beats({7: (8192, 0)}), cfg, table)
+    second = partition.run(quiet_beats(), cfg, table)
+    assert first.flags == pm.FLAG_POWER_SATURATED and second.flags == 0
+    assert pm.occasion(quiet_beats({7: (8192, 0)}), cfg, table, acc=flat_acc(0), release='1.1')[-1] == \
+        pm.summary_word(0, pm.FLAG_POWER_SATURATED, first.noise_floor)
+
+
+# ----------------------------------------------------------------------------
 # Generated files
 # ----------------------------------------------------------------------------
 @pytest.mark.parametrize('revision', ['A', 'B'])
