@@ -12,13 +12,18 @@ Each file holds 64-bit words for $readmemh:
     record word 0   [31:0] CFG value, [33:32] partition, [35:34] table, [39:36] noise shift,
                     [47:40] plants, [63:48] report words
     record word 1   [31:0] seed, [35:32] framing fault, [41:36] profile, [51:42] beat or extra beats,
-                    [57:52] tag of a tag fault
+                    [57:52] tag of a tag fault, [59:58] flags [5:4] of the summary word when the test
+                    aborts the occasion, [60] flag 5 of that word may also be set
     then            plants {bin[41:32], aq[31:16], ai[15:0]}
     then            the partition's expected report words, summary last
 
 Framing faults: 1 early tlast on the given beat, 2 no tlast on beat 511 and the given number of
 extra beats (tlast on the last of them), 3 the given tag instead of the expected one, 4 the given
 tag on beats 1 to 511 only, then no tlast and extra beats as in 2 with the tag of beat 0.
+
+Release 1.1 files (suffix _r11) hold the same records with release 1.1's summary flags. An abort
+in the accumulate phase reports the power flag of the beats counted before it, and an abort in
+the window pass may or may not report an energy clip, which word 1 [60] marks.
 """
 
 import argparse
@@ -48,7 +53,7 @@ def config(antennas, repetitions, input_shift, window_shift, noise_rank):
 
 
 class Occasion:
-    def __init__(self, dest, cfg, seed, ns, plants, table=0, fault=(FAULT_NONE, 0, 0, 0)):
+    def __init__(self, dest, cfg, seed, ns, plants, table=0, fault=(FAULT_NONE, 0, 0, 0), abort=None):
         self.dest = dest
         self.cfg = cfg
         self.seed = seed & 0xFFFFFFFF
@@ -56,7 +61,10 @@ class Occasion:
         self.plants = plants
         self.table = table
         self.fault = fault
+        self.abort = abort
         self.words = []
+        self.abort_flags = 0
+        self.abort_open = 0
 
     def port_beats(self):
         """Every beat the sample port carries for this occasion, faults included."""
@@ -94,15 +102,25 @@ class Occasion:
                 forwarded.append((tdata, tuser, tlast))
         return forwarded
 
-    def solve(self, tables, revision='A'):
-        self.words = model.occasion(self.partition_beats(), self.cfg, tables[self.table], revision=revision)
+    def solve(self, tables, revision='A', release='1.0'):
+        beats = self.partition_beats()
+        self.words = model.occasion(beats, self.cfg, tables[self.table], revision=revision, release=release)
+        if self.abort is not None:
+            partition = model.Partition(revision=revision, release=release)
+            allowed = partition.run(beats, self.cfg, tables[self.table], abort_after=self.abort).flags_allowed
+            self.abort_flags = (min(allowed) >> 4) & 3
+            self.abort_open = int(len({flags >> 4 for flags in allowed}) > 1)
         return self
+
+    def summary_flags(self):
+        return model.decode_word(self.words[-1])['flags']
 
     def record(self):
         kind, fault_profile, value, tag = self.fault
         head = (model.cfg_register(self.cfg) | (self.dest << 32) | (self.table << 34) | (self.ns << 36)
                 | (len(self.plants) << 40) | (len(self.words) << 48))
-        fault = self.seed | (kind << 32) | (fault_profile << 36) | (value << 42) | (tag << 52)
+        fault = (self.seed | (kind << 32) | (fault_profile << 36) | (value << 42) | (tag << 52)
+                 | (self.abort_flags << 58) | (self.abort_open << 60))
         plants = [((n & 0x3FF) << 32) | ((aq & 0xFFFF) << 16) | (ai & 0xFFFF) for n, ai, aq in self.plants]
         return [head, fault] + plants + list(self.words)
 
@@ -183,6 +201,12 @@ def test_abort(rng):
     occasions = [small(rng, (p + 1) % 4, antennas=2) for p in range(4)]
     occasions += [small(rng, (p + 1) % 4, antennas=1 + p % 2) for p in range(4)]
     occasions += [small(rng, 1, rank=4), small(rng, 1), small(rng, 3), small(rng, 0), small(rng, 2)]
+
+    # where the bench aborts: after beat 200 of profile p % 2, in the window pass, before any beat
+    for p in range(4):
+        occasions[p].abort = ('accum', model.BEATS * (p % 2) + 201)
+    occasions[10].abort = ('window',)
+    occasions[12].abort = ('accum', 0)
     return tables, occasions
 
 
@@ -244,6 +268,50 @@ def test_reset_both(rng):
     occasions = [small(rng, p, antennas=2) for p in range(4)]
     occasions += [small(rng, p) for p in range(4)]
     return tables, occasions
+
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+def clip_plants(rng, bins, amplitude=30000):
+    return [(n, rng.choice([-1, 1]) * amplitude, rng.choice([-1, 1]) * amplitude) for n in sorted(bins)]
+
+
+def window_bins(s):
+    return range(model.SIGNATURE_BINS * s, model.SIGNATURE_BINS * (s + 1))
+
+
+def clipped_small(rng, dest):
+    """A=1, R=1 with one clipped bin power and nothing else clipped."""
+    plants = random_plants(rng, 5, 2000) + clip_plants(rng, [rng.randrange(model.BINS)])
+    plants = sorted({n: (n, ai, aq) for n, ai, aq in plants}.values())
+    return Occasion(dest, config(1, 1, 1, 2, 12), rng.getrandbits(32), 4, plants)
+
+
+def test_overload(rng):
+    """Each flag alone, both, neither; a pair of equal clipped occasions; one clipped and one clean."""
+    tables = [table_mixed(rng)]
+    power = clipped_small(rng, 0)
+    energy = Occasion(1, config(2, 2, 8, 0, 20), rng.getrandbits(32), 4, clip_plants(rng, window_bins(40)))
+    neither = Occasion(2, config(1, 1, 2, 2, 20), rng.getrandbits(32), 4, random_plants(rng, 8, 3000))
+    both = Occasion(3, config(2, 2, 0, 0, 20), rng.getrandbits(32), 4, clip_plants(rng, window_bins(21)))
+    first = clipped_small(rng, 2)
+    second = Occasion(3, first.cfg, first.seed, first.ns, first.plants)
+    sweep = clipped_small(rng, 2)
+    clean = Occasion(2, config(1, 1, 2, 2, 12), rng.getrandbits(32), 4, random_plants(rng, 8, 3000))
+    occasions = [power, energy, neither, both, first, second, sweep, clean]
+
+    wanted = [model.FLAG_POWER_SATURATED, model.FLAG_ENERGY_SATURATED, 0,
+              model.FLAG_POWER_SATURATED | model.FLAG_ENERGY_SATURATED,
+              model.FLAG_POWER_SATURATED, model.FLAG_POWER_SATURATED, model.FLAG_POWER_SATURATED, 0]
+    for occasion, flags in zip(occasions, wanted):
+        assert occasion.solve(tables, 'A', '1.1').summary_flags() == flags
+    return tables, occasions
+
+
+RELEASE_TESTS = {
+    'overload': (test_overload, 1101),
+}
 
 
 # ----------------------------------------------------------------------------
@@ -380,28 +448,33 @@ def case_words(tables, occasions):
     return words
 
 
-def case_text(tables, occasions, revision='A'):
+def case_text(tables, occasions, revision='A', release='1.0'):
     for occasion in occasions:
-        occasion.solve(tables, revision)
+        occasion.solve(tables, revision, release)
     lines = ['// generated by model/gen_top_cases.py']
     lines += ['%016x' % word for word in case_words(tables, occasions)]
     return '\n'.join(lines) + '\n'
 
 
-def case_files(revision, names):
+def case_name(name, revision, release):
+    return 'top_%s%s%s.hex' % (name, '_b' if revision == 'B' and name not in TYPEB_TESTS else '',
+                               '_r11' if release == '1.1' else '')
+
+
+def case_files(revision, names, release='1.0'):
     """(file name, text, occasions) of each test; revision B leaves out tests whose words equal A's."""
     for name in names:
         if name in TYPEB_TESTS:
             if revision == 'B':
                 build, seed = TYPEB_TESTS[name]
                 tables, occasions = build(random.Random(seed))
-                yield 'top_%s.hex' % name, case_text(tables, occasions, 'B'), occasions
+                yield case_name(name, 'B', release), case_text(tables, occasions, 'B', release), occasions
             continue
-        build, seed = TESTS[name]
+        build, seed = (RELEASE_TESTS if name in RELEASE_TESTS else TESTS)[name]
         tables, occasions = build(random.Random(seed))
-        text = case_text(tables, occasions)
+        text = case_text(tables, occasions, 'A', release)
         if revision == 'A':
-            yield 'top_%s.hex' % name, text, occasions
+            yield case_name(name, 'A', release), text, occasions
             continue
         if name in REVISION_B_CHANGES:
             tables, occasions = REVISION_B_CHANGES[name](random.Random(seed + 1000), tables, occasions)
@@ -410,9 +483,14 @@ def case_files(revision, names):
             tables[1] = [(entry & ~(31 << 20)) | (tables[0][s] & (31 << 20))
                          if model.decode_entry(entry)['set_type'] == model.SET_TYPE_B else entry
                          for s, entry in enumerate(tables[1])]
-        text_b = case_text(tables, occasions, 'B')
+        text_b = case_text(tables, occasions, 'B', release)
         if text_b != text:
-            yield 'top_%s_b.hex' % name, text_b, occasions
+            yield case_name(name, 'B', release), text_b, occasions
+
+
+def release_names(revision, release):
+    names = sorted(TESTS) + (sorted(TYPEB_TESTS) if revision == 'B' else [])
+    return names + (sorted(RELEASE_TESTS) if release == '1.1' else [])
 
 
 def main():
@@ -422,25 +500,30 @@ def main():
     parser.add_argument('--check', action='store_true', help='compare with the files instead of writing them')
     parser.add_argument('--revision', choices=('A', 'B'), default='A',
                         help='revision whose results the files hold; B writes top_*_b.hex and top_typeb_*.hex')
+    parser.add_argument('--release', choices=('1.0', '1.1'),
+                        help='release whose results the files hold; 1.1 writes top_*_r11.hex (default 1.0, '
+                             'and both for --check)')
     parser.add_argument('tests', nargs='*', help='tests to write (default all)')
     args = parser.parse_args()
-    names = args.tests or sorted(TESTS) + (sorted(TYPEB_TESTS) if args.revision == 'B' else [])
+    releases = [args.release] if args.release else (['1.0', '1.1'] if args.check else ['1.0'])
 
     stale = []
-    for file_name, text, occasions in case_files(args.revision, names):
-        path = os.path.join(args.out, file_name)
-        if args.check:
-            if not os.path.exists(path):
-                stale.append(path)
-                continue
-            with open(path) as handle:
-                if handle.read() != text:
+    for release in releases:
+        names = args.tests or release_names(args.revision, release)
+        for file_name, text, occasions in case_files(args.revision, names, release):
+            path = os.path.join(args.out, file_name)
+            if args.check:
+                if not os.path.exists(path):
                     stale.append(path)
-            continue
-        with open(path, 'w') as out:
-            out.write(text)
-        counts = ' '.join('%d' % (len(occasion.words) - 1) for occasion in occasions)
-        print('%-24s %3d occasions, detections %s' % (os.path.basename(path), len(occasions), counts))
+                    continue
+                with open(path) as handle:
+                    if handle.read() != text:
+                        stale.append(path)
+                continue
+            with open(path, 'w') as out:
+                out.write(text)
+            flags = ' '.join('%02x' % occasion.summary_flags() for occasion in occasions)
+            print('%-28s %3d occasions, summary flags %s' % (os.path.basename(path), len(occasions), flags))
     if stale:
         print('out of date: %s' % ' '.join(stale))
         return 1
