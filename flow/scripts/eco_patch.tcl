@@ -2,7 +2,10 @@
 # eco_patch.tcl  Functional change copied into the routed database
 # ----------------------------------------------------------------------------
 source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
 
+set corners $::env(FINISH_CORNERS)
+read_corners $corners
 read_db $::env(RELEASE_BASE_DIR)/6_final.odb
 set block [ord::get_db_block]
 set work  $::env(BUILD_DIR)/eco
@@ -152,8 +155,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Placement with every existing cell locked
 # ----------------------------------------------------------------------------
-# A new cell starts at the centre of the existing cells on its nets, leaving
-# out nets of more than 30 pins.
+# A new cell goes next to the existing cells that it drives, so that the
+# change's own wires stay short and the long wires, if any, are the inputs
+# from existing drivers. A cell that drives only new cells keeps the place of
+# the register whose logic it belongs to.
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $places [$inst getName]]} { lappend added $inst }
@@ -162,11 +167,12 @@ foreach inst $added {
     set xs {}
     set ys {}
     foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 30} continue
+        if {$net eq "NULL"} continue
         foreach other [$net getITerms] {
             set name [[$other getInst] getName]
-            if {![dict exists $places $name]} continue
+            if {$other eq $iterm || ![dict exists $places $name]} continue
             lassign [dict get $places $name] x y
             lappend xs $x
             lappend ys $y
@@ -178,15 +184,69 @@ foreach inst $added {
     }
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize_new {} {
+    global block places
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    legalize
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalize_new
+
+# ----------------------------------------------------------------------------
+# Repair of the changed logic
+# ----------------------------------------------------------------------------
+# Kept nets are timed with the released database's extracted parasitics,
+# and the changed and new nets with placement estimates. Kept nets and the
+# cells away from the change are not touched, so repair works on the change.
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
     }
 }
-legalize
-foreach inst $locked { $inst setPlacementStatus PLACED }
+set handle [open $work/changed_nets.txt w]
+puts $handle [join [dict keys $touched] \n]
+close $handle
+exec python3 scripts/spef_without.py $::env(RELEASE_BASE_DIR)/6_final.spef $work/changed_nets.txt $work/kept.spef >@ stdout
+
+read_tree_constraints
+unset_path_exceptions -from [get_ports -quiet $::env(SCAN_IN)*]
+estimate_parasitics -placement
+foreach role $corners { read_spef -corner $role $work/kept.spef }
+est::set_parasitics_src placement
+set_dont_use $::env(PLACE_DONT_USE)
+
+# Existing cells with a pin on a changed net stay open to repair, which may
+# size them or put a buffer in front of their pins.
+set frozen {}
+foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} { lappend frozen $net }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} continue
+    set open 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $touched [$net getName]]} { set open 1 }
+    }
+    if {!$open} { lappend frozen $inst }
+}
+foreach object $frozen { $object setDoNotTouch 1 }
+
+report_corners 7_1_eco_patch.before $corners
+repair_design -verbose -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
+repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+report_corners 7_1_eco_patch.after $corners
+
+foreach object $frozen { $object setDoNotTouch 0 }
+legalize_new
 check_placement -verbose
 global_connect
 
@@ -195,6 +255,10 @@ global_connect
 # ----------------------------------------------------------------------------
 # Every net on a new cell, and every net that lost or gained a pin, loses its
 # wires; every other net keeps its own.
+set added {}
+foreach inst [$block getInsts] {
+    if {![dict exists $places [$inst getName]]} { lappend added $inst }
+}
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
