@@ -144,7 +144,7 @@ GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
 RELEASE_PATCH_FILES := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
-RELEASE_ROUTE_FILES := flow/scripts/eco_route.tcl $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt
+RELEASE_ROUTE_FILES := flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/eco_route.sh $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -242,7 +242,7 @@ $(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
 $(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
 	@$(call run,$(OPENROAD),flow/scripts/eco_patch.tcl,7_1_eco_patch)
 $(B)/5_3_eco.odb: $(B)/stamps/eco-route
-	@$(call run,ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb ECO_ROUTE_TOUCHED=$(B)/eco/touched.txt ECO_ROUTE_OUT=$@ ECO_ROUTE_WORK=$(B)/eco/route $(OPENROAD_ROUTE),flow/scripts/eco_route.tcl,7_2_eco_route)
+	@$(call run,ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,scripts/eco_route.sh $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
 endif
 
 # The final stage writes the database, the DEF, the netlist and the

@@ -283,7 +283,34 @@ both revisions, and only the window code of type-A detections differs. The
 fields and codes are given in the interface specification, section 6.3, and
 in the specification, section 10.
 
-11 Rebuilding the views
+11 Release 1.1
+==============
+
+Release 1.1 adds saturation flags to the summary word and an overload
+interrupt, in both revisions (specification, section 13). It was made as an
+ECO on the routed databases of release 1.0, so the outline, the pins and their
+order, the partition places, the clock tree and every other cell stay where
+they were, and no port changes. Software and the chip's tests see the changes
+below, for ``SORT_DEPTH`` = 32.
+
+=========================================  ===================================  ==========================================
+Item                                       Release 1.0                          Release 1.1
+=========================================  ===================================  ==========================================
+ID register (0x000)                        0x5052_200A (A), 0x5052_200B (B)     0x5052_201A (A), 0x5052_201B (B)
+Summary word flags, bits 33:32             0                                    [4] power saturated, [5] energy saturated
+IRQ_STATUS bits 11:8                       Read 0                               Overload of partition 3 to 0, write 1 to clear
+IRQ_ENABLE bits 11:8                       Read 0                               Enables of the overload bits onto ``irq``
+LAST_p bits 13:12                          0                                    Flags [5:4] of the last summary word
+=========================================  ===================================  ==========================================
+
+Every view of release 1.1 is rebuilt from the changed databases: the GDS,
+the netlists, the parasitics, the timing models and their clock arrivals, and
+the abstracts, whose pins and outline equal release 1.0's. ``make handoff
+VARIANT=a11`` and ``VARIANT=b11`` write the sets of revisions A and B in
+``build/handoff/a11/`` and ``build/handoff/b11/``, after building release
+1.0's layouts of the revision when they are missing.
+
+12 Rebuilding the views
 =======================
 
 Each view is rebuilt by the targets below. The flow reruns a stage only when
@@ -294,11 +321,13 @@ Command                                   Result
 ========================================  ==========================================================================
 ``make handoff VARIANT=a``                Revision A's set in ``build/handoff/a/``
 ``make handoff VARIANT=b``                Revision B's set in ``build/handoff/b/``, after a full layout of both levels
+``make handoff VARIANT=a11``              Release 1.1 of revision A in ``build/handoff/a11/`` (``b11`` for revision B)
 ``make revision-b``                       Revision B's RTL and benches only, patched in ``build/revision_b/``
 ``make occ-gds``, ``make top-gds``        The GDS of one level (add ``VARIANT=b`` for revision B)
 ``make occ-views``, ``make top-views``    The LEF, Liberty and clock arrival of one level
 ========================================  ==========================================================================
 
 Every make of variant ``b`` first applies the patches of ``eco/revision_b``
-to a fresh copy of the frozen RTL, as ``make revision-b`` does. The layout
-of revision B has not been run, so its figures are still to be measured.
+to a fresh copy of the frozen RTL, as ``make revision-b`` does, and every
+make of ``a11`` or ``b11`` applies those of ``eco/release_1_1`` to a copy of
+its revision.

@@ -1,0 +1,187 @@
+# ----------------------------------------------------------------------------
+# wires.tcl  Net wire geometry, comparison and connectivity
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Shapes of a routed net
+# ----------------------------------------------------------------------------
+# Segments and vias come from the wire's paths. Patches (RECT) are not
+# paths, so each is placed from the last point encoded before it.
+# Every item is {kind layer xlo ylo xhi yhi} with kind S, V or R, and a via
+# holds its via name in place of a layer.
+set wire_paths  [odb::dbWirePathItr]
+set wire_path   [odb::dbWirePath]
+set wire_shape  [odb::dbWirePathShape]
+
+proc wire_items {net} {
+    global wire_paths wire_path wire_shape
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+
+    set items {}
+    set points {}
+    $wire_paths begin $wire
+    while {[$wire_paths getNextPath $wire_path]} {
+        set point [$wire_path cget -point]
+        lappend points [list [$wire_path cget -junction_id] [$point getX] [$point getY] [$wire_path cget -layer]]
+        while {[$wire_paths getNextShape $wire_shape]} {
+            set shape [$wire_shape cget -shape]
+            set point [$wire_shape cget -point]
+            lappend points [list [$wire_shape cget -junction_id] [$point getX] [$point getY] [$wire_shape cget -layer]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend items [list V [$via getName] [$point getX] [$point getY] $via]
+            } else {
+                lappend items [list S [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+
+    set points [lsort -integer -index 0 $points]
+    set count [$wire length]
+    set last -1
+    set next 0
+    for {set index 0} {$index < $count} {incr index} {
+        while {$next < [llength $points] && [lindex $points $next 0] < $index} {
+            set last $next
+            incr next
+        }
+        if {([$wire getOpcode $index] & 0x1f) != 14} continue
+        lassign [lindex $points $last] - x y layer
+        set x1 [expr {$x + [$wire getData $index]}]
+        set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
+        set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
+        set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
+        lappend items [list R [$layer getName] [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                           [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+    }
+    return $items
+}
+
+# ----------------------------------------------------------------------------
+# Geometry key of a net
+# ----------------------------------------------------------------------------
+# Collinear segments of equal width are merged, so that a wire split or
+# ordered otherwise gives the same key.
+proc wire_key {net} {
+    set runs [dict create]
+    set others {}
+    foreach item [wire_items $net] {
+        lassign $item kind layer xlo ylo xhi yhi
+        switch $kind {
+            V { lappend others [list V $layer $xlo $ylo] }
+            R { lappend others $item }
+            S {
+                if {$xhi - $xlo > $yhi - $ylo} {
+                    dict lappend runs [list $layer H $ylo $yhi] [list $xlo $xhi]
+                } elseif {$yhi - $ylo > $xhi - $xlo} {
+                    dict lappend runs [list $layer V $xlo $xhi] [list $ylo $yhi]
+                } else {
+                    lappend others $item
+                }
+            }
+        }
+    }
+    set key {}
+    dict for {run spans} $runs {
+        set low ""
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span from to
+            if {$low ne "" && $from <= $high} {
+                set high [expr {max($high, $to)}]
+                continue
+            }
+            if {$low ne ""} { lappend key [list S {*}$run $low $high] }
+            set low  $from
+            set high $to
+        }
+        lappend key [list S {*}$run $low $high]
+    }
+    return [lsort -unique [concat $key $others]]
+}
+
+# ----------------------------------------------------------------------------
+# Connectivity of a net
+# ----------------------------------------------------------------------------
+# Returns the pins that the wire leaves apart from the first pin, or every
+# pin beyond the first one when the net has no wire. A net of fewer than two
+# pins is connected.
+proc boxes_touch {a b} {
+    lassign $a layer_a xlo_a ylo_a xhi_a yhi_a
+    lassign $b layer_b xlo_b ylo_b xhi_b yhi_b
+    return [expr {$layer_a eq $layer_b && $xlo_a <= $xhi_b && $xlo_b <= $xhi_a && $ylo_a <= $yhi_b && $ylo_b <= $yhi_a}]
+}
+
+proc root_of {parents index} {
+    while {[lindex $parents $index] != $index} { set index [lindex $parents $index] }
+    return $index
+}
+
+proc wire_opens {net} {
+    set pins {}
+    set names {}
+    foreach iterm [$net getITerms] {
+        set boxes {}
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lappend pins $boxes
+        lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        set boxes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend pins $boxes
+        lappend names [$bterm getName]
+    }
+    if {[llength $pins] < 2} { return {} }
+
+    # Pieces: pins first, then wire shapes, each a list of layer boxes
+    set pieces $pins
+    foreach item [wire_items $net] {
+        if {[lindex $item 0] ne "V"} {
+            lappend pieces [list [lrange $item 1 end]]
+            continue
+        }
+        lassign $item - - xlo ylo via
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if {$box_layer eq "NULL" || [$box_layer getType] ne "ROUTING"} continue
+            lappend boxes [list [$box_layer getName] [expr {$xlo + [$box xMin]}] [expr {$ylo + [$box yMin]}] \
+                               [expr {$xlo + [$box xMax]}] [expr {$ylo + [$box yMax]}]]
+        }
+        lappend pieces $boxes
+    }
+
+    set parents {}
+    for {set index 0} {$index < [llength $pieces]} {incr index} { lappend parents $index }
+    for {set first 0} {$first < [llength $pieces]} {incr first} {
+        for {set second [expr {$first + 1}]} {$second < [llength $pieces]} {incr second} {
+            set joined 0
+            foreach a [lindex $pieces $first] {
+                foreach b [lindex $pieces $second] {
+                    if {[boxes_touch $a $b]} { set joined 1; break }
+                }
+                if {$joined} break
+            }
+            if {!$joined} continue
+            set root_a [root_of $parents $first]
+            set root_b [root_of $parents $second]
+            if {$root_a != $root_b} { lset parents $root_b $root_a }
+        }
+    }
+
+    set apart {}
+    set root [root_of $parents 0]
+    for {set index 1} {$index < [llength $pins]} {incr index} {
+        if {[root_of $parents $index] != $root} { lappend apart [lindex $names $index] }
+    }
+    return $apart
+}
