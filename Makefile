@@ -324,13 +324,24 @@ image-routed: $(B)/reports/6_final.png
 # Wires of the nets that a release ECO did not touch, against its revision's
 # routed database
 ifneq ($(RELEASE_ECO),)
-.PHONY: check-eco-wires frozen-table
+.PHONY: check-eco-wires check-eco-wires-fault frozen-table
 frozen-table: $(B)/7_1_eco_patch.odb
 	python3 scripts/eco_frozen.py --cells $(B)/reports/7_1_eco_patch.cells.txt --start $(RELEASE_BASE_DIR)/6_final.odb \
 	    --level $(DESIGN_TOP) --variant $(VARIANT) --out signoff/$(DESIGN_TOP)_$(VARIANT)_frozen.toml
 
 check-eco-wires: $(B)/6_final.odb
 	@$(call run,ECO_WIRES_BEFORE=$(RELEASE_BASE_DIR)/6_final.odb ECO_WIRES_AFTER=$(B)/6_final.odb ECO_WIRES_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),scripts/eco_wires.tcl,check_eco_wires)
+
+# The same comparison must fail on a copy of the released database with one
+# kept net's wires changed
+check-eco-wires-fault: $(B)/7_1_eco_patch.odb
+	@$(call run,FAULT_IN=$(RELEASE_BASE_DIR)/6_final.odb FAULT_OUT=$(B)/eco_wires_fault.odb FAULT_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),tests/cases/eco_wires_fault.tcl,eco_wires_fault)
+	@if $(call run,ECO_WIRES_BEFORE=$(RELEASE_BASE_DIR)/6_final.odb ECO_WIRES_AFTER=$(B)/eco_wires_fault.odb ECO_WIRES_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),scripts/eco_wires.tcl,check_eco_wires_fault); then \
+	    echo "wire comparison passed a faulted database"; exit 1; \
+	fi
+	@net=$$(sed -n 's/^eco_wires_fault: stub added to //p' $(LOG)/eco_wires_fault.log) && \
+	    grep "untouched nets changed *1 " $(LOG)/check_eco_wires_fault.log | grep -qF "$$net" && \
+	    echo "wire comparison failed on the faulted database and named $$net, as it must"
 endif
 
 # Floorplan and scan targets of the placed level. A release ECO keeps its
@@ -439,7 +450,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-eco-wires frozen-table check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-eco-wires check-eco-wires-fault frozen-table check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

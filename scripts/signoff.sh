@@ -77,6 +77,7 @@ for variant in a b a11 b11; do
     if [ "$variant" != a ] && [ "$variant" != b ]; then
         step ${variant}_occ_eco_wires make occ-check-eco-wires VARIANT=$variant
         step ${variant}_top_eco_wires make top-check-eco-wires VARIANT=$variant
+        step ${variant}_eco_wires_fault make occ-check-eco-wires-fault VARIANT=$variant
     fi
 done
 
