@@ -5,7 +5,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${SIGNOFF_JOBS:-8}"
+jobs="${SIGNOFF_JOBS:-4}"
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for the
 # run that the README's table is taken from.
 record=()
@@ -53,13 +53,16 @@ for variant in a b; do
 done
 
 # ----------------------------------------------------------------------------
-# Each revision: sign-off and the project's own checks
+# Each revision and release: sign-off and the project's own checks
 # ----------------------------------------------------------------------------
 # Revision B keeps revision A's outline, pins and places, which its frozen
 # tables and floorplan check compare against revision A's layout. Release 1.1
-# (a11, b11) is compared with its revision's release 1.0 layout.
-for variant in a b a11 b11; do
-    config=""
+# (a11, b11) is compared with its revision's release 1.0 layout. The four
+# chains read only their own layouts and write to folders of their own, so
+# they run at once.
+checks() {
+    local variant="$1"
+    local config=""
     [ "$variant" = a ] || config=_$variant
 
     # The partition first, since the top's run reads its verdict
@@ -79,6 +82,31 @@ for variant in a b a11 b11; do
         step ${variant}_top_eco_wires make top-check-eco-wires VARIANT=$variant
         step ${variant}_eco_wires_fault make occ-check-eco-wires-fault VARIANT=$variant
     fi
+    echo "$passed $failed ${failures[*]}" > "$out/${variant}_checks.tally"
+}
+
+passed_before=$passed
+failed_before=$failed
+failures_before=("${failures[@]}")
+for variant in a b a11 b11; do
+    passed=0 failed=0 failures=()
+    checks $variant > "$out/${variant}_checks.log" 2>&1 &
+done
+wait
+passed=$passed_before failed=$failed_before failures=("${failures_before[@]}")
+for variant in a b a11 b11; do
+    cat "$out/${variant}_checks.log"
+    tally="$out/${variant}_checks.tally"
+    if [ ! -s "$tally" ]; then
+        failed=$((failed + 1))
+        failures+=("${variant}_checks")
+        echo "$step_label: FAIL ${variant}_checks (no tally)"
+        continue
+    fi
+    read -r chain_passed chain_failed chain_failures < "$tally"
+    passed=$((passed + chain_passed))
+    failed=$((failed + chain_failed))
+    failures+=($chain_failures)
 done
 
 step_tally

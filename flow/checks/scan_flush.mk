@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # scan_flush.mk  Scan shift flush through every chain of both levels
 # ----------------------------------------------------------------------------
-FLUSH_DIR    := build/checks_sim/scan_flush
+FLUSH_DIR    := build/checks_sim/scan_flush$(if $(filter-out a,$(VARIANT)),_$(VARIANT))
 FLUSH_OCC     = build/prach_occ/$(VARIANT)
 FLUSH_TOP     = build/prach_top/$(VARIANT)
 FLUSH_LIBS    = $(call std_libs,TT,LVT RVT SLVT)
