@@ -54,6 +54,7 @@ ifneq ($(RELEASE_ECO),)
 RELEASE_REVISION := $(patsubst %11,%,$(VARIANT))
 DESIGN_ROOT      := build/release_1_1/$(RELEASE_REVISION)/
 export RELEASE_BASE_DIR = build/$(LEVEL)/$(RELEASE_REVISION)
+export RELEASE_DRT_ITERATIONS = 16
 $(info $(shell bash scripts/release_1_1.sh $(RELEASE_REVISION)))
 endif
 
@@ -144,7 +145,7 @@ GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
 RELEASE_PATCH_FILES := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
-RELEASE_ROUTE_FILES := flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/eco_route.sh $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt
+RELEASE_ROUTE_FILES := flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -237,7 +238,7 @@ $(RELEASE_BASE_DIR)/6_final.odb $(RELEASE_BASE_DIR)/1_synth.v: eco-base
 $(B)/stamps/eco-patch: $(B)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb FORCE
 	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE)
 $(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
-	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS)
+	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS RELEASE_DRT_ITERATIONS)
 
 $(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
 	@$(call run,$(OPENROAD),flow/scripts/eco_patch.tcl,7_1_eco_patch)

@@ -15,12 +15,14 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    added, removed = [], []
+    added, removed, registers = [], [], []
     with open(args.cells) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) >= 2 and fields[0] == "added":
+            if len(fields) == 3 and fields[0] == "added":
                 added.append(fields[1])
+                if fields[2].startswith(("SDF", "DFF")):
+                    registers.append(fields[1])
             elif len(fields) == 2 and fields[0] == "removed":
                 removed.append(fields[1])
             elif fields:
@@ -30,7 +32,9 @@ def main():
         print(f"eco_frozen: {args.cells} lists no cell", file=sys.stderr)
         return 1
 
-    names = sorted(added) + sorted(removed)
+    # Placement counts a removed start cell and the clock tree an added
+    # register; other added cells change neither.
+    names = sorted(registers) + sorted(removed)
     quoted = ",\n    ".join('"' + name.replace("\\", "\\\\") + '"' for name in names)
     name = f"{args.level}_{args.variant}_frozen.toml"
     with open(args.out, "w") as handle:
@@ -42,7 +46,7 @@ def main():
 [frozen]
 start  = "{args.start}"
 keep   = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
-reason = "release 1.1 copies its changed logic into release 1.0's routed database: {len(added)} cells added and {len(removed)} removed, every other cell in its place"
+reason = "release 1.1 copies its changed logic into release 1.0's routed database: {len(added)} cells added, {len(registers)} of them registers on the clock tree, and {len(removed)} removed, every other cell in its place"
 except = [
     {quoted},
 ]
