@@ -35,7 +35,10 @@ def main():
     except OSError as error:
         print(f"eco_drc_new: {error}", file=sys.stderr)
         return 2
-    new = [m for m in changed if (m["type"], m.get("box")) not in start]
+    # A marker within one net (end-of-line keep-out, spacing or width of its
+    # own shapes) stands hundreds of times in every released database, which
+    # sign-off passes, so only markers between two objects count.
+    new = [m for m in changed if (m["type"], m.get("box")) not in start and len(set(m["sources"])) > 1]
     nets = sorted({s[4:] for m in new for s in m["sources"] if s.startswith("net:")})
     with open(args.nets, "w") as handle:
         handle.write("".join(name + "\n" for name in nets))
