@@ -12,6 +12,19 @@ prach_occ-a,setup_slack_ns,0.023327
 prach_occ-a,synth_cells,26391
 prach_occ-a,timed_endpoints,13382
 prach_occ-a,wire_length_um,141051
+prach_occ-a11,bench_occasion_cycles,33477
+prach_occ-a11,cell_area_um2,3679.44
+prach_occ-a11,core_area_um2,7901.66
+prach_occ-a11,die_area_um2,8258.11
+prach_occ-a11,excepted_endpoints,0
+prach_occ-a11,exceptions,2
+prach_occ-a11,hold_slack_ns,0.006827
+prach_occ-a11,period_ns,1
+prach_occ-a11,power_mw,52.9744
+prach_occ-a11,setup_slack_ns,0.021577
+prach_occ-a11,synth_cells,26294
+prach_occ-a11,timed_endpoints,13398
+prach_occ-a11,wire_length_um,141845
 prach_occ-b,bench_occasion_cycles,33629
 prach_occ-b,cell_area_um2,3684.42
 prach_occ-b,core_area_um2,7901.66
