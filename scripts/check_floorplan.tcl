@@ -205,12 +205,15 @@ proc next_loads {net} {
     return $found
 }
 
+# After the clock tree the scan output leaves through its gate
+# (CTS_SCAN_OUT_GATE), which a routed database has and a placed one lacks.
 proc reaches_port {net port} {
     if {[lsearch [$net getBTerms] $port] >= 0} { return 1 }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master] || $master eq [env_list CTS_SCAN_OUT_GATE]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port]} { return 1 }
             }

@@ -1,0 +1,11 @@
+--- a/tb/xcheck_top_tb.sv
++++ b/tb/xcheck_top_tb.sv
+@@ -138,7 +138,7 @@
+   // --------------------------------------------------------------------------
+   // One APB read of ID
+   // --------------------------------------------------------------------------
+-  localparam logic [31:0] ID = 32'h5052_200A;
++  localparam logic [31:0] ID = 32'h5052_201A;
+ 
+   bit read_ok = 1'b0;
+   int read_cycles;
