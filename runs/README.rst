@@ -48,6 +48,7 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 114 top, rev. A      release              +20.8    0        +5.0      0         0 (deck)   2,645
 114 occ, rev. B      release              +45.9    0        +7.0      0         0 (deck)   3,684
 114 top, rev. B      release              +17.8    0        +7.7      0         0 (deck)   2,657
+301 occ, rev. A 1.1  ECO, GDS             +21.6    0        +6.8      n/a       0 (deck)   3,679
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -71,3 +72,6 @@ revisions, timed by sign-off (``113-clean-signoff.rst``).
 Run 114 is ``make signoff`` of one commit (e3c1a97) from an empty folder,
 followed by ``signoff run --release`` on the four configurations
 (``114-release.rst``); its sign-off figures equal run 113's.
+Run 301 is release 1.1's ECO on run 114's routed databases
+(``301-release-1-1.rst``), timed by sign-off; its area is the partition's
+cell area as sign-off reports it.

@@ -21,16 +21,25 @@ on the top's two of every three tracks.
 
 ## Status
 
+The releases are listed below. A release is named by its commit; the
+repository carries no release tags.
+
+| Release | Commit | Run | Change |
+|---|---|---|---|
+| 1.0 | 841a2a6 | 114 | Both revisions, both levels; `signoff run --release` passes on all four configurations |
+| 1.1 | not released | 301 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
+
 **Release 1.0.** `signoff run --release` gives `SIGNOFF PASS` on all four
 configurations, both levels of both revisions (run 114). The release rests
 on run 114: `make signoff` in a fresh clone of commit e3c1a97, with an
 empty `build/` and no build link, which built both revisions of both
 levels from synthesis to GDS, the ECO stage included, in 2 h 40 min
 (9,593 s), and passed 23 of its 24 steps (runs/114-release.rst). The
-release runs read that build. The release commit is 841a2a6 (tag `v1.0`).
-It and the commits after it differ from e3c1a97 only in documents and
-records (README, `doc/integration.rst`, `runs/`); no source, script,
-constraint or configuration changed.
+release runs read that build. The release commit is 841a2a6, which differs
+from e3c1a97 only in documents and records. Release 1.0's RTL, its
+revision B patches, its stage scripts and settings are unchanged since,
+and every stage stamp of both levels and revisions reads the same inputs
+(checked on run 114's build); release 1.0 has not been built again.
 
 | Level | `make signoff`, run 114 | `--release`, run 114 |
 |---|---|---|
@@ -39,26 +48,46 @@ constraint or configuration changed.
 | `prach_occ` revision B | `SIGNOFF PASS` | `SIGNOFF PASS` |
 | `prach_top` revision B | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-Closed: revision A against every target. Open: revision B's partition
-starts at 51.2% utilization against the specification's about 54%, the
-one failed step of run 114 and the one row in `signoff/pending`; revision
-B adds 43 cells to the partition, not the estimated 2,000, and no logic
-is added to reach a size. Revision B is therefore not signed off as a
-whole: the sign-off command passes at both levels, at the release too,
-and this one target of its own stays open, with its figure and cause in
-`signoff/pending`. The other open items are listed at the end.
+Closed in release 1.0: revision A against every target. Open: revision B's
+partition starts at 51.2% utilization against the specification's about
+54%, the one failed step of run 114 and a row in `signoff/pending`;
+revision B adds 43 cells to the partition, not the estimated 2,000, and no
+logic is added to reach a size. Revision B is therefore not signed off as
+a whole.
 
 `make handoff VARIANT=a` and `VARIANT=b` ran on run 114's build and each
 wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
 netlists, pin tables and DEF pins, SDC per mode, and a README.
 
-Revision A's RTL was frozen at commit 3d46862 and has changed twice since,
-each for a report (specification, section 12): the partition inputs reach a
-register within two cells (84f0b4b), and the report merger writes its banks
-from a register stage (cdb0688). Revision B is the patch set in
-`eco/revision_b`, applied by `make revision-b` to a copy; it keeps the
-outline, pins and macro and partition places (frozen tables and the
-floorplan check pass).
+**Release 1.1 (in progress, run 301).** The specification (section 13),
+an independent review of it (design review, section 3, findings E1 to E10)
+and the model came first. The RTL and bench changes are the patches in
+`eco/release_1_1`, applied to a copy of each revision (variants `a11`
+and `b11`). Both revisions pass `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, with the new directed
+`overload` runs. The ECO stages run on run 114's routed databases, in run
+114's build folder; no `make signoff` of a clean checkout has run for
+release 1.1, so it is not released.
+
+| Level | ECO | `signoff run` |
+|---|---|---|
+| `prach_occ` revision A | routed; 54 cells added (4 of them registers), 42 removed, none moved or resized | `SIGNOFF PASS` (29 checks, frozen and equivalence included) |
+| `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); its route had not ended at this landing | not run |
+| `prach_occ` revision B | patched and placed; the route left one short of a new register under a kept net's M2 wire, so the stage failed | not run |
+| `prach_top` revision B | not run, it needs the partition | not run |
+
+The ECO copies only the changed logic and keeps every cell in its place;
+it misses its own target that nets outside the change keep their wires by
+98 of the partition's 27,896 nets, which the final detailed route moved
+(run 301, `signoff/pending`).
+
+Revision A's RTL was frozen at commit 3d46862 and has changed twice since
+in release 1.0, each for a report (specification, section 12): the
+partition inputs reach a register within two cells (84f0b4b), and the
+report merger writes its banks from a register stage (cdb0688). Revision B
+is the patch set in `eco/revision_b`, applied by `make revision-b` to a
+copy; it keeps the outline, pins and macro and partition places (frozen
+tables and the floorplan check pass).
 
 ## Targets and results
 
@@ -94,6 +123,21 @@ and are estimates.
 | Mutants, all / control, partition / top (in brackets: release runs, own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
+Release 1.1's figures so far are those of partition A, from its sign-off
+run and checks in run 301, against release 1.0's.
+
+| Target | Limit | Release 1.0 | Release 1.1, partition A |
+|---|---|---|---|
+| Setup, SS, functional / hold, FF | >= 0 | +23.3 / +6.7 ps | +21.6 / +6.8 ps |
+| Power at TT, workload | - | 53.0 mW | 52.97 mW |
+| Cells added / removed / resized / moved | recorded; none moved | - | 54 / 42 / 0 / 0 |
+| Nets outside the change with their wires unchanged | all | - | 27,734 of 27,896 compared, 98 outside the change rerouted (miss) |
+| Frozen outline, pins, pin order, ports, placement, clock tree | unchanged but for the listed cells | - | pass |
+| Equivalence with the new netlist | proved | - | pass |
+| Scan chains flush / floorplan and chains / four-state reset | pass | pass | pass (4 chains, 3,118 flops) / pass / pass at both levels |
+| Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.4% (A and B) |
+| Mutants, all, partition / top, `--only` runs | >= 85% | 96.7 / 96.7% | 96.7 / 96.7% (A and B) |
+
 ## Building and testing
 
 The project needs the `signoff` command (the sign-off tool installed on this
@@ -112,7 +156,11 @@ an illegal macro or an unconnected supply fails it); the floorplan and scan
 target check on the placed partition; both checks again on deliberately
 faulted inputs, where they must fail; the top's synthesis; and
 `signoff run --early` on the placed partition and on the top's netlist;
-and the same function, flow and early steps on revision B.
+the same function, flow and early steps on revision B; and for release
+1.1 of both revisions the function steps, the synthesis of both levels and
+`signoff run --early` on each synthesized netlist (the top's on its
+revision's release 1.0 partition views, whose ports release 1.1 keeps).
+Revision A, revision B and release 1.1 run as three chains at once.
 
 The flow is driven by make, one stage script each, with a database saved per
 stage and a stage redone when the content of its inputs changes:
@@ -138,16 +186,24 @@ command does not measure:
 | `check-ir-split` | the two levels' sign-off drops per rail against 0.5%, 2.5% and 3%, and the bump model of the top's sources |
 | `occ-check-floorplan`, `top-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, routing layers, and for revision B the macro and partition places of revision A |
 | `top-check-chip-tracks` | no top wire, via, strap or pin on the chip's M7 tracks, and the abstract's M7 obstructions leave them free |
+| `occ-check-eco-wires`, `top-check-eco-wires` | release 1.1: every net outside the ECO's change has the same wire geometry as in release 1.0's database, and every changed net is routed and connected |
 
 Each has a `-fault` twin (for example `make check-slvt-fault`) that runs it
 on a deliberately faulted input in `tests/cases/`, where it must fail; each
-was seen to fail there. `make signoff` builds both revisions (VARIANT a
-and b) to GDS, the ECO stage included, the two revisions' layouts side by
-side; it then runs both sign-off runs and the checks above for each
-revision. With `SIGNOFF_RECORD=1` the sign-off runs write their figures
+was seen to fail there (`occ-check-eco-wires-fault` for the wire
+comparison). `make signoff` builds both revisions (VARIANT a and b) to
+GDS, the ECO stage included, the two revisions' layouts side by side, and
+after each revision its release 1.1 (a11, b11) as an ECO on that
+revision's routed databases; it then runs both sign-off runs and the
+checks above for the four variants, four chains at once. With `SIGNOFF_RECORD=1` the sign-off runs write their figures
 to `runs/signoff.csv`, which the `record` check of later runs compares
 against. A build takes about 2 h 40 min on 15 cores (run 114).
-Revision B's sources are made by `make revision-b` in `build/revision_b`.
+Revision B's sources are made by `make revision-b` in `build/revision_b`,
+and release 1.1's by `scripts/release_1_1.sh a` (or `b`) in
+`build/release_1_1/`. The ECO of one level runs with, for example,
+`make occ-gds VARIANT=a11`; it builds release 1.0's database of the
+revision first if it is missing. The make of `signoff` with release 1.1
+has not been run end to end.
 
 `build/` is a working folder and is never committed.
 
@@ -163,10 +219,36 @@ Revision B's sources are made by `make revision-b` in `build/revision_b`.
 | `flow/` | generic stage scripts and each level's floorplan, pins, grid and settings |
 | `signoff/`, `designs/` | sign-off configuration and the specification's locked limits |
 | `scripts/` | the project's own checks and CI script |
+| `eco/` | `revision_b/` and `release_1_1/`: patches that make applies to copies of the RTL, benches and design files |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table and records of the deciding runs, layout pictures |
 
 ## Open items
+
+- Release 1.1 is not finished. Partition A passes sign-off on its ECO. The
+  top of revision A was still routing at this landing. Partition B's ECO
+  route failed the rule check: after the whole-database route one short
+  remains, between a new register (`u_ctrl/energy_saturated`) and a kept
+  net's M2 wire over its place, which the router does not clear. The
+  placement of new cells does not avoid kept M2 wires over their shapes;
+  that, or releasing such nets and routing again, is the next step. No
+  clean-checkout `make signoff`, release run or hand-off of release 1.1 has
+  run, and the top of revision B has no frozen table yet.
+- The ECO's route keeps every untouched net only while the other nets are
+  held as special wires, and the router misses corner spacing and shorts
+  against them; the whole-database route that clears them moved 98 nets
+  outside the change on partition A (run 301, `signoff/pending`).
+- The clock-gate checks could not move into the main testbenches:
+  sign-off's design check rejects any `bind` into the design in them
+  (`bench/inside`), and the gated registers' values do not reach the ports.
+  They stay in the extra benches, so the release runs of 1.1 would list
+  the same clock-gate survivors as release 1.0's.
+- The top bench meets a write-1-to-clear with an overload event in one
+  cycle, but from the ports that outcome cannot be told from the clear one
+  cycle earlier, so a reversed priority would pass it.
+- At `SORT_DEPTH` = 32 a clipped noise value always comes with a clipped
+  signature window, so release 1.1 judges the signature windows alone at
+  that depth (design review, E8).
 
 - Revision B's partition starts at 51.2% utilization, not about 54%, since
   revision B adds 43 cells, not about 2,000 (run 201); no logic is added to
