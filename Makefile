@@ -54,7 +54,7 @@ ifneq ($(RELEASE_ECO),)
 RELEASE_REVISION := $(patsubst %11,%,$(VARIANT))
 DESIGN_ROOT      := build/release_1_1/$(RELEASE_REVISION)/
 export RELEASE_BASE_DIR = build/$(LEVEL)/$(RELEASE_REVISION)
-export RELEASE_DRT_ITERATIONS = 16
+export RELEASE_DRT_ITERATIONS = 8
 $(info $(shell bash scripts/release_1_1.sh $(RELEASE_REVISION)))
 endif
 

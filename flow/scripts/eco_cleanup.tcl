@@ -7,6 +7,16 @@
 source flow/scripts/load.tcl
 
 read_db $::env(ECO_CLEANUP_IN)
+
+# Nets that a marker of the last round names lose their wires
+if {[env_list ECO_CLEANUP_RIPUP] ne ""} {
+    set handle [open $::env(ECO_CLEANUP_RIPUP)]
+    foreach name [split [read $handle] \n] {
+        set net [[ord::get_db_block] findNet [string trim $name]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    close $handle
+}
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment

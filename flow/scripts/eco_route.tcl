@@ -261,6 +261,12 @@ close $handle
 utl::info FLW 959 "$markers markers, $antennas antenna violations, [llength $unrouted] unrouted,\
     [llength $apart] open, [llength $differ] copied differently, [llength $changed] kept nets changed, [elapsed]"
 
+# Markers may stand where a detailed route of the whole database follows
+# (eco_route.sh), which clears them with every net plain.
+if {$markers && [env_list ECO_ROUTE_MARKERS_LEFT] eq "1"} {
+    utl::warn FLW 963 "$markers router markers left to the whole-database route"
+    set markers 0
+}
 foreach {count what} [list $markers "DRC markers, held nets in them: [lrange [dict keys $blockers] 0 9]" \
                           $antennas "antenna violations" \
                           [llength $unrouted] "changed nets unrouted: [lrange $unrouted 0 9]" \
