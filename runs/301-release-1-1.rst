@@ -71,7 +71,7 @@ Attempt                                                Markers  Untouched change
                                                                                     1.1's partition A
 2b As 2, releasing the held nets of new markers        n/a      n/a                 did not converge: 58, then 65
                                                                                     new markers
-3 As 2, then one detailed route with every net plain   0        98 of 27,896        final flow
+3 As 2, then one detailed route with every net plain   0        98 of 27,896        final flow on partition A
 =====================================================  =======  ==================  ================================
 
 The router takes held nets as fixed shapes and does not check corner
@@ -85,6 +85,18 @@ route kept the wires of 27,734 of the partition's 27,896 nets; 98 nets
 outside the change, the root of ``clk`` among them, were rerouted. The
 target that every untouched net keeps its wires is missed by these 98 nets
 (``make occ-check-eco-wires``, listed in ``signoff/pending``).
+
+On partition B the same flow left one new marker after the whole-database
+route: a short between the new register ``u_ctrl/energy_saturated`` and
+the M2 wire of ``u_detect/_0203_``, which the router kept over the
+register's place. The held route had first needed three held nets
+released, and release rounds took about half an hour each on the top,
+where 29 markers stood through 16 iterations. The flow was then changed:
+the held route runs once with eight iterations and leaves its markers to
+the whole-database route, which runs a second time with the wires of any
+remaining marker's nets removed. Partition A was routed again with it; the
+top and partition B had not completed with it when this record was
+written.
 
 Timing of partition A
 ---------------------
