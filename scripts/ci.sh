@@ -69,18 +69,8 @@ release_1_1 > "$out/release_1_1.log" 2>&1 &
 wait
 for chain in revision_a revision_b release_1_1; do
     cat "$out/$chain.log"
-    tally="$out/$chain.tally"
-    if [ ! -s "$tally" ]; then
-        failed=$((failed + 1))
-        failures+=("$chain")
-        echo "$step_label: FAIL $chain (no tally)"
-        continue
-    fi
-    read -r chain_passed chain_failed chain_failures < "$tally"
-    passed=$((passed + chain_passed))
-    failed=$((failed + chain_failed))
-    failures+=($chain_failures)
 done
+add_chains revision_a revision_b release_1_1
 
 # ----------------------------------------------------------------------------
 # Release 1.1 tops, on the partition views that the revisions' chains built

@@ -38,19 +38,7 @@ for variant in a b; do
     layout $variant &
 done
 wait
-for variant in a b; do
-    tally="$out/${variant}_layout.tally"
-    if [ ! -s "$tally" ]; then
-        failed=$((failed + 1))
-        failures+=("${variant}_layout")
-        echo "$step_label: FAIL ${variant}_layout (no tally)"
-        continue
-    fi
-    read -r chain_passed chain_failed chain_failures < "$tally"
-    passed=$((passed + chain_passed))
-    failed=$((failed + chain_failed))
-    failures+=($chain_failures)
-done
+add_chains a_layout b_layout
 
 # ----------------------------------------------------------------------------
 # Each revision and release: sign-off and the project's own checks
@@ -96,17 +84,7 @@ wait
 passed=$passed_before failed=$failed_before failures=("${failures_before[@]}")
 for variant in a b a11 b11; do
     cat "$out/${variant}_checks.log"
-    tally="$out/${variant}_checks.tally"
-    if [ ! -s "$tally" ]; then
-        failed=$((failed + 1))
-        failures+=("${variant}_checks")
-        echo "$step_label: FAIL ${variant}_checks (no tally)"
-        continue
-    fi
-    read -r chain_passed chain_failed chain_failures < "$tally"
-    passed=$((passed + chain_passed))
-    failed=$((failed + chain_failed))
-    failures+=($chain_failures)
 done
+add_chains a_checks b_checks a11_checks b11_checks
 
 step_tally

@@ -35,3 +35,22 @@ step_tally() {
     echo "$step_label: $passed passed, $failed failed"
     [ "$failed" -eq 0 ]
 }
+
+# Adds in the tallies of chains that ran in the background, each of which
+# wrote step_out/NAME.tally; a chain without one counts as failed.
+add_chains() {
+    local chain tally chain_passed chain_failed chain_failures
+    for chain in "$@"; do
+        tally="$step_out/$chain.tally"
+        if [ ! -s "$tally" ]; then
+            failed=$((failed + 1))
+            failures+=("$chain")
+            echo "$step_label: FAIL $chain (no tally)"
+            continue
+        fi
+        read -r chain_passed chain_failed chain_failures < "$tally"
+        passed=$((passed + chain_passed))
+        failed=$((failed + chain_failed))
+        failures+=($chain_failures)
+    done
+}
