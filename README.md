@@ -76,9 +76,9 @@ release 1.1, so it is not released.
 | `prach_occ` revision B | patched and placed; the route left one short of a new register under a kept net's M2 wire, so the stage failed | not run |
 | `prach_top` revision B | not run, it needs the partition | not run |
 
-CI (`.ci/run`) of commit f552e77 passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 16 min 55 s; the commits after it change the
-ECO's route scripts, which CI does not run, and documents. Partition A was
+CI (`.ci/run`) of commit f6d9099 passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 19 min 50 s; the commits after it change only
+documents and records. Partition A was
 routed again with the final route scripts and gave the same database (its
 final stage, GDS and views had nothing to redo).
 
