@@ -94,9 +94,16 @@ released, and release rounds took about half an hour each on the top,
 where 29 markers stood through 16 iterations. The flow was then changed:
 the held route runs once with eight iterations and leaves its markers to
 the whole-database route, which runs a second time with the wires of any
-remaining marker's nets removed. Partition A was routed again with it; the
-top and partition B had not completed with it when this record was
-written.
+remaining marker's nets removed. Partition A was routed again with it and
+gave the same database. On partition B the held route left 81 new markers;
+the first whole-database route left one (an end-of-line keep-out between
+``net2709`` and ``u_input/_05237_`` on M3), and the second, with those
+nets' wires removed, left one corner spacing on M3 between
+``clknet_leaf_23_u_input/input_clk`` and ``net2709``, which the router
+itself reports clean, so partition B's stage fails. The top of revision A
+(326 changed nets) left 29 markers after its held route of 1,480 s and 113
+new markers in the rule check, and was in its whole-database route when
+this record was written.
 
 Timing of partition A
 ---------------------

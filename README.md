@@ -73,7 +73,7 @@ release 1.1, so it is not released.
 |---|---|---|
 | `prach_occ` revision A | routed; 54 cells added (4 of them registers), 42 removed, none moved or resized | `SIGNOFF PASS` (29 checks, frozen and equivalence included) |
 | `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); its route had not ended at this landing | not run |
-| `prach_occ` revision B | patched and placed; the route left one short of a new register under a kept net's M2 wire, so the stage failed | not run |
+| `prach_occ` revision B | patched and placed; the route stage failed: after two whole-database routes one new rule marker remains (corner spacing on M3 between a clock leaf and a signal net) | not run |
 | `prach_top` revision B | not run, it needs the partition | not run |
 
 CI (`.ci/run`) of commit f6d9099 passed from a fresh clone with an empty
@@ -232,14 +232,17 @@ has not been run end to end.
 ## Open items
 
 - Release 1.1 is not finished. Partition A passes sign-off on its ECO. The
-  top of revision A was still routing at this landing. Partition B's ECO
-  route failed the rule check: after the whole-database route one short
-  remains, between a new register (`u_ctrl/energy_saturated`) and a kept
-  net's M2 wire over its place, which the router does not clear. The
-  placement of new cells does not avoid kept M2 wires over their shapes;
-  that, or releasing such nets and routing again, is the next step. No
-  clean-checkout `make signoff`, release run or hand-off of release 1.1 has
-  run, and the top of revision B has no frozen table yet.
+  top of revision A was still in its whole-database route at this landing.
+  Partition B's ECO route fails its rule check. With the earlier flow one
+  short remained between a new register (`u_ctrl/energy_saturated`) and a
+  kept net's M2 wire over its place. With the final flow the second
+  whole-database route, after removing those nets' wires, cleared that
+  short, but one new marker remains each time (an end-of-line keep-out, then
+  a corner spacing on M3 between `clknet_leaf_23_u_input/input_clk` and
+  `net2709`), which the router reports clean. The placement of new cells
+  does not avoid kept M2 wires over their shapes. No clean-checkout `make
+  signoff`, release run or hand-off of release 1.1 has run, and the top of
+  revision B has neither run nor a frozen table.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
   against them; the whole-database route that clears them moved 98 nets
