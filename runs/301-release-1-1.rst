@@ -102,8 +102,11 @@ nets' wires removed, left one corner spacing on M3 between
 ``clknet_leaf_23_u_input/input_clk`` and ``net2709``, which the router
 itself reports clean, so partition B's stage fails. The top of revision A
 (326 changed nets) left 29 markers after its held route of 1,480 s and 113
-new markers in the rule check, and was in its whole-database route when
-this record was written.
+new markers in the rule check. Its whole-database route then stopped in
+the first iteration with ``[ERROR DRT-1231] Pin eco_cell_135/Y does not
+have access point``, so the top's stage fails. The held route asks for
+eight access points a pin, the whole-database route does not; that, or
+removing the net's wires and routing again, is the next attempt.
 
 Timing of partition A
 ---------------------

@@ -72,7 +72,7 @@ release 1.1, so it is not released.
 | Level | ECO | `signoff run` |
 |---|---|---|
 | `prach_occ` revision A | routed; 54 cells added (4 of them registers), 42 removed, none moved or resized | `SIGNOFF PASS` (29 checks, frozen and equivalence included) |
-| `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); its route had not ended at this landing | not run |
+| `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); the route stage failed: its whole-database route stopped with DRT-1231, a new cell's pin (`eco_cell_135/Y`) without access point | not run |
 | `prach_occ` revision B | patched and placed; the route stage failed: after two whole-database routes one new rule marker remains (corner spacing on M3 between a clock leaf and a signal net) | not run |
 | `prach_top` revision B | not run, it needs the partition | not run |
 
@@ -232,7 +232,11 @@ has not been run end to end.
 ## Open items
 
 - Release 1.1 is not finished. Partition A passes sign-off on its ECO. The
-  top of revision A was still in its whole-database route at this landing.
+  top of revision A fails its route stage: after the held route (29
+  markers) and the rule check (113 new markers), the whole-database route
+  stopped with DRT-1231 on the new cell `eco_cell_135`, whose output pin
+  has no access point; the held route reaches such pins with eight access
+  points a pin, which the whole-database route does not yet ask for.
   Partition B's ECO route fails its rule check. With the earlier flow one
   short remained between a new register (`u_ctrl/energy_saturated`) and a
   kept net's M2 wire over its place. With the final flow the second
