@@ -544,6 +544,7 @@ class Plan:
         self.emit_connect(inst, "SI", pins["SI"])
         self.emit_connect(inst, "SE", pins["SE"])
         self.emit_connect(successor, "SI", self.routed.insts[inst][3]["QN"])
+        pins["SI"] = self.routed.insts[inst][3]["QN"]
         return successor
 
     def clock_port_new(self, inst):
