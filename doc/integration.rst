@@ -308,7 +308,10 @@ the netlists, the parasitics, the timing models and their clock arrivals, and
 the abstracts, whose pins and outline equal release 1.0's. ``make handoff
 VARIANT=a11`` and ``VARIANT=b11`` write the sets of revisions A and B in
 ``build/handoff/a11/`` and ``build/handoff/b11/``, after building release
-1.0's layouts of the revision when they are missing.
+1.0's layouts of the revision when they are missing. Release 1.1 is not yet
+finished: of its four layouts only revision A's partition is routed and
+signed off, and no hand-off set of release 1.1 has been built (the
+repository's README gives the state).
 
 12 Rebuilding the views
 =======================
