@@ -51,6 +51,7 @@ add_chains a_layout b_layout
 checks() {
     local variant="$1"
     local config=""
+    passed=0 failed=0 failures=()
     [ "$variant" = a ] || config=_$variant
 
     # The partition first, since the top's run reads its verdict
@@ -73,15 +74,10 @@ checks() {
     echo "$passed $failed ${failures[*]}" > "$out/${variant}_checks.tally"
 }
 
-passed_before=$passed
-failed_before=$failed
-failures_before=("${failures[@]}")
 for variant in a b a11 b11; do
-    passed=0 failed=0 failures=()
     checks $variant > "$out/${variant}_checks.log" 2>&1 &
 done
 wait
-passed=$passed_before failed=$failed_before failures=("${failures_before[@]}")
 for variant in a b a11 b11; do
     cat "$out/${variant}_checks.log"
 done
