@@ -122,8 +122,18 @@ Power, TT           53.0 mW        52.97 mW
 ==================  =============  =============
 
 ``signoff run signoff/prach_occ_a11.toml`` gave ``SIGNOFF PASS`` (29
-checks), with frozen outline, pins, pin order, ports, placement and clock
+checks, last lines below), with frozen outline, pins, pin order, ports, placement and clock
 tree against run 114's database (figures: 54 cells added, 42 removed, 0
 resized, 0 moved). The ECO stages took 44 s of synthesis, 86 s of patch
 and repair, 1,214 s of routing (of which 12 min is the whole-database
 route) and 160 s to GDS and views.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 80 s
+    PASS  equiv        6 of 6 items passed, 126 s
+    PASS  routing      6 of 6 items passed, 195 s
+    PASS  drc          3 of 3 items passed, 568 s
+    SIGNOFF PASS prach_occ-a11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The routed partition of release 1.1 is drawn in ``prach_occ_a11_routed.png``.
