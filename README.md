@@ -246,7 +246,9 @@ has not been run end to end.
   `net2709`), which the router reports clean. The placement of new cells
   does not avoid kept M2 wires over their shapes. No clean-checkout `make
   signoff`, release run or hand-off of release 1.1 has run, and the top of
-  revision B has neither run nor a frozen table.
+  revision B has neither run nor a frozen table. Both failed route stages
+  stand in `signoff/pending`. The routed partition A of release 1.1 is
+  drawn in `runs/prach_occ_a11_routed.png`.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
   against them; the whole-database route that clears them moved 98 nets
