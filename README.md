@@ -76,8 +76,8 @@ release 1.1, so it is not released.
 | `prach_occ` revision B | patched and placed; the route stage failed: after two whole-database routes one new rule marker remains (corner spacing on M3 between a clock leaf and a signal net) | not run |
 | `prach_top` revision B | not run, it needs the partition | not run |
 
-CI (`.ci/run`) of commit f42aaa2 passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 15 min 55 s; the commits after it change only
+CI (`.ci/run`) of commit 1e8898f passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 15 min 16 s; the commits after it change only
 documents. Partition A was
 routed again with the final route scripts and gave the same database (its
 final stage, GDS and views had nothing to redo).
