@@ -8,7 +8,9 @@
 # is checked with every net plain, and any marker that the released database
 # lacks, or that the held route left, is cleared by a detailed route of the
 # whole database, which keeps the wires it finds legal. A marker that
-# remains after it has its nets' wires removed and routed again, once.
+# remains after it has its nets' wires removed and routed again, up to two
+# more rounds. A route that stops on a pin without access point (DRT-1231)
+# is run again with that pin's net unrouted, up to three times a round.
 set -uo pipefail
 
 touched="$1"
@@ -46,11 +48,28 @@ fi
 
 input="$work/held.odb"
 ripup=""
-for round in 1 2; do
-    echo "eco_route.sh: whole-database route $round"
-    ROUTE_DRT_ITERATIONS="$ROUTE_DRT_ITERATIONS_ALL" ECO_CLEANUP_IN="$input" ECO_CLEANUP_OUT="$work/cleanup_$round.odb" \
-        ECO_CLEANUP_RIPUP="$ripup" ECO_CLEANUP_WORK="$work" openroad_run flow/scripts/eco_cleanup.tcl \
-        || { echo "eco_route.sh: whole-database route $round failed"; exit 1; }
+for round in 1 2 3; do
+    list="$work/ripup_$round.txt"
+    if [ -n "$ripup" ]; then cp "$ripup" "$list"; else : > "$list"; fi
+    routed=""
+    for attempt in 1 2 3 4; do
+        echo "eco_route.sh: whole-database route $round, attempt $attempt ($(grep -c . "$list") rip-up entries)"
+        log="$work/cleanup_${round}_$attempt.log"
+        ROUTE_DRT_ITERATIONS="$ROUTE_DRT_ITERATIONS_ALL" ECO_CLEANUP_IN="$input" ECO_CLEANUP_OUT="$work/cleanup_$round.odb" \
+            ECO_CLEANUP_RIPUP="$list" ECO_CLEANUP_WORK="$work" openroad_run flow/scripts/eco_cleanup.tcl 2>&1 | tee "$log"
+        if [ "${PIPESTATUS[0]}" = 0 ]; then
+            routed=1
+            break
+        fi
+        pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/pin:\1/p' "$log")
+        if [ -z "$pins" ] || grep -qxF -f <(echo "$pins") "$list"; then
+            echo "eco_route.sh: whole-database route $round failed"
+            exit 1
+        fi
+        echo "$pins" >> "$list"
+        echo "eco_route.sh: $pins without access point, its net is unrouted for the next attempt"
+    done
+    [ -n "$routed" ] || { echo "eco_route.sh: whole-database route $round failed after four attempts"; exit 1; }
     if check "$work/cleanup_$round.odb" cleanup_drc_$round; then
         cp "$work/cleanup_$round.odb" "$out"
         echo "eco_route.sh: whole-database route $round cleared the new markers"
@@ -59,5 +78,5 @@ for round in 1 2; do
     input="$work/cleanup_$round.odb"
     ripup="$work/cleanup_drc_${round}_nets.txt"
 done
-echo "eco_route.sh: new rule markers remain after two whole-database routes"
+echo "eco_route.sh: new rule markers remain after three whole-database routes"
 exit 1

@@ -6,7 +6,7 @@
 # spliced database is checked again with every net a plain net.
 source flow/scripts/load.tcl
 
-read_physical
+# The database holds the technology and the cells' LEFs
 read_db $::env(ECO_DRC_DB)
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 drt::check_drc -output_file $::env(ECO_DRC_OUT)
