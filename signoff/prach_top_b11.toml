@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # Release 1.1 is an ECO on release 1.0's routed top of revision B, with the
 # partition's release 1.1 views and GDS (specification, section 13).
-include  = ["signoff/prach_top.limits.toml", "signoff/prach_top_bumps.toml", "signoff/prach_top_common.toml"]
+include  = ["signoff/prach_top.limits.toml", "signoff/prach_top_bumps.toml", "signoff/prach_top_common.toml", "signoff/prach_top_b11_frozen.toml"]
 name     = "prach_top-$variant"
 design   = "build/release_1_1/b/designs/prach_top.json"
 patience = 4
