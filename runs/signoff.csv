@@ -38,6 +38,19 @@ prach_occ-b,setup_slack_ns,0.045859
 prach_occ-b,synth_cells,26434
 prach_occ-b,timed_endpoints,13522
 prach_occ-b,wire_length_um,140172
+prach_occ-b11,bench_occasion_cycles,33629
+prach_occ-b11,cell_area_um2,3687.08
+prach_occ-b11,core_area_um2,7901.66
+prach_occ-b11,die_area_um2,8258.11
+prach_occ-b11,excepted_endpoints,0
+prach_occ-b11,exceptions,2
+prach_occ-b11,hold_slack_ns,0.006664
+prach_occ-b11,period_ns,1
+prach_occ-b11,power_mw,52.9679
+prach_occ-b11,setup_slack_ns,0.045634
+prach_occ-b11,synth_cells,26293
+prach_occ-b11,timed_endpoints,13538
+prach_occ-b11,wire_length_um,140902
 prach_top-a,bench_occasion_cycles,33583
 prach_top-a,cell_area_um2,2645.35
 prach_top-a,core_area_um2,56017.5
