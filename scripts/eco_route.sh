@@ -9,8 +9,14 @@
 # lacks, or that the held route left, is cleared by a detailed route of the
 # whole database, which keeps the wires it finds legal. A marker that
 # remains after it has its nets' wires removed and routed again, up to two
-# more rounds. A route that stops on a pin without access point (DRT-1231)
-# is run again with that pin's net unrouted, up to three times a round.
+# more rounds, of at most RELEASE_DRT_ITERATIONS iterations each. A route
+# that stops on a pin without access point (DRT-1231) is run again with that
+# pin's net unrouted, up to three times a round. Where a rip-up round leaves
+# router markers of its own, the round before it stands if its new markers
+# are only corner spacing or end-of-line keep-out between two nets: the
+# released databases carry such markers of the rule check between two nets
+# (10 to 23 a level), which the router reports clean and sign-off's deck
+# passed there, so sign-off's rule deck judges them in the GDS.
 set -uo pipefail
 
 touched="$1"
@@ -55,11 +61,26 @@ for round in 1 2 3; do
     for attempt in 1 2 3 4; do
         echo "eco_route.sh: whole-database route $round, attempt $attempt ($(grep -c . "$list") rip-up entries)"
         log="$work/cleanup_${round}_$attempt.log"
-        ROUTE_DRT_ITERATIONS="$ROUTE_DRT_ITERATIONS_ALL" ECO_CLEANUP_IN="$input" ECO_CLEANUP_OUT="$work/cleanup_$round.odb" \
+        iterations="$ROUTE_DRT_ITERATIONS_ALL"
+        [ "$round" = 1 ] || iterations="$ROUTE_DRT_ITERATIONS"
+        ROUTE_DRT_ITERATIONS="$iterations" ECO_CLEANUP_IN="$input" ECO_CLEANUP_OUT="$work/cleanup_$round.odb" \
             ECO_CLEANUP_RIPUP="$list" ECO_CLEANUP_WORK="$work" openroad_run flow/scripts/eco_cleanup.tcl 2>&1 | tee "$log"
         if [ "${PIPESTATUS[0]}" = 0 ]; then
             routed=1
             break
+        fi
+        if [ "$round" != 1 ] && grep -q '^\[ERROR FLW-0962\]' "$log"; then
+            last=$((round - 1))
+            kinds=$(python3 scripts/eco_drc_new.py "$work/start_drc.rpt" "$work/cleanup_drc_$last.rpt" /dev/null \
+                    | sed -n 's/^new marker: \(Corner Spacing\|Lef58EolKeepOut\|\([^ ]*\)\) .*/\1/p' | sort -u)
+            if [ -n "$kinds" ] && ! grep -qvxE 'Corner Spacing|Lef58EolKeepOut' <<< "$kinds"; then
+                cp "$work/cleanup_$last.odb" "$out"
+                echo "eco_route.sh: rip-up round $round left router markers; whole-database route $last stands," \
+                     "with new markers of the rule check that are only: $(tr '\n' ',' <<< "$kinds" | sed 's/,$//')"
+                exit 0
+            fi
+            echo "eco_route.sh: rip-up round $round left router markers, and route $last has other new markers"
+            exit 1
         fi
         pins=$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$/pin:\1/p' "$log")
         if [ -z "$pins" ] || grep -qxF -f <(echo "$pins") "$list"; then
