@@ -145,7 +145,7 @@ GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
 RELEASE_PATCH_FILES := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
-RELEASE_ROUTE_FILES := flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
+RELEASE_ROUTE_FILES := flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 

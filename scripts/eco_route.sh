@@ -7,7 +7,9 @@
 # The router misses some rules against held wires, so the spliced database
 # is checked with every net plain, and any marker that the released database
 # lacks, or that the held route left, is cleared by a detailed route of the
-# whole database, which keeps the wires it finds legal. A marker that
+# whole database, which keeps the wires it finds legal. Every route keeps
+# inside the released database's drawn extent, and the whole-database route
+# must leave the changed and unrouted nets connected. A marker that
 # remains after it has its nets' wires removed and routed again, up to two
 # more rounds, of at most RELEASE_DRT_ITERATIONS iterations each. A route
 # that stops on a pin without access point (DRT-1231) is run again with that
@@ -38,6 +40,11 @@ check() {
     python3 scripts/eco_drc_new.py "$work/start_drc.rpt" "$work/$2.rpt" "$work/$2_nets.txt"
 }
 
+# Drawn extent of the released database, which every route keeps inside
+ECO_EXTENT_DB="$RELEASE_BASE_DIR/5_3_eco.odb" ECO_EXTENT_OUT="$work/extent.txt" openroad_run flow/scripts/eco_extent.tcl \
+    || { echo "eco_route.sh: no extent of $RELEASE_BASE_DIR/5_3_eco.odb"; exit 1; }
+export ECO_EXTENT="$work/extent.txt"
+
 # Rule check of the released database, the reference for new markers
 ECO_DRC_DB="$RELEASE_BASE_DIR/5_3_eco.odb" ECO_DRC_OUT="$work/start_drc.rpt" openroad_run flow/scripts/eco_drc.tcl \
     || { echo "eco_route.sh: rule check of $RELEASE_BASE_DIR/5_3_eco.odb failed"; exit 1; }
@@ -64,7 +71,7 @@ for round in 1 2 3; do
         iterations="$ROUTE_DRT_ITERATIONS_ALL"
         [ "$round" = 1 ] || iterations="$ROUTE_DRT_ITERATIONS"
         ROUTE_DRT_ITERATIONS="$iterations" ECO_CLEANUP_IN="$input" ECO_CLEANUP_OUT="$work/cleanup_$round.odb" \
-            ECO_CLEANUP_RIPUP="$list" ECO_CLEANUP_WORK="$work" openroad_run flow/scripts/eco_cleanup.tcl 2>&1 | tee "$log"
+            ECO_CLEANUP_RIPUP="$list" ECO_CLEANUP_TOUCHED="$touched" ECO_CLEANUP_WORK="$work" openroad_run flow/scripts/eco_cleanup.tcl 2>&1 | tee "$log"
         if [ "${PIPESTATUS[0]}" = 0 ]; then
             routed=1
             break

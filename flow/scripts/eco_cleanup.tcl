@@ -5,8 +5,15 @@
 # against held wires. It keeps the wires it finds legal and reroutes around
 # its markers, which can move a few nets outside the change.
 source flow/scripts/load.tcl
+source flow/scripts/wires.tcl
 
 read_db $::env(ECO_CLEANUP_IN)
+
+# Inside the released database's drawn extent, as in the held route
+set handle [open $::env(ECO_EXTENT)]
+set obstructions [keep_inside [ord::get_db_block] [string trim [read $handle]]]
+close $handle
+utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent"
 
 # Nets that a marker of the last round names lose their wires, and so do
 # the nets of pins that the router found without an access point in an
@@ -47,7 +54,9 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
 global_route -start_incremental
 global_route_over_blocks -end_incremental -congestion_report_file $::env(ECO_CLEANUP_WORK)/cleanup.congestion.rpt
 
-detailed_route -droute_end_iter $::env(ROUTE_DRT_ITERATIONS) -output_drc $::env(ECO_CLEANUP_WORK)/cleanup.drc.rpt -verbose 1
+# Eight access points a pin, as in the held route, whose wires end on them
+detailed_route -droute_end_iter $::env(ROUTE_DRT_ITERATIONS) -min_access_points 8 \
+    -output_drc $::env(ECO_CLEANUP_WORK)/cleanup.drc.rpt -verbose 1
 
 set markers 0
 set handle [open $::env(ECO_CLEANUP_WORK)/cleanup.drc.rpt]
@@ -56,4 +65,25 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 if {$markers} { utl::error FLW 962 "$markers router markers after the cleanup route" }
+
+# The changed nets and the nets whose wires were removed connect every pin
+set names [dict create]
+foreach path [list $::env(ECO_CLEANUP_TOUCHED) $::env(ECO_CLEANUP_RIPUP)] {
+    set handle [open $path]
+    foreach name [split [read $handle] \n] {
+        set name [string trim $name]
+        if {$name ne "" && ![string match pin:* $name]} { dict set names $name 1 }
+    }
+    close $handle
+}
+set apart {}
+foreach name [dict keys $names] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [wire_opens $net]]} { lappend apart "$name ([lindex [wire_opens $net] 0] apart)" }
+}
+if {[llength $apart]} { utl::error FLW 968 "[llength $apart] nets open after the cleanup route: [lrange $apart 0 9]" }
+utl::info FLW 971 "[dict size $names] changed or unrouted nets connected"
+
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 write_db $::env(ECO_CLEANUP_OUT)

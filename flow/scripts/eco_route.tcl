@@ -56,6 +56,13 @@ read_physical
 read_def $work/eco_in.def
 set block [ord::get_db_block]
 
+# The route stays inside the released database's drawn extent, so that the
+# level's abstract keeps its obstructions (eco_extent.tcl)
+set handle [open $::env(ECO_EXTENT)]
+set obstructions [keep_inside $block [string trim [read $handle]]]
+close $handle
+utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent"
+
 set held 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue

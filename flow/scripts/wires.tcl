@@ -185,3 +185,75 @@ proc wire_opens {net} {
     }
     return $apart
 }
+
+# ----------------------------------------------------------------------------
+# Extent of a level's drawn shapes, and routing kept inside it
+# ----------------------------------------------------------------------------
+# The extent is the box around every cell, supply wire and signal wire, pins
+# left out: the obstruction of the level's abstract. An ECO that routes only
+# inside its released extent leaves the abstract's obstructions as released.
+proc drawn_extent {block} {
+    set x1 [expr {1 << 40}]
+    set y1 $x1
+    set x2 [expr {-$x1}]
+    set y2 $x2
+    set boxes {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+        foreach item [wire_items $net] {
+            if {[lindex $item 0] eq "V"} {
+                lassign $item - - x y via
+                foreach box [$via getBoxes] {
+                    lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                       [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend boxes [lrange $item 2 5]
+            }
+        }
+    }
+    foreach box $boxes {
+        lassign $box a b c d
+        set x1 [expr {min($x1, $a)}]
+        set y1 [expr {min($y1, $b)}]
+        set x2 [expr {max($x2, $c)}]
+        set y2 [expr {max($y2, $d)}]
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
+# Routing obstructions on every routing layer between the extent and the
+# die's edge. A strip that a port's pin reaches on a layer stays open on
+# that layer. Returns the obstructions, for their removal before writing.
+proc keep_inside {block extent} {
+    lassign $extent x1 y1 x2 y2
+    set die [$block getDieArea]
+    set strips {}
+    if {$x1 > [$die xMin]} { lappend strips [list [$die xMin] [$die yMin] $x1 [$die yMax]] }
+    if {$x2 < [$die xMax]} { lappend strips [list $x2 [$die yMin] [$die xMax] [$die yMax]] }
+    if {$y1 > [$die yMin]} { lappend strips [list [$die xMin] [$die yMin] [$die xMax] $y1] }
+    if {$y2 < [$die yMax]} { lappend strips [list [$die xMin] $y2 [$die xMax] [$die yMax]] }
+    set made {}
+    foreach layer [[$block getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} continue
+        foreach strip $strips {
+            set open 0
+            foreach bterm [$block getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        if {[$box getTechLayer] ne $layer} continue
+                        if {[boxes_touch [list M [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [concat M $strip]]} { set open 1 }
+                    }
+                }
+            }
+            if {!$open} { lappend made [odb::dbObstruction_create $block $layer {*}$strip] }
+        }
+    }
+    return $made
+}
