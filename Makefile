@@ -158,8 +158,8 @@ export VIEWS_SOURCE
 VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE) $(if $(filter 6_final.odb,$(VIEWS_SOURCE)),$(B)/6_final.spef)
 # A release ECO of a partition keeps the released abstract's obstructions
 # (scripts/eco_abstract.py), since the top was laid out with them.
-ECO_ABSTRACT    := $(if $(RELEASE_ECO),$(if $(BLOCKS),,$(RELEASE_BASE_DIR)/views/$(DESIGN_TOP).lef))
-VIEWS_FILES     += $(if $(ECO_ABSTRACT),scripts/eco_abstract.py $(ECO_ABSTRACT))
+RELEASE_ABSTRACT    := $(if $(RELEASE_ECO),$(if $(BLOCKS),,$(RELEASE_BASE_DIR)/views/$(DESIGN_TOP).lef))
+VIEWS_FILES     += $(if $(RELEASE_ABSTRACT),scripts/eco_abstract.py $(RELEASE_ABSTRACT))
 
 stage_vars = $(COMMON_VARS) $(filter $(1)_%,$(.VARIABLES))
 
@@ -275,7 +275,7 @@ CORNER_fast    := FF
 CORNER_typical := TT
 $(B)/views/$(DESIGN_TOP)_%.lib: $(B)/stamps/views-%
 	@$(call run,VIEW_ROLE=$* VIEW_CORNER=$(CORNER_$*) $(OPENROAD),flow/scripts/views.tcl,views_$*)
-	@$(if $(and $(ECO_ABSTRACT),$(filter slow,$*)),python3 scripts/eco_abstract.py --released $(ECO_ABSTRACT) --lef $(B)/views/$(DESIGN_TOP).lef)
+	@$(if $(and $(RELEASE_ABSTRACT),$(filter slow,$*)),python3 scripts/eco_abstract.py --released $(RELEASE_ABSTRACT) --lef $(B)/views/$(DESIGN_TOP).lef)
 $(B)/views/$(DESIGN_TOP).lef: $(B)/views/$(DESIGN_TOP)_slow.lib
 $(B)/views/$(DESIGN_TOP)_%.latency: $(B)/views/$(DESIGN_TOP)_%.lib
 	@test -f $@
