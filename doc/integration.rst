@@ -305,13 +305,15 @@ LAST_p bits 13:12                          0                                    
 
 Every view of release 1.1 is rebuilt from the changed databases: the GDS,
 the netlists, the parasitics, the timing models and their clock arrivals, and
-the abstracts, whose pins and outline equal release 1.0's. ``make handoff
-VARIANT=a11`` and ``VARIANT=b11`` write the sets of revisions A and B in
-``build/handoff/a11/`` and ``build/handoff/b11/``, after building release
-1.0's layouts of the revision when they are missing. Release 1.1 is not yet
-finished: of its four layouts only revision A's partition is routed and
-signed off, and no hand-off set of release 1.1 has been built (the
-repository's README gives the state).
+the abstracts. The partition's abstract is release 1.0's, byte for byte: its
+ECO routes only inside the released partition's drawn extent, and the
+abstract keeps the released obstructions, which cover every new shape
+(``scripts/eco_abstract.py``). The top's ECO route keeps inside the released
+top's extent in the same way. ``make handoff VARIANT=a11`` and
+``VARIANT=b11`` write the sets of revisions A and B in ``build/handoff/a11/``
+and ``build/handoff/b11/``, after building release 1.0's layouts of the
+revision when they are missing. Release 1.1 is not yet finished: its state,
+level by level, is in the repository's README.
 
 12 Rebuilding the views
 =======================

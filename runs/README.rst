@@ -49,6 +49,8 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 114 occ, rev. B      release              +45.9    0        +7.0      0         0 (deck)   3,684
 114 top, rev. B      release              +17.8    0        +7.7      0         0 (deck)   2,657
 301 occ, rev. A 1.1  ECO, GDS             +21.6    0        +6.8      n/a       0 (deck)   3,679
+302 occ, rev. A 1.1  ECO, GDS             +22.0    0        +7.3      n/a       0 (deck)   3,679
+302 occ, rev. B 1.1  ECO, GDS             +45.4    0        +6.8      n/a       0 (deck)   3,687
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -75,3 +77,6 @@ followed by ``signoff run --release`` on the four configurations
 Run 301 is release 1.1's ECO on run 114's routed databases
 (``301-release-1-1.rst``), timed by sign-off; its area is the partition's
 cell area as sign-off reports it.
+Run 302 is release 1.1's route stages of both revisions with the mended
+route scripts, in the same build folder (``302-release-1-1-routes.rst``),
+timed by sign-off; its partitions replace run 301's partition A.
