@@ -27,7 +27,7 @@ repository carries no release tags.
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels; `signoff run --release` passes on all four configurations |
-| 1.1 | not released | 301 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
+| 1.1 | not released | 301, 302 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 
 **Release 1.0.** `signoff run --release` gives `SIGNOFF PASS` on all four
 configurations, both levels of both revisions (run 114). The release rests
@@ -59,33 +59,34 @@ a whole.
 wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
 netlists, pin tables and DEF pins, SDC per mode, and a README.
 
-**Release 1.1 (in progress, run 301).** The specification (section 13),
-an independent review of it (design review, section 3, findings E1 to E10)
-and the model came first. The RTL and bench changes are the patches in
-`eco/release_1_1`, applied to a copy of each revision (variants `a11`
-and `b11`). Both revisions pass `signoff run --only
+**Release 1.1 (in progress, runs 301 and 302).** The specification
+(section 13), an independent review of it (design review, section 3,
+findings E1 to E10) and the model came first. The RTL and bench changes
+are the patches in `eco/release_1_1`, applied to a copy of each revision
+(variants `a11` and `b11`). Both revisions pass `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, with the new directed
 `overload` runs. The ECO stages run on run 114's routed databases, in run
 114's build folder; no `make signoff` of a clean checkout has run for
-release 1.1, so it is not released.
+release 1.1, so it is not released. The table gives the state of the
+layouts of route commit 741751b (run 302, `runs/302-release-1-1-routes.rst`).
 
 | Level | ECO | `signoff run` |
 |---|---|---|
-| `prach_occ` revision A | routed; 54 cells added (4 of them registers), 42 removed, none moved or resized | `SIGNOFF PASS` (29 checks, frozen and equivalence included) |
-| `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); the route stage failed: its whole-database route stopped with DRT-1231, a new cell's pin (`eco_cell_135/Y`) without access point | not run |
-| `prach_occ` revision B | patched and placed; the route stage failed: after two whole-database routes one new rule marker remains (corner spacing on M3 between a clock leaf and a signal net) | not run |
-| `prach_top` revision B | not run, it needs the partition | not run |
+| `prach_occ` revision A | routed; 54 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS` (29 checks, frozen and equivalence included); `--release`: `SIGNOFF PASS` (30 checks) |
+| `prach_occ` revision B | routed; 61 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS` (29 checks); `--release`: `SIGNOFF PASS` (30 checks) |
+| `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); the route stage fails: its second whole-database round left `net5277` open, which the stage's open-net check caught | not run on run 302; the top of run 301's route scripts failed sign-off (five open nets, a short into `u_occ2`, a changed partition abstract) |
+| `prach_top` revision B | patched and placed (8 registers, 167 cells added, 72 removed, 7 resized); the route stage fails: two M5 spacing markers against the routing obstruction that keeps the route inside the released extent | not run |
 
 CI (`.ci/run`) of commit 1e8898f passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 15 min 16 s; the commits after it change only
-documents. Partition A was
-routed again with the final route scripts and gave the same database (its
-final stage, GDS and views had nothing to redo).
+`HOME`, 32 of 32 steps in 15 min 16 s; the commits after it change the
+route stage's scripts, the Makefile's release variables, sign-off
+configurations and documents, none of which CI runs beyond the Makefile.
 
 The ECO copies only the changed logic and keeps every cell in its place;
-it misses its own target that nets outside the change keep their wires by
-98 of the partition's 27,896 nets, which the final detailed route moved
-(run 301, `signoff/pending`).
+it misses its own target that nets outside the change keep their wires:
+the whole-database routes that clear the held route's markers moved 107
+of partition A's 27,896 nets and 147 of partition B's 27,822 (run 302,
+`signoff/pending`).
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since
 in release 1.0, each for a report (specification, section 12): the
@@ -129,20 +130,22 @@ and are estimates.
 | Mutants, all / control, partition / top (in brackets: release runs, own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
-Release 1.1's figures so far are those of partition A, from its sign-off
-run and checks in run 301, against release 1.0's.
+Release 1.1's figures so far are those of the two partitions, from their
+sign-off runs and checks on run 302's layouts, against release 1.0's.
 
-| Target | Limit | Release 1.0 | Release 1.1, partition A |
-|---|---|---|---|
-| Setup, SS, functional / hold, FF | >= 0 | +23.3 / +6.7 ps | +21.6 / +6.8 ps |
-| Power at TT, workload | - | 53.0 mW | 52.97 mW |
-| Cells added / removed / resized / moved | recorded; none moved | - | 54 / 42 / 0 / 0 |
-| Nets outside the change with their wires unchanged | all | - | 27,734 of 27,896 compared, 98 outside the change rerouted (miss) |
-| Frozen outline, pins, pin order, ports, placement, clock tree | unchanged but for the listed cells | - | pass |
-| Equivalence with the new netlist | proved | - | pass |
-| Scan chains flush / floorplan and chains / four-state reset | pass | pass | pass (4 chains, 3,118 flops) / pass / pass at both levels |
-| Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.4% (A and B) |
-| Mutants, all, partition / top, `--only` runs | >= 85% | 96.7 / 96.7% | 96.7 / 96.7% (A and B) |
+| Target | Limit | Release 1.0, A / B | Release 1.1, partition A | Release 1.1, partition B |
+|---|---|---|---|---|
+| Setup, SS, functional / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +22.0 / +7.3 ps | +45.4 / +6.8 ps |
+| Power at TT, workload | - | 53.0 mW | 52.97 mW | 52.97 mW |
+| Cells added / removed / resized / moved | recorded; none moved | - | 54 / 42 / 0 / 0 | 61 / 42 / 0 / 0 |
+| Nets outside the change with their wires unchanged | all | - | 27,725 of 27,896 compared, 107 outside the change rerouted (miss) | 27,608 of 27,822 compared, 147 rerouted (miss) |
+| Abstract (LEF) | equal to release 1.0's | - | equal | equal |
+| Frozen outline, pins, pin order, ports, placement, clock tree | unchanged but for the listed cells | - | pass | pass |
+| Equivalence with the new netlist | proved | - | pass | pass |
+| Scan chains flush / four-state reset, partition | pass | pass | pass (4 chains, 3,118 flops) / pass | pass (4 chains, 3,153 flops) / pass |
+| Partition starting utilization (floorplan check) | 50% (A), about 54% (B) | 51.0% / 51.2% | pass | 51.2% (miss, as release 1.0) |
+| Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.4% | 100 / 99.5%, 98.2 / 96.4% |
+| Mutants, all, partition / top, `--only` runs | >= 85% | 96.7 / 96.7% | 96.7 / 96.7% | 96.7 / 96.7% |
 
 ## Building and testing
 
@@ -231,28 +234,30 @@ has not been run end to end.
 
 ## Open items
 
-- Release 1.1 is not finished. Partition A passes sign-off on its ECO. The
-  top of revision A fails its route stage: after the held route (29
-  markers) and the rule check (113 new markers), the whole-database route
-  stopped with DRT-1231 on the new cell `eco_cell_135`, whose output pin
-  has no access point; the held route reaches such pins with eight access
-  points a pin, which the whole-database route does not yet ask for.
-  Partition B's ECO route fails its rule check. With the earlier flow one
-  short remained between a new register (`u_ctrl/energy_saturated`) and a
-  kept net's M2 wire over its place. With the final flow the second
-  whole-database route, after removing those nets' wires, cleared that
-  short, but one new marker remains each time (an end-of-line keep-out, then
-  a corner spacing on M3 between `clknet_leaf_23_u_input/input_clk` and
-  `net2709`), which the router reports clean. The placement of new cells
-  does not avoid kept M2 wires over their shapes. No clean-checkout `make
-  signoff`, release run or hand-off of release 1.1 has run, and the top of
-  revision B has neither run nor a frozen table. Both failed route stages
-  stand in `signoff/pending`. The routed partition A of release 1.1 is
-  drawn in `runs/prach_occ_a11_routed.png`.
+- Release 1.1 is not finished (run 302). Both partitions pass sign-off and
+  `--release` on their ECO, with abstracts equal to release 1.0's.
+  The top of revision A has no layout: the second round of its
+  whole-database route left one net open (`net5277`), which the stage's
+  open-net check caught. The rip-up removes wires before the incremental
+  global route starts, so those nets likely get no new guides; moving it
+  between the start and end of the incremental global route is the next
+  change, not yet made, since it reroutes all four layouts.
+  The top of revision B has no layout: its whole-database route kept two
+  M5 spacing markers against the routing obstruction that keeps the route
+  inside the released extent, since that obstruction starts at the edge
+  of a drawn wire; the obstructions need the layer's spacing from the
+  extent, which is not written yet. No clean-checkout `make signoff` and no
+  hand-off of release 1.1 has run. The failed and open items stand in
+  `signoff/pending`.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
-  against them; the whole-database route that clears them moved 98 nets
-  outside the change on partition A (run 301, `signoff/pending`).
+  against them; the whole-database routes that clear them moved 107 nets
+  outside the change on partition A and 147 on partition B (run 302,
+  `signoff/pending`).
+- The route stage accepts, after a rip-up round that the router cannot
+  clear, the round before it where its only new rule-check markers are
+  corner spacing or end-of-line keep-out between two nets; sign-off's deck
+  then judges them. No layout of run 302 took that path.
 - The clock-gate checks could not move into the main testbenches:
   sign-off's design check rejects any `bind` into the design in them
   (`bench/inside`), and the gated registers' values do not reach the ports.
