@@ -77,10 +77,9 @@ layouts of route commit 741751b (run 302, `runs/302-release-1-1-routes.rst`).
 | `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); the route stage fails: its second whole-database round left `net5277` open, which the stage's open-net check caught | not run on run 302; the top of run 301's route scripts failed sign-off (five open nets, a short into `u_occ2`, a changed partition abstract) |
 | `prach_top` revision B | patched and placed (8 registers, 167 cells added, 72 removed, 7 resized); the route stage fails: two M5 spacing markers against the routing obstruction that keeps the route inside the released extent | not run |
 
-CI (`.ci/run`) of commit 1e8898f passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 15 min 16 s; the commits after it change the
-route stage's scripts, the Makefile's release variables, sign-off
-configurations and documents, none of which CI runs beyond the Makefile.
+CI (`.ci/run`) of commit 8d9c4c7 passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 18 min 34 s; the commits after it change only
+documents.
 
 The ECO copies only the changed logic and keeps every cell in its place;
 it misses its own target that nets outside the change keep their wires:
