@@ -130,16 +130,16 @@ six iterations with no marker, but left ``net5277`` open (``wire5281/Y``
 apart), and the stage's new open-net check stopped it (``FLW-0968``), so
 top A of release 1.1 has no layout in this run.
 
-The likely cause, read from ``eco_cleanup.tcl`` and not yet tried: the
-rip-up removes the wires before ``global_route -start_incremental``, so
-the incremental global route does not count those nets as changed and
-gives them no new guides, and the detailed router routes them only where
-old guides lie. In the ECO steps of ``signoff help closing`` the wires are
-removed between ``-start_incremental`` and ``-end_incremental``. The five
-open nets of the first top A sign-off were rip-up nets too. Moving the
-rip-up changes the route of every release 1.1 layout, the partitions'
-second rounds included, so it was left for a run in which all four can
-be routed again.
+One cause was read from ``eco_cleanup.tcl`` and tried: the rip-up removes
+the wires before ``global_route -start_incremental``, while the ECO steps
+of ``signoff help closing`` remove them between ``-start_incremental`` and
+``-end_incremental``. A copy of the script with the rip-up moved there was
+run outside the flow on top A's first-round database with the same six
+nets (eight iterations, six threads). It ended the same way: router
+violations 53, 14, 2, then 0, and ``net5277`` open (``wire5281/Y``
+apart). So that is not the cause, and the cause is not yet found; the five
+open nets of the first top A sign-off were rip-up or DRT-1231 nets too.
+The flow's script was not changed.
 
 Top B (commit 6e44b88's route): the held route (986 s) left 17 markers
 and the rule check 77 new ones. The whole-database route held two M5

@@ -237,10 +237,9 @@ has not been run end to end.
   `--release` on their ECO, with abstracts equal to release 1.0's.
   The top of revision A has no layout: the second round of its
   whole-database route left one net open (`net5277`), which the stage's
-  open-net check caught. The rip-up removes wires before the incremental
-  global route starts, so those nets likely get no new guides; moving it
-  between the start and end of the incremental global route is the next
-  change, not yet made, since it reroutes all four layouts.
+  open-net check caught. Removing the wires inside the incremental global
+  route instead, tried on a copy of the script, left the same net open;
+  the cause is not yet found.
   The top of revision B has no layout: its whole-database route kept two
   M5 spacing markers against the routing obstruction that keeps the route
   inside the released extent, since that obstruction starts at the edge
