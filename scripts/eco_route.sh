@@ -3,7 +3,9 @@
 # eco_route.sh  ECO route with every untouched net held, then a rule check
 # ----------------------------------------------------------------------------
 # Usage: eco_route.sh TOUCHED OUT WORK, with the flow's variables set.
-# The changed nets are routed with every other net held (eco_route.tcl).
+# The changed nets are routed with every other net held (eco_route.tcl),
+# and take their route guides from that route, so that a later round that
+# strips a changed net of its wires can route it again.
 # The router misses some rules against held wires, so the spliced database
 # is checked with every net plain, and any marker that the released database
 # lacks, or that the held route left, is cleared by a detailed route of the

@@ -22,6 +22,7 @@ utl::info FLW 970 "[llength $obstructions] routing obstructions outside the rele
 if {[env_list ECO_CLEANUP_RIPUP] ne ""} {
     set block [ord::get_db_block]
     set ripped 0
+    set unguided [dict create]
     set handle [open $::env(ECO_CLEANUP_RIPUP)]
     foreach entry [split [read $handle] \n] {
         set entry [string trim $entry]
@@ -43,9 +44,17 @@ if {[env_list ECO_CLEANUP_RIPUP] ne ""} {
             odb::dbWire_destroy [$net getWire]
             incr ripped
         }
+        # The router routes a net only inside its route guides, and leaves a
+        # net without them open with no marker
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+            dict set unguided [$net getName] 1
+        }
     }
     close $handle
     utl::info FLW 967 "$ripped nets lose their wires before the route"
+    if {[dict size $unguided]} {
+        utl::error FLW 972 "[dict size $unguided] nets to be routed again have no route guides: [lrange [dict keys $unguided] 0 9]"
+    }
 }
 set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)
 foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {

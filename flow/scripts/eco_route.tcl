@@ -235,6 +235,30 @@ dict for {name statement} [routing_statements $work/eco_routed.def $touched] {
     encode_wire [$target findNet $name] $statement
 }
 
+# Route guides of the changed nets, from the routing copy's global route.
+# The detailed router routes a net only inside its guides: a changed net
+# that a later round strips of its wires is routed again only with them.
+proc copy_guides {from to} {
+    set tech [[[$to getBlock] getDataBase] getTech]
+    foreach guide [$to getGuides] { odb::dbGuide_destroy $guide }
+    foreach guide [$from getGuides] {
+        set via [$guide getViaLayer]
+        set via [expr {$via eq "NULL" ? "NULL" : [$tech findLayer [$via getName]]}]
+        set copy [odb::dbGuide_create $to [$tech findLayer [[$guide getLayer] getName]] $via \
+                      [$guide getBox] [$guide isCongested]]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+        $copy setIsJumper [$guide isJumper]
+    }
+}
+set unguided {}
+foreach name [dict keys $touched] {
+    set net [$target findNet $name]
+    copy_guides [$block findNet $name] $net
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+        lappend unguided $name
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -261,7 +285,7 @@ set handle [open $work/eco_route.figures.txt w]
 foreach {label value} [list drc_markers $markers antenna_violations $antennas \
                            unrouted_changed_nets [llength $unrouted] open_changed_nets [llength $apart] \
                            copied_nets_differing [llength $differ] kept_nets_changed [llength $changed] \
-                           held_nets $held seconds [expr {[clock seconds] - $start}]] {
+                           unguided_changed_nets [llength $unguided] held_nets $held seconds [expr {[clock seconds] - $start}]] {
     puts $handle [format "%-24s %d" $label $value]
 }
 close $handle
@@ -279,6 +303,7 @@ foreach {count what} [list $markers "DRC markers, held nets in them: [lrange [di
                           [llength $unrouted] "changed nets unrouted: [lrange $unrouted 0 9]" \
                           [llength $apart] "changed nets open: [lrange $apart 0 9]" \
                           [llength $differ] "changed nets copied differently: [lrange $differ 0 9]" \
+                          [llength $unguided] "changed nets without route guides: [lrange $unguided 0 9]" \
                           [llength $changed] "kept nets changed: [lrange $changed 0 9]"] {
     if {$count} { utl::error FLW 960 "$count $what" }
 }

@@ -228,20 +228,39 @@ proc drawn_extent {block} {
     return [list $x1 $y1 $x2 $y2]
 }
 
+# Inner edge of a strip between an extent's edge and the die's edge: the
+# extent's edge moved out by the gap, or the extent's edge itself where the
+# die's edge lies within the gap, or none where the extent reaches the die's
+# edge.
+proc standoff {edge limit gap} {
+    if {$edge == $limit || ($limit - $edge) * $gap < 0} { return "" }
+    set moved [expr {$edge + $gap}]
+    return [expr {($limit - $moved) * $gap > 0 ? $moved : $edge}]
+}
+
 # Routing obstructions on every routing layer between the extent and the
-# die's edge. A strip that a port's pin reaches on a layer stays open on
+# die's edge. Each stands off the extent by the layer's spacing to a wide
+# shape, which is what the router keeps between the obstruction and any wire:
+# a new wire then stays inside the extent, and no released wire at its edge
+# is too close (where the die's edge is nearer, the strip starts at the
+# extent). A strip that a port's pin reaches on a layer stays open on
 # that layer. Returns the obstructions, for their removal before writing.
 proc keep_inside {block extent} {
     lassign $extent x1 y1 x2 y2
     set die [$block getDieArea]
-    set strips {}
-    if {$x1 > [$die xMin]} { lappend strips [list [$die xMin] [$die yMin] $x1 [$die yMax]] }
-    if {$x2 < [$die xMax]} { lappend strips [list $x2 [$die yMin] [$die xMax] [$die yMax]] }
-    if {$y1 > [$die yMin]} { lappend strips [list [$die xMin] [$die yMin] [$die xMax] $y1] }
-    if {$y2 < [$die yMax]} { lappend strips [list [$die xMin] $y2 [$die xMax] [$die yMax]] }
     set made {}
     foreach layer [[$block getTech] getLayers] {
         if {[$layer getType] ne "ROUTING"} continue
+        set gap [expr {max([$layer getSpacing], [$layer getSpacing [$die dx] 0])}]
+        set west  [standoff $x1 [$die xMin] -$gap]
+        set east  [standoff $x2 [$die xMax] $gap]
+        set south [standoff $y1 [$die yMin] -$gap]
+        set north [standoff $y2 [$die yMax] $gap]
+        set strips {}
+        if {$west  ne ""} { lappend strips [list [$die xMin] [$die yMin] $west [$die yMax]] }
+        if {$east  ne ""} { lappend strips [list $east [$die yMin] [$die xMax] [$die yMax]] }
+        if {$south ne ""} { lappend strips [list [$die xMin] [$die yMin] [$die xMax] $south] }
+        if {$north ne ""} { lappend strips [list [$die xMin] $north [$die xMax] [$die yMax]] }
         foreach strip $strips {
             set open 0
             foreach bterm [$block getBTerms] {
