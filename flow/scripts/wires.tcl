@@ -228,51 +228,68 @@ proc drawn_extent {block} {
     return [list $x1 $y1 $x2 $y2]
 }
 
-# Inner edge of a strip between an extent's edge and the die's edge: the
-# extent's edge moved out by the gap, or the extent's edge itself where the
-# die's edge lies within the gap, or none where the extent reaches the die's
-# edge.
-proc standoff {edge limit gap} {
-    if {$edge == $limit || ($limit - $edge) * $gap < 0} { return "" }
-    set moved [expr {$edge + $gap}]
-    return [expr {($limit - $moved) * $gap > 0 ? $moved : $edge}]
+# Routing obstructions on every routing layer outside the extent, up to the
+# die's edge. Against a wide shape the rule deck asks for more spacing (72 nm
+# on M4 to M7) than against a minimum-width one, while the router keeps new
+# shapes only the minimum spacing from any obstruction. So each side has a
+# fence, a strip of the layer's minimum width at its minimum spacing from
+# the extent, which the router neither crosses nor leaves a shape within the
+# extent too close to, and a wide strip beyond, from the wide-shape spacing
+# on. A new shape then stays inside the extent, and no released shape at the
+# extent's edge is too close to either. Where the die's edge lies within the
+# fence's reach, one strip fills the side from the extent to the die's edge.
+# A side that a port's pin reaches on a layer stays open on that layer.
+# Returns the obstructions, for their removal before writing.
+proc side_strips {edge limit dir gap width wide} {
+    set room [expr {$dir * ($limit - $edge)}]
+    if {$room <= 0} { return {} }
+    if {$room < $gap + $width} { return [list [list $edge $limit full]] }
+    set strips [list [list [expr {$edge + $dir * $gap}] [expr {$edge + $dir * ($gap + $width)}] fence]]
+    set start [expr {max($wide, $gap + $width)}]
+    if {$room > $start} { lappend strips [list [expr {$edge + $dir * $start}] $limit full] }
+    return $strips
 }
 
-# Routing obstructions on every routing layer between the extent and the
-# die's edge. Each stands off the extent by the layer's spacing to a wide
-# shape, which is what the router keeps between the obstruction and any wire:
-# a new wire then stays inside the extent, and no released wire at its edge
-# is too close (where the die's edge is nearer, the strip starts at the
-# extent). A strip that a port's pin reaches on a layer stays open on
-# that layer. Returns the obstructions, for their removal before writing.
 proc keep_inside {block extent} {
     lassign $extent x1 y1 x2 y2
     set die [$block getDieArea]
+    lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx1 dy1 dx2 dy2
     set made {}
     foreach layer [[$block getTech] getLayers] {
         if {[$layer getType] ne "ROUTING"} continue
-        set gap [expr {max([$layer getSpacing], [$layer getSpacing [$die dx] 0])}]
-        set west  [standoff $x1 [$die xMin] -$gap]
-        set east  [standoff $x2 [$die xMax] $gap]
-        set south [standoff $y1 [$die yMin] -$gap]
-        set north [standoff $y2 [$die yMax] $gap]
-        set strips {}
-        if {$west  ne ""} { lappend strips [list [$die xMin] [$die yMin] $west [$die yMax]] }
-        if {$east  ne ""} { lappend strips [list $east [$die yMin] [$die xMax] [$die yMax]] }
-        if {$south ne ""} { lappend strips [list [$die xMin] [$die yMin] [$die xMax] $south] }
-        if {$north ne ""} { lappend strips [list [$die xMin] $north [$die xMax] [$die yMax]] }
-        foreach strip $strips {
+        set width [$layer getWidth]
+        set gap   [$layer getSpacing]
+        set wide  [expr {max($gap, [$layer getSpacing [$die dx] 0])}]
+        set reach [expr {$gap + $width}]
+        set boxes {}
+        foreach {side edge limit dir region} [list \
+                west  $x1 $dx1 -1 [list $dx1 $dy1 $x1 $dy2] east  $x2 $dx2 1 [list $x2 $dy1 $dx2 $dy2] \
+                south $y1 $dy1 -1 [list $dx1 $dy1 $dx2 $y1] north $y2 $dy2 1 [list $dx1 $y2 $dx2 $dy2]] {
             set open 0
             foreach bterm [$block getBTerms] {
                 foreach bpin [$bterm getBPins] {
                     foreach box [$bpin getBoxes] {
                         if {[$box getTechLayer] ne $layer} continue
-                        if {[boxes_touch [list M [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [concat M $strip]]} { set open 1 }
+                        if {[boxes_touch [list M [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [concat M $region]]} { set open 1 }
                     }
                 }
             }
-            if {!$open} { lappend made [odb::dbObstruction_create $block $layer {*}$strip] }
+            if {$open} continue
+            foreach strip [side_strips $edge $limit $dir $gap $width $wide] {
+                lassign $strip a b kind
+                lassign [lsort -integer [list $a $b]] a b
+                if {$side in {west east}} {
+                    set from [expr {$kind eq "fence" ? max($dy1, $y1 - $reach) : $dy1}]
+                    set to   [expr {$kind eq "fence" ? min($dy2, $y2 + $reach) : $dy2}]
+                    lappend boxes [list $a $from $b $to]
+                } else {
+                    set from [expr {$kind eq "fence" ? max($dx1, $x1 - $reach) : $dx1}]
+                    set to   [expr {$kind eq "fence" ? min($dx2, $x2 + $reach) : $dx2}]
+                    lappend boxes [list $from $a $to $b]
+                }
+            }
         }
+        foreach box $boxes { lappend made [odb::dbObstruction_create $block $layer {*}$box] }
     }
     return $made
 }
