@@ -11,9 +11,11 @@ read_db $::env(ECO_CLEANUP_IN)
 
 # Inside the released database's drawn extent, as in the held route
 set handle [open $::env(ECO_EXTENT)]
-set obstructions [keep_inside [ord::get_db_block] [string trim [read $handle]]]
+set extent [string trim [read $handle]]
 close $handle
-utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent"
+set obstructions [keep_inside [ord::get_db_block] $extent]
+set tracks [trim_tracks [ord::get_db_block] $extent]
+utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent, tracks trimmed to it"
 
 # Nets that a marker of the last round names lose their wires, and so do
 # the nets of pins that the router found without an access point in an
@@ -95,4 +97,5 @@ if {[llength $apart]} { utl::error FLW 968 "[llength $apart] nets open after the
 utl::info FLW 971 "[dict size $names] changed or unrouted nets connected"
 
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
+restore_tracks [ord::get_db_block] $tracks
 write_db $::env(ECO_CLEANUP_OUT)

@@ -59,9 +59,11 @@ set block [ord::get_db_block]
 # The route stays inside the released database's drawn extent, so that the
 # level's abstract keeps its obstructions (eco_extent.tcl)
 set handle [open $::env(ECO_EXTENT)]
-set obstructions [keep_inside $block [string trim [read $handle]]]
+set extent [string trim [read $handle]]
 close $handle
-utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent"
+set obstructions [keep_inside $block $extent]
+trim_tracks $block $extent
+utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent, tracks trimmed to it"
 
 set held 0
 foreach net [$block getNets] {

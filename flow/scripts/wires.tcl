@@ -293,3 +293,87 @@ proc keep_inside {block extent} {
     }
     return $made
 }
+
+# Routing tracks whose wire or via pads would reach outside the extent are
+# taken out of each layer's track grid: the router keeps new shapes only the
+# minimum spacing from an obstruction, and with a track at the extent's edge
+# it put a via there whose pad on the layer below reached 6 nm outside the
+# extent (partition B). A layer's reach about a track is half its widest
+# wire and the largest pad, on any layer, of a technology via to or from it.
+# Returns every grid's patterns, for restore_tracks before writing.
+proc layer_reach {block layer} {
+    set reach_x [expr {[$layer getWidth] / 2}]
+    set reach_y $reach_x
+    foreach rule [$block getNonDefaultRules] {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule ne "NULL"} {
+            set reach_x [expr {max($reach_x, [$layer_rule getWidth] / 2)}]
+            set reach_y $reach_x
+        }
+    }
+    foreach via [[$layer getTech] getVias] {
+        if {$layer ni [list [$via getBottomLayer] [$via getTopLayer]]} continue
+        foreach box [$via getBoxes] {
+            set reach_x [expr {max($reach_x, -[$box xMin], [$box xMax])}]
+            set reach_y [expr {max($reach_y, -[$box yMin], [$box yMax])}]
+        }
+    }
+    return [list $reach_x $reach_y]
+}
+
+proc trim_pattern {pattern low high} {
+    lassign $pattern origin count step
+    set first [expr {$origin + max(0, ($low - $origin + $step - 1) / $step) * $step}]
+    set last  [expr {$origin + min($count - 1, ($high - $origin) / $step) * $step}]
+    if {$last < $first} { return {} }
+    return [list $first [expr {($last - $first) / $step + 1}] $step]
+}
+
+proc track_patterns {grid} {
+    set x {}
+    set y {}
+    for {set index 0} {$index < [$grid getNumGridPatternsX]} {incr index} { lappend x [$grid getGridPatternX $index] }
+    for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} { lappend y [$grid getGridPatternY $index] }
+    return [list [$grid getTechLayer] $x $y]
+}
+
+proc set_track_patterns {block saved} {
+    # The block lists its grids last made first: made in reverse, they
+    # are listed in the order saved
+    foreach grid [$block getTrackGrids] { odb::dbTrackGrid_destroy $grid }
+    foreach entry [lreverse $saved] {
+        lassign $entry layer x y
+        set grid [odb::dbTrackGrid_create $block $layer]
+        foreach pattern $x { $grid addGridPatternX {*}$pattern }
+        foreach pattern $y { $grid addGridPatternY {*}$pattern }
+    }
+}
+
+proc trim_tracks {block extent} {
+    lassign $extent x1 y1 x2 y2
+    set saved {}
+    set trimmed {}
+    foreach grid [$block getTrackGrids] {
+        set entry [track_patterns $grid]
+        lappend saved $entry
+        lassign $entry layer x y
+        lassign [layer_reach $block $layer] reach_x reach_y
+        set new_x {}
+        set new_y {}
+        foreach pattern $x {
+            set kept [trim_pattern $pattern [expr {$x1 + $reach_x}] [expr {$x2 - $reach_x}]]
+            if {$kept ne ""} { lappend new_x $kept }
+        }
+        foreach pattern $y {
+            set kept [trim_pattern $pattern [expr {$y1 + $reach_y}] [expr {$y2 - $reach_y}]]
+            if {$kept ne ""} { lappend new_y $kept }
+        }
+        lappend trimmed [list $layer $new_x $new_y]
+    }
+    set_track_patterns $block $trimmed
+    return $saved
+}
+
+proc restore_tracks {block saved} {
+    set_track_patterns $block $saved
+}
