@@ -14,8 +14,7 @@ set handle [open $::env(ECO_EXTENT)]
 set extent [string trim [read $handle]]
 close $handle
 set obstructions [keep_inside [ord::get_db_block] $extent]
-set tracks [trim_tracks [ord::get_db_block] $extent]
-utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent, tracks trimmed to it"
+utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent"
 
 # Nets that a marker of the last round names lose their wires, and so do
 # the nets of pins that the router found without an access point in an
@@ -64,6 +63,10 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route -start_incremental
 global_route_over_blocks -end_incremental -congestion_report_file $::env(ECO_CLEANUP_WORK)/cleanup.congestion.rpt
+
+# Tracks trimmed to the extent after the global route, as in the held route
+set tracks [trim_tracks [ord::get_db_block] $extent]
+utl::info FLW 973 "tracks trimmed to the released extent"
 
 # Eight access points a pin, as in the held route, whose wires end on them
 detailed_route -droute_end_iter $::env(ROUTE_DRT_ITERATIONS) -min_access_points 8 \

@@ -62,8 +62,7 @@ set handle [open $::env(ECO_EXTENT)]
 set extent [string trim [read $handle]]
 close $handle
 set obstructions [keep_inside $block $extent]
-trim_tracks $block $extent
-utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent, tracks trimmed to it"
+utl::info FLW 970 "[llength $obstructions] routing obstructions outside the released extent"
 
 set held 0
 foreach net [$block getNets] {
@@ -95,6 +94,13 @@ foreach {layers adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 global_route_over_blocks -congestion_report_file $work/eco_route.congestion.rpt
 utl::info FLW 954 "global route done, [elapsed]"
+
+# The detailed route keeps to the tracks inside the extent. The global
+# router takes its capacities from the track grid, and with the trimmed grid
+# it stopped on an edge inside the partition (GRT-0229, usage 1, limit 0),
+# so it routes before the trim.
+trim_tracks $block $extent
+utl::info FLW 973 "tracks trimmed to the released extent"
 
 # At the default count of access points, a new cell under held M2 wires
 # kept a short with a held net through every iteration. Eight access points
