@@ -18,13 +18,13 @@ prach_occ-a11,core_area_um2,7901.66
 prach_occ-a11,die_area_um2,8258.11
 prach_occ-a11,excepted_endpoints,0
 prach_occ-a11,exceptions,2
-prach_occ-a11,hold_slack_ns,0.007301
+prach_occ-a11,hold_slack_ns,0.007305
 prach_occ-a11,period_ns,1
 prach_occ-a11,power_mw,52.9743
-prach_occ-a11,setup_slack_ns,0.022026
+prach_occ-a11,setup_slack_ns,0.026515
 prach_occ-a11,synth_cells,26294
 prach_occ-a11,timed_endpoints,13398
-prach_occ-a11,wire_length_um,141853
+prach_occ-a11,wire_length_um,141832
 prach_occ-b,bench_occasion_cycles,33629
 prach_occ-b,cell_area_um2,3684.42
 prach_occ-b,core_area_um2,7901.66
@@ -44,13 +44,13 @@ prach_occ-b11,core_area_um2,7901.66
 prach_occ-b11,die_area_um2,8258.11
 prach_occ-b11,excepted_endpoints,0
 prach_occ-b11,exceptions,2
-prach_occ-b11,hold_slack_ns,0.006815
+prach_occ-b11,hold_slack_ns,0.006667
 prach_occ-b11,period_ns,1
 prach_occ-b11,power_mw,52.9678
-prach_occ-b11,setup_slack_ns,0.045447
+prach_occ-b11,setup_slack_ns,0.045618
 prach_occ-b11,synth_cells,26293
 prach_occ-b11,timed_endpoints,13538
-prach_occ-b11,wire_length_um,140907
+prach_occ-b11,wire_length_um,140894
 prach_top-a,bench_occasion_cycles,33583
 prach_top-a,cell_area_um2,2645.35
 prach_top-a,core_area_um2,56017.5
