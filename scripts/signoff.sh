@@ -56,7 +56,12 @@ checks() {
 
     # The partition first, since the top's run reads its verdict
     step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
-    step ${variant}_top_signoff signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
+    # Two top runs at most at once: four at once ran out of memory in the
+    # routing check's tiles (run 303), which the kernel ended, so that the
+    # check failed. Revisions A and B take a slot each, and each release
+    # 1.1 waits for its revision's.
+    step ${variant}_top_signoff flock "$out/top_${variant%11}.lock" \
+        signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
 
     step ${variant}_occ_floorplan make occ-check-floorplan VARIANT=$variant
     step ${variant}_top_floorplan make top-check-floorplan VARIANT=$variant

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 # Sourced by ci.sh and signoff.sh, which set step_label and step_out first.
 # A step passes on exit status 0 and, where step_verdict is set, a signoff
-# command's step also needs a last line that step_verdict matches.
+# command's step (also one behind a wrapper) needs a last line that
+# step_verdict matches.
 passed=0
 failed=0
 failures=()
@@ -16,7 +17,13 @@ step() {
     local start=$SECONDS
     "$@" >"$log" 2>&1
     local status=$?
-    if [ "$status" -eq 0 ] && { [ -z "$step_verdict" ] || [ "$1" != signoff ] || tail -n 1 "$log" | grep -Eq "$step_verdict"; }; then
+    # A signoff command, also behind a wrapper such as flock, is judged by
+    # its verdict line
+    local judged=0 word
+    for word in "$@"; do
+        [ "$word" = signoff ] && judged=1
+    done
+    if [ "$status" -eq 0 ] && { [ -z "$step_verdict" ] || [ "$judged" = 0 ] || tail -n 1 "$log" | grep -Eq "$step_verdict"; }; then
         passed=$((passed + 1))
         echo "$step_label: PASS $name ($((SECONDS - start)) s)"
     else
