@@ -51,6 +51,10 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 301 occ, rev. A 1.1  ECO, GDS             +21.6    0        +6.8      n/a       0 (deck)   3,679
 302 occ, rev. A 1.1  ECO, GDS             +22.0    0        +7.3      n/a       0 (deck)   3,679
 302 occ, rev. B 1.1  ECO, GDS             +45.4    0        +6.8      n/a       0 (deck)   3,687
+303 occ, rev. A 1.1  make signoff         +26.5    0        +7.3      n/a       0 (deck)   3,679
+303 occ, rev. B 1.1  make signoff         +45.6    0        +6.7      n/a       0 (deck)   3,687
+303 top, rev. A 1.1  make signoff         +13.1    0        +5.9      n/a       0 (deck)   2,659
+303 top, rev. B 1.1  make signoff         -38.6    -60.5    +9.2      n/a       0 (deck)   2,671
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -80,3 +84,7 @@ cell area as sign-off reports it.
 Run 302 is release 1.1's route stages of both revisions with the mended
 route scripts, in the same build folder (``302-release-1-1-routes.rst``),
 timed by sign-off; its partitions replace run 301's partition A.
+Run 303 is ``make signoff`` of commit 00c060d in a fresh clone with an
+empty build folder (``303-release-1-1-tops.rst``), timed by sign-off;
+both tops fail sign-off on slew at the change's nets (89 and 46 pins), and
+top B on setup as well; the DRC column is the deck's.

@@ -27,7 +27,7 @@ repository carries no release tags.
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels; `signoff run --release` passes on all four configurations |
-| 1.1 | not released | 301, 302 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
+| 1.1 | not released | 301 to 304 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 
 **Release 1.0.** `signoff run --release` gives `SIGNOFF PASS` on all four
 configurations, both levels of both revisions (run 114). The release rests
@@ -39,7 +39,11 @@ release runs read that build. The release commit is 841a2a6, which differs
 from e3c1a97 only in documents and records. Release 1.0's RTL, its
 revision B patches, its stage scripts and settings are unchanged since,
 and every stage stamp of both levels and revisions reads the same inputs
-(checked on run 114's build); release 1.0 has not been built again.
+(checked on run 114's build). Run 303 (`make signoff` of commit 00c060d
+in a fresh clone) built release 1.0 again: each of its four sign-off runs
+recorded the same 14 figures as run 114. Their tops' routing check was
+ended for memory there (four top runs at once); run alone on the same
+layout (`--only routing`), it passed on top A.
 
 | Level | `make signoff`, run 114 | `--release`, run 114 |
 |---|---|---|
@@ -59,33 +63,51 @@ a whole.
 wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
 netlists, pin tables and DEF pins, SDC per mode, and a README.
 
-**Release 1.1 (in progress, runs 301 and 302).** The specification
+**Release 1.1 (in progress, runs 301 to 304).** The specification
 (section 13), an independent review of it (design review, section 3,
 findings E1 to E10) and the model came first. The RTL and bench changes
 are the patches in `eco/release_1_1`, applied to a copy of each revision
 (variants `a11` and `b11`). Both revisions pass `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, with the new directed
-`overload` runs. The ECO stages run on run 114's routed databases, in run
-114's build folder; no `make signoff` of a clean checkout has run for
-release 1.1, so it is not released. The table gives the state of the
-layouts of route commit 741751b (run 302, `runs/302-release-1-1-routes.rst`).
+`overload` runs.
 
-| Level | ECO | `signoff run` |
+Run 303 is `SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit
+00c060d with an empty `build/` and `HOME`: it rebuilt release 1.0 of both
+revisions and ran both ECOs of both revisions and every check, in 4 h 19
+min (15,540 s); 43 steps passed and 11 failed
+(`runs/303-release-1-1-tops.rst`). Release 1.1 is not released: its tops
+fail sign-off.
+
+| Level | ECO, run 303 | `signoff run`, run 303 |
 |---|---|---|
-| `prach_occ` revision A | routed; 54 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS` (29 checks, frozen and equivalence included); `--release`: `SIGNOFF PASS` (30 checks) |
-| `prach_occ` revision B | routed; 61 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS` (29 checks); `--release`: `SIGNOFF PASS` (30 checks) |
-| `prach_top` revision A | patched and placed (8 registers, 168 cells added, 70 removed, 8 resized); the route stage fails: its second whole-database round left `net5277` open, which the stage's open-net check caught | not run on run 302; the top of run 301's route scripts failed sign-off (five open nets, a short into `u_occ2`, a changed partition abstract) |
-| `prach_top` revision B | patched and placed (8 registers, 167 cells added, 72 removed, 7 resized); the route stage fails: two M5 spacing markers against the routing obstruction that keeps the route inside the released extent | not run |
+| `prach_occ` revision A | 54 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
+| `prach_occ` revision B | 61 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
+| `prach_top` revision A | routed; 168 cells added (8 registers), 70 removed, 8 resized | `SIGNOFF FAIL`: slew over at 89 pins of the change (worst 0.770 ns against 0.32 ns); the routing check ended for memory |
+| `prach_top` revision B | routed; 167 cells added (8 registers), 72 removed, 7 resized | `SIGNOFF FAIL`: setup -38.6 ps at two new registers, slew over at 46 pins |
 
-CI (`.ci/run`) of commit 8d9c4c7 passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 18 min 34 s; the commits after it change only
-documents.
+The tops' misses come from the ECO's placement: the new registers and
+their logic landed 80 um from the register file that they read and feed,
+and the routed nets to them came out 1.7 times their estimated length.
+Commit 92ce86f places the new cells at the mean of their nets; run 304
+(the ECOs of both revisions again, with it) had not finished at this
+writing. The routing check of all four tops was ended by the kernel for
+memory, since `make signoff` ran the four top sign-offs at once; it now
+runs two at most.
+
+In the same run, release 1.0's four sign-off runs recorded the same 14
+figures per run as run 114, and every project check of release 1.0
+passed but revision B's listed utilization; the tops' routing check
+could not run, as above.
+
+CI (`.ci/run`) of commit 00c060d passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 24 min 55 s (1,495 s), while run 303 ran beside
+it on the same cores at a higher priority.
 
 The ECO copies only the changed logic and keeps every cell in its place;
 it misses its own target that nets outside the change keep their wires:
-the whole-database routes that clear the held route's markers moved 107
-of partition A's 27,896 nets and 147 of partition B's 27,822 (run 302,
-`signoff/pending`).
+the whole-database routes that clear the held route's markers moved 105
+of partition A's 27,896 nets, 145 of partition B's 27,822, 98 of top A's
+19,716 compared nets and 113 of top B's 19,837 (run 303, `signoff/pending`).
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since
 in release 1.0, each for a report (specification, section 12): the
@@ -129,15 +151,19 @@ and are estimates.
 | Mutants, all / control, partition / top (in brackets: release runs, own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
-Release 1.1's figures so far are those of the two partitions, from their
-sign-off runs and checks on run 302's layouts, against release 1.0's.
+Release 1.1's figures so far, from run 303's `make signoff` (commit
+00c060d) and the partitions' `--release` runs on its build, against
+release 1.0's.
 
 | Target | Limit | Release 1.0, A / B | Release 1.1, partition A | Release 1.1, partition B |
 |---|---|---|---|---|
-| Setup, SS, functional / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +22.0 / +7.3 ps | +45.4 / +6.8 ps |
+| Setup, SS, functional / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +26.5 / +7.3 ps | +45.6 / +6.7 ps |
+| Top: setup / hold / slew | >= 0 / >= 0 / <= 0.32 ns | +20.8 / +5.0 ps, +17.8 / +7.7 ps; pass | +13.1 / +5.9 ps; 89 pins over (miss) | -38.6 (miss) / +9.2 ps; 46 pins over (miss) |
+| Top: cells added / removed / resized | recorded; none moved | - | 168 / 70 / 8 | 167 / 72 / 7 |
+| Top: nets outside the change with their wires unchanged | all | - | 98 of 19,716 rerouted (miss) | 113 of 19,837 rerouted (miss) |
 | Power at TT, workload | - | 53.0 mW | 52.97 mW | 52.97 mW |
 | Cells added / removed / resized / moved | recorded; none moved | - | 54 / 42 / 0 / 0 | 61 / 42 / 0 / 0 |
-| Nets outside the change with their wires unchanged | all | - | 27,725 of 27,896 compared, 107 outside the change rerouted (miss) | 27,608 of 27,822 compared, 147 rerouted (miss) |
+| Nets outside the change with their wires unchanged | all | - | 105 of 27,896 compared rerouted (miss) | 145 of 27,822 compared rerouted (miss) |
 | Abstract (LEF) | equal to release 1.0's | - | equal | equal |
 | Frozen outline, pins, pin order, ports, placement, clock tree | unchanged but for the listed cells | - | pass | pass |
 | Equivalence with the new netlist | proved | - | pass | pass |
@@ -205,13 +231,14 @@ after each revision its release 1.1 (a11, b11) as an ECO on that
 revision's routed databases; it then runs both sign-off runs and the
 checks above for the four variants, four chains at once. With `SIGNOFF_RECORD=1` the sign-off runs write their figures
 to `runs/signoff.csv`, which the `record` check of later runs compares
-against. A build takes about 2 h 40 min on 15 cores (run 114).
+against. A build takes about 4 h 20 min on 15 cores with release 1.1
+(run 303; 2 h 40 min for release 1.0 alone, run 114), and runs the top
+sign-offs two at a time for memory.
 Revision B's sources are made by `make revision-b` in `build/revision_b`,
 and release 1.1's by `scripts/release_1_1.sh a` (or `b`) in
 `build/release_1_1/`. The ECO of one level runs with, for example,
 `make occ-gds VARIANT=a11`; it builds release 1.0's database of the
-revision first if it is missing. The make of `signoff` with release 1.1
-has not been run end to end.
+revision first if it is missing.
 
 `build/` is a working folder and is never committed.
 
@@ -233,29 +260,24 @@ has not been run end to end.
 
 ## Open items
 
-- Release 1.1 is not finished (run 302). Both partitions pass sign-off and
-  `--release` on their ECO, with abstracts equal to release 1.0's.
-  The top of revision A has no layout: the second round of its
-  whole-database route left one net open (`net5277`), which the stage's
-  open-net check caught. Removing the wires inside the incremental global
-  route instead, tried on a copy of the script, left the same net open;
-  the cause is not yet found.
-  The top of revision B has no layout: its whole-database route kept two
-  M5 spacing markers against the routing obstruction that keeps the route
-  inside the released extent, since that obstruction starts at the edge
-  of a drawn wire; the obstructions need the layer's spacing from the
-  extent, which is not written yet. No clean-checkout `make signoff` and no
-  hand-off of release 1.1 has run. The failed and open items stand in
-  `signoff/pending`.
+- Release 1.1 is not finished (run 303). Both partitions pass sign-off and
+  `--release` on their ECO, with abstracts equal to release 1.0's. Both
+  tops are routed and fail sign-off on the change's own nets: slew over
+  at 89 (A) and 46 (B) pins, and setup -38.6 ps at two new registers of
+  top B, from the new cells' places 80 um from the register file. Commit
+  92ce86f places the new cells at the mean of their nets; its route and
+  sign-off (run 304) are not yet done. No hand-off of release 1.1 has
+  run, and no `make signoff` of a commit with that placement. The failed
+  and open items stand in `signoff/pending`.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
-  against them; the whole-database routes that clear them moved 107 nets
-  outside the change on partition A and 147 on partition B (run 302,
-  `signoff/pending`).
+  against them; the whole-database routes that clear them moved 105 nets
+  outside the change on partition A, 145 on partition B, and 98 and 113
+  on the tops (run 303, `signoff/pending`).
 - The route stage accepts, after a rip-up round that the router cannot
   clear, the round before it where its only new rule-check markers are
   corner spacing or end-of-line keep-out between two nets; sign-off's deck
-  then judges them. No layout of run 302 took that path.
+  then judges them. No layout of runs 302 and 303 took that path.
 - The clock-gate checks could not move into the main testbenches:
   sign-off's design check rejects any `bind` into the design in them
   (`bench/inside`), and the gated registers' values do not reach the ports.
