@@ -136,7 +136,8 @@ Wires kept, partition / top    -            -            fail / fail  fail / fai
 for memory (``openroad exited with -9``), with the four top runs of the
 four chains at once. Every other check passed, and the 14 figures that
 each run recorded equal run 114's rows in ``runs/signoff.csv``: release 1.0
-rebuilds to run 114's figures.
+rebuilds to run 114's figures. Run alone afterwards on the same layouts,
+``signoff run --only routing`` passed on both tops (241 s and 265 s).
 
 (2) Top A 1.1: the routing check was ended for memory in the same way;
 the electrical check failed on slew at 89 pins at SS (39 at FF), worst

@@ -43,7 +43,7 @@ and every stage stamp of both levels and revisions reads the same inputs
 in a fresh clone) built release 1.0 again: each of its four sign-off runs
 recorded the same 14 figures as run 114. Their tops' routing check was
 ended for memory there (four top runs at once); run alone on the same
-layout (`--only routing`), it passed on top A.
+layout (`--only routing`), it passed on both tops.
 
 | Level | `make signoff`, run 114 | `--release`, run 114 |
 |---|---|---|
