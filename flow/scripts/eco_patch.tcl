@@ -3,7 +3,6 @@
 # ----------------------------------------------------------------------------
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
-source flow/scripts/eco_place.tcl
 
 set corners $::env(FINISH_CORNERS)
 read_corners $corners
@@ -156,13 +155,10 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Placement with every existing cell locked
 # ----------------------------------------------------------------------------
-# The plan puts a new cell next to the existing cells that it drives, or a
-# new register at the mean of the registers within a few gates of it. From
-# there the new cells move together to the mean of their nets, inputs and
-# outputs alike, with every existing cell fixed (eco_place.tcl): in run 303
-# the plan's places left the top's new registers and their logic 80 um from
-# the register file that they read and feed, and its nets too long for their
-# drivers after routing.
+# A new cell goes next to the existing cells that it drives, so that the
+# change's own wires stay short and the long wires, if any, are the inputs
+# from existing drivers. A cell that drives only new cells keeps the place of
+# the register whose logic it belongs to.
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $places [$inst getName]]} { lappend added $inst }
@@ -187,8 +183,6 @@ foreach inst $added {
                           [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     }
 }
-set moved [eco_place_change $block $added]
-utl::info FLW 904 "[llength $added] new cells placed at the mean of their nets, [format %.3f [expr {$moved / double($dbu)}]] um moved in the last sweep"
 
 proc legalize_new {} {
     global block places
