@@ -87,12 +87,16 @@ fail sign-off.
 
 The tops' misses come from the ECO's placement: the new registers and
 their logic landed 80 um from the register file that they read and feed,
-and the routed nets to them came out 1.7 times their estimated length.
-Commit 92ce86f places the new cells at the mean of their nets; run 304
-(the ECOs of both revisions again, with it) had not finished at this
-writing. The routing check of all four tops was ended by the kernel for
-memory, since `make signoff` ran the four top sign-offs at once; it now
-runs two at most.
+in the channel west of the partition `u_occ3`, and the routed nets to them
+go round that partition through the north or south strip (`net2581`:
+258 um of wire on 146 um of half-perimeter). Run 304 placed the new cells at the mean of their
+nets instead (commit 92ce86f); it left both tops worse (setup -210.3 ps at
+A and -77.3 ps at B, and at B a clock slew of 144 ps at the new registers,
+which kept the clock leaf of their planned places), so that placement was
+taken back (5e6254d), and the committed flow builds run 303's layouts
+(`runs/304-release-1-1-placement.rst`). The routing check of all four
+tops was ended by the kernel for memory in run 303, since `make signoff`
+ran the four top sign-offs at once; it now runs two at most.
 
 In the same run, release 1.0's four sign-off runs recorded the same 14
 figures per run as run 114, and every project check of release 1.0
@@ -264,11 +268,13 @@ revision first if it is missing.
   `--release` on their ECO, with abstracts equal to release 1.0's. Both
   tops are routed and fail sign-off on the change's own nets: slew over
   at 89 (A) and 46 (B) pins, and setup -38.6 ps at two new registers of
-  top B, from the new cells' places 80 um from the register file. Commit
-  92ce86f places the new cells at the mean of their nets; its route and
-  sign-off (run 304) are not yet done. No hand-off of release 1.1 has
-  run, and no `make signoff` of a commit with that placement. The failed
-  and open items stand in `signoff/pending`.
+  top B, from the new cells' places 80 um from the register file, across
+  the partition `u_occ3` from it. Placing the new cells at the mean of
+  their nets (run 304) made both tops worse and was taken back. Still to
+  try: placement with a cost for wires that cross a partition and the
+  clock leaf chosen after it, or a repair on the routed parasitics followed
+  by a route of the nets it changes. No hand-off of release 1.1 has run.
+  The failed and open items stand in `signoff/pending`.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
   against them; the whole-database routes that clear them moved 105 nets
