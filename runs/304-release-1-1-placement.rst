@@ -115,6 +115,9 @@ Slew over 0.32 ns, SS                  47 pins, worst 0.870 ns    17 pins, worst
 Capacitance over, SS                   4 pins, worst 40.8 fF      none
 Clock slew over 60 ps, TT              none                       8 pins, 143.9 ps
 Routing                                pass                       pass
+Hold                                   +6.7 ps                    +11.5 ps
+DRC (deck, sampled windows)            pass                       pass
+Verdict                                SIGNOFF FAIL, 27 passed    SIGNOFF FAIL, 26 passed
 =====================================  =========================  =========================
 
 The worst setup paths run from ``u_apb/access_address[2]`` to

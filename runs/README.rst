@@ -57,8 +57,8 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 303 top, rev. B 1.1  make signoff         -38.6    -60.5    +9.2      n/a       0 (deck)   2,671
 304 occ, rev. A 1.1  ECO, GDS             +13.7    0        +7.4      n/a       0 (deck)   3,679
 304 occ, rev. B 1.1  ECO, GDS             +45.4    0        +6.8      n/a       0 (deck)   3,687
-304 top, rev. A 1.1  ECO, GDS             -210.3   -769.3   n/a       n/a       n/a        n/a
-304 top, rev. B 1.1  ECO, GDS             -77.3    -124.3   n/a       n/a       n/a        n/a
+304 top, rev. A 1.1  ECO, GDS             -210.3   -769.3   +6.7      n/a       0 (deck)   2,657
+304 top, rev. B 1.1  ECO, GDS             -77.3    -124.3   +11.5     n/a       0 (deck)   2,668
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -95,4 +95,4 @@ top B on setup as well; the DRC column is the deck's.
 Run 304 is release 1.1's ECO of both levels again with the new cells
 placed at the mean of their nets (commit 92ce86f, taken back in 5e6254d),
 in run 303's build folder (``304-release-1-1-placement.rst``), timed by
-sign-off; its tops' hold, DRC and area were not read for this table.
+sign-off.
