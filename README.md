@@ -89,8 +89,8 @@ The tops' misses come from the ECO's placement: the new registers and
 their logic landed 80 um from the register file that they read and feed,
 in the channel west of the partition `u_occ3`, and the routed nets to them
 go round that partition through the north or south strip (`net2581`:
-258 um of wire on 146 um of half-perimeter). Run 304 placed the new cells at the mean of their
-nets instead (commit 92ce86f); it left both tops worse (setup -210.3 ps at
+258 um of wire on 146 um of half-perimeter). Run 304 placed the new
+cells at the mean of their nets instead (commit 92ce86f); it left both tops worse (setup -210.3 ps at
 A and -77.3 ps at B, and at B a clock slew of 144 ps at the new registers,
 which kept the clock leaf of their planned places), so that placement was
 taken back (5e6254d), and the committed flow builds run 303's layouts
@@ -98,10 +98,9 @@ taken back (5e6254d), and the committed flow builds run 303's layouts
 tops was ended by the kernel for memory in run 303, since `make signoff`
 ran the four top sign-offs at once; it now runs two at most.
 
-In the same run, release 1.0's four sign-off runs recorded the same 14
-figures per run as run 114, and every project check of release 1.0
-passed but revision B's listed utilization; the tops' routing check
-could not run, as above.
+In the same run, every project check of release 1.0 passed but revision
+B's listed utilization, and its sign-off runs failed only in the routing
+check that the kernel ended, which passed when run alone (above).
 
 CI (`.ci/run`) of commit 00c060d passed from a fresh clone with an empty
 `HOME`, 32 of 32 steps in 24 min 55 s (1,495 s), while run 303 ran beside
