@@ -102,9 +102,10 @@ In the same run, every project check of release 1.0 passed but revision
 B's listed utilization, and its sign-off runs failed only in the routing
 check that the kernel ended, which passed when run alone (above).
 
-CI (`.ci/run`) of commit 00c060d passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 24 min 55 s (1,495 s), while run 303 ran beside
-it on the same cores at a higher priority.
+CI (`.ci/run`) of commit f54747b passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 12 min 56 s (776 s); the commits after it change
+only documents and records. That of 00c060d passed too, 32 of 32 in 24 min
+55 s, with run 303 beside it on the same cores.
 
 The ECO copies only the changed logic and keeps every cell in its place;
 it misses its own target that nets outside the change keep their wires:
