@@ -511,14 +511,21 @@ class Plan:
         self.routed.driver[out] = (inst, "QN")
         return point
 
-    def neighbours(self, inst, depth=6):
-        # Registers of the database within a few gates of a new register
-        found, seen, frontier = [], {inst}, [inst]
+    def neighbours(self, inst, depth=6, fanout=64):
+        # Existing cells nearest in gates to a new register: the first shell,
+        # walking through new cells only, that holds any existing cell. Clock
+        # pins and nets with more loads than a fanout limit (clock, reset,
+        # scan enable) are not followed: they reach every register of the
+        # level and would put the register at the centre of the level
+        # instead of beside its own logic.
+        seen, frontier = {inst}, [inst]
         for _ in range(depth):
-            following = []
+            found, following = [], []
             for current in frontier:
                 cell, pins = self.new.insts[current]
-                for net in pins.values():
+                for pin, net in pins.items():
+                    if pin == "CLK" or len(self.new.loads.get(net, [])) > fanout:
+                        continue
                     driver = self.new.drivers.get(net)
                     others = [d[1] for d in [driver] if d and d[0] == "pin"] + [i for i, p in self.new.loads.get(net, [])]
                     for other in others:
@@ -529,8 +536,10 @@ class Plan:
                             found.append(other)
                         elif not self.masters.boundary(self.new.insts[other][0]):
                             following.append(other)
+            if found:
+                return found
             frontier = following
-        return found
+        return []
 
     def stitch(self, inst, point, scan_enable):
         clock = self.clock_port_new(inst)
