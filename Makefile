@@ -240,7 +240,7 @@ eco-base:
 $(RELEASE_BASE_DIR)/6_final.odb $(RELEASE_BASE_DIR)/1_synth.v: eco-base
 
 $(B)/stamps/eco-patch: $(B)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb FORCE
-	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE)
+	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE BLOCK_MASTERS)
 $(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
 	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS RELEASE_DRT_ITERATIONS)
 

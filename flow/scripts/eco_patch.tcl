@@ -224,28 +224,79 @@ set_dont_use $::env(PLACE_DONT_USE)
 
 # Existing cells with a pin on a changed net stay open to repair, which may
 # size them or put a buffer in front of their pins.
-set frozen {}
-foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && ![$net isSpecial]} { lappend frozen $net }
-}
+#
+# A kept net into a partition is open to the electrical repair as well: the
+# partition's new view can load it more where the partition's change reads
+# that input, with none of its wires changed (top B: occ_cfg_level[7], whose
+# driver's slew rose from 318.8 ps in release 1.0 to 320.1 ps against 320 ps
+# at sign-off, run 305). Its extracted parasitics are the released ones, and
+# the repair changes it only where it is within the repair's margins of a
+# limit. A net that the repair changes joins the change; the others are
+# closed again before the timing repair.
+set opened [dict create]
 foreach inst [$block getInsts] {
-    if {![dict exists $places [$inst getName]]} continue
-    set open 0
+    if {[[$inst getMaster] getName] ni [env_list BLOCK_MASTERS]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $touched [$net getName]]} { set open 1 }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
+        if {![dict exists $touched [$net getName]]} { dict set opened [$net getName] 1 }
     }
-    if {!$open} { lappend frozen $inst }
 }
-foreach object $frozen { $object setDoNotTouch 1 }
+
+proc freeze {open_nets} {
+    global block places
+    set frozen {}
+    foreach net [$block getNets] {
+        if {![dict exists $open_nets [$net getName]] && ![$net isSpecial]} { lappend frozen $net }
+    }
+    foreach inst [$block getInsts] {
+        if {![dict exists $places [$inst getName]]} continue
+        set open 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $open_nets [$net getName]]} { set open 1 }
+        }
+        if {!$open} { lappend frozen $inst }
+    }
+    foreach object $frozen { $object setDoNotTouch 1 }
+    return $frozen
+}
+
+# Nets of the cells that repair added or resized join the change, since
+# their pins or their cells' pins have moved.
+proc changed_by_repair {} {
+    global block places masters_of touched
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $masters_of $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+        }
+    }
+}
 
 report_corners 7_1_eco_patch.before $corners
+set frozen [freeze [dict merge $touched $opened]]
 repair_design -verbose -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+foreach object $frozen { $object setDoNotTouch 0 }
+changed_by_repair
+set pulled {}
+foreach name [dict keys $opened] {
+    if {[dict exists $touched $name]} { lappend pulled $name }
+}
+set handle [open [report_file 7_1_eco_patch.pulled.txt] w]
+puts $handle [join [lsort $pulled] \n]
+close $handle
+utl::info FLW 904 "[llength $pulled] of [dict size $opened] kept nets into a partition changed by the electrical repair"
+
+set frozen [freeze $touched]
 repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(CTS_REPAIR_SEQUENCE)
 repair_timing -hold -verbose -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 report_corners 7_1_eco_patch.after $corners
 
 foreach object $frozen { $object setDoNotTouch 0 }
+changed_by_repair
 legalize_new
 check_placement -verbose
 global_connect
@@ -253,7 +304,8 @@ global_connect
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
-# Every net on a new cell, and every net that lost or gained a pin, loses its
+# Every net on a new or resized cell, every net that lost or gained a pin,
+# and every kept net into a partition that the repair changed loses its
 # wires; every other net keeps its own.
 set added {}
 foreach inst [$block getInsts] {
