@@ -1228,11 +1228,15 @@ routed database of release 1.0:
   cone by cone, and their changed logic is copied into the routed database,
   where registers keep their names while gate and net names do not match;
 * gates that no longer drive anything are removed;
-* the new cells are placed with every existing cell locked, the changed
-  logic is sized and buffered, and the nets that the change touched are
-  routed with every other net held as it is; where the router's rule check
-  then finds a marker against a held wire, one detailed route of the whole
-  database clears it and can move a few nets outside the change;
+* the new cells are placed with every existing cell locked, beside the
+  existing cells nearest to them in gates (a new register beside its own
+  logic, its clock from the nearest leaf of that place); the changed logic
+  is sized and buffered, and so is a top net into a partition that the
+  partition's new view loads past the repair's margins; and the nets that
+  the change touched are routed with every other net held as it is; where
+  the router's rule check then finds a marker against a held wire,
+  detailed routes of the whole database (three rounds at most) clear it and
+  can move a few nets outside the change;
 * fill, the final database and the GDS are made as in release 1.0.
 
 The new registers are scan flops and join the nearest scan chain by a local

@@ -94,4 +94,83 @@ At the partitions, which hold no partition, nothing is opened.
 Part B (commit d745e78)
 -----------------------
 
-Not finished when this record was written.
+The new patch stage is an input of both levels, so both partitions were
+patched and routed again: their final DEF came out the same as part A's
+(the GDS stage's content stamp did not change), and their sign-off runs
+gave part A's figures again. The tops were patched and routed again on
+them.
+
+=====================================  ==========  ==========  ============  ============
+ECO stage                              Part. A     Part. B     Top A         Top B
+=====================================  ==========  ==========  ============  ============
+Cells added / removed / resized        57 / 42 / 0 53 / 42 / 0 136 / 70 / 3  135 / 72 / 2
+Kept nets into a partition changed     -           -           2 of 533      1 of 532
+Changed nets                           124         123         309           313
+Held route: router markers             0           9           44            25
+Rule check: new two-object markers     62          91          145           123
+Whole-database round 1: new markers    1           0           2             0
+Round 2 (their nets unrouted)          0           -           0             -
+Route stage time                       2,156 s     1,423 s     3,698 s       2,322 s
+=====================================  ==========  ==========  ============  ============
+
+The kept nets that the repair changed are ``occ_cfg_level[35]`` and
+``occ_cfg_level[40]`` (top A) and ``occ_cfg_level[7]`` (top B), each by a
+resized driver. The stage times ran beside other levels' routes and
+sign-off runs and are not comparable with one another.
+
+Sign-off and release runs, ``-j 3`` (partitions) and ``-j 4`` (tops), two
+at a time:
+
+=====================================  ==============  ==============  ==============  ==============
+Check                                  Partition A     Partition B     Top A           Top B
+=====================================  ==============  ==============  ==============  ==============
+``signoff run --record``               SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS
+``signoff run --release``              SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS    SIGNOFF PASS 
+Setup, SS                              +22.6 ps        +45.6 ps        +21.5 ps        +17.3 ps
+Hold, FF                               +7.3 ps         +6.7 ps         +5.8 ps         +7.9 ps
+Power, TT                              52.97 mW        52.97 mW        235.04 mW       234.95 mW
+=====================================  ==============  ==============  ==============  ==============
+
+Top B's first ``--record`` run with part B's layout was stopped after
+its slack and electrical checks had passed, since it failed on the
+pending rows of run 303 under which nothing failed any more; the rows
+were removed and the run was started again. The release runs list the
+clock-gate survivors of release 1.0 (the window unit's gate enable stuck
+at 1 in the partition, a bank gate's test enable inverted at the top) and,
+in partition A, the inverted ``current_minus``.
+
+Project checks (``make``, each variant):
+
+=====================================  =================================  =================================
+Check                                  Revision A (a11)                   Revision B (b11)
+=====================================  =================================  =================================
+``occ-check-floorplan``                pass                               fail: utilization 51.2%, listed
+``top-check-floorplan``                pass                               pass
+``top-check-chip-tracks``              pass                               pass
+``check-scan-flush``                   4 chains, 3,118 flops; 18 chains,  4 chains, 3,153 flops; 18 chains,
+                                       15,604 flops                       15,744 flops
+``check-xstate``                       pass                               pass
+``check-flat-timing``                  +21.5 / +5.8 ps; every boundary    +17.3 / +7.9 ps; every boundary
+                                       within budget at every corner      within budget at every corner
+``check-slvt``                         pass                               pass
+``check-ir-split``                     pass                               pass
+``occ-check-eco-wires``                104 of 27,829 nets rerouted        129 of 27,752 nets rerouted
+``top-check-eco-wires``                138 of 19,543 nets rerouted        115 of 19,659 nets rerouted
+``occ-check-eco-wires-fault``          fails, as it must                  fails, as it must
+=====================================  =================================  =================================
+
+``check-ir-split`` reads the top's sign-off report; its first run of
+each variant came during that variant's top sign-off run, found no report
+and failed, as it must; it passed when run again after the release runs.
+The floorplan row of revision B is the listed utilization miss.
+
+``make handoff VARIANT=a11`` and ``VARIANT=b11`` wrote 33 files each in
+``build/handoff/a11`` and ``build/handoff/b11`` (269 s and 282 s).
+
+What is not yet done
+--------------------
+
+No ``make signoff`` of commit d745e78 or later has run from a fresh
+clone; the release rests on that run. The picture
+``prach_top_a11_routed.png`` is top A of part B (``scripts/routed_image.py``,
+600 pixels wide).

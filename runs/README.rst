@@ -96,3 +96,8 @@ Run 304 is release 1.1's ECO of both levels again with the new cells
 placed at the mean of their nets (commit 92ce86f, taken back in 5e6254d),
 in run 303's build folder (``304-release-1-1-placement.rst``), timed by
 sign-off.
+Run 305 is release 1.1's ECO of both levels and both revisions with the
+new registers placed beside their logic (commits aa2a4ec and d745e78), in
+run 303's build folder (``305-release-1-1-register-places.rst``), timed by
+sign-off; with d745e78 all four configurations pass ``--record`` and
+``--release``.

@@ -13,18 +13,18 @@ prach_occ-a,synth_cells,26391
 prach_occ-a,timed_endpoints,13382
 prach_occ-a,wire_length_um,141051
 prach_occ-a11,bench_occasion_cycles,33477
-prach_occ-a11,cell_area_um2,3679.44
+prach_occ-a11,cell_area_um2,3679.66
 prach_occ-a11,core_area_um2,7901.66
 prach_occ-a11,die_area_um2,8258.11
 prach_occ-a11,excepted_endpoints,0
 prach_occ-a11,exceptions,2
-prach_occ-a11,hold_slack_ns,0.007305
+prach_occ-a11,hold_slack_ns,0.007298
 prach_occ-a11,period_ns,1
 prach_occ-a11,power_mw,52.9743
-prach_occ-a11,setup_slack_ns,0.026515
+prach_occ-a11,setup_slack_ns,0.02257
 prach_occ-a11,synth_cells,26294
 prach_occ-a11,timed_endpoints,13398
-prach_occ-a11,wire_length_um,141832
+prach_occ-a11,wire_length_um,141771
 prach_occ-b,bench_occasion_cycles,33629
 prach_occ-b,cell_area_um2,3684.42
 prach_occ-b,core_area_um2,7901.66
@@ -39,18 +39,18 @@ prach_occ-b,synth_cells,26434
 prach_occ-b,timed_endpoints,13522
 prach_occ-b,wire_length_um,140172
 prach_occ-b11,bench_occasion_cycles,33629
-prach_occ-b11,cell_area_um2,3687.08
+prach_occ-b11,cell_area_um2,3686.49
 prach_occ-b11,core_area_um2,7901.66
 prach_occ-b11,die_area_um2,8258.11
 prach_occ-b11,excepted_endpoints,0
 prach_occ-b11,exceptions,2
-prach_occ-b11,hold_slack_ns,0.006667
+prach_occ-b11,hold_slack_ns,0.006696
 prach_occ-b11,period_ns,1
-prach_occ-b11,power_mw,52.9678
-prach_occ-b11,setup_slack_ns,0.045618
+prach_occ-b11,power_mw,52.9668
+prach_occ-b11,setup_slack_ns,0.045623
 prach_occ-b11,synth_cells,26293
 prach_occ-b11,timed_endpoints,13538
-prach_occ-b11,wire_length_um,140894
+prach_occ-b11,wire_length_um,141120
 prach_top-a,bench_occasion_cycles,33583
 prach_top-a,cell_area_um2,2645.35
 prach_top-a,core_area_um2,56017.5
@@ -65,6 +65,20 @@ prach_top-a,setup_slack_ns,0.02084
 prach_top-a,synth_cells,16488
 prach_top-a,timed_endpoints,13968
 prach_top-a,wire_length_um,269694
+prach_top-a11,bench_occasion_cycles,33583
+prach_top-a11,cell_area_um2,2654.17
+prach_top-a11,core_area_um2,56017.5
+prach_top-a11,die_area_um2,57022.6
+prach_top-a11,excepted_endpoints,362
+prach_top-a11,exceptions,15
+prach_top-a11,hold_slack_ns,0.005837
+prach_top-a11,max_delays_ns,1
+prach_top-a11,period_ns,1
+prach_top-a11,power_mw,235.038
+prach_top-a11,setup_slack_ns,0.021483
+prach_top-a11,synth_cells,16411
+prach_top-a11,timed_endpoints,14000
+prach_top-a11,wire_length_um,272009
 prach_top-b,bench_occasion_cycles,33648
 prach_top-b,cell_area_um2,2657.48
 prach_top-b,core_area_um2,56017.5
@@ -79,3 +93,17 @@ prach_top-b,setup_slack_ns,0.017762
 prach_top-b,synth_cells,16458
 prach_top-b,timed_endpoints,14008
 prach_top-b,wire_length_um,269464
+prach_top-b11,bench_occasion_cycles,33648
+prach_top-b11,cell_area_um2,2666.01
+prach_top-b11,core_area_um2,56017.5
+prach_top-b11,die_area_um2,57022.6
+prach_top-b11,excepted_endpoints,362
+prach_top-b11,exceptions,15
+prach_top-b11,hold_slack_ns,0.007864
+prach_top-b11,max_delays_ns,1
+prach_top-b11,period_ns,1
+prach_top-b11,power_mw,234.949
+prach_top-b11,setup_slack_ns,0.017272
+prach_top-b11,synth_cells,16409
+prach_top-b11,timed_endpoints,14040
+prach_top-b11,wire_length_um,272122

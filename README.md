@@ -17,7 +17,8 @@ The picture shows the routed top of revision A (run 113, whose layout
 run 114 repeated exactly), signal layers
 M2 to M4 in blue and M7 in red: the four partitions in a row, the 30 um
 south strip, the north strip and the east column. M7 crosses the partitions
-on the top's two of every three tracks.
+on the top's two of every three tracks. Release 1.1's routed top of
+revision A (run 305) is in `runs/prach_top_a11_routed.png`.
 
 ## Status
 
@@ -27,7 +28,7 @@ repository carries no release tags.
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels; `signoff run --release` passes on all four configurations |
-| 1.1 | not released | 301 to 304 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
+| 1.1 | not released (candidate flow: d745e78) | 301 to 305 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 
 **Release 1.0.** `signoff run --release` gives `SIGNOFF PASS` on all four
 configurations, both levels of both revisions (run 114). The release rests
@@ -63,7 +64,7 @@ a whole.
 wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
 netlists, pin tables and DEF pins, SDC per mode, and a README.
 
-**Release 1.1 (in progress, runs 301 to 304).** The specification
+**Release 1.1 (not released, runs 301 to 305).** The specification
 (section 13), an independent review of it (design review, section 3,
 findings E1 to E10) and the model came first. The RTL and bench changes
 are the patches in `eco/release_1_1`, applied to a copy of each revision
@@ -71,47 +72,60 @@ are the patches in `eco/release_1_1`, applied to a copy of each revision
 lock,design,bench,coverage,mutants` at both levels, with the new directed
 `overload` runs.
 
-Run 303 is `SIGNOFF_RECORD=1 make signoff` in a fresh clone of commit
-00c060d with an empty `build/` and `HOME`: it rebuilt release 1.0 of both
-revisions and ran both ECOs of both revisions and every check, in 4 h 19
-min (15,540 s); 43 steps passed and 11 failed
-(`runs/303-release-1-1-tops.rst`). Release 1.1 is not released: its tops
-fail sign-off.
+Run 305 is the ECO of both levels of both revisions with commit d745e78's
+flow, made level by level in run 303's build folder on release 1.0's
+routed databases (`runs/305-release-1-1-register-places.rst`). All four
+configurations give `SIGNOFF PASS` with `--record` and then with
+`--release`, and `make handoff VARIANT=a11` and `VARIANT=b11` wrote both
+revisions' 1.1 sets. Release 1.1 is not released yet: the `make signoff`
+of its commit from a fresh clone, which the release rests on, has not
+run. Runs 303 and 304 had failed at the tops.
 
-| Level | ECO, run 303 | `signoff run`, run 303 |
+| Level | ECO, run 305 | `signoff run`, run 305 |
 |---|---|---|
-| `prach_occ` revision A | 54 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
-| `prach_occ` revision B | 61 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
-| `prach_top` revision A | routed; 168 cells added (8 registers), 70 removed, 8 resized | `SIGNOFF FAIL`: slew over at 89 pins of the change (worst 0.770 ns against 0.32 ns); the routing check ended for memory |
-| `prach_top` revision B | routed; 167 cells added (8 registers), 72 removed, 7 resized | `SIGNOFF FAIL`: setup -38.6 ps at two new registers, slew over at 46 pins |
+| `prach_occ` revision A | 57 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
+| `prach_occ` revision B | 53 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
+| `prach_top` revision A | 136 cells added (8 registers), 70 removed, 3 resized, none moved | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
+| `prach_top` revision B | 135 cells added (8 registers), 72 removed, 2 resized, none moved | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
 
-The tops' misses come from the ECO's placement: the new registers and
-their logic landed 80 um from the register file that they read and feed,
-in the channel west of the partition `u_occ3`, and the routed nets to them
-go round that partition through the north or south strip (`net2581`:
-258 um of wire on 146 um of half-perimeter). Run 304 placed the new
-cells at the mean of their nets instead (commit 92ce86f); it left both tops worse (setup -210.3 ps at
-A and -77.3 ps at B, and at B a clock slew of 144 ps at the new registers,
-which kept the clock leaf of their planned places), so that placement was
-taken back (5e6254d), and the committed flow builds run 303's layouts
-(`runs/304-release-1-1-placement.rst`). The routing check of all four
-tops was ended by the kernel for memory in run 303, since `make signoff`
-ran the four top sign-offs at once; it now runs two at most.
+Runs 303 and 304 failed at the tops on the change's own nets (slew over
+at 89 and 46 pins, setup -38.6 ps at top B in run 303), since the new
+registers lay in the channel west of the partition `u_occ3`, 80 um from
+the register file that they read and feed, and their nets went round the
+partition. The cause was the ECO plan's search for a new register's
+neighbours (`scripts/eco_netlist.py`): it followed the register's clock
+pin, and so took every register of the level as a neighbour and put each
+new register at the centre of all registers. With the search kept off
+clock pins and nets of more than 64 loads (commit aa2a4ec), the tops' new
+registers lie among the register file's cells, on its clock leaves and
+stitched into its scan chains, and both tops meet setup and hold (run
+305, part A). Top B then kept one slew pin over, 0.32012 ns against
+0.32 ns, on a net outside the change (`occ_cfg_level[7]`), which the
+partition's new view loads 0.2 fF more; commit d745e78 opens the kept
+nets into a partition to the patch's electrical repair, which resized its
+driver (part B). Partitions A and B came out of part B unchanged.
 
-In the same run, every project check of release 1.0 passed but revision
-B's listed utilization, and its sign-off runs failed only in the routing
-check that the kernel ended, which passed when run alone (above).
+Every project check of release 1.1 passed in run 305 on both revisions
+(floorplan, chip tracks, scan flush, four-state reset, flat timing with
+every boundary within budget at every corner, SLVT share, drop split),
+but revision B's listed utilization and the ECO's own target that nets
+outside the change keep their wires: the whole-database routes that
+clear the held route's markers moved 104 of partition A's 27,829
+compared nets, 129 of partition B's 27,752, 138 of top A's 19,543 and
+115 of top B's 19,659 (`signoff/pending`).
 
-CI (`.ci/run`) of commit f54747b passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 12 min 56 s (776 s); the commits after it change
-only documents and records. That of 00c060d passed too, 32 of 32 in 24 min
-55 s, with run 303 beside it on the same cores.
+Run 303 (`SIGNOFF_RECORD=1 make signoff` of commit 00c060d in a fresh
+clone, 4 h 19 min) rebuilt release 1.0 of both revisions: every project
+check of release 1.0 passed but revision B's listed utilization, and its
+sign-off runs failed only in the routing check, which the kernel ended
+for memory with four top sign-offs at once and which passed when run
+alone; `make signoff` now runs two at most.
 
-The ECO copies only the changed logic and keeps every cell in its place;
-it misses its own target that nets outside the change keep their wires:
-the whole-database routes that clear the held route's markers moved 105
-of partition A's 27,896 nets, 145 of partition B's 27,822, 98 of top A's
-19,716 compared nets and 113 of top B's 19,837 (run 303, `signoff/pending`).
+CI (`.ci/run`) of commit e028b2d passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 21 min 41 s (1,301 s), with run 305's routes
+and sign-off runs beside it on the same cores; the commits after it
+change only documents, records, generated frozen tables and
+`signoff/pending`.
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since
 in release 1.0, each for a report (specification, section 12): the
@@ -155,23 +169,29 @@ and are estimates.
 | Mutants, all / control, partition / top (in brackets: release runs, own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
-Release 1.1's figures so far, from run 303's `make signoff` (commit
-00c060d) and the partitions' `--release` runs on its build, against
-release 1.0's.
+Release 1.1's figures, from run 305's sign-off runs (`--record`, then
+`--release` with the same figures) and project checks on commit d745e78's
+flow, against release 1.0's. The coverage and mutant rows are the
+`--only` runs of the release 1.1 sources, which run 305 did not change.
 
-| Target | Limit | Release 1.0, A / B | Release 1.1, partition A | Release 1.1, partition B |
+| Target | Limit | Release 1.0, A / B | Release 1.1, A | Release 1.1, B |
 |---|---|---|---|---|
-| Setup, SS, functional / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +26.5 / +7.3 ps | +45.6 / +6.7 ps |
-| Top: setup / hold / slew | >= 0 / >= 0 / <= 0.32 ns | +20.8 / +5.0 ps, +17.8 / +7.7 ps; pass | +13.1 / +5.9 ps; 89 pins over (miss) | -38.6 (miss) / +9.2 ps; 46 pins over (miss) |
-| Top: cells added / removed / resized | recorded; none moved | - | 168 / 70 / 8 | 167 / 72 / 7 |
-| Top: nets outside the change with their wires unchanged | all | - | 98 of 19,716 rerouted (miss) | 113 of 19,837 rerouted (miss) |
-| Power at TT, workload | - | 53.0 mW | 52.97 mW | 52.97 mW |
-| Cells added / removed / resized / moved | recorded; none moved | - | 54 / 42 / 0 / 0 | 61 / 42 / 0 / 0 |
-| Nets outside the change with their wires unchanged | all | - | 105 of 27,896 compared rerouted (miss) | 145 of 27,822 compared rerouted (miss) |
-| Abstract (LEF) | equal to release 1.0's | - | equal | equal |
-| Frozen outline, pins, pin order, ports, placement, clock tree | unchanged but for the listed cells | - | pass | pass |
-| Equivalence with the new netlist | proved | - | pass | pass |
-| Scan chains flush / four-state reset, partition | pass | pass | pass (4 chains, 3,118 flops) / pass | pass (4 chains, 3,153 flops) / pass |
+| Partition: setup, SS / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +22.6 / +7.3 ps | +45.6 / +6.7 ps |
+| Top: setup, SS / hold, FF | >= 0 | +20.8 / +5.0 ps, +17.8 / +7.7 ps | +21.5 / +5.8 ps | +17.3 / +7.9 ps |
+| Flat timing across both levels, setup / hold | >= 0 | +20.8 / +5.0 ps, +17.8 / +7.7 ps | +21.5 / +5.8 ps | +17.3 / +7.9 ps |
+| Boundary budgets, flat, every corner | inputs <= 450 ps, outputs <= 520 ps | 375.0 / 322.1 ps, 390.8 / 444.6 ps at SS | 363.5 / 319.5 ps at SS | 390.8 / 421.1 ps at SS |
+| Slew, capacitance, fanout, both levels | within limits | pass | pass | pass |
+| Power at TT, workload, partition / top | - | 53.0 / 235.0 mW, 53.0 / 234.9 mW | 52.97 / 235.04 mW | 52.97 / 234.95 mW |
+| Partition: cells added / removed / resized / moved | recorded; none moved | - | 57 / 42 / 0 / 0 | 53 / 42 / 0 / 0 |
+| Top: cells added / removed / resized / moved | recorded; none moved | - | 136 / 70 / 3 / 0 | 135 / 72 / 2 / 0 |
+| Nets outside the change with their wires unchanged, partition | all | - | 104 of 27,829 compared rerouted (miss) | 129 of 27,752 compared rerouted (miss) |
+| Same, top | all | - | 138 of 19,543 compared rerouted (miss) | 115 of 19,659 compared rerouted (miss) |
+| Abstract of the partition (LEF) | equal to release 1.0's | - | equal | equal |
+| Frozen outline, pins, pin order, ports, placement, clock tree | unchanged but for the listed cells | - | pass at both levels | pass at both levels |
+| Equivalence with the new netlist | proved | - | pass at both levels | pass at both levels |
+| Scan chains flush, partition / top | every chain | 4 + 18 chains | 4 chains, 3,118 flops / 18 chains, 15,604 flops | 4 chains, 3,153 flops / 18 chains, 15,744 flops |
+| Control outputs known after reset (four-state) | all | pass | pass | pass |
+| SLVT share, chip tracks, top floorplan | as release 1.0 | pass | pass | pass |
 | Partition starting utilization (floorplan check) | 50% (A), about 54% (B) | 51.0% / 51.2% | pass | 51.2% (miss, as release 1.0) |
 | Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.4% | 100 / 99.5%, 98.2 / 96.4% |
 | Mutants, all, partition / top, `--only` runs | >= 85% | 96.7 / 96.7% | 96.7 / 96.7% | 96.7 / 96.7% |
@@ -264,31 +284,32 @@ revision first if it is missing.
 
 ## Open items
 
-- Release 1.1 is not finished (run 303). Both partitions pass sign-off and
-  `--release` on their ECO, with abstracts equal to release 1.0's. Both
-  tops are routed and fail sign-off on the change's own nets: slew over
-  at 89 (A) and 46 (B) pins, and setup -38.6 ps at two new registers of
-  top B, from the new cells' places 80 um from the register file, across
-  the partition `u_occ3` from it. Placing the new cells at the mean of
-  their nets (run 304) made both tops worse and was taken back. Still to
-  try: placement with a cost for wires that cross a partition and the
-  clock leaf chosen after it, or a repair on the routed parasitics followed
-  by a route of the nets it changes. No hand-off of release 1.1 has run.
-  The failed and open items stand in `signoff/pending`.
+- Release 1.1 is not released: all four configurations pass sign-off
+  and `--release` in run 305, made level by level in a working build,
+  but the `make signoff` of the release commit from a fresh clone has
+  not run, nor has the clean-checkout rebuild of release 1.0 with this
+  commit's flow. The failed and open items stand in `signoff/pending`.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
-  against them; the whole-database routes that clear them moved 105 nets
-  outside the change on partition A, 145 on partition B, and 98 and 113
-  on the tops (run 303, `signoff/pending`).
+  against them; the whole-database routes that clear them moved 104 nets
+  outside the change on partition A, 129 on partition B, and 138 and 115
+  on the tops (run 305, `signoff/pending`).
+- The patch stage times the changed nets on placement estimates; the new
+  registers' places come from the plan's gate distance alone, which knows
+  no partition between two cells. Run 305's places are right for this
+  change, whose cells all read and feed the register file; a change that
+  spans the east column and a channel would meet run 303's detours again.
 - The route stage accepts, after a rip-up round that the router cannot
   clear, the round before it where its only new rule-check markers are
   corner spacing or end-of-line keep-out between two nets; sign-off's deck
-  then judges them. No layout of runs 302 and 303 took that path.
+  then judges them. No layout of runs 302, 303 and 305 took that path.
 - The clock-gate checks could not move into the main testbenches:
   sign-off's design check rejects any `bind` into the design in them
   (`bench/inside`), and the gated registers' values do not reach the ports.
-  They stay in the extra benches, so the release runs of 1.1 would list
-  the same clock-gate survivors as release 1.0's.
+  They stay in the extra benches, and the release runs of 1.1 (run 305)
+  list the same clock-gate survivors as release 1.0's: the window unit's
+  gate enable stuck at 1 (partition) and a bank gate's test enable
+  inverted (top).
 - The top bench meets a write-1-to-clear with an overload event in one
   cycle, but from the ports that outcome cannot be told from the clear one
   cycle earlier, so a reversed priority would pass it.
