@@ -41,22 +41,24 @@ at (44.8, 93.3) um, next to ``u_window/_5247_``).
 Part A (commit aa2a4ec)
 -----------------------
 
-=====================================  ==========  ==========  ==========  ==========
-ECO stage                              Part. A     Part. B     Top A       Top B
-=====================================  ==========  ==========  ==========  ==========
-Cells added / removed / resized        57 / 42 / 0 53 / 42 / 0 136 / 70 / 1 135 / 72 / 1
-Changed nets                           124         123         304         310
-Patch repair: setup at SS (estimate)   -0.9 ps     +34.3 ps    +26.7 ps    +25.5 ps
-Held route: router markers             0           9           38          17
-Rule check: new two-object markers     62          91          137         132
-Whole-database round 1: new markers    1           0           1           0
-Round 2 (their nets unrouted)          0           -           0           -
-Route stage time                       2,222 s     1,579 s     3,489 s     2,220 s
-=====================================  ==========  ==========  ==========  ==========
+=====================================  ============  ============  ============  ============
+ECO stage                              Part. A       Part. B       Top A         Top B
+=====================================  ============  ============  ============  ============
+Cells added / removed / resized        57 / 42 / 0   53 / 42 / 0   136 / 70 / 1  135 / 72 / 1
+Changed nets                           124           123           304           310
+Patch repair: setup at SS (estimate)   -0.9 ps       +34.3 ps      +26.7 ps      +25.5 ps
+Held route: router markers             0             9             38            17
+Rule check: new two-object markers     62            91            137           132
+Whole-database round 1: new markers    1             0             1             0
+Round 2 (their nets unrouted)          0             -             0             -
+Route stage time                       2,222 s       1,579 s       3,489 s       2,220 s
+=====================================  ============  ============  ============  ============
 
 Partition A's patch estimate of -0.9 ps is at
-``u_accum/g_bank[0].u_read_gate.u_cell/SE``, whose scan-enable net a new
-flop joined; sign-off on the routed partition timed +22.6 ps. Run 303's
+``u_accum/g_bank[0].u_read_gate.u_cell/SE``, a clock gate's test-enable
+pin, timed there on the patch's mix of released parasitics and placement
+estimates; the path was not read further, since sign-off on the routed
+partition timed +22.6 ps for the partition. Run 303's
 tops had added 168 and 167 cells and changed 326 and 330 nets.
 
 =====================================  =========================  =========================  =========================  =========================
@@ -100,18 +102,18 @@ patched and routed again: their final DEF came out the same as part A's
 gave part A's figures again. The tops were patched and routed again on
 them.
 
-=====================================  ==========  ==========  ============  ============
-ECO stage                              Part. A     Part. B     Top A         Top B
-=====================================  ==========  ==========  ============  ============
-Cells added / removed / resized        57 / 42 / 0 53 / 42 / 0 136 / 70 / 3  135 / 72 / 2
-Kept nets into a partition changed     -           -           2 of 533      1 of 532
-Changed nets                           124         123         309           313
-Held route: router markers             0           9           44            25
-Rule check: new two-object markers     62          91          145           123
-Whole-database round 1: new markers    1           0           2             0
-Round 2 (their nets unrouted)          0           -           0             -
-Route stage time                       2,156 s     1,423 s     3,698 s       2,322 s
-=====================================  ==========  ==========  ============  ============
+=====================================  ============  ============  ============  ============
+ECO stage                              Part. A       Part. B       Top A         Top B
+=====================================  ============  ============  ============  ============
+Cells added / removed / resized        57 / 42 / 0   53 / 42 / 0   136 / 70 / 3  135 / 72 / 2
+Kept nets into a partition changed     -             -             2 of 533      1 of 532
+Changed nets                           124           123           309           313
+Held route: router markers             0             9             44            25
+Rule check: new two-object markers     62            91            145           123
+Whole-database round 1: new markers    1             0             2             0
+Round 2 (their nets unrouted)          0             -             0             -
+Route stage time                       2,156 s       1,423 s       3,698 s       2,322 s
+=====================================  ============  ============  ============  ============
 
 The kept nets that the repair changed are ``occ_cfg_level[35]`` and
 ``occ_cfg_level[40]`` (top A) and ``occ_cfg_level[7]`` (top B), each by a
