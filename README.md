@@ -121,11 +121,10 @@ sign-off runs failed only in the routing check, which the kernel ended
 for memory with four top sign-offs at once and which passed when run
 alone; `make signoff` now runs two at most.
 
-CI (`.ci/run`) of commit e028b2d passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 21 min 41 s (1,301 s), with run 305's routes
-and sign-off runs beside it on the same cores; the commits after it
-change only documents, records, generated frozen tables and
-`signoff/pending`.
+CI (`.ci/run`) of commit ae40b5a passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 14 min 27 s (867 s); the commits after it
+change only documents and records. That of e028b2d passed too, 32 of 32
+in 21 min 41 s, with run 305's routes beside it on the same cores.
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since
 in release 1.0, each for a report (specification, section 12): the
