@@ -304,18 +304,12 @@ global_connect
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
-# Every net on a new or resized cell, every net that lost or gained a pin,
-# and every kept net into a partition that the repair changed loses its
-# wires; every other net keeps its own.
+# Every net on a new or resized cell (changed_by_repair above), every net
+# that lost or gained a pin, and every kept net into a partition that the
+# repair changed loses its wires; every other net keeps its own.
 set added {}
 foreach inst [$block getInsts] {
     if {![dict exists $places [$inst getName]]} { lappend added $inst }
-}
-foreach inst $added {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
-    }
 }
 set handle [open $work/touched.txt w]
 foreach name [lsort [dict keys $touched]] {
