@@ -313,9 +313,8 @@ top's extent in the same way. ``make handoff VARIANT=a11`` and
 ``VARIANT=b11`` write the sets of revisions A and B in ``build/handoff/a11/``
 and ``build/handoff/b11/``, after building release 1.0's layouts of the
 revision when they are missing. Both sets were written from the layouts of
-run 305, whose four configurations pass sign-off; release 1.1 is released
-once a ``make signoff`` of its commit from a fresh clone has passed, and its
-state is in the repository's README.
+run 306, a ``make signoff`` of the release commit from a fresh clone, whose
+four release 1.1 configurations pass sign-off and its release bars.
 
 12 Rebuilding the views
 =======================

@@ -59,6 +59,14 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 304 occ, rev. B 1.1  ECO, GDS             +45.4    0        +6.8      n/a       0 (deck)   3,687
 304 top, rev. A 1.1  ECO, GDS             -210.3   -769.3   +6.7      n/a       0 (deck)   2,657
 304 top, rev. B 1.1  ECO, GDS             -77.3    -124.3   +11.5     n/a       0 (deck)   2,668
+305 occ, rev. A 1.1  ECO, GDS             +22.6    0        +7.3      n/a       0 (deck)   3,680
+305 occ, rev. B 1.1  ECO, GDS             +45.6    0        +6.7      n/a       0 (deck)   3,687
+305 top, rev. A 1.1  ECO, GDS             +21.5    0        +5.8      n/a       0 (deck)   2,654
+305 top, rev. B 1.1  ECO, GDS             +17.3    0        +7.9      n/a       0 (deck)   2,666
+306 occ, rev. A 1.1  release              +25.3    0        +7.3      n/a       0 (deck)   3,680
+306 occ, rev. B 1.1  release              +45.6    0        +6.7      n/a       0 (deck)   3,687
+306 top, rev. A 1.1  release              +21.5    0        +5.8      n/a       0 (deck)   2,654
+306 top, rev. B 1.1  release              +17.3    0        +7.9      n/a       0 (deck)   2,666
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -101,3 +109,8 @@ new registers placed beside their logic (commits aa2a4ec and d745e78), in
 run 303's build folder (``305-release-1-1-register-places.rst``), timed by
 sign-off; with d745e78 all four configurations pass ``--record`` and
 ``--release``.
+Run 306 is ``SIGNOFF_RECORD=1 make signoff`` of commit 6c6c38f in a fresh
+clone with an empty build folder and ``HOME`` (``306-release-1-1.rst``),
+timed by sign-off, followed by ``signoff run --release`` on the four
+release 1.1 configurations; its release 1.0 rows equal run 114's and are
+not repeated.

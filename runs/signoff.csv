@@ -21,10 +21,10 @@ prach_occ-a11,exceptions,2
 prach_occ-a11,hold_slack_ns,0.007298
 prach_occ-a11,period_ns,1
 prach_occ-a11,power_mw,52.9743
-prach_occ-a11,setup_slack_ns,0.02257
+prach_occ-a11,setup_slack_ns,0.025306
 prach_occ-a11,synth_cells,26294
 prach_occ-a11,timed_endpoints,13398
-prach_occ-a11,wire_length_um,141771
+prach_occ-a11,wire_length_um,141770
 prach_occ-b,bench_occasion_cycles,33629
 prach_occ-b,cell_area_um2,3684.42
 prach_occ-b,core_area_um2,7901.66

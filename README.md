@@ -18,7 +18,8 @@ run 114 repeated exactly), signal layers
 M2 to M4 in blue and M7 in red: the four partitions in a row, the 30 um
 south strip, the north strip and the east column. M7 crosses the partitions
 on the top's two of every three tracks. Release 1.1's routed top of
-revision A (run 305) is in `runs/prach_top_a11_routed.png`.
+revision A (run 305, whose layout run 306 repeated exactly) is in
+`runs/prach_top_a11_routed.png`.
 
 ## Status
 
@@ -28,7 +29,7 @@ repository carries no release tags.
 | Release | Commit | Run | Change |
 |---|---|---|---|
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels; `signoff run --release` passes on all four configurations |
-| 1.1 | not released (candidate flow: d745e78) | 301 to 305 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
+| 1.1 | 6c6c38f | 306 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 
 **Release 1.0.** `signoff run --release` gives `SIGNOFF PASS` on all four
 configurations, both levels of both revisions (run 114). The release rests
@@ -64,67 +65,66 @@ a whole.
 wrote the full hand-off set: GDS, LEF, Liberty and SPEF per corner,
 netlists, pin tables and DEF pins, SDC per mode, and a README.
 
-**Release 1.1 (not released, runs 301 to 305).** The specification
-(section 13), an independent review of it (design review, section 3,
-findings E1 to E10) and the model came first. The RTL and bench changes
-are the patches in `eco/release_1_1`, applied to a copy of each revision
-(variants `a11` and `b11`). Both revisions pass `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, with the new directed
-`overload` runs.
+**Release 1.1.** `signoff run --release` gives `SIGNOFF PASS` on all
+four release 1.1 configurations, both levels of both revisions (run 306).
+The release rests on run 306: `SIGNOFF_RECORD=1 make signoff` in a fresh
+clone of commit 6c6c38f, with an empty `build/` and `HOME`, which rebuilt
+release 1.0 of both revisions from synthesis to GDS, ran both ECOs of both
+revisions on those databases, and signed off and checked all eight
+configurations in 4 h 28 min (16,070 s), 48 of 54 steps passed
+(`runs/306-release-1-1.rst`). The six failed steps are the rows in
+`signoff/pending`: revision B's utilization in both releases and the
+ECO's wires-kept target at each of the four levels. With these two
+targets open, release 1.1 is not signed off as a whole, though every
+sign-off run passes. Commits after 6c6c38f change only documents and
+records.
 
-Run 305 is the ECO of both levels of both revisions with commit d745e78's
-flow, made level by level in run 303's build folder on release 1.0's
-routed databases (`runs/305-release-1-1-register-places.rst`). All four
-configurations give `SIGNOFF PASS` with `--record` and then with
-`--release`, and `make handoff VARIANT=a11` and `VARIANT=b11` wrote both
-revisions' 1.1 sets. Release 1.1 is not released yet: the `make signoff`
-of its commit from a fresh clone, which the release rests on, has not
-run. Runs 303 and 304 had failed at the tops.
+Release 1.1 is release 1.0 with a functional change made as an ECO. The
+specification (section 13), an independent review of it (design review,
+section 3, findings E1 to E10) and the model came first. The RTL and bench
+changes are the patches in `eco/release_1_1`, applied to a copy of each
+revision (variants `a11` and `b11`). The ECO stages (`7_1_eco_patch`,
+`7_2_eco_route`) synthesize the changed RTL, copy the changed cones into
+release 1.0's routed database with every existing cell locked, and route
+the changed nets with the other nets held; the tops take the ECO'd
+partition's views and GDS.
 
-| Level | ECO, run 305 | `signoff run`, run 305 |
-|---|---|---|
-| `prach_occ` revision A | 57 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
-| `prach_occ` revision B | 53 cells added (4 of them registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
-| `prach_top` revision A | 136 cells added (8 registers), 70 removed, 3 resized, none moved | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
-| `prach_top` revision B | 135 cells added (8 registers), 72 removed, 2 resized, none moved | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` |
+| Level | ECO, run 306 | `make signoff`, run 306 | `--release`, run 306 |
+|---|---|---|---|
+| `prach_occ` revision A | 57 cells added (4 registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| `prach_occ` revision B | 53 cells added (4 registers), 42 removed, none moved or resized; abstract equal to release 1.0's | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| `prach_top` revision A | 136 cells added (8 registers), 70 removed, 3 resized, none moved | `SIGNOFF PASS` | `SIGNOFF PASS` |
+| `prach_top` revision B | 135 cells added (8 registers), 72 removed, 2 resized, none moved | `SIGNOFF PASS` | `SIGNOFF PASS` |
 
-Runs 303 and 304 failed at the tops on the change's own nets (slew over
-at 89 and 46 pins, setup -38.6 ps at top B in run 303), since the new
-registers lay in the channel west of the partition `u_occ3`, 80 um from
-the register file that they read and feed, and their nets went round the
-partition. The cause was the ECO plan's search for a new register's
-neighbours (`scripts/eco_netlist.py`): it followed the register's clock
-pin, and so took every register of the level as a neighbour and put each
-new register at the centre of all registers. With the search kept off
-clock pins and nets of more than 64 loads (commit aa2a4ec), the tops' new
-registers lie among the register file's cells, on its clock leaves and
-stitched into its scan chains, and both tops meet setup and hold (run
-305, part A). Top B then kept one slew pin over, 0.32012 ns against
-0.32 ns, on a net outside the change (`occ_cfg_level[7]`), which the
-partition's new view loads 0.2 fF more; commit d745e78 opens the kept
-nets into a partition to the patch's electrical repair, which resized its
-driver (part B). Partitions A and B came out of part B unchanged.
-
-Every project check of release 1.1 passed in run 305 on both revisions
+Every project check of release 1.1 passed in run 306 on both revisions
 (floorplan, chip tracks, scan flush, four-state reset, flat timing with
 every boundary within budget at every corner, SLVT share, drop split),
 but revision B's listed utilization and the ECO's own target that nets
-outside the change keep their wires: the whole-database routes that
-clear the held route's markers moved 104 of partition A's 27,829
-compared nets, 129 of partition B's 27,752, 138 of top A's 19,543 and
-115 of top B's 19,659 (`signoff/pending`).
+outside the change keep their wires: the whole-database routes that clear
+the held route's markers moved 104 of partition A's 27,829 compared nets,
+129 of partition B's 27,752, 138 of top A's 19,543 and 115 of top B's
+19,659. Release 1.0 was rebuilt in the same run: its four sign-off runs
+recorded run 114's figures, and its final DEFs equal those of run 303's
+build byte for byte.
 
-Run 303 (`SIGNOFF_RECORD=1 make signoff` of commit 00c060d in a fresh
-clone, 4 h 19 min) rebuilt release 1.0 of both revisions: every project
-check of release 1.0 passed but revision B's listed utilization, and its
-sign-off runs failed only in the routing check, which the kernel ended
-for memory with four top sign-offs at once and which passed when run
-alone; `make signoff` now runs two at most.
+`make handoff VARIANT=a11` and `VARIANT=b11` ran on run 306's build and
+each wrote the full hand-off set. For the integrator only registers
+changed: pins, outline and pin order are those of release 1.0, and the
+views are rebuilt (`doc/integration.rst`, section 11).
 
-CI (`.ci/run`) of commit ae40b5a passed from a fresh clone with an empty
-`HOME`, 32 of 32 steps in 14 min 27 s (867 s); the commits after it
-change only documents and records. That of e028b2d passed too, 32 of 32
-in 21 min 41 s, with run 305's routes beside it on the same cores.
+The route to release 1.1 took runs 301 to 305, each with a record in
+`runs/`. Runs 303 and 304 failed at the tops on the change's own nets,
+since the ECO plan's search for a new register's neighbours followed the
+clock pin and put every new register at the centre of all registers, in
+the channel west of `u_occ3`; kept off clock pins and nets of more than
+64 loads (commit aa2a4ec), the search puts them among the register file's
+cells. Top B then kept one slew pin over (0.32012 ns against 0.32 ns) on
+a kept net that the partition's new view loads 0.2 fF more; commit
+d745e78 opens the kept nets into a partition to the patch's electrical
+repair (run 305).
+
+CI (`.ci/run`) of commit 6c6c38f passed from a fresh clone with an empty
+`HOME`, 32 of 32 steps in 13 min 43 s (823 s), beside run 306's layouts.
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since
 in release 1.0, each for a report (specification, section 12): the
@@ -168,14 +168,14 @@ and are estimates.
 | Mutants, all / control, partition / top (in brackets: release runs, own benches alone) | >= 85% / 70% | 100 / 95%, 100 / 100% (96.7 / 95%, 96.7 / 100%) | 100 / 100%, 100 / 100% (96.7 / 100%, 96.7 / 100%) |
 | Frozen outline, pins, pin order against revision A | unchanged | - | pass at both levels |
 
-Release 1.1's figures, from run 305's sign-off runs (`--record`, then
-`--release` with the same figures) and project checks on commit d745e78's
-flow, against release 1.0's. The coverage and mutant rows are the
-`--only` runs of the release 1.1 sources, which run 305 did not change.
+Release 1.1's figures, from run 306's sign-off runs (`--record`, then
+`--release` with the same figures) and project checks, against release
+1.0's. The release runs count no extra bench, and their coverage and
+mutant figures equal those of the `make signoff` runs.
 
 | Target | Limit | Release 1.0, A / B | Release 1.1, A | Release 1.1, B |
 |---|---|---|---|---|
-| Partition: setup, SS / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +22.6 / +7.3 ps | +45.6 / +6.7 ps |
+| Partition: setup, SS / hold, FF | >= 0 | +23.3 / +6.7 ps, +45.9 / +7.0 ps | +25.3 / +7.3 ps | +45.6 / +6.7 ps |
 | Top: setup, SS / hold, FF | >= 0 | +20.8 / +5.0 ps, +17.8 / +7.7 ps | +21.5 / +5.8 ps | +17.3 / +7.9 ps |
 | Flat timing across both levels, setup / hold | >= 0 | +20.8 / +5.0 ps, +17.8 / +7.7 ps | +21.5 / +5.8 ps | +17.3 / +7.9 ps |
 | Boundary budgets, flat, every corner | inputs <= 450 ps, outputs <= 520 ps | 375.0 / 322.1 ps, 390.8 / 444.6 ps at SS | 363.5 / 319.5 ps at SS | 390.8 / 421.1 ps at SS |
@@ -192,8 +192,8 @@ flow, against release 1.0's. The coverage and mutant rows are the
 | Control outputs known after reset (four-state) | all | pass | pass | pass |
 | SLVT share, chip tracks, top floorplan | as release 1.0 | pass | pass | pass |
 | Partition starting utilization (floorplan check) | 50% (A), about 54% (B) | 51.0% / 51.2% | pass | 51.2% (miss, as release 1.0) |
-| Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.4% | 100 / 99.5%, 98.2 / 96.4% |
-| Mutants, all, partition / top, `--only` runs | >= 85% | 96.7 / 96.7% | 96.7 / 96.7% | 96.7 / 96.7% |
+| Line / branch coverage, partition / top | >= 90% | 100 / 99.5%, 98.2 / 96.2% | 100 / 99.5%, 98.2 / 96.4% | 100 / 99.5%, 98.3 / 96.4% |
+| Mutants, all / control, partition / top, release runs | >= 85% / 70% | A: 96.7 / 95%, 96.7 / 100%; B: 96.7 / 100%, 96.7 / 100% | 96.7 / 95%, 96.7 / 100% | 96.7 / 100%, 96.7 / 100% |
 
 ## Building and testing
 
@@ -254,8 +254,8 @@ after each revision its release 1.1 (a11, b11) as an ECO on that
 revision's routed databases; it then runs both sign-off runs and the
 checks above for the four variants, four chains at once. With `SIGNOFF_RECORD=1` the sign-off runs write their figures
 to `runs/signoff.csv`, which the `record` check of later runs compares
-against. A build takes about 4 h 20 min on 15 cores with release 1.1
-(run 303; 2 h 40 min for release 1.0 alone, run 114), and runs the top
+against. A build takes about 4 h 30 min on 15 cores with release 1.1
+(run 306; 2 h 40 min for release 1.0 alone, run 114), and runs the top
 sign-offs two at a time for memory.
 Revision B's sources are made by `make revision-b` in `build/revision_b`,
 and release 1.1's by `scripts/release_1_1.sh a` (or `b`) in
@@ -283,16 +283,14 @@ revision first if it is missing.
 
 ## Open items
 
-- Release 1.1 is not released: all four configurations pass sign-off
-  and `--release` in run 305, made level by level in a working build,
-  but the `make signoff` of the release commit from a fresh clone has
-  not run, nor has the clean-checkout rebuild of release 1.0 with this
-  commit's flow. The failed and open items stand in `signoff/pending`.
+- Release 1.1 misses the ECO's own target that nets outside the change
+  keep their wires, and revision B keeps release 1.0's utilization miss.
+  Both stand in `signoff/pending`.
 - The ECO's route keeps every untouched net only while the other nets are
   held as special wires, and the router misses corner spacing and shorts
   against them; the whole-database routes that clear them moved 104 nets
   outside the change on partition A, 129 on partition B, and 138 and 115
-  on the tops (run 305, `signoff/pending`).
+  on the tops (runs 305 and 306, `signoff/pending`).
 - The patch stage times the changed nets on placement estimates; the new
   registers' places come from the plan's gate distance alone, which knows
   no partition between two cells. Run 305's places are right for this
@@ -301,17 +299,25 @@ revision first if it is missing.
 - The route stage accepts, after a rip-up round that the router cannot
   clear, the round before it where its only new rule-check markers are
   corner spacing or end-of-line keep-out between two nets; sign-off's deck
-  then judges them. No layout of runs 302, 303 and 305 took that path.
+  then judges them. No layout of runs 302, 303, 305 and 306 took that path.
 - The clock-gate checks could not move into the main testbenches:
   sign-off's design check rejects any `bind` into the design in them
   (`bench/inside`), and the gated registers' values do not reach the ports.
-  They stay in the extra benches, and the release runs of 1.1 (run 305)
-  list the same clock-gate survivors as release 1.0's: the window unit's
+  They stay in the extra benches, and the release runs of 1.1 (runs 305
+  and 306) list the same clock-gate survivors as release 1.0's: the window unit's
   gate enable stuck at 1 (partition) and a bank gate's test enable
   inverted (top).
 - The top bench meets a write-1-to-clear with an overload event in one
   cycle, but from the ports that outcome cannot be told from the clear one
   cycle earlier, so a reversed priority would pass it.
+- Release 1.1's build repeats exactly for three of its four levels
+  only. Partition A's whole-database route drew four nets outside the
+  change a little differently in run 306 than in run 305 (setup +25.3
+  against +22.6 ps, the same 104 nets rerouted); partition B and both tops
+  came out byte for byte the same. The patch stage's dead-gate sweep
+  visits its candidates in the order of their object handles, so the
+  order of removal differs from run to run (the cells removed do not);
+  whether that or the router causes the difference was not tested.
 - At `SORT_DEPTH` = 32 a clipped noise value always comes with a clipped
   signature window, so release 1.1 judges the signature windows alone at
   that depth (design review, E8).
