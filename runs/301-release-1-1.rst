@@ -136,4 +136,5 @@ route) and 160 s to GDS and views.
     PASS  drc          3 of 3 items passed, 568 s
     SIGNOFF PASS prach_occ-a11: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The routed partition of release 1.1 is drawn in ``prach_occ_a11_routed.png``.
+The routed partition of release 1.1 is drawn in ``prach_occ_a11_routed.png``,
+now from run 306's layout.

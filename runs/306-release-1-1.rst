@@ -18,9 +18,11 @@ release 1.1 configurations against the same build folder, each partition
 before its top, and ``make handoff`` wrote both revisions' 1.1 sets.
 
 Commit 6c6c38f differs from run 305's flow (d745e78) in one loop of the
-patch stage, which marked the nets of new cells a second time; the patch
-stage's cell counts, changed nets and its cells' places and connections
-came out the same as run 305's.
+patch stage, which marked the nets of new cells a second time. The patch
+stage's cell counts and changed nets came out the same as run 305's at
+all four levels; the cells' places and connections were compared, and
+are the same, at both partitions only. The tops' final DEFs equal run
+305's.
 
 Steps and wall time
 -------------------
@@ -124,7 +126,10 @@ object handles, and its list of removed cells came out in another order
 in both partitions (the same cells); whether that or the router made the
 difference was not tested. Since partition B's order changed too and its
 layout did not, the build repeats exactly at the pinned thread counts for
-release 1.0 and for three of the four release 1.1 levels only.
+release 1.0 and for three of the four release 1.1 levels only. The
+picture ``prach_occ_a11_routed.png`` is partition A of this run
+(``scripts/routed_image.py``, 300 pixels wide); that of top A from run
+305 stands, since top A's final DEF is the same.
 
 Hand-off
 --------
