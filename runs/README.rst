@@ -114,3 +114,8 @@ clone with an empty build folder and ``HOME`` (``306-release-1-1.rst``),
 timed by sign-off, followed by ``signoff run --release`` on the four
 release 1.1 configurations; its release 1.0 rows equal run 114's and are
 not repeated.
+Run 307 tests the order of the patch stage's dead-gate sweep on partition
+A, three runs with the handle order and three by name
+(``307-patch-order.rst``); it reached no layout, so the table has no row.
+The releases, with the run that signed off each and their figures, are
+recorded in ``releases.rst``.

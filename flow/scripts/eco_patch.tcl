@@ -116,7 +116,14 @@ foreach name [dict keys $touched] {
 }
 while {[llength $candidates]} {
     set following {}
-    foreach inst [lsort -unique $candidates] {
+
+    # Visited by name: handles are addresses, and an order that changes from
+    # run to run changes the order in which the database reuses the freed
+    # cells' and nets' slots, and with it the router's result.
+    set by_name [dict create]
+    foreach inst $candidates { dict set by_name [$inst getName] $inst }
+    foreach name [lsort [dict keys $by_name]] {
+        set inst [dict get $by_name $name]
         if {[[$inst getMaster] getType] in $protected_types} continue
         set drives 0
         set outputs 0
