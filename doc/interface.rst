@@ -229,6 +229,15 @@ transfer takes 5 or 6 ``pclk`` cycles including the setup cycle and a table
 transfer 6, at the nominal clocks. A write has taken effect in the core when
 ``pready`` rises, so a following read returns its result.
 
+A register transfer reaches the core in one ``clk`` cycle, which depends only
+on the ``pclk`` cycle of its setup phase and the phase between the clocks,
+except that a request that meets a ``clk`` edge inside the synchronizer's
+resolution window can arrive one cycle either way. A
+read whose setup phase falls in the same ``pclk`` cycle as a write's would
+have reached the core in the same ``clk`` cycle, and it returns the register
+as it stood before that cycle, that is, before both the write and any event
+of that cycle.
+
 ``pslverr`` is raised only for a transfer that finds the core in reset
 (section 9). Such a transfer completes with one wait state, and a read returns
 0. Its write takes effect only if it reached the core before the reset. A read of an unmapped address returns 0, a write to it
@@ -400,8 +409,9 @@ listed below.
 | Four partitions on the report      | Round robin, one word at a time. Order within a partition is kept, |
 | merger                             | and order between partitions is free.                              |
 +------------------------------------+--------------------------------------------------------------------+
-| Event and write-1-to-clear of one  | The bit stays set.                                                 |
-| IRQ_STATUS bit in one cycle        |                                                                    |
+| Event and write-1-to-clear of one  | The bit stays set. By section 6.1, for a bit that is 0 before its  |
+| IRQ_STATUS bit in one cycle        | event, a clear leaves the bit set exactly when a read with the     |
+|                                    | same timing returns it as 0.                                       |
 +------------------------------------+--------------------------------------------------------------------+
 | Several framing errors of one      | Each is counted (section 6.3).                                     |
 | partition in one cycle             |                                                                    |

@@ -176,7 +176,7 @@
      check_irq();
  
      // configuration is copied at arm only
-@@ -1549,6 +1567,235 @@
+@@ -1549,6 +1567,334 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -187,14 +187,16 @@
 +  localparam int OVERLOAD_CLEAN  = 7;
 +  localparam int SWEEP_SLOTS     = 12;
 +
-+  real sweep_anchor;
-+  int  sweep_cycles [6];
++  real         sweep_anchor;
++  int          sweep_cycles [6];
++  logic [31:0] sweep_rdata;
 +
 +  // Arms partition 2 for the clipped occasion and starts its beats d cycles
-+  // after the arm, while the request runs at pclk edge slot of the arm. With
-+  // shadow set CFG_2 takes the clean occasion's configuration after the arm.
-+  task automatic sweep_occasion(input int d, input int slot, input logic [11:0] address, input logic [31:0] data,
-+                                input bit shadow, output int cycles);
++  // after the arm, while the request runs at pclk edge slot of the arm. A read
++  // leaves its data in sweep_rdata. With shadow set CFG_2 takes the clean
++  // occasion's configuration after the arm.
++  task automatic sweep_occasion(input int d, input int slot, input bit write, input logic [11:0] address,
++                                input logic [31:0] data, input bit shadow, output int cycles);
 +    logic [31:0] rdata;
 +    bit          slverr;
 +    bit          done;
@@ -214,10 +216,12 @@
 +        while ($realtime < sweep_anchor + slot * pclk_period) begin
 +          @(posedge pclk);
 +        end
-+        apb_transfer(1'b1, address, data, rdata, slverr, done, access);
++        apb_transfer(write, address, data, rdata, slverr, done, access);
 +        if (!done || slverr) begin
-+          fail($sformatf("APB write %03h in the sweep: done %0b pslverr %0b", address, done, slverr));
++          fail($sformatf("APB %s %03h in the sweep: done %0b pslverr %0b", write ? "write" : "read", address, done,
++                         slverr));
 +        end
++        sweep_rdata = rdata;
 +      end
 +    join
 +    wait_done(OVERLOAD_SWEEP);
@@ -227,6 +231,30 @@
 +                     cycles, d, sweep_cycles[0] + d));
 +    end
 +    wait_clk(60);
++  endtask
++
++  // One step of the clear against a read: the same occasion from the same state
++  // with its beats d cycles late, once with a read and once with a clear of the
++  // done and overload bits of partition 2 set up in pclk slot.
++  task automatic clear_against_read(input int d, input int slot, output logic [11:0] read_status,
++                                    output logic [11:0] clear_status);
++    logic [31:0] data;
++    int          cycles;
++
++    // read
++    sweep_occasion(d, slot, 1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b0, cycles);
++    read_status = sweep_rdata[11:0];
++    reg_check(ADDR_IRQ_STATUS, 32'h0000_0404, "IRQ_STATUS after the occasion with a read");
++    reg_write(ADDR_IRQ_STATUS, 32'h0000_0404);
++
++    // clear
++    sweep_occasion(d, slot, 1'b1, ADDR_IRQ_STATUS, 32'h0000_0404, 1'b0, cycles);
++    reg_read(ADDR_IRQ_STATUS, data);
++    clear_status = data[11:0];
++    expected_irq_status[2]  = data[2];
++    expected_irq_status[10] = data[10];
++    check_irq();
++    reg_write(ADDR_IRQ_STATUS, 32'h0000_0404);
 +  endtask
 +
 +  // Start of the slot sweep for a delay: slots from there on move the write 5 cycles each.
@@ -245,6 +273,12 @@
 +    int          order [2];
 +    bit          kept;
 +    bit          taken;
++    int          edge_slot;
++    int          event_offset;
++    logic [11:0] read_status;
++    logic [11:0] clear_status;
++    bit          seen_zero;
++    bit          seen_one;
 +
 +    // identity and the new register bits
 +    reg_check(ADDR_ID, ID_VALUE, "ID of release 1.1");
@@ -329,14 +363,14 @@
 +    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0400);
 +    configure(OVERLOAD_SWEEP);
 +    sweep_cycles[0] = 0;
-+    sweep_occasion(0, 0, ADDR_IRQ_STATUS, 32'h0000_0000, 1'b0, cycles);
++    sweep_occasion(0, 0, 1'b1, ADDR_IRQ_STATUS, 32'h0000_0000, 1'b0, cycles);
 +    sweep_cycles[0] = cycles;
 +    reg_write(ADDR_IRQ_STATUS, 32'h0000_0404);
 +    $display("note: summary word %0d cycles after the arm", sweep_cycles[0]);
 +    for (int d = 0; d < 6; d++) begin
 +      boundary[d] = -1;
 +      for (slot = first_slot(d, boundary, 45); slot < first_slot(d, boundary, 45) + SWEEP_SLOTS; slot++) begin
-+        sweep_occasion(d, slot, ADDR_IRQ_STATUS, 32'h0000_0400, 1'b0, cycles);
++        sweep_occasion(d, slot, 1'b1, ADDR_IRQ_STATUS, 32'h0000_0400, 1'b0, cycles);
 +        reg_read(ADDR_IRQ_STATUS, data);
 +        kept = data[10];
 +        if (data[2] !== 1'b1 || data[11] !== 1'b0 || data[9:8] !== 2'b00) begin
@@ -363,19 +397,84 @@
 +      fail($sformatf("bench: slots %0d to %0d, the sweep did not cross the 5-cycle grid", boundary[0], boundary[5]));
 +    end
 +
++    // Clear against a read of the same timing, one clk cycle a step. A read in
++    // the event's own cycle still returns 0, so the clear must leave the bits
++    // set exactly where its read returned 0; a clear that won over the event
++    // would differ in that cycle alone. Step offset sets the transfer up in
++    // pclk slot (offset + 4) / 5 with the beats 5 * slot - offset cycles late.
++    step_name = "overload clear against a read";
++    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0404);
++    configure(OVERLOAD_SWEEP);
++    sweep_cycles[0] = 0;
++    sweep_occasion(0, 0, 1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b0, cycles);
++    sweep_cycles[0] = cycles;
++    reg_write(ADDR_IRQ_STATUS, 32'h0000_0404);
++
++    // first slot whose read sees the event
++    edge_slot = -1;
++    for (slot = first_slot(0, boundary, 45); slot < first_slot(0, boundary, 45) + SWEEP_SLOTS; slot++) begin
++      sweep_occasion(0, slot, 1'b0, ADDR_IRQ_STATUS, 32'd0, 1'b0, cycles);
++      reg_write(ADDR_IRQ_STATUS, 32'h0000_0404);
++      if (sweep_rdata[10] === 1'b1) begin
++        edge_slot = slot;
++        break;
++      end
++    end
++    if (edge_slot <= first_slot(0, boundary, 45)) begin
++      fail($sformatf("bench: reads from pclk slot %0d on do not cross the overload event (slot %0d)",
++                     first_slot(0, boundary, 45), edge_slot));
++    end
++
++    // The event's own cycle lies 1 to 5 steps before 5 * edge_slot, so the
++    // window holds at least two steps before it and three after.
++    seen_zero    = 1'b0;
++    seen_one     = 1'b0;
++    event_offset = -1;
++    for (int offset = 5 * edge_slot - 7; edge_slot > 0 && offset <= 5 * edge_slot + 2; offset++) begin
++      slot = (offset + 4) / 5;
++      clear_against_read(5 * slot - offset, slot, read_status, clear_status);
++      $display("note: step %0d (pclk slot %0d, beats %0d cycles late): read %03h, after the clear %03h", offset,
++               slot, 5 * slot - offset, read_status, clear_status);
++      if (read_status != 12'h000 && read_status != 12'h404) begin
++        fail($sformatf("step %0d: read of IRQ_STATUS %03h during the occasion, expected 000 or 404", offset,
++                       read_status));
++      end
++      if (clear_status != 12'h000 && clear_status != 12'h404) begin
++        fail($sformatf("step %0d: IRQ_STATUS %03h after the clear, expected 000 or 404", offset, clear_status));
++      end
++      if ((read_status[10] === 1'b0) != (clear_status[10] === 1'b1)) begin
++        fail($sformatf("step %0d: a read of the same timing returned overload %0b, the clear left it %0b", offset,
++                       read_status[10], clear_status[10]));
++      end
++      if (read_status[10] === 1'b0) begin
++        if (seen_one) begin
++          fail($sformatf("step %0d: read overload 0 after a read of 1 at an earlier step", offset));
++        end
++        seen_zero    = 1'b1;
++        event_offset = offset;
++      end else begin
++        seen_one = 1'b1;
++      end
++    end
++    if (!seen_zero || !seen_one) begin
++      fail($sformatf("bench: the steps did not cover both sides of the overload event (read 0 %0b, read 1 %0b)",
++                     seen_zero, seen_one));
++    end
++    $display("note: overload event in the cycle of step %0d, the last whose read returned 0", event_offset);
++
 +    // Arm of partition 2 around the acceptance of its summary word. An arm that
 +    // is taken must clear the flags for the clean occasion that follows.
 +    step_name = "arm as the summary word is accepted";
 +    reg_write(ADDR_IRQ_ENABLE, 32'h0000_0000);
 +    configure(OVERLOAD_SWEEP);
 +    sweep_cycles[0] = 0;
-+    sweep_occasion(0, 0, ADDR_CONTROL, 32'h0000_0000, 1'b1, cycles);
++    sweep_occasion(0, 0, 1'b1, ADDR_CONTROL, 32'h0000_0000, 1'b1, cycles);
 +    sweep_cycles[0] = cycles;
 +    for (int d = 0; d < 6; d++) begin
 +      boundary[d] = -1;
 +      for (slot = first_slot(d, boundary, 50); slot < first_slot(d, boundary, 50) + SWEEP_SLOTS; slot++) begin
 +        configure(OVERLOAD_SWEEP);
-+        sweep_occasion(d, slot, ADDR_CONTROL, 32'h0000_0004, 1'b1, cycles);
++        sweep_occasion(d, slot, 1'b1, ADDR_CONTROL, 32'h0000_0004, 1'b1, cycles);
 +        reg_read(ADDR_STATUS, data);
 +        taken = data[2];
 +        if (!taken) begin
@@ -412,7 +511,7 @@
    // Reset helpers
    // --------------------------------------------------------------------------
    // Forget whatever the core held: queued reports, port traffic, register state.
-@@ -1598,12 +1845,12 @@
+@@ -1598,12 +1944,12 @@
    endtask
  
    // First transfer right after a reset ends: pslverr with no effect, or a normal write.
@@ -427,7 +526,7 @@
      if (!done) begin
        fail("first transfer after a reset did not complete");
      end
-@@ -1611,7 +1858,7 @@
+@@ -1611,7 +1957,7 @@
        fail("pslverr on the first transfer after presetn alone");
      end
      expected_irq_enable = slverr ? previous : value;
@@ -436,7 +535,7 @@
    endtask
  
    // The APB side runs again from the third or fourth pclk edge after presetn
-@@ -1620,8 +1867,8 @@
+@@ -1620,8 +1966,8 @@
    task automatic pulse_apb_with_irq(input real length);
      int looks;
      int edges;
@@ -447,7 +546,7 @@
                       expected_irq_status, expected_irq_enable));
      end
      looks = irq_reset_looks;
-@@ -1636,7 +1883,7 @@
+@@ -1636,7 +1982,7 @@
        edges++;
      end
      if (irq !== 1'b1) begin
@@ -456,7 +555,7 @@
                       expected_irq_status, expected_irq_enable));
      end else begin
        $display("note: irq back %0d pclk edges after presetn rose", edges);
-@@ -1943,6 +2190,7 @@
+@@ -1943,6 +2289,7 @@
        "framing":    test_framing();
        "fifo":       test_fifo();
        "regs":       test_regs();
