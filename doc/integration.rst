@@ -29,9 +29,9 @@ floorplan. Both revisions are routed at both levels by ``make signoff``
 commit e3c1a97 from an empty folder). ``signoff run --release`` passed on
 all four configurations of run 114's build (release 1.0). Revision B's
 partition misses one of the project's own targets, its starting
-utilization; the repository's README gives the verdicts and the open
-items. Ports and registers are given in the interface specification, and
-the floorplan in the specification, section 7.
+utilization. Section 13 gives the releases and their verdicts, and the
+repository's README the open items. Ports and registers are given in the
+interface specification, and the floorplan in the specification, section 7.
 
 2 Hand-off views
 ================
@@ -337,3 +337,36 @@ Every make of variant ``b`` first applies the patches of ``eco/revision_b``
 to a fresh copy of the frozen RTL, as ``make revision-b`` does, and every
 make of ``a11`` or ``b11`` applies those of ``eco/release_1_1`` to a copy of
 its revision.
+
+13 Releases
+===========
+
+A release is named by its commit, and the repository carries no release
+tags. The releases below passed ``signoff run --release`` on all four
+configurations, both levels of both revisions, in the run named, and their
+hand-off sets were written from that run's build.
+
+=======  =======  ===  ==========  ===========================================
+Release  Commit   Run  Variants    Hand-off sets
+=======  =======  ===  ==========  ===========================================
+1.0      841a2a6  114  a, b        ``build/handoff/a/``, ``build/handoff/b/``
+1.1      6c6c38f  306  a11, b11    ``build/handoff/a11/``, ``build/handoff/b11/``
+=======  =======  ===  ==========  ===========================================
+
+Release 1.0 of revision A meets every target. Revision B misses its
+starting utilization in both releases, and release 1.1 misses the ECO's
+target that nets outside the change keep their wires at both levels of both
+revisions. These are the rows of ``signoff/pending``, and neither revision
+B nor release 1.1 is signed off as a whole.
+
+Revision A's RTL was frozen at commit 3d46862 and has changed twice since
+in release 1.0, each for a report (specification, section 12). The
+partition inputs reach a register within two cells (84f0b4b), and the
+report merger writes its banks from a register stage (cdb0688). Revision B
+is the patch set in ``eco/revision_b``, applied by ``make revision-b`` to a
+copy. It keeps the outline, pins and macro and partition places, and the
+frozen tables and the floorplan check pass. Release 1.1 is the patch set in
+``eco/release_1_1``, applied to a copy of each revision (section 11).
+
+The sign-off record of each release, with its figures, the ECO of release
+1.1 and the runs that led to it, is in ``runs/releases.rst``.
