@@ -48,12 +48,16 @@ endif
 
 # Release 1.1 of a revision (variants a11 and b11) is its copy with the
 # patches of eco/release_1_1, built as an ECO on that revision's routed
-# release 1.0 database.
-RELEASE_ECO := $(filter a11 b11,$(VARIANT))
+# release 1.0 database. Release 1.2 (a12, b12) keeps release 1.1's RTL and
+# adds spare cells to release 1.1's routed database.
+RELEASE_ECO := $(filter a11 b11 a12 b12,$(VARIANT))
+SPARE_ECO   := $(filter a12 b12,$(VARIANT))
 ifneq ($(RELEASE_ECO),)
-RELEASE_REVISION := $(patsubst %11,%,$(VARIANT))
+RELEASE_REVISION := $(patsubst %11,%,$(patsubst %12,%,$(VARIANT)))
+RELEASE_BASE     := $(if $(SPARE_ECO),$(RELEASE_REVISION)11,$(RELEASE_REVISION))
 DESIGN_ROOT      := build/release_1_1/$(RELEASE_REVISION)/
-export RELEASE_BASE_DIR = build/$(LEVEL)/$(RELEASE_REVISION)
+export RELEASE_BASE_DIR = build/$(LEVEL)/$(RELEASE_BASE)
+RELEASE_REVISION_DIR   := build/$(LEVEL)/$(RELEASE_REVISION)
 export RELEASE_DRT_ITERATIONS = 8
 $(info $(shell bash scripts/release_1_1.sh $(RELEASE_REVISION)))
 endif
@@ -62,7 +66,7 @@ LEVEL_DIR := flow/$(LEVEL)
 include $(LEVEL_DIR)/config.mk
 
 export LEVEL LEVEL_DIR VARIANT DESIGN_TOP
-export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% ECO_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
+export $(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% ECO_% SPARE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES))
 
 export BUILD_DIR := build/$(LEVEL)/$(VARIANT)
 B            := $(BUILD_DIR)
@@ -102,6 +106,10 @@ KLAYOUT  := klayout -zz
 # the detailed router's result depends on it.
 ROUTE_THREADS  ?= 6
 OPENROAD_ROUTE := THREADS=$(ROUTE_THREADS) openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+
+# Detailed routes take two memory slots at most (scripts/heavy.sh), since
+# three at once ran out of memory.
+HEAVY          := bash scripts/heavy.sh
 LOG      := $(B)/logs
 
 # Runs a stage script into its log, $(call run,TOOL,SCRIPT,LOGNAME), and
@@ -144,8 +152,15 @@ CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LE
 GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
-RELEASE_PATCH_FILES := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
-RELEASE_ROUTE_FILES := flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
+ifeq ($(SPARE_ECO),)
+RELEASE_PATCH_SCRIPT := flow/scripts/eco_patch.tcl
+RELEASE_PATCH_FILES  := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
+else
+RELEASE_PATCH_SCRIPT := flow/scripts/spares.tcl
+RELEASE_PATCH_FILES  := flow/scripts/spares.tcl $(RELEASE_BASE_DIR)/6_final.odb
+endif
+RELEASE_ROUTE_SCRIPT := $(if $(SPARE_ECO),scripts/spare_route.sh,scripts/eco_route.sh)
+RELEASE_ROUTE_FILES := $(if $(SPARE_ECO),scripts/spare_route.sh) flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -158,7 +173,7 @@ export VIEWS_SOURCE
 VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE) $(if $(filter 6_final.odb,$(VIEWS_SOURCE)),$(B)/6_final.spef)
 # A release ECO of a partition keeps the released abstract's obstructions
 # (scripts/eco_abstract.py), since the top was laid out with them.
-RELEASE_ABSTRACT    := $(if $(RELEASE_ECO),$(if $(BLOCKS),,$(RELEASE_BASE_DIR)/views/$(DESIGN_TOP).lef))
+RELEASE_ABSTRACT    := $(if $(RELEASE_ECO),$(if $(BLOCKS),,$(RELEASE_REVISION_DIR)/views/$(DESIGN_TOP).lef))
 VIEWS_FILES     += $(if $(RELEASE_ABSTRACT),scripts/eco_abstract.py $(RELEASE_ABSTRACT))
 
 stage_vars = $(COMMON_VARS) $(filter $(1)_%,$(.VARIABLES))
@@ -223,31 +238,31 @@ $(B)/5_1_grt.odb: $(B)/stamps/grt
 	@$(call run,$(OPENROAD_ROUTE),flow/scripts/grt.tcl,5_1_grt)
 
 $(B)/5_2_route.odb: $(B)/stamps/drt
-	@$(call run,$(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
+	@$(call run,$(HEAVY) $(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
 
 ifeq ($(RELEASE_ECO),)
 # Repair on the routed database's extracted parasitics, then incremental
 # routing of the nets that it changed
 $(B)/5_3_eco.odb: $(B)/stamps/eco
-	@$(call run,$(OPENROAD_ROUTE),flow/scripts/eco.tcl,5_3_eco)
+	@$(call run,$(HEAVY) $(OPENROAD_ROUTE),flow/scripts/eco.tcl,5_3_eco)
 else
 # A release ECO copies the changed logic into the routed release 1.0
 # database of its revision, places the new cells with every other cell
 # locked and routes only the nets that it touched.
 .PHONY: eco-base
 eco-base:
-	@$(OTHER_LEVEL) final LEVEL=$(LEVEL) VARIANT=$(RELEASE_REVISION)
+	@$(OTHER_LEVEL) final LEVEL=$(LEVEL) VARIANT=$(RELEASE_BASE)
 $(RELEASE_BASE_DIR)/6_final.odb $(RELEASE_BASE_DIR)/1_synth.v: eco-base
 
 $(B)/stamps/eco-patch: $(B)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb FORCE
-	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE BLOCK_MASTERS)
+	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(if $(SPARE_ECO),$(call stage_vars,SPARE)) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE BLOCK_MASTERS)
 $(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
 	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS RELEASE_DRT_ITERATIONS)
 
 $(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
-	@$(call run,$(OPENROAD),flow/scripts/eco_patch.tcl,7_1_eco_patch)
+	@$(call run,$(OPENROAD),$(RELEASE_PATCH_SCRIPT),7_1_eco_patch)
 $(B)/5_3_eco.odb: $(B)/stamps/eco-route
-	@$(call run,ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,scripts/eco_route.sh $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
+	@$(call run,$(HEAVY) ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,$(RELEASE_ROUTE_SCRIPT) $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
 endif
 
 # The final stage writes the database, the DEF, the netlist and the
@@ -282,7 +297,7 @@ $(B)/views/$(DESIGN_TOP)_%.latency: $(B)/views/$(DESIGN_TOP)_%.lib
 
 # Another level runs in a make of its own, without this level's settings in
 # its environment, since those would win over its defaults.
-OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% ECO_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
+OTHER_LEVEL = env $(foreach v,$(filter SYNTH_% SCAN_% FLOORPLAN_% PDN_% PLACE_% CTS_% ROUTE_% ECO_% SPARE_% FINISH_% VIEWS_% CHECK_% BLOCK_%,$(.VARIABLES)),-u $(v)) \
               $(MAKE) --no-print-directory
 
 # Views and streams of hardened blocks come from their own level's flow.
@@ -301,7 +316,8 @@ endif
 
 # Placement picture coloured by unit, and the routed level's picture
 $(B)/reports/6_final.png: $(B)/6_final.gds
-	klayout -zz -r scripts/routed_image.py -rd gds=$< -rd out=$@ -rd width=900
+	klayout -zz -r scripts/routed_image.py -rd gds=$< -rd out=$@ -rd width=900 \
+	    $(if $(SPARE_ECO),-rd spares=$(B)/reports/7_1_eco_patch.spares.txt)
 $(B)/reports/%.png: $(B)/%.odb
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(B)/reports/$*.boxes.txt -rd out=$@
 
@@ -350,6 +366,24 @@ check-eco-wires-fault: $(B)/7_1_eco_patch.odb
 	    echo "wire comparison failed on the faulted database and named $$net, as it must"
 endif
 
+# Spares of release 1.2 against the spare plan, and the same check on a
+# faulted copy, where it must fail
+ifneq ($(SPARE_ECO),)
+.PHONY: check-spares check-spares-fault
+check-spares: $(B)/6_final.odb
+	@$(call run,CHECK_DB=$(B)/6_final.odb $(OPENROAD),scripts/check_spares.tcl,check_spares)
+	@grep -E "^(spares:|SPARES PASS)" $(LOG)/check_spares.log
+
+check-spares-fault: $(B)/6_final.odb
+	@$(call run,FAULT_IN=$(B)/6_final.odb FAULT_OUT=$(B)/spares_fault.odb $(OPENROAD),tests/cases/spares_fault.tcl,spares_fault)
+	@if $(call run,CHECK_DB=$(B)/spares_fault.odb $(OPENROAD),scripts/check_spares.tcl,check_spares_fault); then \
+	    echo "spare check passed a faulted database"; exit 1; \
+	fi
+	@grep -q "SPARES FAIL: .*/CLK is on" $(LOG)/check_spares_fault.log
+	@grep -q "SPARES FAIL: group .* holds" $(LOG)/check_spares_fault.log
+	@echo "spare check failed on the faulted database, on the clocked spare and the missing inverter, as it must"
+endif
+
 # Floorplan and scan targets of the placed level. A release ECO keeps its
 # revision's floorplan and starting utilization, and its places, pins, layers
 # and chains are read from the changed database.
@@ -358,7 +392,7 @@ check-floorplan: $(B)/3_1_place_gp.odb
 	@$(call run,CHECK_DB=$(B)/3_1_place_gp.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
 else
 check-floorplan: $(B)/6_final.odb
-	@$(call run,CHECK_DB=$(B)/6_final.odb CHECK_FIGURES=$(RELEASE_BASE_DIR)/reports/2_1_floorplan.figures.txt $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
+	@$(call run,CHECK_DB=$(B)/6_final.odb CHECK_FIGURES=$(RELEASE_REVISION_DIR)/reports/2_1_floorplan.figures.txt $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
 endif
 
 # The same check on a deliberately faulted copy must fail
@@ -423,6 +457,7 @@ handoff:
 	    cp $$from/6_final.gds $(HANDOFF)/$$level.gds && \
 	    cp $$from/6_final.v $(HANDOFF)/$$level.v && \
 	    cp $$from/views/$$level.lef $(HANDOFF)/ || exit 1; \
+	    $(if $(SPARE_ECO),cp $$from/reports/7_1_eco_patch.spares.txt $(HANDOFF)/$${level}_spares.txt || exit 1;) \
 	    for corner in slow typical fast; do \
 	        cp $$from/views/$${level}_$$corner.lib $$from/views/$${level}_$$corner.latency $(HANDOFF)/ && \
 	        cp $$from/6_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
@@ -448,15 +483,19 @@ handoff-level:
 	@$(call run,HANDOFF_MODE=func $(OPENROAD),scripts/handoff_sdc.tcl,handoff_sdc_func)
 	@$(call run,HANDOFF_MODE=shift $(OPENROAD),scripts/handoff_sdc.tcl,handoff_sdc_shift)
 
-# Both levels rebuilt to GDS, signed off, and the project's own checks
+# Both levels rebuilt to GDS, signed off, and the project's own checks: release
+# 1.2, or an earlier release on the same build
+.PHONY: signoff-1.0 signoff-1.1
 signoff:
 	bash scripts/signoff.sh
+signoff-1.0 signoff-1.1:
+	SIGNOFF_RELEASE=$(patsubst signoff-%,%,$@) bash scripts/signoff.sh
 
 clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-eco-wires check-eco-wires-fault frozen-table check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-eco-wires check-eco-wires-fault check-spares check-spares-fault frozen-table check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

@@ -399,3 +399,62 @@ that a verifier takes from it.
 |          |                                          | only the window pass. The flags are the same in both       | and 13.3                   |
 |          |                                          | revisions, and ID tells them apart (0x1A, 0x1B).           |                            |
 +----------+------------------------------------------+------------------------------------------------------------+----------------------------+
+
+4 Release 1.2 review
+====================
+
+An independent review of the spare plan (specification, section 14) had only
+the requirements, that section, the cells that release 1.1's change added to
+partition A with their places, and a trial placement of the partition's
+spares on release 1.0's database. It worked the plan's counts, tie loads,
+pins, names and layers through concrete cases and reported the faults S1 to
+S6. The fixes were applied to section 14, the spare check and the flat
+timing check.
+
+The findings are listed below, in the form of the tables above.
+
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| Finding | Failing case                                 | Severity | Fix                                          | Covering test or run                         |
++=========+==============================================+==========+==============================================+==============================================+
+| S1      | 32 of release 1.1's 57 partition cells lie   | medium   | None to the plan, whose share of 1 to 2% of  | None. No change is mapped onto the spares in |
+|         | in one 3.7 x 8.4 um patch. Mapped onto the   |          | the cells sets the density. Section 14.2     | this release, since the spares carry no      |
+|         | trial spares, 34 of its 70 functions come    |          | states that the spares serve fixes of a few  | change yet.                                  |
+|         | from groups beyond 22 um, up to 42 um away,  |          | cells and that a change of release 1.1's     |                                              |
+|         | and 9 cells (OR3, AND4, OA222) have no spare |          | size needs new base layers, as release 1.1   |                                              |
+|         | of their kind.                               |          | did.                                         |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| S2      | The top's largest distance, about 21 um, was | medium   | The spare check measures the largest         | ``make top-check-spares`` on the release 1.2 |
+|         | estimated, not measured. A group mean 2 um   |          | distance on the final database of each level | build of both revisions.                     |
+|         | north of its grid centre puts a cell at the  |          | and fails over 22 um, and reports the        |                                              |
+|         | south core edge 22.3 um away, and a spare    |          | largest distance to a spare of each kind.    |                                              |
+|         | register sits up to 6 um from its group's    |          | Section 14.2 gives the measured figures.     |                                              |
+|         | mean.                                        |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| S3      | The stage takes release 1.1's fill out and   | medium   | None to the stage. Release 1.1's frozen      | ``signoff run`` of the four release 1.2      |
+|         | fills again, so a frozen table that keeps    |          | tables kept placement over the same refill   | configurations (frozen check).               |
+|         | placement against release 1.1's final        |          | and passed. The frozen check of release 1.2  |                                              |
+|         | database sees fill cells removed, which      |          | shows whether fill counts.                   |                                              |
+|         | ``except = ["spare_*"]`` does not cover.     |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| S4      | The plan's figures come from release 1.0's   | low      | Section 14.2 gives the figures of the        | ``make occ-check-spares`` and                |
+|         | databases: six trial spares sit on sites     |          | release 1.2 build, on release 1.1's          | ``top-check-spares``, which print the        |
+|         | that release 1.1's cells hold, and a channel |          | databases, from the spare check.             | groups, the count, the share and the         |
+|         | crosses four grid rows, not about three.     |          |                                              | distances.                                   |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| S5      | No AO21 or OA21 of plain inputs makes a load | low      | Section 14.1 takes the register's own scan   | None. No change is mapped onto the spares in |
+|         | enable select, SDFHx1 has only QN, and the   |          | select as the load enable (a spare is on no  | this release.                                |
+|         | top group has no NOR2 or OR2, so a two-gate  |          | chain), with one inverter on QN, and an      |                                              |
+|         | condition does not fit beside the select.    |          | AO21 and a NOR2 otherwise.                   |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| S6      | OpenSTA reports each spare register's clock  | low      | The flat timing check accepts exactly the    | ``make check-flat-timing`` on the release    |
+|         | pin as unclocked, so the project's flat      |          | ``spare_*`` pins as unclocked or             | 1.2 build of both revisions.                 |
+|         | timing check would fail on 214 pins of the   |          | unconstrained (specification, 14.3).         |                                              |
+|         | top with its partitions.                     |          |                                              |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+
+The review also found sound, among others: the counts and the share of
+cells, the tie loads (34 and 19 inputs, about 21 fF and 11 fF at SS, with no
+fanout or capacitance limit on the tie cells), the active-low set and reset
+of DFFASRHQNx1, the names, the metal layers of a later change, and that the
+tie nets stay well inside the partition, so its abstract can stay release
+1.0's.

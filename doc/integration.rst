@@ -328,6 +328,7 @@ Command                                   Result
 ``make handoff VARIANT=a``                Revision A's set in ``build/handoff/a/``
 ``make handoff VARIANT=b``                Revision B's set in ``build/handoff/b/``, after a full layout of both levels
 ``make handoff VARIANT=a11``              Release 1.1 of revision A in ``build/handoff/a11/`` (``b11`` for revision B)
+``make handoff VARIANT=a12``              Release 1.2 of revision A in ``build/handoff/a12/`` (``b12`` for revision B)
 ``make revision-b``                       Revision B's RTL and benches only, patched in ``build/revision_b/``
 ``make occ-gds``, ``make top-gds``        The GDS of one level (add ``VARIANT=b`` for revision B)
 ``make occ-views``, ``make top-views``    The LEF, Liberty and clock arrival of one level
@@ -335,8 +336,8 @@ Command                                   Result
 
 Every make of variant ``b`` first applies the patches of ``eco/revision_b``
 to a fresh copy of the frozen RTL, as ``make revision-b`` does, and every
-make of ``a11`` or ``b11`` applies those of ``eco/release_1_1`` to a copy of
-its revision.
+make of ``a11``, ``b11``, ``a12`` or ``b12`` applies those of
+``eco/release_1_1`` to a copy of its revision.
 
 13 Releases
 ===========
@@ -370,3 +371,45 @@ frozen tables and the floorplan check pass. Release 1.1 is the patch set in
 
 The sign-off record of each release, with its figures, the ECO of release
 1.1 and the runs that led to it, is in ``runs/releases.rst``.
+
+14 Release 1.2: spare cells
+===========================
+
+Release 1.2 adds groups of spare cells to both levels of both revisions
+(specification, section 14), so that a later fix can be made in metal only.
+Nothing that the chip or its software sees changes: the ports, the pins and
+their order, the outline, the partition places, the registers and the ID
+register are those of release 1.1. The clock tree, the scan chains and every
+released cell stay as they were. The views are rebuilt from the changed
+databases, and the partition's abstract keeps release 1.0's obstructions.
+
+Each group holds the cells below and sits on a grid over the level's
+standard-cell area. Spare inputs are tied to the group's own tie cells,
+register clocks and scan pins included, and spare outputs are open.
+
+========================  ===============================================  ==========================
+Level                     Cells of a group                                 Groups
+========================  ===============================================  ==========================
+``prach_occ``             2 SDFHx1, 2 AO21x1, 2 OA21x2, 2 AND2x2, OR2x2,   One per cell of a 20 um
+                          NAND2x1, NOR2x1, 2 INVx1, BUFx2, BUFx4,          grid that holds standard
+                          TIELOx1, TIEHIx1 (LVT)                           cells
+``prach_top``             SDFHx1, DFFASRHQNx1, AO21x1, OA21x2, AND2x2,     One per cell of a 30 um
+                          NAND2x1, INVx1, BUFx2, BUFx4, TIELOx1, TIEHIx1   grid that holds standard
+                          (LVT)                                            cells
+========================  ===============================================  ==========================
+
+The hand-off set of release 1.2 holds a spare map of each level
+(``prach_occ_spares.txt``, ``prach_top_spares.txt``) with each spare's
+instance name, cell and origin in um. A partition's spares lie at the same
+places in all four partitions, relative to the partition's origin.
+``make handoff VARIANT=a12`` and ``VARIANT=b12`` write the sets in
+``build/handoff/a12/`` and ``build/handoff/b12/``.
+
+A metal-only fix changes only the signal wiring on M2 to M6 and vias V1 to V5
+in a partition, and on M2 to M7 and V1 to V6 at the top, where M7 keeps to
+the top's own tracks and the chip's every third track stays free. The base
+layers, the cells' own shapes, the fill, the taps and the power grid stay.
+A spare's input is freed by cutting its tie wire next to the pin, and the
+spare nearest to the logic that it joins is taken first (specification,
+section 14.5).
+

@@ -27,7 +27,8 @@ Revision A supports the unrestricted and the type-A restricted preamble sets.
 Revision B adds the type-B set in the same outline and pins (section 10). The
 ports and registers are specified in the interface specification. Release 1.1
 adds saturation flags and an overload interrupt to both revisions as a
-functional ECO on the routed databases of release 1.0 (section 13).
+functional ECO on the routed databases of release 1.0 (section 13), and
+release 1.2 adds spare cells to release 1.1's routed databases (section 14).
 
 The main figures are listed below. A figure marked as an estimate is replaced
 by the measured one when the implementation reaches it.
@@ -1244,3 +1245,166 @@ re-stitch. The top takes the partition's release 1.1 views and GDS, with its
 own change. At ``SORT_DEPTH`` = 32 the partition adds four registers (the
 clip registers of the input stage and of the energy write, and the two flags)
 and the top eight (four overload bits and four enables).
+
+
+14 Release 1.2: spare cells
+===========================
+
+Release 1.1 carries no spare cell at either level, so a fix after tapeout
+would need new base layers. Release 1.2 adds groups of spare cells to both
+levels of both revisions, so that a later change can be made in metal only.
+It is a placement ECO on release 1.1's routed databases. The RTL, ports,
+pins, outline, registers and function are those of release 1.1, and the ID
+register reads as in release 1.1.
+
+14.1 Cell mix
+-------------
+
+The mix follows the logic that release 1.1's change needed and what a fix of
+one register needs. The partition's change added the 57 cells below (the
+release 1.1 patch stage's cell list, the same at every build of commit
+6c6c38f and later).
+
+================================  =====  ======================================
+Function                          Cells  Cells used
+================================  =====  ======================================
+AND-OR and OR-AND gates           27     AO21x1, AO21x2, OA21x2, OA222x2
+AND gates                         12     AND2x2, AND3x1, AND4x2
+OR gates                          6      OR2x2, OR3x1
+Inverters, NOR                    4      INVx1, NOR2x1
+Buffers                           4      BUFx2
+Registers                         4      SDFHx1
+================================  =====  ======================================
+
+A fix of one register, such as a new state bit with a load enable or a
+changed next-state term, takes a register, an inverter on its output (SDFHx1
+has only QN), one or two gates for its condition, and a buffer where the new
+net is long. A spare register is on no scan chain, so its own scan select
+can serve as the load enable: SE takes the enable, SI the new value and D
+the inverter's output. Without it the select takes an AO21 and a NOR2. A
+group holds such a fix twice at the partition and once at the top, where the
+change is a small part of a smaller logic area. It also holds both tie
+cells, so that a change can take a constant of either value. Every spare is LVT, the flavour of the registers and of 38 of
+the 57 cells of the partition's change. The flavour lies in the base layers,
+so a later change cannot choose it.
+
+The groups are listed below. The top's register kinds include the reset
+synchronizers' DFFASRHQNx1, whose set and reset inputs are active low.
+
+==================  ============================  ============================
+Cell                Partition group               Top group
+==================  ============================  ============================
+SDFHx1              2                             1
+DFFASRHQNx1         0                             1
+AO21x1              2                             1
+OA21x2              2                             1
+AND2x2              2                             1
+OR2x2               1                             0
+NAND2x1             1                             1
+NOR2x1              1                             0
+INVx1               2                             1
+BUFx2               1                             1
+BUFx4               1                             1
+TIELOx1             1                             1
+TIEHIx1             1                             1
+Cells               17                            11
+==================  ============================  ============================
+
+14.2 Count and spread
+---------------------
+
+The core of a level is cut into a grid of nearly square cells of about the
+level's pitch. Each grid cell that holds standard cells gets one group, at
+the released standard cell nearest to the grid cell's centre, so that no
+group lands on a macro, a partition or an empty channel. Each spare of the
+group, widest first, then takes a window of free sites within 10 um of that
+place, with one free site on each side. A site under a released M1 or M2
+wire or a V1 or V2 via counts as 3 um of extra distance, since a spare there
+reaches its pins only past released wiring. A register (SDFHx1,
+DFFASRHQNx1) has M2 shapes of its own, and takes the best window where they
+meet no released M2 shape, where one is left. No released cell moves. A
+standard cell's distance to a group is measured from its centre to the mean
+of the group's cell centres.
+
+At the top the standard cells lie in the 31 um south strip, the 15 um north
+strip, the 32 um east column and the channels, so a 30 um grid puts a row
+of groups along each strip, a column in the east column and a few groups in
+the channels. A cell at the south strip's lower edge, midway between two
+groups, is then about 21 um from either. The plan's limit on the largest
+distance is 22 um at both levels. The figures of the plan, taken from
+release 1.0's placed databases of revision A, are listed below.
+
+=====================================  ==================  ==================
+Figure                                 Partition           Top
+=====================================  ==================  ==================
+Core                                   63.1 x 125.3 um     326.2 x 171.7 um
+Pitch, grid                            20 um, 6 x 3        30 um, 6 x 11
+Grid cells with standard cells         18                  35
+Spares                                 306                 385
+Released standard cells                27,471              about 19,000
+Share of the level's cells             1.1%                about 2.0%
+Largest distance to a group            15.4 um             about 21 um
+Limit                                  22 um               22 um
+=====================================  ==================  ==================
+
+14.3 Ties and connections
+-------------------------
+
+Every spare input is tied, register clocks, scan data and scan enables
+included. The active-low set and reset of DFFASRHQNx1 go to the group's
+high tie, and every other input to its low tie, so a spare register holds
+its value, no spare is on a clock net, and no spare is on a scan chain.
+Spare outputs are left open, and so is the high tie's output in a partition
+group, where no input needs it. Timing sees each spare register as
+unclocked, with constant inputs, and the flat timing check of both levels
+accepts exactly those pins (``spare_*``) as unclocked or unconstrained. The low tie of a partition group drives 34
+inputs and that of a top group 19, all within its own group. Spares carry
+the database's do-not-touch flag, so that later repair keeps them.
+
+A spare is named ``spare_<group>_<cell>_<n>``. The group is ``r<row>c<column>``
+of the grid, counted from the south-west corner from 0, the cell is the
+library cell's name without its suffix in lower case, and n counts the
+group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
+``spare_<group>_tiehix1``, and their nets ``spare_<group>_low`` and
+``spare_<group>_high``.
+
+14.4 The ECO stage
+------------------
+
+Each level has a scripted stage on release 1.1's final database. It takes
+the fill out, places the groups as in section 14.2, and adds the tie nets.
+The tie nets are then routed with every other net held as it is, inside the
+released database's drawn extent, and the result is checked with every net
+plain. The router misses some rules against held wires, so a held net named
+in a new marker is released and routed again with the tie nets, up to four
+rounds. The release 1.1 route stage then routes the tie nets and the
+released nets, and fill, the final database, the GDS and the views are made
+as in release 1.0. A released net is an existing net rerouted, which the
+wire comparison counts against the target that every existing net keeps its
+wires.
+The clock tree, the scan chains and every released cell and net stay as
+released. The partition's abstract keeps release 1.0's obstructions, so the
+top is laid out against the same abstract. The top takes the partition's
+release 1.2 views and GDS and adds its own groups.
+
+14.5 Use in a metal-only change
+-------------------------------
+
+A metal-only change keeps the base layers, every cell's own layout (its M1
+shapes included), the fill, the taps and the power grid (M1 rails, M5 and
+M6 straps, and at the top M7 to M9). It may change the signal wiring on M2
+to M6 and vias V1 to V5 in a partition, and on M2 to M7 and V1 to V6 at the
+top, where M7 keeps to the top's own tracks. At a spare's pins it may add
+the router's pin-access shapes on M1. A spare input is freed by cutting its
+tie wire next to the pin.
+
+The change is synthesized as for release 1.1, and each new cell is mapped to
+a spare of its kind in the group nearest to the logic that it joins. The
+hand-off's spare map gives every spare's place. A new register is taken from
+the group nearest to the registers that it reads or feeds, and its clock
+from the nearest leaf net of the tree, with its hold checked at the fast
+corner. Where the nearest group has no spare of a kind left, the next
+nearest serves. A path that needs more drive than the spare gives takes a
+BUFx4 spare, since size and flavour cannot change. A used spare's other
+inputs stay on their tie, and the group's unused spares stay as they are.
+

@@ -179,7 +179,9 @@ foreach {key pin} [array get ::clock_arrival::chosen] {
 }
 
 # The first flop of each partition chain takes its SI from a top scan port,
-# which functional mode leaves unconstrained on purpose.
+# which functional mode leaves unconstrained on purpose. Spare registers
+# (release 1.2) have their clock and data tied low, so they are unclocked
+# and their pins unconstrained by design.
 with_output_to_variable setup_text { check_setup -verbose }
 set handle [open $::env(FLAT_REPORT) a]
 puts $handle "check_setup -verbose\n$setup_text"
@@ -193,12 +195,14 @@ foreach line [split $setup_text "\n"] {
         continue
     }
     if {[string match "*unconstrained endpoints*" $heading] && [string match */SI $name]} continue
+    if {([string match "*unclocked*" $heading] || [string match "*unconstrained endpoints*" $heading])
+        && [regexp {(^|/)spare_r[0-9]+c[0-9]+_[^/]+/[^/]+$} $name]} continue
     lappend findings "$heading $name"
 }
 if {[llength $findings]} {
     fail constraints/check_setup "[llength $findings] findings, first: [lindex $findings 0]"
 } else {
-    pass constraints/check_setup "no unclocked register, loop or unconstrained endpoint but scan inputs"
+    pass constraints/check_setup "no unclocked register, loop or unconstrained endpoint but scan inputs and spares"
 }
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,9 @@ import sys
 LEVELS = ("prach_occ", "prach_top")
 CORNERS = (("slow", "SS, 0.63 V, 100 C"), ("typical", "TT, 0.70 V, 25 C"), ("fast", "FF, 0.77 V, 0 C"))
 MODES = ("func", "shift")
-REVISIONS = {"a": "A", "b": "B", "a11": "A, release 1.1", "b11": "B, release 1.1"}
+REVISIONS = {"a": "A", "b": "B", "a11": "A, release 1.1", "b11": "B, release 1.1",
+             "a12": "A, release 1.2", "b12": "B, release 1.2"}
+SPARE_VARIANTS = ("a12", "b12")
 
 # Content of each file, and whether it rests on the macros' typical-only views
 KINDS = (
@@ -27,10 +29,13 @@ KINDS = (
 )
 
 
-def expected_files():
+def expected_files(variant):
+    kinds = KINDS
+    if variant in SPARE_VARIANTS:
+        kinds += (("{level}_spares.txt", "Spare cell map: instance, cell, place of its origin in um", False),)
     files = []
     for level in LEVELS:
-        for pattern, content, estimate in KINDS:
+        for pattern, content, estimate in kinds:
             if "{corner}" in pattern:
                 for corner, condition in CORNERS:
                     files.append((pattern.format(level=level, corner=corner),
@@ -78,7 +83,7 @@ def main():
     parser.add_argument("variant", choices=sorted(REVISIONS))
     args = parser.parse_args()
 
-    files = expected_files()
+    files = expected_files(args.variant)
     missing = [name for name, _, _ in files
                if not (args.folder / name).is_file() or (args.folder / name).stat().st_size == 0]
     for name in missing:

@@ -2,6 +2,7 @@
 # routed_image.py  Picture of a routed level from its GDS
 # ----------------------------------------------------------------------------
 # klayout -zz -r scripts/routed_image.py -rd gds=6_final.gds -rd out=6_final.png [-rd width=1000]
+#     [-rd spares=7_1_eco_patch.spares.txt]
 import klayout.db as db
 import klayout.lay as lay
 
@@ -17,6 +18,22 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 index = view.load_layout(gds, False)
 view.max_hier()
+
+# Spare cells, from the spare stage's map, as squares of their own colour
+# at each cell's origin
+spare_map = globals().get("spares")
+if spare_map:
+    layout = view.cellview(index).layout()
+    marker = layout.layer(1000, 0)
+    shapes = view.cellview(index).cell.shapes(marker)
+    side = 1.5
+    for line in open(spare_map):
+        fields = line.split()
+        if len(fields) != 4 or fields[0] == "instance":
+            continue
+        x, y = float(fields[2]), float(fields[3])
+        shapes.insert(db.DBox(x, y, x + side, y + side))
+    layers.append(("spares", 1000, 0x2ca02c))
 view.clear_layers()
 for name, number, colour in layers:
     node = lay.LayerPropertiesNode()

@@ -5,12 +5,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-jobs="${SIGNOFF_JOBS:-4}"
+jobs="${SIGNOFF_JOBS:-6}"
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for the
 # run that the README's table is taken from.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-out=build/signoff_make
+out=build/signoff_make${SIGNOFF_RELEASE:+_$SIGNOFF_RELEASE}
 rm -rf "$out"
 mkdir -p "$out"
 step_label=signoff
@@ -18,36 +18,70 @@ step_out="$out"
 step_verdict='^SIGNOFF PASS'
 source scripts/steps.sh
 
+# Releases to sign off: 1.2 by default, or SIGNOFF_RELEASE=1.0 or 1.1 for an
+# earlier one on the same build
+release="${SIGNOFF_RELEASE:-1.2}"
+case "$release" in
+    1.0) suffix="" ;;
+    1.1) suffix=11 ;;
+    1.2) suffix=12 ;;
+    *) echo "signoff.sh: SIGNOFF_RELEASE must be 1.0, 1.1 or 1.2, not $release"; exit 2 ;;
+esac
+
 # ----------------------------------------------------------------------------
 # Layouts of both revisions, side by side
 # ----------------------------------------------------------------------------
 # Each revision builds in folders of its own and reads nothing of the other
-# while it builds, so the two run at once: two levels of four to six
-# threads each. Release 1.1 of a revision is an ECO on that revision's routed
-# databases and follows them. A background chain keeps its own tally, added
-# in below.
+# while it builds, so the two run at once. Release 1.1 of a revision is an
+# ECO on that revision's routed release 1.0 databases, and release 1.2 one on
+# release 1.1's. A partition ECO needs only the partition below it, so the
+# partition's releases build beside the release 1.0 top, and each top
+# follows its own partition and the top before it. A background chain keeps
+# its own tally, added in below.
+partitions() {
+    local variant="$1"
+    passed=0 failed=0 failures=()
+    step ${variant}11_occ_eco make occ-gds occ-views VARIANT=${variant}11
+    [ "$suffix" = 12 ] && step ${variant}12_occ_eco make occ-gds occ-views VARIANT=${variant}12
+    echo "$passed $failed ${failures[*]}" > "$out/${variant}_partitions.tally"
+}
+
+# The top's synthesis builds the partition's views first, so the partition's
+# ECO chain starts after it: two makes must never check the stamps of one
+# level and variant at once.
 layout() {
     local variant="$1"
     step ${variant}_occ_layout make occ-gds occ-views VARIANT=$variant
+    step ${variant}_top_synth make top-synth VARIANT=$variant
+    if [ -n "$suffix" ]; then
+        partitions $variant > "$out/${variant}_partitions.log" 2>&1 &
+    fi
     step ${variant}_top_layout make top-gds VARIANT=$variant
-    step ${variant}11_occ_eco make occ-gds occ-views VARIANT=${variant}11
-    step ${variant}11_top_eco make top-gds VARIANT=${variant}11
+    if [ -n "$suffix" ]; then
+        wait
+        cat "$out/${variant}_partitions.log"
+        add_chains ${variant}_partitions
+        step ${variant}11_top_eco make top-gds VARIANT=${variant}11
+        [ "$suffix" = 12 ] && step ${variant}12_top_eco make top-gds VARIANT=${variant}12
+    fi
     echo "$passed $failed ${failures[*]}" > "$out/${variant}_layout.tally"
 }
 for variant in a b; do
-    layout $variant &
+    layout $variant > "$out/${variant}_layout.log" 2>&1 &
 done
 wait
+for variant in a b; do
+    cat "$out/${variant}_layout.log"
+done
 add_chains a_layout b_layout
 
 # ----------------------------------------------------------------------------
-# Each revision and release: sign-off and the project's own checks
+# Sign-off and the project's own checks of each revision
 # ----------------------------------------------------------------------------
 # Revision B keeps revision A's outline, pins and places, which its frozen
-# tables and floorplan check compare against revision A's layout. Release 1.1
-# (a11, b11) is compared with its revision's release 1.0 layout. The four
-# chains read only their own layouts and write to folders of their own, so
-# they run at once.
+# tables and floorplan check compare against revision A's layout. A release
+# ECO is compared with the layout it started from. The two chains read only
+# their own layouts and write to folders of their own, so they run at once.
 checks() {
     local variant="$1"
     local config=""
@@ -56,12 +90,7 @@ checks() {
 
     # The partition first, since the top's run reads its verdict
     step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
-    # Two top runs at most at once: four at once ran out of memory in the
-    # routing check's tiles (run 303), which the kernel ended, so that the
-    # check failed. Revisions A and B take a slot each, and each release
-    # 1.1 waits for its revision's.
-    step ${variant}_top_signoff flock "$out/top_${variant%11}.lock" \
-        signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
+    step ${variant}_top_signoff signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
 
     step ${variant}_occ_floorplan make occ-check-floorplan VARIANT=$variant
     step ${variant}_top_floorplan make top-check-floorplan VARIANT=$variant
@@ -71,21 +100,26 @@ checks() {
     step ${variant}_flat_timing make -j 3 check-flat-timing VARIANT=$variant
     step ${variant}_slvt make check-slvt VARIANT=$variant
     step ${variant}_ir_split make check-ir-split VARIANT=$variant
-    if [ "$variant" != a ] && [ "$variant" != b ]; then
+    if [ -n "$suffix" ]; then
         step ${variant}_occ_eco_wires make occ-check-eco-wires VARIANT=$variant
         step ${variant}_top_eco_wires make top-check-eco-wires VARIANT=$variant
         step ${variant}_eco_wires_fault make occ-check-eco-wires-fault VARIANT=$variant
     fi
+    if [ "$suffix" = 12 ]; then
+        step ${variant}_occ_spares make occ-check-spares VARIANT=$variant
+        step ${variant}_top_spares make top-check-spares VARIANT=$variant
+        step ${variant}_spares_fault make occ-check-spares-fault VARIANT=$variant
+    fi
     echo "$passed $failed ${failures[*]}" > "$out/${variant}_checks.tally"
 }
 
-for variant in a b a11 b11; do
-    checks $variant > "$out/${variant}_checks.log" 2>&1 &
+for revision in a b; do
+    checks $revision$suffix > "$out/$revision${suffix}_checks.log" 2>&1 &
 done
 wait
-for variant in a b a11 b11; do
-    cat "$out/${variant}_checks.log"
+for revision in a b; do
+    cat "$out/$revision${suffix}_checks.log"
 done
-add_chains a_checks b_checks a11_checks b11_checks
+add_chains a${suffix}_checks b${suffix}_checks
 
 step_tally

@@ -118,6 +118,23 @@ ECO_SETUP_MARGIN             = 10
 ECO_HOLD_MARGIN              = 10
 
 # ----------------------------------------------------------------------------
+# Spare cells (release 1.2)
+# ----------------------------------------------------------------------------
+# One group in each cell of a 20 um grid that holds standard cells, in LVT
+# like the registers and most of release 1.1's change (specification,
+# section 14). SDFH has no set or reset, so the high tie stays open.
+SPARE_PITCH                  = 20
+SPARE_REACH                  = 22
+SPARE_GROUP                  = SDFHx1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:2 OA21x2_ASAP7_75t_L:2 AND2x2_ASAP7_75t_L:2 \
+                               OR2x2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 NOR2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:2 \
+                               BUFx2_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1
+SPARE_TIE_LOW                = TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH               = TIEHIx1_ASAP7_75t_L
+SPARE_HIGH_PINS              = SETN RESETN
+SPARE_SEARCH                 = 10
+SPARE_WIRE_COST              = 3
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # Plain fill only, since decap cells added after routing can break spacing
@@ -135,9 +152,9 @@ CHECK_MACRO_ORIENTATIONS     = R0 MY
 CHECK_FACING_MASTERS         = fakeregfile_128x64 fakeram7_64x28
 # Starting utilization is the specification's 50% in revision A and about
 # 54% in revision B, in the same core.
-CHECK_UTILIZATION            = $(if $(filter b b11,$(VARIANT)),54,50)
+CHECK_UTILIZATION            = $(if $(filter b b11 b12,$(VARIANT)),54,50)
 CHECK_UTILIZATION_TOLERANCE  = 2
 # Revision B keeps revision A's macro and partition places.
-CHECK_PLACES_REFERENCE       = $(if $(filter b a11 b11,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
+CHECK_PLACES_REFERENCE       = $(if $(filter b a11 b11 a12 b12,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER              = M6
 CHECK_PIN_SIDES              = south:clk south:in_* north:rst_n north:cfg_* north:sts_* north:thr_* north:rpt_* north:scan_*

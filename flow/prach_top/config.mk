@@ -178,6 +178,24 @@ ECO_SETUP_MARGIN     = 30
 ECO_HOLD_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
+# Spare cells (release 1.2)
+# ----------------------------------------------------------------------------
+# One group in each cell of a 30 um grid that holds standard cells, which
+# puts a row of groups along each strip and a column in the east column
+# (specification, section 14). The reset synchronizers' register kind takes
+# the high tie on its set and reset.
+SPARE_PITCH            = 30
+SPARE_REACH            = 22
+SPARE_GROUP            = SDFHx1_ASAP7_75t_L:1 DFFASRHQNx1_ASAP7_75t_L:1 AO21x1_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 \
+                         AND2x2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1 \
+                         BUFx4_ASAP7_75t_L:1
+SPARE_TIE_LOW          = TIELOx1_ASAP7_75t_L
+SPARE_TIE_HIGH         = TIEHIx1_ASAP7_75t_L
+SPARE_HIGH_PINS        = SETN RESETN
+SPARE_SEARCH           = 10
+SPARE_WIRE_COST        = 3
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 # The partitions' own streams replace their abstracts in the GDS.
@@ -198,7 +216,7 @@ CHECK_FACING_MASTERS        = fakeram7_64x28 fakeram_32x46
 CHECK_UTILIZATION           = 10
 CHECK_UTILIZATION_TOLERANCE = 2
 # Revision B keeps revision A's macro and partition places.
-CHECK_PLACES_REFERENCE      = $(if $(filter b a11 b11,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
+CHECK_PLACES_REFERENCE      = $(if $(filter b a11 b11 a12 b12,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER             = M9
 CHECK_PIN_SIDES             = south:smp* south:clk south:rst_n east:rpt_* east:p* east:irq west:scan_*
 CHECK_SCAN_ENDPOINTS        = */SI u_occ*/scan_in*

@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# prach_occ_b12.toml  Sign-off configuration of the occasion partition, revision B, release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.2 adds spare cells to release 1.1's routed partition of revision B
+# (specification, section 14). Its design and benches are release 1.1's.
+include = ["signoff/prach_occ.limits.toml", "signoff/prach_occ_common.toml", "signoff/prach_occ_b12_frozen.toml"]
+name    = "prach_occ-$variant"
+design  = "build/release_1_1/b/designs/prach_occ.json"
+
+[vars]
+variant = "b12"
+tb      = "build/release_1_1/b/tb"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["in_tuser[6]", "in_tuser[7]", "thr_rdata[26]", "thr_rdata[27]"]
+reason = "the destination field of tuser is decoded by the top's crossbar, and the table entry's reserved bits are not used"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+# Only spares are added: no released cell moves, goes or changes size. The
+# released nets keep their wires, which check-eco-wires measures, and the
+# spares' count, types, reach and ties are check-spares' figures.
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "nets_rerouted"
