@@ -1276,6 +1276,21 @@ Buffers                           4      BUFx2
 Registers                         4      SDFHx1
 ================================  =====  ======================================
 
+The top's change added the 136 cells below, 109 of them RVT.
+
+================================  =====  ======================================
+Function                          Cells  Cells used
+================================  =====  ======================================
+AND-OR and OR-AND gates           75     AO21, AO22, AO221, AO222, AO32, AOI21,
+                                         OA21, OA211, OA22, OA222, OAI21, OAI22
+AND and OR gates                  22     AND2x2, AND3x1, AND4x1, OR2x2, OR3x1,
+                                         OR4x1
+Inverters                         17     INVx1
+NAND and NOR gates                12     NAND2x1, NOR2x1
+Buffers                           2      BUFx12f
+Registers                         8      SDFHx1
+================================  =====  ======================================
+
 A fix of one register, such as a new state bit with a load enable or a
 changed next-state term, takes a register, an inverter on its output (SDFHx1
 has only QN), one or two gates for its condition, and a buffer where the new
@@ -1284,9 +1299,12 @@ can serve as the load enable: SE takes the enable, SI the new value and D
 the inverter's output. Without it the select takes an AO21 and a NOR2. A
 group holds such a fix twice at the partition and once at the top, where the
 change is a small part of a smaller logic area. It also holds both tie
-cells, so that a change can take a constant of either value. Every spare is LVT, the flavour of the registers and of 38 of
-the 57 cells of the partition's change. The flavour lies in the base layers,
-so a later change cannot choose it.
+cells, so that a change can take a constant of either value.
+
+Every spare is LVT, the flavour of the registers and of 38 of the 57 cells of
+the partition's change. The top's change was mostly RVT, but a fix usually
+lands on a path with little slack left, and a spare cannot be swapped for a
+faster flavour later, since the flavour lies in the base layers.
 
 The groups are listed below. The top's register kinds include the reset
 synchronizers' DFFASRHQNx1, whose set and reset inputs are active low.

@@ -30,6 +30,12 @@ A release is named by its commit. The repository carries no release tags.
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels; `signoff run --release` passes on all four configurations |
 | 1.1 | 6c6c38f | 306 | Saturation flags [5:4] in the summary word, overload bits IRQ_STATUS[11:8] and IRQ_ENABLE[11:8], ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 
+Release 1.2 adds groups of spare cells to both levels of both revisions, as
+a placement ECO on release 1.1's routed databases, so that a later fix can
+be made in metal only (specification, section 14). It is not released yet:
+its stage, route, checks and configurations are in place, and run 308 took
+the stage through partition A of revision A only (`runs/308-release-1-2-partition.rst`).
+
 `signoff run --release` gives `SIGNOFF PASS` on all four configurations of
 both releases, and release 1.0 of revision A meets every target. Revision B
 misses its starting utilization in both releases, and release 1.1 misses the
@@ -106,13 +112,18 @@ stage and a stage redone when the content of its inputs changes:
     make handoff              # GDS, LEF, Liberty, netlists, SPEF, pins and SDC of both levels
     make signoff              # both levels from a clean checkout to GDS, both sign-off runs, own checks
 
-`make signoff` (scripts/signoff.sh) builds revisions A and B to GDS and on
-them release 1.1 (`a11`, `b11`) as an ECO. It then runs `signoff run` and
-the project's own checks below, for what `signoff` does not measure, on the
-four variants, the tops two at a time for memory. With `SIGNOFF_RECORD=1`
-it writes the figures to `runs/signoff.csv` for later runs' `record` check.
-A build takes about 4 h 30 min on 15 cores (run 306). `build/` is a working
-folder and is never committed.
+`make signoff` (scripts/signoff.sh) builds revisions A and B to GDS, on
+them release 1.1 (`a11`, `b11`) and on that release 1.2 (`a12`, `b12`) as
+ECOs, each partition's releases beside its release 1.0 top. It then runs
+`signoff run` and the project's own checks below, for what `signoff` does
+not measure, on release 1.2 of both revisions. `make signoff-1.0` and
+`make signoff-1.1` sign off an earlier release on the same build. With
+`SIGNOFF_RECORD=1` the runs write their figures to `runs/signoff.csv` for
+later runs' `record` check. Detailed routes take two memory slots at most
+(`scripts/heavy.sh`), since three at once ran out of memory (run 308). A
+build through release 1.1 took about 4 h 30 min on 15 cores (run 306); a
+build through release 1.2 has not been timed. `build/` is a working folder
+and is never committed.
 
 | Target | Check |
 |---|---|
@@ -123,7 +134,8 @@ folder and is never committed.
 | `check-ir-split` | both levels' drops per rail against 0.5%, 2.5% and 3%, and the bump model of the top's sources |
 | `occ-check-floorplan`, `top-check-floorplan` | utilization, keep-outs, pin sides, macros, chains, layers, and revision A's places for revision B |
 | `top-check-chip-tracks` | the chip's M7 tracks free in the database and the abstract |
-| `occ-check-eco-wires`, `top-check-eco-wires` | release 1.1: nets outside the change keep release 1.0's wires, and changed nets are routed |
+| `occ-check-eco-wires`, `top-check-eco-wires` | releases 1.1 and 1.2: nets outside the change keep the wires of the release below, and changed nets are routed |
+| `occ-check-spares`, `top-check-spares` | release 1.2: spares by group and type against the plan, their ties, no spare on a chain, clock or released net, and every cell within 22 um of a group |
 
 Each check has a `-fault` twin (for example `make check-slvt-fault`) that
 was seen to fail on its faulted input in `tests/cases/`.
@@ -147,9 +159,20 @@ was seen to fail on its faulted input in `tests/cases/`.
   keep-out between two nets, for sign-off's deck to judge. No layout of
   runs 302, 303, 305 and 306 took that path.
 - Partition A drew four nets outside the change differently in run 306 than
-  in run 305 (setup +25.3 against +22.6 ps, the same 104 nets rerouted).
-  The dead-gate sweep's removal order varies by run, and whether that or
-  the router causes it was not tested.
+  in run 305 (setup +25.3 against +22.6 ps, the same 104 nets rerouted). The
+  patch stage's dead-gate sweep visited its candidates in handle order,
+  which changed the patch database with the heap layout (run 307); it now
+  visits them by name. A rebuild of release 1.1 at the new commit gave
+  partition A +22.6 / +7.3 ps and the same 104 rerouted nets (run 308,
+  `SIGNOFF PASS`). Two builds of release 1.2 with equal final DEFs at all
+  four levels have not been made yet.
+- Release 1.2 is built and checked on partition A only (run 308). Released
+  wiring covers most free sites of the partition, so spares land under it,
+  and the rule check finds markers between the tie nets or the spare
+  registers' own M2 and held wires. The route stage releases the held nets
+  in such markers and routes them again, which reroutes existing nets
+  (30, 14 and 7 in the first three rounds of run 308), against the target
+  that every existing net keeps its wires.
 - The ECO stage routes the whole level again once it changes a cell (run
   110), which moved slack by up to 33 ps in run 111, so the top's repair
   keeps 40 ps of setup before routing and 30 ps in the ECO (run 113). Where
@@ -169,9 +192,6 @@ was seen to fail on its faulted input in `tests/cases/`.
   (top) as survivors in both revisions, and the mutant bars pass (96.7%).
 - The inverted `current_minus` in `occ_detect` survives in revision A's
   partition and cannot be seen at the ports (run 109).
-- At the ports the top bench cannot tell a write-1-to-clear that meets an
-  overload in the same cycle from a clear one cycle earlier, so a reversed
-  priority would pass it.
 - At `SORT_DEPTH` = 32 a clipped noise value always comes with a clipped
   signature window, so release 1.1 judges the signature windows alone at
   that depth (design review, E8).
