@@ -159,8 +159,7 @@ else
 RELEASE_PATCH_SCRIPT := flow/scripts/spares.tcl
 RELEASE_PATCH_FILES  := flow/scripts/spares.tcl $(RELEASE_BASE_DIR)/6_final.odb
 endif
-RELEASE_ROUTE_SCRIPT := $(if $(SPARE_ECO),scripts/spare_route.sh,scripts/eco_route.sh)
-RELEASE_ROUTE_FILES := $(if $(SPARE_ECO),scripts/spare_route.sh) flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
+RELEASE_ROUTE_FILES := flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -262,7 +261,7 @@ $(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
 $(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
 	@$(call run,$(OPENROAD),$(RELEASE_PATCH_SCRIPT),7_1_eco_patch)
 $(B)/5_3_eco.odb: $(B)/stamps/eco-route
-	@$(call run,$(HEAVY) ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,$(RELEASE_ROUTE_SCRIPT) $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
+	@$(call run,$(HEAVY) ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,scripts/eco_route.sh $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
 endif
 
 # The final stage writes the database, the DEF, the netlist and the

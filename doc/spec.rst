@@ -1391,15 +1391,13 @@ group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
 
 Each level has a scripted stage on release 1.1's final database. It takes
 the fill out, places the groups as in section 14.2, and adds the tie nets.
-The tie nets are then routed with every other net held as it is, inside the
-released database's drawn extent, and the result is checked with every net
-plain. The router misses some rules against held wires, so a held net named
-in a new marker is released and routed again with the tie nets, up to four
-rounds. The release 1.1 route stage then routes the tie nets and the
-released nets, and fill, the final database, the GDS and the views are made
-as in release 1.0. A released net is an existing net rerouted, which the
-wire comparison counts against the target that every existing net keeps its
-wires.
+The release 1.1 route stage then routes the tie nets with every other net
+held as it is, inside the released database's drawn extent, and checks the
+result with every net plain. The router misses some rules against held
+wires, so where the check finds new markers, detailed routes of the whole
+database clear them and can move existing nets, which the wire comparison
+counts against the target that every existing net keeps its wires. Fill,
+the final database, the GDS and the views are made as in release 1.0.
 The clock tree, the scan chains and every released cell and net stay as
 released. The partition's abstract keeps release 1.0's obstructions, so the
 top is laid out against the same abstract. The top takes the partition's

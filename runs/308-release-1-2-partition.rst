@@ -91,10 +91,28 @@ wherever a window allows, which left 14 of the 36 registers on released M2.
 The markers of the rule check stayed the same in count, since those 14
 registers and the tie nets' shorts against held wires make most of them.
 
-With placement 3, the route stage releases the held nets named in new
-markers and routes them again with the tie nets, round by round. The first
-try, with four rounds at most, released 30, then 14, then 7 nets; it was
-stopped in round 4 and run again with eight rounds at most.
+With placement 3, a route stage of its own (``scripts/spare_route.sh``,
+commit 8111fc0) released the held nets named in new markers and routed
+them again with the tie nets, round by round, before the release route
+stage. It did not converge:
+
+=====  ===========  ===============  ====================  =================
+Round  Nets routed  Router markers   New rule markers      Held nets released
+=====  ===========  ===============  ====================  =================
+1      18           0                42 (40 nets)          30
+2      48           0                14 (25 nets)          14
+3      62           0                7 (12 nets)           7
+4      69           0                8 (13 nets)           7
+5      76           7                21 (24 nets)          18
+=====  ===========  ===============  ====================  =================
+
+Each released net is rerouted, and in rounds 4 and 5 the rerouted nets
+made new markers of their own against other held wires, so the count of
+rerouted nets rose past 76 with no end in sight. The stage was stopped in
+round 6 and taken out of the flow (commit of this record). The spares now
+take the release 1.1 route stage as it is, whose whole-database routes
+clear the markers and move existing nets; the partition's route with it
+was started at the end of the run.
 
 Top bench: a clear against a read
 ---------------------------------

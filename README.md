@@ -166,13 +166,14 @@ was seen to fail on its faulted input in `tests/cases/`.
   partition A +22.6 / +7.3 ps and the same 104 rerouted nets (run 308,
   `SIGNOFF PASS`). Two builds of release 1.2 with equal final DEFs at all
   four levels have not been made yet.
-- Release 1.2 is built and checked on partition A only (run 308). Released
+- Release 1.2 has been taken through partition A only (run 308). Released
   wiring covers most free sites of the partition, so spares land under it,
-  and the rule check finds markers between the tie nets or the spare
-  registers' own M2 and held wires. The route stage releases the held nets
-  in such markers and routes them again, which reroutes existing nets
-  (30, 14 and 7 in the first three rounds of run 308), against the target
-  that every existing net keeps its wires.
+  and the rule check finds about 40 markers between the tie nets or the
+  spare registers' own M2 and held wires. Releasing the held nets in them
+  round by round did not converge (76 nets after five rounds), so the
+  spares take release 1.1's route stage, whose whole-database routes move
+  existing nets, against the target that every existing net keeps its
+  wires.
 - The ECO stage routes the whole level again once it changes a cell (run
   110), which moved slack by up to 33 ps in run 111, so the top's repair
   keeps 40 ps of setup before routing and 30 ps in the ECO (run 113). Where
