@@ -452,6 +452,11 @@ The findings are listed below, in the form of the tables above.
 |         | top with its partitions.                     |          |                                              |                                              |
 +---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
 
+Run 308 answered two of the findings. The frozen check of partition A's
+release 1.2 passed, fill included, with the spares as its only exceptions
+(S3). The spare check on top A's spare stage failed on reach, at 38.8 um
+(S2), which the plan must still meet.
+
 The review also found sound, among others: the counts and the share of
 cells, the tie loads (34 and 19 inputs, about 21 fF and 11 fF at SS, with no
 fanout or capacitance limit on the tie cells), the active-low set and reset

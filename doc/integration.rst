@@ -403,7 +403,8 @@ The hand-off set of release 1.2 holds a spare map of each level
 instance name, cell and origin in um. A partition's spares lie at the same
 places in all four partitions, relative to the partition's origin.
 ``make handoff VARIANT=a12`` and ``VARIANT=b12`` write the sets in
-``build/handoff/a12/`` and ``build/handoff/b12/``.
+``build/handoff/a12/`` and ``build/handoff/b12/``. Release 1.2 is not
+released yet, and no set of it has been handed over.
 
 A metal-only fix changes only the signal wiring on M2 to M6 and vias V1 to V5
 in a partition, and on M2 to M7 and V1 to V6 at the top, where M7 keeps to

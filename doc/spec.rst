@@ -1349,21 +1349,28 @@ strip, the 32 um east column and the channels, so a 30 um grid puts a row
 of groups along each strip, a column in the east column and a few groups in
 the channels. A cell at the south strip's lower edge, midway between two
 groups, is then about 21 um from either. The plan's limit on the largest
-distance is 22 um at both levels. The figures of the plan, taken from
-release 1.0's placed databases of revision A, are listed below.
+distance is 22 um at both levels. The figures below are those of the spare
+stage on release 1.1's databases of revision A (run 308), on the final
+database for the partition and on the stage's own database for the top.
 
 =====================================  ==================  ==================
 Figure                                 Partition           Top
 =====================================  ==================  ==================
 Core                                   63.1 x 125.3 um     326.2 x 171.7 um
 Pitch, grid                            20 um, 6 x 3        30 um, 6 x 11
-Grid cells with standard cells         18                  35
-Spares                                 306                 385
-Released standard cells                27,471              about 19,000
-Share of the level's cells             1.1%                about 2.0%
-Largest distance to a group            15.4 um             about 21 um
+Grid cells with standard cells         18                  38
+Spares                                 306                 418
+Released standard cells                27,488              19,298
+Share of the level's cells             1.1%                2.2%
+Largest distance to a group            16.6 um             38.8 um (miss)
 Limit                                  22 um               22 um
 =====================================  ==================  ==================
+
+At the top a grid cell whose cells lie far apart, such as one that holds a
+few cells of the west margin and the end of a strip, leaves some of them far
+from its one group (``scan_out_gate_16`` at 38.8 um), and the top's share is
+above 2%. The top's plan therefore still needs a group for every cell that
+no group reaches, and fewer cells in a group.
 
 14.3 Ties and connections
 -------------------------

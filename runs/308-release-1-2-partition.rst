@@ -5,11 +5,12 @@
 308 Release 1.2: the spare stage on partition A
 ===============================================
 
-Run 308 rebuilt releases 1.0 and 1.1 on a new machine from the commits of
-this run (3b468b4 to 8111fc0), with an empty build folder, stage by stage by
-hand rather than by ``make signoff``, and then took the spare stage of
-release 1.2 through three placements on partition A of revision A. It was
-stopped before the tops of release 1.2 and before revision B's ECOs, for
+Run 308 rebuilt release 1.0 of both revisions and release 1.1 of revision
+A on a new machine from the commits of this run (3b468b4 to 19a57ef), with
+an empty build folder, level by level by hand rather than by ``make
+signoff``, and then took the spare stage of release 1.2 through four tries
+on partition A of revision A, which passes sign-off but for its record row.
+It was stopped at the top of release 1.2 and before revision B's ECOs, for
 the session's time.
 
 Release 1.0 and release 1.1 rebuilt
@@ -33,6 +34,9 @@ Wire length                            141,770 um      141,770 um
 Nets outside the change rerouted       104             104
 =====================================  ==============  ==============
 
+Top A of release 1.1 was rebuilt on that partition as well. Its patch
+stage added, removed and resized 136, 70 and 3 cells, and its route moved
+138 nets outside the change, as in run 306; its sign-off run was not made.
 Run 305 had +22.6 ps as well. The setup slack follows the route of four
 nets outside the change, which the whole-database routes draw one way or
 the other; the patch database no longer depends on the heap layout, so two
@@ -111,8 +115,57 @@ made new markers of their own against other held wires, so the count of
 rerouted nets rose past 76 with no end in sight. The stage was stopped in
 round 6 and taken out of the flow (commit of this record). The spares now
 take the release 1.1 route stage as it is, whose whole-database routes
-clear the markers and move existing nets; the partition's route with it
-was started at the end of the run.
+clear the markers and move existing nets, as below.
+
+Partition A of release 1.2
+--------------------------
+
+With placement 3 and release 1.1's route stage, the held route of the 18
+tie nets left no router marker, the rule check found new markers as in the
+table above, and one whole-database route cleared them (route stage
+1,411 s). ``make occ-check-spares`` passed, its faulted twin failed as it
+must (the clocked spare register and the missing inverter), and the wire
+comparison failed, as expected::
+
+    spares: 306 cells, 1.11% of 27488 released standard cells
+    spares: 612 inputs, largest tie fanout 34
+    spares: largest distance to a group 16.6 um (hold3910), limit 22 um
+    SPARES PASS
+    eco_wires: FAIL, 54 untouched nets changed, 0 unrouted, 0 open
+
+``signoff run`` of ``prach_occ_a12.toml`` (``-j 8``, not ``--record``)
+passed 29 checks, frozen among them (``except = ["spare_*"]`` allowed 288
+netlist changes and 36 clock-tree changes, the spare registers), and failed
+only the record check, since ``runs/signoff.csv`` has no row for
+``prach_occ-a12`` yet. Its figures against partition A of release 1.1 in
+this run:
+
+=====================================  ==============  ==============
+Partition A                            Release 1.1     Release 1.2
+=====================================  ==============  ==============
+Setup, SS                              +22.6 ps        +22.2 ps
+Hold, FF                               +7.3 ps         +7.1 ps
+Power, TT, workload                    52.974 mW       52.976 mW
+Cell area                              3,679.7 um2     3,713.8 um2
+Wire length                            141,770 um      142,570 um
+Nets outside the change rerouted       104             54 (miss)
+=====================================  ==============  ==============
+
+The picture ``prach_occ_a12_routed.png`` shows the partition with its
+spares as green squares at each spare's origin (``scripts/routed_image.py``,
+300 pixels wide).
+
+Top A of release 1.2: spare stage only
+--------------------------------------
+
+The top's spare stage ran once on top A of release 1.1 before the run was
+stopped, and its route did not. On that stage's database the spare check
+fails on reach: 38 groups (the plan estimated 35) hold 418 spares, 2.17% of
+19,298 released cells, and ``scan_out_gate_16`` lies 38.8 um from the
+nearest group, against the plan's 22 um. A group stands at the released
+cell nearest to its grid cell's centre, and where a grid cell's cells lie
+far apart, as at the west margin, some of them are left far from every
+group. The plan needs a group for every cell that no group reaches.
 
 Top bench: a clear against a read
 ---------------------------------
@@ -136,6 +189,7 @@ priority.
 Not run
 -------
 
-The tops of release 1.2, revision B's ECOs of releases 1.1 and 1.2, the
-sign-off runs of release 1.2 and a second build for the comparison of
+The route of top A's spares, revision B's ECOs of releases 1.1 and 1.2,
+the tops' sign-off runs of releases 1.1 and 1.2, a ``--record`` run of
+release 1.2, and a second build for the comparison of
 final DEFs did not run in this session.

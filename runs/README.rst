@@ -68,6 +68,7 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 306 top, rev. A 1.1  release              +21.5    0        +5.8      n/a       0 (deck)   2,654
 306 top, rev. B 1.1  release              +17.3    0        +7.9      n/a       0 (deck)   2,666
 308 occ, rev. A 1.1  ECO, sign-off        +22.6    0        +7.3      n/a       0 (deck)   3,680
+308 occ, rev. A 1.2  ECO, sign-off        +22.2    0        +7.1      n/a       0 (deck)   3,714
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -120,6 +121,6 @@ A, three runs with the handle order and three by name
 (``307-patch-order.rst``); it reached no layout, so the table has no row.
 Run 308 rebuilt releases 1.0 and 1.1 on a new machine by hand and took
 release 1.2's spare stage through partition A (``308-release-1-2-partition.rst``);
-its row is partition A of release 1.1, timed by sign-off.
+its rows are partition A of releases 1.1 and 1.2, timed by sign-off.
 The releases, with the run that signed off each and their figures, are
 recorded in ``releases.rst``.

@@ -32,9 +32,12 @@ A release is named by its commit. The repository carries no release tags.
 
 Release 1.2 adds groups of spare cells to both levels of both revisions, as
 a placement ECO on release 1.1's routed databases, so that a later fix can
-be made in metal only (specification, section 14). It is not released yet:
-its stage, route, checks and configurations are in place, and run 308 took
-the stage through partition A of revision A only (`runs/308-release-1-2-partition.rst`).
+be made in metal only (specification, section 14). It is not released yet.
+Its stage, checks and configurations are in place, and run 308 built
+partition A of revision A: 306 spares in 18 groups, 1.1% of its cells, every
+cell within 16.6 um of a group, and `SIGNOFF PASS` but for the missing
+record row, with 54 existing nets rerouted (a miss). Its picture, spares in
+green, is `runs/prach_occ_a12_routed.png` (`runs/308-release-1-2-partition.rst`).
 
 `signoff run --release` gives `SIGNOFF PASS` on all four configurations of
 both releases, and release 1.0 of revision A meets every target. Revision B
@@ -166,14 +169,18 @@ was seen to fail on its faulted input in `tests/cases/`.
   partition A +22.6 / +7.3 ps and the same 104 rerouted nets (run 308,
   `SIGNOFF PASS`). Two builds of release 1.2 with equal final DEFs at all
   four levels have not been made yet.
-- Release 1.2 has been taken through partition A only (run 308). Released
+- Release 1.2 has been built on partition A only (run 308). Released
   wiring covers most free sites of the partition, so spares land under it,
   and the rule check finds about 40 markers between the tie nets or the
   spare registers' own M2 and held wires. Releasing the held nets in them
   round by round did not converge (76 nets after five rounds), so the
-  spares take release 1.1's route stage, whose whole-database routes move
-  existing nets, against the target that every existing net keeps its
-  wires.
+  spares take release 1.1's route stage, whose whole-database route moved
+  54 existing nets, against the target that every existing net keeps its
+  wires (`signoff/pending`).
+- On top A the spare plan misses its reach: 38 groups, 418 spares (2.17%),
+  and `scan_out_gate_16` 38.8 um from the nearest group against 22 um
+  (run 308, spare stage only). A grid cell whose cells lie far apart leaves
+  some of them far from its one group.
 - The ECO stage routes the whole level again once it changes a cell (run
   110), which moved slack by up to 33 ps in run 111, so the top's repair
   keeps 40 ps of setup before routing and 30 ps in the ECO (run 113). Where
