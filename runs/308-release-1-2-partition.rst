@@ -6,7 +6,7 @@
 ===============================================
 
 Run 308 rebuilt release 1.0 of both revisions and release 1.1 of revision
-A on a new machine from the commits of this run (3b468b4 to 19a57ef), with
+A on a new machine from the commits of this run (3b468b4 to 523d4e5), with
 an empty build folder, level by level by hand rather than by ``make
 signoff``, and then took the spare stage of release 1.2 through four tries
 on partition A of revision A, which passes sign-off but for its record row.
@@ -113,7 +113,7 @@ Round  Nets routed  Router markers   New rule markers      Held nets released
 Each released net is rerouted, and in rounds 4 and 5 the rerouted nets
 made new markers of their own against other held wires, so the count of
 rerouted nets rose past 76 with no end in sight. The stage was stopped in
-round 6 and taken out of the flow (commit of this record). The spares now
+round 6 and taken out of the flow (commit 523d4e5). The spares now
 take the release 1.1 route stage as it is, whose whole-database routes
 clear the markers and move existing nets, as below.
 
