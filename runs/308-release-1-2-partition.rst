@@ -112,7 +112,7 @@ Round  Nets routed  Router markers   New rule markers      Held nets released
 
 Each released net is rerouted, and in rounds 4 and 5 the rerouted nets
 made new markers of their own against other held wires, so the count of
-rerouted nets rose past 76 with no end in sight. The stage was stopped in
+rerouted nets rose past 76 and kept rising. The stage was stopped in
 round 6 and taken out of the flow (commit 523d4e5). The spares now
 take the release 1.1 route stage as it is, whose whole-database routes
 clear the markers and move existing nets, as below.
