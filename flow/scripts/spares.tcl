@@ -135,9 +135,9 @@ proc master_m2 {master} {
 
 # A register at x in a row of orientation orient meets a released M2 shape
 proc meets_m2 {boxes index x y0 orient height} {
-    global m2_at
+    global m2_at dbu
     if {![info exists m2_at($index)]} { return 0 }
-    set spacing [expr {round(0.018 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set spacing [expr {round(0.018 * $dbu)}]
     foreach box $boxes {
         lassign $box bxlo bylo bxhi byhi
         if {$orient eq "MX"} {
@@ -253,14 +253,11 @@ proc short_name {master} {
     return [string tolower [lindex [split $master _] 0]]
 }
 
-proc new_cell {name master x y} {
+proc new_cell {name master} {
     global block
     set found [[ord::get_db] findMaster $master]
     if {$found eq "NULL"} { utl::error FLW 980 "no master $master for the spare cells" }
-    set inst [odb::dbInst_create $block $found $name]
-    $inst setLocation [expr {round($x - [$found getWidth] / 2.0)}] [expr {round($y - [$found getHeight] / 2.0)}]
-    $inst setPlacementStatus PLACED
-    return $inst
+    return [odb::dbInst_create $block $found $name]
 }
 
 proc tie_output {inst net} {
@@ -294,11 +291,11 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $neares
     # input needs it.
     set low [odb::dbNet_create $block spare_${group}_low]
     lappend tie_nets spare_${group}_low
-    set cell [new_cell spare_${group}_[short_name $::env(SPARE_TIE_LOW)] $::env(SPARE_TIE_LOW) $x $y]
+    set cell [new_cell spare_${group}_[short_name $::env(SPARE_TIE_LOW)] $::env(SPARE_TIE_LOW)]
     tie_output $cell $low
     lappend spares $cell
     lappend members $cell
-    set cell [new_cell spare_${group}_[short_name $::env(SPARE_TIE_HIGH)] $::env(SPARE_TIE_HIGH) $x $y]
+    set cell [new_cell spare_${group}_[short_name $::env(SPARE_TIE_HIGH)] $::env(SPARE_TIE_HIGH)]
     lappend spares $cell
     lappend members $cell
     if {$needs_high} {
@@ -310,7 +307,7 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $neares
     foreach entry $::env(SPARE_GROUP) {
         lassign [split $entry :] master count
         for {set index 0} {$index < $count} {incr index} {
-            set inst [new_cell spare_${group}_[short_name $master]_$index $master $x $y]
+            set inst [new_cell spare_${group}_[short_name $master]_$index $master]
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
                 if {[[$iterm getMTerm] getName] in [env_list SPARE_HIGH_PINS]} {
