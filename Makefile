@@ -380,7 +380,8 @@ check-spares-fault: $(B)/6_final.odb
 	fi
 	@grep -q "SPARES FAIL: .*/CLK is on" $(LOG)/check_spares_fault.log
 	@grep -q "SPARES FAIL: group .* holds" $(LOG)/check_spares_fault.log
-	@echo "spare check failed on the faulted database, on the clocked spare and the missing inverter, as it must"
+	@grep -q "SPARES FAIL: covering group x.* is not needed" $(LOG)/check_spares_fault.log
+	@echo "spare check failed on the faulted database, on the clocked spare, the missing inverter and the needless covering group, as it must"
 endif
 
 # Floorplan and scan targets of the placed level. A release ECO keeps its

@@ -20,7 +20,7 @@ proc centre {inst} {
 }
 
 proc spare_group {name} {
-    if {[regexp {^spare_(r[0-9]+c[0-9]+)_} $name - group]} { return $group }
+    if {[regexp {^spare_(r[0-9]+c[0-9]+|x[0-9]+)_} $name - group]} { return $group }
     return ""
 }
 
@@ -28,7 +28,8 @@ proc spare_group {name} {
 # Planned groups
 # ----------------------------------------------------------------------------
 # The same grid as the spare stage: one group in each grid cell that holds
-# a released standard cell.
+# a released standard cell. Covering groups (x0, x1, ...) are checked under
+# Reach below.
 set core    [$block getCoreArea]
 set pitch   [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
@@ -83,7 +84,7 @@ foreach group [dict keys $planned] {
 }
 set centres {}
 foreach group [lsort -dictionary [dict keys $found_groups]] {
-    if {![dict exists $planned $group]} { fail "group $group is not in the plan" }
+    if {![dict exists $planned $group] && ![string match x* $group]} { fail "group $group is not in the plan" }
     set counts [dict create]
     set xs 0.0
     set ys 0.0
@@ -154,19 +155,54 @@ foreach group [dict keys $found_groups] {
 # ----------------------------------------------------------------------------
 # Reach
 # ----------------------------------------------------------------------------
+# A cell's distance to a group is measured to the mean of the group's cell
+# centres. The plan adds covering group x<n> only where the grid's groups
+# and the covering groups before it leave a cell beyond SPARE_REACH, so each
+# one, taken in order, must find such a cell.
+proc nearest_distances {logic centres {start {}}} {
+    if {![llength $start]} { set start [lrepeat [llength $logic] Inf] }
+    set result {}
+    foreach cell $logic d $start {
+        lassign $cell x y
+        foreach group $centres {
+            lassign $group gx gy
+            set d [expr {min($d, hypot($x - $gx, $y - $gy))}]
+        }
+        lappend result $d
+    }
+    return $result
+}
+
+set grid_centres {}
+set covering [dict create]
+foreach centre $centres {
+    set group [lindex $centre 2]
+    if {[regexp {^x([0-9]+)$} $group - index]} {
+        dict set covering $index $centre
+    } else {
+        lappend grid_centres $centre
+    }
+}
+set reach_dbu [expr {$::env(SPARE_REACH) * $dbu}]
+set distance [nearest_distances $logic $grid_centres]
+for {set index 0} {$index < [dict size $covering]} {incr index} {
+    if {![dict exists $covering $index]} {
+        fail "covering groups are not numbered from x0 without a gap (no x$index)"
+        break
+    }
+    if {[tcl::mathfunc::max 0.0 {*}$distance] <= $reach_dbu} {
+        fail "covering group x$index is not needed: the groups before it reach every cell"
+    }
+    set distance [nearest_distances $logic [list [dict get $covering $index]] $distance]
+}
+
 set reach 0.0
 set farthest ""
 if {[llength $centres]} {
-    foreach cell $logic {
-        lassign $cell x y name
-        set nearest Inf
-        foreach group $centres {
-            lassign $group gx gy
-            set nearest [expr {min($nearest, hypot($x - $gx, $y - $gy))}]
-        }
-        if {$nearest > $reach} {
-            set reach $nearest
-            set farthest $name
+    foreach cell $logic d [nearest_distances $logic $centres] {
+        if {$d > $reach} {
+            set reach $d
+            set farthest [lindex $cell 2]
         }
     }
 } else {
@@ -203,7 +239,8 @@ dict for {master points} $places {
 # ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
-puts [format "spares: %d groups planned, %d found" [dict size $planned] [dict size $found_groups]]
+puts [format "spares: %d grid groups planned, %d covering groups, %d groups found" [dict size $planned] \
+          [dict size $covering] [dict size $found_groups]]
 foreach master [lsort [dict keys $totals]] {
     puts [format "spares: %-26s %5d, at most %4.1f um from a released cell" $master [dict get $totals $master] \
               [dict get $kind_reach $master]]

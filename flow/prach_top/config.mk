@@ -181,14 +181,15 @@ ECO_HOLD_MARGIN      = 10
 # Spare cells (release 1.2)
 # ----------------------------------------------------------------------------
 # One group in each cell of a 30 um grid that holds standard cells, which
-# puts a row of groups along each strip and a column in the east column
-# (specification, section 14). The reset synchronizers' register kind takes
-# the high tie on its set and reset.
+# puts a row of groups along each strip and a column in the east column,
+# and a covering group for each cell that those leave beyond the reach
+# (specification, section 14). A group of nine keeps the share under 2%:
+# AO21 and OA21 with a tied input serve as AND and OR gates. The reset
+# synchronizers' register kind takes the high tie on its set and reset.
 SPARE_PITCH            = 30
 SPARE_REACH            = 22
 SPARE_GROUP            = SDFHx1_ASAP7_75t_L:1 DFFASRHQNx1_ASAP7_75t_L:1 AO21x1_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 \
-                         AND2x2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 INVx1_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1 \
-                         BUFx4_ASAP7_75t_L:1
+                         INVx1_ASAP7_75t_L:1 BUFx2_ASAP7_75t_L:1 BUFx4_ASAP7_75t_L:1
 SPARE_TIE_LOW          = TIELOx1_ASAP7_75t_L
 SPARE_TIE_HIGH         = TIEHIx1_ASAP7_75t_L
 SPARE_HIGH_PINS        = SETN RESETN

@@ -38,9 +38,11 @@ proc logic_cell {inst} {
 }
 
 set nearest [dict create]
+set logic {}
 foreach inst [$block getInsts] {
     if {![logic_cell $inst]} continue
     set box [$inst getBBox]
+    lappend logic [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$inst getName]]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set column [expr {min($columns - 1, int(($x - [$core xMin]) / $step_x))}]
@@ -280,10 +282,11 @@ set tie_nets {}
 set covered_sites 0
 set m2_cells 0
 set m2_meeting 0
-foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $nearest]]] {
-    lassign $key row column
-    lassign [dict get $nearest $key] - x y
-    set group [format "r%dc%d" $row $column]
+
+# Makes group 'group' with its place at x y, and returns the mean of its
+# cells' centres, from which the plan measures a cell's distance to it
+proc add_group {group x y} {
+    global block spares tie_nets covered_sites needs_high
     set members {}
 
     # Both ties are placed in every group, so that a change can take a
@@ -326,10 +329,96 @@ foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $neares
     foreach entry [lsort -integer -decreasing -index 0 $widths] {
         incr covered_sites [place_spare [lindex $entry 1] $x $y]
     }
+
+    set xs 0.0
+    set ys 0.0
+    foreach inst $members {
+        set box [$inst getBBox]
+        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    return [list [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]]
 }
+
+set centres {}
+foreach key [lsort -index 1 -integer [lsort -index 0 -integer [dict keys $nearest]]] {
+    lassign $key row column
+    lassign [dict get $nearest $key] - x y
+    lappend centres [add_group [format "r%dc%d" $row $column] $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Covering groups
+# ----------------------------------------------------------------------------
+# A grid cell whose standard cells lie far apart leaves some of them beyond
+# SPARE_REACH of every group (38.8 um at the top in run 308). While a cell
+# is that far, the farthest one gets a covering group x<n>: at the cell,
+# among those beyond reach and within reach of it, that is nearest to their
+# mean, so that the farthest cell lies within reach of the group's place.
+set reach_dbu [expr {$::env(SPARE_REACH) * $dbu}]
+set distance {}
+foreach cell $logic {
+    lassign $cell x y
+    set nearest_group Inf
+    foreach centre $centres {
+        lassign $centre gx gy
+        set nearest_group [expr {min($nearest_group, hypot($x - $gx, $y - $gy))}]
+    }
+    lappend distance $nearest_group
+}
+set covering 0
+while 1 {
+    set farthest -1
+    set far 0.0
+    set index 0
+    foreach d $distance {
+        if {$d > $far} {
+            set far $d
+            set farthest $index
+        }
+        incr index
+    }
+    if {$far <= $reach_dbu} break
+    if {$covering >= 100} { utl::error FLW 988 "100 covering groups leave a cell [expr {$far / $dbu}] um from a group" }
+    lassign [lindex $logic $farthest] fx fy
+    set near {}
+    set xs 0.0
+    set ys 0.0
+    foreach cell $logic d $distance {
+        lassign $cell x y
+        if {$d > $reach_dbu && hypot($x - $fx, $y - $fy) <= $reach_dbu} {
+            lappend near $cell
+            set xs [expr {$xs + $x}]
+            set ys [expr {$ys + $y}]
+        }
+    }
+    set mean_x [expr {$xs / [llength $near]}]
+    set mean_y [expr {$ys / [llength $near]}]
+    set best Inf
+    foreach cell $near {
+        lassign $cell x y
+        set d [expr {hypot($x - $mean_x, $y - $mean_y)}]
+        if {$d < $best} {
+            set best $d
+            lassign $cell place_x place_y
+        }
+    }
+    utl::info FLW 989 [format "covering group x%d for %s at %.1f um from the groups before it" \
+                          $covering [lindex $logic $farthest 2] [expr {$far / $dbu}]]
+    lassign [add_group x$covering [expr {round($place_x)}] [expr {round($place_y)}]] gx gy
+    lappend centres [list $gx $gy]
+    set updated {}
+    foreach cell $logic d $distance {
+        lassign $cell x y
+        lappend updated [expr {min($d, hypot($x - $gx, $y - $gy))}]
+    }
+    set distance $updated
+    incr covering
+}
+set groups [llength $centres]
 utl::info FLW 986 "$covered_sites of the spares' sites lie under released M1 or M2 wiring"
 utl::info FLW 987 "$m2_meeting of $m2_cells spares with M2 shapes of their own meet released M2 shapes"
-utl::info FLW 982 "[dict size $nearest] spare groups of [expr {[llength $spares] / [dict size $nearest]}] cells on a grid of $rows rows by $columns columns"
+utl::info FLW 982 "[dict size $nearest] spare groups on a grid of $rows rows by $columns columns and $covering covering groups, [expr {[llength $spares] / $groups}] cells each"
 
 # ----------------------------------------------------------------------------
 # Placement check and supplies
@@ -369,13 +458,14 @@ puts $handle [format "%-24s %d" cells_added [llength $spares]]
 puts $handle [format "%-24s %d" cells_removed 0]
 puts $handle [format "%-24s %d" cells_resized 0]
 puts $handle [format "%-24s %d" nets_touched [llength $tie_nets]]
-puts $handle [format "%-24s %d" spare_groups [dict size $nearest]]
+puts $handle [format "%-24s %d" spare_groups $groups]
+puts $handle [format "%-24s %d" covering_groups $covering]
 puts $handle [format "%-24s %d" sites_under_wiring $covered_sites]
 puts $handle [format "%-24s %d" m2_spares_meeting_wires $m2_meeting]
 close $handle
 set handle [open [report_file 7_1_eco_patch.cells.txt] w]
 foreach inst $spares { puts $handle "added   [$inst getName] [[$inst getMaster] getName]" }
 close $handle
-utl::info FLW 983 "[llength $spares] spare cells in [dict size $nearest] groups, [llength $tie_nets] tie nets to route"
+utl::info FLW 983 "[llength $spares] spare cells in $groups groups, [llength $tie_nets] tie nets to route"
 
 write_stage 7_1_eco_patch.odb
