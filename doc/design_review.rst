@@ -455,11 +455,15 @@ The findings are listed below, in the form of the tables above.
 Run 308 answered two of the findings. The frozen check of partition A's
 release 1.2 passed, fill included, with the spares as its only exceptions
 (S3). The spare check on top A's spare stage failed on reach, at 38.8 um
-(S2), which the plan must still meet.
+(S2). The plan then took covering groups for the cells beyond reach and a
+top group of nine cells (specification, 14.1 and 14.2), and on run 309's
+spare stage of top A the check passed at 21.6 um with 360 spares, 1.9% of
+the top's cells. The top group's smaller mix changes S5's case at the top:
+an AND or OR there is an AO21 or OA21 with a tied input.
 
 The review also found sound, among others: the counts and the share of
-cells, the tie loads (34 and 19 inputs, about 21 fF and 11 fF at SS, with no
-fanout or capacitance limit on the tie cells), the active-low set and reset
-of DFFASRHQNx1, the names, the metal layers of a later change, and that the
-tie nets stay well inside the partition, so its abstract can stay release
-1.0's.
+cells, the tie loads (34 and 19 inputs in the first plan, 15 at the top
+now, about 21 fF and 11 fF at SS, with no fanout or capacitance limit on
+the tie cells), the active-low set and reset of DFFASRHQNx1, the names, the
+metal layers of a later change, and that the tie nets stay well inside the
+partition, so its abstract can stay release 1.0's.

@@ -393,9 +393,12 @@ Level                     Cells of a group                                 Group
 ``prach_occ``             2 SDFHx1, 2 AO21x1, 2 OA21x2, 2 AND2x2, OR2x2,   One per cell of a 20 um
                           NAND2x1, NOR2x1, 2 INVx1, BUFx2, BUFx4,          grid that holds standard
                           TIELOx1, TIEHIx1 (LVT)                           cells
-``prach_top``             SDFHx1, DFFASRHQNx1, AO21x1, OA21x2, AND2x2,     One per cell of a 30 um
-                          NAND2x1, INVx1, BUFx2, BUFx4, TIELOx1, TIEHIx1   grid that holds standard
-                          (LVT)                                            cells
+``prach_top``             SDFHx1, DFFASRHQNx1, AO21x1, OA21x2, INVx1,      One per cell of a 30 um
+                          BUFx2, BUFx4, TIELOx1, TIEHIx1 (LVT)             grid that holds standard
+                                                                           cells, and a covering
+                                                                           group (``x0``, ``x1``,
+                                                                           ...) for each cell that
+                                                                           those leave beyond 22 um
 ========================  ===============================================  ==========================
 
 The hand-off set of release 1.2 holds a spare map of each level

@@ -1299,7 +1299,10 @@ can serve as the load enable: SE takes the enable, SI the new value and D
 the inverter's output. Without it the select takes an AO21 and a NOR2. A
 group holds such a fix twice at the partition and once at the top, where the
 change is a small part of a smaller logic area. It also holds both tie
-cells, so that a change can take a constant of either value.
+cells, so that a change can take a constant of either value. The top's
+group has no AND2, NAND2, OR2 or NOR2: an AO21 with its B input tied low is
+an AND2, and an OA21 with B tied high an OR2, each with an inverter for
+the inverted form. That keeps the top's share under 2% (section 14.2).
 
 Every spare is LVT, the flavour of the registers and of 38 of the 57 cells of
 the partition's change. The top's change was mostly RVT, but a fix usually
@@ -1316,16 +1319,16 @@ SDFHx1              2                             1
 DFFASRHQNx1         0                             1
 AO21x1              2                             1
 OA21x2              2                             1
-AND2x2              2                             1
+AND2x2              2                             0
 OR2x2               1                             0
-NAND2x1             1                             1
+NAND2x1             1                             0
 NOR2x1              1                             0
 INVx1               2                             1
 BUFx2               1                             1
 BUFx4               1                             1
 TIELOx1             1                             1
 TIEHIx1             1                             1
-Cells               17                            11
+Cells               17                            9
 ==================  ============================  ============================
 
 14.2 Count and spread
@@ -1344,14 +1347,23 @@ meet no released M2 shape, where one is left. No released cell moves. A
 standard cell's distance to a group is measured from its centre to the mean
 of the group's cell centres.
 
+A grid cell whose standard cells lie far apart, such as one that holds a
+few cells of the west margin and the end of a strip, leaves some of them far
+from its one group. While a standard cell lies beyond the plan's limit of
+22 um from every group, the farthest one gets a covering group, numbered
+in the order of addition: of the cells beyond the limit and within it of
+that farthest cell, the group takes the place of the one nearest to their
+mean, so that the farthest cell lies within the limit of the group's place.
+Each group's distance counts from the mean of its cells once placed.
+
 At the top the standard cells lie in the 31 um south strip, the 15 um north
 strip, the 32 um east column and the channels, so a 30 um grid puts a row
 of groups along each strip, a column in the east column and a few groups in
 the channels. A cell at the south strip's lower edge, midway between two
-groups, is then about 21 um from either. The plan's limit on the largest
-distance is 22 um at both levels. The figures below are those of the spare
-stage on release 1.1's databases of revision A (run 308), on the final
-database for the partition and on the stage's own database for the top.
+groups, is then about 21 um from either. The figures below are those of the
+spare stage on release 1.1's databases of revision A: for the partition on
+the final database of run 308, for the top on the stage's database of run
+309.
 
 =====================================  ==================  ==================
 Figure                                 Partition           Top
@@ -1359,18 +1371,20 @@ Figure                                 Partition           Top
 Core                                   63.1 x 125.3 um     326.2 x 171.7 um
 Pitch, grid                            20 um, 6 x 3        30 um, 6 x 11
 Grid cells with standard cells         18                  38
-Spares                                 306                 418
+Covering groups                        0                   2
+Cells in a group                       17                  9
+Spares                                 306                 360
 Released standard cells                27,488              19,298
-Share of the level's cells             1.1%                2.2%
-Largest distance to a group            16.6 um             38.8 um (miss)
+Share of the level's cells             1.1%                1.9%
+Largest distance to a group            16.6 um             21.6 um
 Limit                                  22 um               22 um
 =====================================  ==================  ==================
 
-At the top a grid cell whose cells lie far apart, such as one that holds a
-few cells of the west margin and the end of a strip, leaves some of them far
-from its one group (``scan_out_gate_16`` at 38.8 um), and the top's share is
-above 2%. The top's plan therefore still needs a group for every cell that
-no group reaches, and fewer cells in a group.
+At the top the grid alone left ``scan_out_gate_16``, at the west margin,
+38.8 um from a group and ``wire3799`` 22.5 um (run 309); covering groups
+``x0`` and ``x1`` take them. With the top's first group of 11 cells and no
+covering groups (run 308), 38 groups held 418 spares, 2.2% of the top's
+cells.
 
 14.3 Ties and connections
 -------------------------
@@ -1383,11 +1397,12 @@ Spare outputs are left open, and so is the high tie's output in a partition
 group, where no input needs it. Timing sees each spare register as
 unclocked, with constant inputs, and the flat timing check of both levels
 accepts exactly those pins (``spare_*``) as unclocked or unconstrained. The low tie of a partition group drives 34
-inputs and that of a top group 19, all within its own group. Spares carry
+inputs and that of a top group 15, all within its own group. Spares carry
 the database's do-not-touch flag, so that later repair keeps them.
 
 A spare is named ``spare_<group>_<cell>_<n>``. The group is ``r<row>c<column>``
-of the grid, counted from the south-west corner from 0, the cell is the
+of the grid, counted from the south-west corner from 0, or ``x<n>`` for a
+covering group, counted from 0 in the order of addition, the cell is the
 library cell's name without its suffix in lower case, and n counts the
 group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
 ``spare_<group>_tiehix1``, and their nets ``spare_<group>_low`` and

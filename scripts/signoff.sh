@@ -29,69 +29,41 @@ case "$release" in
 esac
 
 # ----------------------------------------------------------------------------
-# Layouts of both revisions, side by side
+# Each revision from its layouts to its checks, both revisions side by side
 # ----------------------------------------------------------------------------
 # Each revision builds in folders of its own and reads nothing of the other
-# while it builds, so the two run at once. Release 1.1 of a revision is an
-# ECO on that revision's routed release 1.0 databases, and release 1.2 one on
-# release 1.1's. A partition ECO needs only the partition below it, so the
-# partition's releases build beside the release 1.0 top, and each top
-# follows its own partition and the top before it. A background chain keeps
-# its own tally, added in below.
+# while it builds, so the two run at once, each to its end. Release 1.1 of a
+# revision is an ECO on that revision's routed release 1.0 databases, and
+# release 1.2 one on release 1.1's. A partition ECO needs only the partition
+# below it, so the partition's releases build beside the release 1.0 top,
+# and each top follows its own partition and the top before it. A
+# background chain keeps its own tally, added in below.
+#
+# Two makes must never check the stamps of one level and variant at once,
+# so the project's checks, which are makes, run only once the revision's
+# layouts are done. A sign-off run reads finished files and runs no make:
+# the partition's runs beside the top's ECOs, and the top's beside the
+# checks.
+
+# The partition's releases, then its sign-off run of the release signed off
 partitions() {
-    local variant="$1"
+    local revision="$1" config="$2"
     passed=0 failed=0 failures=()
-    step ${variant}11_occ_eco make occ-gds occ-views VARIANT=${variant}11
-    [ "$suffix" = 12 ] && step ${variant}12_occ_eco make occ-gds occ-views VARIANT=${variant}12
-    echo "$passed $failed ${failures[*]}" > "$out/${variant}_partitions.tally"
+    step ${revision}11_occ_eco make occ-gds occ-views VARIANT=${revision}11
+    [ "$suffix" = 12 ] && step ${revision}12_occ_eco make occ-gds occ-views VARIANT=${revision}12
+    step ${revision}${suffix}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
+    echo "$passed $failed ${failures[*]}" > "$out/${revision}_partitions.tally"
 }
 
-# The top's synthesis builds the partition's views first, so the partition's
-# ECO chain starts after it: two makes must never check the stamps of one
-# level and variant at once.
-layout() {
-    local variant="$1"
-    step ${variant}_occ_layout make occ-gds occ-views VARIANT=$variant
-    step ${variant}_top_synth make top-synth VARIANT=$variant
-    if [ -n "$suffix" ]; then
-        partitions $variant > "$out/${variant}_partitions.log" 2>&1 &
-    fi
-    step ${variant}_top_layout make top-gds VARIANT=$variant
-    if [ -n "$suffix" ]; then
-        wait
-        cat "$out/${variant}_partitions.log"
-        add_chains ${variant}_partitions
-        step ${variant}11_top_eco make top-gds VARIANT=${variant}11
-        [ "$suffix" = 12 ] && step ${variant}12_top_eco make top-gds VARIANT=${variant}12
-    fi
-    echo "$passed $failed ${failures[*]}" > "$out/${variant}_layout.tally"
+top_signoff() {
+    local variant="$1" config="$2"
+    passed=0 failed=0 failures=()
+    step ${variant}_top_signoff signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
+    echo "$passed $failed ${failures[*]}" > "$out/${variant}_top_signoff.tally"
 }
-for variant in a b; do
-    layout $variant > "$out/${variant}_layout.log" 2>&1 &
-done
-wait
-for variant in a b; do
-    cat "$out/${variant}_layout.log"
-done
-add_chains a_layout b_layout
 
-# ----------------------------------------------------------------------------
-# Sign-off and the project's own checks of each revision
-# ----------------------------------------------------------------------------
-# Revision B keeps revision A's outline, pins and places, which its frozen
-# tables and floorplan check compare against revision A's layout. A release
-# ECO is compared with the layout it started from. The two chains read only
-# their own layouts and write to folders of their own, so they run at once.
 checks() {
     local variant="$1"
-    local config=""
-    passed=0 failed=0 failures=()
-    [ "$variant" = a ] || config=_$variant
-
-    # The partition first, since the top's run reads its verdict
-    step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
-    step ${variant}_top_signoff signoff run signoff/prach_top$config.toml -j "$jobs" "${record[@]}"
-
     step ${variant}_occ_floorplan make occ-check-floorplan VARIANT=$variant
     step ${variant}_top_floorplan make top-check-floorplan VARIANT=$variant
     step ${variant}_chip_tracks make top-check-chip-tracks VARIANT=$variant
@@ -110,16 +82,50 @@ checks() {
         step ${variant}_top_spares make top-check-spares VARIANT=$variant
         step ${variant}_spares_fault make occ-check-spares-fault VARIANT=$variant
     fi
-    echo "$passed $failed ${failures[*]}" > "$out/${variant}_checks.tally"
+}
+
+# The top's synthesis builds the partition's views first, so the partition's
+# chain starts after it.
+revision() {
+    local revision="$1"
+    local variant=$revision$suffix
+    local config=""
+    passed=0 failed=0 failures=()
+    # Revision A's configurations carry no suffix for release 1.0
+    [ "$variant" = a ] || config=_$variant
+
+    step ${revision}_occ_layout make occ-gds occ-views VARIANT=$revision
+    step ${revision}_top_synth make top-synth VARIANT=$revision
+    if [ -n "$suffix" ]; then
+        partitions $revision "$config" > "$out/${revision}_partitions.log" 2>&1 &
+    fi
+    step ${revision}_top_layout make top-gds VARIANT=$revision
+    if [ -n "$suffix" ]; then
+        wait
+        cat "$out/${revision}_partitions.log"
+        add_chains ${revision}_partitions
+        step ${revision}11_top_eco make top-gds VARIANT=${revision}11
+        [ "$suffix" = 12 ] && step ${revision}12_top_eco make top-gds VARIANT=${revision}12
+    else
+        step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
+    fi
+
+    # The partition's run is done, whose verdict the top's run reads
+    top_signoff $variant "$config" > "$out/${variant}_top_signoff.log" 2>&1 &
+    checks $variant
+    wait
+    cat "$out/${variant}_top_signoff.log"
+    add_chains ${variant}_top_signoff
+    echo "$passed $failed ${failures[*]}" > "$out/${revision}.tally"
 }
 
 for revision in a b; do
-    checks $revision$suffix > "$out/$revision${suffix}_checks.log" 2>&1 &
+    revision $revision > "$out/$revision.log" 2>&1 &
 done
 wait
 for revision in a b; do
-    cat "$out/$revision${suffix}_checks.log"
+    cat "$out/$revision.log"
 done
-add_chains a${suffix}_checks b${suffix}_checks
+add_chains a b
 
 step_tally
