@@ -1339,7 +1339,9 @@ level's pitch. Each grid cell that holds standard cells gets one group, at
 the released standard cell nearest to the grid cell's centre, so that no
 group lands on a macro, a partition or an empty channel. Each spare of the
 group, widest first, then takes a window of free sites within 10 um of that
-place, with one free site on each side. A site under a released M1 or M2
+place, with one free site on each side; where no window is free so near,
+the search widens by 10 um at a time, up to 40 um (one register of
+partition B, at 20 um, in run 309). A site under a released M1 or M2
 wire or a V1 or V2 via counts as 3 um of extra distance, since a spare there
 reaches its pins only past released wiring. A register (SDFHx1,
 DFFASRHQNx1) has M2 shapes of its own, and takes the best window where they

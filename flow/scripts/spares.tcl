@@ -182,11 +182,12 @@ foreach net [$block getNets] {
 
 # Best window for a spare within reach of its group's place, by distance
 # and the sites under wiring that it covers
-proc place_spare {inst x y} {
+proc place_spare {inst x y {search {}}} {
     global rows_at sites site_width row_height row_base dbu
+    if {$search eq ""} { set search $::env(SPARE_SEARCH) }
     set need   [expr {[[$inst getMaster] getWidth] / $site_width + 2}]
     set cost   [expr {$::env(SPARE_WIRE_COST) * $dbu}]
-    set reach  [expr {round($::env(SPARE_SEARCH) * $dbu)}]
+    set reach  [expr {round($search * $dbu)}]
     set centre [expr {int(floor(double($y - $row_base) / $row_height))}]
     set span   [expr {$reach / $row_height}]
     set candidates {}
@@ -218,7 +219,18 @@ proc place_spare {inst x y} {
 
     # A cell with M2 shapes of its own takes the best window where they meet
     # no released M2 shape, and the best window where none is left
-    if {![llength $candidates]} { utl::error FLW 985 "no free sites for [$inst getName] within $::env(SPARE_SEARCH) um" }
+    # With no window within SPARE_SEARCH, the search widens by as much again,
+    # up to four times
+    if {![llength $candidates]} {
+        if {$search < 4 * $::env(SPARE_SEARCH)} {
+            return [place_spare $inst $x $y [expr {$search + $::env(SPARE_SEARCH)}]]
+        }
+        utl::error FLW 985 "no free sites for [$inst getName] within $search um"
+    }
+    if {$search > $::env(SPARE_SEARCH)} {
+        incr ::far_cells
+        utl::info FLW 990 "[$inst getName] placed within $search um of its group's place, beyond $::env(SPARE_SEARCH) um"
+    }
     set candidates [lsort -real -index 0 $candidates]
     set best [lindex $candidates 0]
     set master [$inst getMaster]
@@ -282,6 +294,7 @@ set tie_nets {}
 set covered_sites 0
 set m2_cells 0
 set m2_meeting 0
+set far_cells 0
 
 # Makes group 'group' with its place at x y, and returns the mean of its
 # cells' centres, from which the plan measures a cell's distance to it
@@ -462,6 +475,7 @@ puts $handle [format "%-24s %d" spare_groups $groups]
 puts $handle [format "%-24s %d" covering_groups $covering]
 puts $handle [format "%-24s %d" sites_under_wiring $covered_sites]
 puts $handle [format "%-24s %d" m2_spares_meeting_wires $m2_meeting]
+puts $handle [format "%-24s %d" spares_beyond_search $far_cells]
 close $handle
 set handle [open [report_file 7_1_eco_patch.cells.txt] w]
 foreach inst $spares { puts $handle "added   [$inst getName] [[$inst getMaster] getName]" }
