@@ -25,6 +25,19 @@ prach_occ-a11,setup_slack_ns,0.025306
 prach_occ-a11,synth_cells,26294
 prach_occ-a11,timed_endpoints,13398
 prach_occ-a11,wire_length_um,141770
+prach_occ-a12,bench_occasion_cycles,33477
+prach_occ-a12,cell_area_um2,3713.77
+prach_occ-a12,core_area_um2,7901.66
+prach_occ-a12,die_area_um2,8258.11
+prach_occ-a12,excepted_endpoints,0
+prach_occ-a12,exceptions,2
+prach_occ-a12,hold_slack_ns,0.007115
+prach_occ-a12,period_ns,1
+prach_occ-a12,power_mw,52.9757
+prach_occ-a12,setup_slack_ns,0.022244
+prach_occ-a12,synth_cells,26294
+prach_occ-a12,timed_endpoints,13398
+prach_occ-a12,wire_length_um,142566
 prach_occ-b,bench_occasion_cycles,33629
 prach_occ-b,cell_area_um2,3684.42
 prach_occ-b,core_area_um2,7901.66

@@ -217,8 +217,6 @@ proc place_spare {inst x y {search {}}} {
         }
     }
 
-    # A cell with M2 shapes of its own takes the best window where they meet
-    # no released M2 shape, and the best window where none is left
     # With no window within SPARE_SEARCH, the search widens by as much again,
     # up to four times
     if {![llength $candidates]} {
@@ -231,6 +229,8 @@ proc place_spare {inst x y {search {}}} {
         incr ::far_cells
         utl::info FLW 990 "[$inst getName] placed within $search um of its group's place, beyond $::env(SPARE_SEARCH) um"
     }
+    # A cell with M2 shapes of its own takes the best window where they meet
+    # no released M2 shape, and the best window where none is left
     set candidates [lsort -real -index 0 $candidates]
     set best [lindex $candidates 0]
     set master [$inst getMaster]
