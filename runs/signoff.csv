@@ -92,6 +92,20 @@ prach_top-a11,setup_slack_ns,0.021483
 prach_top-a11,synth_cells,16411
 prach_top-a11,timed_endpoints,14000
 prach_top-a11,wire_length_um,272009
+prach_top-a12,bench_occasion_cycles,33583
+prach_top-a12,cell_area_um2,2703.74
+prach_top-a12,core_area_um2,56017.5
+prach_top-a12,die_area_um2,57022.6
+prach_top-a12,excepted_endpoints,362
+prach_top-a12,exceptions,15
+prach_top-a12,hold_slack_ns,0.005748
+prach_top-a12,max_delays_ns,1
+prach_top-a12,period_ns,1
+prach_top-a12,power_mw,235.045
+prach_top-a12,setup_slack_ns,0.02181
+prach_top-a12,synth_cells,16411
+prach_top-a12,timed_endpoints,14000
+prach_top-a12,wire_length_um,272504
 prach_top-b,bench_occasion_cycles,33648
 prach_top-b,cell_area_um2,2657.48
 prach_top-b,core_area_um2,56017.5
