@@ -168,6 +168,16 @@ RELEASE_PATCH_SCRIPT := flow/scripts/spares.tcl
 RELEASE_PATCH_FILES  := flow/scripts/spares.tcl $(RELEASE_BASE_DIR)/6_final.odb
 endif
 RELEASE_ROUTE_FILES := flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
+# Release 1.2's tie nets take rounds of their own with obstructions over the
+# markers (scripts/spare_route.sh) where the level sets SPARE_REPAIR_ROUNDS,
+# and release 1.1's route stage where it does not.
+RELEASE_ROUTE_SCRIPT := scripts/eco_route.sh
+RELEASE_ROUTE_VARS   :=
+ifneq ($(and $(SPARE_ECO),$(filter-out 0,$(SPARE_REPAIR_ROUNDS))),)
+RELEASE_ROUTE_SCRIPT := scripts/spare_route.sh
+RELEASE_ROUTE_FILES  += scripts/spare_route.sh scripts/eco_repair_list.py flow/scripts/eco_obstructions.tcl
+RELEASE_ROUTE_VARS   := SPARE_REPAIR_ROUNDS
+endif
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -264,12 +274,12 @@ $(RELEASE_BASE_DIR)/6_final.odb $(RELEASE_BASE_DIR)/1_synth.v: eco-base
 $(B)/stamps/eco-patch: $(B)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb FORCE
 	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(if $(SPARE_ECO),$(call stage_vars,SPARE)) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE BLOCK_MASTERS)
 $(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
-	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS RELEASE_DRT_ITERATIONS)
+	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS RELEASE_DRT_ITERATIONS $(RELEASE_ROUTE_VARS))
 
 $(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
 	@$(call run,$(OPENROAD),$(RELEASE_PATCH_SCRIPT),7_1_eco_patch)
 $(B)/5_3_eco.odb: $(B)/stamps/eco-route
-	@$(call run,$(HEAVY) ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,scripts/eco_route.sh $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
+	@$(call run,$(HEAVY) ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,$(RELEASE_ROUTE_SCRIPT) $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
 endif
 
 # The final stage writes the database, the DEF, the netlist and the
@@ -394,13 +404,14 @@ endif
 
 # Floorplan and scan targets of the placed level. A release ECO keeps its
 # revision's floorplan and starting utilization, and its places, pins, layers
-# and chains are read from the changed database.
+# and chains are read from the changed database. Release 1.2's spare
+# registers (spare_*) stay off the chains, each input on a spare tie net.
 ifeq ($(RELEASE_ECO),)
 check-floorplan: $(B)/3_1_place_gp.odb
 	@$(call run,CHECK_DB=$(B)/3_1_place_gp.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
 else
 check-floorplan: $(B)/6_final.odb
-	@$(call run,CHECK_DB=$(B)/6_final.odb CHECK_FIGURES=$(RELEASE_REVISION_DIR)/reports/2_1_floorplan.figures.txt $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
+	@$(call run,CHECK_DB=$(B)/6_final.odb CHECK_FIGURES=$(RELEASE_REVISION_DIR)/reports/2_1_floorplan.figures.txt $(if $(SPARE_ECO),CHECK_SPARE_PREFIX=spare_) $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
 endif
 
 # The same check on a deliberately faulted copy must fail

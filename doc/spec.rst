@@ -1398,8 +1398,11 @@ its value, no spare is on a clock net, and no spare is on a scan chain.
 Spare outputs are left open, and so is the high tie's output in a partition
 group, where no input needs it. Timing sees each spare register as
 unclocked, with constant inputs, and the flat timing check of both levels
-accepts exactly those pins (``spare_*``) as unclocked or unconstrained. The low tie of a partition group drives 34
-inputs and that of a top group 15, all within its own group. Spares carry
+accepts exactly those pins (``spare_*``) as unclocked or unconstrained. The
+floorplan check and the scan flush take a spare register off the chains
+only where its name has the prefix and every input is on a spare tie net.
+The low tie of a partition group drives 34 inputs and that of a top group
+15, all within its own group. Spares carry
 the database's do-not-touch flag, so that later repair keeps them.
 
 A spare is named ``spare_<group>_<cell>_<n>``. The group is ``r<row>c<column>``

@@ -260,8 +260,25 @@ for {set chain $first} {$chain < $first + $::env(SCAN_CHAINS)} {incr chain} {
     pass "chain $chain: $length flops"
 }
 
+# A spare register of release 1.2 (named with CHECK_SPARE_PREFIX) stays off
+# the chains, with every input on a tie net of its group, which is named
+# with the same prefix.
+set spare_prefix [expr {[info exists ::env(CHECK_SPARE_PREFIX)] ? $::env(CHECK_SPARE_PREFIX) : ""}]
+set spare_flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
+    if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        incr spare_flops
+        if {[dict exists $seen [$inst getName]]} { fail "spare register [$inst getName] is on chain [dict get $seen [$inst getName]]" }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match ${spare_prefix}* [$net getName]]} {
+                fail "spare register [$inst getName] has [[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on a spare tie net"
+            }
+        }
+        continue
+    }
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         incr scan_flops
         if {![dict exists $seen [$inst getName]]} { fail "scan flop [$inst getName] is on no chain" }
@@ -281,6 +298,7 @@ dict for {group group_lengths} $groups {
     }
 }
 pass "$scan_flops scan flops on [llength $lengths] chains"
+if {$spare_prefix ne ""} { pass "$spare_flops spare registers off the chains" }
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAILED: $failures problems"

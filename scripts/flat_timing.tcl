@@ -196,7 +196,7 @@ foreach line [split $setup_text "\n"] {
     }
     if {[string match "*unconstrained endpoints*" $heading] && [string match */SI $name]} continue
     if {([string match "*unclocked*" $heading] || [string match "*unconstrained endpoints*" $heading])
-        && [regexp {(^|/)spare_r[0-9]+c[0-9]+_[^/]+/[^/]+$} $name]} continue
+        && [regexp {(^|/)spare_(r[0-9]+c[0-9]+|x[0-9]+)_[^/]+/[^/]+$} $name]} continue
     lappend findings "$heading $name"
 }
 if {[llength $findings]} {

@@ -398,7 +398,16 @@ def trace_level(design, blocks, options):
     # Coverage: every scan flop and every block chain exactly once, and no
     # other flop but the excluded ones
     stray = []
+    spares = []
     for inst, (cell, _) in design.module.insts.items():
+        # A spare register (release 1.2) stays off the chains, with every
+        # input on a tie net of its group, which is named with the same prefix
+        if options.spare and inst.startswith(options.spare) and re.match(r"(SDF|DFF)", cell):
+            for pin, net in sorted(design.pins.get(inst, {}).items()):
+                if pin not in ("Q", "QN") and not str(net).startswith(options.spare):
+                    stray.append(f"spare register {inst} has {pin} on {net}, not on a spare tie net")
+            spares.append(inst)
+            continue
         if fnmatch.fnmatchcase(cell, SCAN_FLOP):
             if inst not in visited:
                 stray.append(f"scan flop {inst} is on no chain")
@@ -417,6 +426,8 @@ def trace_level(design, blocks, options):
                     stray.append(f"clock gate {inst} is not opened by {options.scan_enable}")
             except (CheckError, KeyError) as error:
                 stray.append(f"clock gate {inst}: {error}")
+    if spares:
+        print(f"{len(spares)} spare registers off the chains, every input on a spare tie net or listed above")
     return chains, stray, len(visited)
 
 
@@ -460,6 +471,7 @@ def main():
     parser.add_argument("--testbench", default="tb/scan_flush_tb.sv")
     parser.add_argument("--out", required=True)
     parser.add_argument("--exclude", action="append", default=["DFFASRHQN*"], help="flops allowed off the chains")
+    parser.add_argument("--spare", help="name prefix of spare registers, which stay off the chains with every input on a net of that prefix")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")

@@ -133,6 +133,12 @@ SPARE_TIE_HIGH               = TIEHIx1_ASAP7_75t_L
 SPARE_HIGH_PINS              = SETN RESETN
 SPARE_SEARCH                 = 10
 SPARE_WIRE_COST              = 3
+# A register's M2 search stays at 10 um: released wiring covers most of the
+# partition's free sites, and 9 of its 36 spare registers still met released
+# M2 at 20 um, 5 at 30 um (run 309). Those markers name a cell, which only
+# release 1.1's route stage clears, with its whole-database route, so the
+# partition sets no SPARE_REPAIR_ROUNDS and takes that stage.
+SPARE_M2_SEARCH              = 10
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -195,6 +195,12 @@ SPARE_TIE_HIGH         = TIEHIx1_ASAP7_75t_L
 SPARE_HIGH_PINS        = SETN RESETN
 SPARE_SEARCH           = 10
 SPARE_WIRE_COST        = 3
+# A spare register whose own M2 meets released M2 within 10 um looks up to
+# 20 um for a window where it does not, which left none meeting on top A
+# (run 309). The tie nets then take up to three rounds of their own route
+# with obstructions over new markers, with every other net held.
+SPARE_M2_SEARCH        = 20
+SPARE_REPAIR_ROUNDS    = 3
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -225,18 +225,14 @@ proc place_spare {inst x y {search {}}} {
         }
         utl::error FLW 985 "no free sites for [$inst getName] within $search um"
     }
-    if {$search > $::env(SPARE_SEARCH)} {
-        incr ::far_cells
-        utl::info FLW 990 "[$inst getName] placed within $search um of its group's place, beyond $::env(SPARE_SEARCH) um"
-    }
     # A cell with M2 shapes of its own takes the best window where they meet
-    # no released M2 shape, and the best window where none is left
+    # no released M2 shape, within SPARE_M2_SEARCH where the search so far
+    # has none, and the best window where none is left
     set candidates [lsort -real -index 0 $candidates]
     set best [lindex $candidates 0]
     set master [$inst getMaster]
     set boxes  [master_m2 $master]
     if {[llength $boxes]} {
-        incr ::m2_cells
         set clear 0
         foreach candidate $candidates {
             lassign $candidate - row found - index
@@ -246,7 +242,15 @@ proc place_spare {inst x y {search {}}} {
             set clear 1
             break
         }
+        if {!$clear && $search < $::env(SPARE_M2_SEARCH)} {
+            return [place_spare $inst $x $y $::env(SPARE_M2_SEARCH)]
+        }
+        incr ::m2_cells
         if {!$clear} { incr ::m2_meeting }
+    }
+    if {$search > $::env(SPARE_SEARCH)} {
+        incr ::far_cells
+        utl::info FLW 990 "[$inst getName] placed by a search within $search um of its group's place"
     }
     lassign $best - row found covered
     lassign [$row getOrigin] x0 y0
