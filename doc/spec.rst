@@ -1418,17 +1418,30 @@ group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
 
 Each level has a scripted stage on release 1.1's final database. It takes
 the fill out, places the groups as in section 14.2, and adds the tie nets.
-The release 1.1 route stage then routes the tie nets with every other net
-held as it is, inside the released database's drawn extent, and checks the
-result with every net plain. The router misses some rules against held
-wires, so where the check finds new markers, detailed routes of the whole
-database clear them and can move existing nets, which the wire comparison
-counts against the target that every existing net keeps its wires. Fill,
-the final database, the GDS and the views are made as in release 1.0.
-The clock tree, the scan chains and every released cell and net stay as
-released. The partition's abstract keeps release 1.0's obstructions, so the
-top is laid out against the same abstract. The top takes the partition's
-release 1.2 views and GDS and adds its own groups.
+The tie nets are then routed with every other net held as it is, inside
+the released database's drawn extent, and the result is checked with every
+net plain. The router misses some rules against held wires (corner spacing,
+and shorts where a spare's own M2 meets a held wire), so the check can find
+new markers.
+
+At the top, a spare register whose own M2 shapes meet released M2 within
+10 um of its group's place takes the best window within 20 um where they do
+not, and where every new marker lies between a tie net and a held wire, the
+tie nets in them are routed again, every other net still held, with a
+routing obstruction over each marker on its layer, for up to three rounds;
+the obstructions are taken out again. No existing net then changes. Where a
+marker names a cell or the rounds leave markers, and in the partition,
+whose spare registers meet released M2 wherever they stand (section 14.2
+and run 309), the release 1.1 route stage routes the tie nets, and its
+detailed routes of the whole database clear the markers and can move
+existing nets, which the wire comparison counts against the target that
+every existing net keeps its wires.
+
+Fill, the final database, the GDS and the views are made as in release
+1.0. The clock tree, the scan chains and every released cell and net stay
+as released. The partition's abstract keeps release 1.0's obstructions, so
+the top is laid out against the same abstract. The top takes the
+partition's release 1.2 views and GDS and adds its own groups.
 
 14.5 Use in a metal-only change
 -------------------------------

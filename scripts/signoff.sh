@@ -43,7 +43,7 @@ esac
 # so the project's checks, which are makes, run only once the revision's
 # layouts are done. A sign-off run reads finished files and runs no make:
 # the partition's runs beside the top's ECOs, and the top's beside the
-# checks.
+# checks but the drop check, which reads the sign-off runs' reports.
 
 # The partition's releases, then its sign-off run of the release signed off
 partitions() {
@@ -71,7 +71,6 @@ checks() {
     step ${variant}_xstate make check-xstate VARIANT=$variant
     step ${variant}_flat_timing make -j 3 check-flat-timing VARIANT=$variant
     step ${variant}_slvt make check-slvt VARIANT=$variant
-    step ${variant}_ir_split make check-ir-split VARIANT=$variant
     if [ -n "$suffix" ]; then
         step ${variant}_occ_eco_wires make occ-check-eco-wires VARIANT=$variant
         step ${variant}_top_eco_wires make top-check-eco-wires VARIANT=$variant
@@ -110,12 +109,14 @@ revision() {
         step ${variant}_occ_signoff signoff run signoff/prach_occ$config.toml -j "$jobs" "${record[@]}"
     fi
 
-    # The partition's run is done, whose verdict the top's run reads
+    # The partition's run is done, whose verdict the top's run reads. The
+    # drop check reads both runs' reports, so it follows the top's run.
     top_signoff $variant "$config" > "$out/${variant}_top_signoff.log" 2>&1 &
     checks $variant
     wait
     cat "$out/${variant}_top_signoff.log"
     add_chains ${variant}_top_signoff
+    step ${variant}_ir_split make check-ir-split VARIANT=$variant
     echo "$passed $failed ${failures[*]}" > "$out/${revision}.tally"
 }
 
