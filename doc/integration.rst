@@ -401,6 +401,11 @@ Level                     Cells of a group                                 Group
                                                                            those leave beyond 22 um
 ========================  ===============================================  ==========================
 
+In run 309's build each partition holds 306 spares in 18 groups, and each
+top 360 in 40 groups: 38 on the grid and 2 covering groups in revision A,
+39 and 1 in revision B. Every standard cell lies within 17.7 um of a group
+in the partitions and within 21.6 um at the tops.
+
 The hand-off set of release 1.2 holds a spare map of each level
 (``prach_occ_spares.txt``, ``prach_top_spares.txt``) with each spare's
 instance name, cell and origin in um. A partition's spares lie at the same

@@ -1431,11 +1431,11 @@ tie nets in them are routed again, every other net still held, with a
 routing obstruction over each marker on its layer, for up to three rounds;
 the obstructions are taken out again. No existing net then changes. Where a
 marker names a cell or the rounds leave markers, and in the partition,
-whose spare registers meet released M2 wherever they stand (section 14.2
-and run 309), the release 1.1 route stage routes the tie nets, and its
-detailed routes of the whole database clear the markers and can move
-existing nets, which the wire comparison counts against the target that
-every existing net keeps its wires.
+where some spare registers meet released M2 in every search tried (9 of 36
+at 20 um and 5 at 30 um on partition A, run 309), the release 1.1 route
+stage routes the tie nets, and its detailed routes of the whole database
+clear the markers and can move existing nets, which the wire comparison
+counts against the target that every existing net keeps its wires.
 
 Fill, the final database, the GDS and the views are made as in release
 1.0. The clock tree, the scan chains and every released cell and net stay

@@ -64,6 +64,19 @@ prach_occ-b11,setup_slack_ns,0.045623
 prach_occ-b11,synth_cells,26293
 prach_occ-b11,timed_endpoints,13538
 prach_occ-b11,wire_length_um,141120
+prach_occ-b12,bench_occasion_cycles,33629
+prach_occ-b12,cell_area_um2,3720.61
+prach_occ-b12,core_area_um2,7901.66
+prach_occ-b12,die_area_um2,8258.11
+prach_occ-b12,excepted_endpoints,0
+prach_occ-b12,exceptions,2
+prach_occ-b12,hold_slack_ns,0.006731
+prach_occ-b12,period_ns,1
+prach_occ-b12,power_mw,52.968
+prach_occ-b12,setup_slack_ns,0.044996
+prach_occ-b12,synth_cells,26293
+prach_occ-b12,timed_endpoints,13538
+prach_occ-b12,wire_length_um,141984
 prach_top-a,bench_occasion_cycles,33583
 prach_top-a,cell_area_um2,2645.35
 prach_top-a,core_area_um2,56017.5
@@ -98,14 +111,14 @@ prach_top-a12,core_area_um2,56017.5
 prach_top-a12,die_area_um2,57022.6
 prach_top-a12,excepted_endpoints,362
 prach_top-a12,exceptions,15
-prach_top-a12,hold_slack_ns,0.005748
+prach_top-a12,hold_slack_ns,0.005486
 prach_top-a12,max_delays_ns,1
 prach_top-a12,period_ns,1
 prach_top-a12,power_mw,235.045
-prach_top-a12,setup_slack_ns,0.02181
+prach_top-a12,setup_slack_ns,0.021633
 prach_top-a12,synth_cells,16411
 prach_top-a12,timed_endpoints,14000
-prach_top-a12,wire_length_um,272504
+prach_top-a12,wire_length_um,272527
 prach_top-b,bench_occasion_cycles,33648
 prach_top-b,cell_area_um2,2657.48
 prach_top-b,core_area_um2,56017.5
@@ -134,3 +147,17 @@ prach_top-b11,setup_slack_ns,0.017272
 prach_top-b11,synth_cells,16409
 prach_top-b11,timed_endpoints,14040
 prach_top-b11,wire_length_um,272122
+prach_top-b12,bench_occasion_cycles,33648
+prach_top-b12,cell_area_um2,2715.58
+prach_top-b12,core_area_um2,56017.5
+prach_top-b12,die_area_um2,57022.6
+prach_top-b12,excepted_endpoints,362
+prach_top-b12,exceptions,15
+prach_top-b12,hold_slack_ns,0.007962
+prach_top-b12,max_delays_ns,1
+prach_top-b12,period_ns,1
+prach_top-b12,power_mw,234.955
+prach_top-b12,setup_slack_ns,0.017459
+prach_top-b12,synth_cells,16409
+prach_top-b12,timed_endpoints,14040
+prach_top-b12,wire_length_um,272660
