@@ -417,7 +417,7 @@ The findings are listed below, in the form of the tables above.
 | Finding | Failing case                                 | Severity | Fix                                          | Covering test or run                         |
 +=========+==============================================+==========+==============================================+==============================================+
 | S1      | 32 of release 1.1's 57 partition cells lie   | medium   | None to the plan, whose share of 1 to 2% of  | None. No change is mapped onto the spares in |
-|         | in one 3.7 x 8.4 um patch. Mapped onto the   |          | the cells sets the density. Section 14.2     | this release, since the spares carry no      |
+|         | in one 3.7 x 8.4 um patch. Mapped onto the   |          | the cells sets the density. Section 14.5     | this release, since the spares carry no      |
 |         | trial spares, 34 of its 70 functions come    |          | states that the spares serve fixes of a few  | change yet.                                  |
 |         | from groups beyond 22 um, up to 42 um away,  |          | cells and that a change of release 1.1's     |                                              |
 |         | and 9 cells (OR3, AND4, OA222) have no spare |          | size needs new base layers, as release 1.1   |                                              |

@@ -1446,6 +1446,12 @@ partition's release 1.2 views and GDS and adds its own groups.
 14.5 Use in a metal-only change
 -------------------------------
 
+The spares serve fixes of a few cells. A change of release 1.1's size (57
+cells in the partition, 32 of them in one patch of 3.7 x 8.4 um, and 136 at
+the top) needs more spares of a kind than the groups near it hold, and
+cells of kinds that no group holds (OR3, AND4, OA222), so it takes new base
+layers, as release 1.1 did.
+
 A metal-only change keeps the base layers, every cell's own layout (its M1
 shapes included), the fill, the taps and the power grid (M1 rails, M5 and
 M6 straps, and at the top M7 to M9). It may change the signal wiring on M2

@@ -69,6 +69,10 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 306 top, rev. B 1.1  release              +17.3    0        +7.9      n/a       0 (deck)   2,666
 308 occ, rev. A 1.1  ECO, sign-off        +22.6    0        +7.3      n/a       0 (deck)   3,680
 308 occ, rev. A 1.2  ECO, sign-off        +22.2    0        +7.1      n/a       0 (deck)   3,714
+309 top A 1.2 first  ECO, sign-off        +21.8    0        +5.7      n/a       0 (deck)   2,704
+309 top, rev. A 1.2  ECO, sign-off        +21.6    0        +5.5      n/a       0 (deck)   2,704
+309 occ, rev. B 1.2  ECO, sign-off        +45.0    0        +6.7      n/a       0 (deck)   3,721
+309 top, rev. B 1.2  ECO, sign-off        +17.5    0        +8.0      n/a       0 (deck)   2,716
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -122,5 +126,9 @@ A, three runs with the handle order and three by name
 Run 308 rebuilt releases 1.0 and 1.1 on a new machine by hand and took
 release 1.2's spare stage through partition A (``308-release-1-2-partition.rst``);
 its rows are partition A of releases 1.1 and 1.2, timed by sign-off.
+Run 309 took release 1.2 through all four levels by ``make`` and signed
+off its four configurations with ``--record`` (``309-release-1-2.rst``);
+its rows are timed by sign-off, and "top A 1.2 first" is top A's first
+build, with release 1.1's route stage, which the second build replaced.
 The releases, with the run that signed off each and their figures, are
 recorded in ``releases.rst``.

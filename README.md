@@ -33,11 +33,15 @@ A release is named by its commit. The repository carries no release tags.
 Release 1.2 adds groups of spare cells to both levels of both revisions, as
 a placement ECO on release 1.1's routed databases, so that a later fix can
 be made in metal only (specification, section 14). It is not released yet.
-Its stage, checks and configurations are in place, and run 308 built
-partition A of revision A: 306 spares in 18 groups, 1.1% of its cells, every
-cell within 16.6 um of a group, and `SIGNOFF PASS` but for the missing
-record row, with 54 existing nets rerouted (a miss). Its picture, spares in
-green, is `runs/prach_occ_a12_routed.png` (`runs/308-release-1-2-partition.rst`).
+In run 309 all four of its configurations passed `signoff run --record`:
+306 spares in 18 groups in each partition (1.1%, every cell within 17.7 um
+of a group) and 360 in 40 groups at each top (1.9%, within 21.6 um). The
+tops keep every existing wire; the partitions' whole-database routes moved
+54 (A) and 78 (B) existing nets, a miss. Setup, hold and power moved by
+under 1 ps and 0.01 mW at every level but partition A's setup (+22.2 ps,
+against +25.3 ps in run 306 and +22.6 ps for release 1.1 rebuilt in run
+308). Pictures with the spares in green: `runs/prach_occ_a12_routed.png`,
+`runs/prach_top_a12_routed.png` (`runs/309-release-1-2.rst`).
 
 `signoff run --release` gives `SIGNOFF PASS` on all four configurations of
 both releases, and release 1.0 of revision A meets every target. Revision B
@@ -125,8 +129,8 @@ not measure, on release 1.2 of both revisions. `make signoff-1.0` and
 later runs' `record` check. Detailed routes take two memory slots at most
 (`scripts/heavy.sh`), since three at once ran out of memory (run 308). A
 build through release 1.1 took about 4 h 30 min on 15 cores (run 306); a
-build through release 1.2 has not been timed. `build/` is a working folder
-and is never committed.
+build through release 1.2 has not been timed (open items). `build/` is a
+working folder and is never committed.
 
 | Target | Check |
 |---|---|
@@ -167,20 +171,24 @@ was seen to fail on its faulted input in `tests/cases/`.
   which changed the patch database with the heap layout (run 307); it now
   visits them by name. A rebuild of release 1.1 at the new commit gave
   partition A +22.6 / +7.3 ps and the same 104 rerouted nets (run 308,
-  `SIGNOFF PASS`). Two builds of release 1.2 with equal final DEFs at all
-  four levels have not been made yet.
-- Release 1.2 has been built on partition A only (run 308). Released
-  wiring covers most free sites of the partition, so spares land under it,
-  and the rule check finds about 40 markers between the tie nets or the
-  spare registers' own M2 and held wires. Releasing the held nets in them
-  round by round did not converge (76 nets after five rounds), so the
-  spares take release 1.1's route stage, whose whole-database route moved
-  54 existing nets, against the target that every existing net keeps its
-  wires (`signoff/pending`).
-- On top A the spare plan misses its reach: 38 groups, 418 spares (2.17%),
-  and `scan_out_gate_16` 38.8 um from the nearest group against 22 um
-  (run 308, spare stage only). A grid cell whose cells lie far apart leaves
-  some of them far from its one group.
+  `SIGNOFF PASS`). Two builds of release 1.2's stages on the same release
+  1.1 databases gave byte-identical final DEFs at all four levels (run
+  309); two builds from an empty folder have not been compared.
+- Release 1.2 misses its wires-kept target in both partitions: released
+  wiring covers most of a partition's free sites, and some spare registers'
+  own M2 meets released M2 in every window searched (9 of 36 at 20 um on
+  partition A), which only a whole-database route clears. It moved 54 (A)
+  and 78 (B) existing nets (runs 308 and 309, `signoff/pending`). The tops
+  keep every wire: their tie nets take rounds of their own with obstructions
+  over the markers (`scripts/spare_route.sh`).
+- `make signoff` through release 1.2 has not been run or timed. Its
+  critical path, from stage times of runs 308 and 309 taken with one or two
+  other stages beside them, is about 4 h: partition B's layout (42 min),
+  top B's layout (95), its release 1.1 and 1.2 ECOs (53 and 16) and top
+  B's sign-off run (about 35). Two memory-heavy stages at once with
+  sign-off runs beside them were ended by the kernel twice in run 309 (a
+  partition's rule check reached 23 GB); `scripts/heavy.sh` now also waits
+  for 24 GB to be free.
 - The ECO stage routes the whole level again once it changes a cell (run
   110), which moved slack by up to 33 ps in run 111, so the top's repair
   keeps 40 ps of setup before routing and 30 ps in the ECO (run 113). Where
