@@ -180,6 +180,16 @@ Run beside the top's sign-off run, ``check-ir-split`` found no report of
 that run, which the sign-off run empties at its start; ``make signoff`` now
 runs it after the top's run (commit 154902f).
 
+Release bars on this build
+--------------------------
+
+``signoff run --release`` on the four release 1.2 configurations of this
+build (``--out build/signoff_release/NAME``, partitions at ``-j 4``, then the
+tops at ``-j 6``) gave ``SIGNOFF PASS`` on all four: 30 checks passed for each
+partition and 31 for each top. The tops list survivor 17 (a bank clock
+gate's test enable inverted), as in release 1.1's runs. This build is not a
+build from a fresh clone, so these runs do not release 1.2.
+
 Hand-off
 --------
 
@@ -242,6 +252,9 @@ release 1.0).
 Not run
 -------
 
-``make signoff`` from a fresh clone, ``signoff run --release`` on release
-1.2, and the sign-off runs of revision B's release 1.1 and of top A's
-release 1.1 at this build did not run.
+``make signoff`` from a fresh clone, with ``signoff run --release`` and
+``make handoff`` after it, which release 1.2 needs, and the sign-off runs of
+revision B's release 1.1 and of top A's release 1.1 at this build did not
+run. After ``--record`` and ``--release`` here, CI of commit 7e3f51f ran
+from a fresh clone with an empty ``HOME``: 32 of 32 steps passed in
+1,043 s.

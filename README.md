@@ -40,7 +40,9 @@ tops keep every existing wire; the partitions' whole-database routes moved
 54 (A) and 78 (B) existing nets, a miss. Setup, hold and power moved by
 under 1 ps and 0.01 mW at every level but partition A's setup (+22.2 ps,
 against +25.3 ps in run 306 and +22.6 ps for release 1.1 rebuilt in run
-308). Pictures with the spares in green: `runs/prach_occ_a12_routed.png`,
+308). `signoff run --release` passed on all four on that build too; the
+release itself waits for `make signoff` from a fresh clone. Pictures with
+the spares in green: `runs/prach_occ_a12_routed.png`,
 `runs/prach_top_a12_routed.png` (`runs/309-release-1-2.rst`).
 
 `signoff run --release` gives `SIGNOFF PASS` on all four configurations of
