@@ -255,6 +255,11 @@ Not run
 ``make signoff`` from a fresh clone, with ``signoff run --release`` and
 ``make handoff`` after it, which release 1.2 needs, and the sign-off runs of
 revision B's release 1.1 and of top A's release 1.1 at this build did not
-run. After ``--record`` and ``--release`` here, CI of commit 7e3f51f ran
-from a fresh clone with an empty ``HOME``: 32 of 32 steps passed in
-1,043 s.
+run.
+
+CI
+--
+
+``.ci/run`` of commit 7e3f51f, from a fresh clone with an empty ``HOME``,
+passed 32 of 32 steps in 1,043 s; the commits after it change records and
+documents only.
