@@ -22,6 +22,17 @@ def markers(path):
     return found
 
 
+def new_markers(start_path, changed_path):
+    """The markers of changed_path that start_path lacks, and all of changed_path's"""
+    start = {(m["type"], m.get("box")) for m in markers(start_path)}
+    changed = markers(changed_path)
+    # A marker within one net (end-of-line keep-out, spacing or width of its
+    # own shapes) stands hundreds of times in every released database, which
+    # sign-off passes, so only markers between two objects count.
+    new = [m for m in changed if (m["type"], m.get("box")) not in start and len(set(m["sources"])) > 1]
+    return new, changed
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lists the router markers of a changed database that its start lacks")
     parser.add_argument("start")
@@ -30,15 +41,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        start = {(m["type"], m.get("box")) for m in markers(args.start)}
-        changed = markers(args.changed)
+        new, changed = new_markers(args.start, args.changed)
     except OSError as error:
         print(f"eco_drc_new: {error}", file=sys.stderr)
         return 2
-    # A marker within one net (end-of-line keep-out, spacing or width of its
-    # own shapes) stands hundreds of times in every released database, which
-    # sign-off passes, so only markers between two objects count.
-    new = [m for m in changed if (m["type"], m.get("box")) not in start and len(set(m["sources"])) > 1]
     nets = sorted({s[4:] for m in new for s in m["sources"] if s.startswith("net:")})
     with open(args.nets, "w") as handle:
         handle.write("".join(name + "\n" for name in nets))

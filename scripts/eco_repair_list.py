@@ -13,7 +13,7 @@ import argparse
 import re
 import sys
 
-from eco_drc_new import markers
+from eco_drc_new import new_markers
 
 BOX = re.compile(r"\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*-\s*\(\s*([-0-9.]+)\s*,\s*([-0-9.]+)\s*\)\s*on Layer\s+(\S+)")
 
@@ -29,15 +29,13 @@ def main():
     args = parser.parse_args()
 
     try:
-        start = {(m["type"], m.get("box")) for m in markers(args.start)}
-        changed = markers(args.changed)
+        new, _ = new_markers(args.start, args.changed)
         with open(args.touched) as handle:
             touched = {line.strip() for line in handle if line.strip()}
     except OSError as error:
         print(f"eco_repair_list: {error}", file=sys.stderr)
         return 2
 
-    new = [m for m in changed if (m["type"], m.get("box")) not in start and len(set(m["sources"])) > 1]
     nets = set()
     boxes = []
     for marker in new:
