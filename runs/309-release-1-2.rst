@@ -261,5 +261,9 @@ CI
 --
 
 ``.ci/run`` of commit 7e3f51f, from a fresh clone with an empty ``HOME``,
-passed 32 of 32 steps in 1,043 s; the commits after it change records and
-documents only.
+passed 32 of 32 steps in 1,043 s. After this record, commit de16687 made
+the route helpers share one filter of new markers (``new_markers()`` in
+``eco_drc_new.py``), with byte-identical output on this run's reports; a
+build at that commit runs the release route stages again, which this run
+did not do. ``.ci/run`` of de16687, from a fresh clone with an empty
+``HOME`` and no ``build`` link, passed 32 of 32 steps in 1,137 s.
