@@ -108,7 +108,7 @@ the partition's flow to global placement with its checks, the floorplan and
 scan check (also on faulted inputs, where it must fail), and synthesis and
 `signoff run --early` of both levels. It does so for revisions A and B and,
 without the flow, for release 1.1 of each (the top on release 1.0's
-partition views), as three chains at once.
+partition views), as four chains at once.
 
 The flow is driven by make, one stage script each, with a database saved per
 stage and a stage redone when the content of its inputs changes:
