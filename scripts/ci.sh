@@ -14,7 +14,8 @@ step_out="$out"
 source scripts/steps.sh
 
 # Each chain below builds in folders of its own, so the four run at once.
-# A background chain keeps its own tally, added in after the join.
+# A background chain starts its tally from zero, since it inherits the
+# counts of the steps before it, and keeps it apart, added in after the join.
 chain_tally() {
     echo "$passed $failed ${failures[*]}" > "$out/$1.tally"
 }
@@ -23,6 +24,7 @@ chain_tally() {
 # Revision A: function, flow through global placement, top synthesis
 # ----------------------------------------------------------------------------
 revision_a() {
+    passed=0 failed=0 failures=()
     step model python3 -m pytest -q tests
     step occ_function signoff run signoff/prach_occ.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_function"
     step top_function signoff run signoff/prach_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_function"
@@ -40,6 +42,7 @@ revision_a() {
 # Revision B: its patched copy, function, and constraints before routing
 # ----------------------------------------------------------------------------
 revision_b() {
+    passed=0 failed=0 failures=()
     step occ_b_function signoff run signoff/prach_occ_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_b_function"
     step top_b_function signoff run signoff/prach_top_b.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_b_function"
     step occ_b_flow make occ-gpl VARIANT=b
@@ -54,6 +57,7 @@ revision_b() {
 # ----------------------------------------------------------------------------
 release_1_1() {
     local variant="$1"
+    passed=0 failed=0 failures=()
     step occ_${variant}_function signoff run signoff/prach_occ_$variant.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_${variant}_function"
     step top_${variant}_function signoff run signoff/prach_top_$variant.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_${variant}_function"
     step occ_${variant}_synth make occ-synth VARIANT=$variant
