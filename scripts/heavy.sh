@@ -11,26 +11,55 @@
 # memory twice in run 309, so a stage also waits, holding its slot, until
 # HEAVY_FREE_GB (default 24) of memory are available, as /proc/meminfo
 # counts them.
+#
+# Waiting stages take the slots in the order in which they came: each
+# leaves a ticket named by its arrival time and process id, and only the
+# oldest ticket of a live process may take a free slot. Taken at random, a
+# top's detailed route waited 85 minutes behind four later partition
+# routes in run 310.
 slots="${HEAVY_SLOTS:-2}"
 locks="${HEAVY_LOCKS:-build/locks}"
 free_gb="${HEAVY_FREE_GB:-24}"
-mkdir -p "$locks"
+poll="${HEAVY_POLL:-10}"
+mkdir -p "$locks/queue"
 
 available_gb() {
     awk '$1 == "MemAvailable:" { printf "%d", $2 / 1048576 }' /proc/meminfo
 }
 
-while :; do
-    for ((slot = 1; slot <= slots; slot++)); do
-        exec {handle}>"$locks/heavy_$slot.lock"
-        if flock -n "$handle"; then
-            while [ "$(available_gb)" -lt "$free_gb" ]; do
-                sleep 10
-            done
-            env "$@"
-            exit $?
+ticket="$locks/queue/$(date +%s%N).$$"
+: > "$ticket"
+trap 'rm -f "$ticket"' EXIT
+
+# The oldest ticket whose process still lives; a ticket of a process that
+# has gone (ended by a signal before its trap) is removed.
+first_in_queue() {
+    local name pid
+    for name in $(ls "$locks/queue" | sort); do
+        pid="${name##*.}"
+        if kill -0 "$pid" 2>/dev/null; then
+            [ "$locks/queue/$name" = "$ticket" ]
+            return
         fi
-        exec {handle}>&-
+        rm -f "$locks/queue/$name"
     done
-    sleep 10
+    return 1
+}
+
+while :; do
+    if first_in_queue; then
+        for ((slot = 1; slot <= slots; slot++)); do
+            exec {handle}>"$locks/heavy_$slot.lock"
+            if flock -n "$handle"; then
+                rm -f "$ticket"
+                while [ "$(available_gb)" -lt "$free_gb" ]; do
+                    sleep "$poll"
+                done
+                env "$@"
+                exit $?
+            fi
+            exec {handle}>&-
+        done
+    fi
+    sleep "$poll"
 done

@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# test_heavy.py  Order in which scripts/heavy.sh hands out its slots
+# ----------------------------------------------------------------------------
+import os
+import subprocess
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+HEAVY = os.path.join(ROOT, 'scripts', 'heavy.sh')
+
+
+def alive(pid):
+    try:
+        os.kill(pid, 0)
+    except ProcessLookupError:
+        return False
+    return True
+
+
+def waiting(queue):
+    """Tickets of live processes in the queue."""
+    if not queue.exists():
+        return 0
+    return sum(1 for ticket in queue.iterdir() if alive(int(ticket.name.split('.')[-1])))
+
+
+def started(order):
+    return len(order.read_text().split()) if order.exists() else 0
+
+
+def run_queue(tmp_path, names, slots, hold=0.6):
+    """Starts one heavy.sh a name, one after another, each holding its slot
+    for `hold` seconds, and returns the names in the order they started."""
+    order = tmp_path / 'order'
+    env = dict(os.environ, HEAVY_LOCKS=str(tmp_path / 'locks'), HEAVY_SLOTS=str(slots),
+               HEAVY_FREE_GB='0', HEAVY_POLL='0.05')
+    queue = tmp_path / 'locks' / 'queue'
+    procs = []
+    for count, name in enumerate(names, 1):
+        procs.append(subprocess.Popen(
+            ['bash', HEAVY, 'bash', '-c', f'echo {name} >> {order}; sleep {hold}'], env=env))
+        # The next one starts once this one has its ticket or its slot, so
+        # that a slow start on a loaded machine cannot change the order
+        deadline = time.time() + 20
+        while waiting(queue) + started(order) < count:
+            assert time.time() < deadline, f'{name} took no ticket in 20 s'
+            time.sleep(0.01)
+    for proc in procs:
+        assert proc.wait(timeout=60) == 0
+    return order.read_text().split()
+
+
+def test_one_slot_first_come_first_served(tmp_path):
+    assert run_queue(tmp_path, list('ABCDE'), slots=1) == list('ABCDE')
+
+
+def test_two_slots_first_come_first_served(tmp_path):
+    assert run_queue(tmp_path, list('ABCDEF'), slots=2) == list('ABCDEF')
+
+
+def test_ticket_of_a_dead_process_is_skipped(tmp_path):
+    queue = tmp_path / 'locks' / 'queue'
+    queue.mkdir(parents=True)
+    # Process id 2**22 + 1 lies above Linux's largest, so it never lives
+    dead = queue / f'0000000000000000001.{2 ** 22 + 1}'
+    dead.write_text('')
+    assert run_queue(tmp_path, list('AB'), slots=1) == list('AB')
+    assert not dead.exists()
+    assert list(queue.iterdir()) == []
+
+
+def test_exit_status_passes_through(tmp_path):
+    env = dict(os.environ, HEAVY_LOCKS=str(tmp_path / 'locks'), HEAVY_FREE_GB='0',
+               HEAVY_POLL='0.05')
+    assert subprocess.run(['bash', HEAVY, 'bash', '-c', 'exit 3'], env=env).returncode == 3
