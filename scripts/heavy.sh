@@ -15,8 +15,8 @@
 # Waiting stages take the slots in the order in which they came: each
 # leaves a ticket named by its arrival time and process id, and only the
 # oldest ticket of a live process may take a free slot. Taken at random, a
-# top's detailed route waited 85 minutes behind four later partition
-# routes in run 310.
+# top's detailed route waited 85 minutes behind four stages that came after
+# it in run 310.
 slots="${HEAVY_SLOTS:-2}"
 locks="${HEAVY_LOCKS:-build/locks}"
 free_gb="${HEAVY_FREE_GB:-24}"
@@ -27,17 +27,32 @@ available_gb() {
     awk '$1 == "MemAvailable:" { printf "%d", $2 / 1048576 }' /proc/meminfo
 }
 
+# A process's start time, in clock ticks since boot, so that a ticket of a
+# process that has gone is not taken for a later process with its id
+started() {
+    local stat
+    stat="$(cat "/proc/$1/stat" 2>/dev/null)" || return 1
+    set -- ${stat##*) }
+    echo "${20}"
+}
+
+# The ticket is written aside and renamed into the queue, so that no other
+# stage reads it half written and takes it for a dead one
 ticket="$locks/queue/$(date +%s%N).$$"
-: > "$ticket"
-trap 'rm -f "$ticket"' EXIT
+write_ticket() {
+    started $$ > "$locks/queue/.$$" && mv "$locks/queue/.$$" "$ticket"
+}
+write_ticket
+trap 'rm -f "$ticket" "$locks/queue/.$$"' EXIT
 
 # The oldest ticket whose process still lives; a ticket of a process that
 # has gone (ended by a signal before its trap) is removed.
 first_in_queue() {
-    local name pid
+    local name pid start
     for name in $(ls "$locks/queue" | sort); do
         pid="${name##*.}"
-        if kill -0 "$pid" 2>/dev/null; then
+        start="$(started "$pid")"
+        if [ -n "$start" ] && [ "$start" = "$(cat "$locks/queue/$name" 2>/dev/null)" ]; then
             [ "$locks/queue/$name" = "$ticket" ]
             return
         fi
@@ -47,6 +62,7 @@ first_in_queue() {
 }
 
 while :; do
+    [ -e "$ticket" ] || write_ticket
     if first_in_queue; then
         for ((slot = 1; slot <= slots; slot++)); do
             exec {handle}>"$locks/heavy_$slot.lock"

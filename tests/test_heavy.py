@@ -18,10 +18,12 @@ def alive(pid):
 
 
 def waiting(queue):
-    """Tickets of live processes in the queue."""
+    """Tickets of live heavy.sh processes in the queue (not this test's)."""
     if not queue.exists():
         return 0
-    return sum(1 for ticket in queue.iterdir() if alive(int(ticket.name.split('.')[-1])))
+    pids = [int(ticket.name.split('.')[-1]) for ticket in queue.iterdir()
+            if not ticket.name.startswith('.')]
+    return sum(1 for pid in pids if pid != os.getpid() and alive(pid))
 
 
 def started(order):
@@ -36,17 +38,23 @@ def run_queue(tmp_path, names, slots, hold=0.6):
                HEAVY_FREE_GB='0', HEAVY_POLL='0.05')
     queue = tmp_path / 'locks' / 'queue'
     procs = []
-    for count, name in enumerate(names, 1):
-        procs.append(subprocess.Popen(
-            ['bash', HEAVY, 'bash', '-c', f'echo {name} >> {order}; sleep {hold}'], env=env))
-        # The next one starts once this one has its ticket or its slot, so
-        # that a slow start on a loaded machine cannot change the order
-        deadline = time.time() + 20
-        while waiting(queue) + started(order) < count:
-            assert time.time() < deadline, f'{name} took no ticket in 20 s'
-            time.sleep(0.01)
-    for proc in procs:
-        assert proc.wait(timeout=60) == 0
+    try:
+        for count, name in enumerate(names, 1):
+            procs.append(subprocess.Popen(
+                ['bash', HEAVY, 'bash', '-c', f'echo {name} >> {order}; sleep {hold}'], env=env))
+            # The next one starts once this one has its ticket or its slot, so
+            # that a slow start on a loaded machine cannot change the order
+            deadline = time.time() + 20
+            while waiting(queue) + started(order) < count:
+                assert time.time() < deadline, f'{name} took no ticket in 20 s'
+                time.sleep(0.01)
+        for proc in procs:
+            assert proc.wait(timeout=60) == 0
+    finally:
+        # A queue that stalls leaves its waiters behind; end them
+        for proc in procs:
+            if proc.poll() is None:
+                proc.kill()
     return order.read_text().split()
 
 
@@ -67,6 +75,17 @@ def test_ticket_of_a_dead_process_is_skipped(tmp_path):
     assert run_queue(tmp_path, list('AB'), slots=1) == list('AB')
     assert not dead.exists()
     assert list(queue.iterdir()) == []
+
+
+def test_ticket_of_a_reused_process_id_is_skipped(tmp_path):
+    # A ticket that names a live process (this test's own) with another start
+    # time is of a process that has gone, whose id was given out again
+    queue = tmp_path / 'locks' / 'queue'
+    queue.mkdir(parents=True)
+    stale = queue / f'0000000000000000001.{os.getpid()}'
+    stale.write_text('1\n')
+    assert run_queue(tmp_path, list('AB'), slots=1) == list('AB')
+    assert not stale.exists()
 
 
 def test_exit_status_passes_through(tmp_path):
