@@ -352,13 +352,17 @@ Release  Commit   Run  Variants    Hand-off sets
 =======  =======  ===  ==========  ===========================================
 1.0      841a2a6  114  a, b        ``build/handoff/a/``, ``build/handoff/b/``
 1.1      6c6c38f  306  a11, b11    ``build/handoff/a11/``, ``build/handoff/b11/``
+1.2      511a31d  310  a12, b12    ``build/handoff/a12/``, ``build/handoff/b12/``
 =======  =======  ===  ==========  ===========================================
 
 Release 1.0 of revision A meets every target. Revision B misses its
-starting utilization in both releases, and release 1.1 misses the ECO's
-target that nets outside the change keep their wires at both levels of both
-revisions. These are the rows of ``signoff/pending``, and neither revision
-B nor release 1.1 is signed off as a whole.
+starting utilization in every release. Release 1.1 misses the ECO's target
+that nets outside the change keep their wires at both levels of both
+revisions, and release 1.2 misses it in both partitions. Release 1.2 is
+also worse than release 1.1 beyond leakage, by under 1 ps of slack against
+release 1.1 rebuilt at the same commit. These misses are the rows of
+``signoff/pending`` and the README's open items. Neither revision B nor
+releases 1.1 and 1.2 are signed off as a whole.
 
 Revision A's RTL was frozen at commit 3d46862 and has changed twice since
 in release 1.0, each for a report (specification, section 12). The
@@ -401,18 +405,18 @@ Level                     Cells of a group                                 Group
                                                                            those leave beyond 22 um
 ========================  ===============================================  ==========================
 
-In run 309's build each partition holds 306 spares in 18 groups, and each
-top 360 in 40 groups: 38 on the grid and 2 covering groups in revision A,
-39 and 1 in revision B. Every standard cell lies within 17.7 um of a group
-in the partitions and within 21.6 um at the tops.
+In release 1.2 (run 310) each partition holds 306 spares in 18 groups, and
+each top 360 in 40 groups: 38 on the grid and 2 covering groups in
+revision A, 39 and 1 in revision B. Every standard cell lies within 17.7 um
+of a group in the partitions and within 21.6 um at the tops.
 
 The hand-off set of release 1.2 holds a spare map of each level
 (``prach_occ_spares.txt``, ``prach_top_spares.txt``) with each spare's
 instance name, cell and origin in um. A partition's spares lie at the same
 places in all four partitions, relative to the partition's origin.
 ``make handoff VARIANT=a12`` and ``VARIANT=b12`` write the sets in
-``build/handoff/a12/`` and ``build/handoff/b12/``. Release 1.2 is not
-released yet, and no set of it has been handed over.
+``build/handoff/a12/`` and ``build/handoff/b12/``; run 310 wrote both from
+the release's build.
 
 A metal-only fix changes only the signal wiring on M2 to M6 and vias V1 to V5
 in a partition, and on M2 to M7 and V1 to V6 at the top, where M7 keeps to

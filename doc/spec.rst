@@ -1365,7 +1365,7 @@ the channels. A cell at the south strip's lower edge, midway between two
 groups, is then about 21 um from either. The figures below are those of the
 spare stage on release 1.1's databases of revision A: for the partition on
 the final database of run 308, for the top on the stage's database of run
-309.
+309. Run 310, the release build, gave the same figures at both levels.
 
 =====================================  ==================  ==================
 Figure                                 Partition           Top

@@ -73,6 +73,12 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 309 top, rev. A 1.2  ECO, sign-off        +21.6    0        +5.5      n/a       0 (deck)   2,704
 309 occ, rev. B 1.2  ECO, sign-off        +45.0    0        +6.7      n/a       0 (deck)   3,721
 309 top, rev. B 1.2  ECO, sign-off        +17.5    0        +8.0      n/a       0 (deck)   2,716
+310 occ, rev. A 1.2  release              +22.2    0        +7.1      n/a       0 (deck)   3,714
+310 top, rev. A 1.2  release              +21.6    0        +5.5      n/a       0 (deck)   2,704
+310 occ, rev. B 1.2  release              +45.0    0        +6.7      n/a       0 (deck)   3,721
+310 top, rev. B 1.2  release              +17.5    0        +8.0      n/a       0 (deck)   2,716
+310 occ, rev. B 1.1  make, sign-off       +45.6    0        +6.7      n/a       0 (deck)   3,687
+310 top, rev. B 1.1  make, sign-off       +18.3    0        +7.9      n/a       0 (deck)   2,666
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -130,5 +136,10 @@ Run 309 took release 1.2 through all four levels by ``make`` and signed
 off its four configurations with ``--record`` (``309-release-1-2.rst``);
 its rows are timed by sign-off, and "top A 1.2 first" is top A's first
 build, with release 1.1's route stage, which the second build replaced.
+Run 310 is ``SIGNOFF_RECORD=1 make signoff`` of commit 511a31d in a fresh
+clone with an empty build folder and ``HOME`` (``310-release-1-2-signoff.rst``),
+followed by ``signoff run --release`` on the four release 1.2
+configurations, timed by sign-off; its two "rev. B 1.1" rows are sign-off
+runs of revision B's release 1.1 as that build rebuilt it.
 The releases, with the run that signed off each and their figures, are
 recorded in ``releases.rst``.

@@ -16,6 +16,7 @@ Release  Commit   Commit built  Run  Wall time              Steps passed
 =======  =======  ============  ===  =====================  ============
 1.0      841a2a6  e3c1a97       114  9,593 s (2 h 40 min)   23 of 24
 1.1      6c6c38f  6c6c38f       306  16,070 s (4 h 28 min)  48 of 54
+1.2      511a31d  511a31d       310  18,168 s (5 h 03 min)  43 of 46
 =======  =======  ============  ===  =====================  ============
 
 Release 1.0
@@ -148,6 +149,8 @@ views are rebuilt (``doc/integration.rst``, section 11).
 
 CI (``.ci/run``) of commit 6c6c38f passed from a fresh clone with an empty
 ``HOME``, 32 of 32 steps in 13 min 43 s (823 s), beside run 306's layouts.
+CI's tally then counted its first step once in each of its three chains
+as well, so these were 29 steps, all passed (run 310).
 
 Route to release 1.1
 --------------------
@@ -194,3 +197,55 @@ Partition starting utilization (floorplan check)               50% (A), about 54
 Line / branch coverage, partition / top                        >= 90%                               100 / 99.5%, 98.2 / 96.2%                                100 / 99.5%, 98.2 / 96.4%                        100 / 99.5%, 98.3 / 96.4%
 Mutants, all / control, partition / top, release runs          >= 85% / 70%                         A: 96.7 / 95%, 96.7 / 100%; B: 96.7 / 100%, 96.7 / 100%  96.7 / 95%, 96.7 / 100%                          96.7 / 100%, 96.7 / 100%
 =============================================================  ===================================  =======================================================  ===============================================  ===============================================
+
+Release 1.2
+-----------
+
+``signoff run --release`` gives ``SIGNOFF PASS`` on all four release 1.2
+configurations, both levels of both revisions (run 310). The release rests
+on run 310, ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of commit
+511a31d, with an empty ``build/`` and ``HOME``. That run built releases
+1.0, 1.1 and 1.2 of both revisions from synthesis, signed off the four
+release 1.2 configurations and ran every project check on them in 5 h 03
+min (18,168 s), with 43 of 46 steps passed (``310-release-1-2-signoff.rst``).
+The three failed steps are rows in ``signoff/pending``: revision B's
+utilization, and the wires-kept target of both partitions. The build misses
+the 5-hour target by 168 s. Commits after 511a31d change CI, the order in
+which ``make signoff`` hands out its memory slots, tests and documents; no
+stage input.
+
+Release 1.2 is release 1.1 with groups of spare cells at both levels, added
+as a placement ECO on release 1.1's routed databases (specification,
+section 14; design review, section 4, findings S1 to S6). The spare stage
+places the groups in free sites with every released cell locked, ties
+their inputs to the group's own tie cells, and routes only the tie nets
+with every other net held. The partitions take release 1.1's route stage,
+whose whole-database route clears the markers and moves existing nets. The
+tops route the tie nets again in rounds of their own, with obstructions
+over the markers (``scripts/spare_route.sh``), and keep every wire.
+
+========================  ==========================================================  =========================  ======================
+Level                     Spare ECO, run 310                                          ``make signoff``, run 310  ``--release``, run 310
+========================  ==========================================================  =========================  ======================
+``prach_occ`` revision A  306 spares in 18 groups (1.11%), within 16.6 um; 54 nets     ``SIGNOFF PASS``           ``SIGNOFF PASS``
+                          of 27,953 rerouted (miss)
+``prach_occ`` revision B  306 spares in 18 groups (1.12%), within 17.7 um; 78 nets     ``SIGNOFF PASS``           ``SIGNOFF PASS``
+                          of 27,875 rerouted (miss)
+``prach_top`` revision A  360 spares in 40 groups (1.87%), within 21.6 um; no          ``SIGNOFF PASS``           ``SIGNOFF PASS``
+                          existing net rerouted
+``prach_top`` revision B  360 spares in 40 groups (1.85%), within 21.5 um; no          ``SIGNOFF PASS``           ``SIGNOFF PASS``
+                          existing net rerouted
+========================  ==========================================================  =========================  ======================
+
+No cell was moved, removed or resized, and the partitions' abstracts equal
+release 1.0's. The final DEFs of all four levels equal run 309's build byte
+for byte, and the recorded figures equal run 309's. Against release 1.1 (run
+306), setup, hold and power changed by under 1 ps and 0.01 mW at every
+level but partition A's setup (+25.3 to +22.2 ps, 2.7 ps of which came with
+release 1.1's rebuild at the new patch order). Some of these changes are
+for the worse beyond leakage, which the release misses. The figures are in
+the README's table of targets, and the comparison is in run 310's record.
+
+``make handoff VARIANT=a12`` and ``VARIANT=b12`` ran on run 310's build and
+wrote 35 files each, with the spare map of each level
+(``doc/integration.rst``, sections 13 and 14).
