@@ -254,9 +254,8 @@ route. Partition B lost 0.6 ps of setup, partition A 0.2 ps of hold and top
 A 0.4 ps of hold. So release 1.2 is worse than release 1.1 beyond
 leakage: by 3.1 ps of setup against run 306 and up to 0.8 ps against
 release 1.1 rebuilt at the same commit (top B, section above), by up to
-0.4 ps of hold, by up to
-0.002 mW of a level's own switching and clock power, and by 1 ps of top
-A's clock slew. Every figure still meets its limit. This is listed as a
+0.4 ps of hold, by up to 0.002 mW of a level's own switching and clock
+power, and by 1 ps of top A's clock slew. Every figure still meets its limit. This is listed as a
 miss (README, open items).
 
 Release runs and hand-off
@@ -308,5 +307,9 @@ every one of which passed. Commit d6cec89 starts each chain's tally at
 zero. A stand-in run of ``steps.sh`` with one step before two chains of a
 pass and a failure each then gave 3 passed, 2 failed.
 
-``.ci/run`` of the commit that adds this record was not yet run when it
-was written; its result follows in the next commit.
+``.ci/run`` of commit 38791b7, which adds this record, from a fresh clone
+with an empty ``HOME`` and no ``build`` link on an idle machine, passed 29
+of 29 steps in 685 s (11 min 25 s), against 1,043 s to 1,137 s for the
+three chains of run 309. The model's tests now include
+``tests/test_heavy.py`` (93 tests in 43 s). The commit after it changes
+only the README and this record.

@@ -36,9 +36,10 @@ both revisions). Their records are in `runs/releases.rst`.
 every release. Revision A of release 1.0 meets every target. Revision B
 misses its starting utilization in every release. Releases 1.1 and 1.2
 miss the target that existing nets keep their wires (in 1.2, the
-partitions only). Release 1.2 is also worse than 1.1 beyond leakage by
-under a picosecond at most levels, and its build took 3 minutes over 5
-hours. None of these is signed off as a whole (open items, and
+partitions only). Release 1.2 is also worse than 1.1 beyond leakage, by
+under a picosecond of slack against the release 1.1 it was built on, and
+its build took 3 minutes over 5 hours. Revision B and releases 1.1 and 1.2
+are therefore not signed off as a whole (open items, and
 `signoff/pending`).
 
 ## Targets and results, release 1.2
