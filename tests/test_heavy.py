@@ -30,12 +30,18 @@ def started(order):
     return len(order.read_text().split()) if order.exists() else 0
 
 
+def heavy_env(tmp_path, **settings):
+    """heavy.sh's settings for a test: locks in tmp_path, no memory wait,
+    a short poll."""
+    return dict(os.environ, HEAVY_LOCKS=str(tmp_path / 'locks'), HEAVY_FREE_GB='0',
+                HEAVY_POLL='0.05', **settings)
+
+
 def run_queue(tmp_path, names, slots, hold=0.6):
     """Starts one heavy.sh a name, one after another, each holding its slot
     for `hold` seconds, and returns the names in the order they started."""
     order = tmp_path / 'order'
-    env = dict(os.environ, HEAVY_LOCKS=str(tmp_path / 'locks'), HEAVY_SLOTS=str(slots),
-               HEAVY_FREE_GB='0', HEAVY_POLL='0.05')
+    env = heavy_env(tmp_path, HEAVY_SLOTS=str(slots))
     queue = tmp_path / 'locks' / 'queue'
     procs = []
     try:
@@ -66,29 +72,29 @@ def test_two_slots_first_come_first_served(tmp_path):
     assert run_queue(tmp_path, list('ABCDEF'), slots=2) == list('ABCDEF')
 
 
-def test_ticket_of_a_dead_process_is_skipped(tmp_path):
+def assert_stale_ticket_skipped(tmp_path, pid, start):
+    """A ticket left in the queue for `pid` with start time `start` must
+    neither hold up two later stages nor stay behind."""
     queue = tmp_path / 'locks' / 'queue'
     queue.mkdir(parents=True)
-    # Process id 2**22 + 1 lies above Linux's largest, so it never lives
-    dead = queue / f'0000000000000000001.{2 ** 22 + 1}'
-    dead.write_text('')
+    stale = queue / f'0000000000000000001.{pid}'
+    stale.write_text(start)
     assert run_queue(tmp_path, list('AB'), slots=1) == list('AB')
-    assert not dead.exists()
+    assert not stale.exists()
     assert list(queue.iterdir()) == []
+
+
+def test_ticket_of_a_dead_process_is_skipped(tmp_path):
+    # Process id 2**22 + 1 lies above Linux's largest, so it never lives
+    assert_stale_ticket_skipped(tmp_path, 2 ** 22 + 1, '')
 
 
 def test_ticket_of_a_reused_process_id_is_skipped(tmp_path):
     # A ticket that names a live process (this test's own) with another start
     # time is of a process that has gone, whose id was given out again
-    queue = tmp_path / 'locks' / 'queue'
-    queue.mkdir(parents=True)
-    stale = queue / f'0000000000000000001.{os.getpid()}'
-    stale.write_text('1\n')
-    assert run_queue(tmp_path, list('AB'), slots=1) == list('AB')
-    assert not stale.exists()
+    assert_stale_ticket_skipped(tmp_path, os.getpid(), '1\n')
 
 
 def test_exit_status_passes_through(tmp_path):
-    env = dict(os.environ, HEAVY_LOCKS=str(tmp_path / 'locks'), HEAVY_FREE_GB='0',
-               HEAVY_POLL='0.05')
-    assert subprocess.run(['bash', HEAVY, 'bash', '-c', 'exit 3'], env=env).returncode == 3
+    assert subprocess.run(['bash', HEAVY, 'bash', '-c', 'exit 3'],
+                          env=heavy_env(tmp_path)).returncode == 3
