@@ -312,4 +312,6 @@ with an empty ``HOME`` and no ``build`` link on an idle machine, passed 29
 of 29 steps in 685 s (11 min 25 s), against 1,043 s to 1,137 s for the
 three chains of run 309. The model's tests now include
 ``tests/test_heavy.py`` (93 tests in 43 s). The commit after it changes
-only the README and this record.
+only the README and this record. Commit 21d03c6 gives the heavy.sh tests
+shared helpers; ``.ci/run`` of it, from a fresh clone with an empty
+``HOME`` and no ``build`` link, passed 29 of 29 steps in 712 s.
