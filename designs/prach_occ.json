@@ -47,7 +47,8 @@
       "+test=abort",
       "+test=stalls",
       "+test=reset",
-      "+test=small"
+      "+test=small",
+      "+test=overload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,15 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=contention",
-      "+test=abort",
-      "+test=framing",
-      "+test=fifo",
-      "+test=regs",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_both"
+      "+test=workload_r11",
+      "+test=contention_r11",
+      "+test=abort_r11",
+      "+test=framing_r11",
+      "+test=fifo_r11",
+      "+test=regs_r11",
+      "+test=reset_core_r11",
+      "+test=reset_apb_r11",
+      "+test=reset_both_r11",
+      "+test=overload_r11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,8 @@
-diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
---- a/rtl/occ/occ_detect.sv	2026-12-24 03:56:37.273460733 +0000
-+++ b/rtl/occ/occ_detect.sv	2026-12-24 03:57:08.131257422 +0000
-@@ -86,7 +86,8 @@
+diff --git a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
+index 5dd75a2..deeabdd 100644
+--- a/rtl/occ/occ_detect.sv
++++ b/rtl/occ/occ_detect.sv
+@@ -86,7 +86,8 @@ module occ_detect (
    // Response queue
    // --------------------------------------------------------------------------
    logic [27:0] response_data;
@@ -11,7 +12,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
    logic [1:0]  queue_count;
    logic        push;
  
-@@ -104,6 +105,32 @@
+@@ -104,6 +105,32 @@ module occ_detect (
  
    assign push = response_valid && running && !stop;
  
@@ -44,7 +45,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
    always_ff @(posedge clk) begin
      if (!rst_n || start || stop) begin
        queue_count <= '0;
-@@ -114,58 +141,62 @@
+@@ -114,58 +141,62 @@ module occ_detect (
  
    always_ff @(posedge detect_clk) begin
      if (push && ((queue_count == 2'd0) || ((queue_count == 2'd1) && consume))) begin
@@ -132,7 +133,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
      end
    end
  
-@@ -177,24 +208,26 @@
+@@ -177,24 +208,26 @@ module occ_detect (
      end
    end
  
@@ -172,7 +173,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
  
    // --------------------------------------------------------------------------
    // Read tags, aligned with the buffer read data
-@@ -202,6 +235,7 @@
+@@ -202,6 +235,7 @@ module occ_detect (
    logic [3:1]  tag_valid;
    logic        tag_first [1:3];
    logic        tag_last [1:3];
@@ -180,7 +181,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
    logic [5:0]  tag_signature [1:3];
    logic [11:0] tag_scale;
  
-@@ -214,13 +248,15 @@
+@@ -214,13 +248,15 @@ module occ_detect (
    end
  
    always_ff @(posedge detect_clk) begin
@@ -198,7 +199,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
        tag_signature[stage] <= tag_signature[stage-1];
      end
    end
-@@ -271,6 +307,7 @@
+@@ -271,6 +307,7 @@ module occ_detect (
    logic [30:0] combined;
    logic [23:0] best_value;
    logic [3:0]  best_offset;
@@ -206,7 +207,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
  
    always_ff @(posedge clk) begin
      if (!rst_n || stop) begin
-@@ -286,6 +323,7 @@
+@@ -286,6 +323,7 @@ module occ_detect (
      if (tag_first[3] || (peak_data[23:0] > best_value)) begin
        best_value  <= peak_data[23:0];
        best_offset <= peak_data[27:24];
@@ -214,7 +215,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
      end
    end
  
-@@ -308,7 +346,7 @@
+@@ -308,7 +346,7 @@ module occ_detect (
    end
  
    always_ff @(posedge detect_clk) begin
@@ -223,7 +224,7 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
    end
  
    // --------------------------------------------------------------------------
-@@ -320,7 +358,7 @@
+@@ -320,7 +358,7 @@ module occ_detect (
      if (!rst_n || start) begin
        credits <= 3'd4;
      end else begin
@@ -232,10 +233,11 @@ diff -ruN a/rtl/occ/occ_detect.sv b/rtl/occ/occ_detect.sv
      end
    end
  
-diff -ruN a/rtl/top/prach_top.sv b/rtl/top/prach_top.sv
---- a/rtl/top/prach_top.sv	2026-12-24 03:56:37.273894978 +0000
-+++ b/rtl/top/prach_top.sv	2026-12-24 03:57:04.701200659 +0000
-@@ -53,7 +53,7 @@
+diff --git a/rtl/top/prach_top.sv b/rtl/top/prach_top.sv
+index 5c504d8..8cae05f 100644
+--- a/rtl/top/prach_top.sv
++++ b/rtl/top/prach_top.sv
+@@ -53,7 +53,7 @@ module prach_top (
    output logic [17:0] scan_out
  );
  

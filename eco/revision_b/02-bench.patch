@@ -1,6 +1,8 @@
+diff --git a/designs/prach_occ.json b/designs/prach_occ.json
+index e4cc36e..fb7ee29 100644
 --- a/designs/prach_occ.json
 +++ b/designs/prach_occ.json
-@@ -40,14 +40,18 @@
+@@ -40,14 +40,17 @@
      ],
      "seconds": 40,
      "plusargs": [
@@ -11,7 +13,7 @@
 -      "+test=abort",
 -      "+test=stalls",
 -      "+test=reset",
--      "+test=small"
+-      "+test=small",
 +      "+test=workload_b",
 +      "+test=doppler_b",
 +      "+test=saturate_b",
@@ -20,45 +22,50 @@
 +      "+test=stalls_b",
 +      "+test=reset_b",
 +      "+test=small_b",
-+      "+test=typeb_rev_a_table",
-+      "+test=typeb_window_codes",
++      "+test=typeb_rev_a_table+typeb_window_codes",
 +      "+test=typeb_mask_reads",
-+      "+test=typeb_first_request+typeb_table_latency"
++      "+test=typeb_first_request+typeb_table_latency",
+       "+test=overload"
      ]
    },
-   "spec": "doc/spec.rst",
+diff --git a/designs/prach_top.json b/designs/prach_top.json
+index 4604508..1741631 100644
 --- a/designs/prach_top.json
 +++ b/designs/prach_top.json
-@@ -62,15 +62,17 @@
+@@ -62,16 +62,18 @@
      ],
      "seconds": 40,
      "plusargs": [
--      "+test=workload",
--      "+test=contention",
--      "+test=abort",
--      "+test=framing",
--      "+test=fifo",
--      "+test=regs",
--      "+test=reset_core",
--      "+test=reset_apb",
--      "+test=reset_both"
-+      "+test=workload_b",
-+      "+test=contention_b",
-+      "+test=abort_b",
-+      "+test=framing_b",
-+      "+test=fifo_b",
-+      "+test=regs_b",
-+      "+test=reset_core_b",
-+      "+test=reset_apb_b",
-+      "+test=reset_both_b",
-+      "+test=typeb_full_rate",
-+      "+test=typeb_table_write"
+-      "+test=workload_r11",
+-      "+test=contention_r11",
+-      "+test=abort_r11",
+-      "+test=framing_r11",
+-      "+test=fifo_r11",
+-      "+test=regs_r11",
+-      "+test=reset_core_r11",
+-      "+test=reset_apb_r11",
+-      "+test=reset_both_r11",
+-      "+test=overload_r11"
++      "+test=workload_b_r11",
++      "+test=contention_b_r11",
++      "+test=abort_b_r11",
++      "+test=framing_b_r11",
++      "+test=fifo_b_r11",
++      "+test=regs_b_r11",
++      "+test=reset_core_b_r11",
++      "+test=reset_apb_b_r11",
++      "+test=reset_both_b_r11",
++      "+test=typeb_full_rate_r11",
++      "+test=typeb_table_write_r11",
++      "+test=overload_b_r11"
      ]
    },
    "spec": "doc/spec.rst",
+diff --git a/tb/occ_tb.sv b/tb/occ_tb.sv
+index fa01300..2ff3589 100644
 --- a/tb/occ_tb.sv
 +++ b/tb/occ_tb.sv
-@@ -9,6 +9,7 @@
+@@ -9,6 +9,7 @@ module occ_tb;
    // Case file codes
    // ==========================================================================
    localparam logic [63:0] MAGIC        = 64'h0000_0050_5241_4348;
@@ -66,7 +73,7 @@
    localparam int          CASE_WORDS   = 65536;
    localparam int          MAX_SEGMENTS = 80;
    localparam int          MAX_WORDS    = 128;
-@@ -16,6 +17,8 @@
+@@ -16,6 +17,8 @@ module occ_tb;
    localparam int          MAX_CYCLES   = 400000;
    localparam int          STALL_LIMIT  = 5000;
    localparam int          MAX_ERRORS   = 10;
@@ -75,7 +82,7 @@
  
    localparam int ABORT_NONE     = 0;
    localparam int ABORT_ACCUM    = 1;
-@@ -41,6 +44,7 @@
+@@ -41,6 +44,7 @@ module occ_tb;
    localparam int THR_FIXED      = 0;
    localparam int THR_RANDOM     = 1;
    localparam int THR_SINGLE     = 2;
@@ -83,7 +90,7 @@
  
    localparam int OPT_IDLE_ABORT = 1;
    localparam int OPT_BUSY_ARM   = 2;
-@@ -170,6 +174,8 @@
+@@ -171,6 +175,8 @@ module occ_tb;
    int          occ_index;
    string       test_name;
    string       case_path;
@@ -92,7 +99,7 @@
  
    logic [22:0] occ_cfg;
    logic [31:0] occ_seed;
-@@ -188,8 +194,12 @@
+@@ -189,8 +195,12 @@ module occ_tb;
    int          occ_thr_mode;
    int          occ_options;
    int          occ_gap;
@@ -105,14 +112,14 @@
    int          plant_i [0:1023];
    int          plant_q [0:1023];
    int          seg_profile [0:MAX_SEGMENTS-1];
-@@ -206,6 +216,19 @@
+@@ -207,6 +217,19 @@ module occ_tb;
      return value;
    endfunction
  
 +  task automatic open_case();
 +    for (int i = 0; i < CASE_WORDS; i++)
 +      case_mem[i] = '0;
-+    case_path = {"tests/cases/occ_", case_names.pop_front(), ".hex"};
++    case_path = {"tests/cases/occ_", case_names.pop_front(), "_r11.hex"};
 +    $readmemh(case_path, case_mem);
 +    if (case_mem[0] !== MAGIC)
 +      fatal({"cannot read ", case_path});
@@ -125,7 +132,7 @@
    task automatic load_occasion();
      logic [63:0] word;
      word            = next_case_word();
-@@ -230,6 +253,14 @@
+@@ -231,6 +254,14 @@ module occ_tb;
  
      // destination unused: the bench draws tuser[7:6] for every beat
      word            = next_case_word();
@@ -140,7 +147,7 @@
      if (occ_segments > MAX_SEGMENTS || occ_words > MAX_WORDS)
        fatal("case record too large");
      if ((occ_abort_mode == ABORT_LATE || occ_reset_mode == RESET_LATE) && window_cycles < 0)
-@@ -238,6 +269,9 @@
+@@ -239,6 +270,9 @@ module occ_tb;
      if ((occ_options & OPT_REUSE) == 0) begin
        for (int s = 0; s < 64; s++)
          table_entry[s] = 28'(next_case_word());
@@ -150,7 +157,7 @@
  
        for (int n = 0; n < 1024; n++) begin
          plant_i[n] = 0;
-@@ -346,6 +380,8 @@
+@@ -348,6 +382,8 @@ module occ_tb;
    int          thr_head;
    int          thr_tail;
    int          thr_last_due;
@@ -159,7 +166,7 @@
  
    // reports
    int          words_received;
-@@ -457,6 +493,7 @@
+@@ -460,6 +496,7 @@ module occ_tb;
      abort_cycle      = -1;
      last_progress    = cycle;
      first_request_cycle = -1;
@@ -167,7 +174,7 @@
    endtask
  
    task automatic close_occasion();
-@@ -547,10 +584,27 @@
+@@ -550,12 +587,29 @@ module occ_tb;
      if (error_pulses != occ_events)
        fail($sformatf("%0d sts_error pulses, expected %0d", error_pulses, occ_events));
  
@@ -177,6 +184,8 @@
 +      if (cycle - first_beat_cycle > OCCASION_LIMIT)
 +        fail($sformatf("occasion took %0d cycles, over %0d", cycle - first_beat_cycle, OCCASION_LIMIT));
 +    end
+     if ((occ_options & OPT_TRAIL) != 0)
+       $display("occasion %0d: %0d beats accepted after the last one", occ_index, trail_taken);
 +    if (!aborted && first_request_cycle >= 0 && first_request_cycle - last_beat_cycle <= FIRST_REQUEST_AFTER)
 +      fail($sformatf("first table request %0d cycles after the last beat, expected more than %0d",
 +                     first_request_cycle - last_beat_cycle, FIRST_REQUEST_AFTER));
@@ -196,7 +205,7 @@
      $display("occasion %0d done at cycle %0d: %0d beats, %0d words, summary %011h", occ_index, cycle,
               beats_accepted, words_received + 1, word);
      exp_done_next = 1'b1;
-@@ -641,11 +695,19 @@
+@@ -646,11 +700,19 @@ module occ_tb;
      if (o_thr_addr != 6'(thr_next) || thr_next >= 64)
        fail($sformatf("table request for entry %0d, expected %0d", o_thr_addr, thr_next));
      case (occ_thr_mode)
@@ -220,7 +229,7 @@
      thr_queue_due[thr_tail % 16]  = (cycle + latency > thr_last_due) ? cycle + latency : thr_last_due + 1;
      thr_last_due = thr_queue_due[thr_tail % 16];
      thr_tail     = thr_tail + 1;
-@@ -700,6 +762,10 @@
+@@ -705,6 +767,10 @@ module occ_tb;
      rst_n = 1'b1;
  
      // sequencer: next occasion
@@ -231,7 +240,7 @@
      if (seq == SEQ_LOAD) begin
        if (occ_index >= occasions) begin
          seq = SEQ_END;
-@@ -912,6 +978,8 @@
+@@ -933,6 +999,8 @@ module occ_tb;
      thr_open       = 1'b0;
      thr_force_until = -1;
      first_request_cycle = -1;
@@ -240,7 +249,7 @@
      window_cycles  = -1;
      thr_dc_until   = 0;
      thr_next       = 0;
-@@ -943,16 +1011,19 @@
+@@ -964,16 +1032,19 @@ module occ_tb;
      for (int i = 0; i < CASE_WORDS; i++)
        case_mem[i] = '0;
  
@@ -248,7 +257,7 @@
 +    // case files, several joined by +
      if (!$value$plusargs("test=%s", test_name))
        test_name = "small";
--    case_path = {"tests/cases/occ_", test_name, ".hex"};
+-    case_path = {"tests/cases/occ_", test_name, "_r11.hex"};
 -    $readmemh(case_path, case_mem);
 -    if (case_mem[0] !== MAGIC)
 -      fatal({"cannot read ", case_path});
@@ -268,18 +277,20 @@
  
      forever begin
        @(negedge clk);
+diff --git a/tb/top_tb.sv b/tb/top_tb.sv
+index cdf3db8..3041c2e 100644
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
-@@ -11,7 +11,7 @@
+@@ -11,7 +11,7 @@ module top_tb;
    localparam int          CASE_WORDS    = 16384;
    localparam int          MAX_OCCASIONS = 64;
    localparam int          GATE_LIMIT    = 2;
--  localparam logic [31:0] ID_VALUE      = 32'h5052_200A;
-+  localparam logic [31:0] ID_VALUE      = 32'h5052_200B;
+-  localparam logic [31:0] ID_VALUE      = 32'h5052_201A;
++  localparam logic [31:0] ID_VALUE      = 32'h5052_201B;
    localparam logic [31:0] CFG_MASK      = 32'h007F_FF3F;
    localparam logic [31:0] TABLE_MASK    = 32'h0FFF_FFFF;
  
-@@ -24,6 +24,10 @@
+@@ -24,6 +24,10 @@ module top_tb;
    localparam int KIND_NORMAL      = 0;
    localparam int KIND_ABORT_EARLY = 1;
    localparam int KIND_ABORT_LATE  = 2;
@@ -290,7 +301,7 @@
  
    localparam int FAULT_EARLY = 1;
    localparam int FAULT_MISS  = 2;
-@@ -162,6 +166,7 @@
+@@ -162,6 +166,7 @@ module top_tb;
    // Result bookkeeping
    // --------------------------------------------------------------------------
    string test_name;
@@ -298,7 +309,7 @@
    string step_name = "start";
    int    errors    = 0;
    bit    checks_on = 1'b0;
-@@ -351,6 +356,7 @@
+@@ -363,6 +368,7 @@ module top_tb;
    int   occ_seen        [MAX_OCCASIONS];
    real  occ_first_time  [MAX_OCCASIONS];
    real  occ_summary_time[MAX_OCCASIONS];
@@ -306,7 +317,7 @@
  
    function automatic int profile_length(input int occ, input int k);
      if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_EARLY) begin
-@@ -481,7 +487,8 @@
+@@ -493,7 +499,8 @@ module top_tb;
            k++;
            b = 0;
            if (k > last) begin
@@ -316,7 +327,7 @@
              return;
            end
            length = profile_length(occ, k);
-@@ -597,10 +604,15 @@
+@@ -609,10 +616,15 @@ module top_tb;
      int          occ;
      int          kind;
      logic [5:0]  flags;
@@ -332,7 +343,7 @@
    int          rpt_mode    = RPT_ALWAYS;
    int          rpt_percent = 50;
    int          rpt_phase   = 0;
-@@ -621,6 +633,7 @@
+@@ -633,6 +645,7 @@ module top_tb;
      entry.occ   = occ;
      entry.kind  = kind;
      entry.flags = flags;
@@ -340,7 +351,7 @@
      occ_done[occ]    = 1'b0;
      occ_aborted[occ] = 1'b0;
      occ_seen[occ]    = 0;
-@@ -639,6 +652,105 @@
+@@ -651,6 +664,105 @@ module top_tb;
      return 1'b1;
    endfunction
  
@@ -446,7 +457,7 @@
    task automatic take_report(input logic [1:0] tid, input logic [43:0] word);
      expect_t     entry;
      int          count;
-@@ -683,6 +795,9 @@
+@@ -698,6 +810,9 @@ module top_tb;
                           word, occ_word(entry.occ, position < count ? position : count - 1)));
          end
        end
@@ -456,7 +467,7 @@
        default: begin
          wanted = occ_word(entry.occ, position < count ? position : count - 1);
          if (position >= count || word !== wanted) begin
-@@ -695,6 +810,8 @@
+@@ -710,6 +825,8 @@ module top_tb;
      if (finished) begin
        void'(expect_queue[tid].pop_front());
        word_index[tid]             = 0;
@@ -465,7 +476,7 @@
        occ_done[entry.occ]         = 1'b1;
        occ_summary_time[entry.occ] = $realtime;
        expected_count[tid]++;
-@@ -1033,48 +1150,175 @@
+@@ -1051,48 +1168,175 @@ module top_tb;
    endtask
  
    // --------------------------------------------------------------------------
@@ -517,7 +528,7 @@
      $display("note: ports waited %0d, %0d, %0d, %0d cycles after their first beat", port_waits[0], port_waits[1],
               port_waits[2], port_waits[3]);
 +  endtask
-+
+ 
 +  task automatic test_workload();
 +    int cycles;
 +    int words;
@@ -551,7 +562,7 @@
 +    int cycles;
 +    int tail;
 +    run_full_rate(0);
- 
++
 +    // APB goes first at the table, so reads during detection add to the partitions' wait
 +    wait_clk(400);
 +    while (!reports_done()) begin
@@ -576,7 +587,9 @@
 -      fail($sformatf("occasion_cycles %0d exceeds 35000", cycles));
 +    if (cycles > OCCASION_LIMIT) begin
 +      fail($sformatf("occasion_cycles %0d exceeds %0d", cycles, OCCASION_LIMIT));
-+    end
+     end
+-    if (rpt_words != occ_words(0) + occ_words(1) + occ_words(2) + occ_words(3)) begin
+-      fail($sformatf("%0d report words seen", rpt_words));
 +    check_registers();
 +  endtask
 +
@@ -631,9 +644,7 @@
 +    for (int p = 0; p < 4; p++) begin
 +      configure(4 + p);
 +      expect_either(p, 4 + p, 8 + p);
-     end
--    if (rpt_words != occ_words(0) + occ_words(1) + occ_words(2) + occ_words(3)) begin
--      fail($sformatf("%0d report words seen", rpt_words));
++    end
 +    rpt_mode = RPT_ALWAYS;
 +    arm(4'hF);
 +
@@ -660,7 +671,7 @@
      end
      check_registers();
    endtask
-@@ -1555,7 +1799,9 @@
+@@ -1901,7 +2145,9 @@ module top_tb;
    task automatic forget_core_state();
      for (int p = 0; p < 4; p++) begin
        expect_queue[p].delete();
@@ -671,21 +682,22 @@
      end
      reset_register_model();
    endtask
-@@ -1926,8 +2172,12 @@
-     if (!$value$plusargs("test=%s", test_name)) begin
-       test_name = "workload";
+@@ -2277,8 +2523,13 @@ module top_tb;
+     if (test_name.len() > 4 && test_name.substr(test_name.len() - 4, test_name.len() - 1) == "_r11") begin
+       test_name = test_name.substr(0, test_name.len() - 5);
      end
 +    test_task = test_name;
 +    if (test_name.len() > 2 && test_name.substr(test_name.len() - 2, test_name.len() - 1) == "_b") begin
 +      test_task = test_name.substr(0, test_name.len() - 3);
 +    end
      load_cases();
--    limit = (test_name == "workload") ? 60000.0 : 80000.0;
-+    limit = (test_task == "workload") ? 40000.0 * (case_occasions / 4) + 20000.0 : 80000.0;
+-    limit = (test_name == "workload") ? 60000.0 : (test_name == "overload") ? 400000.0 : 80000.0;
++    limit = (test_task == "workload") ? 40000.0 * (case_occasions / 4) + 20000.0 :
++            (test_task == "overload") ? 400000.0 : 80000.0;
      fork
        begin
          #(limit * 1.0);
-@@ -1936,8 +2186,10 @@
+@@ -2287,8 +2538,10 @@ module top_tb;
        end
      join_none
      start_run();

@@ -9,11 +9,13 @@ module occ_accum (
   input  logic [8:0]  beat_index,
   input  logic        beat_first,
   input  logic [47:0] power,
+  input  logic        power_clip,
   input  logic        pass_start,
   input  logic        pass_stop,
   output logic        pass_valid,
   output logic [63:0] pass_data,
-  output logic        busy
+  output logic        busy,
+  output logic        clipped
 );
 
   // --------------------------------------------------------------------------
@@ -191,6 +193,10 @@ module occ_accum (
 
   assign power_even = power[23:0]  & {24{add_power}};
   assign power_odd  = power[47:24] & {24{add_power}};
+
+  // A counted beat whose power the input stage clipped. The qualifier is the
+  // reset pipeline tag that add_power copies, so it is defined from reset.
+  assign clipped = stage_valid[3] && !stage_pass[3] && power_clip;
 
   always_ff @(posedge pipe_clk) begin
     write_data[31:0]  <= operand[31:0]  + {8'h00, power_even};

@@ -36,6 +36,8 @@ module occ_ctrl #(
   input  logic                 detect_done,
   input  logic                 detect_idle,
   input  logic [27:0]          noise_floor,
+  input  logic                 power_clipped,
+  input  logic                 energy_clipped,
   output logic                 report_start,
   output logic                 summary_request,
   output logic [5:0]           summary_flags,
@@ -258,12 +260,30 @@ module occ_ctrl #(
   end
 
   // --------------------------------------------------------------------------
+  // Saturation flags
+  // --------------------------------------------------------------------------
+  // Cleared by a taken arm and kept through the occasion. Nothing clips
+  // between occasions, so the clear and a clip never meet.
+  logic power_saturated;
+  logic energy_saturated;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || armed) begin
+      power_saturated  <= 1'b0;
+      energy_saturated <= 1'b0;
+    end else begin
+      power_saturated  <= power_saturated || power_clipped;
+      energy_saturated <= energy_saturated || energy_clipped;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Unit controls and summary
   // --------------------------------------------------------------------------
   assign sort_clear      = armed;
   assign report_start    = armed;
   assign summary_request = (phase == SUMMARY);
-  assign summary_flags   = {2'b00, error_flags, aborted};
+  assign summary_flags   = {energy_saturated, power_saturated, error_flags, aborted};
   assign summary_floor   = noise_known ? noise_floor : 28'd0;
 
 endmodule

@@ -9,7 +9,8 @@ module occ_input (
   input  logic        in_tready,
   input  logic [63:0] in_tdata,
   input  logic [3:0]  input_shift,
-  output logic [47:0] power
+  output logic [47:0] power,
+  output logic        power_clip
 );
 
   // --------------------------------------------------------------------------
@@ -82,6 +83,8 @@ module occ_input (
   // --------------------------------------------------------------------------
   // Bin power per lane
   // --------------------------------------------------------------------------
+  logic [1:0] lane_clip;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [17:0][31:0] rows;
     logic [1:0][31:0]  partial;
@@ -109,11 +112,17 @@ module occ_input (
       magnitude <= partial_held[0] + partial_held[1];
     end
 
-    assign shifted = magnitude >> input_shift;
+    assign shifted         = magnitude >> input_shift;
+    assign lane_clip[lane] = |shifted[31:24];
 
     always_ff @(posedge input_clk) begin
-      power[24*lane +: 24] <= (|shifted[31:24]) ? 24'hFFFFFF : shifted[23:0];
+      power[24*lane +: 24] <= lane_clip[lane] ? 24'hFFFFFF : shifted[23:0];
     end
+  end
+
+  // Either bin of the beat was clipped, registered with the power
+  always_ff @(posedge input_clk) begin
+    power_clip <= |lane_clip;
   end
 
 endmodule

@@ -15,6 +15,7 @@ module occ_window #(
   input  logic [3:0]  window_shift,
   input  logic [2:0]  peak_shift,
   output logic        noise_valid,
+  output logic        clipped,
   output logic [27:0] noise_value,
   output logic        done,
   input  logic        read_enable,
@@ -163,6 +164,8 @@ module occ_window #(
   logic [23:0] peak_scaled;
   logic [27:0] energy_read;
   logic [27:0] peak_read;
+  logic        energy_clip;
+  logic        noise_clipped;
 
   assign energy_shifted = energy_sum >> window_shift;
   assign peak_scaled    = 24'(peak_value >> peak_shift);
@@ -180,6 +183,7 @@ module occ_window #(
   always_ff @(posedge window_clk) begin
     buffer_address <= window_end_2 ? signature_2 : read_address;
     energy_write   <= saturate({1'b0, energy_shifted});
+    energy_clip    <= |energy_shifted[35:28];
     peak_write     <= {peak_offset, peak_scaled};
   end
 
@@ -226,9 +230,10 @@ module occ_window #(
       end
     end
 
-    assign noise_valid = noise_pending;
-    assign noise_value = energy_write;
-    assign done        = last_3;
+    assign noise_valid   = noise_pending;
+    assign noise_value   = energy_write;
+    assign noise_clipped = 1'b0;
+    assign done          = last_3;
   end else begin : g_scaled
     localparam int PRODUCT_BITS = 49;
     localparam int WORD_BITS    = $clog2(NOISE_WORDS);
@@ -348,6 +353,24 @@ module occ_window #(
     assign noise_valid = noise_pending;
     assign noise_value = noise_result;
     assign done        = last_5;
+
+    // A noise window of two whole signature windows clips only with one of
+    // them, which the energy write already reports.
+    if (NOISE_BINS == 32) begin : g_whole
+      assign noise_clipped = 1'b0;
+    end else begin : g_part
+      logic noise_clip;
+
+      always_ff @(posedge window_clk) begin
+        noise_clip <= |normalized_shifted[36:28];
+      end
+
+      assign noise_clipped = noise_pending && noise_clip;
+    end
   end
+
+  // A written window energy or an inserted noise value that was clipped.
+  // With 16-bin noise windows the inserted values are the written energies.
+  assign clipped = (buffer_write && energy_clip) || noise_clipped;
 
 endmodule

@@ -69,6 +69,9 @@ module prach_occ #(
   logic [8:0]           beat_index;
   logic                 beat_first;
   logic [47:0]          power;
+  logic                 power_clip;
+  logic                 power_clipped;
+  logic                 energy_clipped;
   logic                 accum_busy;
   logic                 pass_start;
   logic                 pass_valid;
@@ -134,6 +137,8 @@ module prach_occ #(
     .detect_done      (detect_done),
     .detect_idle      (detect_idle),
     .noise_floor      (noise_floor),
+    .power_clipped    (power_clipped),
+    .energy_clipped   (energy_clipped),
     .report_start     (report_start),
     .summary_request  (summary_request),
     .summary_flags    (summary_flags),
@@ -156,7 +161,8 @@ module prach_occ #(
     .in_tready   (in_tready),
     .in_tdata    (in_tdata),
     .input_shift (input_shift),
-    .power       (power)
+    .power       (power),
+    .power_clip  (power_clip)
   );
 
   occ_accum u_accum (
@@ -167,11 +173,13 @@ module prach_occ #(
     .beat_index (beat_index),
     .beat_first (beat_first),
     .power      (power),
+    .power_clip (power_clip),
     .pass_start (pass_start),
     .pass_stop  (stop),
     .pass_valid (pass_valid),
     .pass_data  (pass_data),
-    .busy       (accum_busy)
+    .busy       (accum_busy),
+    .clipped    (power_clipped)
   );
 
   // --------------------------------------------------------------------------
@@ -192,6 +200,7 @@ module prach_occ #(
     .peak_shift   (peak_shift),
     .noise_valid  (noise_valid),
     .noise_value  (noise_value),
+    .clipped      (energy_clipped),
     .done         (window_done),
     .read_enable  (read_enable),
     .read_address (read_address),

@@ -46,6 +46,8 @@ module top_regs #(
 
   localparam logic [15:0] ID_CODE = 16'h5052;
   localparam logic [7:0]  DEPTH   = 8'(SORT_DEPTH);
+  // Release 1.1 reads 0x1A and 0x1B in the revision field
+  localparam logic [7:0]  RELEASE = REVISION + 8'h10;
 
   localparam logic [4:0] WORD_ID         = 5'd0;
   localparam logic [4:0] WORD_CONTROL    = 5'd1;
@@ -68,9 +70,9 @@ module top_regs #(
 
   logic [3:0]  arm_pending;
   logic [3:0]  busy;
-  logic [7:0]  irq_status;
-  logic [7:0]  irq_enable;
-  logic [7:0]  irq_events;
+  logic [11:0] irq_status;
+  logic [11:0] irq_enable;
+  logic [11:0] irq_events;
   logic [11:0] error_step;
   logic [63:0] occasions;
   logic [63:0] errors;
@@ -127,10 +129,10 @@ module top_regs #(
     read_value = '0;
     if (register_space) begin
       case (word)
-        WORD_ID:         read_value = {ID_CODE, DEPTH, REVISION};
+        WORD_ID:         read_value = {ID_CODE, DEPTH, RELEASE};
         WORD_STATUS:     read_value = {24'd0, held, busy};
-        WORD_IRQ_STATUS: read_value = {24'd0, irq_status};
-        WORD_IRQ_ENABLE: read_value = {24'd0, irq_enable};
+        WORD_IRQ_STATUS: read_value = {20'd0, irq_status};
+        WORD_IRQ_ENABLE: read_value = {20'd0, irq_enable};
         default:         read_value = '0;
       endcase
     end
@@ -231,6 +233,8 @@ module top_regs #(
     for (int p = 0; p < 4; p++) begin
       irq_events[p]   = summary_done[p];
       irq_events[4+p] = (error_step[3*p +: 3] != 3'd0);
+      // Overload: the summary word written now has a saturation flag set
+      irq_events[8+p] = summary_done[p] && (summary_flags[4] || summary_flags[5]);
     end
   end
 
@@ -242,12 +246,12 @@ module top_regs #(
       irq_level  <= 1'b0;
     end else begin
       if (write_strobe && (word == WORD_IRQ_STATUS)) begin
-        irq_status <= (irq_status & ~access_wdata[7:0]) | irq_events;
+        irq_status <= (irq_status & ~access_wdata[11:0]) | irq_events;
       end else begin
         irq_status <= irq_status | irq_events;
       end
       if (write_strobe && (word == WORD_IRQ_ENABLE)) begin
-        irq_enable <= access_wdata[7:0];
+        irq_enable <= access_wdata[11:0];
       end
       irq_level <= |(irq_status & irq_enable);
     end
