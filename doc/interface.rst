@@ -110,7 +110,7 @@ Bits     Content
 63:48    Q of bin 2b + 1
 =======  ==================================================
 
-The tag in ``tuser`` identifies the profile and its destination, as follows.
+``tuser`` carries the tag of the profile and its destination, as follows.
 
 =======  ============================================================
 Bits     Field
@@ -119,6 +119,9 @@ Bits     Field
 5:4      Repetition
 7:6      Destination partition, read only at the top
 =======  ============================================================
+
+The tag is ``tuser[5:0]``. Framing, drops and discards compare it alone,
+whatever the destination bits.
 
 3.2 Profiles and occasions
 --------------------------
@@ -137,9 +140,9 @@ The partition and each sample port of the top apply the same framing rules.
 Beat b (0 to 511) counts the accepted beats of a profile, and profile k (0 to
 P - 1) counts the profiles of the occasion since the arm.
 
-* The beat with b = 0 starts profile k. Its tag is compared with the expected
-  tag of profile k. A mismatch is a tag error, and the profile is still taken
-  as profile k.
+* The beat with b = 0 starts profile k, and its tag is the profile's tag. It
+  is compared with the expected tag of profile k. A mismatch is a tag error,
+  and the profile is still taken as profile k.
 * A profile ends at a beat with ``tlast`` or at its 512th beat, whichever comes
   first.
 * ``tlast`` before the 512th beat is an early-tlast error. The remaining bins of
@@ -167,8 +170,14 @@ Tag mismatch           partition   A profile starts with a tag other than the ex
 Early tlast            partition   ``tlast`` before the 512th beat
 Missing tlast          partition   512th beat without ``tlast``
 Stray profile          top         A profile starts on a port with no grant, with a tag other than repetition 0 and antenna 0. Counted at its first beat for the destination ``tuser[7:6]``
-Abort discard          top         A held partition is aborted, and its port discards to the end of the current or next profile
+Abort discard          top         A held partition is aborted, and its port discards to the end of the current or next profile. An abort that reaches the port in the cycle in which it forwards the occasion's last beat releases the port without a discard and is not counted, and that beat is not counted at the partition
 =====================  ==========  ===========================================================
+
+An error found by the partition is in IRQ_STATUS and COUNT_p at most 8 ``clk``
+cycles after its sample port accepts the beat that shows it, one cycle later
+for each earlier pulse of the same partition still waiting. A stray profile is
+counted 3 cycles after its first beat is accepted at a port that is not
+waiting for a grant, and an abort discard before the aborting write completes.
 
 The grant and discard rules of the top are given in the specification,
 section 3.1.
@@ -225,9 +234,11 @@ The APB port follows the AMBA 3 protocol with ``pready`` and ``pslverr``. A
 transfer completes in an access-phase cycle with ``pready`` high, and
 ``pready`` stays high until a cycle with ``penable`` high has completed the
 transfer. Because each transfer crosses to ``clk`` and back, a register
-transfer takes 5 or 6 ``pclk`` cycles including the setup cycle and a table
-transfer 6, at the nominal clocks. A write has taken effect in the core when
-``pready`` rises, so a following read returns its result.
+transfer takes 5 ``pclk`` cycles including the setup cycle and a table
+transfer 6, at the nominal clocks, and each takes one more when its setup
+phase directly follows the cycle that completed the previous transfer. A write
+has taken effect in the core when ``pready`` rises, so a following read
+returns its result.
 
 A register transfer reaches the core in one ``clk`` cycle, which depends only
 on the ``pclk`` cycle of its setup phase and the phase between the clocks,
@@ -325,8 +336,9 @@ same cycle as done and the occasion count. The framing-error count adds every
 the held partition, each event of a cycle counted.
 
 ``irq`` is high while any bit of IRQ_STATUS and the same bit of IRQ_ENABLE are
-both set, bits 11:8 included in release 1.1. It is driven from a ``pclk`` flop and follows the registers a few
-``pclk`` cycles late, through a synchronizer.
+both set, bits 11:8 included in release 1.1. It is driven from a ``pclk``
+flop and follows the registers one ``clk`` cycle and two or three ``pclk``
+edges late, through a synchronizer.
 
 7 Arm, abort and configuration
 ==============================
@@ -384,9 +396,12 @@ listed below.
 +------------------------------------+--------------------------------------------------------------------+
 | Requests                           | Outcome                                                            |
 +====================================+====================================================================+
-| Two or more ports start an         | The lowest port number is granted. The others wait with the beat   |
-| occasion for one partition in one  | held and stop accepting once their slices are full (two beats).    |
-| cycle                              |                                                                    |
+| Two or more ports start an         | A port requests its destination from the second cycle after its    |
+| occasion for one partition close   | head beat is accepted into an empty slice. In each cycle in which  |
+| together                           | the partition is armed and not held, the lowest requesting port is |
+|                                    | granted, so a port that requests a cycle earlier wins over a lower |
+|                                    | one. The others wait with the beat held and stop accepting once    |
+|                                    | their slices are full (two beats).                                 |
 +------------------------------------+--------------------------------------------------------------------+
 | A port starts an occasion for a    | It waits until that occasion is complete and the partition is      |
 | partition that another port holds  | armed again. A lower port that waits for the same partition then   |
@@ -444,10 +459,15 @@ that same value. Every other signature must report exactly as its entry
 gives, and the summary word must count the detection words sent.
 
 A verifier at the top ports does not see the cycle in which an abort written
-to CONTROL reaches its partition. In release 1.1 it takes a beat accepted at
-the sample port before ``psel`` of that write rises as counted and a beat
-accepted after ``pready`` rises as not counted, and accepts either value of
-the power-saturated flag when only beats accepted in between were clipped.
+to CONTROL reaches its partition. It takes the noise floor of the aborted
+occasion as 0 when the aborting write completes less than 520 ``clk`` cycles
+after the occasion's last beat is accepted at its sample port, takes the
+registered floor when the write starts 540 or more cycles after it, and
+accepts either in between (``SORT_DEPTH`` = 32). In release 1.1 it takes a
+beat accepted at the sample port before ``psel`` of that write rises as
+counted and a beat accepted after ``pready`` rises as not counted, and accepts
+either value of the power-saturated flag when only beats accepted in between
+were clipped.
 For the energy-saturated flag of an aborted occasion it follows the
 specification, section 13.1.
 

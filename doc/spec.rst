@@ -331,8 +331,8 @@ below. A head beat starts a profile when the port's framer is at beat 0.
 +--------------------------------+----------------------------------------------------------------+
 | No grant, head beat carries    | Drops the beat, with no error, up to and including one with    |
 | the tag of a profile that      | ``tlast``. A beat with another tag ends the drop and is taken  |
-| ended at its 512th beat        | as a new head beat.                                            |
-| without ``tlast``              |                                                                |
+| ended at its 512th beat        | as a new head beat. The tag is ``tuser[5:0]``, compared alone, |
+| without ``tlast``              | whatever the destination bits.                                 |
 +--------------------------------+----------------------------------------------------------------+
 | Granted                        | Forwards every beat to the held partition, including beats     |
 |                                | that the framers discard after a missing ``tlast``. The grant  |
@@ -341,8 +341,13 @@ below. A head beat starts a profile when the port's framer is at beat 0.
 | Discarding after an abort      | Discards beats up to and including the next beat that ends a   |
 |                                | profile as the port's framer frames it (``tlast`` or the 512th |
 |                                | beat), then has no grant. Between profiles this is the whole   |
-|                                | next profile.                                                  |
+|                                | next profile. A tail discarded after a missing ``tlast`` ends  |
+|                                | no profile, so the discard runs to the end of the profile      |
+|                                | after the tail.                                                |
 +--------------------------------+----------------------------------------------------------------+
+
+A port discards or drops one beat a cycle, and the first beat of a stray
+profile takes three cycles.
 
 A partition is armed from an accepted arm until a port is granted it or it is
 aborted. It is held from the grant until the grant's last beat or an abort.
@@ -832,13 +837,13 @@ at most two logic cells, buffers not counted. ``thr_ready`` and ``rpt_tready``
 drive only the select of an ``occ_select`` instance, which synthesis keeps
 whole, and ``cfg_abort`` is registered at the pin.
 
-Each mode is timed at SS (0.63 V, 100 C) with maximum RC and at FF (0.77 V,
-0 C) with minimum RC. On-chip variation is a 5% derate on cells and nets. Arcs
-of the macros, whose Liberty views are typical only, get a 10% derate, and
-figures that rest on them are estimates. The sorter is the critical unit and
-the accumulator's macro paths come second. SLVT cells are used only where
-timing repair needs them, within the specification's limit of 35% at each
-level.
+Each mode is timed at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C), both with
+the kit's single extraction. On-chip variation is a 5% derate on cells and
+nets. Arcs of the macros, whose Liberty views are typical only, get a 10%
+derate, and figures that rest on them are estimates. The sorter is the
+critical unit and the accumulator's macro paths come second. SLVT cells are
+used only where timing repair needs them, within the specification's limit
+of 35% at each level.
 
 10 Revisions
 ============
