@@ -46,22 +46,6 @@ DESIGN_ROOT := build/revision_b/
 $(info $(shell bash scripts/revision_b.sh))
 endif
 
-# Release 1.1 of a revision (variants a11 and b11) is its copy with the
-# patches of eco/release_1_1, built as an ECO on that revision's routed
-# release 1.0 database. Release 1.2 (a12, b12) keeps release 1.1's RTL and
-# adds spare cells to release 1.1's routed database.
-RELEASE_ECO := $(filter a11 b11 a12 b12,$(VARIANT))
-SPARE_ECO   := $(filter a12 b12,$(VARIANT))
-ifneq ($(RELEASE_ECO),)
-RELEASE_REVISION := $(patsubst %11,%,$(patsubst %12,%,$(VARIANT)))
-RELEASE_BASE     := $(if $(SPARE_ECO),$(RELEASE_REVISION)11,$(RELEASE_REVISION))
-DESIGN_ROOT      := build/release_1_1/$(RELEASE_REVISION)/
-export RELEASE_BASE_DIR = build/$(LEVEL)/$(RELEASE_BASE)
-RELEASE_REVISION_DIR   := build/$(LEVEL)/$(RELEASE_REVISION)
-export RELEASE_DRT_ITERATIONS = 8
-$(info $(shell bash scripts/release_1_1.sh $(RELEASE_REVISION)))
-endif
-
 LEVEL_DIR := flow/$(LEVEL)
 include $(LEVEL_DIR)/config.mk
 
@@ -155,29 +139,12 @@ FLOORPLAN_FILES := flow/scripts/floorplan.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL
 PDN_FILES       := flow/scripts/pdn.tcl $(LEVEL_DIR)/pdn.tcl $(B)/2_1_floorplan.odb
 GPL_FILES       := flow/scripts/global_place.tcl flow/scripts/stitch.tcl $(SDC_FUNC) $(B)/2_2_pdn.odb
 PLACE_FILES     := flow/scripts/place.tcl flow/scripts/reports.tcl $(SDC_FUNC) $(B)/3_1_place_gp.odb
+SPARES_FILES    := flow/scripts/spares.tcl $(B)/3_2_place_dp.odb
 CHECK_FILES     := flow/scripts/check.tcl $(SDC_FUNC)
-CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LEVEL_DIR)/clock.tcl) $(SDC_FUNC) $(B)/3_2_place_dp.odb
+CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LEVEL_DIR)/clock.tcl) $(SDC_FUNC) $(B)/3_3_spares.odb
 GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
-ifeq ($(SPARE_ECO),)
-RELEASE_PATCH_SCRIPT := flow/scripts/eco_patch.tcl
-RELEASE_PATCH_FILES  := flow/scripts/eco_patch.tcl scripts/eco_netlist.py scripts/scan_flush.py $(B)/1_synth.v $(RELEASE_BASE_DIR)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb
-else
-RELEASE_PATCH_SCRIPT := flow/scripts/spares.tcl
-RELEASE_PATCH_FILES  := flow/scripts/spares.tcl $(RELEASE_BASE_DIR)/6_final.odb
-endif
-RELEASE_ROUTE_FILES := flow/scripts/eco_extent.tcl flow/scripts/eco_route.tcl flow/scripts/eco_drc.tcl flow/scripts/eco_cleanup.tcl flow/scripts/wires.tcl scripts/eco_route.sh scripts/eco_drc_new.py $(B)/7_1_eco_patch.odb $(B)/eco/touched.txt $(RELEASE_BASE_DIR)/5_3_eco.odb
-# Release 1.2's tie nets take rounds of their own with obstructions over the
-# markers (scripts/spare_route.sh) where the level sets SPARE_REPAIR_ROUNDS,
-# and release 1.1's route stage where it does not.
-RELEASE_ROUTE_SCRIPT := scripts/eco_route.sh
-RELEASE_ROUTE_VARS   :=
-ifneq ($(and $(SPARE_ECO),$(filter-out 0,$(SPARE_REPAIR_ROUNDS))),)
-RELEASE_ROUTE_SCRIPT := scripts/spare_route.sh
-RELEASE_ROUTE_FILES  += scripts/spare_route.sh scripts/eco_repair_list.py flow/scripts/eco_obstructions.tcl
-RELEASE_ROUTE_VARS   := SPARE_REPAIR_ROUNDS
-endif
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
 GDS_FILES       := flow/scripts/gds.py $(B)/6_final.def $(FINISH_BLOCK_GDS)
 
@@ -188,10 +155,6 @@ VIEWS_SOURCE    := $(if $(wildcard $(B)/6_final.odb),6_final.odb,3_2_place_dp.od
 endif
 export VIEWS_SOURCE
 VIEWS_FILES     := flow/scripts/views.tcl $(SDC_FUNC) $(B)/$(VIEWS_SOURCE) $(if $(filter 6_final.odb,$(VIEWS_SOURCE)),$(B)/6_final.spef)
-# A release ECO of a partition keeps the released abstract's obstructions
-# (scripts/eco_abstract.py), since the top was laid out with them.
-RELEASE_ABSTRACT    := $(if $(RELEASE_ECO),$(if $(BLOCKS),,$(RELEASE_REVISION_DIR)/views/$(DESIGN_TOP).lef))
-VIEWS_FILES     += $(if $(RELEASE_ABSTRACT),scripts/eco_abstract.py $(RELEASE_ABSTRACT))
 
 stage_vars = $(COMMON_VARS) $(filter $(1)_%,$(.VARIABLES))
 
@@ -207,7 +170,9 @@ $(B)/stamps/gpl: $(B)/2_2_pdn.odb FORCE
 	$(call stamp,$(GPL_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
 $(B)/stamps/place: $(B)/3_1_place_gp.odb FORCE
 	$(call stamp,$(PLACE_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) SCAN_ENABLE)
-$(B)/stamps/cts: $(B)/3_2_place_dp.odb FORCE
+$(B)/stamps/spares: $(B)/3_2_place_dp.odb FORCE
+	$(call stamp,$(SPARES_FILES) $(COMMON_FILES),$(call stage_vars,SPARE))
+$(B)/stamps/cts: $(B)/3_3_spares.odb FORCE
 	$(call stamp,$(CTS_FILES) $(COMMON_FILES),$(call stage_vars,CTS) PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF ROUTE_THREADS)
 $(B)/stamps/grt: $(B)/4_1_cts.odb FORCE
 	$(call stamp,$(GRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE) CTS_CORNERS CTS_REPAIR_SEQUENCE PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF)
@@ -248,6 +213,9 @@ $(B)/3_1_place_gp.odb: $(B)/stamps/gpl
 $(B)/3_2_place_dp.odb: $(B)/stamps/place
 	@$(call run,$(OPENROAD),flow/scripts/place.tcl,3_2_place_dp)
 
+$(B)/3_3_spares.odb: $(B)/stamps/spares
+	@$(call run,$(OPENROAD),flow/scripts/spares.tcl,3_3_spares)
+
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	@$(call run,$(OPENROAD_ROUTE),flow/scripts/cts.tcl,4_1_cts)
 
@@ -257,30 +225,10 @@ $(B)/5_1_grt.odb: $(B)/stamps/grt
 $(B)/5_2_route.odb: $(B)/stamps/drt
 	@$(call run,$(HEAVY) $(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
 
-ifeq ($(RELEASE_ECO),)
 # Repair on the routed database's extracted parasitics, then incremental
 # routing of the nets that it changed
 $(B)/5_3_eco.odb: $(B)/stamps/eco
 	@$(call run,$(HEAVY) $(OPENROAD_ROUTE),flow/scripts/eco.tcl,5_3_eco)
-else
-# A release ECO copies the changed logic into the routed release 1.0
-# database of its revision, places the new cells with every other cell
-# locked and routes only the nets that it touched.
-.PHONY: eco-base
-eco-base:
-	@$(OTHER_LEVEL) final LEVEL=$(LEVEL) VARIANT=$(RELEASE_BASE)
-$(RELEASE_BASE_DIR)/6_final.odb $(RELEASE_BASE_DIR)/1_synth.v: eco-base
-
-$(B)/stamps/eco-patch: $(B)/1_synth.v $(RELEASE_BASE_DIR)/6_final.odb FORCE
-	$(call stamp,$(RELEASE_PATCH_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(if $(SPARE_ECO),$(call stage_vars,SPARE)) PLACE_PADDING PLACE_MAX_DISPLACEMENT SCAN_ENABLE BLOCK_MASTERS)
-$(B)/stamps/eco-route: $(B)/7_1_eco_patch.odb FORCE
-	$(call stamp,$(RELEASE_ROUTE_FILES) $(COMMON_FILES),$(call stage_vars,ECO) $(call stage_vars,ROUTE) ROUTE_THREADS RELEASE_DRT_ITERATIONS $(RELEASE_ROUTE_VARS))
-
-$(B)/7_1_eco_patch.odb: $(B)/stamps/eco-patch
-	@$(call run,$(OPENROAD),$(RELEASE_PATCH_SCRIPT),7_1_eco_patch)
-$(B)/5_3_eco.odb: $(B)/stamps/eco-route
-	@$(call run,$(HEAVY) ECO_ROUTE_IN=$(B)/7_1_eco_patch.odb THREADS=$(ROUTE_THREADS) bash,$(RELEASE_ROUTE_SCRIPT) $(B)/eco/touched.txt $@ $(B)/eco,7_2_eco_route)
-endif
 
 # The final stage writes the database, the DEF, the netlist and the
 # parasitics in one session.
@@ -307,7 +255,6 @@ CORNER_fast    := FF
 CORNER_typical := TT
 $(B)/views/$(DESIGN_TOP)_%.lib: $(B)/stamps/views-%
 	@$(call run,VIEW_ROLE=$* VIEW_CORNER=$(CORNER_$*) $(OPENROAD),flow/scripts/views.tcl,views_$*)
-	@$(if $(and $(RELEASE_ABSTRACT),$(filter slow,$*)),python3 scripts/eco_abstract.py --released $(RELEASE_ABSTRACT) --lef $(B)/views/$(DESIGN_TOP).lef)
 $(B)/views/$(DESIGN_TOP).lef: $(B)/views/$(DESIGN_TOP)_slow.lib
 $(B)/views/$(DESIGN_TOP)_%.latency: $(B)/views/$(DESIGN_TOP)_%.lib
 	@test -f $@
@@ -334,25 +281,25 @@ endif
 # Placement picture coloured by unit, and the routed level's picture
 $(B)/reports/6_final.png: $(B)/6_final.gds
 	klayout -zz -r scripts/routed_image.py -rd gds=$< -rd out=$@ -rd width=900 \
-	    $(if $(SPARE_ECO),-rd spares=$(B)/reports/7_1_eco_patch.spares.txt)
+	    -rd spares=$(B)/reports/3_3_spares.spares.txt
 $(B)/reports/%.png: $(B)/%.odb
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(B)/reports/$*.boxes.txt -rd out=$@
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
+.PHONY: signoff handoff synth scan floorplan pdn gpl place spares cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
 pdn:       $(B)/2_2_pdn.odb $(B)/reports/check_2_2_pdn.txt
 gpl:       $(B)/3_1_place_gp.odb $(B)/reports/check_3_1_place_gp.txt
 place:     $(B)/3_2_place_dp.odb $(B)/reports/check_3_2_place_dp.txt
+spares:    $(B)/3_3_spares.odb
 cts:       $(B)/4_1_cts.odb
 grt:       $(B)/5_1_grt.odb
 route:     $(B)/5_2_route.odb
 eco:       $(B)/5_3_eco.odb
-eco-patch: $(B)/7_1_eco_patch.odb
 final:     $(B)/6_final.odb
 gds:       $(B)/6_final.gds
 views:     $(foreach c,$(CORNERS),$(B)/views/$(DESIGN_TOP)_$(c).lib $(B)/views/$(DESIGN_TOP)_$(c).latency) $(B)/views/$(DESIGN_TOP).lef
@@ -360,32 +307,8 @@ check:     $(B)/reports/check_3_2_place_dp.txt
 image:     $(B)/reports/3_2_place_dp.png
 image-routed: $(B)/reports/6_final.png
 
-# Wires of the nets that a release ECO did not touch, against its revision's
-# routed database
-ifneq ($(RELEASE_ECO),)
-.PHONY: check-eco-wires check-eco-wires-fault frozen-table
-frozen-table: $(B)/7_1_eco_patch.odb
-	python3 scripts/eco_frozen.py --cells $(B)/reports/7_1_eco_patch.cells.txt --start $(RELEASE_BASE_DIR)/6_final.odb \
-	    --level $(DESIGN_TOP) --variant $(VARIANT) --out signoff/$(DESIGN_TOP)_$(VARIANT)_frozen.toml
-
-check-eco-wires: $(B)/6_final.odb
-	@$(call run,ECO_WIRES_BEFORE=$(RELEASE_BASE_DIR)/6_final.odb ECO_WIRES_AFTER=$(B)/6_final.odb ECO_WIRES_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),scripts/eco_wires.tcl,check_eco_wires)
-
-# The same comparison must fail on a copy of the released database with one
-# kept net's wires changed
-check-eco-wires-fault: $(B)/7_1_eco_patch.odb
-	@$(call run,FAULT_IN=$(RELEASE_BASE_DIR)/6_final.odb FAULT_OUT=$(B)/eco_wires_fault.odb FAULT_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),tests/cases/eco_wires_fault.tcl,eco_wires_fault)
-	@if $(call run,ECO_WIRES_BEFORE=$(RELEASE_BASE_DIR)/6_final.odb ECO_WIRES_AFTER=$(B)/eco_wires_fault.odb ECO_WIRES_TOUCHED=$(B)/eco/touched.txt $(OPENROAD),scripts/eco_wires.tcl,check_eco_wires_fault); then \
-	    echo "wire comparison passed a faulted database"; exit 1; \
-	fi
-	@net=$$(sed -n 's/^eco_wires_fault: stub added to //p' $(LOG)/eco_wires_fault.log) && \
-	    grep "untouched nets changed *1 " $(LOG)/check_eco_wires_fault.log | grep -qF "$$net" && \
-	    echo "wire comparison failed on the faulted database and named $$net, as it must"
-endif
-
-# Spares of release 1.2 against the spare plan, and the same check on a
-# faulted copy, where it must fail
-ifneq ($(SPARE_ECO),)
+# Spares against the spare plan, and the same check on a faulted copy, where
+# it must fail
 .PHONY: check-spares check-spares-fault
 check-spares: $(B)/6_final.odb
 	@$(call run,CHECK_DB=$(B)/6_final.odb $(OPENROAD),scripts/check_spares.tcl,check_spares)
@@ -400,19 +323,10 @@ check-spares-fault: $(B)/6_final.odb
 	@grep -q "SPARES FAIL: group .* holds" $(LOG)/check_spares_fault.log
 	@grep -q "SPARES FAIL: covering group x.* is not needed" $(LOG)/check_spares_fault.log
 	@echo "spare check failed on the faulted database, on the clocked spare, the missing inverter and the needless covering group, as it must"
-endif
 
-# Floorplan and scan targets of the placed level. A release ECO keeps its
-# revision's floorplan and starting utilization, and its places, pins, layers
-# and chains are read from the changed database. Release 1.2's spare
-# registers (spare_*) stay off the chains, each input on a spare tie net.
-ifeq ($(RELEASE_ECO),)
+# Floorplan and scan targets of the placed level
 check-floorplan: $(B)/3_1_place_gp.odb
 	@$(call run,CHECK_DB=$(B)/3_1_place_gp.odb $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
-else
-check-floorplan: $(B)/6_final.odb
-	@$(call run,CHECK_DB=$(B)/6_final.odb CHECK_FIGURES=$(RELEASE_REVISION_DIR)/reports/2_1_floorplan.figures.txt $(if $(SPARE_ECO),CHECK_SPARE_PREFIX=spare_) $(OPENROAD),scripts/check_floorplan.tcl,check_floorplan)
-endif
 
 # The same check on a deliberately faulted copy must fail
 check-floorplan-fault: $(B)/3_1_place_gp.odb
@@ -476,7 +390,7 @@ handoff:
 	    cp $$from/6_final.gds $(HANDOFF)/$$level.gds && \
 	    cp $$from/6_final.v $(HANDOFF)/$$level.v && \
 	    cp $$from/views/$$level.lef $(HANDOFF)/ || exit 1; \
-	    $(if $(SPARE_ECO),cp $$from/reports/7_1_eco_patch.spares.txt $(HANDOFF)/$${level}_spares.txt || exit 1;) \
+	    cp $$from/reports/3_3_spares.spares.txt $(HANDOFF)/$${level}_spares.txt || exit 1; \
 	    for corner in slow typical fast; do \
 	        cp $$from/views/$${level}_$$corner.lib $$from/views/$${level}_$$corner.latency $(HANDOFF)/ && \
 	        cp $$from/6_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
@@ -502,19 +416,15 @@ handoff-level:
 	@$(call run,HANDOFF_MODE=func $(OPENROAD),scripts/handoff_sdc.tcl,handoff_sdc_func)
 	@$(call run,HANDOFF_MODE=shift $(OPENROAD),scripts/handoff_sdc.tcl,handoff_sdc_shift)
 
-# Both levels rebuilt to GDS, signed off, and the project's own checks: release
-# 1.2, or an earlier release on the same build
-.PHONY: signoff-1.0 signoff-1.1
+# Both revisions rebuilt to GDS, signed off, and the project's own checks
 signoff:
 	bash scripts/signoff.sh
-signoff-1.0 signoff-1.1:
-	SIGNOFF_RELEASE=$(patsubst signoff-%,%,$@) bash scripts/signoff.sh
 
 clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco eco-patch final gds views check image image-routed check-eco-wires check-eco-wires-fault check-spares check-spares-fault frozen-table check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place spares cts grt route eco final gds views check image image-routed check-spares check-spares-fault check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

@@ -26,9 +26,10 @@ and holds the threshold and zone table and the APB registers.
 Revision A supports the unrestricted and the type-A restricted preamble sets.
 Revision B adds the type-B set in the same outline and pins (section 10). The
 ports and registers are specified in the interface specification. Release 1.1
-adds saturation flags and an overload interrupt to both revisions as a
-functional ECO on the routed databases of release 1.0 (section 13), and
-release 1.2 adds spare cells to release 1.1's routed databases (section 14).
+adds saturation flags and an overload interrupt to both revisions (section
+13), and release 1.2 adds spare cells (section 14). Release 1.3 mends the
+top's sample ports, report merger and APB bridge (sections 3.1, 3.2 and
+3.4), and both levels of both revisions are laid out anew with all of it.
 
 The main figures are listed below. A figure marked as an estimate is replaced
 by the measured one when the implementation reaches it.
@@ -1129,8 +1130,7 @@ Release 1.0 saturates a bin power, a window energy and a noise value without
 a trace, so a clipped occasion gives a wrong noise floor and wrong detections
 that software cannot tell from good ones. Release 1.1 makes saturation
 visible, in both revisions, with no change of port, pin, outline or table
-field. It is made as a functional ECO on the routed databases of release 1.0
-(section 13.4). The ID register tells the releases apart (interface
+field. The ID register tells release 1.0 from the later releases (interface
 specification, section 6.2).
 
 13.1 Flags of the summary word
@@ -1219,48 +1219,24 @@ The revision field of the ID register reads 0x1A for revision A and 0x1B for
 revision B in release 1.1, against 0x0A and 0x0B in release 1.0. With
 ``SORT_DEPTH`` = 32, ID reads 0x5052_201A and 0x5052_201B.
 
-13.4 Implementation as an ECO
------------------------------
+13.4 Implementation
+------------------
 
-Release 1.0 stays buildable as it is: ``rtl/``, ``eco/revision_b`` and the
-flow build its databases. Release 1.1 is the patch set in ``eco/release_1_1``
-(RTL, benches and model cases), which make applies to a copy of each
-revision's sources, and a scripted ECO stage per level on each revision's
-routed database of release 1.0:
-
-* the changed RTL is synthesized with the flow's synthesis script;
-* the registers whose next-state function changed, the new registers and the
-  changed outputs are found by comparing the new netlist with release 1.0's,
-  cone by cone, and their changed logic is copied into the routed database,
-  where registers keep their names while gate and net names do not match;
-* gates that no longer drive anything are removed;
-* the new cells are placed with every existing cell locked, beside the
-  existing cells nearest to them in gates (a new register beside its own
-  logic, its clock from the nearest leaf of that place); the changed logic
-  is sized and buffered, and so is a top net into a partition that the
-  partition's new view loads past the repair's margins; and the nets that
-  the change touched are routed with every other net held as it is; where
-  the router's rule check then finds a marker against a held wire,
-  detailed routes of the whole database (three rounds at most) clear it and
-  can move a few nets outside the change;
-* fill, the final database and the GDS are made as in release 1.0.
-
-The new registers are scan flops and join the nearest scan chain by a local
-re-stitch. The top takes the partition's release 1.1 views and GDS, with its
-own change. At ``SORT_DEPTH`` = 32 the partition adds four registers (the
-clip registers of the input stage and of the energy write, and the two flags)
-and the top eight (four overload bits and four enables).
+The logic of release 1.1 is part of the RTL, the benches and the model's
+cases, and both levels are laid out with it from synthesis. At
+``SORT_DEPTH`` = 32 it adds four registers to the partition (the clip
+registers of the input stage and of the energy write, and the two flags)
+and eight to the top (four overload bits and four enables).
 
 
 14 Release 1.2: spare cells
 ===========================
 
-Release 1.1 carries no spare cell at either level, so a fix after tapeout
-would need new base layers. Release 1.2 adds groups of spare cells to both
-levels of both revisions, so that a later change can be made in metal only.
-It is a placement ECO on release 1.1's routed databases. The RTL, ports,
-pins, outline, registers and function are those of release 1.1, and the ID
-register reads as in release 1.1.
+Without spare cells a fix after tapeout would need new base layers. Both
+levels of both revisions therefore carry groups of spare cells, so that a
+later change can be made in metal only. The flow places them after detailed
+placement (section 14.4). They add no port, pin, register or function, and
+the ID register reads as in release 1.1.
 
 14.1 Cell mix
 -------------
@@ -1407,8 +1383,10 @@ accepts exactly those pins (``spare_*``) as unclocked or unconstrained. The
 floorplan check and the scan flush take a spare register off the chains
 only where its name has the prefix and every input is on a spare tie net.
 The low tie of a partition group drives 34 inputs and that of a top group
-15, all within its own group. Spares carry
-the database's do-not-touch flag, so that later repair keeps them.
+15, all within its own group. Spares other than registers carry the
+database's do-not-touch flag, so that repair keeps them. The registers go
+without it, because the clock tree builder stops on a register that may not
+be touched, and repair leaves them as they are, since they drive nothing.
 
 A spare is named ``spare_<group>_<cell>_<n>``. The group is ``r<row>c<column>``
 of the grid, counted from the south-west corner from 0, or ``x<n>`` for a
@@ -1418,35 +1396,17 @@ group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
 ``spare_<group>_tiehix1``, and their nets ``spare_<group>_low`` and
 ``spare_<group>_high``.
 
-14.4 The ECO stage
-------------------
+14.4 The spare stage
+--------------------
 
-Each level has a scripted stage on release 1.1's final database. It takes
-the fill out, places the groups as in section 14.2, and adds the tie nets.
-The tie nets are then routed with every other net held as it is, inside
-the released database's drawn extent, and the result is checked with every
-net plain. The router misses some rules against held wires (corner spacing,
-and shorts where a spare's own M2 meets a held wire), so the check can find
-new markers.
-
-At the top, a spare register whose own M2 shapes meet released M2 within
-10 um of its group's place takes the best window within 20 um where they do
-not, and where every new marker lies between a tie net and a held wire, the
-tie nets in them are routed again, every other net still held, with a
-routing obstruction over each marker on its layer, for up to three rounds;
-the obstructions are taken out again. No existing net then changes. Where a
-marker names a cell or the rounds leave markers, and in the partition,
-where some spare registers meet released M2 in every search tried (9 of 36
-at 20 um and 5 at 30 um on partition A, run 309), the release 1.1 route
-stage routes the tie nets, and its detailed routes of the whole database
-clear the markers and can move existing nets, which the wire comparison
-counts against the target that every existing net keeps its wires.
-
-Fill, the final database, the GDS and the views are made as in release
-1.0. The clock tree, the scan chains and every released cell and net stay
-as released. The partition's abstract keeps release 1.0's obstructions, so
-the top is laid out against the same abstract. The top takes the
-partition's release 1.2 views and GDS and adds its own groups.
+Each level has a stage between detailed placement and the clock tree. It
+places the groups as in section 14.2 in windows of free sites, each with a
+free site on either side, nearest to the group's place, and adds the tie
+nets. No placed cell moves. The clock tree, repair and routing then treat
+the spares and their tie nets like any other cell and net, and the stage's
+spare map (``3_3_spares.spares.txt`` in the level's reports) is part of the
+hand-off set. The scan chains are stitched before the stage, so no spare
+joins one.
 
 14.5 Use in a metal-only change
 -------------------------------

@@ -13,7 +13,7 @@ step_label=ci
 step_out="$out"
 source scripts/steps.sh
 
-# Each chain below builds in folders of its own, so the four run at once.
+# Each chain below builds in folders of its own, so the two run at once.
 # A background chain starts its tally from zero, since it inherits the
 # counts of the steps before it, and keeps it apart, added in after the join.
 chain_tally() {
@@ -52,40 +52,14 @@ revision_b() {
     chain_tally revision_b
 }
 
-# ----------------------------------------------------------------------------
-# Release 1.1 of one revision: function and the partition's synthesis
-# ----------------------------------------------------------------------------
-release_1_1() {
-    local variant="$1"
-    passed=0 failed=0 failures=()
-    step occ_${variant}_function signoff run signoff/prach_occ_$variant.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/occ_${variant}_function"
-    step top_${variant}_function signoff run signoff/prach_top_$variant.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out "$out/top_${variant}_function"
-    step occ_${variant}_synth make occ-synth VARIANT=$variant
-    step occ_${variant}_early signoff run signoff/prach_occ_$variant.toml -j "$jobs" --early build/prach_occ/$variant/1_synth.v --out "$out/occ_${variant}_early"
-    chain_tally release_$variant
-}
-
-step copies bash -c "bash scripts/revision_b.sh && bash scripts/release_1_1.sh a && bash scripts/release_1_1.sh b"
-chains="revision_a revision_b release_a11 release_b11"
+step copies bash scripts/revision_b.sh
+chains="revision_a revision_b"
 revision_a > "$out/revision_a.log" 2>&1 &
 revision_b > "$out/revision_b.log" 2>&1 &
-release_1_1 a11 > "$out/release_a11.log" 2>&1 &
-release_1_1 b11 > "$out/release_b11.log" 2>&1 &
 wait
 for chain in $chains; do
     cat "$out/$chain.log"
 done
 add_chains $chains
-
-# ----------------------------------------------------------------------------
-# Release 1.1 tops, on the partition views that the revisions' chains built
-# ----------------------------------------------------------------------------
-# The top's synthesis and early checks read only the partition's ports and
-# boundary timing from its views, and release 1.1 keeps its ports, so they
-# take the release 1.0 views of the revision, which need no routed database.
-for variant in a11 b11; do
-    step top_${variant}_synth make top-synth VARIANT=$variant BLOCK_VARIANT=${variant%11}
-    step top_${variant}_early signoff run signoff/prach_top_$variant.toml -j "$jobs" --early build/prach_top/$variant/1_synth.v -D block=${variant%11} --out "$out/top_${variant}_early"
-done
 
 step_tally

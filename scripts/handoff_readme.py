@@ -11,9 +11,7 @@ import sys
 LEVELS = ("prach_occ", "prach_top")
 CORNERS = (("slow", "SS, 0.63 V, 100 C"), ("typical", "TT, 0.70 V, 25 C"), ("fast", "FF, 0.77 V, 0 C"))
 MODES = ("func", "shift")
-REVISIONS = {"a": "A", "b": "B", "a11": "A, release 1.1", "b11": "B, release 1.1",
-             "a12": "A, release 1.2", "b12": "B, release 1.2"}
-SPARE_VARIANTS = ("a12", "b12")
+REVISIONS = {"a": "A", "b": "B"}
 
 # Content of each file, and whether it rests on the macros' typical-only views
 KINDS = (
@@ -26,16 +24,14 @@ KINDS = (
     ("{level}_pins.txt", "Pin table: side, layer, centre and size in um", False),
     ("{level}_pins.def", "PINS section of the final DEF with its header", False),
     ("{level}_{mode}.sdc", "Resolved constraints of the {mode} mode", False),
+    ("{level}_spares.txt", "Spare cell map: instance, cell, place of its origin in um", False),
 )
 
 
-def expected_files(variant):
-    kinds = KINDS
-    if variant in SPARE_VARIANTS:
-        kinds += (("{level}_spares.txt", "Spare cell map: instance, cell, place of its origin in um", False),)
+def expected_files():
     files = []
     for level in LEVELS:
-        for pattern, content, estimate in kinds:
+        for pattern, content, estimate in KINDS:
             if "{corner}" in pattern:
                 for corner, condition in CORNERS:
                     files.append((pattern.format(level=level, corner=corner),
@@ -83,7 +79,7 @@ def main():
     parser.add_argument("variant", choices=sorted(REVISIONS))
     args = parser.parse_args()
 
-    files = expected_files(args.variant)
+    files = expected_files()
     missing = [name for name, _, _ in files
                if not (args.folder / name).is_file() or (args.folder / name).stat().st_size == 0]
     for name in missing:

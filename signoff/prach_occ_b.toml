@@ -32,7 +32,7 @@ reason = "the destination field of tuser is decoded by the top's crossbar, and t
 # ----------------------------------------------------------------------------
 # Probes are bound to the ICG cells, which the design's own bench may not
 # reach, so this bench counts for coverage and mutants but not at a release.
-# Release 1.1 runs these checks in the design's own bench instead.
+# A release run therefore lists the gate mutants as survivors.
 [[extra_bench]]
 top      = "occ_gate_tb"
 files    = ["$tb/gate_probe.sv", "$tb/occ_gate_tb.sv"]

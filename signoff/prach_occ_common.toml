@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------------
 # prach_occ_common.toml  Sign-off configuration that both revisions of the partition share
 # ----------------------------------------------------------------------------
-# Included by prach_occ.toml (revision A), prach_occ_b.toml (revision B) and
-# their release 1.1 files, whose [vars] give the variant and the bench folder
-# (tb).
+# Included by prach_occ.toml (revision A) and prach_occ_b.toml (revision B),
+# whose [vars] give the variant and the bench folder (tb).
 
 [files]
 synth = "build/prach_occ/$variant/1_synth.v"

@@ -26,7 +26,7 @@ keep  = ["outline", "pins", "pin_order"]
 # ----------------------------------------------------------------------------
 # Probes are bound to the ICG cells, which the design's own bench may not
 # reach, so this bench counts for coverage and mutants but not at a release.
-# Release 1.1 runs these checks in the design's own bench instead.
+# A release run therefore lists the gate mutants as survivors.
 [[extra_bench]]
 top      = "top_gate_tb"
 files    = ["$tb/gate_probe.sv", "$tb/top_gate_tb.sv"]

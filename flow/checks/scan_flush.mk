@@ -6,9 +6,9 @@ FLUSH_OCC     = build/prach_occ/$(VARIANT)
 FLUSH_TOP     = build/prach_top/$(VARIANT)
 FLUSH_LIBS    = $(call std_libs,TT,LVT RVT SLVT)
 FLUSH_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x28.sv rtl/models/fakeram_32x46.sv tb/asap7_icg.sv
-# Release 1.2's spare registers (spare_*) stay off the chains, tied
+# Spare registers (spare_*) stay off the chains, tied
 FLUSH_CHECK   = python3 scripts/scan_flush.py $(addprefix --lib ,$(FLUSH_LIBS)) $(addprefix --model ,$(FLUSH_MODELS)) \
-                $(if $(SPARE_ECO),--spare spare_)
+                --spare spare_
 
 # The routed netlist once the flow has written it, and until then one written
 # here from the placed database, $(call flush_netlist,LEVEL_BUILD,OUT)

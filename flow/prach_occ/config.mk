@@ -118,11 +118,11 @@ ECO_SETUP_MARGIN             = 10
 ECO_HOLD_MARGIN              = 10
 
 # ----------------------------------------------------------------------------
-# Spare cells (release 1.2)
+# Spare cells
 # ----------------------------------------------------------------------------
-# One group in each cell of a 20 um grid that holds standard cells, in LVT
-# like the registers and most of release 1.1's change (specification,
-# section 14). SDFH has no set or reset, so the high tie stays open.
+# Added after detailed placement. One group in each cell of a 20 um grid that
+# holds standard cells, in LVT like the registers (specification, section
+# 14). SDFH has no set or reset, so the high tie stays open.
 SPARE_PITCH                  = 20
 SPARE_REACH                  = 22
 SPARE_GROUP                  = SDFHx1_ASAP7_75t_L:2 AO21x1_ASAP7_75t_L:2 OA21x2_ASAP7_75t_L:2 AND2x2_ASAP7_75t_L:2 \
@@ -132,13 +132,6 @@ SPARE_TIE_LOW                = TIELOx1_ASAP7_75t_L
 SPARE_TIE_HIGH               = TIEHIx1_ASAP7_75t_L
 SPARE_HIGH_PINS              = SETN RESETN
 SPARE_SEARCH                 = 10
-SPARE_WIRE_COST              = 3
-# A register's M2 search stays at 10 um: released wiring covers most of the
-# partition's free sites, and 9 of its 36 spare registers still met released
-# M2 at 20 um, 5 at 30 um (run 309). Those markers name a cell, which only
-# release 1.1's route stage clears, with its whole-database route, so the
-# partition sets no SPARE_REPAIR_ROUNDS and takes that stage.
-SPARE_M2_SEARCH              = 10
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -158,9 +151,9 @@ CHECK_MACRO_ORIENTATIONS     = R0 MY
 CHECK_FACING_MASTERS         = fakeregfile_128x64 fakeram7_64x28
 # Starting utilization is the specification's 50% in revision A and about
 # 54% in revision B, in the same core.
-CHECK_UTILIZATION            = $(if $(filter b b11 b12,$(VARIANT)),54,50)
+CHECK_UTILIZATION            = $(if $(filter b,$(VARIANT)),54,50)
 CHECK_UTILIZATION_TOLERANCE  = 2
 # Revision B keeps revision A's macro and partition places.
-CHECK_PLACES_REFERENCE       = $(if $(filter b a11 b11 a12 b12,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
+CHECK_PLACES_REFERENCE       = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER              = M6
 CHECK_PIN_SIDES              = south:clk south:in_* north:rst_n north:cfg_* north:sts_* north:thr_* north:rpt_* north:scan_*

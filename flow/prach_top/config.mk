@@ -178,14 +178,15 @@ ECO_SETUP_MARGIN     = 30
 ECO_HOLD_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
-# Spare cells (release 1.2)
+# Spare cells
 # ----------------------------------------------------------------------------
-# One group in each cell of a 30 um grid that holds standard cells, which
-# puts a row of groups along each strip and a column in the east column,
-# and a covering group for each cell that those leave beyond the reach
-# (specification, section 14). A group of nine keeps the share under 2%:
-# AO21 and OA21 with a tied input serve as AND and OR gates. The reset
-# synchronizers' register kind takes the high tie on its set and reset.
+# Added after detailed placement. One group in each cell of a 30 um grid that
+# holds standard cells, which puts a row of groups along each strip and a
+# column in the east column, and a covering group for each cell that those
+# leave beyond the reach (specification, section 14). A group of nine keeps
+# the share under 2%: AO21 and OA21 with a tied input serve as AND and OR
+# gates. The reset synchronizers' register kind takes the high tie on its
+# set and reset.
 SPARE_PITCH            = 30
 SPARE_REACH            = 22
 SPARE_GROUP            = SDFHx1_ASAP7_75t_L:1 DFFASRHQNx1_ASAP7_75t_L:1 AO21x1_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 \
@@ -194,13 +195,6 @@ SPARE_TIE_LOW          = TIELOx1_ASAP7_75t_L
 SPARE_TIE_HIGH         = TIEHIx1_ASAP7_75t_L
 SPARE_HIGH_PINS        = SETN RESETN
 SPARE_SEARCH           = 10
-SPARE_WIRE_COST        = 3
-# A spare register whose own M2 meets released M2 within 10 um looks up to
-# 20 um for a window where it does not, which left none meeting on top A
-# (run 309). The tie nets then take up to three rounds of their own route
-# with obstructions over new markers, with every other net held.
-SPARE_M2_SEARCH        = 20
-SPARE_REPAIR_ROUNDS    = 3
 
 # ----------------------------------------------------------------------------
 # Finish
@@ -223,7 +217,7 @@ CHECK_FACING_MASTERS        = fakeram7_64x28 fakeram_32x46
 CHECK_UTILIZATION           = 10
 CHECK_UTILIZATION_TOLERANCE = 2
 # Revision B keeps revision A's macro and partition places.
-CHECK_PLACES_REFERENCE      = $(if $(filter b a11 b11 a12 b12,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
+CHECK_PLACES_REFERENCE      = $(if $(filter b,$(VARIANT)),build/$(LEVEL)/a/reports/2_1_floorplan.places.txt)
 CHECK_TOP_LAYER             = M9
 CHECK_PIN_SIDES             = south:smp* south:clk south:rst_n east:rpt_* east:p* east:irq west:scan_*
 CHECK_SCAN_ENDPOINTS        = */SI u_occ*/scan_in*

@@ -1,19 +1,15 @@
 # ----------------------------------------------------------------------------
-# spares.tcl  Spare cell groups added to a routed release
+# spares.tcl  Spare cell groups added to the placed level
 # ----------------------------------------------------------------------------
 source flow/scripts/load.tcl
 
-read_db $::env(RELEASE_BASE_DIR)/6_final.odb
+read_db $::env(BUILD_DIR)/3_2_place_dp.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set work  $::env(BUILD_DIR)/eco
-file mkdir $work
 
-remove_fillers
-
-set released [dict create]
+set placed [dict create]
 foreach inst [$block getInsts] {
-    dict set released [$inst getName] [$inst getLocation]
+    dict set placed [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -57,19 +53,11 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Sites free of cells, and those under released wiring
+# Free sites
 # ----------------------------------------------------------------------------
-# A spare under a released M1 or M2 wire or via reaches its pins only past
-# that wire, and SDFH has M2 shapes of its own. On the partition the tie
-# nets then met held wires in 59 rule markers, which only a route of the
-# whole database could clear (run 308), and sites clear of such wiring are
-# few (35 runs of 27 sites or more in partition A). Each row is therefore a
-# string of its sites: 1 where a cell or its padding lies, 2 under released
-# M1, M2, V1 or V2 shapes, and 0 elsewhere. A spare takes the window of free
-# sites, with one more on each side, that is nearest to its group's place,
-# where each site under wiring counts as SPARE_WIRE_COST um of distance.
-source flow/scripts/wires.tcl
-
+# Each row is a string of its sites, 1 where a cell or its padding lies and 0
+# elsewhere. A spare takes the window of free sites, with one more on each
+# side, that is nearest to its group's place.
 set first_row  [lindex [$block getRows] 0]
 set site_width [[$first_row getSite] getWidth]
 set row_height [[$first_row getSite] getHeight]
@@ -81,7 +69,7 @@ foreach row [$block getRows] {
     set sites($row) [string repeat 0 [$row getSiteCount]]
 }
 
-proc take {xlo ylo xhi yhi mark} {
+proc take {xlo ylo xhi yhi} {
     global rows_at sites site_width row_height row_base
     set low  [expr {int(floor(double($ylo - $row_base) / $row_height))}]
     set high [expr {int(floor(double($yhi - 1 - $row_base) / $row_height))}]
@@ -93,104 +81,25 @@ proc take {xlo ylo xhi yhi mark} {
             set first [expr {max(0, int(floor(double($xlo - $x0) / $site_width)))}]
             set last  [expr {min($count - 1, int(ceil(double($xhi - $x0) / $site_width)) - 1)}]
             if {$last < $first} continue
-            set old [string range $sites($row) $first $last]
-            set new [expr {$mark eq "1" ? [string repeat 1 [string length $old]] : [string map {0 2} $old]}]
-            set sites($row) [string replace $sites($row) $first $last $new]
+            set sites($row) [string replace $sites($row) $first $last [string repeat 1 [expr {$last - $first + 1}]]]
         }
     }
 }
 
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    take [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax] 1
+    take [expr {[$box xMin] - $site_width}] [$box yMin] [expr {[$box xMax] + $site_width}] [$box yMax]
 }
 
-# Released M2 shapes by row, against which a register's own M2 shapes are
-# checked exactly
-array set m2_at {}
-proc keep_m2 {xlo ylo xhi yhi} {
-    global m2_at row_height row_base
-    set low  [expr {int(floor(double($ylo - $row_base) / $row_height))}]
-    set high [expr {int(floor(double($yhi - 1 - $row_base) / $row_height))}]
-    for {set index $low} {$index <= $high} {incr index} {
-        lappend m2_at($index) [list $xlo $ylo $xhi $yhi]
-    }
-}
-
-# M2 shapes of a master, pins and obstructions, from its origin in R0
-proc master_m2 {master} {
-    set boxes {}
-    foreach box [$master getObstructions] {
-        if {[[$box getTechLayer] getName] eq "M2"} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-    }
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
-                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-        }
-    }
-    return $boxes
-}
-
-# A register at x in a row of orientation orient meets a released M2 shape
-proc meets_m2 {boxes index x y0 orient height} {
-    global m2_at dbu
-    if {![info exists m2_at($index)]} { return 0 }
-    set spacing [expr {round(0.018 * $dbu)}]
-    foreach box $boxes {
-        lassign $box bxlo bylo bxhi byhi
-        if {$orient eq "MX"} {
-            lassign [list [expr {$height - $byhi}] [expr {$height - $bylo}]] bylo byhi
-        }
-        set xlo [expr {$x + $bxlo - $spacing}]
-        set xhi [expr {$x + $bxhi + $spacing}]
-        set ylo [expr {$y0 + $bylo - $spacing}]
-        set yhi [expr {$y0 + $byhi + $spacing}]
-        foreach shape $m2_at($index) {
-            lassign $shape sxlo sylo sxhi syhi
-            if {$sxlo < $xhi && $sxhi > $xlo && $sylo < $yhi && $syhi > $ylo} { return 1 }
-        }
-    }
-    return 0
-}
-
-set halo [expr {round(0.06 * $dbu)}]
-set via_reach [expr {round(0.05 * $dbu)}]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    foreach item [wire_items $net] {
-        switch -- [lindex $item 0] {
-            R - S {
-                lassign $item - layer xlo ylo xhi yhi
-                if {$layer in {M1 M2}} { take [expr {$xlo - $halo}] $ylo [expr {$xhi + $halo}] $yhi 2 }
-                if {$layer eq "M2"} { keep_m2 $xlo $ylo $xhi $yhi }
-            }
-            V {
-                lassign $item - - x y via
-                if {[[$via getBottomLayer] getName] in {M1 M2}} {
-                    take [expr {$x - $via_reach - $halo}] [expr {$y - $via_reach}] \
-                         [expr {$x + $via_reach + $halo}] [expr {$y + $via_reach}] 2
-                    keep_m2 [expr {$x - $via_reach}] [expr {$y - $via_reach}] [expr {$x + $via_reach}] [expr {$y + $via_reach}]
-                }
-            }
-        }
-    }
-}
-
-# Best window for a spare within reach of its group's place, by distance
-# and the sites under wiring that it covers
+# Nearest window of free sites for a spare within reach of its group's place
 proc place_spare {inst x y {search {}}} {
     global rows_at sites site_width row_height row_base dbu
     if {$search eq ""} { set search $::env(SPARE_SEARCH) }
     set need   [expr {[[$inst getMaster] getWidth] / $site_width + 2}]
-    set cost   [expr {$::env(SPARE_WIRE_COST) * $dbu}]
     set reach  [expr {round($search * $dbu)}]
     set centre [expr {int(floor(double($y - $row_base) / $row_height))}]
     set span   [expr {$reach / $row_height}]
-    set candidates {}
+    set best {}
     for {set index [expr {$centre - $span}]} {$index <= $centre + $span} {incr index} {
         if {![info exists rows_at($index)]} continue
         foreach entry $rows_at($index) {
@@ -200,65 +109,40 @@ proc place_spare {inst x y {search {}}} {
             set last  [expr {min($count - 1, int(ceil(double($x + $reach - $x0) / $site_width)))}]
             if {$last - $first + 1 < $need} continue
             set taken {0}
-            set wired {0}
             foreach site [split [string range $sites($row) $first $last] ""] {
                 lappend taken [expr {[lindex $taken end] + ($site eq "1")}]
-                lappend wired [expr {[lindex $wired end] + ($site eq "2")}]
             }
             set dy [expr {$y0 + $row_height / 2.0 - $y}]
             for {set offset 0} {$offset + $need <= $last - $first + 1} {incr offset} {
                 set end [expr {$offset + $need}]
                 if {[lindex $taken $end] != [lindex $taken $offset]} continue
                 set dx [expr {$x0 + ($first + $offset + $need / 2.0) * $site_width - $x}]
-                set score [expr {hypot($dx, $dy) + $cost * ([lindex $wired $end] - [lindex $wired $offset])}]
-                lappend candidates [list $score $row [expr {$first + $offset}] \
-                                        [expr {[lindex $wired $end] - [lindex $wired $offset]}] $index]
+                set score [expr {hypot($dx, $dy)}]
+                if {![llength $best] || $score < [lindex $best 0]} {
+                    set best [list $score $row [expr {$first + $offset}]]
+                }
             }
         }
     }
 
     # With no window within SPARE_SEARCH, the search widens by as much again,
     # up to four times
-    if {![llength $candidates]} {
+    if {![llength $best]} {
         if {$search < 4 * $::env(SPARE_SEARCH)} {
             return [place_spare $inst $x $y [expr {$search + $::env(SPARE_SEARCH)}]]
         }
         utl::error FLW 985 "no free sites for [$inst getName] within $search um"
     }
-    # A cell with M2 shapes of its own takes the best window where they meet
-    # no released M2 shape, within SPARE_M2_SEARCH where the search so far
-    # has none, and the best window where none is left
-    set candidates [lsort -real -index 0 $candidates]
-    set best [lindex $candidates 0]
-    set master [$inst getMaster]
-    set boxes  [master_m2 $master]
-    if {[llength $boxes]} {
-        set clear 0
-        foreach candidate $candidates {
-            lassign $candidate - row found - index
-            lassign [$row getOrigin] x0 y0
-            if {[meets_m2 $boxes $index [expr {$x0 + ($found + 1) * $site_width}] $y0 [$row getOrient] [$master getHeight]]} continue
-            set best $candidate
-            set clear 1
-            break
-        }
-        if {!$clear && $search < $::env(SPARE_M2_SEARCH)} {
-            return [place_spare $inst $x $y $::env(SPARE_M2_SEARCH)]
-        }
-        incr ::m2_cells
-        if {!$clear} { incr ::m2_meeting }
-    }
     if {$search > $::env(SPARE_SEARCH)} {
         incr ::far_cells
         utl::info FLW 990 "[$inst getName] placed by a search within $search um of its group's place"
     }
-    lassign $best - row found covered
+    lassign $best - row found
     lassign [$row getOrigin] x0 y0
     $inst setOrient [$row getOrient]
     $inst setLocation [expr {$x0 + ($found + 1) * $site_width}] $y0
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus FIXED
     set sites($row) [string replace $sites($row) $found [expr {$found + $need - 1}] [string repeat 1 $need]]
-    return $covered
 }
 
 # ----------------------------------------------------------------------------
@@ -295,15 +179,12 @@ foreach entry $::env(SPARE_GROUP) {
 
 set spares {}
 set tie_nets {}
-set covered_sites 0
-set m2_cells 0
-set m2_meeting 0
 set far_cells 0
 
 # Makes group 'group' with its place at x y, and returns the mean of its
 # cells' centres, from which the plan measures a cell's distance to it
 proc add_group {group x y} {
-    global block spares tie_nets covered_sites needs_high
+    global block spares tie_nets needs_high
     set members {}
 
     # Both ties are placed in every group, so that a change can take a
@@ -344,7 +225,7 @@ proc add_group {group x y} {
     set widths {}
     foreach inst $members { lappend widths [list [[$inst getMaster] getWidth] $inst] }
     foreach entry [lsort -integer -decreasing -index 0 $widths] {
-        incr covered_sites [place_spare [lindex $entry 1] $x $y]
+        place_spare [lindex $entry 1] $x $y
     }
 
     set xs 0.0
@@ -433,8 +314,6 @@ while 1 {
     incr covering
 }
 set groups [llength $centres]
-utl::info FLW 986 "$covered_sites of the spares' sites lie under released M1 or M2 wiring"
-utl::info FLW 987 "$m2_meeting of $m2_cells spares with M2 shapes of their own meet released M2 shapes"
 utl::info FLW 982 "[dict size $nearest] spare groups on a grid of $rows rows by $columns columns and $covering covering groups, [expr {[llength $spares] / $groups}] cells each"
 
 # ----------------------------------------------------------------------------
@@ -443,25 +322,24 @@ utl::info FLW 982 "[dict size $nearest] spare groups on a grid of $rows rows by 
 check_placement -verbose
 global_connect
 
-# Kept from repair and buffer removal in later work, once their supplies
-# are connected
-foreach inst $spares { $inst setDoNotTouch 1 }
+# Kept from repair and buffer removal, once their supplies are connected.
+# Registers are left free, because the tree builder stops on a register
+# that may not be touched (ODB-0370).
+foreach inst $spares {
+    if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+}
 
 # ----------------------------------------------------------------------------
-# Nets to route, figures and the spare map
+# Figures and the spare map
 # ----------------------------------------------------------------------------
-set handle [open $work/touched.txt w]
-puts $handle [join $tie_nets \n]
-close $handle
-
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $released $name] && [$inst getLocation] ne [dict get $released $name]} { incr moved }
+    if {[dict exists $placed $name] && [$inst getLocation] ne [dict get $placed $name]} { incr moved }
 }
-if {$moved} { utl::error FLW 984 "$moved released cells moved in the spares' placement" }
+if {$moved} { utl::error FLW 984 "$moved placed cells moved in the spares' placement" }
 
-set handle [open [report_file 7_1_eco_patch.spares.txt] w]
+set handle [open [report_file 3_3_spares.spares.txt] w]
 puts $handle [format "%-32s %-24s %10s %10s" instance master x_um y_um]
 foreach inst $spares {
     lassign [$inst getLocation] x y
@@ -470,20 +348,16 @@ foreach inst $spares {
 }
 close $handle
 
-set handle [open [report_file 7_1_eco_patch.figures.txt] w]
-puts $handle [format "%-24s %d" cells_added [llength $spares]]
-puts $handle [format "%-24s %d" cells_removed 0]
-puts $handle [format "%-24s %d" cells_resized 0]
-puts $handle [format "%-24s %d" nets_touched [llength $tie_nets]]
+set handle [open [report_file 3_3_spares.figures.txt] w]
+puts $handle [format "%-24s %d" spare_cells [llength $spares]]
+puts $handle [format "%-24s %d" tie_nets [llength $tie_nets]]
 puts $handle [format "%-24s %d" spare_groups $groups]
 puts $handle [format "%-24s %d" covering_groups $covering]
-puts $handle [format "%-24s %d" sites_under_wiring $covered_sites]
-puts $handle [format "%-24s %d" m2_spares_meeting_wires $m2_meeting]
 puts $handle [format "%-24s %d" spares_beyond_search $far_cells]
 close $handle
-set handle [open [report_file 7_1_eco_patch.cells.txt] w]
+set handle [open [report_file 3_3_spares.cells.txt] w]
 foreach inst $spares { puts $handle "added   [$inst getName] [[$inst getMaster] getName]" }
 close $handle
-utl::info FLW 983 "[llength $spares] spare cells in $groups groups, [llength $tie_nets] tie nets to route"
+utl::info FLW 983 "[llength $spares] spare cells in $groups groups, [llength $tie_nets] tie nets"
 
-write_stage 7_1_eco_patch.odb
+write_stage 3_3_spares.odb
