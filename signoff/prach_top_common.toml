@@ -1,9 +1,9 @@
 # ----------------------------------------------------------------------------
 # prach_top_common.toml  Sign-off configuration that both revisions of the top share
 # ----------------------------------------------------------------------------
-# Included by prach_top.toml (revision A), prach_top_b.toml (revision B) and
-# their release 1.1 files, whose [vars] give the variant, the partition's
-# variant (block) and the bench folder (tb).
+# Included by prach_top.toml (revision A) and prach_top_b.toml (revision B),
+# whose [vars] give the variant, the partition's variant (block) and the bench
+# folder (tb).
 
 [files]
 synth = "build/prach_top/$variant/1_synth.v"
@@ -97,7 +97,7 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_n"]
 to     = ["u_reset.u_core_sync.meta", "u_reset.u_core_sync.sync_rst_n", "u_reset.u_ready_sync.meta", "u_reset.u_ready_sync.sync_rst_n"]
-reason = "the core reset asserts asynchronously into its synchronizer on clk and into the core-ready synchronizer on pclk"
+reason = "the core reset asserts asynchronously into its synchronizer on clk and into the core-ready synchronizer on pclk, whose flag reaches the bridge through the two-flop u_reset.u_ready_flag_sync on both edges"
 
 [[crossing]]
 scheme = "reset"

@@ -66,9 +66,9 @@ module top_apb (
   // A transfer starts on psel in either phase, because its setup phase can
   // fall in the two cycles in which the synchronized APB reset still holds
   // the bridge. One that starts while the core seems in reset looks again a
-  // cycle later, so a transfer right after rst_n rises is still served. A new
-  // request waits for the acknowledge of an earlier one to fall, because an
-  // APB reset alone can leave the core side mid-handshake.
+  // cycle later, so a transfer set up as core_ready rises is still served. A
+  // new request waits for the acknowledge of an earlier one to fall, because
+  // an APB reset alone can leave the core side mid-handshake.
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       apb_state <= APB_IDLE;

@@ -18,6 +18,7 @@ module top_port (
   input  logic        grant,
   input  logic [3:0]  grant_antennas,
   input  logic [1:0]  grant_repetitions,
+  input  logic [3:0]  armed,
   output logic        stray,
 
   // Granted partition
@@ -51,6 +52,9 @@ module top_port (
   logic        tail_hit;
   logic        profile_start;
   logic        feeding;
+  logic        frame_valid;
+  logic        forwarded;
+  logic        abort_end;
   logic        beat_take;
   logic        taken;
   logic        profile_end;
@@ -89,19 +93,23 @@ module top_port (
   // --------------------------------------------------------------------------
   // Without a grant the head beat always starts a profile, unless it
   // continues a profile that ended at its 512th beat without tlast. Such
-  // beats carry the tag of that profile's first beat.
-  assign tail_hit      = tail_active && (head_tag == tail_tag);
+  // beats carry the tag of that profile's first beat. The tail of a profile 0
+  // carries the tag that starts every occasion, so a beat with that tag
+  // starts a profile once the partition it names is armed.
+  assign tail_hit      = tail_active && (head_tag == tail_tag) &&
+                         !((head_tag == 6'd0) && armed[destination]);
   assign profile_start = (mode == MODE_FREE) && head_valid && !tail_hit;
   assign stray         = profile_start && (head_tag != 6'd0);
   assign request       = request_hold && (mode == MODE_FREE);
 
-  assign feeding = (mode != MODE_FREE) && !starting && head_valid;
+  assign feeding     = (mode != MODE_FREE) && !starting && head_valid;
+  assign frame_valid = feeding && ((mode != MODE_GRANT) || slice_ready[partition]);
 
   always_comb begin
     case (mode)
       MODE_FREE:  head_pop = head_valid && tail_hit;
-      MODE_GRANT: head_pop = feeding && slice_ready[partition];
-      default:    head_pop = feeding;
+      MODE_ABORT: head_pop = frame_valid && !abort_end;
+      default:    head_pop = frame_valid;
     endcase
   end
 
@@ -114,7 +122,7 @@ module top_port (
     .start         (starting),
     .antennas      (frame_antennas),
     .repetitions   (frame_repetitions),
-    .beat_valid    (head_pop && (mode != MODE_FREE)),
+    .beat_valid    (frame_valid),
     .beat_tag      (head_tag),
     .beat_last     (head_last),
     .beat_take     (beat_take),
@@ -130,9 +138,17 @@ module top_port (
   // all the same, so the partition's own framer sees the same stream and
   // ends the occasion on the same beat.
   assign offer         = feeding && (mode == MODE_GRANT);
-  assign taken         = head_pop && (mode != MODE_FREE) && beat_take;
+  assign taken         = frame_valid && beat_take;
   assign ending        = taken && ((mode == MODE_GRANT) ? occasion_end : profile_end);
   assign release_grant = ending && (mode == MODE_GRANT);
+
+  // In an abort discard the framer sees the head beat before it is popped. A
+  // profile that starts with repetition 0 and antenna 0 begins the next
+  // occasion and ends the discard unpopped, unless nothing of the aborted
+  // occasion was forwarded yet. A profile 0 tail ends it once its partition
+  // is armed.
+  assign abort_end = (mode == MODE_ABORT) && (head_tag == 6'd0) &&
+                     ((profile_first && forwarded) || (feeding && !beat_take && armed[destination]));
 
   // --------------------------------------------------------------------------
   // Mode
@@ -146,6 +162,7 @@ module top_port (
       starting     <= 1'b0;
       request_hold <= 1'b0;
       tail_active  <= 1'b0;
+      forwarded    <= 1'b0;
     end else begin
       starting     <= 1'b0;
       request_hold <= profile_start && (head_tag == 6'd0);
@@ -155,12 +172,16 @@ module top_port (
             mode      <= MODE_GRANT;
             partition <= destination;
             starting  <= 1'b1;
+            forwarded <= 1'b0;
           end else if (stray) begin
             mode     <= MODE_STRAY;
             starting <= 1'b1;
           end
         end
         MODE_GRANT: begin
+          if (frame_valid) begin
+            forwarded <= 1'b1;
+          end
           if (ending) begin
             mode <= MODE_FREE;
           end else if (abort[partition]) begin
@@ -168,7 +189,7 @@ module top_port (
           end
         end
         default: begin
-          if (ending) begin
+          if (ending || abort_end) begin
             mode <= MODE_FREE;
           end
         end

@@ -14,6 +14,7 @@ module top_reset (
 );
 
   logic core_sync_n;
+  logic core_ready_async;
 
   // --------------------------------------------------------------------------
   // Core clock
@@ -48,13 +49,21 @@ module top_reset (
     .sync_rst_n (apb_rst_n)
   );
 
-  // The core reset seen from pclk. It falls with rst_n and rises two pclk
-  // cycles after it. A request raised by then waits on the core side until
-  // the core leaves reset, so the bridge needs no state from clk here.
+  // The core reset seen from pclk. u_ready_sync falls with rst_n at any
+  // point of a pclk period, and the bridge reads the flag in many flops, so
+  // u_ready_flag_sync passes both edges to them at one pclk edge. A request
+  // raised after the rise waits on the core side until the core leaves
+  // reset, so the bridge needs no state from clk here.
   lib_reset_sync u_ready_sync (
     .clk        (pclk),
     .arst_n     (rst_n),
-    .sync_rst_n (core_ready)
+    .sync_rst_n (core_ready_async)
+  );
+
+  lib_sync u_ready_flag_sync (
+    .clk (pclk),
+    .d   (core_ready_async),
+    .q   (core_ready)
   );
 
 endmodule

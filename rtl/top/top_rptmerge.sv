@@ -33,8 +33,8 @@ module top_rptmerge (
 
   logic [5:0]   write_pointer;
   logic [5:0]   read_pointer;
-  logic [6:0]   filled;
-  logic [6:0]   stored;
+  logic [5:0]   filled;
+  logic [5:0]   stored;
   logic         push;
   logic         write_valid;
   logic [5:0]   write_slot;
@@ -98,8 +98,11 @@ module top_rptmerge (
     end
   end
 
-  // filled never exceeds 64, so bit 6 alone marks a full FIFO
-  assign push      = (word_valid != 4'd0) && !filled[6];
+  // The FIFO takes 63 words, one less than the banks hold. At 64 the word
+  // pushed after each read of a full FIFO is written into the slot just
+  // read, in the bank of the read due then, and every third read retries.
+  // At 63 that write always lies in the other bank.
+  assign push      = (word_valid != 4'd0) && (filled != 6'd63);
   assign word_take = push ? pick : 4'd0;
 
   // --------------------------------------------------------------------------
@@ -130,8 +133,8 @@ module top_rptmerge (
   // one such wait the two pointers lie in opposite banks. filled counts the
   // words pushed and not read, stored those already in the banks. filled
   // always equals stored plus write_valid; it is kept as a register of its
-  // own so that the push above reads bit 6 alone, without an adder.
-  assign read = (stored != 7'd0) && prefetch_room && !(write_valid && (write_slot[0] == read_pointer[0]));
+  // own so that the push above needs no adder.
+  assign read = (stored != 6'd0) && prefetch_room && !(write_valid && (write_slot[0] == read_pointer[0]));
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_write[b]   = write_valid && (write_slot[0] == 1'(b));
@@ -162,8 +165,8 @@ module top_rptmerge (
       if (read) begin
         read_pointer <= read_pointer + 6'd1;
       end
-      filled       <= filled + 7'(push) - 7'(read);
-      stored       <= stored + 7'(write_valid) - 7'(read);
+      filled       <= filled + 6'(push) - 6'(read);
+      stored       <= stored + 6'(write_valid) - 6'(read);
       read_pending <= read;
     end
   end

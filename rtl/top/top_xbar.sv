@@ -96,6 +96,7 @@ module top_xbar (
       .grant             (port_grant[q]),
       .grant_antennas    (grant_antennas[4*q +: 4]),
       .grant_repetitions (grant_repetitions[2*q +: 2]),
+      .armed             (armed),
       .stray             (stray[q]),
       .slice_ready       (slice_ready),
       .abort             (abort_seen),
