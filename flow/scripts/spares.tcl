@@ -141,7 +141,7 @@ proc place_spare {inst x y {search {}}} {
     lassign [$row getOrigin] x0 y0
     $inst setOrient [$row getOrient]
     $inst setLocation [expr {$x0 + ($found + 1) * $site_width}] $y0
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     set sites($row) [string replace $sites($row) $found [expr {$found + $need - 1}] [string repeat 1 $need]]
 }
 
