@@ -69,9 +69,17 @@ recording its result.
 |         | prefetch overwrite the first.                |          | four partitions, and the detector stalls |                                |
 |         |                                              |          | on a full output buffer.                 |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R9      | After one cycle of back-pressure a push and  | low      | The push wins the bank and the pop       | top_tb +test=fifo              |
-|         | a pop meet on the same report bank in every  |          | retries in the next cycle, behind a      |                                |
-|         | cycle, and a word is lost or misread.        |          | 2-entry prefetch.                        |                                |
+| R9      | After one cycle of back-pressure a push and  | low      | The push wins the bank and the pop       | top_tb +test=fifo, top_tb      |
+|         | a pop meet on the same report bank in every  |          | retries in the next cycle, behind a      | +test=fifo_drain               |
+|         | cycle, and a word is lost or misread.        |          | 2-entry prefetch. The FIFO holds 63      |                                |
+|         |                                              |          | words, so the write after a read of a    |                                |
+|         | A FIFO of 64 words is filled with rpt_tready |          | full FIFO lies in the other bank and the |                                |
+|         | low, then drained with rpt_tready high while |          | stream carries one word a cycle          |                                |
+|         | every partition keeps pushing. The word      |          | (specification, 3.2).                    |                                |
+|         | pushed after each read lands in the bank of  |          |                                          |                                |
+|         | the read due then, every third read retries, |          |                                          |                                |
+|         | and rpt_tvalid is low after every second     |          |                                          |                                |
+|         | word.                                        |          |                                          |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R10     | A partition grid on M7 would pass the        | low      | The partition's limits set its top       | flow run of prach_occ (grid)   |
 |         | limits, although partitions own only M1 to   |          | supply layer to M6.                      |                                |
@@ -83,11 +91,18 @@ recording its result.
 |         | peaks at offset 2. The signature is detected |          | field stays 0.                           |                                |
 |         | and reports timing advance 2 instead of 9.   |          |                                          |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
-| C2      | An occasion of 64 profiles is aborted in     | high     | Every occasion starts with repetition 0  | top_tb +test=abort             |
-|         | profile 20. The discard ends with that       |          | and antenna 0. A port without a grant    |                                |
+| C2      | An occasion of 64 profiles is aborted in     | high     | Every occasion starts with repetition 0  | top_tb +test=abort, top_tb     |
+|         | profile 20. The discard ends with that       |          | and antenna 0. A port without a grant    | +test=abort_rearm              |
 |         | profile, and profiles 21 to 63 stall the     |          | discards profiles with any other tag as  |                                |
 |         | port until the next arm and are then added   |          | stray profiles, and the partition's      |                                |
-|         | into the new occasion without an error.      |          | input slice is emptied at the abort.     |                                |
+|         | into the new occasion without an error.      |          | input slice is emptied at the abort. The |                                |
+|         |                                              |          | abort discard ends before a profile that |                                |
+|         | P = 3, and the abort comes 20 cycles after   |          | starts with repetition 0 and antenna 0,  |                                |
+|         | profile 0. After the next arm a whole        |          | unless nothing of the aborted occasion   |                                |
+|         | occasion arrives. The discard takes its      |          | was forwarded, and at a profile 0 tail   |                                |
+|         | profile 0, its other two profiles count as   |          | once its partition is armed              |                                |
+|         | stray profiles, and the arm is left for the  |          | (specification, 3.1).                    |                                |
+|         | occasion after it.                           |          |                                          |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C3      | With 64 profiles the accumulated peaks of    | medium   | Peaks are compared within a window at 32 | occ_tb +test=saturate, occ_tb  |
 |         | noise (19,200,000) and signal (185,600,000)  |          | bits and stored shifted right by         | +test=doppler                  |
@@ -105,12 +120,17 @@ recording its result.
 |         | profile.                                     |          |                                          |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C5      | Profile 5 of 64 carries an extra beat with   | high     | After a missing tlast, beats with the    | occ_tb +test=framing, top_tb   |
-|         | tlast on beat 513. The extra beat counts as  |          | ended profile's tag are discarded up to  | +test=framing                  |
-|         | a profile, the occasion ends one profile     |          | their tlast and never counted, in the    |                                |
-|         | early, and every later occasion is shifted   |          | partition and in each port's framer.     |                                |
-|         | by one profile without an error.             |          | Profiles left over from a shortened      |                                |
-|         |                                              |          | occasion reach a port without a grant    |                                |
-|         |                                              |          | and are discarded as stray profiles.     |                                |
+|         | tlast on beat 513. The extra beat counts as  |          | ended profile's tag are discarded up to  | +test=framing, top_tb          |
+|         | a profile, the occasion ends one profile     |          | their tlast and never counted, in the    | +test=tail_rearm               |
+|         | early, and every later occasion is shifted   |          | partition and in each port's framer. A   |                                |
+|         | by one profile without an error.             |          | port without a grant ends that drop at a |                                |
+|         |                                              |          | beat with repetition 0 and antenna 0     |                                |
+|         | P = 1 and the profile ends without tlast.    |          | while the partition it names is armed    |                                |
+|         | After the partition is armed again, the port |          | (specification, 3.1). Profiles left over |                                |
+|         | drops the next occasion whole as the tail,   |          | from a shortened occasion reach a port   |                                |
+|         | since it carries the same tag, and every     |          | without a grant and are discarded as     |                                |
+|         | later occasion is reported under the arm     |          | stray profiles.                          |                                |
+|         | written for the one before it.               |          |                                          |                                |
 +---------+----------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C6      | A partition is aborted in the detection      | medium   | An abort in any busy phase stops new     | occ_tb +test=abort, top_tb     |
 |         | phase after five detection words. No summary |          | table requests and detections, lets      | +test=abort                    |
@@ -467,3 +487,26 @@ now, about 21 fF and 11 fF at SS, with no fanout or capacitance limit on
 the tie cells), the active-low set and reset of DFFASRHQNx1, the names, the
 metal layers of a later change, and that the tie nets stay well inside the
 partition, so its abstract can stay release 1.0's.
+
+5 Release 1.3 faults
+====================
+
+Release 1.3 mends four faults of the top, each with its failing case. Three of
+them are further cases of findings C2, C5 and R9, whose rows in section 1 give
+the case, the fix and the covering tests. The fourth is listed below, in the
+form of the tables above.
+
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+
+| Finding | Failing case                                 | Severity | Fix                                          | Covering test or run                         |
++=========+==============================================+==========+==============================================+==============================================+
+| T1      | rst_n falls alone while a TABLE write waits  | high     | The flag passes a 2-flop lib_sync on pclk    | top_tb +test=reset_edges, which checks the   |
+|         | in its access phase. The core-ready flag,    |          | (u_ready_flag_sync), named in the sign-off   | pclk edge at which a cut transfer ends with  |
+|         | which rst_n clears asynchronously, feeds the |          | crossing entry, so every flop of the bridge  | pslverr and the first edge at which a setup  |
+|         | bridge's state, pready, pslverr and prdata   |          | sees both of its edges at one pclk edge. The | phase is served. Zero-delay simulation       |
+|         | flops as data, and they can take different   |          | bridge sees the core reset at the second or  | cannot show the fault itself.                |
+|         | values at one pclk edge. The master can see  |          | third pclk edge after rst_n falls and its    |                                              |
+|         | an OKAY response for a write that may never  |          | end at the fourth or fifth after it rises,   |                                              |
+|         | have reached the core, stale read data, or   |          | and rst_n is held for at least 5 pclk and 16 |                                              |
+|         | read data mixed bitwise with 0. No timing or |          | clk periods (specification, 3.4 and 6.2,     |                                              |
+|         | crossing check covers the path.              |          | interface specification, section 9).         |                                              |
++---------+----------------------------------------------+----------+----------------------------------------------+----------------------------------------------+

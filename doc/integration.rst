@@ -240,7 +240,7 @@ follow the rules below.
 =============  ===================================================================================
 Reset          Rule
 =============  ===================================================================================
-``rst_n``      May assert and release asynchronously. Held low for at least 4 ``pclk`` and 16 ``clk`` periods (20 ns at the nominal clocks)
+``rst_n``      May assert and release asynchronously. Held low for at least 5 ``pclk`` and 16 ``clk`` periods (25 ns at the nominal clocks)
 ``presetn``    May assert and release asynchronously. Held low for at least 4 ``pclk`` periods
 Both           Held high during scan shift
 =============  ===================================================================================
@@ -270,7 +270,7 @@ below, for ``SORT_DEPTH`` = 32.
 =========================================  ===================================  ==========================================
 Item                                       Revision A                           Revision B
 =========================================  ===================================  ==========================================
-ID register (0x000)                        0x5052_200A                          0x5052_200B
+ID register (0x000)                        0x5052_201A                          0x5052_201B
 TABLE[s] mask, bits 24:20                  Stored and read back, ignored        Bit k leaves window wk out, set type 2 only
 TABLE[s] set type 2, bits 19:18            Reserved, treated as unrestricted    Type B
 TABLE[s] d, bits 17:12                     Doppler offset of type A             Doppler offset of types A and B
@@ -287,14 +287,12 @@ in the specification, section 10.
 ==============
 
 Release 1.1 adds saturation flags to the summary word and an overload
-interrupt, in both revisions (specification, section 13). It was made as an
-ECO on the routed databases of release 1.0, so the outline, the pins and their
-order, the partition places, the clock tree and every other cell stay where
-they were, and no port changes. Software and the chip's tests see the changes
-below, for ``SORT_DEPTH`` = 32.
+interrupt, in both revisions (specification, section 13), with no change of
+port, pin or outline. Software and the chip's tests see the changes below,
+for ``SORT_DEPTH`` = 32. Releases 1.2 and 1.3 keep them.
 
 =========================================  ===================================  ==========================================
-Item                                       Release 1.0                          Release 1.1
+Item                                       Release 1.0                          Release 1.1 and later
 =========================================  ===================================  ==========================================
 ID register (0x000)                        0x5052_200A (A), 0x5052_200B (B)     0x5052_201A (A), 0x5052_201B (B)
 Summary word flags, bits 33:32             0                                    [4] power saturated, [5] energy saturated
@@ -302,19 +300,6 @@ IRQ_STATUS bits 11:8                       Read 0                               
 IRQ_ENABLE bits 11:8                       Read 0                               Enables of the overload bits onto ``irq``
 LAST_p bits 13:12                          0                                    Flags [5:4] of the last summary word
 =========================================  ===================================  ==========================================
-
-Every view of release 1.1 is rebuilt from the changed databases: the GDS,
-the netlists, the parasitics, the timing models and their clock arrivals, and
-the abstracts. The partition's abstract is release 1.0's, byte for byte: its
-ECO routes only inside the released partition's drawn extent, and the
-abstract keeps the released obstructions, which cover every new shape
-(``scripts/eco_abstract.py``). The top's ECO route keeps inside the released
-top's extent in the same way. ``make handoff VARIANT=a11`` and
-``VARIANT=b11`` write the sets of revisions A and B in ``build/handoff/a11/``
-and ``build/handoff/b11/``, after building release 1.0's layouts of the
-revision when they are missing. Both sets were written from the layouts of
-run 306, a ``make signoff`` of the release commit from a fresh clone, whose
-four release 1.1 configurations pass sign-off and its release bars.
 
 12 Rebuilding the views
 =======================
@@ -327,17 +312,15 @@ Command                                   Result
 ========================================  ==========================================================================
 ``make handoff VARIANT=a``                Revision A's set in ``build/handoff/a/``
 ``make handoff VARIANT=b``                Revision B's set in ``build/handoff/b/``, after a full layout of both levels
-``make handoff VARIANT=a11``              Release 1.1 of revision A in ``build/handoff/a11/`` (``b11`` for revision B)
-``make handoff VARIANT=a12``              Release 1.2 of revision A in ``build/handoff/a12/`` (``b12`` for revision B)
 ``make revision-b``                       Revision B's RTL and benches only, patched in ``build/revision_b/``
 ``make occ-gds``, ``make top-gds``        The GDS of one level (add ``VARIANT=b`` for revision B)
 ``make occ-views``, ``make top-views``    The LEF, Liberty and clock arrival of one level
 ========================================  ==========================================================================
 
 Every make of variant ``b`` first applies the patches of ``eco/revision_b``
-to a fresh copy of the frozen RTL, as ``make revision-b`` does, and every
-make of ``a11``, ``b11``, ``a12`` or ``b12`` applies those of
-``eco/release_1_1`` to a copy of its revision.
+to a fresh copy of the RTL, as ``make revision-b`` does. The views of
+releases 1.0 to 1.2 are rebuilt by the same targets at their commits (section
+13).
 
 13 Releases
 ===========

@@ -154,7 +154,9 @@ P - 1) counts the profiles of the occasion since the arm.
   first of them with ``tlast``. Discarded beats are accepted but not counted. A
   beat with another tag ends the discard and starts the next profile.
 * The occasion is complete at the end of profile P - 1. The partition applies
-  no discard after it. The sample port of the top drops that tail instead.
+  no discard after it. The sample port of the top drops that tail instead, and
+  a beat with repetition 0 and antenna 0 ends the drop while the partition it
+  names is armed (specification, section 3.1).
 
 Each error sets its flag in the summary word and raises one ``sts_error``
 pulse, at the earliest two cycles after the beat that shows it. Two errors on
@@ -170,14 +172,19 @@ Tag mismatch           partition   A profile starts with a tag other than the ex
 Early tlast            partition   ``tlast`` before the 512th beat
 Missing tlast          partition   512th beat without ``tlast``
 Stray profile          top         A profile starts on a port with no grant, with a tag other than repetition 0 and antenna 0. Counted at its first beat for the destination ``tuser[7:6]``
-Abort discard          top         A held partition is aborted, and its port discards to the end of the current or next profile. An abort that reaches the port in the cycle in which it forwards the occasion's last beat releases the port without a discard and is not counted, and that beat is not counted at the partition
+Abort discard          top         A held partition is aborted, and its port discards the rest of the occasion's current or next profile (specification, section 3.1)
 =====================  ==========  ===========================================================
 
 An error found by the partition is in IRQ_STATUS and COUNT_p at most 8 ``clk``
 cycles after its sample port accepts the beat that shows it, one cycle later
 for each earlier pulse of the same partition still waiting. A stray profile is
-counted 3 cycles after its first beat is accepted at a port that is not
-waiting for a grant, and an abort discard before the aborting write completes.
+counted 3 cycles after its first beat is accepted at a port that is not waiting
+for a grant, and an abort discard before the aborting write completes. An abort
+is counted when the aborting write completes before the occasion's last beat is
+accepted at its sample port, and not counted when the write starts (``psel``
+high) after that beat is accepted, since the partition is then no longer held.
+A verifier accepts either count when the beat is accepted between the start and
+the completion of the write.
 
 The grant and discard rules of the top are given in the specification,
 section 3.1.
@@ -249,11 +256,15 @@ have reached the core in the same ``clk`` cycle, and it returns the register
 as it stood before that cycle, that is, before both the write and any event
 of that cycle.
 
-``pslverr`` is raised only for a transfer that finds the core in reset
-(section 9). Such a transfer completes with one wait state, and a read returns
-0. Its write takes effect only if it reached the core before the reset. A read of an unmapped address returns 0, a write to it
-or to a read-only register is ignored, and neither raises ``pslverr``.
-``paddr[1:0]`` is ignored, and ``pwdata[31:28]`` is not used.
+``pslverr`` is raised only for a transfer that finds the core in reset as the
+``pclk`` side sees it (section 9.1), and a read that raises it returns 0. A
+transfer set up while the ``pclk`` side sees the core in reset completes with
+one wait state. Section 9.2 gives the ``pclk`` edges for a transfer under way
+when ``rst_n`` falls and for one set up just after ``rst_n`` rises. A write
+that ends with ``pslverr`` takes effect only if it reached the core before the
+reset. A read of an unmapped address returns 0, a write to it or to a read-only
+register is ignored, and neither raises ``pslverr``. ``paddr[1:0]`` is ignored,
+and ``pwdata[31:28]`` is not used.
 
 6.2 Register map
 ----------------
@@ -264,7 +275,7 @@ listed read 0, and p is the partition number (0 to 3).
 ==============  ==============  ======  ================  ============================================
 Address         Name            Access  Reset             Fields
 ==============  ==============  ======  ================  ============================================
-0x000           ID              RO      see fields        [31:16] 0x5052, [15:8] ``SORT_DEPTH``, [7:0] revision (0x0A for A, 0x0B for B; 0x1A and 0x1B in release 1.1)
+0x000           ID              RO      see fields        [31:16] 0x5052, [15:8] ``SORT_DEPTH``, [7:0] revision (0x0A for A, 0x0B for B in release 1.0; 0x1A and 0x1B from release 1.1 on)
 0x004           CONTROL         WO      0                 [3:0] arm partition p, [7:4] abort partition p. Write 1 to act, reads 0
 0x008           STATUS          RO      0                 [3:0] busy, [7:4] held by a sample port
 0x00C           IRQ_STATUS      RW1C    0                 [3:0] done, [7:4] framing error, [11:8] overload (release 1.1)
@@ -276,9 +287,10 @@ Address         Name            Access  Reset             Fields
 ==============  ==============  ======  ================  ============================================
 
 With ``SORT_DEPTH`` = 32, ID reads 0x5052_200A in revision A and 0x5052_200B in
-revision B, and 0x5052_201A and 0x5052_201B in release 1.1 (specification,
-section 13.3). In release 1.0, bits 11:8 of IRQ_STATUS and IRQ_ENABLE read 0
-and writes to them are ignored. The layout of a table entry is given in the specification, section
+revision B in release 1.0, and 0x5052_201A and 0x5052_201B in every release
+from 1.1 on, releases 1.2 and 1.3 included (specification, section 13.3). In
+release 1.0, bits 11:8 of IRQ_STATUS and IRQ_ENABLE read 0 and writes to them
+are ignored. The layout of a table entry is given in the specification, section
 2.6, and revision B uses no other address.
 
 6.3 Fields
@@ -490,8 +502,8 @@ clears the reset synchronizer at once. The control logic of the top resets from
 the second rising ``clk`` edge after the fall and the partitions from the
 third. After ``rst_n`` rises, the control logic of the top runs from the fourth
 or fifth ``clk`` edge, and the partitions one edge later. The ``pclk`` side
-sees the core in reset from the fall of ``rst_n`` until the second or third
-``pclk`` edge after its rise.
+sees the core in reset from the second or third ``pclk`` edge after the fall
+of ``rst_n`` until the fourth or fifth ``pclk`` edge after its rise.
 
 The APB side enters reset when ``presetn`` falls and runs again from the third
 or fourth ``pclk`` edge after it rises. The bridge then serves any access phase
@@ -519,8 +531,8 @@ hold the values below during a reset.
 | ``pready``, ``pslverr`` while the APB    | 0                                                            |
 | side is in reset                         |                                                              |
 +------------------------------------------+--------------------------------------------------------------+
-| ``pready``, ``pslverr`` while the core   | 1 after one wait state, which ends the transfer with an      |
-| is in reset                              | error                                                        |
+| ``pready``, ``pslverr`` while the        | 1 after one wait state, which ends the transfer with an      |
+| ``pclk`` side sees the core in reset     | error                                                        |
 +------------------------------------------+--------------------------------------------------------------+
 | ``irq``                                  | 0 while the APB side is in reset                             |
 +------------------------------------------+--------------------------------------------------------------+
@@ -546,17 +558,26 @@ The effect of each reset alone is listed below.
 +--------------------------------+------------------------------------+------------------------------------------+
 | Threshold table                | Kept                               | Kept                                     |
 +--------------------------------+------------------------------------+------------------------------------------+
-| APB transfer in progress       | Ends with ``pslverr``, and a read  | Abandoned. The core completes the access |
-|                                | returns 0. A table write that      | but does not acknowledge it, so a write  |
-|                                | reached the core before the reset  | that reached the core takes effect.      |
-|                                | has taken effect.                  |                                          |
+| APB transfer in progress       | Completes by the fifth ``pclk``    | Abandoned. The core completes the access |
+|                                | edge after the fall, with          | but does not acknowledge it, so a write  |
+|                                | ``pslverr`` and a read returning   | that reached the core takes effect.      |
+|                                | 0. Where the core had completed    |                                          |
+|                                | the access before the reset        |                                          |
+|                                | reached the bridge, its            |                                          |
+|                                | acknowledge arrives first and the  |                                          |
+|                                | transfer completes normally. A     |                                          |
+|                                | table write that reached the core  |                                          |
+|                                | before the reset has taken effect. |                                          |
 +--------------------------------+------------------------------------+------------------------------------------+
 | ``irq``                        | Falls within a few ``pclk`` cycles | 0, then follows the registers again      |
 +--------------------------------+------------------------------------+------------------------------------------+
 
 After ``presetn`` alone the bridge raises no new request until it sees the
-core's acknowledge low. A transfer offered in the first cycle after either
-reset ends is served normally.
+core's acknowledge low, and a transfer offered in the first cycle after the
+reset ends is served normally. After ``rst_n``, a transfer whose setup phase is
+sampled at the fifth ``pclk`` edge after the rise or later is served normally.
+One whose setup phase is sampled earlier may end with ``pslverr``. At the first
+to third edge it always does, and at the fourth it can end either way.
 
 9.3 Minimum lengths
 -------------------
@@ -568,7 +589,7 @@ derived in the specification, section 6.2.
 +--------------------------+------------------------------------------------------------------------+
 | Reset                    | Minimum length                                                         |
 +==========================+========================================================================+
-| ``rst_n``                | 4 ``pclk`` periods and 16 ``clk`` periods (20 ns at nominal clocks)    |
+| ``rst_n``                | 5 ``pclk`` periods and 16 ``clk`` periods (25 ns at nominal clocks)    |
 +--------------------------+------------------------------------------------------------------------+
 | ``presetn``              | 4 ``pclk`` periods                                                     |
 +--------------------------+------------------------------------------------------------------------+

@@ -331,9 +331,12 @@ below. A head beat starts a profile when the port's framer is at beat 0.
 |                                | counted at its first beat, for the destination.                |
 +--------------------------------+----------------------------------------------------------------+
 | No grant, head beat carries    | Drops the beat, with no error, up to and including one with    |
-| the tag of a profile that      | ``tlast``. A beat with another tag ends the drop and is taken  |
-| ended at its 512th beat        | as a new head beat. The tag is ``tuser[5:0]``, compared alone, |
-| without ``tlast``              | whatever the destination bits.                                 |
+| the tag of a profile that      | ``tlast``. The tag (``tuser[5:0]``) is compared alone,         |
+| ended at its 512th beat        | whatever the destination bits. A beat with another tag ends    |
+| without ``tlast``              | the drop and is taken as a new head beat. A beat with          |
+|                                | repetition 0 and antenna 0 also ends the drop, and starts a    |
+|                                | profile, while the partition that its ``tuser[7:6]`` names is  |
+|                                | armed.                                                         |
 +--------------------------------+----------------------------------------------------------------+
 | Granted                        | Forwards every beat to the held partition, including beats     |
 |                                | that the framers discard after a missing ``tlast``. The grant  |
@@ -342,13 +345,26 @@ below. A head beat starts a profile when the port's framer is at beat 0.
 | Discarding after an abort      | Discards beats up to and including the next beat that ends a   |
 |                                | profile as the port's framer frames it (``tlast`` or the 512th |
 |                                | beat), then has no grant. Between profiles this is the whole   |
-|                                | next profile. A tail discarded after a missing ``tlast`` ends  |
-|                                | no profile, so the discard runs to the end of the profile      |
-|                                | after the tail.                                                |
+|                                | next profile, but the discard ends, leaving the beat at the    |
+|                                | head, before a profile that starts with repetition 0 and       |
+|                                | antenna 0. If no beat of the aborted occasion has been         |
+|                                | forwarded, its own profile 0 is discarded.                     |
+|                                |                                                                |
+|                                | A tail discarded after a missing ``tlast`` ends no profile, so |
+|                                | the discard runs to the end of the profile after the tail. A   |
+|                                | tail of profile 0 ends the discard, and starts a profile,      |
+|                                | while the partition that its ``tuser[7:6]`` names is armed.    |
 +--------------------------------+----------------------------------------------------------------+
 
 A port discards or drops one beat a cycle, and the first beat of a stray
 profile takes three cycles.
+
+The tail of a profile 0 carries the tag with which every occasion starts, so an
+occasion that reaches the port before its partition is armed is dropped as that
+tail, with no error, up to its first ``tlast``. Its later profiles are then
+stray profiles, and with P = 1 the whole occasion is lost and the arm takes the
+next one. When the arm comes while profile 0 is being dropped, the beat at the
+head starts the occasion, which is reported with the early-tlast flag.
 
 A partition is armed from an accepted arm until a port is granted it or it is
 aborted. It is held from the grant until the grant's last beat or an abort.
@@ -370,27 +386,32 @@ that ends at a 512th beat.
 
 Every abort empties the partition's input slice. When software aborts a held
 partition, its port also discards as listed above, one framing error is
-counted, and the port is released. An abort in the same cycle as the grant's
-last beat releases the port without a discard. The remaining profiles of an
-aborted occasion carry tags other than repetition 0 and antenna 0. They are
-discarded as stray profiles and do not reach the partition when it is armed
-again.
+counted, and the port is released. The crossbar registers the abort before the
+port sees it. An abort that the port sees in the cycle in which it forwards
+the grant's last beat releases the port without a discard and is counted, and
+the emptied slice drops that beat. One that comes later finds the partition
+no longer held and is not counted. The remaining profiles of an aborted
+occasion carry tags other than repetition 0 and antenna 0. They are discarded
+as stray profiles and do not reach the partition when it is armed again.
 
 3.2 Report merger
 -----------------
 
 ``top_rptmerge`` takes words from the four partitions in round robin, one word
-at a time, into a 64-entry FIFO of 46-bit words {partition[1:0], word[43:0]}.
+at a time, into a 63-entry FIFO of 46-bit words {partition[1:0], word[43:0]}.
 The FIFO is split into two single-port 32x46 banks holding the even and the odd
 entries. A pushed word is registered beside the banks and written in the next
 cycle, and only written words can be read. When a write and a read need the
 same bank in one cycle, the write wins and the read retries in the next cycle.
 A 2-entry prefetch behind the banks hides these retries from the output
-register, which drives the AXI4-Stream port. Words of one partition stay in
-order. A word that enters an empty merger reaches ``rpt_tvalid`` about 6
-cycles later. The report buses of ``u_occ0``
-and ``u_occ1`` pass one register slice in the north strip, so their words
-reach the merger one cycle later than those of ``u_occ2`` and ``u_occ3``.
+register, which drives the AXI4-Stream port. The FIFO takes one word less than
+the banks hold, because at 64 words the word pushed after a read of a full FIFO
+would be written into the slot just read, in the bank of the read due in that
+cycle, and one read in three would retry. Words of one partition stay in order.
+A word that enters an empty merger reaches ``rpt_tvalid`` about 6 cycles later.
+The report buses of ``u_occ0`` and ``u_occ1`` pass one register slice in the
+north strip, so their words reach the merger one cycle later than those of
+``u_occ2`` and ``u_occ3``.
 
 The top's ``rpt_tlast`` is derived from word code 7, and the partitions'
 ``sts_done`` and ``rpt_tlast`` are not used. The done interrupt, the occasion
@@ -429,10 +450,15 @@ are undefined after power-up.
 a four-phase request and acknowledge, with a 2-flop ``lib_sync`` synchronizer
 each way. Address, write data and direction are held stable while the request
 is high, and read data is held stable while the acknowledge is high. The bridge
-sees the core reset through a 2-flop reset synchronizer on ``pclk`` whose
-input is tied high and which ``rst_n`` clears asynchronously. The bridge
-therefore sees a core reset at once, and its end two or three ``pclk`` edges
-later.
+sees the core reset through a 2-flop reset synchronizer on ``pclk``, whose
+input is tied high and which ``rst_n`` clears asynchronously, followed by a
+2-flop ``lib_sync``. The reset synchronizer's output falls at any point of a
+``pclk`` period, and the ``lib_sync`` passes both of its edges to every flop
+of the bridge at one ``pclk`` edge. The bridge therefore sees a core reset at
+the second or third ``pclk`` edge after ``rst_n`` falls, and its end at the
+fourth or fifth edge after ``rst_n`` rises. The ``pclk`` edges at which a
+transfer ends around a core reset are given in the interface specification,
+section 9.2.
 
 A transfer starts on ``psel`` in either phase, because its setup phase can fall
 in the cycles in which the APB reset synchronizer still holds the bridge. A new
@@ -576,9 +602,10 @@ each session of the partition's views writes beside its Liberty model (232 ps
 at SS and 141 ps at FF in the present partition).
 
 ``clk`` and ``pclk`` are asynchronous. Each crossing goes through a
-``lib_sync`` synchronizer (request, acknowledge, interrupt) or the core-ready
-reset synchronizer, or is data qualified by a ``lib_sync`` synchronizer and
-held stable meanwhile (address, write data, direction, read data). The
+``lib_sync`` synchronizer (request, acknowledge, interrupt), or through the
+core-ready reset synchronizer and the ``lib_sync`` behind it (core reset), or
+is data qualified by a ``lib_sync`` synchronizer and held stable meanwhile
+(address, write data, direction, read data). The
 qualified paths are bounded with ``set_max_delay -ignore_clock_latency`` of one
 ``clk`` period (1.0 ns) and ``set_false_path -hold``. The bound is safe because
 the receiving side samples the data at least two of its clock cycles after the
@@ -595,19 +622,19 @@ each partition, placed near that pin. ``presetn``
 asserts asynchronously into a second 2-flop synchronizer, on ``pclk``, and
 resets only the APB half of the bridge. A third 2-flop synchronizer on
 ``pclk``, with its input tied high, is cleared asynchronously by ``rst_n``
-itself and gives the bridge its core-ready flag. Datapath registers have no
-reset, and control registers reset synchronously. Only the three reset
-synchronizers use an asynchronous clear.
+itself, and a 2-flop ``lib_sync`` behind it gives the bridge its core-ready
+flag. Datapath registers have no reset, and control registers reset
+synchronously. Only the three reset synchronizers use an asynchronous clear.
 
 After ``rst_n`` rises, the synchronizer releases on the second or third ``clk``
 edge and the stage of the top on the next. The control logic of the top then
 runs from the fourth or fifth edge and the partitions from one edge later. The
-core-ready flag rises on the second or third ``pclk`` edge. The bridge raises a
-request one ``pclk`` edge later at the earliest, and the request needs two
-``clk`` edges to reach the core. No request arrives before 2 ``pclk`` periods
-and one ``clk`` period have passed, so at the nominal clocks the core already
-runs. A request that arrives while the core is still leaving reset waits on the
-core side until the core runs.
+core-ready flag reaches the bridge on the fourth or fifth ``pclk`` edge. The
+bridge raises a request one ``pclk`` edge later at the earliest, and the
+request needs two ``clk`` edges to reach the core. No request arrives before 4
+``pclk`` periods and one ``clk`` period have passed, so at the nominal clocks
+the core already runs. A request that arrives while the core is still leaving
+reset waits on the core side until the core runs.
 
 A reset must last long enough to reach all control registers and to flush the
 synchronizers that have no reset of their own. The items that set the minimum
@@ -618,18 +645,18 @@ lengths are listed below, with T\ :sub:`c` and T\ :sub:`p` the ``clk`` and
 Reset          Time from assertion               Item
 =============  ================================  ==========================================================================
 ``rst_n``      3 T\ :sub:`c`                     Reset reaches all control registers through the synchronizer and two stages
-``rst_n``      T\ :sub:`p` + 3 T\ :sub:`c`        Bridge drops its request, and the low request passes the ``clk`` synchronizer
+``rst_n``      4 T\ :sub:`p` + 3 T\ :sub:`c`      Bridge sees the core reset and drops its request, and the low request passes the ``clk`` synchronizer
 ``rst_n``      2 T\ :sub:`c` + 3 T\ :sub:`p`      Acknowledge resets, and the low acknowledge passes the ``pclk`` synchronizer
 ``presetn``    4 T\ :sub:`p`                     Bridge registers reset, ``pclk`` acknowledge and interrupt synchronizers flushed
 =============  ================================  ==========================================================================
 
 Each synchronizer is counted with one extra edge for metastability. The
-longest ``rst_n`` item is 2 T\ :sub:`c` + 3 T\ :sub:`p`. Requiring both
-4 T\ :sub:`p` and 16 T\ :sub:`c` covers it at any ratio of the clocks, because
-4 T\ :sub:`p` covers it when T\ :sub:`p` is at least 2 T\ :sub:`c`, and
-16 T\ :sub:`c` covers it otherwise. At the nominal clocks the binding bound is
-4 ``pclk`` periods (20 ns). The minimum lengths themselves are stated in the
-interface specification, section 9.3.
+longest ``rst_n`` item is 4 T\ :sub:`p` + 3 T\ :sub:`c` (23 ns at the nominal
+clocks). Requiring both 5 T\ :sub:`p` and 16 T\ :sub:`c` covers it at any
+ratio of the clocks, because 5 T\ :sub:`p` covers it when T\ :sub:`p` is at
+least 3 T\ :sub:`c`, and 16 T\ :sub:`c` covers it otherwise. At the nominal
+clocks the binding bound is 5 ``pclk`` periods (25 ns). The minimum lengths
+themselves are stated in the interface specification, section 9.3.
 
 6.3 Scan
 --------
@@ -1216,11 +1243,12 @@ robin, and each sets its own overload bit and done bit in its own cycle.
 -------------------
 
 The revision field of the ID register reads 0x1A for revision A and 0x1B for
-revision B in release 1.1, against 0x0A and 0x0B in release 1.0. With
-``SORT_DEPTH`` = 32, ID reads 0x5052_201A and 0x5052_201B.
+revision B from release 1.1 on, against 0x0A and 0x0B in release 1.0. Releases
+1.2 and 1.3 leave the ID unchanged. With ``SORT_DEPTH`` = 32, ID reads
+0x5052_201A and 0x5052_201B.
 
 13.4 Implementation
-------------------
+-------------------
 
 The logic of release 1.1 is part of the RTL, the benches and the model's
 cases, and both levels are laid out with it from synthesis. At
@@ -1402,9 +1430,9 @@ group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
 Each level has a stage between detailed placement and the clock tree. It
 places the groups as in section 14.2 in windows of free sites, each with a
 free site on either side, nearest to the group's place, and adds the tie
-nets. No placed cell moves. The clock tree, repair and routing then treat
-the spares and their tie nets like any other cell and net, and the stage's
-spare map (``3_3_spares.spares.txt`` in the level's reports) is part of the
+nets. No placed cell moves, and the spares are fixed where they are put.
+The clock tree, repair and routing then treat the spares and their tie nets
+like any other fixed cell and net, and the stage's spare map (``3_3_spares.spares.txt`` in the level's reports) is part of the
 hand-off set. The scan chains are stitched before the stage, so no spare
 joins one.
 
