@@ -5,8 +5,9 @@
 
 module xcheck_top_tb;
 
-  localparam int  RUN      = 400;
-  localparam real RESET_NS = 20.0;
+  localparam int  RUN          = 400;
+  localparam real RESET_NS     = 25.0;
+  localparam real APB_RESET_NS = 20.0;
 
   // --------------------------------------------------------------------------
   // Clocks at the functional periods
@@ -172,8 +173,9 @@ module xcheck_top_tb;
   // Sequence
   // --------------------------------------------------------------------------
   // Both resets start unknown and are held low for the specification's
-  // minimum, 4 pclk and 16 clk periods for rst_n (20 ns at the nominal
-  // clocks) and 4 pclk periods for presetn. Judgement starts at release.
+  // minimum, 5 pclk and 16 clk periods for rst_n (25 ns at the nominal
+  // clocks) and 4 pclk periods for presetn. Judgement starts once both are
+  // released.
   initial begin
     string failed;
 
@@ -188,9 +190,10 @@ module xcheck_top_tb;
     #0.2;
     rst_n   = 1'b0;
     presetn = 1'b0;
-    #(RESET_NS);
-    rst_n   = 1'b1;
+    #(APB_RESET_NS);
     presetn = 1'b1;
+    #(RESET_NS - APB_RESET_NS);
+    rst_n    = 1'b1;
     checking = 1'b1;
 
     repeat (10) @(negedge pclk);
@@ -209,11 +212,11 @@ module xcheck_top_tb;
       end
     end
     if (failed == "" && read_ok)
-      $display("XCHECK PASS: prach_top, %0d outputs known for %0d cycles after 20 ns resets, ID read back", OUTPUTS, cycle);
+      $display("XCHECK PASS: prach_top, %0d outputs known for %0d cycles after resets of %0.0f ns (rst_n) and %0.0f ns (presetn), ID read back", OUTPUTS, cycle, RESET_NS, APB_RESET_NS);
     else if (failed == "")
       $display("XCHECK FAIL: prach_top, ID read failed");
     else
-      $display("XCHECK FAIL: prach_top, unknown after 20 ns resets:%s", failed);
+      $display("XCHECK FAIL: prach_top, unknown after resets of %0.0f ns (rst_n) and %0.0f ns (presetn):%s", RESET_NS, APB_RESET_NS, failed);
     $finish;
   end
 
