@@ -64,11 +64,11 @@
     "plusargs": [
       "+test=workload_r11",
       "+test=contention_r11",
-      "+test=abort_r11",
-      "+test=framing_r11",
-      "+test=fifo_r11",
+      "+test=abort_r11+abort_rearm_r11",
+      "+test=framing_r11+tail_rearm_r11",
+      "+test=fifo_r11+fifo_drain_r11",
       "+test=regs_r11",
-      "+test=reset_core_r11",
+      "+test=reset_core_r11+reset_edges_r11",
       "+test=reset_apb_r11",
       "+test=reset_both_r11",
       "+test=overload_r11"

@@ -19,7 +19,8 @@ Each file holds 64-bit words for $readmemh:
 
 Framing faults: 1 early tlast on the given beat, 2 no tlast on beat 511 and the given number of
 extra beats (tlast on the last of them), 3 the given tag instead of the expected one, 4 the given
-tag on beats 1 to 511 only, then no tlast and extra beats as in 2 with the tag of beat 0.
+tag on beats 1 to 511 only, then no tlast and extra beats as in 2 with the tag of beat 0, 5 the
+given tag on every beat, no tlast on beat 511 and extra beats as in 2.
 
 Release 1.1 files (suffix _r11) hold the same records with release 1.1's summary flags. An abort
 in the accumulate phase reports the power flag of the beats counted before it, and an abort in
@@ -38,13 +39,14 @@ import prach_model as model  # noqa: E402
 # ----------------------------------------------------------------------------
 # Formats
 # ----------------------------------------------------------------------------
-MAGIC        = 0x5052
-FORMAT       = 1
-FAULT_NONE   = 0
-FAULT_EARLY  = 1
-FAULT_MISS   = 2
-FAULT_TAG    = 3
-FAULT_SPLIT  = 4
+MAGIC          = 0x5052
+FORMAT         = 1
+FAULT_NONE     = 0
+FAULT_EARLY    = 1
+FAULT_MISS     = 2
+FAULT_TAG      = 3
+FAULT_SPLIT    = 4
+FAULT_TAG_MISS = 5
 
 
 def config(antennas, repetitions, input_shift, window_shift, noise_rank):
@@ -79,10 +81,10 @@ class Occasion:
             if k == fault_profile and kind == FAULT_EARLY:
                 count = value + 1
                 last = value
-            elif k == fault_profile and kind in (FAULT_MISS, FAULT_SPLIT):
+            elif k == fault_profile and kind in (FAULT_MISS, FAULT_SPLIT, FAULT_TAG_MISS):
                 count = model.BEATS + value
                 last = count - 1 if value else -1
-            elif k == fault_profile and kind == FAULT_TAG:
+            if k == fault_profile and kind in (FAULT_TAG, FAULT_TAG_MISS):
                 tuser = (self.dest << 6) | tag
             for b in range(count):
                 user = tuser
@@ -309,8 +311,72 @@ def test_overload(rng):
     return tables, occasions
 
 
+# ----------------------------------------------------------------------------
+# Re-arm, merger drain and core reset edges
+# ----------------------------------------------------------------------------
+def test_tail_rearm(rng):
+    """Tails of repetition 0 and antenna 0 that the port drops, each followed by re-armed occasions.
+
+    Occasions 0 to 2 are for partition 2, 3 and 4 for partition 1, 5 and 6 for partition 3.
+    """
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, 2, fault=(FAULT_MISS, 0, 0, 0)), small(rng, 2), small(rng, 2),
+                 small(rng, 1, antennas=2, fault=(FAULT_TAG_MISS, 1, 0, 0x00)), small(rng, 1, antennas=2),
+                 small(rng, 3, antennas=2, fault=(FAULT_MISS, 0, 0, 0)), small(rng, 3, antennas=2)]
+
+    # the bench aborts occasion 5 after beat 200 of profile 0
+    occasions[5].abort = ('accum', 201)
+    wanted = [model.FLAG_MISSING_TLAST, 0, 0, model.FLAG_MISSING_TLAST | model.FLAG_TAG_MISMATCH, 0,
+              model.FLAG_MISSING_TLAST, 0]
+    for occasion, flags in zip(occasions, wanted):
+        assert occasion.solve(tables, 'A', '1.1').summary_flags() & 0x0F == flags
+    return tables, occasions
+
+
+def test_abort_rearm(rng):
+    """Aborts of a held partition followed by a re-armed occasion.
+
+    Occasions 0 and 1 are for partition 2, 2 and 3 for partition 3, 4 and 5 for partition 0.
+    Occasion 4 is aborted at many points, so none of its beats may clip.
+    """
+    tables = [table_mixed(rng)]
+    unclipped = Occasion(0, config(2, 1, 2, 2, 20), rng.getrandbits(32), 4, random_plants(rng, 8, 3000))
+    occasions = [small(rng, 2, antennas=3), small(rng, 2, antennas=3),
+                 small(rng, 3, antennas=3, fault=(FAULT_MISS, 0, 40, 0)), small(rng, 3, antennas=3),
+                 unclipped, small(rng, 0)]
+    occasions[0].abort = ('accum', model.BEATS)
+    occasions[2].abort = ('accum', model.BEATS)
+    occasions[4].abort = ('accum', 0)
+    wanted = [0, 0, model.FLAG_MISSING_TLAST, 0, 0, 0]
+    for occasion, flags in zip(occasions, wanted):
+        assert occasion.solve(tables, 'A', '1.1').summary_flags() & 0x0F == flags
+    assert unclipped.summary_flags() == 0
+    return tables, occasions
+
+
+def test_fifo_drain(rng):
+    """Every signature detected on four one-profile occasions: 260 words."""
+    tables = [table_every(rng)]
+    occasions = [small(rng, p) for p in range(4)]
+    for occasion in occasions:
+        assert len(occasion.solve(tables, 'A', '1.1').words) == model.SIGNATURES + 1
+    return tables, occasions
+
+
+def test_reset_edges(rng):
+    """A round on the four partitions, and occasion 4 for partition 0, aborted while armed."""
+    tables = [table_mixed(rng)]
+    occasions = [small(rng, p) for p in range(4)] + [small(rng, 0)]
+    occasions[4].abort = ('accum', 0)
+    return tables, occasions
+
+
 RELEASE_TESTS = {
-    'overload': (test_overload, 1101),
+    'overload':    (test_overload, 1101),
+    'tail_rearm':  (test_tail_rearm, 1102),
+    'abort_rearm': (test_abort_rearm, 1103),
+    'fifo_drain':  (test_fifo_drain, 1104),
+    'reset_edges': (test_reset_edges, 1105),
 }
 
 

@@ -25,10 +25,11 @@ module top_tb;
   localparam int KIND_ABORT_EARLY = 1;
   localparam int KIND_ABORT_LATE  = 2;
 
-  localparam int FAULT_EARLY = 1;
-  localparam int FAULT_MISS  = 2;
-  localparam int FAULT_TAG   = 3;
-  localparam int FAULT_SPLIT = 4;
+  localparam int FAULT_EARLY    = 1;
+  localparam int FAULT_MISS     = 2;
+  localparam int FAULT_TAG      = 3;
+  localparam int FAULT_SPLIT    = 4;
+  localparam int FAULT_TAG_MISS = 5;
 
   localparam int RPT_ALWAYS    = 0;
   localparam int RPT_HOLD      = 1;
@@ -36,6 +37,18 @@ module top_tb;
   localparam int RPT_ALTERNATE = 3;
   localparam int RPT_THIRD     = 4;
   localparam int RPT_BURST     = 5;
+
+  localparam int REPORT_LIMIT  = 5000;
+  localparam int SETTLE_LIMIT  = 20000;
+  localparam int DRAIN_WORDS   = 63;
+
+  // pclk edges after rst_n falls or rises, the first edge after it counted as 1. A setup
+  // phase sampled two or more edges before RESET_SERVE_EDGE ends with pslverr. Zero-delay
+  // simulation resolves a synchronizer at its earlier edge, so the error edge is exact.
+  localparam int RESET_ERROR_EDGE = 4;   // a transfer under way completes with pslverr
+  localparam int RESET_SERVE_EDGE = 5;   // first setup phase that is served normally
+  localparam int RESET_LOW_EDGES  = 10;  // rst_n low in reset_edges
+  localparam int RESET_LOW_PCLK   = 5;   // shortest rst_n, in pclk periods
 
   function automatic logic [11:0] addr_cfg(input int p);
     return 12'h020 + 12'(16 * p);
@@ -368,14 +381,15 @@ module top_tb;
     if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_EARLY) begin
       return occ_fault_value(occ) + 1;
     end
-    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_MISS || occ_fault(occ) == FAULT_SPLIT)) begin
+    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_MISS || occ_fault(occ) == FAULT_SPLIT ||
+                                        occ_fault(occ) == FAULT_TAG_MISS)) begin
       return 512 + occ_fault_value(occ);
     end
     return 512;
   endfunction
 
   function automatic logic [5:0] profile_tag(input int occ, input int k);
-    if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_TAG) begin
+    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_TAG || occ_fault(occ) == FAULT_TAG_MISS)) begin
       return occ_fault_tag(occ);
     end
     return {2'(k / occ_antennas(occ)), 4'(k % occ_antennas(occ))};
@@ -390,7 +404,8 @@ module top_tb;
   endfunction
 
   function automatic bit profile_last(input int occ, input int k, input int b);
-    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_MISS || occ_fault(occ) == FAULT_SPLIT)) begin
+    if (k == occ_fault_profile(occ) && (occ_fault(occ) == FAULT_MISS || occ_fault(occ) == FAULT_SPLIT ||
+                                        occ_fault(occ) == FAULT_TAG_MISS)) begin
       return occ_fault_value(occ) != 0 && b == 511 + occ_fault_value(occ);
     end
     return b == profile_length(occ, k) - 1;
@@ -597,7 +612,9 @@ module top_tb;
 
   // Each framing event counts once, whether the port's framer or the partition's saw it first.
   task automatic add_fault_errors(input int occ);
-    if (occ_fault(occ) != 0) begin
+    if (occ_fault(occ) == FAULT_TAG_MISS) begin
+      add_frame_errors(occ_dest(occ), 2, 2);
+    end else if (occ_fault(occ) != 0) begin
       add_frame_errors(occ_dest(occ), 1, 1);
     end
   endtask
@@ -765,6 +782,24 @@ module top_tb;
       RPT_BURST:     rpt_tready = (rpt_phase % 23 > 17);
       default:       rpt_tready = 1'b1;
     endcase
+  end
+
+  // Words that a full merger still holds for certain while fifo_drain drains it
+  int drain_left  = 0;
+  int drain_gaps  = 0;
+  int drain_first = 0;
+
+  always @(posedge clk) begin
+    if (checks_on && drain_left > 0 && rpt_tready) begin
+      if (rpt_tvalid) begin
+        drain_left--;
+      end else begin
+        if (drain_gaps == 0) begin
+          drain_first = DRAIN_WORDS - drain_left;
+        end
+        drain_gaps++;
+      end
+    end
   end
 
   // Pin outputs come from flops: they move only on their own clock's rising edge.
@@ -997,6 +1032,56 @@ module top_tb;
       @(posedge clk);
     end
     wait_clk(60);
+  endtask
+
+  // Bounded waits, so that a test that loses an occasion reports it and goes on
+  task automatic wait_done_within(input int occ, input int cycles, output bit done);
+    int count;
+    count = 0;
+    while (!occ_done[occ] && count < cycles) begin
+      @(posedge clk);
+      count++;
+    end
+    done = occ_done[occ];
+  endtask
+
+  task automatic wait_reported(input int occ, output bit reported);
+    int count;
+    count = 0;
+    while (!occ_sent[occ] && count < 600 * occ_profiles(occ) + REPORT_LIMIT) begin
+      @(posedge clk);
+      count++;
+    end
+    reported = 1'b0;
+    if (!occ_sent[occ]) begin
+      fail($sformatf("occasion %0d for partition %0d: its beats were not all accepted within %0d cycles", occ,
+                     occ_dest(occ), count));
+      return;
+    end
+    wait_done_within(occ, REPORT_LIMIT, reported);
+    if (!reported) begin
+      fail($sformatf("occasion %0d for partition %0d: no summary word within %0d cycles of its last beat", occ,
+                     occ_dest(occ), REPORT_LIMIT));
+    end
+  endtask
+
+  task automatic settle();
+    int count;
+    count = 0;
+    while ((!ports_idle() || !reports_done()) && count < SETTLE_LIMIT) begin
+      @(posedge clk);
+      count++;
+    end
+    wait_clk(60);
+  endtask
+
+  // An occasion record used again
+  task automatic renew(input int occ);
+    occ_started[occ] = 1'b0;
+    occ_sent[occ]    = 1'b0;
+    occ_done[occ]    = 1'b0;
+    occ_aborted[occ] = 1'b0;
+    occ_seen[occ]    = 0;
   endtask
 
   task automatic check_irq();
@@ -1303,6 +1388,242 @@ module top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // tail_rearm: dropped tails of repetition 0 and antenna 0, then re-armed occasions
+  // --------------------------------------------------------------------------
+  // Each occasion after first is armed once the one before it has reported.
+  task automatic rearm_after(input int port, input int first, input int last);
+    int p;
+    bit reported;
+    p = occ_dest(first);
+    for (int occ = first + 1; occ <= last; occ++) begin
+      configure(occ);
+      expect_occasion(p, occ);
+      arm(4'(1 << p));
+      submit(port, occ);
+      wait_reported(occ, reported);
+      if (!reported) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_tail_rearm();
+    bit reported;
+    load_table(0);
+    rpt_mode    = RPT_RANDOM;
+    rpt_percent = 80;
+
+    // one profile without tlast
+    step_name = "one profile without tlast";
+    configure(0);
+    expect_occasion(2, 0);
+    arm(4'b0100);
+    submit(0, 0);
+    wait_reported(0, reported);
+    if (reported) begin
+      rearm_after(0, 0, 2);
+    end
+
+    // last of two profiles tagged 0, without tlast
+    step_name = "last profile tagged 0 without tlast";
+    configure(3);
+    expect_occasion(1, 3);
+    arm(4'b0010);
+    submit(3, 3);
+    wait_reported(3, reported);
+    if (reported) begin
+      rearm_after(3, 3, 4);
+    end
+
+    // abort discard that ends at the 512th beat of profile 0
+    step_name = "abort discard ending without tlast";
+    configure(5);
+    expect_occasion(3, 5, KIND_ABORT_EARLY);
+    arm(4'b1000);
+    submit(1, 5, 1'b0, 0, 200, 0, 0);
+    while (!port_stalled[1]) begin
+      @(posedge clk);
+    end
+    abort(4'b1000);
+    add_frame_errors(3, 1, 1);
+    port_release[1] = 1'b1;
+    wait_reported(5, reported);
+    if (reported) begin
+      rearm_after(1, 5, 6);
+    end
+
+    step_name = "counts at the end";
+    settle();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // abort_rearm: aborts of a held partition, each followed by a re-armed occasion
+  // --------------------------------------------------------------------------
+  localparam int SWEEP_LEAD = 30;
+
+  // Partition 0 is armed for occasion 4, whose beats start SWEEP_LEAD + d
+  // cycles later, and aborted by a write set up in pclk slot, with offset
+  // 5 slot - d. Without a hold the occasion waits for the next arm. With one,
+  // the port discards it and occasion 5 takes the next arm.
+  task automatic abort_on_arrival(input int offset, output bit held);
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    int          slot;
+    int          delay;
+    int          count;
+    int          frames;
+    bit          done;
+    real         anchor;
+    slot  = (offset + 4) / 5;
+    delay = 5 * slot - offset;
+    step_name = $sformatf("abort at sweep offset %0d", offset);
+    reg_read(addr_count(0), count_before);
+    renew(4);
+    configure(4);
+    expect_occasion(0, 4, KIND_ABORT_EARLY);
+    arm(4'b0001);
+    anchor = last_pclk_rise;
+    fork
+      begin
+        repeat (SWEEP_LEAD + delay) @(posedge clk);
+        submit(0, 4);
+      end
+      begin
+        while ($realtime < anchor + slot * pclk_period) begin
+          @(posedge pclk);
+        end
+        abort(4'b0001);
+      end
+    join
+    wait_done_within(4, REPORT_LIMIT, done);
+    if (!done) begin
+      fail("no summary word after the abort");
+      held = 1'b0;
+      return;
+    end
+
+    // a discarded occasion leaves the port at full rate
+    count = 0;
+    while (!occ_sent[4] && count < 600 * occ_profiles(4)) begin
+      @(posedge clk);
+      count++;
+    end
+    held = occ_sent[4];
+    reg_read(addr_count(0), count_after);
+    frames = int'(count_after[31:16]) - int'(count_before[31:16]);
+    if (held) begin
+      $display("note: sweep offset %0d (pclk slot %0d, beats %0d cycles late): occasion discarded, %0d framing errors",
+               offset, slot, delay, frames);
+    end else begin
+      $display("note: sweep offset %0d (pclk slot %0d, beats %0d cycles late): occasion waiting, %0d framing errors",
+               offset, slot, delay, frames);
+    end
+    if (held) begin
+      add_frame_errors(0, occ_profiles(4), occ_profiles(4));
+      if (frames != occ_profiles(4)) begin
+        fail($sformatf("%0d framing errors for an abort of the held partition and the stray profiles after it, expected %0d",
+                       frames, occ_profiles(4)));
+      end
+      renew(5);
+      configure(5);
+      expect_occasion(0, 5);
+      arm(4'b0001);
+      submit(0, 5);
+      wait_reported(5, done);
+    end else begin
+      if (frames != 0) begin
+        fail($sformatf("%0d framing errors for the abort of a partition that no port held, while its occasion waits",
+                       frames));
+      end
+      expect_occasion(0, 4);
+      arm(4'b0001);
+      wait_reported(4, done);
+    end
+  endtask
+
+  task automatic test_abort_rearm();
+    bit reported;
+    int first;
+    int boundary;
+    bit held;
+    load_table(0);
+    rpt_mode    = RPT_RANDOM;
+    rpt_percent = 80;
+
+    // abort between profile 0 and profile 1
+    step_name = "abort between profiles";
+    configure(0);
+    expect_occasion(2, 0, KIND_ABORT_EARLY);
+    arm(4'b0100);
+    submit(1, 0, 1'b0, -1, -1, 0, 0);
+    wait_sent(0);
+    wait_clk(20);
+    abort(4'b0100);
+    add_frame_errors(2, 1, 1);
+    wait_done_within(0, REPORT_LIMIT, reported);
+    if (!reported) begin
+      fail("no summary word after the abort between profiles");
+    end
+    configure(1);
+    expect_occasion(2, 1);
+    arm(4'b0100);
+    submit(1, 1);
+    wait_reported(1, reported);
+
+    // abort right after a profile 0 without tlast, before its tail of 40 beats
+    step_name = "abort before a missing-tlast tail";
+    configure(2);
+    expect_occasion(3, 2, KIND_ABORT_EARLY, 6'b000100);
+    arm(4'b1000);
+    submit(2, 2, 1'b0, 0, 511);
+    while (!port_stalled[2]) begin
+      @(posedge clk);
+    end
+    abort(4'b1000);
+    add_frame_errors(3, 3, 3);
+    port_release[2] = 1'b1;
+    wait_reported(2, reported);
+    if (reported) begin
+      rearm_after(2, 2, 3);
+    end
+
+    // Abort against the arrival of an occasion, one pclk slot a step until
+    // the abort finds the port holding the partition, then one clk cycle a
+    // step across the last slot. The first abort that finds the hold comes
+    // before the port has forwarded any beat.
+    rpt_mode = RPT_ALWAYS;
+    first = -1;
+    for (int offset = 0; offset <= 60 && first < 0; offset += 5) begin
+      abort_on_arrival(offset, held);
+      if (held && offset == 0) begin
+        fail("bench: the earliest abort of the sweep already found the port holding the partition");
+      end
+      if (held) begin
+        first = offset;
+      end
+    end
+    if (first < 0) begin
+      fail("bench: no abort of the sweep found the port holding the partition");
+    end else begin
+      boundary = first;
+      for (int offset = first - 4; offset < first; offset++) begin
+        abort_on_arrival(offset, held);
+        if (held && boundary == first) begin
+          boundary = offset;
+        end else if (!held && boundary != first) begin
+          fail($sformatf("sweep offset %0d found no hold after offset %0d found one", offset, boundary));
+        end
+      end
+      $display("note: the first abort that found the port holding partition 0 came at sweep offset %0d", boundary);
+    end
+
+    step_name = "counts at the end";
+    settle();
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // fifo: full report FIFO drained under random back-pressure
   // --------------------------------------------------------------------------
   task automatic test_fifo();
@@ -1337,6 +1658,68 @@ module top_tb;
       end
       wait_quiet();
     end
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fifo_drain: a full merger drained at one word a cycle
+  // --------------------------------------------------------------------------
+  task automatic test_fifo_drain();
+    int  words;
+    int  count;
+    real start;
+    load_table(0);
+    rpt_mode = RPT_HOLD;
+    words    = 0;
+    for (int p = 0; p < 4; p++) begin
+      configure(p);
+      expect_occasion(p, p);
+      words += occ_words(p);
+    end
+    arm(4'hF);
+    for (int p = 0; p < 4; p++) begin
+      submit(p, p);
+    end
+    for (int p = 0; p < 4; p++) begin
+      wait_sent(p);
+    end
+
+    // every partition stalls on the full FIFO
+    step_name = "report FIFO full";
+    wait_clk(2500);
+    if (rpt_words != 0 || rpt_tvalid !== 1'b1) begin
+      fail($sformatf("rpt_tvalid %0b with %0d words taken while rpt_tready was low", rpt_tvalid, rpt_words));
+    end
+    reg_check(ADDR_STATUS, 32'h0000_000F, "STATUS with the report FIFO full");
+
+    // rpt_tready high from here on
+    step_name   = "drain";
+    drain_gaps  = 0;
+    drain_first = 0;
+    drain_left  = DRAIN_WORDS;
+    rpt_mode    = RPT_ALWAYS;
+    start       = $realtime;
+    count       = 0;
+    while (drain_left > 0 && count < 4 * DRAIN_WORDS) begin
+      @(posedge clk);
+      count++;
+    end
+    if (drain_gaps != 0) begin
+      fail($sformatf("%0d cycles without a word while the first %0d words left the full merger, the first after %0d words",
+                     drain_gaps, DRAIN_WORDS, drain_first));
+    end
+    drain_left = 0;
+    count      = 0;
+    while (!reports_done() && count < 20 * words) begin
+      @(posedge clk);
+      count++;
+    end
+    $display("note: %0d of %0d words left in %0d cycles after rpt_tready rose", rpt_words, words,
+             int'(($realtime - start) / clk_period));
+    if (rpt_words != words) begin
+      fail($sformatf("%0d report words seen, expected %0d", rpt_words, words));
+    end
+    settle();
     check_registers();
   endtask
 
@@ -2088,7 +2471,7 @@ module top_tb;
     end
     wait_clk(1500);
     #(0.43);
-    pulse_resets(1'b1, 1'b0, 20.0);
+    pulse_resets(1'b1, 1'b0, RESET_LOW_PCLK * pclk_period);
     wait_clk(3);
     rpt_mode = RPT_ALWAYS;
     wait_clk(50);
@@ -2198,8 +2581,8 @@ module top_tb;
     end
     wait_clk(200 + $urandom_range(1500));
     #(0.05 + 0.01 * $urandom_range(90));
-    pulse_resets(1'b1, 1'b1, 20.0);
-    wait_clk(5);
+    pulse_resets(1'b1, 1'b1, RESET_LOW_PCLK * pclk_period);
+    wait_pclk(RESET_SERVE_EDGE - 2);
     check_reset_values();
 
     // each reset in each cycle of a transfer, at shifting clk phase
@@ -2220,7 +2603,7 @@ module top_tb;
         begin
           @(posedge pclk);
           #(offset);
-          pulse_resets(kind != 1, kind != 0, 20.0);
+          pulse_resets(kind != 1, kind != 0, (kind == 1) ? 20.0 : RESET_LOW_PCLK * pclk_period);
         end
       join
       if (kind == 1) begin
@@ -2248,17 +2631,135 @@ module top_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // reset_edges: transfers cut by rst_n alone, and the first ones served after it
+  // --------------------------------------------------------------------------
+  // A transfer waits for the core when rst_n falls in its first access cycle,
+  // before the core can answer, and must complete with pslverr exactly at
+  // pclk edge RESET_ERROR_EDGE after the fall. A setup phase sampled at edge
+  // RESET_SERVE_EDGE after the rise or later is served normally, one sampled
+  // at the edge before may end either way, and one sampled earlier ends with
+  // pslverr.
+  task automatic test_reset_edges();
+    real         fall_after [4];
+    logic [27:0] entry;
+    logic [31:0] rdata;
+    bit          slverr;
+    bit          done;
+    int          cycles;
+    int          kind;
+    int          setup_edge;
+    int          early_errors;
+    string       what;
+    fall_after   = '{0.3, 0.9, 1.45, 2.05};
+    early_errors = 0;
+    load_table(0);
+    rpt_mode = RPT_ALWAYS;
+    for (int step = 0; step < 15; step++) begin
+      kind       = step % 3;
+      setup_edge = RESET_SERVE_EDGE - 3 + step % 5;
+      entry      = table_entry(0, step);
+      what       = "COUNT_0 read";
+      if (kind == 0) begin
+        what = "TABLE write";
+      end else if (kind == 1) begin
+        what = "TABLE read";
+      end
+      step_name = $sformatf("step %0d, rst_n %0.2f ns into a %s", step, fall_after[step % 4], what);
+
+      // an aborted arm gives COUNT_0 a value to lose
+      if (kind == 2) begin
+        configure(4);
+        expect_occasion(0, 4, KIND_ABORT_EARLY);
+        arm(4'b0001);
+        abort(4'b0001);
+        wait_done_within(4, REPORT_LIMIT, done);
+        reg_check(addr_count(0), 32'd1, "COUNT_0 before the reset");
+      end
+
+      // transfer cut by rst_n
+      @(posedge pclk);
+      #(0.5);
+      fork
+        apb_transfer(kind == 0, (kind == 2) ? addr_count(0) : addr_table(step), {4'd0, ~entry}, rdata, slverr,
+                     done, cycles);
+        begin
+          wait_pclk(2);
+          #(fall_after[step % 4]);
+          rst_n = 1'b0;
+          fork
+            begin
+              flush_ports();
+              wait_clk(2);
+              forget_core_state();
+            end
+          join_none
+          wait_pclk(RESET_LOW_EDGES);
+          #(0.35 + 0.25 * step);
+          rst_n = 1'b1;
+        end
+      join
+      if (!done || !slverr || cycles != RESET_ERROR_EDGE || (kind != 0 && rdata !== 32'd0)) begin
+        fail($sformatf("transfer cut by rst_n: done %0b pslverr %0b data %08h at pclk edge %0d after the fall, expected pslverr and 0 at edge %0d",
+                       done, slverr, rdata, cycles, RESET_ERROR_EDGE));
+      end
+
+      // first transfer after the release
+      step_name = $sformatf("step %0d, setup at pclk edge %0d after rst_n rose", step, setup_edge);
+      wait_pclk(setup_edge - 1);
+      #(pclk_drive);
+      if (step % 2 == 0) begin
+        apb_transfer(1'b0, ADDR_ID, 32'd0, rdata, slverr, done, cycles, 1'b1);
+        if (!done || (slverr ? rdata !== 32'd0 : rdata !== ID_VALUE)) begin
+          fail($sformatf("read of ID: done %0b pslverr %0b data %08h", done, slverr, rdata));
+        end
+      end else begin
+        apb_transfer(1'b1, ADDR_IRQ_ENABLE, 32'h0000_05A5, rdata, slverr, done, cycles, 1'b1);
+        if (!done) begin
+          fail("write of IRQ_ENABLE did not complete");
+        end
+        expected_irq_enable = slverr ? 12'h000 : 12'h5A5;
+        reg_check(ADDR_IRQ_ENABLE, {20'd0, expected_irq_enable}, "IRQ_ENABLE after the first write");
+        reg_write(ADDR_IRQ_ENABLE, 32'd0);
+      end
+      if (slverr && setup_edge >= RESET_SERVE_EDGE) begin
+        fail($sformatf("pslverr for a setup phase at pclk edge %0d after rst_n rose", setup_edge));
+      end
+      if (!slverr && setup_edge < RESET_SERVE_EDGE - 1) begin
+        fail($sformatf("no pslverr for a setup phase at pclk edge %0d after rst_n rose", setup_edge));
+      end
+      if (slverr && setup_edge == RESET_SERVE_EDGE - 1) begin
+        early_errors++;
+      end
+
+      // the entry holds its old value, or the new one if the write reached the core
+      if (kind == 0) begin
+        reg_read(addr_table(step), rdata);
+        if (rdata !== {4'd0, entry} && rdata !== {4'd0, ~entry}) begin
+          fail($sformatf("TABLE[%0d] %08h after a write cut by rst_n, expected %08h or %08h", step, rdata,
+                         {4'd0, entry}, {4'd0, ~entry}));
+        end
+        reg_write(addr_table(step), {4'd0, entry});
+      end
+    end
+    $display("note: %0d of 3 transfers set up at pclk edge %0d after rst_n rose ended with pslverr", early_errors,
+             RESET_SERVE_EDGE - 1);
+
+    step_name = "round after the resets";
+    check_reset_values();
+    run_round(0, 0);
+    check_registers();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
-  initial begin
-    real limit;
+  // Bench state at the start of each test of a run
+  task automatic clear_bench();
+    checks_on = 1'b0;
+    step_name = "start";
     for (int occ = 0; occ < MAX_OCCASIONS; occ++) begin
-      occ_gate[occ]    = 1'b0;
-      occ_started[occ] = 1'b0;
-      occ_sent[occ]    = 1'b0;
-      occ_done[occ]    = 1'b0;
-      occ_aborted[occ] = 1'b0;
-      occ_seen[occ]    = 0;
+      occ_gate[occ] = 1'b0;
+      renew(occ);
     end
     for (int p = 0; p < 4; p++) begin
       port_busy[p]     = 1'b0;
@@ -2267,45 +2768,86 @@ module top_tb;
       port_release[p]  = 1'b0;
       port_gap[p]      = 0;
       port_accepted[p] = 0;
-      word_index[p]      = 0;
+      job_queue[p].delete();
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
+    forget_core_state();
+    rpt_mode    = RPT_ALWAYS;
+    rpt_percent = 50;
+    rpt_words   = 0;
+    apb_count   = 0;
+    gated_most  = 0;
+    drain_left  = 0;
+  endtask
+
+  real   deadline   = 0.0;
+  real   run_limit  = 0.0;
+
+  task automatic run_test(input string name);
+    real start;
+    clear_bench();
+
     // release 1.1 cases carry the suffix _r11 after that of the revision
-    case_name = test_name;
+    case_name = name;
+    test_name = name;
     if (test_name.len() > 4 && test_name.substr(test_name.len() - 4, test_name.len() - 1) == "_r11") begin
       test_name = test_name.substr(0, test_name.len() - 5);
     end
     load_cases();
-    limit = (test_name == "workload") ? 60000.0 : (test_name == "overload") ? 400000.0 : 80000.0;
-    fork
-      begin
-        #(limit * 1.0);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit));
-        finish_run();
-      end
-    join_none
+    start     = $realtime;
+    run_limit = (test_name == "workload") ? 60000.0 : (test_name == "overload") ? 400000.0 : 80000.0;
+    deadline  = start + run_limit;
     start_run();
     case (test_name)
-      "workload":   test_workload();
-      "contention": test_contention();
-      "abort":      test_abort();
-      "framing":    test_framing();
-      "fifo":       test_fifo();
-      "regs":       test_regs();
-      "overload":   test_overload();
-      "reset_core": test_reset_core();
-      "reset_apb":  test_reset_apb();
-      "reset_both": test_reset_both();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "contention":  test_contention();
+      "abort":       test_abort();
+      "framing":     test_framing();
+      "fifo":        test_fifo();
+      "regs":        test_regs();
+      "overload":    test_overload();
+      "reset_core":  test_reset_core();
+      "reset_apb":   test_reset_apb();
+      "reset_both":  test_reset_both();
+      "tail_rearm":  test_tail_rearm();
+      "abort_rearm": test_abort_rearm();
+      "fifo_drain":  test_fifo_drain();
+      "reset_edges": test_reset_edges();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     if (!reports_done()) begin
       fail("report words still missing at the end");
     end
     $display("note: test %s checked %0d report words and %0d APB transfers in %0.1f us", test_name, rpt_words,
-             apb_count, $realtime / 1000.0);
+             apb_count, ($realtime - start) / 1000.0);
     $display("note: at most %0d beats taken by a port that had to wait", gated_most);
+  endtask
+
+  // +test= may join several tests with +, each of which starts from a reset of its own
+  initial begin
+    string tests;
+    int    from;
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    fork
+      forever begin
+        #(1000.0);
+        if (deadline > 0.0 && $realtime > deadline) begin
+          fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, run_limit));
+          finish_run();
+        end
+      end
+    join_none
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests.getc(i) == "+") begin
+        if (from > 0) begin
+          flush_ports();
+        end
+        run_test(tests.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
     finish_run();
   end
 

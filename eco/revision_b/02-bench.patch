@@ -29,7 +29,7 @@ index e4cc36e..fb7ee29 100644
      ]
    },
 diff --git a/designs/prach_top.json b/designs/prach_top.json
-index 4604508..1741631 100644
+index 9e826e4..d7e7ce9 100644
 --- a/designs/prach_top.json
 +++ b/designs/prach_top.json
 @@ -62,16 +62,18 @@
@@ -38,21 +38,21 @@ index 4604508..1741631 100644
      "plusargs": [
 -      "+test=workload_r11",
 -      "+test=contention_r11",
--      "+test=abort_r11",
--      "+test=framing_r11",
--      "+test=fifo_r11",
+-      "+test=abort_r11+abort_rearm_r11",
+-      "+test=framing_r11+tail_rearm_r11",
+-      "+test=fifo_r11+fifo_drain_r11",
 -      "+test=regs_r11",
--      "+test=reset_core_r11",
+-      "+test=reset_core_r11+reset_edges_r11",
 -      "+test=reset_apb_r11",
 -      "+test=reset_both_r11",
 -      "+test=overload_r11"
 +      "+test=workload_b_r11",
 +      "+test=contention_b_r11",
-+      "+test=abort_b_r11",
-+      "+test=framing_b_r11",
-+      "+test=fifo_b_r11",
++      "+test=abort_b_r11+abort_rearm_b_r11",
++      "+test=framing_b_r11+tail_rearm_b_r11",
++      "+test=fifo_b_r11+fifo_drain_b_r11",
 +      "+test=regs_b_r11",
-+      "+test=reset_core_b_r11",
++      "+test=reset_core_b_r11+reset_edges_b_r11",
 +      "+test=reset_apb_b_r11",
 +      "+test=reset_both_b_r11",
 +      "+test=typeb_full_rate_r11",
@@ -278,7 +278,7 @@ index fa01300..2ff3589 100644
      forever begin
        @(negedge clk);
 diff --git a/tb/top_tb.sv b/tb/top_tb.sv
-index cdf3db8..3041c2e 100644
+index e25e063..d12ebb4 100644
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
 @@ -11,7 +11,7 @@ module top_tb;
@@ -299,9 +299,9 @@ index cdf3db8..3041c2e 100644
 +  localparam int OCCASION_LIMIT   = 35000;
 +  localparam int RULE_CYCLES      = 500;
  
-   localparam int FAULT_EARLY = 1;
-   localparam int FAULT_MISS  = 2;
-@@ -162,6 +166,7 @@ module top_tb;
+   localparam int FAULT_EARLY    = 1;
+   localparam int FAULT_MISS     = 2;
+@@ -175,6 +179,7 @@ module top_tb;
    // Result bookkeeping
    // --------------------------------------------------------------------------
    string test_name;
@@ -309,7 +309,7 @@ index cdf3db8..3041c2e 100644
    string step_name = "start";
    int    errors    = 0;
    bit    checks_on = 1'b0;
-@@ -363,6 +368,7 @@ module top_tb;
+@@ -376,6 +381,7 @@ module top_tb;
    int   occ_seen        [MAX_OCCASIONS];
    real  occ_first_time  [MAX_OCCASIONS];
    real  occ_summary_time[MAX_OCCASIONS];
@@ -317,7 +317,7 @@ index cdf3db8..3041c2e 100644
  
    function automatic int profile_length(input int occ, input int k);
      if (k == occ_fault_profile(occ) && occ_fault(occ) == FAULT_EARLY) begin
-@@ -493,7 +499,8 @@ module top_tb;
+@@ -508,7 +514,8 @@ module top_tb;
            k++;
            b = 0;
            if (k > last) begin
@@ -327,7 +327,7 @@ index cdf3db8..3041c2e 100644
              return;
            end
            length = profile_length(occ, k);
-@@ -609,10 +616,15 @@ module top_tb;
+@@ -626,10 +633,15 @@ module top_tb;
      int          occ;
      int          kind;
      logic [5:0]  flags;
@@ -343,7 +343,7 @@ index cdf3db8..3041c2e 100644
    int          rpt_mode    = RPT_ALWAYS;
    int          rpt_percent = 50;
    int          rpt_phase   = 0;
-@@ -633,6 +645,7 @@ module top_tb;
+@@ -650,6 +662,7 @@ module top_tb;
      entry.occ   = occ;
      entry.kind  = kind;
      entry.flags = flags;
@@ -351,7 +351,7 @@ index cdf3db8..3041c2e 100644
      occ_done[occ]    = 1'b0;
      occ_aborted[occ] = 1'b0;
      occ_seen[occ]    = 0;
-@@ -651,6 +664,105 @@ module top_tb;
+@@ -668,6 +681,105 @@ module top_tb;
      return 1'b1;
    endfunction
  
@@ -457,7 +457,7 @@ index cdf3db8..3041c2e 100644
    task automatic take_report(input logic [1:0] tid, input logic [43:0] word);
      expect_t     entry;
      int          count;
-@@ -698,6 +810,9 @@ module top_tb;
+@@ -715,6 +827,9 @@ module top_tb;
                           word, occ_word(entry.occ, position < count ? position : count - 1)));
          end
        end
@@ -467,7 +467,7 @@ index cdf3db8..3041c2e 100644
        default: begin
          wanted = occ_word(entry.occ, position < count ? position : count - 1);
          if (position >= count || word !== wanted) begin
-@@ -710,6 +825,8 @@ module top_tb;
+@@ -727,6 +842,8 @@ module top_tb;
      if (finished) begin
        void'(expect_queue[tid].pop_front());
        word_index[tid]             = 0;
@@ -476,7 +476,7 @@ index cdf3db8..3041c2e 100644
        occ_done[entry.occ]         = 1'b1;
        occ_summary_time[entry.occ] = $realtime;
        expected_count[tid]++;
-@@ -1051,48 +1168,175 @@ module top_tb;
+@@ -1136,48 +1253,175 @@ module top_tb;
    endtask
  
    // --------------------------------------------------------------------------
@@ -587,9 +587,7 @@ index cdf3db8..3041c2e 100644
 -      fail($sformatf("occasion_cycles %0d exceeds 35000", cycles));
 +    if (cycles > OCCASION_LIMIT) begin
 +      fail($sformatf("occasion_cycles %0d exceeds %0d", cycles, OCCASION_LIMIT));
-     end
--    if (rpt_words != occ_words(0) + occ_words(1) + occ_words(2) + occ_words(3)) begin
--      fail($sformatf("%0d report words seen", rpt_words));
++    end
 +    check_registers();
 +  endtask
 +
@@ -644,7 +642,9 @@ index cdf3db8..3041c2e 100644
 +    for (int p = 0; p < 4; p++) begin
 +      configure(4 + p);
 +      expect_either(p, 4 + p, 8 + p);
-+    end
+     end
+-    if (rpt_words != occ_words(0) + occ_words(1) + occ_words(2) + occ_words(3)) begin
+-      fail($sformatf("%0d report words seen", rpt_words));
 +    rpt_mode = RPT_ALWAYS;
 +    arm(4'hF);
 +
@@ -671,7 +671,7 @@ index cdf3db8..3041c2e 100644
      end
      check_registers();
    endtask
-@@ -1901,7 +2145,9 @@ module top_tb;
+@@ -2284,7 +2528,9 @@ module top_tb;
    task automatic forget_core_state();
      for (int p = 0; p < 4; p++) begin
        expect_queue[p].delete();
@@ -682,7 +682,7 @@ index cdf3db8..3041c2e 100644
      end
      reset_register_model();
    endtask
-@@ -2277,8 +2523,13 @@ module top_tb;
+@@ -2792,13 +3038,20 @@ module top_tb;
      if (test_name.len() > 4 && test_name.substr(test_name.len() - 4, test_name.len() - 1) == "_r11") begin
        test_name = test_name.substr(0, test_name.len() - 5);
      end
@@ -691,21 +691,17 @@ index cdf3db8..3041c2e 100644
 +      test_task = test_name.substr(0, test_name.len() - 3);
 +    end
      load_cases();
--    limit = (test_name == "workload") ? 60000.0 : (test_name == "overload") ? 400000.0 : 80000.0;
-+    limit = (test_task == "workload") ? 40000.0 * (case_occasions / 4) + 20000.0 :
-+            (test_task == "overload") ? 400000.0 : 80000.0;
-     fork
-       begin
-         #(limit * 1.0);
-@@ -2287,8 +2538,10 @@ module top_tb;
-       end
-     join_none
+     start     = $realtime;
+-    run_limit = (test_name == "workload") ? 60000.0 : (test_name == "overload") ? 400000.0 : 80000.0;
++    run_limit = (test_task == "workload") ? 40000.0 * (case_occasions / 4) + 20000.0 :
++                (test_task == "overload") ? 400000.0 : 80000.0;
+     deadline  = start + run_limit;
      start_run();
 -    case (test_name)
 +    case (test_task)
-       "workload":   test_workload();
+       "workload":    test_workload();
 +      "typeb_full_rate":   test_typeb_full_rate();
 +      "typeb_table_write": test_typeb_table_write();
-       "contention": test_contention();
-       "abort":      test_abort();
-       "framing":    test_framing();
+       "contention":  test_contention();
+       "abort":       test_abort();
+       "framing":     test_framing();
