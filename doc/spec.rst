@@ -1121,8 +1121,8 @@ can move the count by half.
 12 RTL freeze
 =============
 
-The RTL of revision A is frozen at commit 3d46862, the last change under
-``rtl/``. The outlines below are fixed with it for both revisions. The
+The RTL of revision A was frozen at commit 3d46862. The outlines below are
+fixed with it for both revisions. The
 partition's core is sized for 50% starting utilization in revision A
 (50.1% measured), and the top's outline follows from the partition row, the
 channels, the strips and the east column of section 7.3.
@@ -1148,6 +1148,10 @@ Commit      Change                                                              
 cdb0688     The report merger registers each pushed word beside its banks and       Run 111, first route: setup -36 ps at the
             writes it in the next cycle                                             report buffers' write data, through the
                                                                                     macros' hold buffers
+19d2008     Release 1.1 (section 13) becomes part of the RTL and benches            Release 1.3 lays both levels out anew
+f125506     The sample ports' tail drop and abort discard leave the next            Reports of four faults of the top,
+            occasion whole, the merger's FIFO takes 63 words, and the core-ready    each with a failing case (design review,
+            flag reaches the bridge through a ``lib_sync``                          C2, C5, R9 and T1)
 ==========  ======================================================================  ==========================================
 
 13 Release 1.1: saturation flags and overload interrupt
