@@ -314,10 +314,22 @@ def test_overload(rng):
 # ----------------------------------------------------------------------------
 # Re-arm, merger drain and core reset edges
 # ----------------------------------------------------------------------------
+NEIGHBOUR_TAIL = 16
+
+
 def test_tail_rearm(rng):
     """Tails of repetition 0 and antenna 0 that the port drops, each followed by re-armed occasions.
 
     Occasions 0 to 2 are for partition 2, 3 and 4 for partition 1, 5 and 6 for partition 3.
+
+    Occasions 7 to 22 come in eight rounds of two, one on each port of a pair, while the two
+    partitions that no occasion of the round names are armed. Ports 0 and 1 take partitions 0 and
+    3, ports 2 and 3 partitions 1 and 2, the pairs alternate from round to round and every second
+    pair of rounds swaps the partitions between the ports. The partitions of a pair differ in both
+    destination bits, so the armed ones are those that differ from a tail's partition in one bit.
+    Rounds 0 to 3 hold one profile without tlast and a tail of NEIGHBOUR_TAIL beats, rounds 4 to 7
+    two profiles with the same fault on profile 0, aborted after its last beat. Occasions 23 to 26
+    follow on ports 0 to 3 for the partition of each port's last round.
     """
     tables = [table_mixed(rng)]
     occasions = [small(rng, 2, fault=(FAULT_MISS, 0, 0, 0)), small(rng, 2), small(rng, 2),
@@ -328,6 +340,23 @@ def test_tail_rearm(rng):
     occasions[5].abort = ('accum', 201)
     wanted = [model.FLAG_MISSING_TLAST, 0, 0, model.FLAG_MISSING_TLAST | model.FLAG_TAG_MISMATCH, 0,
               model.FLAG_MISSING_TLAST, 0]
+
+    # rounds with the other two partitions armed
+    fault = (FAULT_MISS, 0, NEIGHBOUR_TAIL, 0)
+    for number in range(8):
+        pair = [(0, 3), (1, 2)][number % 2]
+        if number // 2 % 2:
+            pair = pair[::-1]
+        for dest in pair:
+            if number < 4:
+                occasions.append(small(rng, dest, fault=fault))
+            else:
+                occasions.append(small(rng, dest, antennas=2, fault=fault))
+                occasions[-1].abort = ('accum', model.BEATS)
+            wanted.append(model.FLAG_MISSING_TLAST)
+    occasions += [small(rng, occasions[19 + port].dest) for port in range(4)]
+    wanted += [0] * 4
+
     for occasion, flags in zip(occasions, wanted):
         assert occasion.solve(tables, 'A', '1.1').summary_flags() & 0x0F == flags
     return tables, occasions

@@ -1407,8 +1407,111 @@ module top_tb;
     end
   endtask
 
+  // An arm copies CFG_p, so a partition armed a round ahead of its occasion
+  // gets that occasion's CFG_p first. The search starts at occasion first.
+  task automatic arm_next(input logic [3:0] mask, input int first);
+    logic [3:0] left;
+    left = mask;
+    for (int occ = first; occ < case_occasions && left != 0; occ++) begin
+      if (left[occ_dest(occ)]) begin
+        configure(occ);
+        left[occ_dest(occ)] = 1'b0;
+      end
+    end
+    arm(mask);
+  endtask
+
+  // Round of two occasions on a pair of ports, each granted its own partition
+  // while the two partitions that the round does not name stay armed. Each
+  // tail names a partition that is not armed, so the port must drop it, or go
+  // on with its abort discard, whatever the state of the other partitions.
+  localparam int NEIGHBOUR_FIRST  = 7;
+  localparam int NEIGHBOUR_ROUNDS = 8;
+
+  task automatic neighbour_round(input int round, output bit passed);
+    int          port [2];
+    int          occ [2];
+    int          count;
+    bit          aborting;
+    logic [3:0]  granted;
+    logic [3:0]  others;
+    logic [31:0] status;
+    aborting = round >= NEIGHBOUR_ROUNDS / 2;
+    granted  = '0;
+    for (int j = 0; j < 2; j++) begin
+      port[j] = 2 * (round % 2) + j;
+      occ[j]  = NEIGHBOUR_FIRST + 2 * round + j;
+      granted[occ_dest(occ[j])] = 1'b1;
+    end
+    others = ~granted;
+    if (aborting) begin
+      step_name = $sformatf("abort before a tail, ports %0d and %0d, partitions %04b armed", port[0], port[1], others);
+    end else begin
+      step_name = $sformatf("tail after one profile, ports %0d and %0d, partitions %04b armed", port[0], port[1],
+                            others);
+    end
+
+    // partitions of the round before are armed again once they have reported
+    for (int j = 0; j < 2 && round > 0; j++) begin
+      wait_done_within(occ[j] - 2, REPORT_LIMIT, passed);
+      if (!passed) begin
+        fail($sformatf("occasion %0d for partition %0d: no summary word", occ[j] - 2, occ_dest(occ[j] - 2)));
+        return;
+      end
+    end
+    arm_next((round == 0) ? 4'hF : others, occ[0]);
+
+    for (int j = 0; j < 2; j++) begin
+      if (aborting) begin
+        expect_occasion(occ_dest(occ[j]), occ[j], KIND_ABORT_EARLY, 6'b000100);
+        submit(port[j], occ[j], 1'b0, 0, 511);
+      end else begin
+        expect_occasion(occ_dest(occ[j]), occ[j]);
+        submit(port[j], occ[j]);
+      end
+    end
+
+    // abort both partitions after the last beat of profile 0
+    if (aborting) begin
+      while (!port_stalled[port[0]] || !port_stalled[port[1]]) begin
+        @(posedge clk);
+      end
+      abort(granted);
+      for (int j = 0; j < 2; j++) begin
+        add_frame_errors(occ_dest(occ[j]), 2, 2);
+        port_release[port[j]] = 1'b1;
+      end
+    end
+
+    // tails dropped or discarded at one beat a cycle
+    passed = 1'b1;
+    for (int j = 0; j < 2; j++) begin
+      count = 0;
+      while (!occ_sent[occ[j]] && count < 600 * occ_profiles(occ[j])) begin
+        @(posedge clk);
+        count++;
+      end
+      if (!occ_sent[occ[j]] && aborting) begin
+        fail($sformatf("port %0d ended its abort discard at the tail of occasion %0d: partition %0d not armed, %04b armed",
+                       port[j], occ[j], occ_dest(occ[j]), others));
+      end else if (!occ_sent[occ[j]]) begin
+        fail($sformatf("port %0d took the tail of occasion %0d as a profile start: partition %0d not armed, %04b armed",
+                       port[j], occ[j], occ_dest(occ[j]), others));
+      end
+      passed &= occ_sent[occ[j]];
+    end
+    reg_read(ADDR_STATUS, status);
+    if ((status[3:0] & others) != others || status[7:4] != 4'd0) begin
+      fail($sformatf("STATUS %08h after the tails, expected partitions %04b still armed and none held", status,
+                     others));
+      passed = 1'b0;
+    end
+  endtask
+
   task automatic test_tail_rearm();
-    bit reported;
+    bit         reported;
+    int         last;
+    logic [3:0] mask;
     load_table(0);
     rpt_mode    = RPT_RANDOM;
     rpt_percent = 80;
@@ -1450,6 +1553,34 @@ module top_tb;
     wait_reported(5, reported);
     if (reported) begin
       rearm_after(1, 5, 6);
+    end
+
+    // tails while the other partitions are armed
+    reported = 1'b1;
+    for (int round = 0; round < NEIGHBOUR_ROUNDS && reported; round++) begin
+      neighbour_round(round, reported);
+    end
+
+    // one occasion on each port for the partition of its last tail
+    last = NEIGHBOUR_FIRST + 2 * NEIGHBOUR_ROUNDS;
+    if (reported) begin
+      step_name = "occasions after the tails";
+      mask = '0;
+      for (int occ = last - 2; occ < last; occ++) begin
+        mask[occ_dest(occ)] = 1'b1;
+        wait_done_within(occ, REPORT_LIMIT, reported);
+        if (!reported) begin
+          fail($sformatf("occasion %0d for partition %0d: no summary word", occ, occ_dest(occ)));
+        end
+      end
+      arm_next(mask, last);
+      for (int port = 0; port < 4; port++) begin
+        expect_occasion(occ_dest(last + port), last + port);
+        submit(port, last + port);
+      end
+      for (int port = 0; port < 4; port++) begin
+        wait_reported(last + port, reported);
+      end
     end
 
     step_name = "counts at the end";

@@ -278,7 +278,7 @@ index fa01300..2ff3589 100644
      forever begin
        @(negedge clk);
 diff --git a/tb/top_tb.sv b/tb/top_tb.sv
-index e25e063..d12ebb4 100644
+index eaca436..35b8c4e 100644
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
 @@ -11,7 +11,7 @@ module top_tb;
@@ -671,7 +671,7 @@ index e25e063..d12ebb4 100644
      end
      check_registers();
    endtask
-@@ -2284,7 +2528,9 @@ module top_tb;
+@@ -2415,7 +2659,9 @@ module top_tb;
    task automatic forget_core_state();
      for (int p = 0; p < 4; p++) begin
        expect_queue[p].delete();
@@ -682,7 +682,7 @@ index e25e063..d12ebb4 100644
      end
      reset_register_model();
    endtask
-@@ -2792,13 +3038,20 @@ module top_tb;
+@@ -2923,13 +3169,20 @@ module top_tb;
      if (test_name.len() > 4 && test_name.substr(test_name.len() - 4, test_name.len() - 1) == "_r11") begin
        test_name = test_name.substr(0, test_name.len() - 5);
      end
