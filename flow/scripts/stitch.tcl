@@ -96,16 +96,28 @@ proc scan_port {name} {
     return $bterm
 }
 
+# The ports were buffered before the chains existed, when a chain's scan
+# input had no load, so each chain's head gets a port buffer of its own here,
+# at the pin, for detailed placement to legalize.
+set port_buffer [[ord::get_db] findMaster [lindex $::env(SYNTH_BUFFER) 0]]
+
 set chain $first_chain
 foreach order $ordered {
-    # Head: the scan input port
+    # Head: the scan input port and its buffer
     set in_port [scan_port "$::env(SCAN_IN)\[$chain\]"]
     set in_net  [$in_port getNet]
     if {$in_net eq "NULL"} {
         set in_net [odb::dbNet_create $block "$::env(SCAN_IN)_$chain"]
         $in_port connect $in_net
     }
-    connect_si [lindex $order 0] $in_net
+    set buffer   [odb::dbInst_create $block $port_buffer "$::env(SCAN_IN)_${chain}_buffer"]
+    set head_net [odb::dbNet_create $block "$::env(SCAN_IN)_${chain}_buffered"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $head_net
+    set pin [$in_port getBBox]
+    $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    connect_si [lindex $order 0] $head_net
 
     # Body: QN of each flop to SI of the next
     for {set i 1} {$i < [llength $order]} {incr i} {
