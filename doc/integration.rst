@@ -58,6 +58,7 @@ SPEF            ``LEVEL_slow.spef``, ``_typical``,          Extracted parasitics
                 ``_fast``
 Pins            ``LEVEL_pins.txt``, ``LEVEL_pins.def``      Pin table (side, layer, centre, width and height in um) and the PINS section of the final DEF
 SDC             ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``     Resolved constraints of each mode
+Spare map       ``LEVEL_spares.txt``                        Each spare cell's instance, cell and origin in um (section 14)
 README          ``README.rst``                              File list, source commit and the estimates below
 ==============  ==========================================  ==============================================================
 
@@ -330,45 +331,57 @@ tags. The releases below passed ``signoff run --release`` on all four
 configurations, both levels of both revisions, in the run named, and their
 hand-off sets were written from that run's build.
 
-=======  =======  ===  ==========  ===========================================
-Release  Commit   Run  Variants    Hand-off sets
-=======  =======  ===  ==========  ===========================================
-1.0      841a2a6  114  a, b        ``build/handoff/a/``, ``build/handoff/b/``
-1.1      6c6c38f  306  a11, b11    ``build/handoff/a11/``, ``build/handoff/b11/``
-1.2      511a31d  310  a12, b12    ``build/handoff/a12/``, ``build/handoff/b12/``
-=======  =======  ===  ==========  ===========================================
+=======  =======  ===  ========  ==================================================
+Release  Commit   Run  Variants  Change
+=======  =======  ===  ========  ==================================================
+1.0      841a2a6  114  a, b      Both revisions, both levels
+1.1      6c6c38f  306  a11, b11  Saturation flags and overload interrupt (section
+                                 11), an ECO on release 1.0's databases
+1.2      511a31d  310  a12, b12  Spare cells (section 14), a placement ECO on
+                                 release 1.1's databases
+=======  =======  ===  ========  ==================================================
 
-Release 1.0 of revision A meets every target. Revision B misses its
-starting utilization in every release. Release 1.1 misses the ECO's target
-that nets outside the change keep their wires at both levels of both
-revisions, and release 1.2 misses it in both partitions. Release 1.2 is
-also worse than release 1.1 beyond leakage, by under 1 ps of slack against
-release 1.1 rebuilt at the same commit. These misses are the rows of
-``signoff/pending`` and the README's open items. Neither revision B nor
-releases 1.1 and 1.2 are signed off as a whole.
+Release 1.3 (variants ``a`` and ``b``) mends four faults of the top and lays
+both levels out anew, with the logic of release 1.1 and the spare cells of
+release 1.2 in them. It has not passed sign-off yet: the layouts of its
+first build (run 311) carry no spare cell and miss the slew limit on a few
+top nets, and the repository's README lists its state. It keeps the
+outline, the pins and their order, the ports and the registers of releases
+1.0 to 1.2: the outline and every signal pin of run 311's final databases,
+at all four levels, equal release 1.2's floorplans. Its cells, wiring and
+clock trees are new, so every view will be new. Releases 1.0 to 1.2 are rebuilt by
+``make`` at their commits, where their ECO patches, scripts and
+configurations (``eco/release_1_1``, ``scripts/release_1_1.sh``, the
+``eco_*`` and ``spare_route`` scripts, and ``signoff/*_a11*`` to
+``*_b12*``) take part in the build. From release 1.3 on they stay in the
+tree outside the build.
 
-Revision A's RTL was frozen at commit 3d46862 and has changed twice since
-in release 1.0, each for a report (specification, section 12). The
-partition inputs reach a register within two cells (84f0b4b), and the
-report merger writes its banks from a register stage (cdb0688). Revision B
-is the patch set in ``eco/revision_b``, applied by ``make revision-b`` to a
-copy. It keeps the outline, pins and macro and partition places, and the
-frozen tables and the floorplan check pass. Release 1.1 is the patch set in
-``eco/release_1_1``, applied to a copy of each revision (section 11).
+Release 1.3 mends four faults of the top that software or the chip can
+see:
 
-The sign-off record of each release, with its figures, the ECO of release
-1.1 and the runs that led to it, is in ``runs/releases.rst``.
+* a sample port no longer drops the next occasion after a profile 0 that
+  ended without ``tlast``, once its partition is armed again;
+* an abort between profiles no longer discards the next occasion's profile 0;
+* the report stream carries one word a cycle also after back-pressure has
+  filled the merger;
+* the APB bridge sees the core reset through a synchronizer, so ``rst_n``
+  must be held for at least 5 ``pclk`` and 16 ``clk`` periods (section 8),
+  and the first transfer after ``rst_n`` rises is served from the fifth
+  ``pclk`` edge (interface specification, section 9.2).
 
-14 Release 1.2: spare cells
-===========================
+Revision B misses its starting utilization in every release, which is the
+row of ``signoff/pending`` and the README's open items, so revision B is
+not signed off as a whole. The sign-off record of each release, with its
+figures, is in ``runs/releases.rst``.
 
-Release 1.2 adds groups of spare cells to both levels of both revisions
-(specification, section 14), so that a later fix can be made in metal only.
-Nothing that the chip or its software sees changes: the ports, the pins and
-their order, the outline, the partition places, the registers and the ID
-register are those of release 1.1. The clock tree, the scan chains and every
-released cell stay as they were. The views are rebuilt from the changed
-databases, and the partition's abstract keeps release 1.0's obstructions.
+14 Spare cells
+==============
+
+Both levels of both revisions carry groups of spare cells (specification,
+section 14), so that a later fix can be made in metal only. They came with
+release 1.2, and from release 1.3 the flow places them after detailed
+placement, fixed in place, before the clock tree. They add no port, pin or
+register that the chip or its software sees.
 
 Each group holds the cells below and sits on a grid over the level's
 standard-cell area. Spare inputs are tied to the group's own tie cells,
@@ -389,17 +402,13 @@ Level                     Cells of a group                                 Group
 ========================  ===============================================  ==========================
 
 In release 1.2 (run 310) each partition holds 306 spares in 18 groups, and
-each top 360 in 40 groups: 38 on the grid and 2 covering groups in
-revision A, 39 and 1 in revision B. Every standard cell lies within 17.7 um
-of a group in the partitions and within 21.6 um at the tops.
+each top 360 in 40 groups. Every standard cell lies within 17.7 um of a
+group in the partitions and within 21.6 um at the tops.
 
-The hand-off set of release 1.2 holds a spare map of each level
-(``prach_occ_spares.txt``, ``prach_top_spares.txt``) with each spare's
-instance name, cell and origin in um. A partition's spares lie at the same
-places in all four partitions, relative to the partition's origin.
-``make handoff VARIANT=a12`` and ``VARIANT=b12`` write the sets in
-``build/handoff/a12/`` and ``build/handoff/b12/``; run 310 wrote both from
-the release's build.
+The hand-off set holds a spare map of each level (``prach_occ_spares.txt``,
+``prach_top_spares.txt``) with each spare's instance name, cell and origin
+in um. A partition's spares lie at the same places in all four partitions,
+relative to the partition's origin.
 
 A metal-only fix changes only the signal wiring on M2 to M6 and vias V1 to V5
 in a partition, and on M2 to M7 and V1 to V6 at the top, where M7 keeps to

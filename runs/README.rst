@@ -79,6 +79,11 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 310 top, rev. B 1.2  release              +17.5    0        +8.0      n/a       0 (deck)   2,716
 310 occ, rev. B 1.1  make, sign-off       +45.6    0        +6.7      n/a       0 (deck)   3,687
 310 top, rev. B 1.1  make, sign-off       +18.3    0        +7.9      n/a       0 (deck)   2,666
+311 occ, rev. A 1.3  make, sign-off       +50.8    0        +9.0      n/a       0 (deck)   3,666
+311 top, rev. A 1.3  make, sign-off fail  +48.9    0        +6.4      n/a       0 (deck)   2,681
+311 occ, rev. B 1.3  make, sign-off       +89.3    0        +5.8      n/a       0 (deck)   3,684
+311 top, rev. B 1.3  make, sign-off fail  +43.4    0        +7.3      n/a       0 (deck)   2,659
+311 top A 1.3 trial  global route         +41.3    0        -9.0      0         not routed n/a
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -143,3 +148,10 @@ configurations, timed by sign-off; its two "rev. B 1.1" rows are sign-off
 runs of revision B's release 1.1 as that build rebuilt it.
 The releases, with the run that signed off each and their figures, are
 recorded in ``releases.rst``.
+
+Run 311 is ``SIGNOFF_RECORD=1 make signoff`` of release 1.3's first
+commits in a fresh clone (``311-release-1-3-first-build.rst``). Its
+layouts carry no spare cell, and both tops fail sign-off's electrical
+check on slew, so its rows are not a release; "top A 1.3 trial" is the
+working build's top A, stopped in detailed routing, with the flow's
+figures at global route (hold before repair).

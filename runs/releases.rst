@@ -19,6 +19,13 @@ Release  Commit   Commit built  Run  Wall time              Steps passed
 1.2      511a31d  511a31d       310  18,168 s (5 h 03 min)  43 of 46
 =======  =======  ============  ===  =====================  ============
 
+Releases 1.0 to 1.2 are rebuilt by ``make signoff`` at their own commits.
+From release 1.3 on, ``make`` builds only the current RTL, with release
+1.1's logic in it and the spare cells placed by the flow, and the ECO
+variants ``a11`` to ``b12`` are no longer targets. Release 1.3 has not
+passed yet: its first build, run 311, is recorded in
+``311-release-1-3-first-build.rst``.
+
 Release 1.0
 -----------
 

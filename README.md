@@ -31,20 +31,63 @@ both revisions). Their records are in `runs/releases.rst`.
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels |
 | 1.1 | 6c6c38f | 306 | Saturation flags in the summary word, overload interrupts, ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 | 1.2 | 511a31d | 310 | Spare cells at both levels (specification, section 14), as a placement ECO on release 1.1's routed databases |
+| 1.3 | not yet | 311 failed | Four mends of the top; both levels laid out anew with releases 1.1 and 1.2 in the RTL and the flow |
 
 `signoff run --release` gives `SIGNOFF PASS` on all four configurations of
-every release. Revision A of release 1.0 meets every target. Revision B
-misses its starting utilization in every release. Releases 1.1 and 1.2
+releases 1.0 to 1.2. Revision A of release 1.0 meets every target. Revision
+B misses its starting utilization in every release. Releases 1.1 and 1.2
 miss the target that existing nets keep their wires (in 1.2, the
-partitions only). Release 1.2 is also worse than 1.1 beyond leakage, by
-under a picosecond of slack against the release 1.1 it was built on, and
-its build took 3 minutes over 5 hours. Revision B and releases 1.1 and 1.2
-are therefore not signed off as a whole (open items, and
-`signoff/pending`).
+partitions only), and release 1.2 is worse than 1.1 beyond leakage by under
+a picosecond of slack. Revision B and releases 1.1 and 1.2 are therefore
+not signed off as a whole (`runs/releases.rst`).
+
+Releases 1.0 to 1.2 carry four faults of the top that release 1.3 mends: a
+sample port drops the occasion after a one-profile occasion that ended
+without `tlast`, an abort between profiles discards the next occasion's
+profile 0, the report stream leaves a gap after every second word while a
+full merger drains, and the core reset reaches the APB bridge's `pclk`
+flops unsynchronized (design review, C2, C5, R9 and T1).
+
+## Release 1.3, in progress
+
+Release 1.3 is the RTL, benches, flow and documents at the head of this
+repository. Release 1.1's patches are part of the RTL and benches, the
+spare cells are placed by a flow stage after detailed placement, and both
+levels of both revisions are laid out from synthesis in the same outline
+and pins. The ECO patches, scripts and configurations of releases 1.1 and
+1.2 (`eco/release_1_1`, `scripts/release_1_1.sh`, `scripts/eco_route.sh`,
+`scripts/spare_route.sh`, `flow/scripts/eco_*.tcl`, `signoff/*_a11*` to
+`*_b12*` and the scripts they call) stay in the tree outside the build and
+CI; they run at commit 40391ec.
+
+Its first build, run 311 (`runs/311-release-1-3-first-build.rst`), did
+not pass: its layouts carry no spare cell, top A's `scan_in[16]` had no
+port buffer, and both tops miss the 0.32 ns slew limit on a few link nets
+into the partitions (0.3224 ns at top A, 0.3842 ns at top B) after the
+repair stage's full new route. The first two are mended (commits 8469ca5
+and 5aabe57), and run 312, a fresh build with both, had not ended when
+this was written. The slew is not mended. Run 311's figures below rest on
+layouts without spares and are not a release's.
+
+| Target | Limit | Revision A | Revision B |
+|---|---|---|---|
+| Sign-off verdict, partition / top | SIGNOFF PASS | PASS / FAIL (electrical) | PASS / FAIL (electrical) |
+| Core clock 1.0 GHz at SS, partition / top | setup >= 0 | +50.8 / +48.9 ps | +89.3 / +43.4 ps |
+| Hold at FF, partition / top | >= 0 | +9.0 / +6.4 ps | +5.8 / +7.3 ps |
+| Flat timing across both levels, setup / hold | >= 0 | +48.9 / +11.3 ps | pass |
+| Latest partition input after the partition's clock, flat | <= 450 ps | 448.3 ps | pass |
+| Slew at SS, top | <= 0.32 ns | 0.3224 ns (miss) | 0.3842 ns (miss) |
+| Spares at both levels | about 1 to 2% | none (miss) | none (miss) |
+| Outline and signal pins against release 1.2's floorplans | equal | equal at both levels | equal at both levels |
+| Occasion, partition alone / four partitions (bench) | <= 35,000 cycles | 33,477 / 33,583 | 33,629 / 33,648 |
+| Mutants, all / control, partition / top | >= 85% / 70% | 100 / 95%, 100 / 100% | 100 / 100%, 100 / 100% |
+| Line / branch coverage, top | >= 90% | 98.7 / 96.9% | 98.7 / 96.9% |
+| SLVT share, partition / top | <= 35% | 0.5% / 0.6% | pass |
+| Partition starting utilization | 50% (A), about 54% (B) | pass | 51.2% (miss) |
 
 ## Targets and results, release 1.2
 
-Each figure is from run 310's sign-off runs (`--record`, then
+Release 1.2 is built at its commit, 511a31d. Each figure is from run 310's sign-off runs (`--record`, then
 `--release`) and project checks, unless a run is named. Figures of paths
 and power that touch the SRAMs rest on typical-only macro views and are
 estimates.
@@ -94,24 +137,24 @@ The test command, which `.ci/run` calls, is
 It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
 the partition's flow to global placement with its checks, the floorplan and
 scan check (also on faulted inputs, where it must fail), and synthesis and
-`signoff run --early` of both levels, for revisions A and B and, without
-the flow, for release 1.1 of each, as four chains at once.
+`signoff run --early` of both levels, for revisions A and B as two chains
+at once.
 
 The flow is driven by make, one stage script each, with a database saved per
 stage and a stage redone when the content of its inputs changes:
 
     make occ-gds              # prach_occ to its final database and GDS
     make top-gds              # prach_top to GDS, the partition's views first
-    make handoff VARIANT=a12  # hand-off set of one revision and release
+    make handoff VARIANT=a    # hand-off set of one revision
     make signoff              # everything below from a clean checkout
 
-`make signoff` (`scripts/signoff.sh`) builds both revisions from synthesis
-to GDS, release 1.1 (`a11`, `b11`) as an ECO on them and release 1.2
-(`a12`, `b12`) on that, and runs `signoff run` and the project's checks
-below on release 1.2; it took 5 h 03 min on 15 cores (run 310). `make
-signoff-1.0` and `make signoff-1.1` sign off an earlier release on the same
-build. `SIGNOFF_RECORD=1` writes the figures to `runs/signoff.csv` for
-later runs' `record` check. `build/` is never committed.
+`make signoff` (`scripts/signoff.sh`) builds both levels of both
+revisions from synthesis to GDS and runs `signoff run` and the project's
+checks below on them; it took 2 h 33 min on 15 cores (run 311), beside
+other work. Earlier releases are built and signed off by `make signoff`
+at their own commits. `SIGNOFF_RECORD=1` writes the figures to
+`runs/signoff.csv` for later runs' `record` check. `build/` is never
+committed.
 
 | Target | Check |
 |---|---|
@@ -122,61 +165,35 @@ later runs' `record` check. `build/` is never committed.
 | `check-ir-split` | both levels' drops per rail against 0.5%, 2.5% and 3%, and the top's bump model |
 | `occ-check-floorplan`, `top-check-floorplan` | utilization, keep-outs, pin sides, macros, chains, layers, revision A's places for revision B |
 | `top-check-chip-tracks` | the chip's M7 tracks free in the database and the abstract |
-| `occ-check-eco-wires`, `top-check-eco-wires` | releases 1.1 and 1.2: existing nets keep the wires of the release below; changed nets are routed |
-| `occ-check-spares`, `top-check-spares` | release 1.2: spares by group and type against the plan, ties, no spare on a chain or clock, every cell within 22 um of a group |
+| `occ-check-spares`, `top-check-spares` | spares by group and type against the plan, ties, no spare on a chain or clock, every cell within 22 um of a group |
 
 Each check has a `-fault` twin (for example `make check-slvt-fault`) that
 was seen to fail on its faulted input in `tests/cases/`.
 
 ## Open items
 
-- **Build time.** `make signoff` from a fresh clone took 18,168 s (5 h 03
-  min) in run 310, a miss of the 5-hour target by 168 s. Top A's detailed
-  route waited 85 minutes for a memory slot, while four stages that came
-  after it took the slots. `scripts/heavy.sh` now hands out its slots in
-  the order of arrival (commits 4a5adb8 and 19be100). A `make signoff` with that order
-  has not been timed.
+- **Release 1.3.** Not signed off. Run 311's layouts carry no spares and
+  miss the slew limit at both tops (section above and `signoff/pending`).
+  The repair stage checks slew before its full new route and not after
+  it, so a net that the new route lengthens can miss; a check and repair
+  round after that route, or a scripted ECO on the routed database, is
+  still to be written. Run 312 (commit 5aabe57) had not ended at this
+  writing. Integration notes section 13 and the hand-off sets wait for it.
 - **Revision B's utilization.** Revision B's partition starts at 51.2%
   utilization, not about 54%. It adds 43 cells, not about 2,000 (run 201),
-  and no logic is added to reach a size. Releases 1.1 and 1.2 keep it
+  and no logic is added to reach a size. Every release keeps it
   (`signoff/pending`).
-- **Wires kept, release 1.1.** Missed at all four levels: 104, 129, 138
-  and 115 existing nets were rerouted (partition A, partition B, top A, top
-  B; runs 305 and 306). The router misses corner spacing and shorts against
-  held wires, and the whole-database routes that clear them move
-  neighbouring nets.
-- **Wires kept, release 1.2.** Missed in both partitions: 54 (A) and 78 (B)
-  existing nets were rerouted (runs 309 and 310). Released wiring covers
-  most free sites, and some spare registers' own M2 meets released M2 in
-  every window searched, which only a whole-database route clears. The tops
-  keep every wire.
-- **Release 1.2 against release 1.1.** Release 1.2 is worse than release
-  1.1 (run 306) by more than leakage, by small amounts:
-  - setup: partition A by 3.1 ps, 2.7 ps of which came with release 1.1's
-    rebuild at the new patch order (run 308), and partition B by 0.6 ps;
-    top B by 0.8 ps against release 1.1 as rebuilt in run 310, its base;
-  - hold: partition A by 0.2 ps and top A by 0.4 ps;
-  - switching and clock power: up to 0.002 mW a level;
-  - clock slew: top A by 1.0 ps.
-  Every figure still meets its limit.
-- **Release 1.1 rebuilt.** A rebuild of release 1.1 at the release 1.2
-  commit (run 310) gives the same final DEFs as run 306 at partition B and
-  top A, and different ones at partition A (the patch stage's order, run
-  307) and top B (cause not traced). Partition A's rebuild passed sign-off
-  at +22.6 / +7.3 ps (run 308), and top B's at +18.3 / +7.9 ps, against run
-  306's +17.3 / +7.9, with the same cells (run 310).
-- **Patch stage placement.** The patch stage times changed nets on
-  placement estimates and places new registers by gate distance, which
-  knows no partition.
-- **Route fallback.** When the router cannot clear a rip-up round, the
-  route stage accepts the round before it if its only new markers are
-  corner spacing or end-of-line keep-out between two nets. No layout has
-  taken that path.
+- **Releases 1.1 and 1.2.** They miss the target that existing nets keep
+  their wires (release 1.1 at all four levels, release 1.2 in both
+  partitions), and release 1.2 is worse than release 1.1 beyond leakage by
+  under a picosecond of slack (runs 306 and 310, `runs/releases.rst`).
+  Release 1.3 is laid out anew and has no such target.
 - **Clock-gate checks.** Sign-off rejects a `bind` in the main benches, so
   the clock-gate checks stay in extra benches, which do not count at a
-  release. The release runs list a bank gate's test enable inverted (top)
-  and the window unit's gate enable stuck at 1 (partition A) as survivors
-  (mutant share 96.7%).
+  release. Release 1.2's release runs list a bank gate's test enable
+  inverted (top) and the window unit's gate enable stuck at 1 (partition A)
+  as survivors (mutant share 96.7%), and run 311's top A sign-off run gives
+  the same 96.7% by the design's own bench.
 - **Other survivors and notes.** The inverted `current_minus` in
   `occ_detect` cannot be seen at the ports (run 109). At `SORT_DEPTH` = 32
   the signature windows are judged alone (design review, E8). Bus bits are
