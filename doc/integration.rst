@@ -343,12 +343,13 @@ Release  Commit   Run  Variants  Change
 
 Release 1.3 (variants ``a`` and ``b``) mends four faults of the top and lays
 both levels out anew, with the logic of release 1.1 and the spare cells of
-release 1.2 in them. It has not passed sign-off yet: the layouts of its
-first build (run 311) carry no spare cell and miss the slew limit on a few
-top nets, and the repository's README lists its state. It keeps the
-outline, the pins and their order, the ports and the registers of releases
-1.0 to 1.2: the outline and every signal pin of run 311's final databases,
-at all four levels, equal release 1.2's floorplans. Its cells, wiring and
+release 1.2 in them. It has not passed sign-off yet: in its latest build
+(run 312) the partitions pass, and both tops miss the slew limit on a few
+link nets and the spare reach near the scan pins. The repository's README
+lists its state. It keeps the outline, the pins and their order, the ports
+and the registers of releases 1.0 to 1.2: the outline and every signal pin
+of the final databases of runs 311 and 312, at all four levels, equal
+release 1.2's floorplans. Its cells, wiring and
 clock trees are new, so every view will be new. Releases 1.0 to 1.2 are rebuilt by
 ``make`` at their commits, where their ECO patches, scripts and
 configurations (``eco/release_1_1``, ``scripts/release_1_1.sh``, the

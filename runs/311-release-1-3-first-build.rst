@@ -96,8 +96,27 @@ The slew misses are on the link stages' drivers into the partitions' pins
 (``u_link1/_615_`` is an INVx2 driving ``occ_cfg_level[36]``), and the flow's
 own final report lists the same pins. The repair stage found them clean on
 the first route's parasitics, and its full new route, after 70 buffers and
-22 resized cells at top A, made these nets longer. The stage does not
-check again after that route. This is not mended yet.
+22 resized cells at top A, made these nets slower. The stage does not
+check again after that route.
+
+The drivers sit far from the partition that they feed: ``u_link1/_615_``
+at x = 311 um and ``u_link1/_618_`` at x = 302 um both drive pins of
+``u_occ1``, and ``u_link1/_625_`` (an INVx1) drives ``cfg_repetitions[1]``
+of ``u_occ1`` from x = 191 um. The configuration nets are timed loosely,
+so repair leaves them long, and their slew then follows the layers that
+each route gives them.
+
+A second pass of the repair stage on its own result was tried on top B of
+this build, in this clone only, with the stage's script run once more as
+a stage of its own (not committed). It found the three pins, buffered or
+resized 15 cells and routed every net again. The three pins passed, but
+the new route left ``u_link1/_625_/Y`` at 340.0 ps, over the limit
+(setup +47.6 ps and hold +11.0 ps at the flow's final report). Repeated
+full routes move the miss rather than remove it, so the pass was not
+kept. A mend has to give these nets headroom before routing (a limit on
+the wire length that one driver takes, or link drivers placed near their
+partitions) or keep the other nets' wires in a repair after routing. It
+is not mended.
 
 The top's own chains were stitched after the ports were buffered, so
 ``scan_in[16]``, which had no load then, drove the head flop's SI
@@ -125,7 +144,7 @@ Synthesis cells                26,294          26,293          16,738          1
 
 Release 1.2 (run 310) had +22.2 / +21.6 ps of setup and +7.1 / +5.5 ps of
 hold in revision A. Flat timing of both levels passed in both revisions
-(revision A: setup +48.9 ps, hold +11.3 ps, latest partition input 448.3 ps
+(revision A: setup +48.9 ps and hold +11.3 ps at SS, latest partition input 448.3 ps
 after the partition's clock against the top's budget of 450 ps). The scan
 flush passed on 4 chains of 3,118 flops and 18 chains of 15,608 flops
 (revision A), the SLVT share is 0.5% and 0.6%, and the four-state check

@@ -84,6 +84,10 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 311 occ, rev. B 1.3  make, sign-off       +89.3    0        +5.8      n/a       0 (deck)   3,684
 311 top, rev. B 1.3  make, sign-off fail  +43.4    0        +7.3      n/a       0 (deck)   2,659
 311 top A 1.3 trial  global route         +41.3    0        -9.0      0         not routed n/a
+312 occ, rev. A 1.3  make, sign-off       +45.3    0        +6.8      n/a       0 (deck)   3,697
+312 top, rev. A 1.3  make, sign-off fail  +43.7    0        +8.4      n/a       0 (deck)   2,710
+312 occ, rev. B 1.3  make, sign-off       +64.8    0        +5.4      n/a       0 (deck)   3,717
+312 top, rev. B 1.3  make, sign-off fail  +27.8    0        +1.8      n/a       0 (deck)   2,699
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -155,3 +159,7 @@ layouts carry no spare cell, and both tops fail sign-off's electrical
 check on slew, so its rows are not a release; "top A 1.3 trial" is the
 working build's top A, stopped in detailed routing, with the flow's
 figures at global route (hold before repair).
+
+Run 312 is the same at commit 5aabe57, with the spares in the layouts and
+the scan input buffers (``312-release-1-3-spares.rst``); both tops fail
+sign-off's electrical check on slew and the spare check's reach.

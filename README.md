@@ -61,28 +61,34 @@ and pins. The ECO patches, scripts and configurations of releases 1.1 and
 CI; they run at commit 40391ec.
 
 Its first build, run 311 (`runs/311-release-1-3-first-build.rst`), did
-not pass: its layouts carry no spare cell, top A's `scan_in[16]` had no
-port buffer, and both tops miss the 0.32 ns slew limit on a few link nets
-into the partitions (0.3224 ns at top A, 0.3842 ns at top B) after the
-repair stage's full new route. The first two are mended (commits 8469ca5
-and 5aabe57), and run 312, a fresh build with both, had not ended when
-this was written. The slew is not mended. Run 311's figures below rest on
-layouts without spares and are not a release's.
+not pass: its layouts carried no spare cell, top A's `scan_in[16]` had no
+port buffer, and both tops missed the 0.32 ns slew limit on a few link
+nets into the partitions. The first two are mended (commits 8469ca5 and
+5aabe57). Run 312 (`runs/312-release-1-3-spares.rst`), a fresh build of
+5aabe57, passes sign-off and every project check at both partitions, but
+both tops fail sign-off's electrical check on slew again, on other link
+nets, and the spare check at the tops: the spare stage plans its groups
+before the clock tree, which then adds scan output gates and clock buffers
+up to 76 um from any group. Neither is mended, and release 1.3 is not
+signed off. The figures below are run 312's.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
 | Sign-off verdict, partition / top | SIGNOFF PASS | PASS / FAIL (electrical) | PASS / FAIL (electrical) |
-| Core clock 1.0 GHz at SS, partition / top | setup >= 0 | +50.8 / +48.9 ps | +89.3 / +43.4 ps |
-| Hold at FF, partition / top | >= 0 | +9.0 / +6.4 ps | +5.8 / +7.3 ps |
-| Flat timing across both levels, setup / hold | >= 0 | +48.9 / +11.3 ps | pass |
-| Latest partition input after the partition's clock, flat | <= 450 ps | 448.3 ps | pass |
-| Slew at SS, top | <= 0.32 ns | 0.3224 ns (miss) | 0.3842 ns (miss) |
-| Spares at both levels | about 1 to 2% | none (miss) | none (miss) |
+| Core clock 1.0 GHz at SS, partition / top | setup >= 0 | +45.3 / +43.7 ps | +64.8 / +27.8 ps |
+| Hold at FF, partition / top | >= 0 | +6.8 / +8.4 ps | +5.4 / +1.8 ps |
+| Flat timing across both levels, setup at SS / hold at FF | >= 0 | +43.7 / +7.1 ps | +27.8 / +1.8 ps |
+| Latest partition input after the partition's clock, flat | <= 450 ps | 378.6 ps | 372.8 ps |
+| Slew at SS, top, worst pin | <= 0.32 ns | 0.3435 ns (miss) | 0.3269 ns (miss) |
+| Spares, partition / top | about 1 to 2% | 306 (1.11%) / 342 (1.76%) | 306 (1.12%) / 288 (1.49%) |
+| Largest distance from a cell to a spare group, partition / top | check: 22 um | 15.0 / 63.7 um (miss) | 14.9 / 75.8 um (miss) |
 | Outline and signal pins against release 1.2's floorplans | equal | equal at both levels | equal at both levels |
+| Power at TT, workload, partition / top | - | 52.90 / 234.66 mW | 52.95 / 234.85 mW |
+| Static IR drop, top | <= 2.5% | 1.84% | 1.84% |
 | Occasion, partition alone / four partitions (bench) | <= 35,000 cycles | 33,477 / 33,583 | 33,629 / 33,648 |
 | Mutants, all / control, partition / top | >= 85% / 70% | 100 / 95%, 100 / 100% | 100 / 100%, 100 / 100% |
 | Line / branch coverage, top | >= 90% | 98.7 / 96.9% | 98.7 / 96.9% |
-| SLVT share, partition / top | <= 35% | 0.5% / 0.6% | pass |
+| Scan chains flush, partition / top | every chain | 4 chains, 3,118 flops / 18 chains, 15,608 flops | pass |
 | Partition starting utilization | 50% (A), about 54% (B) | pass | 51.2% (miss) |
 
 ## Targets and results, release 1.2
@@ -150,7 +156,7 @@ stage and a stage redone when the content of its inputs changes:
 
 `make signoff` (`scripts/signoff.sh`) builds both levels of both
 revisions from synthesis to GDS and runs `signoff run` and the project's
-checks below on them; it took 2 h 33 min on 15 cores (run 311), beside
+checks below on them; it took 1 h 58 min on 15 cores (run 312), beside
 other work. Earlier releases are built and signed off by `make signoff`
 at their own commits. `SIGNOFF_RECORD=1` writes the figures to
 `runs/signoff.csv` for later runs' `record` check. `build/` is never
@@ -172,13 +178,19 @@ was seen to fail on its faulted input in `tests/cases/`.
 
 ## Open items
 
-- **Release 1.3.** Not signed off. Run 311's layouts carry no spares and
-  miss the slew limit at both tops (section above and `signoff/pending`).
-  The repair stage checks slew before its full new route and not after
-  it, so a net that the new route lengthens can miss; a check and repair
-  round after that route, or a scripted ECO on the routed database, is
-  still to be written. Run 312 (commit 5aabe57) had not ended at this
-  writing. Integration notes section 13 and the hand-off sets wait for it.
+- **Release 1.3.** Not signed off (section above and `signoff/pending`).
+  - Slew at the tops: the repair stage checks slew before its full new
+    route and not after it, and the link nets into the partitions are long
+    and driven by one weak cell, so each new route can leave one over the
+    limit. A second pass of the stage moved the miss to another net (run
+    311). A limit on the wire length that one driver takes, link drivers
+    placed near their partitions, or a repair that keeps the other nets'
+    wires is still to be written.
+  - Spares at the tops: the groups are planned before the tree, which adds
+    cells far from them. The tops' spares have to be placed once those
+    cells exist, or planned on them.
+  - No `--release` run, hand-off set or integration figures of release 1.3
+    exist yet.
 - **Revision B's utilization.** Revision B's partition starts at 51.2%
   utilization, not about 54%. It adds 43 cells, not about 2,000 (run 201),
   and no logic is added to reach a size. Every release keeps it
