@@ -225,8 +225,8 @@ $(B)/5_1_grt.odb: $(B)/stamps/grt
 $(B)/5_2_route.odb: $(B)/stamps/drt
 	@$(call run,$(HEAVY) $(OPENROAD_ROUTE),flow/scripts/drt.tcl,5_2_route)
 
-# Repair on the routed database's extracted parasitics, then incremental
-# routing of the nets that it changed
+# Repair on the routed database's extracted parasitics, then a new route of
+# every net once repair has changed a cell
 $(B)/5_3_eco.odb: $(B)/stamps/eco
 	@$(call run,$(HEAVY) $(OPENROAD_ROUTE),flow/scripts/eco.tcl,5_3_eco)
 

@@ -157,3 +157,10 @@ Picture
 top-image-routed``: signal layers M2 to M4 in blue, M7 in red and the spare
 groups in green. The west edge, where the scan pins and the tree's scan
 output cells lie, has no group.
+
+CI
+--
+
+``.ci/run`` of 5ff0881, which holds every code change of this run, passed
+17 of 17 steps in 1,859 s from a fresh clone with an empty ``HOME``,
+beside this run.
