@@ -31,7 +31,7 @@ both revisions). Their records are in `runs/releases.rst`.
 | 1.0 | 841a2a6 | 114 | Both revisions, both levels |
 | 1.1 | 6c6c38f | 306 | Saturation flags in the summary word, overload interrupts, ID revision 0x1A/0x1B, as an ECO on release 1.0's routed databases |
 | 1.2 | 511a31d | 310 | Spare cells at both levels (specification, section 14), as a placement ECO on release 1.1's routed databases |
-| 1.3 | not yet | 311 failed | Four mends of the top; both levels laid out anew with releases 1.1 and 1.2 in the RTL and the flow |
+| 1.3 | not yet | 311, 312 failed | Four mends of the top; both levels laid out anew with releases 1.1 and 1.2 in the RTL and the flow |
 
 `signoff run --release` gives `SIGNOFF PASS` on all four configurations of
 releases 1.0 to 1.2. Revision A of release 1.0 meets every target. Revision
