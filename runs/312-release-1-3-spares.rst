@@ -131,6 +131,15 @@ agree. A mend places the tops' spares once the tree's cells exist, or
 plans the groups on the cells that the tree will add; neither is written
 yet.
 
+As a trial outside the flow, the spare stage's script was run, with its
+input changed to the tree stage's database, on top A's tree database of
+run 311, which has no spares, with top A's settings from make, and the
+spare check was run on its result. It placed 360 spares in 38 grid groups
+and 2 covering groups (one for ``scan_out_gate_16``, 38.9 um from the grid
+groups), and the check passed on that database: 2.03% of 17,730 cells,
+every cell within 20.5 um of a group (``u_xbar/_08619_``). Cells that
+repair adds after the tree were not part of that trial.
+
 Figures of the top checks
 -------------------------
 

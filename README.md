@@ -188,7 +188,9 @@ was seen to fail on its faulted input in `tests/cases/`.
     wires is still to be written.
   - Spares at the tops: the groups are planned before the tree, which adds
     cells far from them. The tops' spares have to be placed once those
-    cells exist, or planned on them.
+    cells exist, or planned on them. A trial of the spare stage on top A's
+    tree database passed the spare check there (20.5 um, run 312's record);
+    the flow does not do that yet.
   - No `--release` run, hand-off set or integration figures of release 1.3
     exist yet.
 - **Revision B's utilization.** Revision B's partition starts at 51.2%
