@@ -173,3 +173,24 @@ CI
 ``.ci/run`` of 5ff0881, which holds every code change of this run, passed
 17 of 17 steps in 1,859 s from a fresh clone with an empty ``HOME``,
 beside this run.
+
+Trial: a wire length limit in the global route's repair
+-------------------------------------------------------
+
+Outside the flow, top A's tree database of this run was taken through the
+global route, detailed route and repair stages again, with one change: the
+global route stage's ``repair_design`` got ``-max_wire_length 80`` (um),
+below the 151 um that the repairer reports as the length past which a
+wire's delay grows faster than a buffer's. The repairer inserted 1,128
+buffers in 751 nets and resized 62 cells, and setup at global route was
++46.7 ps. After the detailed route the repair stage found no slew or
+capacitance miss, only hold at SS, and after its repairs (7 buffers for
+slew within its margin, 25 hold buffers) and its new route of every net,
+a slew and capacitance report on the extracted result listed no
+violator. Setup fell to +9.0 ps and hold was +7.5 ps at the flow's own
+final corners, against +43.7 / +8.4 ps of sign-off in this run. The
+trial's wall time was 3,026 s. Sign-off was not run on it, and top B and
+the partitions were not tried. The limit costs 34 ps of setup and about a
+thousand cells, so a limit on the link and configuration nets alone is
+the better mend to try first.
+

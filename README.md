@@ -183,9 +183,11 @@ was seen to fail on its faulted input in `tests/cases/`.
     route and not after it, and the link nets into the partitions are long
     and driven by one weak cell, so each new route can leave one over the
     limit. A second pass of the stage moved the miss to another net (run
-    311). A limit on the wire length that one driver takes, link drivers
-    placed near their partitions, or a repair that keeps the other nets'
-    wires is still to be written.
+    311). A wire length limit of 80 um in the global route's repair left
+    no slew miss on top A in a trial outside the flow, at the cost of
+    1,128 buffers and 34 ps of setup (run 312's record). A limit on the
+    link and configuration nets alone, or link drivers placed near their
+    partitions, is still to be written.
   - Spares at the tops: the groups are planned before the tree, which adds
     cells far from them. The tops' spares have to be placed once those
     cells exist, or planned on them. A trial of the spare stage on top A's
