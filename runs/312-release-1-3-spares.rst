@@ -187,10 +187,10 @@ buffers in 751 nets and resized 62 cells, and setup at global route was
 capacitance miss, only hold at SS, and after its repairs (7 buffers for
 slew within its margin, 25 hold buffers) and its new route of every net,
 a slew and capacitance report on the extracted result listed no
-violator. Setup fell to +9.0 ps and hold was +7.5 ps at the flow's own
-final corners, against +43.7 / +8.4 ps of sign-off in this run. The
-trial's wall time was 3,026 s. Sign-off was not run on it, and top B and
-the partitions were not tried. The limit costs 34 ps of setup and about a
-thousand cells, so a limit on the link and configuration nets alone is
-the better mend to try first.
+violator. After the repair stage, the flow's own report gives setup
++9.2 ps at SS and hold +9.8 ps at FF, against +47.7 / +12.6 ps after the
+same stage in this run. The trial's wall time was 3,026 s. Sign-off was
+not run on it, and top B and the partitions were not tried. The limit
+costs 38 ps of setup and about a thousand cells, so a limit on the link
+and configuration nets alone is the better mend to try first.
 

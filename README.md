@@ -185,7 +185,7 @@ was seen to fail on its faulted input in `tests/cases/`.
     limit. A second pass of the stage moved the miss to another net (run
     311). A wire length limit of 80 um in the global route's repair left
     no slew miss on top A in a trial outside the flow, at the cost of
-    1,128 buffers and 34 ps of setup (run 312's record). A limit on the
+    1,128 buffers and 38 ps of setup (run 312's record). A limit on the
     link and configuration nets alone, or link drivers placed near their
     partitions, is still to be written.
   - Spares at the tops: the groups are planned before the tree, which adds
