@@ -139,10 +139,9 @@ FLOORPLAN_FILES := flow/scripts/floorplan.tcl $(LEVEL_DIR)/floorplan.tcl $(LEVEL
 PDN_FILES       := flow/scripts/pdn.tcl $(LEVEL_DIR)/pdn.tcl $(B)/2_1_floorplan.odb
 GPL_FILES       := flow/scripts/global_place.tcl flow/scripts/stitch.tcl $(SDC_FUNC) $(B)/2_2_pdn.odb
 PLACE_FILES     := flow/scripts/place.tcl flow/scripts/reports.tcl $(SDC_FUNC) $(B)/3_1_place_gp.odb
-SPARES_FILES    := flow/scripts/spares.tcl $(B)/3_2_place_dp.odb
 CHECK_FILES     := flow/scripts/check.tcl $(SDC_FUNC)
-CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LEVEL_DIR)/clock.tcl) $(SDC_FUNC) $(B)/3_3_spares.odb
-GRT_FILES       := flow/scripts/grt.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
+CTS_FILES       := flow/scripts/cts.tcl flow/scripts/corners.tcl $(wildcard $(LEVEL_DIR)/clock.tcl) $(SDC_FUNC) $(B)/3_2_place_dp.odb
+GRT_FILES       := flow/scripts/grt.tcl flow/scripts/spares.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/4_1_cts.odb
 DRT_FILES       := flow/scripts/drt.tcl $(B)/5_1_grt.odb
 ECO_FILES       := flow/scripts/eco.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_2_route.odb
 FINISH_FILES    := flow/scripts/finish.tcl flow/scripts/corners.tcl $(SDC_FUNC) $(B)/5_3_eco.odb
@@ -167,15 +166,13 @@ $(B)/stamps/floorplan: $(B)/1_2_scan.odb FORCE
 $(B)/stamps/pdn: $(B)/2_1_floorplan.odb FORCE
 	$(call stamp,$(PDN_FILES) $(COMMON_FILES),$(call stage_vars,PDN))
 $(B)/stamps/gpl: $(B)/2_2_pdn.odb FORCE
-	$(call stamp,$(GPL_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) $(call stage_vars,SCAN))
+	$(call stamp,$(GPL_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) $(call stage_vars,SCAN) SYNTH_BUFFER)
 $(B)/stamps/place: $(B)/3_1_place_gp.odb FORCE
 	$(call stamp,$(PLACE_FILES) $(COMMON_FILES),$(call stage_vars,PLACE) SCAN_ENABLE)
-$(B)/stamps/spares: $(B)/3_2_place_dp.odb FORCE
-	$(call stamp,$(SPARES_FILES) $(COMMON_FILES),$(call stage_vars,SPARE))
-$(B)/stamps/cts: $(B)/3_3_spares.odb FORCE
+$(B)/stamps/cts: $(B)/3_2_place_dp.odb FORCE
 	$(call stamp,$(CTS_FILES) $(COMMON_FILES),$(call stage_vars,CTS) PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF ROUTE_THREADS)
 $(B)/stamps/grt: $(B)/4_1_cts.odb FORCE
-	$(call stamp,$(GRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE) CTS_CORNERS CTS_REPAIR_SEQUENCE PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF)
+	$(call stamp,$(GRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE) $(call stage_vars,SPARE) CTS_CORNERS CTS_REPAIR_SEQUENCE PLACE_DONT_USE PLACE_PADDING SCAN_ENABLE LIBS_FF)
 $(B)/stamps/drt: $(B)/5_1_grt.odb FORCE
 	$(call stamp,$(DRT_FILES) $(COMMON_FILES),$(call stage_vars,ROUTE))
 $(B)/stamps/eco: $(B)/5_2_route.odb FORCE
@@ -212,9 +209,6 @@ $(B)/3_1_place_gp.odb: $(B)/stamps/gpl
 
 $(B)/3_2_place_dp.odb: $(B)/stamps/place
 	@$(call run,$(OPENROAD),flow/scripts/place.tcl,3_2_place_dp)
-
-$(B)/3_3_spares.odb: $(B)/stamps/spares
-	@$(call run,$(OPENROAD),flow/scripts/spares.tcl,3_3_spares)
 
 $(B)/4_1_cts.odb: $(B)/stamps/cts
 	@$(call run,$(OPENROAD_ROUTE),flow/scripts/cts.tcl,4_1_cts)
@@ -281,21 +275,20 @@ endif
 # Placement picture coloured by unit, and the routed level's picture
 $(B)/reports/6_final.png: $(B)/6_final.gds
 	klayout -zz -r scripts/routed_image.py -rd gds=$< -rd out=$@ -rd width=900 \
-	    -rd spares=$(B)/reports/3_3_spares.spares.txt
+	    -rd spares=$(B)/reports/5_1_grt.spares.txt
 $(B)/reports/%.png: $(B)/%.odb
 	klayout -zz -r scripts/layout_image.py -rd boxes=$(B)/reports/$*.boxes.txt -rd out=$@
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: signoff handoff synth scan floorplan pdn gpl place spares cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
+.PHONY: signoff handoff synth scan floorplan pdn gpl place cts grt route eco final gds views check image image-routed check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps ci clean-level
 synth:     $(B)/1_synth.v
 scan:      $(B)/1_2_scan.odb
 floorplan: $(B)/2_1_floorplan.odb $(B)/reports/check_2_1_floorplan.txt
 pdn:       $(B)/2_2_pdn.odb $(B)/reports/check_2_2_pdn.txt
 gpl:       $(B)/3_1_place_gp.odb $(B)/reports/check_3_1_place_gp.txt
 place:     $(B)/3_2_place_dp.odb $(B)/reports/check_3_2_place_dp.txt
-spares:    $(B)/3_3_spares.odb
 cts:       $(B)/4_1_cts.odb
 grt:       $(B)/5_1_grt.odb
 route:     $(B)/5_2_route.odb
@@ -390,7 +383,7 @@ handoff:
 	    cp $$from/6_final.gds $(HANDOFF)/$$level.gds && \
 	    cp $$from/6_final.v $(HANDOFF)/$$level.v && \
 	    cp $$from/views/$$level.lef $(HANDOFF)/ || exit 1; \
-	    cp $$from/reports/3_3_spares.spares.txt $(HANDOFF)/$${level}_spares.txt || exit 1; \
+	    cp $$from/reports/5_1_grt.spares.txt $(HANDOFF)/$${level}_spares.txt || exit 1; \
 	    for corner in slow typical fast; do \
 	        cp $$from/views/$${level}_$$corner.lib $$from/views/$${level}_$$corner.latency $(HANDOFF)/ && \
 	        cp $$from/6_final.spef $(HANDOFF)/$${level}_$$corner.spef || exit 1; \
@@ -424,7 +417,7 @@ clean-level:
 	rm -rf $(B)
 
 # Convenience targets per level, such as occ-gpl and top-place
-LEVEL_TARGETS := synth scan floorplan pdn gpl place spares cts grt route eco final gds views check image image-routed check-spares check-spares-fault check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
+LEVEL_TARGETS := synth scan floorplan pdn gpl place cts grt route eco final gds views check image image-routed check-spares check-spares-fault check-floorplan check-floorplan-fault check-flow-fault check-chip-tracks check-chip-tracks-fault bumps clean-level
 OCC_TARGETS   := $(addprefix occ-,$(LEVEL_TARGETS))
 TOP_TARGETS   := $(addprefix top-,$(LEVEL_TARGETS))
 .PHONY: $(OCC_TARGETS) $(TOP_TARGETS)

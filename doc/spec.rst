@@ -1415,10 +1415,8 @@ accepts exactly those pins (``spare_*``) as unclocked or unconstrained. The
 floorplan check and the scan flush take a spare register off the chains
 only where its name has the prefix and every input is on a spare tie net.
 The low tie of a partition group drives 34 inputs and that of a top group
-15, all within its own group. Spares other than registers carry the
-database's do-not-touch flag, so that repair keeps them. The registers go
-without it, because the clock tree builder stops on a register that may not
-be touched, and repair leaves them as they are, since they drive nothing.
+15, all within its own group. Every spare carries the database's
+do-not-touch flag, so that the repair of the later stages keeps it.
 
 A spare is named ``spare_<group>_<cell>_<n>``. The group is ``r<row>c<column>``
 of the grid, counted from the south-west corner from 0, or ``x<n>`` for a
@@ -1431,14 +1429,19 @@ group's cells of that kind from 0. The ties are ``spare_<group>_tielox1`` and
 14.4 The spare stage
 --------------------
 
-Each level has a stage between detailed placement and the clock tree. It
-places the groups as in section 14.2 in windows of free sites, each with a
-free site on either side, nearest to the group's place, and adds the tie
-nets. No placed cell moves, and the spares are fixed where they are put.
-The clock tree, repair and routing then treat the spares and their tie nets
-like any other fixed cell and net, and the stage's spare map (``3_3_spares.spares.txt`` in the level's reports) is part of the
-hand-off set. The scan chains are stitched before the stage, so no spare
-joins one.
+The global route stage of each level places the groups once the clock
+tree and the repair on routed estimates have added their cells, so that the
+plan of section 14.2 counts the scan output cells and buffers that those
+steps place. It places the groups in windows of free sites, each with a
+free site on either side, nearest to the group's place, adds the tie nets
+and routes them globally. No placed cell moves, and the spares are fixed
+where they are put. Detailed routing and the repair on extracted
+parasitics then treat the spares and their tie nets like any other fixed
+cell and net. A cell that this repair adds after the stage can still lie in
+a grid cell without a group, or beyond the limit, and the spare check then
+fails. The stage's spare map (``5_1_grt.spares.txt`` in the level's
+reports) is part of the hand-off set. The scan chains are stitched before
+the stage, so no spare joins one.
 
 14.5 Use in a metal-only change
 -------------------------------

@@ -157,10 +157,14 @@ CTS_REPAIR_SEQUENCE  = unbuffer,sizeup,swap,buffer,vt_swap
 # only to 10 ps of setup, had put three buffers on their common stem (107 ps
 # at the slow corner) while those registers kept 50 ps of hold at the fast
 # corner.
+#
+# Slew is repaired to 30% under the limit, because weak drivers of long nets
+# (SDFHx1 outputs, INVx1) read up to 1.5 times their global route estimate
+# once routed, and the ECO's new route of every net moves them again.
 ROUTE_SIGNAL_LAYERS      = M2-M7
 ROUTE_CLOCK_LAYERS       = M4-M7
 ROUTE_ADJUSTMENTS        = M2-M7 0.25
-ROUTE_SLEW_MARGIN        = 15
+ROUTE_SLEW_MARGIN        = 30
 ROUTE_CAP_MARGIN         = 10
 ROUTE_SETUP_MARGIN       = 40
 ROUTE_HOLD_MARGIN        = 20

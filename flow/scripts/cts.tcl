@@ -5,7 +5,7 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 
 set corners $::env(CTS_CORNERS)
-load_corners 3_3_spares.odb $corners
+load_corners 3_2_place_dp.odb $corners
 read_flow_constraints
 set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]

@@ -120,5 +120,10 @@ if {$changed} {
 # ----------------------------------------------------------------------------
 extract_routed_parasitics $::env(BUILD_DIR)/5_3_eco.output.spef $corners
 report_corners 5_3_eco.after $corners
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set handle [open [report_file 5_3_eco.electrical.txt] w]
+puts $handle $electrical
+close $handle
+utl::info FLW 803 "[regexp -all -line {\(VIOLATED\)\s*$} $electrical] slew, capacitance or fanout violations after the ECO"
 hold_scan_enable
 report_corners 5_3_eco.func $corners

@@ -40,6 +40,15 @@ legalize
 global_route_over_blocks -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_timing.rpt]
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# The groups come after the tree and repair, so that they also reach the
+# scan output cells and buffers that those stages place.
+global_route -start_incremental
+source flow/scripts/spares.tcl
+global_route_over_blocks -end_incremental -congestion_report_file [report_file 5_1_grt.congestion_spares.rpt]
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 set violations [check_antennas -report_file [report_file 5_1_grt.antenna.txt]]

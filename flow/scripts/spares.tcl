@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
-# spares.tcl  Spare cell groups added to the placed level
+# spares.tcl  Spare cell groups added after global route
 # ----------------------------------------------------------------------------
-source flow/scripts/load.tcl
-
-read_db $::env(BUILD_DIR)/3_2_place_dp.odb
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -322,12 +319,8 @@ utl::info FLW 982 "[dict size $nearest] spare groups on a grid of $rows rows by 
 check_placement -verbose
 global_connect
 
-# Kept from repair and buffer removal, once their supplies are connected.
-# Registers are left free, because the tree builder stops on a register
-# that may not be touched (ODB-0370).
-foreach inst $spares {
-    if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
-}
+# Kept from repair and buffer removal, once their supplies are connected
+foreach inst $spares { $inst setDoNotTouch 1 }
 
 # ----------------------------------------------------------------------------
 # Figures and the spare map
@@ -339,7 +332,7 @@ foreach inst [$block getInsts] {
 }
 if {$moved} { utl::error FLW 984 "$moved placed cells moved in the spares' placement" }
 
-set handle [open [report_file 3_3_spares.spares.txt] w]
+set handle [open [report_file 5_1_grt.spares.txt] w]
 puts $handle [format "%-32s %-24s %10s %10s" instance master x_um y_um]
 foreach inst $spares {
     lassign [$inst getLocation] x y
@@ -348,16 +341,15 @@ foreach inst $spares {
 }
 close $handle
 
-set handle [open [report_file 3_3_spares.figures.txt] w]
+set handle [open [report_file 5_1_grt.spare_figures.txt] w]
 puts $handle [format "%-24s %d" spare_cells [llength $spares]]
 puts $handle [format "%-24s %d" tie_nets [llength $tie_nets]]
 puts $handle [format "%-24s %d" spare_groups $groups]
 puts $handle [format "%-24s %d" covering_groups $covering]
 puts $handle [format "%-24s %d" spares_beyond_search $far_cells]
 close $handle
-set handle [open [report_file 3_3_spares.cells.txt] w]
+set handle [open [report_file 5_1_grt.spare_cells.txt] w]
 foreach inst $spares { puts $handle "added   [$inst getName] [[$inst getMaster] getName]" }
 close $handle
 utl::info FLW 983 "[llength $spares] spare cells in $groups groups, [llength $tie_nets] tie nets"
 
-write_stage 3_3_spares.odb
