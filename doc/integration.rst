@@ -380,9 +380,10 @@ figures, is in ``runs/releases.rst``.
 
 Both levels of both revisions carry groups of spare cells (specification,
 section 14), so that a later fix can be made in metal only. They came with
-release 1.2, and from release 1.3 the flow places them after detailed
-placement, fixed in place, before the clock tree. They add no port, pin or
-register that the chip or its software sees.
+release 1.2, and from release 1.3 the flow places them in the global route
+stage, fixed in place, after the clock tree and the repair on routed
+estimates. They add no port, pin or register that the chip or its software
+sees.
 
 Each group holds the cells below and sits on a grid over the level's
 standard-cell area. Spare inputs are tied to the group's own tie cells,
