@@ -24,12 +24,11 @@ Level          Die                         Core                        Origin of
 
 Revisions A and B share the outline, the pins and the placement of the
 partitions, so the chip can take either set of views without a change to its
-floorplan. Both revisions are routed at both levels by ``make signoff``
-(runs 113 and 114, whose figures are equal; run 114 is one build of
-commit e3c1a97 from an empty folder). ``signoff run --release`` passed on
-all four configurations of run 114's build (release 1.0). Revision B's
-partition misses one of the project's own targets, its starting
-utilization. Section 13 gives the releases and their verdicts, and the
+floorplan. Both revisions are routed at both levels by ``make signoff``.
+Release 1.3 rests on run 313, one build of commit 8aa9f2d from an empty
+folder, and ``signoff run --release`` passed on all four configurations of
+that build. Revision B's partition misses one of the project's own
+targets, its starting utilization. Section 13 gives the releases and their verdicts, and the
 repository's README the open items. Ports and registers are given in the
 interface specification, and the floorplan in the specification, section 7.
 
@@ -130,7 +129,7 @@ relation between them.
 
 The insertion delay of ``clk`` inside the block, from the port to the
 registers, is listed below. The figures are those of the final stage's
-clock report of run 113 (revision A), with propagated clocks on the extracted
+clock report of run 313 (revision A), with propagated clocks on the extracted
 parasitics. The partition's insertion delay, from its own ``clk`` pin, is
 the figure that the top's tree allowed for. The hand-off set gives the mean
 arrivals of its own build in ``LEVEL_CORNER.latency``.
@@ -138,9 +137,9 @@ arrivals of its own build in ``LEVEL_CORNER.latency``.
 ========  ======================================  =========  ======================================  =====================
 Corner    Top registers, min / mean / max (ps)    Skew (ps)  Partition ``clk`` pins, u_occ0 to 3     Partition insertion
 ========  ======================================  =========  ======================================  =====================
-SS        418.4 / 443.5 / 465.7                   47.3       227.9, 233.6, 228.4, 227.5 ps           233.8 ps
-TT        305.1 / 324.5 / 337.4                   32.3       not reported                            174.8 ps
-FF        237.9 / 256.5 / 275.1                   37.2       119.4, 113.6, 110.2, 118.1 ps           141.2 ps
+SS        416.2 / 446.2 / 465.7                   49.4       223.8, 232.9, 234.1, 231.3 ps           234.2 ps
+TT        303.4 / 326.7 / 343.0                   39.6       not reported                            175.4 ps
+FF        239.3 / 258.4 / 280.4                   41.1       117.4, 114.6, 114.9, 122.1 ps           141.7 ps
 ========  ======================================  =========  ======================================  =====================
 
 The insertion delay of ``pclk`` is not reported by the final stage, which
@@ -221,14 +220,14 @@ the measured drops.
 ===============  =======  ====================  ==========================================
 Level            Share    VDD / VSS             Source
 ===============  =======  ====================  ==========================================
-``prach_occ``    0.5%     0.23% / 0.22%         Sign-off IR check, run 113 (revision B: 0.23% / 0.22%)
-``prach_top``    2.5%     1.84% / 1.15%         Sign-off IR check, run 113, 16 um bumps at 50 um
-Both levels      3%       2.07% / 1.37%         ``make check-ir-split``, run 113
+``prach_occ``    0.5%     0.23% / 0.22%         Sign-off IR check, run 313 (revision B: 0.23% / 0.22%)
+``prach_top``    2.5%     1.84% / 1.15%         Sign-off IR check, run 313, 16 um bumps at 50 um
+Both levels      3%       2.07% / 1.36%         ``make check-ir-split``, run 313
 ===============  =======  ====================  ==========================================
 
-Each partition draws 53.0 mW at 1.0 GHz on the sustained workload at TT,
-46.7 mW of it in its macros, and the block with its partitions 235.0 mW
-(run 113, revision A). Both are
+Each partition draws 52.9 mW at 1.0 GHz on the sustained workload at TT,
+46.7 mW of it in its macros, and the block with its partitions 234.7 mW
+(run 313, revision A). Both are
 sign-off's power check with the specification's macro powers, and are
 estimates.
 
@@ -339,18 +338,16 @@ Release  Commit   Run  Variants  Change
                                  11), an ECO on release 1.0's databases
 1.2      511a31d  310  a12, b12  Spare cells (section 14), a placement ECO on
                                  release 1.1's databases
+1.3      0b992cb  313  a, b      Four mends of the top, both levels laid out anew
 =======  =======  ===  ========  ==================================================
 
 Release 1.3 (variants ``a`` and ``b``) mends four faults of the top and lays
 both levels out anew, with the logic of release 1.1 and the spare cells of
-release 1.2 in them. It has not passed sign-off yet: in its latest build
-(run 312) the partitions pass, and both tops miss the slew limit on a few
-link nets and the spare reach near the scan pins. The repository's README
-lists its state. It keeps the outline, the pins and their order, the ports
-and the registers of releases 1.0 to 1.2: the outline and every signal pin
-of the final databases of runs 311 and 312, at all four levels, equal
-release 1.2's floorplans. Its cells, wiring and
-clock trees are new, so every view will be new. Releases 1.0 to 1.2 are rebuilt by
+release 1.2 in them. It keeps the outline, the pins and their order, the
+ports and the registers of releases 1.0 to 1.2: the outline and every
+signal pin of run 313's final databases, at all four levels, equal release
+1.2's floorplans. Its cells, wiring and clock trees are new, so every view
+is new. Releases 1.0 to 1.2 are rebuilt by
 ``make`` at their commits, where their ECO patches, scripts and
 configurations (``eco/release_1_1``, ``scripts/release_1_1.sh``, the
 ``eco_*`` and ``spare_route`` scripts, and ``signoff/*_a11*`` to
@@ -403,9 +400,10 @@ Level                     Cells of a group                                 Group
                                                                            those leave beyond 22 um
 ========================  ===============================================  ==========================
 
-In release 1.2 (run 310) each partition holds 306 spares in 18 groups, and
-each top 360 in 40 groups. Every standard cell lies within 17.7 um of a
-group in the partitions and within 21.6 um at the tops.
+In release 1.3 (run 313) each partition holds 306 spares in 18 groups, top
+A 387 in 43 groups and top B 360 in 40 groups. Every standard cell lies
+within 15.9 um of a group in the partitions and within 21.1 um at the
+tops.
 
 The hand-off set holds a spare map of each level (``prach_occ_spares.txt``,
 ``prach_top_spares.txt``) with each spare's instance name, cell and origin

@@ -1401,6 +1401,12 @@ At the top the grid alone left ``scan_out_gate_16``, at the west margin,
 covering groups (run 308), 38 groups held 418 spares, 2.2% of the top's
 cells.
 
+From release 1.3 the groups are placed in the global route stage (section
+14.4). In run 313 each partition held 306 spares in 18 groups (1.1%, every
+cell within 15.9 um of a group), top A 387 spares in 41 grid and 2
+covering groups (1.95%, 20.5 um) and top B 360 in 39 grid groups and 1
+covering group (1.84%, 21.1 um).
+
 14.3 Ties and connections
 -------------------------
 

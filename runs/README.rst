@@ -88,6 +88,14 @@ Run                  Stage reached        WNS ps   TNS ps   Hold      Overflow  
 312 top, rev. A 1.3  make, sign-off fail  +43.7    0        +8.4      n/a       0 (deck)   2,710
 312 occ, rev. B 1.3  make, sign-off       +64.8    0        +5.4      n/a       0 (deck)   3,717
 312 top, rev. B 1.3  make, sign-off fail  +27.8    0        +1.8      n/a       0 (deck)   2,699
+313 occ, rev. A 1.3  make, sign-off       +46.9    0        +7.2      n/a       0 (deck)   3,697
+313 top, rev. A 1.3  make, sign-off       +15.9    0        +7.7      n/a       0 (deck)   2,756
+313 occ, rev. B 1.3  make, sign-off       +76.5    0        +5.1      n/a       0 (deck)   3,718
+313 top, rev. B 1.3  make, sign-off       +7.5     0        +2.7      n/a       0 (deck)   2,724
+313 occ, rev. A 1.3  release              +46.9    0        +7.2      n/a       0 (deck)   3,697
+313 top, rev. A 1.3  release              +15.9    0        +7.7      n/a       0 (deck)   2,756
+313 occ, rev. B 1.3  release              +76.5    0        +5.1      n/a       0 (deck)   3,718
+313 top, rev. B 1.3  release              +7.5     0        +2.7      n/a       0 (deck)   2,724
 ==================== ==================== ======== ======== ========= ========= ========== ===========
 
 Overflow is the global placer's final density overflow. Its routing
@@ -163,3 +171,9 @@ figures at global route (hold before repair).
 Run 312 is the same at commit 5aabe57, with the spares in the layouts and
 the scan input buffers (``312-release-1-3-spares.rst``); both tops fail
 sign-off's electrical check on slew and the spare check's reach.
+
+Run 313 is the same at commit 8aa9f2d, with the spares placed in the global
+route stage and the tops' slew repaired to 30% under the limit
+(``313-release-1-3-signoff.rst``). All four levels pass sign-off, and
+``signoff run --release`` on the same build passed too, which makes it
+release 1.3.

@@ -17,14 +17,16 @@ Release  Commit   Commit built  Run  Wall time              Steps passed
 1.0      841a2a6  e3c1a97       114  9,593 s (2 h 40 min)   23 of 24
 1.1      6c6c38f  6c6c38f       306  16,070 s (4 h 28 min)  48 of 54
 1.2      511a31d  511a31d       310  18,168 s (5 h 03 min)  43 of 46
+1.3      0b992cb  8aa9f2d       313  7,565 s (2 h 06 min)   31 of 32
 =======  =======  ============  ===  =====================  ============
 
 Releases 1.0 to 1.2 are rebuilt by ``make signoff`` at their own commits.
 From release 1.3 on, ``make`` builds only the current RTL, with release
 1.1's logic in it and the spare cells placed by the flow, and the ECO
-variants ``a11`` to ``b12`` are no longer targets. Release 1.3 has not
-passed yet: its first build, run 311, is recorded in
-``311-release-1-3-first-build.rst``.
+variants ``a11`` to ``b12`` are no longer targets. Release 1.3 passed
+in its third build, run 313; the first two, runs 311 and 312, are
+recorded in ``311-release-1-3-first-build.rst`` and
+``312-release-1-3-spares.rst``.
 
 Release 1.0
 -----------
@@ -250,9 +252,83 @@ for byte, and the recorded figures equal run 309's. Against release 1.1 (run
 306), setup, hold and power changed by under 1 ps and 0.01 mW at every
 level but partition A's setup (+25.3 to +22.2 ps, 2.7 ps of which came with
 release 1.1's rebuild at the new patch order). Some of these changes are
-for the worse beyond leakage, which the release misses. The figures are in
-the README's table of targets, and the comparison is in run 310's record.
+for the worse beyond leakage, which the release misses. The comparison is
+in run 310's record.
+
+Release 1.2's figures are listed below, each from run 310's sign-off runs
+(``--record``, then ``--release``) and project checks unless a run is
+named. Figures of paths and power that touch the SRAMs rest on
+typical-only macro views and are estimates.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   "Target", "Limit", "Revision A", "Revision B"
+   "Core clock 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty, partition / top with partition views", "setup >= 0", "+22.2 / +21.6 ps", "+45.0 / +17.5 ps"
+   "Hold at FF, partition / top", ">= 0", "+7.1 / +5.5 ps", "+6.7 / +8.0 ps"
+   "Flat timing across both levels, setup / hold", ">= 0", "+21.6 / +5.5 ps", "+17.5 / +8.0 ps"
+   "Boundary budgets, flat, every corner (worst at SS)", "inputs <= 450 ps, outputs <= 520 ps", "364.3 / 320.5 ps", "391.8 / 421.5 ps"
+   "Partition inputs within two cells of a register", "all", "129 of 129", "129 of 129"
+   "Occasion, partition alone / four partitions", "<= 35,000 cycles", "33,477 / 33,583", "33,629 / 33,648"
+   "SLVT share, each level", "<= 35%", "0.5% / 0.4%", "0.4% / 0.5%"
+   "Partition starting utilization", "50% (A), about 54% (B)", "51.0%", "51.2% (miss)"
+   "Cells, partition / top own logic (synthesis)", "about 25,000 / 12,000 (A), +2,000 / a few hundred (B)", "26,294 / 16,411", "26,293 / 16,409"
+   "Spares, partition / top (share of the level's cells)", "about 1 to 2%", "306 (1.11%) / 360 (1.87%)", "306 (1.12%) / 360 (1.85%)"
+   "Largest distance from a cell to a spare group, partition / top", "about 20 um (check: 22 um)", "16.6 / 21.6 um", "17.7 / 21.5 um"
+   "Cells moved, removed, resized by the spare ECO, both levels", "0", "0, 0, 0", "0, 0, 0"
+   "Existing nets rerouted by the spare ECO, partition; top", "0", "54 of 27,953 (miss); 0 of 19,852", "78 of 27,875 (miss); 0 of 19,972"
+   "Against release 1.1 (run 306): slack, power beyond leakage, partition / top", "not worse", "setup -3.1 ps (-0.4 against 1.1 rebuilt) / +0.2 ps, hold -0.2 / -0.4 ps, own power up to +0.002 mW (miss)", "setup -0.6 / +0.2 ps (-0.8 against 1.1 rebuilt), hold +0.0 / +0.1 ps, own power up to +0.002 mW (miss)"
+   "Abstract of the partition (LEF)", "equal to release 1.0's", "equal", "equal"
+   "Frozen outline, pins, pin order, ports, placement, clock tree", "unchanged but for the spares", "pass at both levels", "pass at both levels"
+   "Equivalence with the netlist", "proved", "pass at both levels", "pass at both levels"
+   "Static IR drop VDD / VSS, partition; top", "<= 0.5%; <= 2.5%", "0.23 / 0.22%; 1.84 / 1.15%", "0.23 / 0.22%; 1.84 / 1.15%"
+   "Static IR drop, both levels (``check-ir-split``)", "<= 3% per rail", "2.07% / 1.37%", "2.07% / 1.37%"
+   "Power at TT, workload, partition / top", "-", "52.98 / 235.05 mW", "52.97 / 234.96 mW"
+   "Slew, capacitance, fanout", "within limits", "pass at both levels", "pass at both levels"
+   "DRC (deck, sampled windows), router, LVS", "clean", "pass at both levels", "pass at both levels"
+   "Register skew, insertion at SS, top", "-", "46 ps, 444 ps", "58 ps, 416 ps"
+   "Chip M7 tracks free, database and abstract", "all 1,708", "pass", "pass"
+   "Scan chains flush, partition / top", "every chain", "4 chains, 3,118 flops / 18 chains, 15,604 flops", "4 chains, 3,153 flops / 18 chains, 15,744 flops"
+   "Control outputs known after reset (four-state)", "all", "pass", "pass"
+   "Line / branch coverage, partition / top", ">= 90%", "100 / 99.5%, 98.2 / 96.4%", "100 / 99.5%, 98.3 / 96.4%"
+   "Mutants, all / control, partition / top, release runs", ">= 85% / 70%", "96.7 / 95%, 96.7 / 100%", "96.7 / 100%, 96.7 / 100%"
 
 ``make handoff VARIANT=a12`` and ``VARIANT=b12`` ran on run 310's build and
 wrote 35 files each, with the spare map of each level
 (``doc/integration.rst``, sections 13 and 14).
+
+Release 1.3
+-----------
+
+``signoff run --release`` gives ``SIGNOFF PASS`` on all four release 1.3
+configurations, both levels of both revisions (run 313). The release rests
+on run 313, ``SIGNOFF_RECORD=1 make signoff`` in a fresh clone of commit
+8aa9f2d, with an empty ``build/`` and ``HOME``, which built both levels of
+both revisions from synthesis to GDS, signed them off and ran every
+project check on them in 2 h 06 min (7,565 s), with 31 of 32 steps passed
+(``313-release-1-3-signoff.rst``). The failed step is revision B's
+starting utilization, the row in ``signoff/pending``, so revision B is not
+signed off as a whole. The release runs ran at commit 0b992cb, which
+differs from 8aa9f2d only in records (``runs/signoff.csv``,
+``signoff/pending``) and documents.
+
+Release 1.3 mends four faults of the top in the RTL (design review, C2,
+C5, R9 and T1) and lays both levels out anew, with release 1.1's logic in
+the RTL and release 1.2's spare cells placed by the global route stage. Its
+outline and every signal pin equal release 1.2's floorplans at all four
+levels. Since every cell and wire is new, it has no wires-kept or frozen
+placement target against release 1.2.
+
+========================  =========================  ======================
+Level                     ``make signoff``, run 313  ``--release``, run 313
+========================  =========================  ======================
+``prach_occ`` revision A  ``SIGNOFF PASS``           ``SIGNOFF PASS``
+``prach_top`` revision A  ``SIGNOFF PASS``           ``SIGNOFF PASS``
+``prach_occ`` revision B  ``SIGNOFF PASS``           ``SIGNOFF PASS``
+``prach_top`` revision B  ``SIGNOFF PASS``           ``SIGNOFF PASS``
+========================  =========================  ======================
+
+Release 1.3's figures are the README's table of targets. ``make handoff
+VARIANT=a`` and ``VARIANT=b`` ran on run 313's build and wrote 35
+files each, with the spare map of each level.
