@@ -169,3 +169,10 @@ Picture
 ``prach_top_a13_routed.png`` is top A of this run, drawn by the routed
 image script from its GDS and spare map: signal layers M2 to M4 in blue,
 M7 in red and the spare groups in green.
+
+CI
+--
+
+``.ci/run`` of c0caff5, which holds this run's flow and every record and
+document above, passed 17 of 17 steps in 841 s from a fresh clone with an
+empty ``HOME`` and no build link, after the release runs.
