@@ -31,6 +31,18 @@ report_corners 5_3_eco.before $corners
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Count of slew, capacitance and fanout violators, with the report kept in a
+# file where one is named
+proc electrical_violations {{file ""}} {
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+    if {$file ne ""} {
+        set handle [open [report_file $file] w]
+        puts $handle $report
+        close $handle
+    }
+    return [regexp -all -line {\(VIOLATED\)\s*$} $report]
+}
+
 # Repair runs only where the extracted database misses a check, since its
 # cells send every net through the detailed router again (below), which
 # moves slack by up to about 25 ps.
@@ -39,8 +51,7 @@ foreach role $corners {
     if {[corner_slack $role max] < 0} { lappend misses "setup/$role" }
     if {[corner_slack $role min] < 0} { lappend misses "hold/$role" }
 }
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-set electrical [regexp -all -line {\(VIOLATED\)\s*$} $electrical]
+set electrical [electrical_violations]
 if {$electrical} { lappend misses "$electrical slew, capacitance or fanout" }
 utl::info FLW 802 "misses before the ECO: [expr {[llength $misses] ? [join $misses {, }] : {none}}]"
 
@@ -120,10 +131,6 @@ if {$changed} {
 # ----------------------------------------------------------------------------
 extract_routed_parasitics $::env(BUILD_DIR)/5_3_eco.output.spef $corners
 report_corners 5_3_eco.after $corners
-with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators }
-set handle [open [report_file 5_3_eco.electrical.txt] w]
-puts $handle $electrical
-close $handle
-utl::info FLW 803 "[regexp -all -line {\(VIOLATED\)\s*$} $electrical] slew, capacitance or fanout violations after the ECO"
+utl::info FLW 803 "[electrical_violations 5_3_eco.electrical.txt] slew, capacitance or fanout violations after the ECO"
 hold_scan_enable
 report_corners 5_3_eco.func $corners

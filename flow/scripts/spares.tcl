@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# spares.tcl  Spare cell groups added after global route
+# spares.tcl  Spare cell groups placed in the global route stage
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
